@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan.
+They worked concrete cases through it and reported faults they could show. A second round of cases
+was raised on the plan later. Each row gives the failing case, its severity, the fix now in the
+specification (or the reason for none) and the bench run or flow run that covers it. Bench runs are
+named by their plusargs (``test=NAME``).
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - Block (0, 0) of band 1 needs the upper right quarter of tile x0 = -8, made 256 cycles earlier; nothing stored it, so the pixel weighed 0.76 at (4, 4).
+     - In rows 0 to 7 the upper right quarter is added into line store columns x0 + 8 to x0 + 15; 48 reads and 48 writes per tile.
+     - test=workload (bit-exact), test=flatfield
+   * - R2
+     - moderate
+     - With raster output all 64 quarter-store reads and 64 writes fell in rows 8 to 15, 128 accesses on one port in 128 cycles.
+     - The previous lower right quarter is read in rows 0 to 7 into the words just sent; the store reads only in rows 0 to 7 and writes only in rows 8 to 15.
+     - test=workload, test=width8
+   * - R3
+     - serious
+     - With one engine for both row passes, the filter output of tile n arrived while the shared engine was busy, and each engine had to change direction frame by frame.
+     - One forward engine does row n + 1 then column n, one inverse engine column n then row n - 1, each keeping its direction; tile interval 512.
+     - make bench-engines2 (every run with ENGINES = 2); cell counts in runs/
+   * - R4
+     - serious
+     - FIFO of 32 words, write pointer 20, read pointer 12: a reset of one side alone resent words or showed 52 words in a 32-word array.
+     - Each reset is synchronised into both domains, both pointers clear while either acts, the m_axis beat sits in an output register, and Interface states each reset's outcome and minimum length.
+     - test=reset_core, test=reset_out, test=reset_both, test=reset_min
+   * - R5
+     - serious
+     - Tile n followed by an OTF packet: its last samples stayed in an engine whose gate had closed, so the OTF packet waited for good.
+     - An engine runs empty frames until its last tile has left; its gate is open in reset; frame and valid control is on the ungated clock.
+     - test=drain
+   * - R6
+     - serious
+     - A tile with tlast on data beat 40 had sent 160 pixels on; an OTF cut at beat 100 had rewritten 200 bins; zone 13 named no macro.
+     - Short tiles are padded, long packets cut, tables staged and written at a good tlast, a short OTF leaves its zone invalid, an invalid zone bypasses the filter; each sets status_error.
+     - test=malformed
+   * - R7
+     - serious
+     - set_max_delay without -datapath_only is not read by OpenSTA; a bound of one clk_out period let two pointer changes be in flight.
+     - set_max_delay -ignore_clock_latency of one clk_core period on both pointer buses and the FIFO words, with set_false_path -hold.
+     - signoff timing and crossings, both modes
+   * - R8
+     - serious
+     - The setup budget used an SLVT flop's 80 ps; an LVT scan flop takes about 110 ps, and the derate about 50 ps.
+     - 710 ps is left for logic at placement and flops stay LVT.
+     - placed timing at SS (runs/)
+   * - R9
+     - moderate
+     - Holding scan_en at 1 leaves gated registers unclocked in the flow's shift timing, so their hold is never repaired.
+     - The flow repairs with scan_en and test_mode free; only the sign-off SDCs hold them.
+     - signoff hold in shift, SS and FF
+   * - R10
+     - moderate
+     - cycles_per_pixel over whole bands is 4.06 at W = 512 and 8.0 at W = 8.
+     - Counted between tile starts within a band in steady state.
+     - test=workload (FIGURE cycles_per_pixel)
+   * - R11
+     - moderate
+     - A handshake on the first edge of reset is counted by the DMA and lost by the block.
+     - s_axis_tready and m_axis_tvalid are gated with the synchronised reset.
+     - test=reset_core, test=reset_out
+   * - R12
+     - moderate
+     - gamma = 2^-12 and a magnitude of H of 0.125 give a gain of 4; a full-scale checkerboard then wraps a bright pixel to black; H = 0 divides by zero.
+     - The filter output, inverse stages and overlap-add saturate, the denominator has a floor, and Datapath arithmetic gives the legal ranges.
+     - test=saturation
+   * - R13
+     - moderate
+     - M6 and M8 are both horizontal, so the grid's straps met only where they crossed.
+     - M7 straps join them, with cut pitches the kit's rules allow.
+     - signoff grid and ir
+   * - R14
+     - moderate
+     - One feed point per 50 um bump read 2.7% drop at 1.6 to 1.8 W/mm^2.
+     - Each bump feeds the M9 straps at points inside its 16 um pad.
+     - signoff ir
+
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - serious
+     - The shift SDC holds scan_en at 1, so in OpenSTA no edge passes the clock gates and the scan paths behind them are untimed.
+     - No design change. In the kit's Liberty the clock gate's rising arc is disabled when SE is held at 1 (seen in a run of our own); signoff's timing reads a Liberty whose arc keeps the edge, and its early run in shift reported no unclocked register. The flow repairs with scan_en free (R9).
+     - CI early run in shift (signoff clocks and constrained: no register clock pin without a clock); signoff hold in shift after routing
+   * - S2
+     - serious
+     - A 16-bit spectrum with one fixed scale quantises every bin in steps of 8, so about 3% of pixels miss 1 LSB at a filter gain of 2.
+     - One exponent per frequency column, chosen from the column's L1 sum at the forward transpose and carried to the inverse one; guard bits inside the engines; budget at the largest legal gain of 4.
+     - test=workload (FIGURE pixels_within_1lsb_pct)
+   * - S3
+     - serious
+     - After rst_core_n alone in mid-tile, the rest of the packet was parsed as a header.
+     - The DMA is reset with rst_core_n and restarts at a header; a beat where a header is due must carry the 16'hDEC0 marker, so pixel beats are discarded up to tlast.
+     - test=reset_core
+   * - S4
+     - moderate
+     - During rst_out_n alone the cleared FIFO looked empty and blocks were written into it and lost.
+     - The core sees the FIFO as full while either reset acts, so no tile starts its output pass.
+     - test=reset_out
+   * - S5
+     - moderate
+     - A closed clock gate kept the FIFO write pointer from clearing under rst_out_n, so an old block was sent again.
+     - The FIFO has no clock gate; both pointers and their clear logic run on the free clocks.
+     - test=reset_out (idle, pointers not at zero)
+

@@ -1,0 +1,277 @@
+Blackthorn-DECON plan
+=====================
+
+Blackthorn-DECON is the constrained least-squares lens deconvolution engine of a machine-vision
+camera SoC. It restores lens blur in 16 x 16 tiles of a camera stripe: each tile is windowed,
+transformed by a row and a column FFT, filtered per bin by ``X conj(H) / (|H|^2 + gamma |P|^2)``,
+transformed back by an inverse column and row FFT, and overlap-added with its neighbours. One tile
+enters every 256 cycles of clk_core at 943 ps, and one finished 8 x 8 block leaves on the output
+stream. The block is one flat level, ``decon``, in ASAP7 with 12 SRAM macros.
+
+This chapter is the specification of the block's structure, clocking, floorplan and budgets.
+What is seen at the ports is in Interface, and the arithmetic in Datapath arithmetic.
+
+Data flow
+---------
+
+Every unit moves one complex sample per cycle, and units hand tiles on at tile boundaries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+     - macros
+   * - decon_ingress
+     - s_axis slave, packet parser, configuration writes, tile tag
+     - --
+   * - decon_tables
+     - window and its spectrum, noise table, zone table
+     - --
+   * - decon_window
+     - pixel times w[r] w[c], tile mean
+     - --
+   * - decon_fft16 (4)
+     - 16-point radix-2 single-path delay feedback FFT
+     - --
+   * - decon_transpose (2)
+     - ping-pong transpose, column exponents (forward), alignment (inverse)
+     - 2 x 256x32 each
+   * - decon_filter
+     - OTF read and zone select, offset spectrum, reciprocal seed and Newton step, complex products
+     - 3 x 256x128
+   * - decon_ola
+     - overlap-add of quarters, 8 x 8 block emission, clamp
+     - 4 x 256x64, 64x28
+   * - decon_out_fifo
+     - clk_core to clk_out FIFO, m_axis master
+     - --
+   * - wrappers
+     - SRAMs, clock gates, synchronisers, reset synchronisers
+     - all 12
+
+
+The engines run in the order forward row, forward column, inverse column, inverse row. The forward
+engines take natural order and give bit-reversed order (feedback delays 8, 4, 2, 1); the inverse
+engines take bit-reversed order and give natural order (1, 2, 4, 8). The filter works per bin in the
+order the forward column engine gives, and the OTF is stored in that order, so no reorder buffer is
+needed beyond the two transposes.
+
+The work is split into three stages, each of which starts a tile only when its output has room for
+the whole tile:
+
+* Stage A: decon_ingress, decon_window, the forward row engine and the write side of the forward
+  transpose. It advances when a pixel of the current tile is available, so a slow DMA only delays it.
+* Stage B: the read side of the forward transpose, the forward column engine, decon_filter, the
+  inverse column engine and the write side of the inverse transpose. It starts when a forward bank is
+  full and an inverse bank is free, and runs 256 cycles without a gap.
+* Stage C: the read side of the inverse transpose, the inverse row engine and decon_ola. It starts
+  when an inverse bank is full and the output FIFO has room for a block.
+
+Within a stage all units advance together, one sample per advance, and each sample carries a flag
+that marks it as part of a tile or as a flush sample. A stage with no next tile, but with samples of
+its last tile still inside, runs one empty frame so that the tile leaves. Each engine and unit has
+its own clock gate, open while it advances, while it is written by a configuration packet and while
+its domain is in reset. The control that counts frames and flags runs on the ungated clock.
+
+Sizing. The parameter ``ENGINES`` is 4 (planned) or 2 (accepted). With 2, one forward engine does
+the row pass of tile n + 1 and then the column pass of tile n, and one inverse engine does the column
+pass of tile n and then the row pass of tile n - 1. Each engine keeps its direction, the transposes
+stay ping-pong, and the tile interval is 512 cycles (8 cycles per output pixel). Both values pass
+the bench. Cells are counted at the first synthesis for both; the value whose count, grown by what
+the first placement adds, is nearest 50,000 placed cells is built, and the throughput limit follows it.
+
+Memories
+--------
+
+Every SRAM sits behind a wrapper, and every read data bus is registered beside the macro before
+arithmetic. Only the zone select of the OTF stands before its register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - contents
+     - accesses per tile
+   * - forward transpose
+     - fakeram7_256x32
+     - 2
+     - one tile, 16-bit real and imaginary
+     - 256 writes to one bank, 256 reads from the other
+   * - OTF
+     - fakeram_256x128
+     - 3
+     - 256 bins, four zones of 16-bit complex H
+     - 256 reads of one macro
+   * - inverse transpose
+     - fakeram7_256x32
+     - 2
+     - as the forward transpose
+     - as the forward transpose
+   * - line store
+     - fakeram_256x64
+     - 4
+     - 16-bit sums of eight lines of 512 pixels, four per word
+     - 48 reads, 48 writes
+   * - quarter store
+     - fakeram7_64x28
+     - 1
+     - previous tile's lower right quarter, one 16-bit sum per word
+     - 64 reads, 64 writes
+
+
+Zone z lives in OTF macro z / 4, field z mod 4, and only that macro is enabled. A zone is written
+one bin at a time by read-modify-write, because the macros have no write mask; a configuration packet
+is not accepted while a tile is still to pass the filter, so a write never meets a read.
+
+For a tile at column x0, decon_ola works on the line store as follows. In rows 0 to 7 it reads
+columns x0 to x0 + 7, adds the tile's upper left quarter and sends the block, writes the previous
+tile's lower right quarter from the quarter store into the words just read, and adds the upper right
+quarter into columns x0 + 8 to x0 + 15. In rows 8 to 15 it adds the lower left quarter into columns
+x0 to x0 + 7 and writes the lower right quarter to the quarter store. For the first tile of a band
+the previous lower right quarter is zero, and in the first band nothing is read or sent. The line
+store holds exactly 512 columns, so columns outside the stripe are not stored. Word address and bank
+follow from the column group (x / 8), the row and the half-block, so that the four accesses of one
+tile row fall on four different banks.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - domain
+   * - clk_core
+     - 943 ps in func, 10 ns shift
+     - south edge at the southwest corner, from the clock generator beside the block
+     - every unit but the read side of decon_out_fifo
+   * - clk_out
+     - 1.667 ns in func, 10 ns shift
+     - east edge, beside m_axis
+     - read side of decon_out_fifo, m_axis
+
+
+The clocks are asynchronous. The only data crossing is decon_out_fifo: Gray-coded pointers through
+two-flop synchronisers, and FIFO words written in clk_core and read in clk_out once the synchronised
+write pointer shows them. Both pointer buses and the FIFO words are bounded by
+``set_max_delay -ignore_clock_latency`` of one clk_core period (943 ps in func, 10 ns in shift) with
+``set_false_path -hold``, because the write pointer moves every 943 ps and a longer bound would let
+two of its changes be in flight at once. The FIFO has no clock gate, so both pointers and their clear
+logic run on the free clocks.
+
+Each domain has its own active-low reset, synchronised into its own domain and into the other. Every
+register but the synchronisers' has a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. Both FIFO pointers are cleared while either reset acts, the beat on m_axis sits in
+an output register that completes under rst_core_n alone, and s_axis_tready and m_axis_tvalid are
+gated with their domain's synchronised reset. Interface gives each reset's effect and minimum length.
+
+The modes are ``func`` and ``shift``. In shift, scan_en and test_mode are 1, both clocks come from the
+tester at 100 MHz, and chains never mix domains, so no lockup latch is needed. The flow repairs with
+one SDC in which scan_en and test_mode are free, so that shift paths are timed through the clock
+gates; only the sign-off mode SDCs hold them by case analysis. The chains are stitched by placement,
+about 500 flops each: 16 on clk_core and 1 on clk_out at the planned size. No chain ends on a
+synchroniser's first stage.
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle, long side east-west, at 54% starting utilisation (cells, taps and
+macros of the synthesised netlist over the core). With the estimate of 6,500 um^2 of cells and
+8,515 um^2 of macros the core is about 27,800 um^2, near 211 x 132 um. The first synthesis replaces
+the estimate, and the outline is fixed at RTL freeze.
+
+The data runs west to east, and each macro sits beside the units that use it:
+
+::
+
+      N  scan pins
+        +------------------------------------------------------------+
+        | [FT0|FT1]  [OTF0] [OTF1] [OTF2]  [IT0|IT1]                  |
+        |  row FFT    fwd col FFT  filter   inv col FFT  inv row FFT  |
+        |  window                                       ola           | E  m_axis,
+        | ingress                        [LB0|LB1] [LB2|LB3] [Q] fifo |    clk_out
+        +------------------------------------------------------------+
+      S  clk_core at the corner, s_axis pins, status_error
+
+The transposes and OTFs stand flush with the north edge, and the line and quarter stores flush with
+the south edge in the east half, clear of the 84 um OTFs (a south row under them would leave about
+6 um between the rows). Macro pins lie on one vertical edge, so transpose and line store pairs stand
+back to back with their pins facing the channels beside them, and each macro is turned so that its
+read data pins are at the end nearest the core's centre. Channels are sized for the pins; hold
+buffers and the placer are kept out of channel mouths by soft blockages. Every macro has a halo, and
+rows beside a macro are wide enough for taps.
+
+The clock enters at the southwest corner. A buffered trunk on M6 and M7 with a double-width,
+double-spacing rule carries clk_core to the centroid of its sinks, and the tree is built from there.
+The SRAM clock pins are balanced with the flops. Signals use M1 to M7; the grid has M1 and M2 rails,
+M5, M6 and M7 straps (M7 joins the horizontal M6 to the horizontal M8), an M8 and M9 mesh, and an M5
+grid over each macro's M4 supply pins. IR drop is judged at the SoC's bump array over the block: each
+rail has a 16 um bump on a 50 um pitch, VDD and VSS offset by 25 um, and each bump feeds the M9
+straps at points inside its pad. The macro powers are the requirements' (20.1 mW in all); with the
+logic's, about 45 to 50 mW over 0.028 mm^2, the grid is sized for the 17.5 mV limit.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - clk_core setup at SS (ps)
+   * - period
+     - 943
+   * - setup uncertainty
+     - 28
+   * - clock-to-output and setup of an LVT scan flop (SDFHx1_ASAP7_75t_L)
+     - about 110
+   * - 5% derate on data and the uncommon clock path
+     - about 50
+   * - placement-stage margin
+     - 45
+   * - left for logic and wire
+     - about 710
+
+
+A macro read gives data 218 ps after the clock in the typical-only view, 240 ps with its 10% derate,
+so the zone select and the register beside the macro fit in what remains. The one-sample feedback
+stage of each engine, every multiplier stage and the reciprocal and Newton stages fit in 710 ps at
+placement. Flops stay LVT, so the SLVT share is left for logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured by
+   * - clk_core insertion delay
+     - 350 ps, every corner
+     - project script
+   * - clk_core skew
+     - 80 ps, every corner
+     - project script
+   * - static IR drop
+     - 2.5% per rail (17.5 mV at 0.70 V)
+     - signoff
+   * - SLVT share
+     - 32% of cells at most
+     - project script
+   * - global route against extraction
+     - path delay within 5%, 2,000 worst setup endpoints at SS
+     - project script
+   * - slack lost from CTS to sign-off
+     - within the CTS-stage margin
+     - project script
+   * - throughput
+     - 4 clk_core cycles per output pixel (8 with ENGINES = 2)
+     - bench figure cycles_per_pixel
+   * - accuracy
+     - 99.9% of pixels within 1 LSB of the floating-point model
+     - bench figure pixels_within_1lsb_pct
+
+
+The clock trunk gets at most 120 ps of the insertion budget, and the tree and gates the rest.
