@@ -1,0 +1,407 @@
+import math
+
+import numpy as np
+
+INT64_LIMIT = 1 << 62
+OTF_ONE = 16384
+GAIN_LIMIT = 4.0
+GAMMA_MIN = 16
+
+# the specification's filter output is 16 bits; 17 is the proposed widening, for evaluation only
+FILTER_OUTPUT_BITS = 17
+
+
+class ArithmeticRangeError(Exception):
+    pass
+
+
+class IllegalConfiguration(Exception):
+    pass
+
+
+def bitrev(index):
+    return ((index & 1) << 3) | ((index & 2) << 1) | ((index & 4) >> 1) | ((index & 8) >> 3)
+
+
+def round_nearest(value):
+    return int(math.floor(value + 0.5))
+
+
+BITREV = np.array([bitrev(i) for i in range(16)], dtype=np.int64)
+
+# twiddles and window spectrum kernel share one table
+TWIDDLE = np.array([(round_nearest(16384 * math.cos(2 * math.pi * n / 16)),
+                     round_nearest(-16384 * math.sin(2 * math.pi * n / 16))) for n in range(16)],
+                   dtype=np.int64)
+
+SEED = np.array([min(65535, round_nearest(65536 / (1 + (i + 0.5) / 64))) for i in range(64)],
+                dtype=np.int64)
+
+LAPLACIAN = np.array([round_nearest(4096 * (2 - 2 * math.cos(2 * math.pi * k / 16))) for k in range(16)],
+                     dtype=np.int64)
+
+SINE_SQUARED_WINDOW = np.array([min(65535, round_nearest(65536 * math.sin(math.pi * (n + 0.5) / 16) ** 2))
+                                for n in range(16)], dtype=np.int64)
+
+# bin b of the filter order
+BIN = np.arange(256)
+BIN_KR = BITREV[BIN % 16]
+BIN_KC = BITREV[BIN // 16]
+BIN_FRAME = BIN // 16
+
+# frames whose kc is 0, 1 or 15 keep the full step through the inverse column pass
+FULL_STEP_FRAME = np.array([BITREV[j] in (0, 1, 15) for j in range(16)])
+
+
+def check_range(value, bits, name, signed=True):
+    value = np.asarray(value)
+    if value.size == 0:
+        return
+    low = int(value.min())
+    high = int(value.max())
+    if signed:
+        limit_low, limit_high = -(1 << (bits - 1)), (1 << (bits - 1)) - 1
+    else:
+        limit_low, limit_high = 0, (1 << bits) - 1
+    if low < limit_low or high > limit_high:
+        raise ArithmeticRangeError(f"{name} spans {low} .. {high}, outside {bits} bits")
+
+
+def guard(value, name):
+    value = np.asarray(value)
+    if value.size and int(np.abs(value).max()) >= INT64_LIMIT:
+        raise ArithmeticRangeError(f"{name} too large for int64 arithmetic")
+    return value
+
+
+def rnd(value, shift):
+    value = np.asarray(value, dtype=np.int64)
+    shift = np.asarray(shift, dtype=np.int64)
+    half = np.left_shift(np.int64(1), np.maximum(shift - 1, 0))
+    return np.where(shift > 0, (value + half) >> shift, value)
+
+
+def rnde(value, shift):
+    # round half to even
+    value = np.asarray(value, dtype=np.int64)
+    shift = np.asarray(shift, dtype=np.int64)
+    one = np.left_shift(np.int64(1), shift)
+    remainder = value & (one - 1)
+    half = one >> 1
+    floor = value >> shift
+    up = (remainder > half) | ((remainder == half) & (shift > 0) & ((floor & 1) == 1))
+    return np.where(shift > 0, floor + up, value)
+
+
+class SaturationCounter:
+    def __init__(self):
+        self.counts = {}
+
+    def saturate(self, value, bits, name):
+        value = np.asarray(value, dtype=np.int64)
+        clipped = np.clip(value, -(1 << (bits - 1)), (1 << (bits - 1)) - 1)
+        self.counts[name] = self.counts.get(name, 0) + int(np.count_nonzero(clipped != value))
+        return clipped
+
+    def sat16(self, value, name):
+        return self.saturate(value, 16, name)
+
+
+def sat16(value):
+    return np.clip(np.asarray(value, dtype=np.int64), -32768, 32767)
+
+
+# window
+
+def window_weights(window):
+    window = np.asarray(window, dtype=np.int64)
+    return rnd(window[..., :, None] * window[..., None, :], 16)
+
+
+def window_samples(pixels, weights):
+    return rnd((np.asarray(pixels, dtype=np.int64) - 2048) * weights, 12)
+
+
+def window_spectrum(window):
+    window = np.asarray(window, dtype=np.int64)
+    index = (np.arange(16)[:, None] * np.arange(16)[None, :]) % 16
+    kernel_re = TWIDDLE[index, 0]
+    kernel_im = TWIDDLE[index, 1]
+    spectrum_re = rnd(guard(window @ kernel_re.T, "window spectrum"), 19)
+    spectrum_im = rnd(guard(window @ kernel_im.T, "window spectrum"), 19)
+    return np.stack([spectrum_re, spectrum_im], axis=-1)
+
+
+# transform engine
+
+def twiddle(value_re, value_im, factor_re, factor_im):
+    return (rnd(value_re * factor_re - value_im * factor_im, 14),
+            rnd(value_re * factor_im + value_im * factor_re, 14))
+
+
+def fft16(in_re, in_im, shift, inverse, counter=None, name="engine"):
+    in_re = np.asarray(in_re, dtype=np.int64)
+    in_im = np.asarray(in_im, dtype=np.int64)
+    check_range(in_re, 17, f"{name} input")
+    check_range(in_im, 17, f"{name} input")
+    data_re = 4 * in_re
+    data_im = 4 * in_im
+    spans = (1, 2, 4, 8) if inverse else (8, 4, 2, 1)
+    for span in spans:
+        tops = np.array([group + j for group in range(0, 16, 2 * span) for j in range(span)])
+        bottoms = tops + span
+        factor = TWIDDLE[(tops % span) * (8 // span)]
+        factor_re = factor[:, 0]
+        factor_im = -factor[:, 1] if inverse else factor[:, 1]
+        p_re = data_re[..., tops]
+        p_im = data_im[..., tops]
+        q_re = data_re[..., bottoms]
+        q_im = data_im[..., bottoms]
+        if inverse:
+            t_re, t_im = twiddle(q_re, q_im, factor_re, factor_im)
+            data_re[..., tops] = p_re + t_re
+            data_im[..., tops] = p_im + t_im
+            data_re[..., bottoms] = p_re - t_re
+            data_im[..., bottoms] = p_im - t_im
+        else:
+            data_re[..., tops] = p_re + q_re
+            data_im[..., tops] = p_im + q_im
+            check_range(p_re - q_re, 24, f"{name} difference span {span}")
+            check_range(p_im - q_im, 24, f"{name} difference span {span}")
+            d_re, d_im = twiddle(p_re - q_re, p_im - q_im, factor_re, factor_im)
+            data_re[..., bottoms] = d_re
+            data_im[..., bottoms] = d_im
+        check_range(data_re, 24, f"{name} stage span {span}")
+        check_range(data_im, 24, f"{name} stage span {span}")
+    shift = np.asarray(shift, dtype=np.int64)[..., None]
+    out_re = rnd(data_re, shift)
+    out_im = rnd(data_im, shift)
+    if counter is None:
+        return sat16(out_re), sat16(out_im)
+    return counter.sat16(out_re, name), counter.sat16(out_im, name)
+
+
+def column_exponents(row_re, row_im):
+    # row_* is (..., row, position); frame j gathers position j of every row
+    magnitude = np.abs(row_re) + np.abs(row_im)
+    l1 = magnitude.sum(axis=-2)
+    check_range(l1, 21, "column L1", signed=False)
+    exponent = np.full(l1.shape, 5, dtype=np.int64)
+    for e in range(5, -1, -1):
+        exponent = np.where(l1 < (1 << (15 + e)), e, exponent)
+    return exponent, l1
+
+
+# filter
+
+def offset_spectrum(spectrum):
+    w_r = spectrum[..., BIN_KR, :]
+    w_c = spectrum[..., BIN_KC, :]
+    ow_re = rnd(w_r[..., 0] * w_c[..., 0] - w_r[..., 1] * w_c[..., 1], 10)
+    ow_im = rnd(w_r[..., 0] * w_c[..., 1] + w_r[..., 1] * w_c[..., 0], 10)
+    return ow_re, ow_im
+
+
+def leading_one(value):
+    value = np.asarray(value, dtype=np.int64)
+    position = np.frexp(value.astype(np.float64))[1].astype(np.int64) - 1
+    # frexp is exact below 2^53; confirm anyway
+    if np.any((value >> position) != 1):
+        raise ArithmeticRangeError("leading one position")
+    return position
+
+
+def filter_bins(x_re, x_im, exponent, spectrum, otf, gamma_code, bypass, counter, trace=None,
+                output_bits=FILTER_OUTPUT_BITS):
+    # all arrays per tile and bin in bin order: x (N, 256), exponent (N, 256), otf (N, 256, 2)
+    gamma_code = np.asarray(gamma_code, dtype=np.int64)[:, None]
+    ow_re, ow_im = offset_spectrum(spectrum)
+
+    a_re = x_re * (np.int64(1) << exponent) + ow_re
+    a_im = x_im * (np.int64(1) << exponent) + ow_im
+    check_range(a_re, 22, "A")
+    check_range(a_im, 22, "A")
+
+    h_re = otf[..., 0].astype(np.int64)
+    h_im = otf[..., 1].astype(np.int64)
+    laplacian = LAPLACIAN[BIN_KR] + LAPLACIAN[BIN_KC]
+    denominator = h_re * h_re + h_im * h_im + guard((gamma_code * laplacian * laplacian) >> 12, "D")
+    denominator = np.maximum(denominator, 1 << 14)
+    position = leading_one(denominator)
+    check_range(position, 6, "p", signed=False)
+    mantissa = (denominator << 15) >> position
+    seed = SEED[(mantissa >> 9) & 63]
+    newton = np.minimum(65535, rnd(guard(seed * ((np.int64(1) << 32) - mantissa * seed), "Newton"), 31))
+    gain_re = rnd(h_re * newton, 14)
+    gain_im = rnd(-h_im * newton, 14)
+    check_range(gain_re, 18, "Gm")
+    check_range(gain_im, 18, "Gm")
+
+    product_shift = position - 12
+    filtered_re = rnd(guard(a_re * gain_re - a_im * gain_im, "Yh"), product_shift)
+    filtered_im = rnd(guard(a_re * gain_im + a_im * gain_re, "Yh"), product_shift)
+    bypass = np.asarray(bypass, dtype=bool)[:, None]
+    filtered_re = np.where(bypass, a_re, filtered_re)
+    filtered_im = np.where(bypass, a_im, filtered_im)
+
+    y_re = counter.saturate(rnde(filtered_re - ow_re, exponent + 1), output_bits, "filter")
+    y_im = counter.saturate(rnde(filtered_im - ow_im, exponent + 1), output_bits, "filter")
+    if trace is not None:
+        trace.update(ow_re=ow_re, ow_im=ow_im, a_re=a_re, a_im=a_im, d=denominator, p=position,
+                     m=mantissa, r0=seed, r1=newton, gm_re=gain_re, gm_im=gain_im,
+                     yh_re=filtered_re, yh_im=filtered_im, y_re=y_re, y_im=y_im)
+    return y_re, y_im
+
+
+# whole tile path
+
+def process_tiles(pixels, windows, otf, gamma_code, bypass, counter=None, trace=None,
+                  filter_output_bits=FILTER_OUTPUT_BITS):
+    """pixels (N, 16, 16), windows (N, 16), otf (N, 256, 2) in bin order, gamma_code (N,), bypass (N,)"""
+    if counter is None:
+        counter = SaturationCounter()
+    pixels = np.asarray(pixels, dtype=np.int64)
+    windows = np.asarray(windows, dtype=np.int64)
+    count = pixels.shape[0]
+
+    samples = window_samples(pixels, window_weights(windows))
+    check_range(samples, 16, "windowed sample")
+
+    row_re, row_im = fft16(samples, np.zeros_like(samples), np.full((count, 16), 5), False,
+                           counter, "forward row")
+
+    exponent, l1 = column_exponents(row_re, row_im)
+    column_in_re = np.swapaxes(row_re, 1, 2)
+    column_in_im = np.swapaxes(row_im, 1, 2)
+    x_re, x_im = fft16(column_in_re, column_in_im, 2 + exponent, False, counter, "forward column")
+
+    spectrum = window_spectrum(windows)
+    check_range(spectrum, 16, "window spectrum W")
+    bin_exponent = exponent[:, BIN_FRAME]
+    y_re, y_im = filter_bins(x_re.reshape(count, 256), x_im.reshape(count, 256), bin_exponent,
+                             spectrum, otf, gamma_code, bypass, counter, trace, filter_output_bits)
+
+    inverse_shift = np.where(FULL_STEP_FRAME[None, :], 6 - exponent, 5 - exponent)
+    z_re, z_im = fft16(y_re.reshape(count, 16, 16), y_im.reshape(count, 16, 16), inverse_shift, True,
+                       counter, "inverse column")
+
+    align = np.where(FULL_STEP_FRAME, 2, 1)
+    row_in_re = np.swapaxes(z_re, 1, 2) * align
+    row_in_im = np.swapaxes(z_im, 1, 2) * align
+    out_re, out_im = fft16(row_in_re, row_in_im, np.full((count, 16), 4), True, counter, "inverse row")
+
+    if trace is not None:
+        trace.update(samples=samples, row_re=row_re, row_im=row_im, l1=l1, exponent=exponent,
+                     x_re=x_re, x_im=x_im, spectrum=spectrum, z_re=z_re, z_im=z_im,
+                     row_in_re=row_in_re, row_in_im=row_in_im, out_re=out_re, out_im=out_im)
+    return out_re
+
+
+# overlap-add and output
+
+def output_pixels(sums):
+    return np.clip((np.asarray(sums, dtype=np.int64) + 2048 * 8 + 4) >> 3, 0, 4095)
+
+
+class OverlapAdd:
+    COLUMNS = 512
+
+    def __init__(self, counter=None):
+        # contents after reset are unknown: track which words were written since
+        self.line = np.zeros((8, self.COLUMNS), dtype=np.int64)
+        self.line_known = np.zeros((8, self.COLUMNS), dtype=bool)
+        self.quarter = np.zeros((8, 8), dtype=np.int64)
+        self.quarter_known = np.zeros((8, 8), dtype=bool)
+        self.counter = counter if counter is not None else SaturationCounter()
+
+    def add(self, share, tx, first_band):
+        """share (16, 16) at step 1/8; returns the finished block of sums (8, 8) or None"""
+        share = np.asarray(share, dtype=np.int64)
+        left = 8 * tx - 8
+        columns = left + np.arange(8)
+        inside = (columns >= 0) & (columns < self.COLUMNS)
+        right_columns = columns + 8
+        right_inside = (right_columns >= 0) & (right_columns < self.COLUMNS)
+
+        # rows 0 to 7
+        block = None
+        if tx >= 1 and not first_band:
+            if not self.line_known[:, columns].all():
+                raise ArithmeticRangeError(f"block of tile column {tx} reads line store words not written since reset")
+            block = self.counter.sat16(self.line[:, columns] + share[0:8, 0:8], "overlap-add")
+        if tx == 0:
+            previous, previous_known = np.zeros((8, 8), dtype=np.int64), np.ones((8, 8), dtype=bool)
+        else:
+            previous, previous_known = self.quarter, self.quarter_known
+        self.line[:, columns[inside]] = previous[:, inside]
+        self.line_known[:, columns[inside]] = previous_known[:, inside]
+        target = right_columns[right_inside]
+        self.line[:, target] = self.counter.sat16(self.line[:, target] + share[0:8, 8:16][:, right_inside],
+                                                  "overlap-add")
+
+        # rows 8 to 15
+        target = columns[inside]
+        self.line[:, target] = self.counter.sat16(self.line[:, target] + share[8:16, 0:8][:, inside],
+                                                  "overlap-add")
+        self.quarter = share[8:16, 8:16].copy()
+        self.quarter_known = np.ones((8, 8), dtype=bool)
+        return block
+
+
+# legal ranges
+
+def exact_laplacian_squared():
+    a = 2 - 2 * np.cos(2 * np.pi * np.arange(16) / 16)
+    return (a[:, None] + a[None, :]) ** 2
+
+
+def filter_gain(otf, gamma_code):
+    """largest gain |H| / (|H|^2 + gamma |P|^2) over the bins of one OTF (bin order) for one g"""
+    h = (otf[:, 0] + 1j * otf[:, 1]) / OTF_ONE
+    p2 = exact_laplacian_squared()[BIN_KR, BIN_KC]
+    magnitude = np.abs(h)
+    denominator = magnitude ** 2 + gamma_code / 65536 * p2
+    with np.errstate(divide="ignore", invalid="ignore"):
+        gain = np.where(magnitude > 0, magnitude / denominator, 0.0)
+    return float(gain.max())
+
+
+def check_otf(otf, zone=None):
+    otf = np.asarray(otf, dtype=np.int64)
+    label = "" if zone is None else f"zone {zone}: "
+    power = otf[:, 0] ** 2 + otf[:, 1] ** 2
+    if np.any(power > OTF_ONE * OTF_ONE):
+        bins = np.nonzero(power > OTF_ONE * OTF_ONE)[0]
+        raise IllegalConfiguration(f"{label}|H| above 1 at bins {bins[:8].tolist()}")
+    if otf[0, 0] != OTF_ONE or otf[0, 1] != 0:
+        raise IllegalConfiguration(f"{label}H at bin (0, 0) is {otf[0].tolist()}, not (16384, 0)")
+
+
+def check_filter(otf, gamma_code, zone=None):
+    label = "" if zone is None else f"zone {zone}: "
+    check_otf(otf, zone)
+    if not GAMMA_MIN <= gamma_code <= 65535:
+        raise IllegalConfiguration(f"{label}g = {gamma_code} outside {GAMMA_MIN} .. 65535")
+    gain = filter_gain(otf, gamma_code)
+    if gain > GAIN_LIMIT:
+        raise IllegalConfiguration(f"{label}gain {gain:.4f} above {GAIN_LIMIT} with g = {gamma_code}")
+    return gain
+
+
+def check_configuration(otfs, noise_table):
+    """every zone against every noise entry; otfs maps zone to a (256, 2) array"""
+    largest = 0.0
+    for zone, otf in otfs.items():
+        for gamma_code in noise_table:
+            largest = max(largest, check_filter(otf, int(gamma_code), zone))
+    return largest
+
+
+def check_window(window):
+    window = np.asarray(window, dtype=np.int64)
+    if np.any(window < 0) or np.any(window > 65535):
+        raise IllegalConfiguration("window coefficient outside 16 bits")
+    try:
+        check_range(window_spectrum(window), 16, "window spectrum W")
+    except ArithmeticRangeError as error:
+        raise IllegalConfiguration(str(error)) from error
