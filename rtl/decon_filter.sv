@@ -1,0 +1,624 @@
+module decon_filter #(
+  parameter int LATENCY = 12
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         in_valid,
+  input  logic [15:0]  in_re,
+  input  logic [15:0]  in_im,
+  input  logic         in_real,
+  input  logic [2:0]   in_exponent,
+  input  logic [3:0]   tile_zone,
+  input  logic         tile_bypass,
+  input  logic [15:0]  tile_gamma,
+  input  logic [511:0] window_spectrum,
+  input  logic         otf_write_valid,
+  output logic         otf_write_ready,
+  input  logic [3:0]   otf_write_zone,
+  input  logic [7:0]   otf_write_bin,
+  input  logic [15:0]  otf_write_re,
+  input  logic [15:0]  otf_write_im,
+  output logic         out_valid,
+  output logic [16:0]  out_re,
+  output logic [16:0]  out_im,
+  output logic         out_real,
+  output logic [2:0]   out_exponent
+);
+
+  function automatic logic [3:0] bit_reverse(input logic [3:0] value);
+    return {value[0], value[1], value[2], value[3]};
+  endfunction
+
+  // round(4096 (2 - 2 cos(2 pi k / 16)))
+  function automatic logic [15:0] laplacian(input logic [3:0] k);
+    case (k)
+      4'd0: return 16'd0;
+      4'd1, 4'd15: return 16'd624;
+      4'd2, 4'd14: return 16'd2399;
+      4'd3, 4'd13: return 16'd5057;
+      4'd4, 4'd12: return 16'd8192;
+      4'd5, 4'd11: return 16'd11327;
+      4'd6, 4'd10: return 16'd13985;
+      4'd7, 4'd9: return 16'd15760;
+      default: return 16'd16384;
+    endcase
+  endfunction
+
+  // s^2 of bin t, with s = a[kr] + a[kc], in field t
+  function automatic logic [256*31-1:0] square_table();
+    logic [256*31-1:0] table_value;
+    logic [30:0]       sum;
+    for (int bin = 0; bin < 256; bin++) begin
+      sum = 31'(laplacian(bit_reverse(4'(bin)))) + 31'(laplacian(bit_reverse(4'(bin >> 4))));
+      table_value[31 * bin +: 31] = sum * sum;
+    end
+    return table_value;
+  endfunction
+
+  localparam logic [256*31-1:0] SQUARE = square_table();
+
+  // round(2^16 / (1 + (i + 0.5) / 64)), which is never a tie
+  function automatic logic [15:0] seed(input int index);
+    return 16'((2 ** 24 / (129 + 2 * index) + 1) / 2);
+  endfunction
+
+  // The Newton step for m = 2^15 + 2^9 i + f, with r0 = seed[i], is
+  // rnd(r0 (2^32 - m r0), 31) = (U[i] - f V[i]) >> 31, where
+  // U[i] = r0 2^32 - (2^15 + 2^9 i) r0^2 + 2^30 and V[i] = r0^2.
+  function automatic logic [64*48-1:0] newton_offset();
+    logic [64*48-1:0] table_value;
+    logic [63:0]      first;
+    for (int index = 0; index < 64; index++) begin
+      first = 64'(seed(index));
+      table_value[48 * index +: 48] = 48'((first << 32) - (64'(32768 + 512 * index) * first * first) + (64'd1 << 30));
+    end
+    return table_value;
+  endfunction
+
+  function automatic logic [64*32-1:0] newton_slope();
+    logic [64*32-1:0] table_value;
+    logic [63:0]      first;
+    for (int index = 0; index < 64; index++) begin
+      first = 64'(seed(index));
+      table_value[32 * index +: 32] = 32'(first * first);
+    end
+    return table_value;
+  endfunction
+
+  localparam logic [64*48-1:0] NEWTON_OFFSET = newton_offset();
+  localparam logic [64*32-1:0] NEWTON_SLOPE = newton_slope();
+
+  // tags and carried operands, indexed by stage
+  logic               real_tag [1:LATENCY];
+  logic [2:0]         exponent_tag [1:LATENCY];
+  logic               bypass_tag [1:8];
+  logic [7:0]         bin_tag [1:5];
+  logic signed [15:0] sample_re [1:8];
+  logic signed [15:0] sample_im [1:8];
+  logic signed [15:0] otf_re [2:7];
+  logic signed [15:0] otf_im [2:7];
+  logic [4:0]         product_shift [6:8];
+  logic [4:0]         scale_shift [9:10];
+
+  // bin counter
+  logic [7:0] bin_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      bin_count <= '0;
+    else if (in_valid && in_real)
+      bin_count <= bin_count + 8'd1;
+  end
+
+  // otf memories
+  logic         write_phase;
+  logic         read_request;
+  logic [7:0]   otf_address;
+  logic [2:0]   otf_enable;
+  logic [127:0] otf_read_data [3];
+  logic [127:0] otf_write_data [3];
+  logic [31:0]  write_field;
+
+  // A bin is written by a read of its word and a write of the merged word on the next edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      write_phase <= 1'b0;
+    else
+      write_phase <= otf_write_valid && !write_phase;
+  end
+
+  assign otf_write_ready = write_phase;
+  assign read_request = in_valid && in_real && !tile_bypass;
+  assign otf_address = otf_write_valid ? otf_write_bin : bin_count;
+  assign write_field = {otf_write_im, otf_write_re};
+
+  always_comb begin
+    for (int macro = 0; macro < 3; macro++) begin
+      otf_enable[macro] = (read_request && tile_zone[3:2] == 2'(macro))
+                          || (otf_write_valid && otf_write_zone[3:2] == 2'(macro));
+      for (int field = 0; field < 4; field++) begin
+        if (otf_write_zone[1:0] == 2'(field))
+          otf_write_data[macro][32 * field +: 32] = write_field;
+        else
+          otf_write_data[macro][32 * field +: 32] = otf_read_data[macro][32 * field +: 32];
+      end
+    end
+  end
+
+  decon_sram_256x128 u_otf0 (
+    .clk(clk),
+    .enable(otf_enable[0]),
+    .write(write_phase),
+    .address(otf_address),
+    .write_data(otf_write_data[0]),
+    .read_data(otf_read_data[0])
+  );
+
+  decon_sram_256x128 u_otf1 (
+    .clk(clk),
+    .enable(otf_enable[1]),
+    .write(write_phase),
+    .address(otf_address),
+    .write_data(otf_write_data[1]),
+    .read_data(otf_read_data[1])
+  );
+
+  decon_sram_256x128 u_otf2 (
+    .clk(clk),
+    .enable(otf_enable[2]),
+    .write(write_phase),
+    .address(otf_address),
+    .write_data(otf_write_data[2]),
+    .read_data(otf_read_data[2])
+  );
+
+  // tag pipeline
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int stage = 1; stage <= LATENCY; stage++) begin
+        real_tag[stage] <= 1'b0;
+        exponent_tag[stage] <= '0;
+      end
+    end else if (in_valid) begin
+      real_tag[1] <= in_real;
+      exponent_tag[1] <= in_exponent;
+      for (int stage = 2; stage <= LATENCY; stage++) begin
+        real_tag[stage] <= real_tag[stage - 1];
+        exponent_tag[stage] <= exponent_tag[stage - 1];
+      end
+    end
+  end
+
+  // carried operands
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      bypass_tag[1] <= tile_bypass;
+      bin_tag[1] <= bin_count;
+      sample_re[1] <= in_re;
+      sample_im[1] <= in_im;
+      for (int stage = 2; stage <= 8; stage++) begin
+        bypass_tag[stage] <= bypass_tag[stage - 1];
+        sample_re[stage] <= sample_re[stage - 1];
+        sample_im[stage] <= sample_im[stage - 1];
+      end
+      for (int stage = 2; stage <= 5; stage++)
+        bin_tag[stage] <= bin_tag[stage - 1];
+      for (int stage = 3; stage <= 7; stage++) begin
+        otf_re[stage] <= otf_re[stage - 1];
+        otf_im[stage] <= otf_im[stage - 1];
+      end
+      for (int stage = 7; stage <= 8; stage++)
+        product_shift[stage] <= product_shift[stage - 1];
+      scale_shift[10] <= scale_shift[9];
+    end
+  end
+
+  // stage 1: zone, gamma and s^2
+  logic [3:0]  zone;
+  logic [15:0] gamma;
+  logic [30:0] noise_square;
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      zone <= tile_zone;
+      gamma <= tile_gamma;
+      noise_square <= SQUARE[31 * bin_count +: 31];
+    end
+  end
+
+  // stage 2: otf register beside the macros, g s^2
+  logic [127:0] otf_word;
+  logic [31:0]  otf_field;
+  logic [47:0]  noise_sum;
+  logic [47:0]  noise_carry;
+  logic [47:0]  noise_sum_next;
+  logic [47:0]  noise_carry_next;
+
+  always_comb begin
+    case (zone[3:2])
+      2'd1: otf_word = otf_read_data[1];
+      2'd2: otf_word = otf_read_data[2];
+      default: otf_word = otf_read_data[0];
+    endcase
+    otf_field = otf_word[32 * zone[1:0] +: 32];
+  end
+
+  decon_filter_multiplier #(
+    .A_WIDTH(32),
+    .B_WIDTH(16),
+    .B_SIGNED(1'b0),
+    .WIDTH(48)
+  ) u_noise (
+    .a({1'b0, noise_square}),
+    .b(gamma),
+    .addend(48'd0),
+    .sum(noise_sum_next),
+    .carry(noise_carry_next)
+  );
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      otf_re[2] <= otf_field[15:0];
+      otf_im[2] <= otf_field[31:16];
+      noise_sum <= noise_sum_next;
+      noise_carry <= noise_carry_next;
+    end
+  end
+
+  // stage 3: |H|^2, g s^2 >> 12
+  logic [47:0] noise_total;
+  logic [34:0] noise;
+  logic [34:0] power_sum;
+  logic [34:0] power_carry;
+  logic [34:0] power_sum_next;
+  logic [34:0] power_carry_next;
+
+  assign noise_total = noise_sum + noise_carry;
+
+  decon_filter_multiplier #(
+    .A_WIDTH(16),
+    .B_WIDTH(16),
+    .TERMS(2),
+    .WIDTH(35)
+  ) u_power (
+    .a({otf_im[2], otf_re[2]}),
+    .b({otf_im[2], otf_re[2]}),
+    .addend(35'd0),
+    .sum(power_sum_next),
+    .carry(power_carry_next)
+  );
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      noise <= noise_total[46:12];
+      power_sum <= power_sum_next;
+      power_carry <= power_carry_next;
+    end
+  end
+
+  // stage 4: D = |H|^2 + (g s^2 >> 12), which is below 2^35, so the sum modulo 2^35 is exact
+  logic [34:0] denominator;
+
+  always_ff @(posedge clk) begin
+    if (in_valid)
+      denominator <= noise + power_sum + power_carry;
+  end
+
+  // stage 5: floor and normalization, m = (D << 15) >> p
+  logic [34:0] normalized;
+  logic [4:0]  leading_zeros;
+  logic [14:0] mantissa;
+  logic [4:0]  normal_shift;
+
+  always_comb begin
+    normalized = denominator;
+    if (denominator[34:14] == '0)
+      normalized = 35'd1 << 14;
+    leading_zeros = '0;
+    for (int level = 4; level >= 0; level--) begin
+      if ((normalized >> (35 - (1 << level))) == '0) begin
+        normalized = normalized << (1 << level);
+        leading_zeros[level] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      mantissa <= normalized[33:19];
+      normal_shift <= leading_zeros;
+    end
+  end
+
+  // stage 6: Newton step as U - f V, product shift p - 13, window spectrum bins
+  logic [5:0]  seed_index;
+  logic [8:0]  fraction;
+  logic [47:0] reciprocal_sum;
+  logic [47:0] reciprocal_carry;
+  logic [47:0] reciprocal_sum_next;
+  logic [47:0] reciprocal_carry_next;
+  logic [31:0] window_row;
+  logic [31:0] window_column;
+
+  assign seed_index = mantissa[14:9];
+  assign fraction = mantissa[8:0];
+
+  decon_filter_multiplier #(
+    .A_WIDTH(33),
+    .B_WIDTH(9),
+    .B_SIGNED(1'b0),
+    .NEGATE(1'b1),
+    .WIDTH(48)
+  ) u_newton (
+    .a({1'b0, NEWTON_SLOPE[32 * seed_index +: 32]}),
+    .b(fraction),
+    .addend(NEWTON_OFFSET[48 * seed_index +: 48]),
+    .sum(reciprocal_sum_next),
+    .carry(reciprocal_carry_next)
+  );
+
+  // in bypass the gain becomes 2^9 and p - 13 becomes 8, so that Yh = A
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      reciprocal_sum <= reciprocal_sum_next;
+      reciprocal_carry <= reciprocal_carry_next;
+      product_shift[6] <= bypass_tag[5] ? 5'd8 : 5'd21 - normal_shift;
+      window_row <= window_spectrum[32 * bit_reverse(bin_tag[5][3:0]) +: 32];
+      window_column <= window_spectrum[32 * bit_reverse(bin_tag[5][7:4]) +: 32];
+    end
+  end
+
+  // stage 7: r1, which stays below 65533, so the clamp to 65535 is never reached;
+  // W[kr] W[kc] + 2^9
+  logic [47:0]        reciprocal_total;
+  logic [15:0]        reciprocal;
+  logic signed [15:0] row_re;
+  logic signed [15:0] row_im;
+  logic signed [15:0] column_re;
+  logic signed [15:0] column_im;
+  logic [33:0]        offset_re_sum;
+  logic [33:0]        offset_re_carry;
+  logic [33:0]        offset_im_sum;
+  logic [33:0]        offset_im_carry;
+  logic [33:0]        offset_re_sum_next;
+  logic [33:0]        offset_re_carry_next;
+  logic [33:0]        offset_im_sum_next;
+  logic [33:0]        offset_im_carry_next;
+
+  assign reciprocal_total = reciprocal_sum + reciprocal_carry;
+  assign row_re = window_row[15:0];
+  assign row_im = window_row[31:16];
+  assign column_re = window_column[15:0];
+  assign column_im = window_column[31:16];
+
+  decon_filter_multiplier #(
+    .A_WIDTH(16),
+    .B_WIDTH(16),
+    .TERMS(2),
+    .NEGATE(2'b10),
+    .WIDTH(34)
+  ) u_offset_re (
+    .a({row_im, row_re}),
+    .b({column_im, column_re}),
+    .addend(34'd512),
+    .sum(offset_re_sum_next),
+    .carry(offset_re_carry_next)
+  );
+
+  decon_filter_multiplier #(
+    .A_WIDTH(16),
+    .B_WIDTH(16),
+    .TERMS(2),
+    .WIDTH(34)
+  ) u_offset_im (
+    .a({row_im, row_re}),
+    .b({column_re, column_im}),
+    .addend(34'd512),
+    .sum(offset_im_sum_next),
+    .carry(offset_im_carry_next)
+  );
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      reciprocal <= reciprocal_total[46:31];
+      offset_re_sum <= offset_re_sum_next;
+      offset_re_carry <= offset_re_carry_next;
+      offset_im_sum <= offset_im_sum_next;
+      offset_im_carry <= offset_im_carry_next;
+    end
+  end
+
+  // stage 8: conj(H) r1 + 2^13, OW = rnd(W[kr] W[kc], 10)
+  logic [32:0] gain_re_sum;
+  logic [32:0] gain_re_carry;
+  logic [32:0] gain_im_sum;
+  logic [32:0] gain_im_carry;
+  logic [32:0] gain_re_sum_next;
+  logic [32:0] gain_re_carry_next;
+  logic [32:0] gain_im_sum_next;
+  logic [32:0] gain_im_carry_next;
+  logic [33:0] offset_re_total;
+  logic [33:0] offset_im_total;
+  logic signed [22:0] offset_re;
+  logic signed [22:0] offset_im;
+
+  decon_filter_multiplier #(
+    .A_WIDTH(16),
+    .B_WIDTH(16),
+    .B_SIGNED(1'b0),
+    .WIDTH(33)
+  ) u_gain_re (
+    .a(otf_re[7]),
+    .b(reciprocal),
+    .addend(33'd8192),
+    .sum(gain_re_sum_next),
+    .carry(gain_re_carry_next)
+  );
+
+  decon_filter_multiplier #(
+    .A_WIDTH(16),
+    .B_WIDTH(16),
+    .B_SIGNED(1'b0),
+    .NEGATE(1'b1),
+    .WIDTH(33)
+  ) u_gain_im (
+    .a(otf_im[7]),
+    .b(reciprocal),
+    .addend(33'd8192),
+    .sum(gain_im_sum_next),
+    .carry(gain_im_carry_next)
+  );
+
+  assign offset_re_total = offset_re_sum + offset_re_carry;
+  assign offset_im_total = offset_im_sum + offset_im_carry;
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      gain_re_sum <= gain_re_sum_next;
+      gain_re_carry <= gain_re_carry_next;
+      gain_im_sum <= gain_im_sum_next;
+      gain_im_carry <= gain_im_carry_next;
+      offset_re <= offset_re_total[32:10];
+      offset_im <= offset_im_total[32:10];
+    end
+  end
+
+  // stage 9: Gm = rnd(conj(H) r1, 14), A = (X << e) + OW, and the rounding addend R
+  //
+  // R = (1 + 2^(e + 1) - 2 OW) << (p - 13) makes (A Gm + R) >> (p - 12) equal to
+  // Yh - OW + 2^e, so that one sum serves both roundings.
+  logic [32:0]        gain_re_total;
+  logic [32:0]        gain_im_total;
+  logic signed [17:0] gain_re;
+  logic signed [17:0] gain_im;
+  logic signed [22:0] a_re;
+  logic signed [22:0] a_im;
+  logic signed [23:0] round_re_base;
+  logic signed [23:0] round_im_base;
+  logic signed [44:0] round_re;
+  logic signed [44:0] round_im;
+
+  assign gain_re_total = gain_re_sum + gain_re_carry;
+  assign gain_im_total = gain_im_sum + gain_im_carry;
+  assign round_re_base = 24'sd1 + (24'sd2 <<< exponent_tag[8]) - (24'(offset_re) <<< 1);
+  assign round_im_base = 24'sd1 + (24'sd2 <<< exponent_tag[8]) - (24'(offset_im) <<< 1);
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      gain_re <= bypass_tag[8] ? 18'sd512 : gain_re_total[31:14];
+      gain_im <= bypass_tag[8] ? 18'sd0 : gain_im_total[31:14];
+      a_re <= (23'(sample_re[8]) <<< exponent_tag[8]) + offset_re;
+      a_im <= (23'(sample_im[8]) <<< exponent_tag[8]) + offset_im;
+      round_re <= 45'(round_re_base) <<< product_shift[8];
+      round_im <= 45'(round_im_base) <<< product_shift[8];
+      scale_shift[9] <= product_shift[8] + 5'd1;
+    end
+  end
+
+  // stage 10: A Gm + R
+  logic [44:0] product_re_sum;
+  logic [44:0] product_re_carry;
+  logic [44:0] product_im_sum;
+  logic [44:0] product_im_carry;
+  logic [44:0] product_re_sum_next;
+  logic [44:0] product_re_carry_next;
+  logic [44:0] product_im_sum_next;
+  logic [44:0] product_im_carry_next;
+
+  decon_filter_multiplier #(
+    .A_WIDTH(23),
+    .B_WIDTH(18),
+    .TERMS(2),
+    .NEGATE(2'b10),
+    .WIDTH(45)
+  ) u_product_re (
+    .a({a_im, a_re}),
+    .b({gain_im, gain_re}),
+    .addend(round_re),
+    .sum(product_re_sum_next),
+    .carry(product_re_carry_next)
+  );
+
+  decon_filter_multiplier #(
+    .A_WIDTH(23),
+    .B_WIDTH(18),
+    .TERMS(2),
+    .WIDTH(45)
+  ) u_product_im (
+    .a({a_im, a_re}),
+    .b({gain_re, gain_im}),
+    .addend(round_im),
+    .sum(product_im_sum_next),
+    .carry(product_im_carry_next)
+  );
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      product_re_sum <= product_re_sum_next;
+      product_re_carry <= product_re_carry_next;
+      product_im_sum <= product_im_sum_next;
+      product_im_carry <= product_im_carry_next;
+    end
+  end
+
+  // stage 11: A Gm + R, which lies within 45 signed bits, and the rounding shift and tie mask
+  //
+  // rnd(Yh - OW, e + 1) is (A Gm + R) >> (p - 11 + e). A tie leaves the e + 1 bits below that
+  // shift zero, and round half to even then only clears bit 0 of an odd result, which needs no
+  // carry.
+  logic signed [44:0] rounded_re;
+  logic signed [44:0] rounded_im;
+  logic [4:0]         result_shift;
+  logic [44:0]        tie_mask;
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      rounded_re <= product_re_sum + product_re_carry;
+      rounded_im <= product_im_sum + product_im_carry;
+      result_shift <= scale_shift[10] + 5'(exponent_tag[10]) + 5'd1;
+      tie_mask <= ((45'd2 << exponent_tag[10]) - 45'd1) << scale_shift[10];
+    end
+  end
+
+  // stage 12: Y = sat17(rnde(Yh - OW, e + 1)), zero for flush samples
+  logic signed [44:0] result_re_wide;
+  logic signed [44:0] result_im_wide;
+  logic               tie_re;
+  logic               tie_im;
+  logic signed [16:0] result_re_next;
+  logic signed [16:0] result_im_next;
+  logic signed [16:0] result_re;
+  logic signed [16:0] result_im;
+
+  function automatic logic signed [16:0] saturate(input logic signed [44:0] value);
+    if (value > 45'sd65535)
+      return 17'sh0ffff;
+    if (value < -45'sd65536)
+      return 17'sh10000;
+    return value[16:0];
+  endfunction
+
+  assign result_re_wide = rounded_re >>> result_shift;
+  assign result_im_wide = rounded_im >>> result_shift;
+  assign tie_re = (rounded_re & tie_mask) == '0;
+  assign tie_im = (rounded_im & tie_mask) == '0;
+  assign result_re_next = real_tag[11] ? saturate({result_re_wide[44:1], result_re_wide[0] && !tie_re}) : 17'sd0;
+  assign result_im_next = real_tag[11] ? saturate({result_im_wide[44:1], result_im_wide[0] && !tie_im}) : 17'sd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_re <= '0;
+      result_im <= '0;
+    end else if (in_valid) begin
+      result_re <= result_re_next;
+      result_im <= result_im_next;
+    end
+  end
+
+  assign out_valid = in_valid;
+  assign out_re = result_re;
+  assign out_im = result_im;
+  assign out_real = real_tag[LATENCY];
+  assign out_exponent = exponent_tag[LATENCY];
+
+endmodule

@@ -1,0 +1,317 @@
+module decon_transpose #(
+  parameter bit FORWARD = 1'b1,
+  parameter int DESCRIPTOR_WIDTH = 8,
+  parameter int TAIL = 16
+) (
+  input  logic                             clk,
+  input  logic                             rst_n,
+
+  input  logic                             write_valid,
+  input  logic                             write_real,
+  input  logic [15:0]                      write_re,
+  input  logic [15:0]                      write_im,
+  input  logic [DESCRIPTOR_WIDTH-1:0]      write_descriptor,
+  output logic                             write_bank,
+  output logic [1:0]                       bank_free,
+
+  input  logic                             read_advance,
+  input  logic                             read_slot,
+  input  logic                             read_start,
+  output logic                             read_ready,
+  output logic                             read_bank,
+  output logic                             read_real,
+  output logic [16:0]                      read_re,
+  output logic [16:0]                      read_im,
+  output logic [2:0]                       read_exponent,
+
+  output logic [1:0][DESCRIPTOR_WIDTH-1:0] descriptor
+);
+
+  logic [7:0]  write_count;
+  logic        write_at_last;
+  logic        write_enable;
+  logic        write_last;
+
+  logic [1:0]  full;
+  logic [1:0]  full_next;
+  logic        reading;
+  logic        reading_next;
+  logic [7:0]  read_count;
+  logic [7:0]  read_count_next;
+  logic        read_bank_next;
+  logic        read_issue;
+  logic [7:0]  read_position;
+
+  logic [1:0]        bank_enable;
+  logic [1:0]        bank_write;
+  logic [1:0][7:0]   bank_address;
+  logic [1:0][31:0]  bank_read_data;
+  logic [1:0][31:0]  bank_data;
+
+  logic        issued;
+  logic        issued_bank;
+  logic [2:0]  issued_exponent;
+  logic        issued_double;
+  logic        stage_bank;
+  logic [2:0]  stage_exponent;
+  logic        stage_double;
+  logic [31:0] stage_data;
+
+  logic [1:0][15:0][2:0] exponent;
+
+  // write side
+  assign write_enable = write_valid && write_real;
+  assign write_last = write_enable && write_at_last;
+
+  // the last position is flagged a write ahead, off the writer's advance path
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_count <= '0;
+      write_at_last <= 1'b0;
+      write_bank <= 1'b0;
+    end else if (write_enable) begin
+      write_count <= write_count + 8'd1;
+      write_at_last <= write_count == 8'd254;
+      if (write_last)
+        write_bank <= !write_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      descriptor <= '0;
+    else if (write_last)
+      descriptor[write_bank] <= write_descriptor;
+  end
+
+  // read side
+  assign read_issue = read_advance && read_slot && (reading || read_start);
+  assign read_position = reading ? read_count : 8'd0;
+
+  always_comb begin
+    reading_next = reading;
+    read_count_next = read_count;
+    read_bank_next = read_bank;
+    if (read_issue) begin
+      read_count_next = read_position + 8'd1;
+      reading_next = read_position != 8'd255;
+      if (read_position == 8'd255)
+        read_bank_next = !read_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reading <= 1'b0;
+      read_count <= '0;
+      read_bank <= 1'b0;
+    end else begin
+      reading <= reading_next;
+      read_count <= read_count_next;
+      read_bank <= read_bank_next;
+    end
+  end
+
+  // bank state
+  for (genvar bank = 0; bank < 2; bank++) begin : g_state
+    always_comb begin
+      full_next[bank] = full[bank];
+      if (write_last && write_bank == bank)
+        full_next[bank] = 1'b1;
+      if (read_issue && !reading && read_bank == bank)
+        full_next[bank] = 1'b0;
+    end
+  end
+
+  // A writer may start on a bank that is still being read when no more than
+  // TAIL reads are left, because its first write comes later than that.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full <= '0;
+      bank_free <= 2'b11;
+    end else begin
+      full <= full_next;
+      for (int bank = 0; bank < 2; bank++)
+        bank_free[bank] <= !full_next[bank] && !(reading_next && read_bank_next == 1'(bank) && 9'(read_count_next) < 9'(256 - TAIL));
+    end
+  end
+
+  assign read_ready = full[read_bank];
+
+  // banks
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    assign bank_write[bank] = write_enable && write_bank == bank;
+    assign bank_enable[bank] = bank_write[bank] || (read_issue && read_bank == bank);
+    assign bank_address[bank] = bank_write[bank] ? write_count : {read_position[3:0], read_position[7:4]};
+  end
+
+  decon_sram_256x32 u_bank0 (
+    .clk(clk),
+    .enable(bank_enable[0]),
+    .write(bank_write[0]),
+    .address(bank_address[0]),
+    .write_data({write_im, write_re}),
+    .read_data(bank_read_data[0])
+  );
+
+  decon_sram_256x32 u_bank1 (
+    .clk(clk),
+    .enable(bank_enable[1]),
+    .write(bank_write[1]),
+    .address(bank_address[1]),
+    .write_data({write_im, write_re}),
+    .read_data(bank_read_data[1])
+  );
+
+  // read pipeline
+  // The reader never pauses between a read and the next advance, so the data
+  // register beside each bank takes the macro output before anything else
+  // reaches that bank.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issued <= 1'b0;
+      issued_bank <= 1'b0;
+      issued_exponent <= '0;
+      issued_double <= 1'b0;
+    end else if (read_advance) begin
+      issued <= read_issue;
+      issued_bank <= read_bank;
+      issued_exponent <= exponent[read_bank][read_position[7:4]];
+      issued_double <= read_position[3:0] == 4'd0 || read_position[3:0] == 4'd8 || read_position[3:0] == 4'd15;
+    end
+  end
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_data
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        bank_data[bank] <= '0;
+      else if (read_advance && issued && issued_bank == bank)
+        bank_data[bank] <= bank_read_data[bank];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_real <= 1'b0;
+      stage_bank <= 1'b0;
+      stage_exponent <= '0;
+      stage_double <= 1'b0;
+    end else if (read_advance) begin
+      read_real <= issued;
+      stage_bank <= issued_bank;
+      stage_exponent <= issued_exponent;
+      stage_double <= issued_double;
+    end
+  end
+
+  assign stage_data = read_real ? bank_data[stage_bank] : '0;
+  assign read_exponent = FORWARD ? stage_exponent : 3'd0;
+
+  // frames of kc 0, 1 and 15 are doubled into the inverse row engine
+  always_comb begin
+    if (!FORWARD && stage_double) begin
+      read_re = {stage_data[15:0], 1'b0};
+      read_im = {stage_data[31:16], 1'b0};
+    end else begin
+      read_re = {stage_data[15], stage_data[15:0]};
+      read_im = {stage_data[31], stage_data[31:16]};
+    end
+  end
+
+  // column exponents
+  if (FORWARD) begin : g_exponent
+    logic        magnitude_valid;
+    logic [16:0] magnitude;
+    logic [3:0]  magnitude_position;
+    logic        magnitude_first;
+    logic        magnitude_last;
+    logic        magnitude_bank;
+    logic [15:0] absolute_re;
+    logic [15:0] absolute_im;
+    logic [15:0][20:0] sum;
+    logic [20:0] sum_next;
+    logic        total_valid;
+    logic [20:15] total;
+    logic [3:0]  total_position;
+    logic        total_bank;
+    logic [2:0]  exponent_next;
+
+    assign absolute_re = write_re[15] ? 16'(-write_re) : write_re;
+    assign absolute_im = write_im[15] ? 16'(-write_im) : write_im;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        magnitude_valid <= 1'b0;
+        magnitude <= '0;
+        magnitude_position <= '0;
+        magnitude_first <= 1'b0;
+        magnitude_last <= 1'b0;
+        magnitude_bank <= 1'b0;
+      end else begin
+        magnitude_valid <= write_enable;
+        magnitude <= 17'(absolute_re) + 17'(absolute_im);
+        magnitude_position <= write_count[3:0];
+        magnitude_first <= write_count[7:4] == 4'd0;
+        magnitude_last <= write_count[7:4] == 4'd15;
+        magnitude_bank <= write_bank;
+      end
+    end
+
+    // L1 of each frame, then its exponent from the total on the tile's last row
+    assign sum_next = (magnitude_first ? 21'd0 : sum[magnitude_position]) + 21'(magnitude);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        sum <= '0;
+      else if (magnitude_valid)
+        sum[magnitude_position] <= sum_next;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        total_valid <= 1'b0;
+        total <= '0;
+        total_position <= '0;
+        total_bank <= 1'b0;
+      end else begin
+        total_valid <= magnitude_valid && magnitude_last;
+        total <= sum_next[20:15];
+        total_position <= magnitude_position;
+        total_bank <= magnitude_bank;
+      end
+    end
+
+    always_comb begin
+      if (total[20:15] == '0)
+        exponent_next = 3'd0;
+      else if (total[20:16] == '0)
+        exponent_next = 3'd1;
+      else if (total[20:17] == '0)
+        exponent_next = 3'd2;
+      else if (total[20:18] == '0)
+        exponent_next = 3'd3;
+      else if (total[20:19] == '0)
+        exponent_next = 3'd4;
+      else
+        exponent_next = 3'd5;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        exponent <= '0;
+      else if (total_valid)
+        exponent[total_bank][total_position] <= exponent_next;
+    end
+  end else begin : g_no_exponent
+    assign exponent = '0;
+  end
+
+  // a write never meets a read or a tile still to be read
+  for (genvar bank = 0; bank < 2; bank++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n) !(bank_write[bank] && read_issue && read_bank == bank))
+      else $error("transpose bank read and written in one cycle");
+    assert property (@(posedge clk) disable iff (!rst_n) !(bank_write[bank] && (full[bank] || (reading && read_bank == bank))))
+      else $error("transpose bank written before its tile was read");
+  end
+
+endmodule

@@ -1,0 +1,135 @@
+module decon_window (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         in_real,
+  input  logic [11:0]  in_pixel,
+  input  logic [255:0] coefficients,
+  output logic         out_real,
+  output logic [15:0]  out_sample,
+  output logic [11:0]  tile_mean
+);
+
+  // every edge of clk is one advance
+  logic [7:0]  index;
+  logic        last;
+
+  logic        real_1;
+  logic        last_1;
+  logic [11:0] pixel_1;
+  logic [15:0] weight_row_1;
+  logic [15:0] weight_column_1;
+
+  logic        real_2;
+  logic signed [12:0] centred_2;
+  logic [23:0] weight_low_2;
+  logic [23:0] weight_high_2;
+  logic [31:0] weight_sum;
+
+  logic        real_3;
+  logic signed [12:0] centred_3;
+  logic [15:0] weight_3;
+
+  logic        real_4;
+  logic signed [21:0] sample_low_4;
+  logic signed [21:0] sample_high_4;
+  logic signed [30:0] sample_sum;
+
+  logic [19:0] sum;
+  logic [19:0] sum_next;
+
+  // sample index of real samples
+  assign last = in_real && index == 8'd255;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      index <= '0;
+    else if (in_real)
+      index <= index + 8'd1;
+  end
+
+  // coefficient select
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      real_1 <= 1'b0;
+      last_1 <= 1'b0;
+      pixel_1 <= '0;
+      weight_row_1 <= '0;
+      weight_column_1 <= '0;
+    end else begin
+      real_1 <= in_real;
+      last_1 <= last;
+      pixel_1 <= in_pixel;
+      weight_row_1 <= coefficients[16*index[7:4] +: 16];
+      weight_column_1 <= coefficients[16*index[3:0] +: 16];
+    end
+  end
+
+  // two-dimensional weight, in two halves of the column weight
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      real_2 <= 1'b0;
+      centred_2 <= '0;
+      weight_low_2 <= '0;
+      weight_high_2 <= '0;
+    end else begin
+      real_2 <= real_1;
+      centred_2 <= real_1 ? $signed({1'b0, pixel_1}) - 13'sd2048 : 13'sd0;
+      weight_low_2 <= weight_row_1 * weight_column_1[7:0];
+      weight_high_2 <= weight_row_1 * weight_column_1[15:8];
+    end
+  end
+
+  assign weight_sum = 32'(weight_low_2) + {weight_high_2, 8'd0} + 32'd32768;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      real_3 <= 1'b0;
+      centred_3 <= '0;
+      weight_3 <= '0;
+    end else begin
+      real_3 <= real_2;
+      centred_3 <= centred_2;
+      weight_3 <= weight_sum[31:16];
+    end
+  end
+
+  // windowed sample, in two halves of the weight
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      real_4 <= 1'b0;
+      sample_low_4 <= '0;
+      sample_high_4 <= '0;
+    end else begin
+      real_4 <= real_3;
+      sample_low_4 <= centred_3 * $signed({1'b0, weight_3[7:0]});
+      sample_high_4 <= centred_3 * $signed({1'b0, weight_3[15:8]});
+    end
+  end
+
+  assign sample_sum = 31'(sample_low_4) + (31'(sample_high_4) <<< 8) + 31'sd2048;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_real <= 1'b0;
+      out_sample <= '0;
+    end else begin
+      out_real <= real_4;
+      out_sample <= sample_sum[27:12];
+    end
+  end
+
+  // tile mean
+  assign sum_next = sum + 20'(pixel_1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum <= '0;
+      tile_mean <= '0;
+    end else if (real_1) begin
+      sum <= last_1 ? '0 : sum_next;
+      if (last_1)
+        tile_mean <= sum_next[19:8];
+    end
+  end
+
+endmodule
