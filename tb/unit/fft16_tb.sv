@@ -1,0 +1,130 @@
+`timescale 1ps / 1ps
+
+module fft16_tb;
+
+  parameter int INVERSE = 0;
+
+  localparam int PERIOD = 943;
+  localparam int TAG_WIDTH = 5;
+  localparam int WORD_BITS = 96;
+  localparam int MAXIMUM_CYCLES = 1 << 16;
+  localparam int CHECK_TAG = 1;
+  localparam int CHECK_ALL = 2;
+
+  logic                  clk = 1'b0;
+  logic                  rst_n;
+  logic signed [16:0]    in_re;
+  logic signed [16:0]    in_im;
+  logic [2:0]            in_shift;
+  logic [TAG_WIDTH-1:0]  in_tag;
+  logic signed [15:0]    out_re;
+  logic signed [15:0]    out_im;
+  logic [TAG_WIDTH-1:0]  out_tag;
+
+  logic [WORD_BITS-1:0] vectors [MAXIMUM_CYCLES];
+  string                vector_file;
+  int                   cycles;
+  int                   errors = 0;
+  int                   checked = 0;
+  int                   tag_checked = 0;
+
+  // fields of one cycle, as packed by the reference model
+  logic                 word_rst_n;
+  logic signed [16:0]   word_in_re;
+  logic signed [16:0]   word_in_im;
+  logic [2:0]           word_in_shift;
+  logic [TAG_WIDTH-1:0] word_in_tag;
+  logic [1:0]           word_check;
+  logic signed [15:0]   word_out_re;
+  logic signed [15:0]   word_out_im;
+  logic [TAG_WIDTH-1:0] word_out_tag;
+
+  decon_fft16 #(
+    .INVERSE(INVERSE),
+    .TAG_WIDTH(TAG_WIDTH)
+  ) dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_re(in_re),
+    .in_im(in_im),
+    .in_shift(in_shift),
+    .in_tag(in_tag),
+    .out_re(out_re),
+    .out_im(out_im),
+    .out_tag(out_tag)
+  );
+
+  always #(PERIOD / 2) clk = ~clk;
+
+  task automatic unpack(input logic [WORD_BITS-1:0] word);
+    {word_out_tag, word_out_im, word_out_re, word_check, word_in_tag, word_in_shift, word_in_im, word_in_re,
+     word_rst_n} = word[1 + 17 + 17 + 3 + TAG_WIDTH + 2 + 16 + 16 + TAG_WIDTH - 1:0];
+  endtask
+
+  initial begin
+    if (!$value$plusargs("vectors=%s", vector_file)) begin
+      $display("FAIL: no +vectors= file given");
+      $finish;
+    end
+    // the first word is the number of cycles that follow
+    $readmemh(vector_file, vectors);
+    cycles = int'(vectors[0]);
+    if (cycles == 0 || cycles >= MAXIMUM_CYCLES) begin
+      $display("FAIL: %s holds no vectors", vector_file);
+      $finish;
+    end
+    $display("INVERSE %0d, LATENCY %0d, %0d cycles from %s", INVERSE, dut.LATENCY, cycles, vector_file);
+
+    for (int index = 0; index < cycles; index++) begin
+      unpack(vectors[index + 1]);
+      rst_n = word_rst_n;
+      in_re = word_in_re;
+      in_im = word_in_im;
+      in_shift = word_in_shift;
+      in_tag = word_in_tag;
+`ifdef BAD_SHIFT
+      // blocks are given another shift than the reference used
+      if (index >= 200 && index < 1000)
+        in_shift = word_in_shift ^ 3'd1;
+`endif
+`ifdef BAD_TAG
+      if (index == 700)
+        in_tag = word_in_tag ^ 5'd4;
+`endif
+      @(posedge clk);
+      #1;
+      if (word_check >= CHECK_TAG) begin
+        tag_checked++;
+        if (out_tag !== word_out_tag) begin
+          errors++;
+          if (errors <= 10)
+            $display("ERROR cycle %0d: out_tag %0d, expected %0d", index, out_tag, word_out_tag);
+        end
+      end
+      if (word_check == CHECK_ALL) begin
+        checked++;
+        if (out_re !== word_out_re || out_im !== word_out_im) begin
+          errors++;
+          if (errors <= 10)
+            $display("ERROR cycle %0d: out (%0d, %0d), expected (%0d, %0d)", index, out_re, out_im, word_out_re,
+                     word_out_im);
+        end
+      end
+    end
+
+    $display("%0d samples compared, %0d tags compared, %0d errors", checked, tag_checked, errors);
+    if (errors == 0 && checked > 0)
+      $display("PASS");
+    else
+      $display("FAIL");
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #(longint'(PERIOD) * (MAXIMUM_CYCLES + 100));
+    $display("FAIL: watchdog");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,450 @@
+#!/usr/bin/env python3
+"""Bit-exact reference of decon_filter and vector generator for its unit testbench.
+
+The arithmetic follows the sections "Offset spectrum" and "Filter" of the Datapath
+arithmetic chapter. The RTL computes the Newton step from two tables and merges the two
+final roundings into one shift; both rearrangements, and every width that the RTL gives an
+intermediate, are checked on each bin, so a vector that would break one stops the generator.
+"""
+
+import argparse
+import math
+import os
+import random
+
+# Laplacian spectrum, round(4096 (2 - 2 cos(2 pi k / 16)))
+LAPLACIAN = [0, 624, 2399, 5057, 8192, 11327, 13985, 15760,
+             16384, 15760, 13985, 11327, 8192, 5057, 2399, 624]
+
+# round(2^16 / (1 + (i + 0.5) / 64)) = round(2^23 / (129 + 2 i)), never a tie
+SEED = [(2 ** 24 // (129 + 2 * i) + 1) // 2 for i in range(64)]
+
+# op codes of the stimulus file
+OP_SAMPLE = 1
+OP_IDLE = 2
+OP_OTF_WRITE = 3
+OP_WINDOW = 4
+OP_END = 15
+
+# how often the corner cases occur in the generated vectors
+statistics = {}
+
+
+def clear_statistics():
+    statistics.update({"bins": 0, "bypass": 0, "floor": 0, "zero H": 0, "saturated": 0,
+                       "ties": 0, "p min": 99, "p max": 0})
+
+
+clear_statistics()
+
+
+def rnd(value, shift):
+    if shift == 0:
+        return value
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def rnde(value, shift):
+    if shift == 0:
+        return value
+    quotient = value >> shift
+    twice_rest = 2 * (value - (quotient << shift))
+    if twice_rest > 1 << shift:
+        return quotient + 1
+    if twice_rest < 1 << shift:
+        return quotient
+    return quotient + (quotient & 1)
+
+
+def sat17(value):
+    return max(-65536, min(65535, value))
+
+
+def bitrev(index):
+    return int(f"{index & 15:04b}"[::-1], 2)
+
+
+def signed_fits(value, bits, name):
+    if not -(1 << (bits - 1)) <= value < (1 << (bits - 1)):
+        raise ValueError(f"{name} = {value} does not fit {bits} signed bits")
+
+
+def unsigned_fits(value, bits, name):
+    if not 0 <= value < (1 << bits):
+        raise ValueError(f"{name} = {value} does not fit {bits} unsigned bits")
+
+
+def complex_multiply(a, b):
+    return (a[0] * b[0] - a[1] * b[1], a[0] * b[1] + a[1] * b[0])
+
+
+def filter_bin(x, exponent, w_row, w_column, h, gamma, laplacian, bypass, seeds=SEED):
+    """One bin: x, w_row, w_column, h are (re, im) pairs of 16-bit integers."""
+    product = complex_multiply(w_row, w_column)
+    for i in range(2):
+        signed_fits(product[i] + 512, 34, "W[kr] W[kc] + 2^9")
+    offset = tuple(rnd(part, 10) for part in product)
+    a = tuple((x[i] << exponent) + offset[i] for i in range(2))
+    for i in range(2):
+        signed_fits(offset[i], 23, "OW")
+        signed_fits(a[i], 23, "A")
+
+    statistics["bins"] += 1
+    if bypass:
+        statistics["bypass"] += 1
+        y_high = a
+        # the RTL reaches Yh = A with Gm = 2^9 and p = 21
+        gain = (512, 0)
+        position = 21
+    else:
+        power = h[0] * h[0] + h[1] * h[1]
+        unsigned_fits(gamma * laplacian * laplacian, 47, "g s^2")
+        noise = (gamma * laplacian * laplacian) >> 12
+        statistics["zero H"] += h == (0, 0)
+        statistics["floor"] += power + noise < 1 << 14
+        denominator = max(power + noise, 1 << 14)
+        unsigned_fits(denominator, 35, "D")
+        position = denominator.bit_length() - 1
+        statistics["p min"] = min(statistics["p min"], position)
+        statistics["p max"] = max(statistics["p max"], position)
+        mantissa = ((denominator << 15) >> position) & 0xFFFF
+        seed = seeds[(mantissa >> 9) & 63]
+        reciprocal = min(65535, rnd(seed * ((1 << 32) - mantissa * seed), 31))
+
+        # the RTL's Newton step, (U - f V) >> 31, and its 16-bit result
+        index = (mantissa >> 9) & 63
+        offset_table = (seed << 32) - ((1 << 15) + (index << 9)) * seed * seed + (1 << 30)
+        unsigned_fits(offset_table, 48, "U")
+        if (offset_table - (mantissa & 511) * seed * seed) >> 31 != reciprocal:
+            raise ValueError("the Newton step of the RTL differs from the specification")
+        unsigned_fits(reciprocal, 16, "r1")
+
+        signed_fits(h[0] * reciprocal + 8192, 33, "H.re r1 + 2^13")
+        signed_fits(-h[1] * reciprocal + 8192, 33, "-H.im r1 + 2^13")
+        gain = (rnd(h[0] * reciprocal, 14), rnd(-h[1] * reciprocal, 14))
+        for i in range(2):
+            signed_fits(gain[i], 18, "Gm")
+        product = complex_multiply(a, gain)
+        y_high = tuple(rnd(part, position - 12) for part in product)
+
+    difference = tuple(y_high[i] - offset[i] for i in range(2))
+    unsaturated = tuple(rnde(part, exponent + 1) for part in difference)
+    result = tuple(sat17(part) for part in unsaturated)
+    statistics["saturated"] += result != unsaturated
+    statistics["ties"] += sum(part % (2 << exponent) == 1 << exponent for part in difference)
+
+    # the RTL's rounding: T = (A Gm + R) >> (p - 12) = Yh - OW + 2^e, then a tie clears bit 0
+    product = complex_multiply(a, gain)
+    for i in range(2):
+        rounding = (1 + (2 << exponent) - 2 * offset[i]) << (position - 13)
+        signed_fits(rounding, 45, "R")
+        signed_fits(product[i] + rounding, 45, "A Gm + R")
+        scaled = (product[i] + rounding) >> (position - 12)
+        even = scaled >> (exponent + 1)
+        if scaled % (2 << exponent) == 0:
+            even &= ~1
+        if even != unsaturated[i]:
+            raise ValueError("the rounding of the RTL differs from the specification")
+    return result
+
+
+def to_unsigned(value, bits):
+    return value & ((1 << bits) - 1)
+
+
+def to_signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+class Scenario:
+    """Operations for the testbench and the outputs that the reference expects."""
+
+    def __init__(self, rng):
+        self.rng = rng
+        self.operations = []
+        self.windows = []
+        self.expected = []
+        self.otf = [[(0, 0)] * 256 for _ in range(12)]
+        self.window = None
+
+    def set_window(self, spectrum):
+        self.window = spectrum
+        self.windows.append(spectrum)
+        self.operations.append(OP_WINDOW << 124 | (len(self.windows) - 1))
+
+    def write_otf(self, zone, bin_index, value):
+        self.otf[zone][bin_index] = value
+        self.operations.append(OP_OTF_WRITE << 124
+                               | bin_index << 64
+                               | zone << 40
+                               | to_unsigned(value[1], 16) << 16
+                               | to_unsigned(value[0], 16))
+
+    def sample(self, real, x, exponent, zone, bypass, gamma):
+        self.operations.append(OP_SAMPLE << 124
+                               | gamma << 48
+                               | int(bypass) << 44
+                               | zone << 40
+                               | int(real) << 36
+                               | exponent << 32
+                               | to_unsigned(x[1], 16) << 16
+                               | to_unsigned(x[0], 16))
+
+    def idle(self, count=1):
+        for _ in range(count):
+            self.operations.append(OP_IDLE << 124)
+
+    def flush(self, count):
+        for _ in range(count):
+            x = (self.rng.randrange(-32768, 32768), self.rng.randrange(-32768, 32768))
+            self.sample(False, x, self.rng.randrange(8), self.rng.randrange(16),
+                        self.rng.random() < 0.5, self.rng.randrange(65536))
+
+    def tile(self, zone, bypass, gamma, exponents, samples, gaps=0.0):
+        for t in range(256):
+            kr = bitrev(t % 16)
+            kc = bitrev(t // 16)
+            exponent = exponents[t // 16]
+            x = samples[t]
+            h = self.otf[zone][t] if zone < 12 else (0, 0)
+            laplacian = LAPLACIAN[kr] + LAPLACIAN[kc]
+            y = filter_bin(x, exponent, self.window[kr], self.window[kc], h, gamma,
+                           laplacian, bypass)
+            self.expected.append(exponent << 56
+                                 | to_unsigned(y[1], 17) << 32
+                                 | to_unsigned(y[0], 17))
+            self.sample(True, x, exponent, zone, bypass, gamma)
+            if gaps and self.rng.random() < gaps:
+                self.idle(self.rng.randrange(1, 4))
+
+    def write_files(self, directory):
+        self.operations.append(OP_END << 124)
+        with open(os.path.join(directory, "filter_operations.hex"), "w") as file:
+            for operation in self.operations:
+                file.write(f"{operation:032x}\n")
+        with open(os.path.join(directory, "filter_windows.hex"), "w") as file:
+            for spectrum in self.windows:
+                word = 0
+                for k, (re, im) in enumerate(spectrum):
+                    word |= (to_unsigned(im, 16) << 16 | to_unsigned(re, 16)) << (32 * k)
+                file.write(f"{word:0128x}\n")
+        with open(os.path.join(directory, "filter_expected.hex"), "w") as file:
+            for value in self.expected:
+                file.write(f"{value:016x}\n")
+
+
+def sine_squared_spectrum():
+    """W[k] of the default window, computed as the Window section gives it."""
+    window = [min(65535, round(65536 * math.sin(math.pi * (n + 0.5) / 16) ** 2))
+              for n in range(16)]
+    twiddle = [(round(16384 * math.cos(2 * math.pi * n / 16)),
+                round(-16384 * math.sin(2 * math.pi * n / 16))) for n in range(16)]
+    spectrum = []
+    for k in range(16):
+        re = sum(window[c] * twiddle[(k * c) % 16][0] for c in range(16))
+        im = sum(window[c] * twiddle[(k * c) % 16][1] for c in range(16))
+        spectrum.append((rnd(re, 19), rnd(im, 19)))
+    return spectrum
+
+
+def random_spectrum(rng, style):
+    if style == "extreme":
+        return [(rng.choice([-32768, 32767]), rng.choice([-32768, 32767])) for _ in range(16)]
+    if style == "corner":
+        return [(-32768, -32768)] * 16
+    return [(rng.randrange(-32768, 32768), rng.randrange(-32768, 32768)) for _ in range(16)]
+
+
+def random_otf(rng, style):
+    values = []
+    for t in range(256):
+        if style == "legal":
+            # |H| at most 1, H(0, 0) = 1
+            while True:
+                re = rng.randrange(-16384, 16385)
+                im = rng.randrange(-16384, 16385)
+                if re * re + im * im <= 16384 * 16384:
+                    break
+            if t == 0:
+                re, im = 16384, 0
+        elif style == "sparse":
+            choice = rng.random()
+            if choice < 0.5:
+                re, im = 0, 0
+            elif choice < 0.7:
+                re, im = rng.randrange(-4, 5), rng.randrange(-4, 5)
+            else:
+                re, im = rng.randrange(-512, 513), rng.randrange(-512, 513)
+        elif style == "extreme":
+            re, im = rng.choice([(-16384, -16384), (-32768, -32768), (32767, -32768),
+                                 (-32768, 0), (0, 32767), (16384, 0), (0, 0)])
+        else:
+            re, im = rng.randrange(-32768, 32768), rng.randrange(-32768, 32768)
+        values.append((re, im))
+    return values
+
+
+def random_samples(rng, style):
+    if style == "full":
+        return [(rng.choice([-32768, 32767]), rng.choice([-32768, 32767])) for _ in range(256)]
+    if style == "small":
+        return [(rng.randrange(-64, 65), rng.randrange(-64, 65)) for _ in range(256)]
+    if style == "zero":
+        return [(0, 0)] * 256
+    return [(rng.randrange(-32768, 32768), rng.randrange(-32768, 32768)) for _ in range(256)]
+
+
+def random_gamma(rng):
+    return rng.choice([0, 1, 16, 17, 255, 4096, 65535, rng.randrange(16, 65536),
+                       rng.randrange(16, 65536), rng.randrange(65536)])
+
+
+def reciprocal(mantissa, seeds=SEED):
+    seed = seeds[(mantissa >> 9) & 63]
+    return min(65535, rnd(seed * ((1 << 32) - mantissa * seed), 31))
+
+
+def otf_for_mantissa(mantissa):
+    """H with gamma = 0 gives D = |H|^2 in [m 2^14, (m + 1) 2^14), so p = 29."""
+    low = mantissa << 14
+    high = (mantissa + 1) << 14
+    re = int((low // 2) ** 0.5)
+    while True:
+        im = int((high - 1 - re * re) ** 0.5)
+        while im * im > high - 1 - re * re:
+            im -= 1
+        while (im + 1) * (im + 1) <= high - 1 - re * re:
+            im += 1
+        if re * re + im * im >= low:
+            return (re, -im)
+        re -= 1
+
+
+def reciprocal_sweep(rng):
+    """Bins that show a seed entry one too high or one too low at the output.
+
+    For every seed entry and both errors, up to two mantissas are taken whose r1 changes with
+    the error, and for each a sample is searched whose output changes too. The tile is filled
+    up to 256 bins with mantissas of random entries.
+    """
+    bins = []
+    for index in range(64):
+        for delta in (1, -1):
+            wrong = list(SEED)
+            wrong[index] += delta
+            bucket = range((1 << 15) + (index << 9), (1 << 15) + ((index + 1) << 9))
+            candidates = [m for m in bucket if reciprocal(m) != reciprocal(m, wrong)]
+            found = 0
+            for mantissa in rng.sample(candidates, len(candidates)):
+                h = otf_for_mantissa(mantissa)
+                for _ in range(400):
+                    x = (rng.randrange(-32768, 32768), rng.randrange(-32768, 32768))
+                    arguments = (x, 0, (0, 0), (0, 0), h, 0, 624, False)
+                    if filter_bin(*arguments) != filter_bin(*arguments, seeds=wrong):
+                        bins.append((h, x))
+                        found += 1
+                        break
+                if found == 2:
+                    break
+            # some errors never change r1, for example entry 40 either way
+            if candidates and not found:
+                raise RuntimeError(f"no sensitive bin for seed entry {index} {delta:+d}")
+    while len(bins) < 256:
+        h = otf_for_mantissa(rng.randrange(1 << 15, 1 << 16))
+        bins.append((h, (rng.randrange(-32768, 32768), rng.randrange(-32768, 32768))))
+    rng.shuffle(bins)
+    return bins
+
+
+def build(seed, tiles):
+    rng = random.Random(seed)
+    scenario = Scenario(rng)
+
+    # every seed entry seen at the output, with a zero window so that A = X
+    scenario.set_window([(0, 0)] * 16)
+    scenario.flush(4)
+    sweep_zone = rng.randrange(12)
+    sweep = reciprocal_sweep(rng)
+    clear_statistics()
+    for t, (h, x) in enumerate(sweep):
+        scenario.write_otf(sweep_zone, t, h)
+    scenario.tile(sweep_zone, False, 0, [0] * 16, [x for h, x in sweep])
+    scenario.flush(40)
+
+    # configuration while the filter is empty
+    scenario.set_window(sine_squared_spectrum())
+    zones = rng.sample([zone for zone in range(12) if zone != sweep_zone], 5)
+    styles = ["legal", "sparse", "extreme", "random", "legal"]
+    valid = {sweep_zone}
+    for zone, style in zip(zones, styles):
+        for t, value in enumerate(random_otf(rng, style)):
+            scenario.write_otf(zone, t, value)
+        valid.add(zone)
+    scenario.idle(3)
+
+    # the worst case of every operand in one tile: bin (8, 8) is t = 17
+    extreme_zone = zones[2]
+    scenario.tile(extreme_zone, False, 65535, [5] * 16, random_samples(rng, "full"))
+    scenario.flush(rng.randrange(0, 20))
+
+    # zero and tiny H with gamma 0 meet the floor of D
+    scenario.tile(zones[1], False, 0, [rng.randrange(6) for _ in range(16)],
+                  random_samples(rng, "random"))
+    scenario.flush(rng.randrange(0, 20))
+
+    for index in range(tiles):
+        if index == tiles // 2:
+            # new window and OTFs once the last tile has left the filter
+            scenario.flush(40)
+            scenario.set_window(random_spectrum(rng, rng.choice(["random", "extreme", "corner"])))
+            zone = rng.choice(sorted(valid))
+            for t in rng.sample(range(256), 64):
+                scenario.write_otf(zone, t, random_otf(rng, "random")[t])
+            zone = rng.choice([z for z in range(12) if z not in valid])
+            for t, value in enumerate(random_otf(rng, "legal")):
+                scenario.write_otf(zone, t, value)
+            valid.add(zone)
+            for t in range(256):
+                value = (0, 0) if t % 3 else (rng.randrange(-32768, 32768), 0)
+                scenario.write_otf(zones[1], t, value)
+            scenario.idle(2)
+
+        kind = rng.random()
+        if kind < 0.15:
+            zone = rng.randrange(12, 16)
+            bypass = True
+        elif kind < 0.25:
+            zone = rng.choice([z for z in range(12) if z not in valid] or [0])
+            bypass = True
+        elif kind < 0.3:
+            zone = rng.choice(sorted(valid))
+            bypass = True
+        else:
+            zone = rng.choice(sorted(valid))
+            bypass = False
+        gamma = random_gamma(rng)
+        exponents = [rng.randrange(6) for _ in range(16)]
+        samples = random_samples(rng, rng.choice(["random", "random", "full", "small", "zero"]))
+        scenario.tile(zone, bypass, gamma, exponents, samples, gaps=0.02 if index % 4 == 3 else 0.0)
+        scenario.flush(rng.choice([0, 0, 1, 5, 16, 30]))
+
+    scenario.flush(40)
+    return scenario
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--tiles", type=int, default=24)
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+    scenario = build(arguments.seed, arguments.tiles)
+    scenario.write_files(arguments.out)
+    print(f"{len(scenario.operations)} operations, {len(scenario.expected)} expected bins")
+    print(", ".join(f"{key} {value}" for key, value in statistics.items()))
+
+
+if __name__ == "__main__":
+    main()

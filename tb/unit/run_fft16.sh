@@ -1,0 +1,198 @@
+#!/bin/sh
+# usage: run_fft16.sh [bad | timing], with ADDER (kogge-stone, sklansky, brent-kung) and
+# PERIOD (ps) for timing
+set -eu
+cd "$(dirname "$0")/../.."
+
+build=build/unit_fft
+python=${PYTHON_EXE:-python3}
+sources="rtl/decon_fft16_compress.sv rtl/decon_fft16_butterfly.sv rtl/decon_fft16_rotate.sv rtl/decon_fft16_scale.sv
+         rtl/decon_fft16_multiply.sv rtl/decon_fft16.sv"
+mkdir -p "$build"
+
+compile() {
+  variant=$1
+  inverse=$2
+  shift 2
+  verilator --binary --timing -j 4 --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
+    --top-module fft16_tb -GINVERSE="$inverse" -Mdir "$build/obj_${variant}_$inverse" "$@" $sources tb/unit/fft16_tb.sv \
+    > "$build/build_${variant}_$inverse.log" 2>&1 \
+    || { echo "build of $variant, inverse $inverse failed, see $build/build_${variant}_$inverse.log"; exit 1; }
+}
+
+# vectors from the model; the model's own checks (link widths, numpy) must pass too
+vectors() {
+  name=$1
+  inverse=$2
+  seed=$3
+  shift 3
+  "$python" tb/unit/fft16_ref.py --inverse "$inverse" --seed "$seed" --vectors "$build/$name.hex" "$@" \
+    > "$build/$name.model.log" 2>&1
+}
+
+simulate() {
+  variant=$1
+  inverse=$2
+  name=$3
+  log="$build/$name.log"
+  "$build/obj_${variant}_$inverse/Vfft16_tb" +vectors="$build/$name.hex" +verilator+seed+"${4:-1}" \
+    +verilator+rand+reset+2 > "$log" 2>&1 || true
+  verdict=$(grep -E '^(PASS|FAIL)' "$log" | tail -n 1)
+  echo "$name: ${verdict:-no verdict}"
+  [ "$verdict" = PASS ] && ! grep -q '^ERROR' "$log"
+}
+
+if [ "${1:-}" = "bad" ]; then
+  status=0
+  expect_failure() {
+    if "$@"; then
+      echo "  passed, so the check missed it"
+      status=1
+    else
+      echo "  failed as it should"
+    fi
+  }
+  for inverse in 0 1; do
+    compile good "$inverse"
+    compile BAD_SHIFT "$inverse" +define+BAD_SHIFT
+    compile BAD_TAG "$inverse" +define+BAD_TAG
+
+    echo "inverse $inverse: reference with Tw[3] one LSB off"
+    vectors "twiddle_$inverse" "$inverse" 1 --twiddle-error 3 1 || { echo "  model failed"; status=1; }
+    expect_failure simulate good "$inverse" "twiddle_$inverse"
+    grep -m 2 ERROR "$build/twiddle_$inverse.log" || true
+
+    echo "inverse $inverse: reference with Tw[3] 2000 LSB off, seen by the numpy check"
+    expect_failure vectors "numpy_$inverse" "$inverse" 1 --twiddle-error 3 2000
+    grep "numpy" "$build/numpy_$inverse.model.log" || true
+
+    vectors "good_${inverse}_1" "$inverse" 1 || { echo "  model failed"; status=1; }
+    echo "inverse $inverse: blocks driven with another shift"
+    expect_failure simulate BAD_SHIFT "$inverse" "good_${inverse}_1"
+    grep -m 2 ERROR "$build/good_${inverse}_1.log" || true
+    echo "inverse $inverse: one tag changed"
+    expect_failure simulate BAD_TAG "$inverse" "good_${inverse}_1"
+    grep -m 2 ERROR "$build/good_${inverse}_1.log" || true
+  done
+  exit $status
+fi
+
+if [ "${1:-}" = "timing" ]; then
+  adder=${ADDER:-kogge-stone}
+  period=${PERIOD:-943}
+  # ABC's delay target: the period less uncertainty, flop and derate budgets and the synthesis margin
+  delay=$((period - 28 - 110 - 50 - 100))
+  case $adder in
+    kogge-stone) adder_map="-extra-map +/choices/kogge-stone.v" ;;
+    sklansky) adder_map="-extra-map +/choices/sklansky.v" ;;
+    brent-kung) adder_map="" ;;
+    *) echo "unknown ADDER $adder"; exit 1 ;;
+  esac
+  libraries=$build/lib
+  mkdir -p "$libraries"
+  for group in SIMPLE INVBUF AO OA; do
+    zcat "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_${group}_LVT_SS_nldm_*.lib.gz > "$libraries/${group}_LVT_SS.lib"
+  done
+  cp "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib "$libraries/SEQ_LVT_SS.lib"
+  liberty="-liberty $libraries/SIMPLE_LVT_SS.lib -liberty $libraries/INVBUF_LVT_SS.lib -liberty $libraries/AO_LVT_SS.lib
+           -liberty $libraries/OA_LVT_SS.lib"
+  status=0
+  for inverse in 0 1; do
+    name=$build/timing_${inverse}_$adder
+    cat > "$name.abc" <<EOF
+&get -n
+&st
+&dch
+&nf
+&put
+buffer -c
+topo
+stime -c
+upsize -c
+dnsize -c
+EOF
+    printf 'set_driving_cell BUFx2_ASAP7_75t_L\nset_load 3.898\n' > "$name.constr"
+    cat > "$name.ys" <<EOF
+read_slang $(echo $sources) --top decon_fft16 -GINVERSE=$inverse -GTAG_WIDTH=2
+hierarchy -check -top decon_fft16
+synth -flatten -top decon_fft16 -noabc $adder_map
+rename -wire t:\$_*DFF*
+dfflibmap -liberty $libraries/SEQ_LVT_SS.lib -dont_use DFFHQx4* -dont_use *ASRH* -dont_use SDF* -dont_use ICG* -dont_use DFFL*
+opt
+abc -script $name.abc -constr $name.constr -D $delay $(echo $liberty) -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7*
+opt_clean -purge
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+tee -o $name.stat stat $(echo $liberty) -liberty $libraries/SEQ_LVT_SS.lib
+write_verilog -noattr $name.v
+EOF
+    TMPDIR=/tmp yosys -q -l "$name.yosys.log" "$name.ys" > /dev/null \
+      || { echo "inverse $inverse: synthesis failed, see $name.yosys.log"; status=1; continue; }
+    cat > "$name.sta" <<EOF
+foreach group {SIMPLE INVBUF AO OA SEQ} {
+  read_liberty $libraries/\${group}_LVT_SS.lib
+}
+read_verilog $name.v
+link_design decon_fft16
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_timing_derate -late 1.05
+set_input_delay 0 -clock clk [delete_from_list [all_inputs] [get_ports clk]]
+report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] -fields {fanout cap slew}
+foreach stage {count* sample* *u_span8.* *u_twiddle8.* *u_span4.* *u_twiddle4.* *u_span2.* *u_twiddle2.* *u_span1.*
+               shift_delay* tag_delay* scaled* out_*} {
+  set ends [get_pins -quiet -of_objects [get_cells -quiet \$stage] -filter "name == D"]
+  if {[llength \$ends] == 0} {
+    puts "stage \$stage: no registers"
+    continue
+  }
+  set path [find_timing_paths -path_delay max -to \$ends]
+  if {\$path eq ""} {
+    puts "stage \$stage: no constrained path"
+    continue
+  }
+  puts [format "stage %-14s %4d registers, worst slack %8.2f ps" \$stage [llength \$ends] [get_property \$path slack]]
+}
+set worst [find_timing_paths -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins]]
+puts [format "worst register to register slack %.2f ps" [get_property \$worst slack]]
+EOF
+    sta -no_init -exit "$name.sta" > "$name.sta.log" 2>&1 \
+      || { echo "inverse $inverse: sta failed, see $name.sta.log"; status=1; continue; }
+    cells=$(awk '/ cells$/ {print $1}' "$name.stat" | tail -n 1)
+    flops=$(awk '/DFFHQNx1_ASAP7_75t_L/ {print $1}' "$name.stat" | tail -n 1)
+    slack=$(sed -n 's/^worst register to register slack \(.*\) ps$/\1/p' "$name.sta.log")
+    if [ -z "$cells" ] || [ -z "$slack" ]; then
+      echo "inverse $inverse: no cell count or slack in the reports"
+      status=1
+      continue
+    fi
+    grep '^stage ' "$name.sta.log"
+    echo "inverse $inverse, $adder carries, period $period ps: $cells cells ($flops flops), worst slack $slack ps"
+    # the synthesis margin of 100 ps must be left before placement
+    if awk -v slack="$slack" 'BEGIN { exit !(slack < 100) }'; then
+      echo "  slack below the 100 ps synthesis margin"
+      status=1
+    fi
+  done
+  exit $status
+fi
+
+status=0
+for inverse in 0 1; do
+  compile good "$inverse"
+  for seed in 1 2 3; do
+    vectors "good_${inverse}_$seed" "$inverse" "$seed" \
+      || { echo "model checks failed, see $build/good_${inverse}_$seed.model.log"; status=1; continue; }
+    simulate good "$inverse" "good_${inverse}_$seed" "$seed" || status=1
+  done
+
+  # four-state: out_tag is compared from the first edge of reset, so it must never be unknown
+  iverilog -g2012 -o "$build/icarus_$inverse.vvp" -s fft16_tb -P fft16_tb.INVERSE="$inverse" $sources \
+    tb/unit/fft16_tb.sv > "$build/icarus_build_$inverse.log" 2>&1 \
+    || { echo "icarus build, inverse $inverse failed, see $build/icarus_build_$inverse.log"; exit 1; }
+  log="$build/icarus_${inverse}_1.log"
+  vvp -n "$build/icarus_$inverse.vvp" +vectors="$build/good_${inverse}_1.hex" > "$log" 2>&1 || true
+  verdict=$(grep -E '^(PASS|FAIL)' "$log" | tail -n 1)
+  echo "icarus_${inverse}_1: ${verdict:-no verdict}"
+  [ "$verdict" = PASS ] && ! grep -q '^ERROR' "$log" || status=1
+done
+exit $status
