@@ -5,8 +5,11 @@ source [file join [file dirname [info script]] decon_common.tcl]
 # scan_en and test_mode stay free here so that one SDC serves the repair for both modes. Holding scan_en
 # high as shift does would stop the clock at every clock gate in OpenSTA, and holding both low as func
 # does would hide the scan enable and reset bypass paths. Both are static within a mode, so they are
-# bounded like asynchronous inputs by one clk_core period.
-set_max_delay -ignore_clock_latency $core_period -from [get_ports {scan_en test_mode}]
+# bounded like asynchronous inputs: scan_en by one clk_core period, since it must settle at the scan
+# enables between the last shift edge and capture; test_mode, which changes only while no clock runs,
+# by one shift period.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports scan_en]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports test_mode]
 # A static control changes only between modes, so it has no hold relation.
 set_false_path -hold -from [get_ports {scan_en test_mode}]
 

@@ -1,0 +1,62 @@
+# design
+set design(top) decon
+set design(engines) [expr {[info exists ::env(ENGINES)] ? $::env(ENGINES) : 2}]
+set design(macros) {fakeram7_256x32 fakeram_256x128 fakeram_256x64 fakeram7_64x28}
+set design(scan_enable) scan_en
+
+# clocks in ps, the libraries' unit
+set clock(clk_core) 943
+set clock(clk_out) 1667
+
+# synthesis
+# Libraries hold LVT and SLVT, and ABC maps to LVT alone, so that SLVT enters
+# only where repair swaps it in on a failing path.
+set synth(vt) {L SL}
+set synth(abc_vt) {L}
+# clock-to-output and setup of SDFHx1_ASAP7_75t_L at SS
+set synth(flop_budget) 110
+# 5% derate on about 830 ps of data and clock
+set synth(derate_budget) 50
+set synth(uncertainty) 28
+
+# floorplan
+set floorplan(utilization) 0.54
+set floorplan(aspect) 1.6
+set floorplan(core_margin) 2.16
+set floorplan(macro_halo) 2.0
+set floorplan(tap_distance) 25
+set floorplan(row_min_width) 2.0
+# a south row may run under the OTFs only with this much room between the rows
+set floorplan(min_row_gap) 10.0
+set floorplan(mouth_depth) 6.0
+
+# routing layers
+set layers(signal) {M2 M7}
+set layers(clock) {M4 M7}
+set layers(pin_horizontal) M4
+set layers(pin_vertical) M5
+set layers(power) {M8 M9}
+
+# setup margin by stage (ps)
+# synthesis sees no wire, so its target leaves room for the placed wire
+set margin(synth) 100
+# global placement only reports, against the placement margin
+set margin(global_place) 45
+# the tree's skew and insertion and the routed wire are still to come
+set margin(place) 45
+# global-route detours and coupling are still to come
+set margin(cts) 25
+# extracted parasitics are still to come
+set margin(grt) 15
+# sign-off judges the routed design itself
+set margin(route) 0
+
+# hold margin by stage (ps)
+# fast-corner hold read 6 ps optimistic with one SPEF for every corner
+set hold_margin(cts) 10
+set hold_margin(grt) 10
+set hold_margin(route) 5
+
+# placement
+set place(density) 0.62
+set place(tns_end_percent) 100

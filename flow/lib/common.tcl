@@ -1,0 +1,70 @@
+source flow/decon/setup.tcl
+source $::env(FLOW_TECH)/platform.tcl
+set out $::env(FLOW_OUT)
+set_thread_count 8
+
+# The kit's SIMPLE libraries carry timing groups on output pins, which STA skips with this warning.
+suppress_message STA 1212
+
+# Liberty by corner; the macros' typical views serve every corner.
+proc read_corners {corners} {
+  global tech
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat $tech(libs,$corner) $tech(macro_libs)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc read_constraints {} {
+  global tech
+  read_sdc $::env(FLOW_SDC)
+  source $tech(rc)
+  set_dont_use $tech(dont_use)
+}
+
+proc load_stage {database corners} {
+  read_corners $corners
+  read_db $database
+  read_constraints
+}
+
+proc save_stage {name} {
+  global out
+  write_db $out/$name.odb.tmp
+  file rename -force $out/$name.odb.tmp $out/$name.odb
+}
+
+# setup at the slow corner, with the SDC's derates and uncertainty
+proc report_stage {name} {
+  global out margin
+  set worst [sta::worst_slack -scene ss -max]
+  set total [sta::total_negative_slack -scene ss -max]
+  set report [open $out/$name.timing.txt w]
+  puts $report [format "ss worst setup slack %.1f ps" $worst]
+  puts $report [format "ss total negative setup slack %.1f ps" $total]
+  puts $report "setup endpoints under zero [sta::endpoint_violation_count max]"
+  puts $report "stage margin $margin($name) ps"
+  close $report
+  report_checks -scenes ss -path_delay max -fields {slew cap input_pins fanout} -digits 1 -format full_clock_expanded
+}
+
+# cells by threshold voltage, from the master name's suffix
+proc report_vt {name} {
+  global out
+  set count [dict create L 0 SL 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {_ASAP7_75t_(SL|L)$} [$master getName] -> vt] && ![string match TAPCELL* [$master getName]]} {
+      dict incr count $vt
+    }
+  }
+  set total [expr {[dict get $count L] + [dict get $count SL]}]
+  set report [open $out/$name.vt.txt w]
+  puts $report "cells $total"
+  puts $report "lvt [dict get $count L]"
+  puts $report "slvt [dict get $count SL]"
+  puts $report [format "slvt share %.1f%%" [expr {$total ? 100.0 * [dict get $count SL] / $total : 0}]]
+  close $report
+}

@@ -1,0 +1,82 @@
+source flow/lib/common.tcl
+
+read_lef $tech(lef)
+foreach lef $tech(macro_lefs) {
+  read_lef $lef
+}
+read_corners {ss}
+read_verilog $::env(FLOW_NETLIST)
+link_design $design(top)
+read_constraints
+
+# outline
+# The core is sized from the synthesized cells and macros at the target
+# utilization, with the taps of that core, and snapped to whole site, M1, M3 and
+# M5 pitches in x (0.432 um) and to pairs of rows in y.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set tap_master [[ord::get_db] findMaster $tech(tap_cell)]
+set tap_area [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / $dbu / $dbu}]
+set x_step 0.432
+set y_step [expr {2 * $tech(row_height)}]
+set core_area [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
+for {set pass 0} {$pass < 3} {incr pass} {
+  set width [expr {sqrt($core_area * $floorplan(aspect))}]
+  set height [expr {$core_area / $width}]
+  set rows [expr {int($height / $tech(row_height))}]
+  set taps [expr {$rows * (2 + int($width / $floorplan(tap_distance)))}]
+  set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $floorplan(utilization)}]
+}
+set width [expr {$x_step * round(sqrt($core_area * $floorplan(aspect)) / $x_step)}]
+set height [expr {$y_step * round($core_area / $width / $y_step)}]
+set edge $floorplan(core_margin)
+set core_lx $edge
+set core_ly $edge
+set core_ux [expr {$edge + $width}]
+set core_uy [expr {$edge + $height}]
+set die_ux [expr {$core_ux + $edge}]
+set die_uy [expr {$core_uy + $edge}]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um" $cell_area $macro_area $width $height]
+initialize_floorplan -site $tech(site) -die_area [list 0 0 $die_ux $die_uy] -core_area [list $core_lx $core_ly $core_ux $core_uy]
+source $tech(tracks)
+set_routing_layers -signal [join $layers(signal) -] -clock [join $layers(clock) -]
+
+# macros and blockages
+source flow/decon/floorplan.tcl
+
+# Pins are placed on their edges here, and again once the cells have a place.
+source flow/decon/pins.tcl
+
+# taps
+# Rows too short for a tap at each end are removed beside the macros.
+tapcell -distance $floorplan(tap_distance) -tapcell_master $tech(tap_cell) -endcap_master $tech(tap_cell) \
+  -halo_width_x $floorplan(macro_halo) -halo_width_y $floorplan(macro_halo) \
+  -row_min_width $floorplan(row_min_width)
+
+# utilization
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set report [open $out/floorplan.txt w]
+puts $report [format "core %.3f x %.3f um" $width $height]
+puts $report [format "die %.3f x %.3f um" $die_ux $die_uy]
+puts $report [format "cell area %.1f um2" $cell_area]
+puts $report [format "macro area %.1f um2" $macro_area]
+puts $report [format "utilization %.2f%%" [expr {100.0 * $used / ($width * $height)}]]
+close $report
+puts [format "utilization %.2f%% (cells, taps and macros over the core)" [expr {100.0 * $used / ($width * $height)}]]
+
+save_stage floorplan
