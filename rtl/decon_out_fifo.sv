@@ -82,14 +82,15 @@ module decon_out_fifo (
     end
   end
 
+  // Only the Gray pointer is a register: a binary copy would share its top bit,
+  // and synthesis would merge the two, leaving that bit's crossing unnamed.
+  assign write_pointer = gray_to_binary(write_pointer_gray);
+
   always_ff @(posedge clk_core) begin
-    if (clear_core) begin
-      write_pointer <= '0;
+    if (clear_core)
       write_pointer_gray <= '0;
-    end else begin
-      write_pointer <= write_pointer_next;
+    else
       write_pointer_gray <= binary_to_gray(write_pointer_next);
-    end
   end
 
   always_ff @(posedge clk_core) begin
@@ -140,14 +141,13 @@ module decon_out_fifo (
   assign load_last = load_word ? read_word[64] : zero_last;
   assign read_pointer_next = read_pointer + 6'(load_word);
 
+  assign read_pointer = gray_to_binary(read_pointer_gray);
+
   always_ff @(posedge clk_out) begin
-    if (clear_out) begin
-      read_pointer <= '0;
+    if (clear_out)
       read_pointer_gray <= '0;
-    end else begin
-      read_pointer <= read_pointer_next;
+    else
       read_pointer_gray <= binary_to_gray(read_pointer_next);
-    end
   end
 
   // output register
