@@ -1,0 +1,60 @@
+Runs
+====
+
+One row per run that decided something; each has its record beside this table. Timing is setup at
+SS with 5% derates and the specification's uncertainty; hold, overflow and DRC follow from the
+clock tree and routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - ENGINES
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um^2)
+   * - R001
+     - a27f3b1
+     - 4 and 2
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 13,722 / 11,686
+   * - R002
+     - a27f3b1
+     - 4
+     - placement
+     - -54.5
+     - -54.5
+     - not run
+     - not run
+     - not run
+     - 14,684
+   * - R003
+     - e8f5cfa
+     - 2
+     - placement
+     - -134.0
+     - -134.0
+     - not run
+     - not run
+     - not run
+     - 12,410
+   * - R004
+     - fe6301b
+     - 2
+     - placement
+     - +44.9
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 12,406
