@@ -32,7 +32,7 @@ First round
      - serious
      - With one engine for both row passes, the filter output of tile n arrived while the shared engine was busy, and each engine had to change direction frame by frame.
      - One forward engine does row n + 1 then column n, one inverse engine column n then row n - 1, each keeping its direction; tile interval 512.
-     - make bench-engines2 (every run with ENGINES = 2); cell counts in runs/
+     - every bench run at ENGINES = 2, the built value (make bench), and again at 4 (make bench-engines4); cell counts in runs/R001
    * - R4
      - serious
      - FIFO of 32 words, write pointer 20, read pointer 12: a reset of one side alone resent words or showed 52 words in a 32-word array.
@@ -52,12 +52,12 @@ First round
      - serious
      - set_max_delay without -datapath_only is not read by OpenSTA; a bound of one clk_out period let two pointer changes be in flight.
      - set_max_delay -ignore_clock_latency of one clk_core period on both pointer buses and the FIFO words, with set_false_path -hold.
-     - signoff timing and crossings, both modes
+     - signoff crossings (passed on the placed netlist, runs/R004); signoff timing in both modes once routed
    * - R8
      - serious
      - The setup budget used an SLVT flop's 80 ps; an LVT scan flop takes about 110 ps, and the derate about 50 ps.
      - 710 ps is left for logic at placement and flops stay LVT.
-     - placed timing at SS (runs/)
+     - placed timing at SS (runs/R004)
    * - R9
      - moderate
      - Holding scan_en at 1 leaves gated registers unclocked in the flow's shift timing, so their hold is never repaired.

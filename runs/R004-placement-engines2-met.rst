@@ -21,3 +21,8 @@ signoff's early run on the globally placed database passed lock, placement (taps
 sdc; exceptions stays open on the two scan_out bounds of the func SDC, which match a path only once
 the chains are stitched (signoff/pending). The floorplan check passed every rule and skipped the
 scan rule, since the chains are not stitched yet. doc/layout.png is this database.
+
+signoff's crossings check on the placed netlist (``--only crossings,structure -D stage=place``)
+passed: the two Gray pointers through two-flop synchronisers, the FIFO words as qualified data, and
+the reset synchronisers. structure failed only on the 17 scan_in inputs that nothing reads and the 17
+scan_out outputs tied low, which the chain stitching connects.

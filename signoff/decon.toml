@@ -2,10 +2,13 @@ include = "signoff/decon.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+stage = "final"
+
 [files]
-synth = "build/flow/synth/decon.v"
-odb = "build/flow/final/decon.odb"
-gds = "build/flow/final/decon.gds"
+synth = "build/flow/e2/synth.v"
+odb = "build/flow/e2/$stage.odb"
+gds = "build/flow/e2/final.gds"
 
 [[mode]]
 name = "func"
@@ -34,12 +37,12 @@ model = ["rtl/macros/fakeram7_64x28.sv"]
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_out_fifo.write_pointer_gray", "u_out_fifo.read_pointer_gray"]
+from = ["u_out_fifo.write_pointer_gray[*]_reg", "u_out_fifo.read_pointer_gray[*]_reg"]
 reason = "Gray-coded FIFO pointers, each taken by a two-flop synchroniser in the other domain"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_out_fifo.memory"]
+from = ["u_out_fifo.memory[*][*]_reg"]
 reason = "FIFO words, read in clk_out only at addresses that the synchronised write pointer shows written"
 
 [[crossing]]
@@ -53,3 +56,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement; scan and test controls are 0 in functional operation"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[12]", "m_axis_tdata[13]", "m_axis_tdata[14]", "m_axis_tdata[15]", "m_axis_tdata[28]", "m_axis_tdata[29]", "m_axis_tdata[30]", "m_axis_tdata[31]", "m_axis_tdata[44]", "m_axis_tdata[45]", "m_axis_tdata[46]", "m_axis_tdata[47]", "m_axis_tdata[60]", "m_axis_tdata[61]", "m_axis_tdata[62]", "m_axis_tdata[63]"]
+reason = "output pixels are 12-bit and the interface fixes bits 15:12 of every lane at zero"
