@@ -1,8 +1,9 @@
 SHELL := /bin/bash
+SLVT_NETLIST ?= build/flow/e2/synth.v
 PYTHON ?= python3
 export TMPDIR ?= /tmp
 
-.PHONY: all ci check-model cases bench bench-engines4 picture signoff clean
+.PHONY: all ci check-model cases bench bench-engines4 picture check-slvt signoff clean
 
 all: ci
 
@@ -33,6 +34,11 @@ picture: $(FLOW_DIR)/place.odb
 
 # continuous integration: model, bench, flow through global placement, early sign-off, floorplan rules
 ci: check-model bench flow-ci early check-floorplan
+
+# SLVT share of a netlist against the specification's 32%, and its bad case
+check-slvt:
+	$(PYTHON) scripts/slvt_share.py tests/cases/slvt_bad/two_cells.v | grep '^FAIL slvt share 50.00%'
+	$(PYTHON) scripts/slvt_share.py $(SLVT_NETLIST)
 
 clean:
 	rm -rf build/*

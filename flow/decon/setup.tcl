@@ -44,6 +44,8 @@ set margin(synth) 100
 set margin(global_place) 45
 # the tree's skew and insertion and the routed wire are still to come
 set margin(place) 45
+# chain wires join the placed netlist, with the tree still to come
+set margin(stitch) 45
 # global-route detours and coupling are still to come
 set margin(cts) 25
 # extracted parasitics are still to come
@@ -60,3 +62,9 @@ set hold_margin(route) 5
 # placement
 set place(density) 0.62
 set place(tns_end_percent) 100
+
+# routing
+# The platform's own adjustment, which leaves a quarter of each layer's tracks to the detailed router.
+set route(layer_adjustment) 0.25
+set route(end_iteration) 64
+set route(fill_cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -9,6 +9,7 @@ suppress_message STA 1212
 # Liberty by corner; the macros' typical views serve every corner.
 proc read_corners {corners} {
   global tech
+  set ::loaded_corners $corners
   define_corners {*}$corners
   foreach corner $corners {
     foreach lib [concat $tech(libs,$corner) $tech(macro_libs)] {
@@ -46,6 +47,23 @@ proc report_stage {name} {
   puts $report [format "ss total negative setup slack %.1f ps" $total]
   puts $report "setup endpoints under zero [sta::endpoint_violation_count max]"
   puts $report "stage margin $margin($name) ps"
+  if {"ff" in $::loaded_corners} {
+    puts $report [format "ff worst hold slack %.1f ps" [sta::worst_slack -scene ff -min]]
+    puts $report "hold endpoints under zero [sta::endpoint_violation_count min]"
+  }
+  set cells 0
+  set area 0.0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  puts $report "cells $cells"
+  puts $report [format "cell area %.1f um2" $area]
   close $report
   report_checks -scenes ss -path_delay max -fields {slew cap input_pins fanout} -digits 1 -format full_clock_expanded
 }
@@ -67,4 +85,16 @@ proc report_vt {name} {
   puts $report "slvt [dict get $count SL]"
   puts $report [format "slvt share %.1f%%" [expr {$total ? 100.0 * [dict get $count SL] / $total : 0}]]
   close $report
+}
+
+# clock latency and skew at each loaded corner
+proc report_clock_tree {name} {
+  global out
+  set report $out/$name.clock.txt
+  file delete $report
+  foreach scene {ss tt ff} {
+    if {$scene in $::loaded_corners} {
+      report_clock_latency -clocks {clk_core clk_out} -scenes $scene -include_internal_latency >> $report
+    }
+  }
 }
