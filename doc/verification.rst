@@ -105,7 +105,12 @@ macro edges and orientation, halos, keep-outs, pin sides, routing layers) and is
 the bad DEF in tests/cases/floorplan_bad. The scan rules of that script are skipped, with a
 message, until the chains are stitched.
 
-Not yet written: the scan shift simulation through every chain, the four-state Icarus
-simulation of control outputs after reset, and the scripts for clock insertion and skew, the SLVT
-share of the final netlist, global route against extraction, and slack lost from the clock tree
-to sign-off. They need the stitched and routed design.
+``scripts/clock_tree_check.tcl`` measures clk_core insertion delay and skew over every sink,
+SRAM clock pins included, at SS, TT and FF, and fails over 350 or 80 ps; it failed the first tree
+of runs/R005, as it should, and passed it with loosened limits. ``make check-slvt`` measures the
+SLVT share of a netlist against 32% and is seen to fail on tests/cases/slvt_bad. Both wait for the
+final netlist.
+
+Not yet written: the scan shift simulation through every chain, the four-state Icarus simulation
+of control outputs after reset, and the scripts for global route against extraction and for slack
+lost from the clock tree to sign-off. They need the routed design.

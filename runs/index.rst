@@ -58,3 +58,13 @@ clock tree and routing, which no run has reached yet.
      - not run
      - not run
      - 12,406
+   * - R005
+     - 9897390
+     - 2
+     - scan stitching, first clock tree (not kept)
+     - +0.1 (stitch)
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 12,416

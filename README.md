@@ -11,8 +11,9 @@ with the OTF of the tile's lens zone, transforms back, overlap-adds the tiles an
 
 *Placed database of run R004 (commit fe6301b), 245.8 x 153.9 um core; drawn by `make picture`.*
 
-**Status: not signed off.** The design is placed and meets setup at placement; scan stitching,
-clock tree, routing, GDS and the whole sign-off run are still to come.
+**Status: not signed off.** The design is placed and meets setup at placement, and its scan
+chains are stitched. The first clock tree misses the insertion and skew limits, so routing, GDS and
+the whole sign-off run are still to come.
 
 ## Targets and measured results
 
@@ -23,8 +24,8 @@ clock tree, routing, GDS and the whole sign-off run are still to come.
 | accuracy `pixels_within_1lsb_pct` | at least 99.9 | 100.0 | bench workload, fe6301b |
 | size | about 50,000 placed cells (estimate) | 94,988 placed cells (ENGINES = 2) | R004, fe6301b |
 | SLVT share | at most 32% of cells | 0.2% at placement | R004, fe6301b |
-| clk_core insertion delay | at most 350 ps | not measured: no clock tree yet | -- |
-| clk_core skew | at most 80 ps | not measured: no clock tree yet | -- |
+| clk_core insertion delay | at most 350 ps | 612 ps at SS on a first tree, not kept (misses) | R005, 9897390 |
+| clk_core skew | at most 80 ps | 281 ps at SS on that tree (misses) | R005, 9897390 |
 | static IR drop | at most 2.5% per rail | not measured: needs the routed design | -- |
 | global route against extraction | within 5% on 2,000 worst endpoints | not measured | -- |
 | slack lost from CTS to sign-off | within the CTS-stage margin | not measured | -- |
@@ -50,11 +51,14 @@ Closed:
 
 Open:
 
-- Scan stitching, clock tree, global and detailed routing, GDS and views, and a whole sign-off run
-  in both modes (signoff/pending lists what is known to miss).
-- Own scripts for the targets that signoff does not measure (clock insertion and skew, SLVT
-  share of the final netlist, global route against extraction, CTS-to-sign-off slack), the scan
-  shift simulation and the four-state reset simulation.
+- Clock tree within 350 ps of insertion and 80 ps of skew (R005), then global and detailed
+  routing, GDS and views, and a whole sign-off run in both modes (signoff/pending lists what is
+  known to miss). Scan chains are stitched by a stage of the flow, not yet in CI's placed database.
+- Gate-level simulation and equivalence have not been run.
+- Own scripts for global route against extraction and CTS-to-sign-off slack, the scan shift
+  simulation and the four-state reset simulation. The clock insertion and skew check and the SLVT
+  share check exist (scripts/clock_tree_check.tcl, `make check-slvt`), each seen to fail on a bad
+  input; they wait for the final netlist.
 - Six surviving mutants that change nothing a check of the specification can see (doc/verification.rst).
 
 ## Running it
@@ -93,4 +97,4 @@ Python module (`$PYTHON_EXE`), Python 3 with NumPy, and the ASAP7 platform in `$
 | doc/ | specification and notes (reStructuredText) |
 | runs/ | table of runs and their records |
 
-The figures above come from commit fe6301b.
+Each figure above names the run and the commit it comes from; the runs are recorded in runs/.
