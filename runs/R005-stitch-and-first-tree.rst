@@ -3,9 +3,10 @@ R005 Scan stitching and a first clock tree
 
 ``flow/lib/stitch.tcl`` and ``flow/lib/cts.tcl`` with ``flow/decon/clock.tcl`` on the placed
 database of R004, 8 threads. The stitch stage was run by hand with the make environment, not
-through make; the tree was built three ways and measured with placement parasitics and the M5
-clock wire setting, and the run was stopped before timing repair, so no database of the tree was
-kept.
+through make; the tree was built three ways, with the M5 clock wire setting while building, and
+measured with placement parasitics. The measurement read the SDC again, and with it the platform's
+clock wire estimate (51 ohm/um, R006 found), so the figures below are at that estimate. The run was
+stopped before timing repair, so no database of the tree was kept.
 
 Stitching. 16 chains on clk_core (15 of 675 flops and one of 667) and one of 69 flops on clk_out,
 ordered by location; every chain inverts once between scan_in and scan_out. The 16 synchroniser

@@ -6,25 +6,31 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# Clock buffers are the SLVT twins of the kit's clock cells, which take about
+# 50 ps off the insertion delay for a few hundred cells of the SLVT share.
+set clock_buffers {}
+foreach cell $tech(clock_cells) {
+  lappend clock_buffers [regsub {_L$} $cell _SL]
+}
+
 proc center {iterm} {
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# clk_core nets: the port net and each clock gate's output behind it
-set core_net [$block findNet clk_core]
-set gated_nets {}
-foreach iterm [$core_net getITerms] {
-  set inst [$iterm getInst]
+# clock gates
+# The synthesised ICGx1 takes about 70 ps into its subtree's root; ICGx4 about 30.
+set gate_cell [$db findMaster ICGx4_ASAP7_75t_L]
+foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gated_nets [[$inst findITerm GCLK] getNet]
+    $inst swapMaster $gate_cell
   }
 }
 
 # SRAM clock pins
 # The tree builder would put the macros on a tree of their own, clocked well
-# before the flops, so their clock pins leave the nets here and join the flops'
-# leaf nets once the tree is built.
+# before the flops, so their clock pins leave the nets here and get buffers of
+# their own at the leaves' depth once the tree is built.
 set sram_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -38,116 +44,15 @@ foreach inst [$block getInsts] {
   lappend sram_pins [list $pin [$net getName]]
   $pin disconnect
 }
-
-# sink centroid
-set sum_x 0.0
-set sum_y 0.0
-set sinks 0
-foreach net [concat [list $core_net] $gated_nets] {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      lassign [center $iterm] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr sinks
-    }
-  }
-}
-foreach entry $sram_pins {
-  lassign [center [lindex $entry 0]] x y
-  set sum_x [expr {$sum_x + $x}]
-  set sum_y [expr {$sum_y + $y}]
-  incr sinks
-}
-set centroid_x [expr {round($sum_x / $sinks)}]
-set centroid_y [expr {round($sum_y / $sinks)}]
-puts [format "clock: %d clk_core sinks, centroid at %.1f %.1f um" $sinks \
-  [expr {double($centroid_x) / $dbu}] [expr {double($centroid_y) / $dbu}]]
-
-# trunk
-# From the pin at the southwest corner the trunk runs north on M7 to the
-# centroid's row and east on M6 to the centroid, with a buffer every
-# trunk_step um and the last one at the centroid. Its nets take twice the
-# width and spacing on M6 and M7.
-set trunk_cell [$db findMaster BUFx16f_ASAP7_75t_L]
-set trunk_step 60.0
-set pin_box [[$block findBTerm clk_core] getBBox]
-set start_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set start_y [$pin_box yMax]
-set core [$block getCoreArea]
-set start_y [expr {max($start_y, [$core yMin])}]
-set length [expr {abs($centroid_y - $start_y) + abs($centroid_x - $start_x)}]
-set stages [expr {max(1, int(ceil($length / ($trunk_step * $dbu))))}]
-set points {}
-for {set stage 1} {$stage <= $stages} {incr stage} {
-  set along [expr {$length * $stage / $stages}]
-  set rise [expr {abs($centroid_y - $start_y)}]
-  if {$along <= $rise} {
-    lappend points [list $start_x [expr {$start_y + $along}]]
-  } else {
-    lappend points [list [expr {$start_x + ($along - $rise)}] $centroid_y]
-  }
-}
-
-set ndr_width {}
-set ndr_spacing {}
-foreach name {M6 M7} {
-  set layer [[$db getTech] findLayer $name]
-  lappend ndr_width $name [expr {2.0 * [$layer getWidth] / $dbu}]
-  lappend ndr_spacing $name [expr {2.0 * [$layer getSpacing] / $dbu}]
-}
-create_ndr -name clock_trunk -width $ndr_width -spacing $ndr_spacing
-
-set sinks_of_root {}
-foreach iterm [$core_net getITerms] {
-  lappend sinks_of_root $iterm
-}
-set driver_net $core_net
-set trunk_nets [list $core_net]
-set index 0
-foreach point $points {
-  set buffer [odb::dbInst_create $block $trunk_cell clock_trunk_$index]
-  set x [expr {[lindex $point 0] - [$trunk_cell getWidth] / 2}]
-  set y [expr {[lindex $point 1] - [$trunk_cell getHeight] / 2}]
-  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$trunk_cell getWidth])}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$trunk_cell getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $driver_net
-  set driver_net [odb::dbNet_create $block clock_trunk_net_$index]
-  [$buffer findITerm Y] connect $driver_net
-  lappend trunk_nets $driver_net
-  incr index
-}
-set tap_net $driver_net
-foreach iterm $sinks_of_root {
-  $iterm disconnect
-  $iterm connect $tap_net
-}
-foreach net [lrange $trunk_nets 0 end-1] {
-  assign_ndr -ndr clock_trunk -net [$net getName]
-}
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[string match clock_trunk_* [$inst getName]]} {
-    $inst setPlacementStatus FIRM
-  }
-}
-puts "clock: trunk of $stages BUFx16f over [format %.1f [expr {double($length) / $dbu}]] um"
 
 # tree
-# The tree is built below the trunk's last buffer and below each clock gate,
-# and for clk_out from its pin.
-set clock_nets [list [$tap_net getName]]
-foreach net $gated_nets {
-  lappend clock_nets [$net getName]
-}
-lappend clock_nets clk_out
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $tech(clock_cells) \
-  -clk_nets $clock_nets -sink_clustering_enable -balance_levels -apply_ndr none
+# The builder starts from the ports and balances the gated branches against the
+# ungated registers itself.
+clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers \
+  -sink_clustering_enable -apply_ndr none -repair_clock_nets
 
-# SRAM clock pins on the register tree
-# Each macro joins the leaf net, below its own root, whose driver is nearest its clock pin.
+# SRAM clock buffers
 proc leaf_nets {net} {
   set leaves {}
   set queue [list $net]
@@ -165,7 +70,7 @@ proc leaf_nets {net} {
         continue
       }
       set master [[[$iterm getInst] getMaster] getName]
-      if {[string match SDF* $master]} {
+      if {[string match SDF* $master] || [string match DFF* $master]} {
         set has_flop 1
       } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
         foreach out [[$iterm getInst] getITerms] {
@@ -182,28 +87,104 @@ proc leaf_nets {net} {
   return $leaves
 }
 
+# Each macro gets a copy of the nearest leaf buffer below its own root, beside
+# its clock pin and fed from that buffer's input net.
+set index 0
 foreach entry $sram_pins {
   lassign $entry pin root_name
-  set root [expr {$root_name eq "clk_core" ? $tap_net : [$block findNet $root_name]}]
   lassign [center $pin] pin_x pin_y
   set best ""
   set best_distance 0
-  foreach net [leaf_nets $root] {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lassign [center $iterm] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-          set best $net
-          set best_distance $distance
-        }
-      }
+  foreach net [leaf_nets [$block findNet $root_name]] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [center $driver] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
     }
   }
   if {$best eq ""} {
     error "no leaf net below $root_name for [[$pin getInst] getName]"
   }
-  $pin connect $best
-  puts [format "clock: %s on %s, %.1f um from its driver" [[$pin getInst] getName] [$best getName] \
-    [expr {double($best_distance) / $dbu}]]
+  set leaf [$best getInst]
+  if {![string match BUF* [[$leaf getMaster] getName]]} {
+    $pin connect [$best getNet]
+    continue
+  }
+  set buffer [odb::dbInst_create $block [$leaf getMaster] clock_sram_$index]
+  set pin_box [$pin getBBox]
+  set macro_box [[$pin getInst] getBBox]
+  if {[$pin_box xMin] < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set x [expr {[$macro_box xMin] - 3 * $dbu}]
+  } else {
+    set x [expr {[$macro_box xMax] + 3 * $dbu}]
+  }
+  $buffer setLocation $x [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  set net [odb::dbNet_create $block clock_sram_net_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  puts [format "clock: %s on clock_sram_%d, %.1f um from the nearest leaf buffer" \
+    [[$pin getInst] getName] $index [expr {double($best_distance) / $dbu}]]
+  incr index
 }
+
+# root repeaters
+# The builder leaves the wire from the corner pin to its first buffers behind
+# the port's weak driver, so a repeater stands at the pin and every 100 um
+# after it.
+set port_net [$block findNet clk_core]
+set root_loads [$port_net getITerms]
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm $root_loads {
+  lassign [center $iterm] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set target_x [expr {round($sum_x / [llength $root_loads])}]
+set target_y [expr {round($sum_y / [llength $root_loads])}]
+set core [$block getCoreArea]
+set pin_box [[$block findBTerm clk_core] getBBox]
+set start_x [expr {max([$pin_box xMin], [$core xMin])}]
+set start_y [expr {max([$pin_box yMin], [$core yMin])}]
+set rise [expr {abs($target_y - $start_y)}]
+set length [expr {$rise + abs($target_x - $start_x)}]
+set repeater_step [expr {100 * $dbu}]
+set repeater_cell [$db findMaster [lindex $clock_buffers end]]
+set driver_net $port_net
+set along 0
+set index 0
+while {$index == 0 || $along < $length - $repeater_step / 2} {
+  if {$along <= $rise} {
+    set x $start_x
+    set y [expr {$start_y + $along}]
+  } else {
+    set x [expr {$start_x + $along - $rise}]
+    set y $target_y
+  }
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$repeater_cell getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$repeater_cell getHeight])}]
+  set buffer [odb::dbInst_create $block $repeater_cell clock_root_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $driver_net
+  set driver_net [odb::dbNet_create $block clock_root_net_$index]
+  $driver_net setSigType CLOCK
+  [$buffer findITerm Y] connect $driver_net
+  set along [expr {$along + $repeater_step}]
+  incr index
+}
+foreach iterm $root_loads {
+  $iterm disconnect
+  $iterm connect $driver_net
+}
+puts [format "clock: %d root repeaters over %.1f um" $index [expr {double($length) / $dbu}]]
+
+detailed_placement

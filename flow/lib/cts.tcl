@@ -6,8 +6,10 @@ estimate_parasitics -placement
 source flow/decon/clock.tcl
 
 # Port budgets count from the mean arrival of the built tree, so the SDC is read again.
+# Reading it sets the platform's clock wire figure again, so M5's follows.
 set ::clock_tree_built 1
 read_constraints
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_clock_tree cts
 

@@ -12,7 +12,7 @@ with the OTF of the tile's lens zone, transforms back, overlap-adds the tiles an
 *Placed database of run R004 (commit fe6301b), 245.8 x 153.9 um core; drawn by `make picture`.*
 
 **Status: not signed off.** The design is placed and meets setup at placement, and its scan
-chains are stitched. The first clock tree misses the insertion and skew limits, so routing, GDS and
+chains are stitched. The best clock tree so far misses the insertion and skew limits, so routing, GDS and
 the whole sign-off run are still to come.
 
 ## Targets and measured results
@@ -24,8 +24,8 @@ the whole sign-off run are still to come.
 | accuracy `pixels_within_1lsb_pct` | at least 99.9 | 100.0 | bench workload, fe6301b |
 | size | about 50,000 placed cells (estimate) | 94,988 placed cells (ENGINES = 2) | R004, fe6301b |
 | SLVT share | at most 32% of cells | 0.2% at placement | R004, fe6301b |
-| clk_core insertion delay | at most 350 ps | 612 ps at SS on a first tree, not kept (misses) | R005, 9897390 |
-| clk_core skew | at most 80 ps | 281 ps at SS on that tree (misses) | R005, 9897390 |
+| clk_core insertion delay | at most 350 ps | 365 ps at SS (M5 clock wire estimate), 307 TT, 280 FF: misses at SS | R006 |
+| clk_core skew | at most 80 ps | 126 ps at SS, 115 TT, 112 FF: misses | R006 |
 | static IR drop | at most 2.5% per rail | not measured: needs the routed design | -- |
 | global route against extraction | within 5% on 2,000 worst endpoints | not measured | -- |
 | slack lost from CTS to sign-off | within the CTS-stage margin | not measured | -- |
@@ -51,7 +51,7 @@ Closed:
 
 Open:
 
-- Clock tree within 350 ps of insertion and 80 ps of skew (R005), then global and detailed
+- Clock tree within 350 ps of insertion and 80 ps of skew (R005, R006), then global and detailed
   routing, GDS and views, and a whole sign-off run in both modes (signoff/pending lists what is
   known to miss). Scan chains are stitched by a stage of the flow, not yet in CI's placed database.
 - Gate-level simulation and equivalence have not been run.
