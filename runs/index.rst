@@ -69,7 +69,7 @@ clock tree and routing, which no run has reached yet.
      - not run
      - 12,416
    * - R006
-     - (this record's commit)
+     - 32b1cab
      - 2
      - clock tree only, three variants (best: 365 ps, 126 ps skew at SS)
      - not run

@@ -24,8 +24,8 @@ the whole sign-off run are still to come.
 | accuracy `pixels_within_1lsb_pct` | at least 99.9 | 100.0 | bench workload, fe6301b |
 | size | about 50,000 placed cells (estimate) | 94,988 placed cells (ENGINES = 2) | R004, fe6301b |
 | SLVT share | at most 32% of cells | 0.2% at placement | R004, fe6301b |
-| clk_core insertion delay | at most 350 ps | 365 ps at SS (M5 clock wire estimate), 307 TT, 280 FF: misses at SS | R006 |
-| clk_core skew | at most 80 ps | 126 ps at SS, 115 TT, 112 FF: misses | R006 |
+| clk_core insertion delay | at most 350 ps | 365 ps at SS (M5 clock wire estimate), 307 TT, 280 FF: misses at SS | R006, 32b1cab |
+| clk_core skew | at most 80 ps | 126 ps at SS, 115 TT, 112 FF: misses | R006, 32b1cab |
 | static IR drop | at most 2.5% per rail | not measured: needs the routed design | -- |
 | global route against extraction | within 5% on 2,000 worst endpoints | not measured | -- |
 | slack lost from CTS to sign-off | within the CTS-stage margin | not measured | -- |
