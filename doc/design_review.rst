@@ -1,11 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan.
-They worked concrete cases through it and reported faults they could show. A second round of cases
-was raised on the plan later. Each row gives the failing case, its severity, the fix now in the
-specification (or the reason for none) and the bench run or flow run that covers it. Bench runs are
-named by their plusargs (``test=NAME``).
+The plan was reviewed before design work, from the requirements and the plan alone, by working
+concrete cases through it; a second round of cases followed. Each row gives the failing case, its
+severity, the fix now in the specification (or the reason for none) and the bench run or flow run
+that covers it. Bench runs are named by their plusargs (``test=NAME``).
 
 First round
 -----------
