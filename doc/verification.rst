@@ -97,6 +97,13 @@ all twelve runs with a monitor on every port, from a zero start and from two ran
 
 The bench was therefore left as it is; these six stay listed here.
 
+Gate-level simulation
+---------------------
+
+signoff's gatesim ran every bench run on the synthesised netlist and on the netlist of the placed
+database of runs/R004 (scan flops swapped in, chains not yet stitched), each from three random
+starts and from all ones: 24 of 24 items passed, in 562 s with six cores.
+
 Own checks outside signoff
 --------------------------
 

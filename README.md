@@ -31,6 +31,7 @@ the whole sign-off run are still to come.
 | slack lost from CTS to sign-off | within the CTS-stage margin | not measured | -- |
 | RTL coverage | 90% lines and branches | 99.9% lines, 99.3% branches | signoff, a0c19b2 |
 | mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | signoff, a0c19b2 |
+| bench on netlists | every run passes from three random starts and all ones | passes on the synthesised and the placed netlist (24 of 24 items) | signoff gatesim on R004, fe6301b |
 
 Both values of ENGINES came out about twice the 50,000-cell estimate at first synthesis (113,974
 cells with 4 engines, 97,128 with 2; runs/R001). ENGINES = 2 is the nearer and is built, so the
@@ -54,7 +55,7 @@ Open:
 - Clock tree within 350 ps of insertion and 80 ps of skew (R005, R006), then global and detailed
   routing, GDS and views, and a whole sign-off run in both modes (signoff/pending lists what is
   known to miss). Scan chains are stitched by a stage of the flow, not yet in CI's placed database.
-- Gate-level simulation and equivalence have not been run.
+- Equivalence of the netlists has not been run to an end.
 - Own scripts for global route against extraction and CTS-to-sign-off slack, the scan shift
   simulation and the four-state reset simulation. The clock insertion and skew check and the SLVT
   share check exist (scripts/clock_tree_check.tcl, `make check-slvt`), each seen to fail on a bad
