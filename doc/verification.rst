@@ -104,6 +104,16 @@ signoff's gatesim ran every bench run on the synthesised netlist and on the netl
 database of runs/R004 (scan flops swapped in, chains not yet stitched), each from three random
 starts and from all ones: 24 of 24 items passed, in 562 s with six cores.
 
+Equivalence
+-----------
+
+On the same netlists, signoff's equiv proved the placed netlist equal to the synthesised one. Its
+rtl check, which compares the placed netlist with the RTL register by register, failed: 12 output
+bits (the constant-zero bits 15:12 of m_axis lanes), 2,560 register next states, among them the
+stage C tile counter g_two.c_tiles, and 317 macro inputs did not match, while 979 registers of the
+RTL and 459 of the netlist had no partner. The cause is not found yet; it stays open in
+signoff/pending.
+
 Own checks outside signoff
 --------------------------
 

@@ -55,7 +55,7 @@ Open:
 - Clock tree within 350 ps of insertion and 80 ps of skew (R005, R006), then global and detailed
   routing, GDS and views, and a whole sign-off run in both modes (signoff/pending lists what is
   known to miss). Scan chains are stitched by a stage of the flow, not yet in CI's placed database.
-- Equivalence of the netlists has not been run to an end.
+- signoff's rtl check fails on the placed netlist against the RTL, while equiv (synthesised against placed) and gate-level simulation pass; the cause is open (doc/verification.rst).
 - Own scripts for global route against extraction and CTS-to-sign-off slack, the scan shift
   simulation and the four-state reset simulation. The clock insertion and skew check and the SLVT
   share check exist (scripts/clock_tree_check.tcl, `make check-slvt`), each seen to fail on a bad
