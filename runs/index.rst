@@ -78,3 +78,13 @@ clock tree and routing, which no run has reached yet.
      - not run
      - not run
      - --
+   * - R007
+     - (this record's commit)
+     - 2
+     - global route; detailed route stopped (DRT-0255, south macro pins off the grid)
+     - +11.4
+     - 0.0
+     - +10.0
+     - 0
+     - not run
+     - 13,031

@@ -9,12 +9,17 @@ if {![grt::have_routes]} {
 
 # detailed route
 set_routing_layers -signal [join $layers(signal) -] -clock [join $layers(clock) -]
-detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer [lindex $layers(signal) 0] \
-  -top_routing_layer [lindex $layers(signal) 1] -droute_end_iter $route(end_iteration) -verbose 1
+detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
 
 # fill
 # Plain fillers only, since decap cells placed after routing can break spacing to the wires. Taps stay.
-filler_placement $route(fill_cells)
+# Each filler also goes in as its SLVT twin, since the placer fills a gap beside an SLVT cell only with
+# a filler of the same implant (DPL-0050).
+set fill_cells $route(fill_cells)
+foreach cell $route(fill_cells) {
+  lappend fill_cells [regsub {_L$} $cell _SL]
+}
+filler_placement $fill_cells
 check_placement
 global_connect
 

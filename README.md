@@ -11,15 +11,17 @@ with the OTF of the tile's lens zone, transforms back, overlap-adds the tiles an
 
 *Placed database of run R004 (commit fe6301b), 245.8 x 153.9 um core; drawn by `make picture`.*
 
-**Status: not signed off.** The design is placed and meets setup at placement, and its scan
-chains are stitched. The best clock tree so far misses the insertion and skew limits, so routing, GDS and
-the whole sign-off run are still to come.
+**Status: not signed off.** The design is placed, its scan chains are stitched, and after the clock
+tree and global route it meets setup at SS and hold at FF at the flow's estimates (R007). The clock
+tree misses its insertion and skew limits, detailed routing stops on the pins of the south macros,
+and GDS and the whole sign-off run are still to come.
 
 ## Targets and measured results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | clk_core setup at SS, placement | WNS within 5% of 943 ps | +44.9 ps, TNS 0 (ideal clocks) | R004, fe6301b |
+| setup at SS and hold at FF after global route | no negative slack | +11.4 ps setup, +10.0 ps hold, overflow 0 (estimates, not sign-off) | R007 |
 | throughput `cycles_per_pixel` | 4.0 (8.0 accepted with 2 engines) | 8.0 with ENGINES = 2 (4.0 with 4) | bench workload, fe6301b |
 | accuracy `pixels_within_1lsb_pct` | at least 99.9 | 100.0 | bench workload, fe6301b |
 | size | about 50,000 placed cells (estimate) | 94,988 placed cells (ENGINES = 2) | R004, fe6301b |
