@@ -79,7 +79,7 @@ clock tree and routing, which no run has reached yet.
      - not run
      - --
    * - R007
-     - (this record's commit)
+     - da25928
      - 2
      - global route; detailed route stopped (DRT-0255, south macro pins off the grid)
      - +11.4

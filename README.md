@@ -21,7 +21,7 @@ and GDS and the whole sign-off run are still to come.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | clk_core setup at SS, placement | WNS within 5% of 943 ps | +44.9 ps, TNS 0 (ideal clocks) | R004, fe6301b |
-| setup at SS and hold at FF after global route | no negative slack | +11.4 ps setup, +10.0 ps hold, overflow 0 (estimates, not sign-off) | R007 |
+| setup at SS and hold at FF after global route | no negative slack | +11.4 ps setup, +10.0 ps hold, overflow 0 (estimates, not sign-off) | R007, da25928 |
 | throughput `cycles_per_pixel` | 4.0 (8.0 accepted with 2 engines) | 8.0 with ENGINES = 2 (4.0 with 4) | bench workload, fe6301b |
 | accuracy `pixels_within_1lsb_pct` | at least 99.9 | 100.0 | bench workload, fe6301b |
 | size | about 50,000 placed cells (estimate) | 94,988 placed cells (ENGINES = 2) | R004, fe6301b |
