@@ -54,9 +54,10 @@ Closed:
 
 Open:
 
-- Clock tree within 350 ps of insertion and 80 ps of skew (R005, R006), then global and detailed
-  routing, GDS and views, and a whole sign-off run in both modes (signoff/pending lists what is
-  known to miss). Scan chains are stitched by a stage of the flow, not yet in CI's placed database.
+- Clock tree within 350 ps of insertion and 80 ps of skew (R005 to R007); detailed routing, which
+  stops on the off-grid pins of the flipped south macros (R007); fill, GDS and views, and a whole
+  sign-off run in both modes (signoff/pending lists what is known to miss). Scan chains are
+  stitched by a stage of the flow, not yet in CI's placed database.
 - signoff's rtl check fails on the placed netlist against the RTL, while equiv (synthesised against placed) and gate-level simulation pass; the cause is open (doc/verification.rst).
 - Own scripts for global route against extraction and CTS-to-sign-off slack, the scan shift
   simulation and the four-state reset simulation. The clock insertion and skew check and the SLVT
