@@ -48,15 +48,16 @@ set layers(power) {M8 M9}
 # synthesis sees no wire, so its target leaves room for the placed wire
 set margin(synth) 100
 # global placement only reports, against the placement margin
-set margin(global_place) 45
+set margin(global_place) 75
 # the tree's skew and insertion and the routed wire are still to come
-set margin(place) 45
+# (71.6 ps lost from here in run R017)
+set margin(place) 75
 # chain wires join the placed netlist, with the tree still to come
-set margin(stitch) 45
-# global-route detours and coupling are still to come
-set margin(cts) 25
-# extracted parasitics are still to come
-set margin(grt) 15
+set margin(stitch) 35
+# global-route detours and coupling are still to come (53.4 ps in R017)
+set margin(cts) 55
+# extracted parasitics are still to come (46.1 ps in R017)
+set margin(grt) 50
 # sign-off judges the routed design itself
 set margin(route) 0
 
@@ -69,6 +70,10 @@ set hold_margin(route) 5
 # placement
 set place(density) 0.62
 set place(tns_end_percent) 100
+# From 24 loads on, the placement estimate of a net's wire delay fell short of
+# extraction by 10 ps on average and by up to 60 ps (run R020), so larger nets
+# are split into buffered groups.
+set place(max_fanout) 20
 
 # clock tree
 # four halvings leave 16 leaf points, each within 31 um across and 20 um up or down of its registers
@@ -89,4 +94,7 @@ set clock_tree(tap_cell) BUFx5_ASAP7_75t_L
 # The platform's own adjustment, which leaves a quarter of each layer's tracks to the detailed router.
 set route(layer_adjustment) 0.25
 set route(end_iteration) 64
+# Past 90 um a wire's own delay on M2 and M3 exceeds a buffer's 20 ps, and the
+# estimates lose track of the routed delay, so longer wires get repeaters.
+set route(max_wire_length) 90
 set route(fill_cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

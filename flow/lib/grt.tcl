@@ -13,9 +13,10 @@ global_route -congestion_report_file $out/grt_congestion.rpt -congestion_iterati
 
 # repair against the routed wire
 # Extraction read up to 11 ps over the 320 ps slew limit where the global-route
-# estimate met it, so design rules are repaired with a margin.
+# estimate met it, so design rules are repaired with a margin, and long wires get
+# repeaters.
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $route(max_wire_length)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/grt_congestion_design.rpt

@@ -4,7 +4,10 @@ load_stage $::env(FLOW_IN) {ss ff}
 estimate_parasitics -placement
 
 # design rules
-repair_design
+# The fanout limit is the flow's own and not in the SDC, so sign-off keeps the
+# Liberty limits.
+set_max_fanout $place(max_fanout) [current_design]
+repair_design -max_wire_length $route(max_wire_length)
 detailed_placement
 check_placement
 
