@@ -105,7 +105,10 @@ other designs. It gives per-layer resistance and capacitance for M1 to M7, one f
 signal and clock wire, and via resistance for V1 to V8. The kit's M1 capacitance is a placeholder of
 1e-10 fF/um, which it sets because its own fit came out negative. The kit leaves M8 and M9 at zero
 resistance, so the set-up gives each the first resistance of the extraction rules (8.4 and
-8.9 ohm/um). Each timing stage sources rc.tcl together with the SDC. The clock tree stage then
+8.9 ohm/um). The fit to this block's extraction, flow/decon/layer_rc.tcl, follows these lines and
+replaces every figure that it holds, and the set-up stops when that file does not name its
+generator, holds no figure or has a line that it cannot read. Each timing stage sources rc.tcl
+together with the SDC. The clock tree stage then
 estimates clock wire with M5's figures (``set_wire_rc -clock -layer M5``), because the kit's clock
 figure of 51 ohm/um is far above M5's 19 ohm/um, where the tree runs.
 
@@ -122,10 +125,10 @@ figure. The committed fit, flow/decon/layer_rc.tcl, comes from the final databas
 which its first line names. ``make layer-rc LAYER_RC_RUN=...`` writes it again.
 
 ``make check-layer-rc`` fits the current run's final database again and fails when any figure moves
-by more than 5% from the committed file, which is then regenerated from that run. The set-up does not
-read the fit yet, so rc.tcl carries the kit's figures. With the fit the whole flow ended 32 ps short
-of setup at extraction (run R016), for the reason that Timing correlation gives under Per-layer RC
-and Open.
+by more than 5% from the committed file, which is then regenerated from that run. The set-up reads
+the fit from run R024 on. With the fit alone the whole flow ended 32 ps short of setup at extraction
+(run R016), because the placement estimate still read long nets with many loads far too fast, so
+the flow reads it together with the fanout and wire length limits of placement (Stages).
 
 Making a run
 ------------
@@ -177,6 +180,14 @@ flow-eco               eco.tcl                route.odb, route.spef       eco_ed
                                                                           .sdc, .spef
 flow-final             stream.py              final.def, LEFs             final.gds
 =====================  =====================  ==========================  =============================
+
+Placement repairs design rules with a fanout limit of 20 loads (``place(max_fanout)``) and a wire
+length limit of 90 um (``route(max_wire_length)``), both the flow's own and absent from the SDC, and
+global route repeats wires over 90 um again. A larger net's routed wire delay was up to 60 ps above
+the placement estimate (run R020), which the later stages then had to recover. The fanout repair
+builds chains of buffers, each driving up to 20 loads, rather than balanced trees, which lengthens
+high-fanout nets such as scan_en and the resets. The tool's gain-based buffering (``repair_design
+-buffer_gain``) is deprecated in this release and stopped with EST-0104, so it is not used.
 
 The scan swap comes before placement because scan_replace fails on ASAP7, and the chains are
 stitched by location once the cells are placed. Extraction drops the detailed router's patches, so

@@ -256,15 +256,17 @@ Budgets
    * - 5% derate on data and the uncommon clock path
      - about 50
    * - placement-stage margin
-     - 45
+     - 75
    * - left for logic and wire
-     - about 710
+     - about 680
 
 
 A macro read gives data 218 ps after the clock in the typical-only view, 240 ps with its 10% derate,
 so the zone select and the register beside the macro fit in what remains. The one-sample feedback
-stage of each engine, every multiplier stage and the reciprocal and Newton stages fit in 710 ps at
-placement. Flops stay LVT, so the SLVT share is left for logic.
+stage of each engine, every multiplier stage and the reciprocal and Newton stages were planned to fit
+in 710 ps at placement, with a 45 ps margin. The margin is now the 75 ps that run R017 measured
+(Stage margins in the flow's manual), and placement ends some 20 ps short of it at the filter's
+multipliers, which the clock tree and global route stages then repair to their own margins. Flops stay LVT, so the SLVT share is left for logic.
 
 .. list-table::
    :header-rows: 1

@@ -238,3 +238,23 @@ router's markers and then the kit's deck in sign-off.
      - 0
      - 0 (router)
      - 13,180
+   * - R023
+     - bfbacd1
+     - 2
+     - release 1.1: make signoff from a clean checkout, GDS and the whole sign-off run: SIGNOFF PASS, 28 checks; the timing correlation stays open
+     - +23.0 (sign-off)
+     - 0.0
+     - +2.9 (sign-off, FF)
+     - 0
+     - 0
+     - 13,181
+   * - R024
+     - bfbacd1 with the changes of ce90665
+     - 2
+     - fitted RC, fanout limit of 20 and 90 um repeaters at placement, R017's margins, to GDS; sign-off clocks, slack and electrical only: all pass
+     - +20.0 (final, extracted)
+     - 0.0
+     - +1.5 (final, FF)
+     - 0
+     - 0 (router)
+     - 13,309
