@@ -31,9 +31,10 @@ Per-layer RC
 ------------
 
 The fit to this block's extraction is ``flow/decon/layer_rc.tcl``, which
-``scripts/fit_layer_rc.tcl`` writes from a routed database. The technology set-up does not read it
-yet and still takes the kit's ``set_layer_rc`` and ``set_wire_rc`` figures, because with the fit the
-whole flow ended 32 ps short at extraction (run R016, below). The fit extracts the database with the
+``scripts/fit_layer_rc.tcl`` writes from a routed database. The technology set-up reads it from
+commit ce90665 on, together with the fanout and wire length limits of placement (run R024, below).
+Release 1.1 (run R023) still took the kit's ``set_layer_rc`` and ``set_wire_rc`` figures, because
+with the fit alone the whole flow ended 32 ps short at extraction (run R016). The fit extracts the database with the
 kit's rules, one resistor for each wire shape and each via, and sums resistance, capacitance and
 length for each layer and each net type. A segment's capacitance includes its coupling capacitance
 whole, since timing grounds coupling capacitance. The signal and clock wire figures are those of
@@ -145,6 +146,21 @@ Global route against extraction
      - 0 of 2,000
      - +4.96%
      - +1.43%
+   * - R020, the whole flow with the fit and repeaters at placement and global route
+     - fitted
+     - 57 of 2,000
+     - +7.02%
+     - +2.21%
+   * - R023, release 1.1
+     - kit
+     - 1,997 of 2,000
+     - +12.31%
+     - +6.75%
+   * - R024, the whole flow with the fit, repeaters and a fanout limit of 20 at placement
+     - fitted
+     - 65 of 2,000
+     - +8.15%
+     - +3.02%
 
 In R011 the estimate ran slower than extraction at every endpoint. At the worst endpoint of the
 slack-loss table below, the global-route estimate put the launch clock at the register 35 ps after
@@ -350,17 +366,39 @@ not limit the design, but the target counts them. Over the endpoints that the cl
 within 50 ps of its own worst slack, the loss reached 94 ps (the transposes' ``bank_free`` flags,
 which cross the die), and 46 ps within 25 ps.
 
+Fanout limit at placement
+-------------------------
+
+Run R024 limited every net to 20 loads at placement. On R020's final database, timed once with the
+placement estimate and once with its extraction, the routed wire delay of a path stage exceeded the
+estimate by 5.5 ps on average for nets of 20 to 23 loads and by 10 ps from 24 loads on, up to 61.5 ps
+(runs/R024-fanout-limit.rst). With the limit, the slack lost from the tree stage fell from 108.95 to
+67.82 ps at worst and from 29.75 to 9.38 ps on average over the 2,000 endpoints, and the design
+ended at +20.0 ps of setup, against +8.8 ps in R020.
+
+Twenty endpoints still lose more than the 55 ps margin. They are the OTF write data from
+``u_ingress.otf_zone[0]_reg`` and the overlap-add sums from ``u_ola.segment_bank[3][0]_reg``, with 57
+to 100 ps of extracted slack. Their paths carry single loads at the end of long wires driven by x1
+cells, whose capacitance extraction puts at 1.7 to 1.9 times the tree stage's (``_150754_``, 7.1
+against 12.4 fF), so that both the wire and the next cell's slew are slower.
+
+Clock estimate at global route
+------------------------------
+
+At global route every register's clock arrives 29.2 ps later than at extraction on average (4.5 to
+55 ps, R024). The trunk and the H-tree have the double-spacing rule, and the global-route estimate
+gives each segment its layer's figure for default spacing, since it has no setting for a
+non-default rule. ``clock_trunk_0`` runs 98 um on M4 and reads 19.1 fF at global route against
+10.0 fF extracted. Launch and capture clocks are both late, so slack hardly moves, but the arrival
+that the 5% target compares carries the launch clock whole. With each path's launch clock set to
+its extracted latency, 16 of R024's 65 endpoints would stay over 5% (worst 5.95%).
+
 Open
 ----
 
-The flow as committed keeps the kit's RC, the margins of R011 and no long-wire repeaters, so both
-targets stay unmet in the whole run R019 (README, targets table). The fit explains the global-route
-estimate's excess, and with the fit and the repeaters of R017 global route meets the 5% target, but
-that flow ended 14.9 ps short of setup at extraction (``u_fwd_transpose.g_exponent.sum[145]_reg/D``)
-after a repair to the global-route margin of 15 ps. The slack lost from the tree stage in R017
-reaches 90.9 ps (``u_filter.rounded_re[2]_reg/D``), and 53.4 ps over the endpoints that the tree
-stage saw within 25 ps of its worst slack. The remaining cause is the same long nets with many loads
-at the placement stage, whose wire delay the Steiner estimate puts at a third of the routed one. The
-fix that remains is to split those nets where placement's design rule repair builds them, and to
-repair each stage to the loss measured on a run made that way (Stage margins). Neither R016 nor
-R017 was taken through the ECO, the final stage or sign-off.
+Both targets stay unmet after four attempts, and signoff/pending lists them with R024's figures:
+the fit alone (R016), the fit with repeaters at global route (R017) and at placement (R020), and the
+fit with the fanout limit (R024). What remains is the clock estimate of the double-spaced trunk at
+global route, which neither the fit nor the flow can set per net, and the long single-load wires of
+x1 cells at the tree stage. Release 1.1 (R023) has the kit's RC and neither limit, so its figures are
+R019's.

@@ -14,8 +14,10 @@ the stage's repair leaves at its margin. An endpoint with more slack at the stag
 loss, and the specification's target on the tree stage, which counts every one of the 2,000, is
 reported in Timing correlation.
 
-The figures below come from run R019, the release run, and from run R011, which had the same
-margins and the kit's RC with the tree that came before, each measured against its final
+The margins are those that run R017 measured with the RC fitted to this block's extraction, and the
+figures below come from run R024, the first whole flow with them, the fit, and the fanout and wire
+length limits of placement, and from run R019, which had the kit's RC and the earlier margins
+(placement 45, stitch 45, tree 25, global route 15 ps). Each is measured against its own final
 extraction.
 
 .. list-table::
@@ -25,8 +27,8 @@ extraction.
      - setup margin
      - hold margin
      - reason
+     - measured loss (R024)
      - measured loss (R019)
-     - measured loss (R011)
    * - synthesis
      - 100
      - --
@@ -35,54 +37,55 @@ extraction.
      - not measured; placement's repair closes what synthesis leaves
      - not measured
    * - global placement
-     - 45
+     - 75
      - --
      - reports only, against placement's margin
      - as placement
      - as placement
    * - placement
-     - 45
+     - 75
      - --
-     - the tree's insertion and skew, the scan chains and the routed wire are still to come
+     - the tree's insertion and skew, the scan chains and the routed wire are still to come (R017:
+       71.6 ps)
+     - 57.0 ps over 445 endpoints
      - 41.2 ps over 428 endpoints
-     - 34.3 ps over 427 endpoints
    * - scan stitching
-     - 45
+     - 35
      - --
      - reports only, since the chains' wire joins the netlist before the tree stage repairs again
+     - 16.9 ps over 66 endpoints
      - 11.9 ps over 143 endpoints
-     - 9.6 ps over 143 endpoints
    * - clock tree
-     - 25
+     - 55
      - 10
-     - global route's wire, its detours and coupling, and the routed wire are still to come
+     - global route's wire, its detours and coupling, and the routed wire are still to come (R017:
+       53.4 ps)
+     - setup 47.3 ps over 584 endpoints; hold 16.4 ps at most
      - setup 6.5 ps over 346 endpoints; hold 13.8 ps at most
-     - setup 19.8 ps over 437 endpoints; hold 16.7 ps at most
    * - global route
-     - 15
+     - 50
      - 10
-     - the routed wire and its coupling are still to come
+     - the routed wire and its coupling are still to come (R017: 46.1 ps)
+     - setup 32.4 ps over 881 endpoints; hold 21.8 ps at most
      - setup 8.5 ps over 530 endpoints; hold 15.8 ps at most
-     - setup -5.6 ps over 410 endpoints (extraction is faster); hold 12.8 ps at most
    * - detailed route and ECO
      - 0
      - 5
      - sign-off judges the extracted routed design itself, and the ECO repairs hold on it
-     - hold +5.6 ps at FF after the ECO
-     - hold +3.0 ps at FF after the ECO
+     - hold +1.5 ps at FF after the ECO
+     - hold +2.9 ps at FF after the ECO (R023)
 
 
-Every setup margin covers its measured loss in both runs. In R019 the tree stage ended at +17.7 ps,
-7.3 ps short of its own margin, because the enables of the copied clock gates reach across the die
-(run R015), but its critical endpoints lost only 6.5 ps to extraction, and the design ended at
-+23.0 ps. The hold margins of the tree and global route stages do not cover their largest losses
-(up to 15.8 ps), since the ECO repairs hold on the extraction itself: R019's routed design read one
-hold endpoint under zero before the ECO and none after it. The hold margin of the ECO covers the fast-corner hold that the final stage read 2.9 ps
-low when it took one SPEF for every corner (run R012).
+Every setup margin covers its measured loss in R024. Its stages did not all reach their margins:
+placement ended at +57.0 ps against 75, stitching at +31.5 against 35, the tree stage at +53.7
+against 55 and global route at +49.1 against 50, and the design ended at +20.0 ps. Placement stops
+short at the filter's multipliers and at scan_en, whose fanout repair chains four BUFx2 in a row.
+The hold margins of the tree and global route stages do not cover their largest losses (up to
+21.8 ps), since the ECO repairs hold on the extraction itself. The ECO's own 5 ps hold margin is not
+reached either: after its split of slow clock leaf nets, its hold repair left +1.5 ps in R024 and
++2.9 ps in R023, against sign-off's zero.
 
-The kit's RC reads every wire 3 to 55% slower than extraction, and the margins above rest on that.
-With the RC fitted to this block's extraction (runs R016 and R017), the same measurement gave
-71.6 ps at placement, 53.4 ps at the tree stage and 46.1 ps at global route, because the fitted
-estimate reads long nets with many loads at a third of their routed delay. A flow that reads the fit
-needs those larger margins, or the long nets split at placement, and has not yet been run to
-extraction with them.
+With the kit's RC (R019) the stage losses were smaller, but the tree stage read long nets with many
+loads at a third of their routed delay, and the slack that the 2,000 worst endpoints lost from the
+tree stage reached 102.45 ps. The target on that loss, which counts every one of the 2,000 and not
+only the critical ones, is reported in Timing correlation.
