@@ -4,7 +4,7 @@ Integration notes
 decon is a flat hard block of 250.128 x 157.680 um with one core supply (VDD and VSS, 0.70 V
 nominal, 0.63 V at the slow corner) and two asynchronous clocks, clk_core at 943 ps and clk_out at
 1,667 ps. Its views are built from the final database by ``make views``. The figures below come
-from run R019 (release 1.0, commit 78965a3) unless a row names another run.
+from run R023 (release 1.1, commit bfbacd1) unless a row names another run.
 
 Pins
 ----
@@ -74,9 +74,9 @@ figures).
      - 10,812
    * - clk_core
      - FF
-     - 209.7
+     - 208.6
      - 161.9
-     - 47.8
+     - 46.8
      - 10,812
    * - clk_out
      - SS
@@ -272,7 +272,7 @@ macros have typical timing only. Inside the models they use it at every corner w
 derate of sign-off, so any model figure that involves an SRAM is an estimate. Each output has one
 clock-to-output arc, its latest delay, which a timer also takes as the earliest.
 
-.. list-table:: Port arcs in ps, outputs at 10 fF (views of run R019)
+.. list-table:: Port arcs in ps, outputs at 10 fF (views of run R023)
    :header-rows: 1
 
    * - arc
@@ -307,7 +307,7 @@ clock-to-output arc, its latest delay, which a timer also takes as the earliest.
      - 589.9
      - 429.5
      - 408.1
-     - 368.0
+     - 368.1
      - 268.3
      - 254.9
    * - m_axis_tready setup to clk_out
