@@ -262,32 +262,32 @@ sign-off run to build/signoff/early and the testbench to build/bench.
 Time per stage
 ~~~~~~~~~~~~~~
 
-The figures are make's own ``took`` lines of run R019, one ``make signoff`` from a clean build on a
-machine of 15 cores and 47 GB, with eight OpenROAD threads.
+The figures are make's own ``took`` lines of run R025, one ``make signoff`` from a clean build on a
+machine of 15 cores and 47 GB, with eight OpenROAD threads, partly beside other runs.
 
 =================  =========  ======================================================================
 stage              time (s)   note
 =================  =========  ======================================================================
-tech               2
-synth              87
-floorplan          8
-pdn                48
-scan               8
-global_place       376
-place              99
-stitch             53
-cts                198
-grt                342
-route              1,392      detailed routing, peak about 16 GB
-route_extract      31
-eco                838        one round, 14 nets routed again, of which 620 s in the router
-final              147
-stream             11
-total              3,640      about 61 minutes, 61% of it in the route and ECO stages
+tech               3
+synth              112
+floorplan          11
+pdn                59
+scan               10
+global_place       435
+place              151        the fanout and wire length repair, then setup repair
+stitch             54
+cts                300
+grt                796        repair to the 50 ps margin after global route
+route              1,526      detailed routing, peak about 16 GB
+route_extract      36
+eco                948        one round, 20 nets routed again, of which 701 s in the router
+final              180
+stream             17
+total              4,638      about 77 minutes, 53% of it in the route and ECO stages
 =================  =========  ======================================================================
 
-The views then take about 9 minutes, the project's own checks about 17 and the whole sign-off run
-about 36 minutes. An incremental detailed route still runs the router's pin access and first passes
+The views, the project's own checks and the whole sign-off run then take about 65 minutes, of which
+the sign-off run's gate-level simulation is the longest part (29 minutes). An incremental detailed route still runs the router's pin access and first passes
 over the whole die, so the ECO stage costs about 10 minutes even for a few nets, and its memory is
 that of a full route.
 

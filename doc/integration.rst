@@ -4,7 +4,7 @@ Integration notes
 decon is a flat hard block of 250.128 x 157.680 um with one core supply (VDD and VSS, 0.70 V
 nominal, 0.63 V at the slow corner) and two asynchronous clocks, clk_core at 943 ps and clk_out at
 1,667 ps. Its views are built from the final database by ``make views``. The figures below come
-from run R023 (release 1.1, commit bfbacd1) unless a row names another run.
+from run R025 (release 1.2, commit ce90665) unless a row names another run.
 
 Pins
 ----
@@ -62,39 +62,39 @@ figures).
      - sinks
    * - clk_core
      - SS
-     - 296.2
-     - 232.6
-     - 63.6
+     - 303.8
+     - 237.7
+     - 66.2
      - 10,812
    * - clk_core
      - TT
-     - 238.0
-     - 185.9
-     - 52.1
+     - 245.5
+     - 189.8
+     - 55.7
      - 10,812
    * - clk_core
      - FF
-     - 208.6
-     - 161.9
-     - 46.8
+     - 216.1
+     - 165.2
+     - 50.9
      - 10,812
    * - clk_out
      - SS
-     - 86.8
-     - 71.3
-     - 15.5
+     - 80.9
+     - 69.3
+     - 11.6
      - 77
    * - clk_out
      - TT
-     - 68.5
-     - 54.1
-     - 14.4
+     - 63.4
+     - 53.2
+     - 10.2
      - 77
    * - clk_out
      - FF
-     - 59.5
-     - 44.9
-     - 14.6
+     - 54.8
+     - 44.5
+     - 10.3
      - 77
 
 
@@ -161,11 +161,11 @@ Static IR drop inside the block is held to 2.5% per rail with the SoC's bump arr
 16 um bumps on a 50 um pitch, the VDD bumps at (25 + 50i, 25 + 50j) um from the block's origin and
 the VSS bumps 25 um further in x and y. Each bump feeds every M9 strap of its net under its pad, at
 points 4 um apart along the strap (signoff/decon.bumps.toml, written from the grid by
-scripts/bump_sources.tcl). The block uses 1.83% (12.8 mV) on VDD and 2.05% (14.4 mV) on VSS of its
+scripts/bump_sources.tcl). The block uses 1.83% (12.8 mV) on VDD and 2.03% (14.2 mV) on VSS of its
 2.5% share of the SoC's drop. An SoC whose bumps lie elsewhere over the block must repeat the
 analysis.
 
-Power on the workload is 85.3 mW: 16.6 mW of clock, 1.7 mW of leakage at the typical corner, and
+Power on the workload is 84.8 mW: 15.9 mW of clock, 1.8 mW of leakage at the typical corner, and
 44.0 mW in the SRAMs. The SRAM figure counts both the macros' Liberty power and the specification's
 20.1 mW (1.2 mW per 256x32, 2.5 mW per 256x128, 1.8 mW per 256x64, 0.6 mW for the 64x28), so it is
 an estimate that rests on typical-only models and is high rather than low.
@@ -243,17 +243,17 @@ budgets were taken against.
      - func, late / early (ps)
      - shift, late / early (ps)
    * - clk_core at SS
-     - 286.7 / 242.3
-     - 285.8 / 240.4
+     - 288.2 / 244.1
+     - 283.8 / 240.3
    * - clk_core at FF
-     - 198.6 / 168.3
-     - 198.5 / 167.8
+     - 198.1 / 168.3
+     - 198.5 / 168.9
    * - clk_out at SS
-     - 88.8 / 74.8
-     - 88.8 / 74.8
+     - 84.3 / 70.9
+     - 84.3 / 70.9
    * - clk_out at FF
-     - 60.3 / 50.7
-     - 60.3 / 50.7
+     - 56.7 / 47.8
+     - 56.7 / 47.8
 
 
 Every delivered SDC reads alone in OpenSTA with decon.v and its SPEF, and gives the same worst
@@ -272,7 +272,7 @@ macros have typical timing only. Inside the models they use it at every corner w
 derate of sign-off, so any model figure that involves an SRAM is an estimate. Each output has one
 clock-to-output arc, its latest delay, which a timer also takes as the earliest.
 
-.. list-table:: Port arcs in ps, outputs at 10 fF (views of run R023)
+.. list-table:: Port arcs in ps, outputs at 10 fF (views of run R025)
    :header-rows: 1
 
    * - arc
@@ -283,68 +283,68 @@ clock-to-output arc, its latest delay, which a timer also takes as the earliest.
      - FF netlist
      - FF netlist, 5% OCV
    * - s_axis_tdata[0] setup to clk_core
-     - -89.2
-     - -89.2
-     - -69.0
-     - -94.4
-     - -94.4
-     - -81.7
+     - -105.5
+     - -105.5
+     - -86.3
+     - -103.1
+     - -103.1
+     - -90.7
    * - s_axis_tdata[0] hold to clk_core
-     - 137.4
-     - 137.4
-     - 158.0
-     - 126.3
-     - 126.3
-     - 139.7
+     - 150.0
+     - 150.0
+     - 169.9
+     - 133.9
+     - 133.9
+     - 146.8
    * - s_axis_tready from clk_core, latest
-     - 600.0
-     - 599.3
-     - 629.2
-     - 372.2
-     - 371.8
-     - 390.4
+     - 663.8
+     - 662.8
+     - 695.9
+     - 421.4
+     - 420.9
+     - 441.9
    * - s_axis_tready from clk_core, earliest
-     - 589.9
-     - 429.5
-     - 408.1
-     - 368.1
-     - 268.3
-     - 254.9
+     - 651.0
+     - 503.0
+     - 477.9
+     - 415.4
+     - 318.7
+     - 302.8
    * - m_axis_tready setup to clk_out
-     - 348.0
-     - 348.0
-     - 370.1
-     - 166.1
-     - 166.1
-     - 178.3
+     - 457.4
+     - 457.4
+     - 484.4
+     - 236.3
+     - 236.3
+     - 251.2
    * - m_axis_tready hold to clk_out
-     - -10.2
-     - -10.2
-     - -3.0
-     - 12.5
-     - 12.5
-     - 17.1
+     - -19.4
+     - -19.4
+     - -12.0
+     - 6.0
+     - 6.0
+     - 10.6
    * - m_axis_tdata[0] from clk_out, latest
-     - 205.2
-     - 202.0
-     - 212.1
-     - 121.0
-     - 119.4
-     - 125.4
+     - 197.5
+     - 193.5
+     - 203.1
+     - 115.6
+     - 113.6
+     - 119.2
    * - m_axis_tdata[0] from clk_out, earliest
-     - 197.2
-     - 182.6
-     - 173.5
-     - 120.8
-     - 112.2
-     - 106.6
+     - 190.4
+     - 175.5
+     - 166.8
+     - 115.2
+     - 106.9
+     - 101.5
 
 
 The netlist columns time the same arcs on decon.v with its SPEF and the model's constraints, without
 derates as the models are written, and with the 5% OCV of sign-off. The setup and hold arcs of the
-models equal the netlist's without derates, and OCV adds 5 to 22 ps to them. The latest
-clock-to-output delays agree within 3.2 ps, because the model's table also counts the output pin's
-own capacitance. The earliest clock-to-output is not modelled: on s_axis_tready it is 160 ps (SS)
-and 100 ps (FF) earlier than the model states. Hold at the SoC on paths fed by the block's outputs
+models equal the netlist's without derates, and OCV adds 5 to 27 ps to them. The latest
+clock-to-output delays agree within 4.0 ps, because the model's table also counts the output pin's
+own capacitance. The earliest clock-to-output is not modelled: on s_axis_tready it is 148 ps (SS)
+and 97 ps (FF) earlier than the model states. Hold at the SoC on paths fed by the block's outputs
 must therefore be timed flat with decon.v and its SPEF, or against the block's minimum output
 budget, which sign-off holds. The table is made by ``make views-arcs``.

@@ -258,3 +258,13 @@ router's markers and then the kit's deck in sign-off.
      - 0
      - 0 (router)
      - 13,309
+   * - R025
+     - ce90665
+     - 2
+     - release 1.2: make signoff from a clean checkout, GDS and the whole sign-off run: SIGNOFF PASS, 28 checks; the timing correlation stays open
+     - +20.0 (sign-off)
+     - 0.0
+     - +1.5 (sign-off, FF)
+     - 0
+     - 0
+     - 13,310

@@ -9,42 +9,40 @@ with the OTF of the tile's lens zone, transforms back, overlap-adds the tiles an
 
 ![routed decon: M2 to M7 in colour, SRAM macros blue](doc/layout.png)
 
-*Routed GDS of run R023 (release 1.1, commit bfbacd1), 250.1 x 157.7 um die; drawn by `make picture`.*
+*Routed GDS of run R025 (release 1.2, commit ce90665), 250.1 x 157.7 um die; drawn by `make picture`.*
 
-**Status: not signed off, with one target open.** Release 1.1 is run R023, one `make signoff` from a
-clean checkout of commit bfbacd1. Its whole sign-off run gave SIGNOFF PASS (28 checks passed, none
+**Status: not signed off, with one target open.** Release 1.2 is run R025, one `make signoff` from a
+clean checkout of commit ce90665. Its whole sign-off run gave SIGNOFF PASS (28 checks passed, none
 failed), and every project check passed except the timing correlation, which signoff/pending lists
-with its figures: global route reads 1,997 of the 2,000 worst endpoints more than 5% above
-extraction, and the slack lost from the tree stage reaches 102.45 ps against the 25 ps margin.
-Since the release, the flow on main reads the per-layer RC fit, limits fanout to 20 loads and wire
-length to 90 um at placement, and repairs to margins measured on the design (commit ce90665). On one
-run of that flow (R024) the slack lost from the tree stage fell to 67.8 ps against a 55 ps margin and
-65 endpoints stayed over 5%, and its final database passed sign-off's clocks, slack and electrical
-checks. No whole sign-off run of that commit is recorded yet.
+with its figures: global route reads 65 of the 2,000 worst endpoints more than 5% above extraction,
+and the slack lost from the tree stage reaches 67.8 ps against the 55 ps margin. The flow of this
+release reads the per-layer RC fitted to the block's extraction and limits fanout and wire length at
+placement, which took those figures down from 1,997 endpoints and 102.45 ps in release 1.1 (R023).
 
 ## Targets and measured results
 
-Every figure comes from run R023, one `make signoff` from a clean checkout of commit bfbacd1
-(release 1.1), unless the row names another run.
+Every figure comes from run R025, one `make signoff` from a clean checkout of commit ce90665
+(release 1.2), unless the row names another run.
 
-| target | limit | measured in R023 |
+| target | limit | measured in R025 |
 |---|---|---|
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks |
-| setup at SS, hold at FF, func and shift, extracted, 5% OCV | no negative slack | setup +23.0 ps at SS, hold +2.9 ps at FF (sign-off slack 36 of 36) |
-| clock pin slew at TT (sign-off clocks) | at most 60 ps | 44.7 ps |
+| setup at SS, hold at FF, func and shift, extracted, 5% OCV | no negative slack | setup +20.0 ps at SS, hold +1.5 ps at FF (sign-off slack 36 of 36) |
+| clock pin slew at TT (sign-off clocks) | at most 60 ps | 42.1 ps |
 | slew, capacitance | Liberty limits | sign-off electrical 13 of 13 |
 | DRC, LVS, routing | no marker beyond a stock block's; every net connected | 0 router violations; sign-off drc, lvs and routing pass |
-| static IR drop | at most 2.5% per rail | VDD 1.83% (12.8 mV), VSS 2.05% (14.4 mV), both at u_ola.u_quarter |
-| power on the workload | -- | 85.3 mW, 44.0 of it in the SRAMs (Liberty power and the specification's 20.1 mW, an estimate) |
-| clk_core insertion delay, without derates | at most 350 ps, every corner | 296.2 ps SS, 238.0 TT, 208.6 FF (extracted, func and shift) |
-| clk_core skew, without derates | at most 80 ps, every corner | 63.6 ps SS, 52.1 TT, 46.8 FF (derated: 90.0, 73.3, 65.3) |
+| static IR drop | at most 2.5% per rail | VDD 1.83% (12.8 mV), VSS 2.03% (14.2 mV), both at u_ola.u_quarter |
+| power on the workload | -- | 84.8 mW, 44.0 of it in the SRAMs (Liberty power and the specification's 20.1 mW, an estimate) |
+| clk_core insertion delay, without derates | at most 350 ps, every corner | 303.8 ps SS, 245.5 TT, 216.1 FF (extracted, func and shift) |
+| clk_core skew, without derates | at most 80 ps, every corner | 66.2 ps SS, 55.7 TT, 50.9 FF (derated: 93.2, 77.4, 70.0) |
 | throughput `cycles_per_pixel` | at most 8.0 (2 engines) | 8.0 |
 | accuracy `pixels_within_1lsb_pct` | at least 99.9 | 100.0 |
 | die | at most 39,441 um^2, 1.55 to 1.65:1 | 250.128 x 157.680 um, 39,440 um^2, 1.586:1 |
-| size | 100,000 cells setting, synthesis at most 1.5 times | 97,048 synthesised, 100,327 placed, utilisation 58.0% |
-| SLVT share | at most 32% of cells | 2.56% of the final netlist |
-| global route against extraction | within 5% on the 2,000 worst endpoints | 1,997 over 5%, worst +12.31%: misses (R024: 65, worst +8.15%) |
-| slack lost from CTS to sign-off | within the CTS-stage margin | worst 102.45 ps against 25: misses (R024: 67.82 ps against 55) |
+| size | 100,000 cells setting, synthesis at most 1.5 times | 97,048 synthesised, 102,021 placed, utilisation 58.3% |
+| SLVT share | at most 32% of cells | 5.33% of the final netlist |
+| global route against extraction | within 5% on the 2,000 worst endpoints | 65 over 5%, worst +8.15%: misses |
+| slack lost from CTS to sign-off | within the CTS-stage margin (55 ps) | worst 67.82 ps at 20 endpoints over: misses |
+| per-layer RC fitted to the block | fit read by the set-up, drift checked | read; every figure within 5% of the committed fit |
 | scan shift through every chain | every chain shifts | 17 chains shift: 16 on clk_core of 675 or 667 flops, 1 on clk_out of 69 |
 | no control output unknown after reset | none | none in the RTL |
 | RTL coverage | 90% lines and branches | 99.9% lines, 99.3% branches |
@@ -68,28 +66,27 @@ Closed:
   (R012, R020), and the hand-off views.
 - The clock tree targets on the extracted layout in func and shift, with the measurement settled
   in the plan (Clock tree figures); the throughput goal of 8 cycles per pixel with 2 engines.
-- `make signoff` run as one command from a clean checkout (R019), and SIGNOFF PASS from one such
-  run (R023, release 1.1), with sign-off's clock slew met by the ECO's split of slow clock leaf nets
-  ahead of its hold repair (R021, R022).
-- The per-layer RC fitted to this block's extraction is read by the technology set-up, and checked
-  for drift on every whole run (commit ce90665).
+- `make signoff` run as one command from a clean checkout (R019), and SIGNOFF PASS from two such
+  runs (R023, release 1.1, and R025, release 1.2), with sign-off's clock slew met by the ECO's split
+  of slow clock leaf nets ahead of its hold repair (R021, R022).
+- The per-layer RC fitted to this block's extraction is read by the technology set-up and checked
+  for drift on every whole run (commit ce90665, R025).
 
 Open:
 
 - Global-route estimates against extraction, and the slack lost from the tree stage (signoff/pending),
   after four attempts: the fit alone (R016), the fit with repeaters (R017, R020), and the fit with a
-  fanout limit of 20 loads and repeaters at placement (R024). R024 loses at most 67.8 ps from the
-  tree stage against its 55 ps margin, on long wires from x1 cells to the OTF write data and the
-  overlap-add sums, and keeps 65 endpoints over 5%, because the global-route estimate gives the
-  trunk and H-tree wires, which have double spacing, the capacitance of default spacing and so reads
-  every launch clock about 29 ps late. With the launch clocks at their extracted latency 16 would
-  remain (runs/R024-fanout-limit.rst, doc/correlation.rst).
-- Release 1.1 is built by commit bfbacd1, whose flow does not read the fit yet. The flow of commit
-  ce90665 (R024) has passed sign-off's clocks, slack and electrical checks on its final database,
-  but not a whole sign-off run from a clean checkout.
-- In release 1.1 the tree stage ends 7.3 ps under its own 25 ps margin, because the enables of the
-  copied clock gates reach across the die (R015); the routed design keeps +23.0 ps. The ECO's hold
-  repair ends at +2.9 ps, under its own 5 ps margin (R023).
+  fanout limit of 20 loads and repeaters at placement (R024, repeated by R025). Twenty endpoints
+  lose more than the 55 ps tree-stage margin, at most 67.8 ps, on long wires from x1 cells to the
+  OTF write data and the overlap-add sums. 65 endpoints stay over 5%, because the global-route
+  estimate gives the trunk and H-tree wires, which have double spacing, the capacitance of default
+  spacing and so reads every launch clock about 29 ps late; with the launch clocks at their
+  extracted latency 16 would remain (runs/R024-fanout-limit.rst, doc/correlation.rst).
+- Some stages end short of their margins (R025): placement at +57.0 ps against 75, stitching at
+  +31.5 against 35, the tree stage at +53.7 against 55 and global route at +49.1 against 50; the
+  design ends at +20.0 ps. The ECO's hold repair ends at +1.5 ps at FF, under its own 5 ps margin.
+- The fanout repair at placement chains its buffers (scan_en passes four BUFx2 in a row) rather than
+  building trees; the tool's gain-based buffering stopped with EST-0104 (doc/flow.rst).
 - The timing models give no earliest clock-to-output arc, so hold at the SoC on the block's outputs
   must be timed on the netlist (doc/integration.rst).
 - Six surviving mutants that change nothing a check of the specification can see (doc/verification.rst).
@@ -119,7 +116,7 @@ functional bound on scan_out, which matches a path only once the chains exist.
 `make signoff` rebuilds everything from a clean checkout to GDS at eight OpenROAD threads, builds
 the views, runs the project's own checks (doc/verification.rst) and then
 `signoff run signoff/decon.toml` whole; `make signoff SIGNOFF_FLAGS=--record` also records the
-run's figures in runs/signoff.csv. R019 took 2 h 6 min and R023 2 h 16 min on 15 cores, each beside another flow. doc/flow.rst describes the
+run's figures in runs/signoff.csv. R025 took 2 h 23 min on 15 cores, partly beside other runs. doc/flow.rst describes the
 stages, the restart from a stage and the time of each. Other targets: `make flow-final` (the flow to
 GDS), `make views`, `make picture`, `make clock-picture`, `make margin-figures`,
 `make bench-engines4` (the bench with 4 engines), `make flow-synth-compare` (cell counts of both
@@ -146,11 +143,25 @@ Python module (`$PYTHON_EXE`), Python 3 with NumPy, and the ASAP7 platform in `$
 | doc/ | specification, integration notes and the flow's manual (reStructuredText) |
 | runs/ | table of runs and their records |
 
+## Release 1.2
+
+Release 1.2 is commit ce90665, built and judged by run R025: one `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout, with build/ linked to an empty folder, in 2 h 23 min
+(runs/R025-release.rst, runs/R025-signoff.json, runs/R025-worst-paths.txt, runs/signoff.csv). Its
+verdict is SIGNOFF PASS: 28 checks passed, and frozen, antenna, rebuilt, levels, faults and record
+had nothing to judge. Every project check passed except the timing correlation, which stays open in
+signoff/pending, so decon is not signed off at this release. Against release 1.1 its flow reads the
+per-layer RC fit, splits nets of more than 20 loads and repeats wires over 90 um at placement, and
+repairs to larger stage margins. That cut the slack lost from the tree stage from 102.45 to 67.82 ps
+and the endpoints over 5% at global route from 1,997 to 65, for 3.0 ps of setup, 1.4 ps of hold and
+1,694 cells.
+
 ## Release 1.1
 
 Release 1.1 is commit bfbacd1, built and judged by run R023: one `make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout, with build/ linked to an empty folder, in 2 h 16 min
-(runs/R023-release.rst, runs/R023-signoff.json, runs/R023-worst-paths.txt, runs/signoff.csv). Its
+(runs/R023-release.rst, runs/R023-signoff.json, runs/R023-worst-paths.txt; runs/signoff.csv held its
+figures until R025). Its
 verdict is SIGNOFF PASS: 28 checks passed, and frozen, antenna, rebuilt, levels, faults and record
 had nothing to judge. Every project check passed except the timing correlation, which stays open in
 signoff/pending, so decon is not signed off at this release. Against release 1.0 it adds the ECO's
