@@ -63,7 +63,7 @@ switch $stage {
     estimate_parasitics -placement
   }
   grt {
-    estimate_parasitics -global_routing
+    estimate_global_route_parasitics
   }
   route {
     read_spef $::env(CORR_SPEF)

@@ -74,6 +74,9 @@ set place(tns_end_percent) 100
 # extraction by 10 ps on average and by up to 60 ps (run R020), so larger nets
 # are split into buffered groups.
 set place(max_fanout) 20
+# Past 30 um of pin spread, the routed capacitance of a net came out up to 1.9 times its
+# placement estimate (run R025), which is 10 ps on an x1 driver.
+set place(upsize_length) 30
 
 # clock tree
 # four halvings leave 16 leaf points, each within 31 um across and 20 um up or down of its registers

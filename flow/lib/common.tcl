@@ -129,3 +129,89 @@ proc fill_and_count_violations {drc_report} {
   }
   return $violations
 }
+
+# non-default rule figures of the RC fit
+proc set_ndr_rc {args} {
+  array set option $args
+  set ::ndr_rc($option(-rule),$option(-layer)) [list $option(-resistance) $option(-capacitance)]
+}
+
+# The global-route estimate gives a net with a non-default rule the default
+# spacing's capacitance, so each such net's reduced model is scaled by the rule's
+# own fit over the layers of its route and set on its driver.
+proc estimate_global_route_parasitics {} {
+  global tech
+  estimate_parasitics -global_routing
+  if {![array exists ::ndr_rc]} {
+    return
+  }
+
+  set layer_rc [dict create]
+  set channel [open $tech(rc)]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+      dict set layer_rc $layer [list $resistance $capacitance]
+    }
+  }
+  close $channel
+
+  sta::find_delays
+  set scaled 0
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} {
+      continue
+    }
+    set sums {0.0 0.0 0.0 0.0}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set length [expr {max([$box dx], [$box dy]) - min([$box dx], [$box dy])}]
+      set layer [[$guide getLayer] getName]
+      if {![dict exists $layer_rc $layer]} {
+        error "no RC for layer $layer of net [$net getName]"
+      }
+      set default [dict get $layer_rc $layer]
+      set key "[$rule getName],$layer"
+      set fitted [expr {[info exists ::ndr_rc($key)] ? $::ndr_rc($key) : $default}]
+      set sums [lmap sum $sums figure [concat $default $fitted] {
+        expr {$sum + $length * $figure}
+      }]
+    }
+    lassign $sums resistance capacitance rule_resistance rule_capacitance
+    if {$capacitance == 0.0} {
+      continue
+    }
+    set resistance_scale [expr {$rule_resistance / $resistance}]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set wire_change [expr {($rule_capacitance - $capacitance) / $dbu * 1e-15}]
+
+    set driver [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"]
+    set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+    foreach min_max {max min} {
+      foreach edge {rise fall} {
+        lassign [sta::find_pi_elmore $driver $edge $min_max] near resistance_pi far
+        if {$near eq ""} {
+          error "no reduced parasitics on [get_full_name $driver]"
+        }
+        set elmores {}
+        foreach load $loads {
+          set elmore [sta::find_elmore $driver $load $edge $min_max]
+          if {$elmore eq ""} {
+            error "no Elmore delay from [get_full_name $driver] to [get_full_name $load]"
+          }
+          lappend elmores $elmore
+        }
+
+        # setting the model clears its loads' Elmore delays
+        set capacitance_scale [expr {($near + $far + $wire_change) / ($near + $far)}]
+        sta::set_pi_model_cmd $driver $edge $min_max [expr {$near * $capacitance_scale}] \
+          [expr {$resistance_pi * $resistance_scale}] [expr {$far * $capacitance_scale}]
+        foreach load $loads elmore $elmores {
+          sta::set_elmore_cmd $driver $load $edge $min_max [expr {$elmore * $resistance_scale * $capacitance_scale}]
+        }
+      }
+    }
+    incr scaled
+  }
+  puts "global route: $scaled nets of a non-default rule take its fitted RC"
+}

@@ -15,13 +15,13 @@ global_route -congestion_report_file $out/grt_congestion.rpt -congestion_iterati
 # Extraction read up to 11 ps over the 320 ps slew limit where the global-route
 # estimate met it, so design rules are repaired with a margin, and long wires get
 # repeaters.
-estimate_parasitics -global_routing
+estimate_global_route_parasitics
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $route(max_wire_length)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/grt_congestion_design.rpt
 
-estimate_parasitics -global_routing
+estimate_global_route_parasitics
 repair_timing -setup -setup_margin $margin(grt) -repair_tns $place(tns_end_percent)
 repair_timing -hold -hold_margin $hold_margin(grt)
 global_route -start_incremental
@@ -38,7 +38,7 @@ if {$antenna_nets > 0} {
   set antenna_nets [check_antennas -report_file $out/grt_antennas.txt]
 }
 
-estimate_parasitics -global_routing
+estimate_global_route_parasitics
 check_placement
 report_stage grt
 report_clock_tree grt

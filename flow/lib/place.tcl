@@ -8,6 +8,39 @@ estimate_parasitics -placement
 # Liberty limits.
 set_max_fanout $place(max_fanout) [current_design]
 repair_design -max_wire_length $route(max_wire_length)
+
+# drivers of long nets
+# An x1 driver's delay follows its net's routed capacitance at about 2.5 ps a fF, and a
+# long net routes with detours and layer changes that the placement estimate does not
+# see, so such drivers take the x2 cell of the same function and threshold voltage.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set upsized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set box [$net getTermBBox]
+  if {[$box dx] + [$box dy] <= $place(upsize_length) * $dbu} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {[$inst isFixed] || ![regsub {x1_(ASAP7_75t_S?L)$} $name {x2_\1} stronger]} {
+      continue
+    }
+    set master [[ord::get_db] findMaster $stronger]
+    if {$master ne "NULL" && [llength [get_lib_cells -quiet $stronger]]} {
+      $inst swapMaster $master
+      incr upsized
+    }
+  }
+}
+puts "place: $upsized drivers of nets over $place(upsize_length) um take their x2 cell"
 detailed_placement
 check_placement
 
