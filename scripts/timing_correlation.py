@@ -4,7 +4,7 @@ import statistics
 import subprocess
 import sys
 
-COLUMNS = ["endpoint", "check", "clock", "slack_ps", "arrival_ps", "startpoint"]
+COLUMNS = ["endpoint", "check", "clock", "slack_ps", "arrival_ps", "startpoint", "launch_clock_ps"]
 
 
 def stop(message):
@@ -24,8 +24,9 @@ def read_table(path):
         for number, line in enumerate(handle, start=2):
             fields = line.rstrip("\n").split("\t")
             try:
-                endpoint, check, clock, slack, arrival, startpoint = fields
-                row = {"slack": float(slack), "arrival": float(arrival), "startpoint": startpoint}
+                endpoint, check, clock, slack, arrival, startpoint, launch = fields
+                row = {"slack": float(slack), "arrival": float(arrival), "startpoint": startpoint,
+                       "launch": float(launch)}
             except ValueError:
                 stop(f"{path} line {number} not parsed: {line.rstrip()}")
             kinds = endpoints.setdefault(endpoint, {})
@@ -79,6 +80,7 @@ if worst(extracted[chosen[-1]])[1]["slack"] > 1e20:
 rows = []
 differences = []
 losses = []
+launch_differences = {"grt": [], "cts": []}
 for name in chosen:
     kind, reference = worst(extracted[name])
     if reference["arrival"] <= 0:
@@ -88,9 +90,12 @@ for name in chosen:
         estimate = global_route[name][kind]
         difference = 100.0 * (estimate["arrival"] - reference["arrival"]) / reference["arrival"]
         differences.append((abs(difference), difference, name))
+        launch_differences["grt"].append(estimate["launch"] - reference["launch"])
         row += [estimate["startpoint"], f"{estimate['arrival']:.2f}", f"{difference:.2f}"]
     else:
         row += ["missing"] * 3
+    if kind in cts.get(name, {}):
+        launch_differences["cts"].append(cts[name][kind]["launch"] - reference["launch"])
     if name in cts:
         slack = worst(cts[name])[1]["slack"]
         loss = slack - reference["slack"]
@@ -123,6 +128,13 @@ figures = [
     ("cts_slack_loss_mean_ps", f"{statistics.mean(entry[0] for entry in losses):.2f}" if losses else "none"),
     ("cts_margin_ps", f"{margin:g}"),
 ]
+
+# launch clock latency against extraction, on the same paths as the delays
+for stage, values in launch_differences.items():
+    figures += [
+        (f"{stage}_launch_clock_difference_mean_ps", f"{statistics.mean(values):.2f}" if values else "none"),
+        (f"{stage}_launch_clock_difference_worst_ps", f"{max(values, key=abs):.2f}" if values else "none"),
+    ]
 
 # Slack lost to extraction by the endpoints that a stage saw within the near-critical band of its own
 # worst slack, which its repair works on, and by every chosen endpoint. The stage margins rest on these.

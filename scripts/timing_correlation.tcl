@@ -107,8 +107,7 @@ if {$stage eq "route"} {
 # the comparison of path delays needs the same kind of path at both stages.
 set path_ends [find_timing_paths -path_delay $path_delay -scenes $scene -sort_by_slack \
   -group_path_count [sta::endpoint_count] -endpoint_path_count 1]
-set channel [open $table.tmp w]
-puts $channel "endpoint\tcheck\tclock\tslack_ps\tarrival_ps\tstartpoint"
+set rows {}
 set endpoints [dict create]
 foreach path_end $path_ends {
   set endpoint [get_full_name [$path_end pin]]
@@ -120,9 +119,28 @@ foreach path_end $path_ends {
   }
   set capture_clock [$path_end target_clk]
   set capture_clock [expr {$capture_clock eq "NULL" ? "none" : [get_name $capture_clock]}]
-  puts $channel [format "%s\t%s\t%s\t%.2f\t%.2f\t%s" $endpoint $check $capture_clock \
-    [sta::time_sta_ui [$path_end slack]] [sta::time_sta_ui [$path_end data_arrival_time]] \
-    [get_full_name [get_property $path_end startpoint]]]
+  lappend rows [list $endpoint $check $capture_clock [sta::time_sta_ui [$path_end slack]] \
+    [sta::time_sta_ui [$path_end data_arrival_time]] [get_full_name [get_property $path_end startpoint]]]
+}
+
+# launch clock at the startpoint's clock pin
+# A pin query can update timing under the path list, so it comes once the list is read.
+set channel [open $table.tmp w]
+puts $channel "endpoint\tcheck\tclock\tslack_ps\tarrival_ps\tstartpoint\tlaunch_clock_ps"
+set launch_clocks [dict create]
+foreach row $rows {
+  set startpoint [lindex $row end]
+  if {![dict exists $launch_clocks $startpoint]} {
+    set launch_clock 0.0
+    if {[regsub {/[^/]+$} $startpoint /CLK clock_name]} {
+      set clock_pin [sta::find_pin $clock_name]
+      if {$clock_pin ne "NULL"} {
+        set launch_clock [get_property $clock_pin arrival_${path_delay}_rise]
+      }
+    }
+    dict set launch_clocks $startpoint $launch_clock
+  }
+  puts $channel [format "%s\t%s\t%s\t%.2f\t%.2f\t%s\t%.2f" {*}$row [dict get $launch_clocks $startpoint]]
 }
 close $channel
 file rename -force $table.tmp $table
