@@ -4,7 +4,7 @@ PYTHON ?= python3
 export TMPDIR ?= /tmp
 
 .PHONY: all ci check-model cases bench bench-engines4 picture clock-picture check-slvt signoff clean check-bumps check-clock-tree \
-	check-clock-tree-bad check-slvt-final check-timing-correlation
+	check-clock-tree-bad check-slvt-final check-timing-correlation fanout-tree-report
 
 all: ci
 
@@ -43,6 +43,14 @@ clock-picture: $(CLOCK_PICTURE_ODB)
 	@mkdir -p build/checks
 	PICTURE_ODB=$(CLOCK_PICTURE_ODB) PICTURE_SEGMENTS=build/checks/clock_segments.txt openroad -no_init -exit scripts/clock_tree_picture.tcl
 	$(PYTHON) scripts/clock_tree_picture.py build/checks/clock_segments.txt $(CLOCK_PICTURE)
+
+# scan_en's buffer tree on a placed database, in shift mode at the slow corner
+FANOUT_ODB ?= $(FLOW_DIR)/place.odb
+
+fanout-tree-report: $(FANOUT_ODB)
+	@mkdir -p build/checks
+	$(FLOW_ENV) FLOW_OUT=build/checks FLOW_SDC=constraints/decon_shift.sdc FANOUT_ODB=$(FANOUT_ODB) \
+	  openroad -no_init -exit scripts/fanout_tree_report.tcl
 
 # continuous integration: model, bench, four-state run, flow through global placement, early sign-off, floorplan rules
 ci: check-model bench check-xprop check-xprop-bad flow-ci early check-floorplan

@@ -55,7 +55,7 @@ First round
    * - R8
      - serious
      - The setup budget used an SLVT flop's 80 ps; an LVT scan flop takes about 110 ps, and the derate about 50 ps.
-     - 710 ps is left for logic at placement and flops stay LVT.
+     - About 680 ps is left for logic and wire at placement, after the 75 ps placement margin (Budgets in the plan), and flops stay LVT.
      - placed timing at SS (runs/R004)
    * - R9
      - moderate

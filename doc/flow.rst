@@ -167,10 +167,13 @@ flow-pdn               pdn.tcl,               floorplan.odb               pdn.od
 flow-scan              scan.tcl               pdn.odb                     scan.odb, scan_flops.txt
 flow-global-place      global_place.tcl,      scan.odb                    global_place.odb
                        decon/pins.tcl
-flow-place             place.tcl              global_place.odb            place.odb
-flow-stitch            stitch.tcl             place.odb, scan_flops.txt   stitch.odb, scan_chains.txt
+flow-place             place.tcl,             global_place.odb            place.odb
+                       fanout_tree.tcl
+flow-stitch            stitch.tcl,            place.odb, scan_flops.txt   stitch.odb, scan_chains.txt
+                       decon/clock_taps.tcl
 flow-cts               cts.tcl,               stitch.odb                  cts.odb
-                       decon/clock.tcl
+                       decon/clock.tcl,
+                       decon/clock_taps.tcl
 flow-grt               grt.tcl                cts.odb                     grt.odb, route.guide
 flow-route             route.tcl              grt.odb                     route.odb, route.def
 (route.spef)           extract.tcl            route.odb                   route.spef
@@ -184,17 +187,44 @@ flow-final             stream.py              final.def, LEFs             final.
 Placement repairs design rules with a fanout limit of 20 loads (``place(max_fanout)``) and a wire
 length limit of 90 um (``route(max_wire_length)``), both the flow's own and absent from the SDC, and
 global route repeats wires over 90 um again. A larger net's routed wire delay was up to 60 ps above
-the placement estimate (run R020), which the later stages then had to recover. The fanout repair
-builds chains of buffers, each driving up to 20 loads, rather than balanced trees, which lengthens
-high-fanout nets such as scan_en and the resets. The tool's gain-based buffering (``repair_design
--buffer_gain``) is deprecated in this release and stopped with EST-0104, so it is not used.
+the placement estimate (run R020), which the later stages then had to recover.
+
+The fanout repair builds chains of buffers, each driving up to 20 loads, rather than balanced trees,
+and the tool's gain-based buffering (``repair_design -buffer_gain``) is deprecated in this release
+and stopped with EST-0104. Placement therefore builds its own trees first (flow/lib/fanout_tree.tcl)
+on every net that reaches more than 400 loads (``place(max_fanout)`` squared) through buffers from a
+gate, a register or an input port's buffer, clock nets and nets to clock pins excepted. A net's
+buffers from global placement are removed, its loads are cut by location across the longer side into
+the fewest equal groups of at most 20, and each group gets a buffer at its centre, level by level,
+until the driver has at most 20 loads. The buffers are built as BUFx16f and then sized from the
+loads up to the smallest of BUFx2, BUFx4, BUFx6f, BUFx8, BUFx12 and BUFx16f that keeps the slew at
+its loads within 60 ps at SS. On the global placement of run R025 this selects scan_en (10,887
+loads) and seven gate and register outputs of 490 to 2,176 loads, among them bit 0 of the output
+FIFO's read pointer and its inverse. The repair then adds repeaters only where a branch of a tree is
+longer than 90 um, and it still chains the buffers of smaller nets.
+
+``make fanout-tree-report`` reads a placed database (``FANOUT_ODB``, place.odb of the current build
+by default) in shift mode at SS with scan_en freed from its case analysis and launched at the
+clk_core edge, and writes build/checks/fanout_tree.txt: the loads of scan_en by buffer levels, the
+latest and earliest arrival at a load after the port's buffer and the worst slew at a load.
+R025's placed database, built before the trees, gives scan_en 879 buffers in 2 to 12 levels, an
+insertion delay of 122.6 to 823.1 ps and a worst slew of 222.1 ps at a load.
 
 The scan swap comes before placement because scan_replace fails on ASAP7, and the chains are
-stitched by location once the cells are placed. Extraction drops the detailed router's patches, so
-the ECO and final stages read the routed database itself and take the extracted parasitics from a
-separate SPEF. signoff reads the stage folder that ``flow`` names in signoff/decon.toml
-(build/flow/e2), and ``make signoff`` passes the folder of the current ``FLOW_BUILD`` and
-``ENGINES`` with ``-D flow=``.
+stitched once the cells are placed. The chains on clk_core follow the clock tree's taps, so that a
+shift path mostly launches and captures on one tap and needs no hold buffers for the skew between
+two. Stitching groups the registers into taps with the procedures of the clock tree stage
+(flow/decon/clock_taps.tcl). One path then visits the 16 leaf regions column by column, down one
+column and up the next, takes each tap of a region whole, nearest tap first, and orders the flops of
+a tap by nearest neighbour. The path is cut into 16 chains of equal length, each cut moved by up to
+two flops to fall between two taps, so the chains differ by at most five flops. The clk_out chain
+runs down and up its domain in two lanes by location. At its end, stitching groups the registers
+again on the placement that the clock tree stage reads and logs how many chain links join two taps.
+
+Extraction drops the detailed router's patches, so the ECO and final stages read the routed database
+itself and take the extracted parasitics from a separate SPEF. signoff reads the stage folder that
+``flow`` names in signoff/decon.toml (build/flow/e2), and ``make signoff`` passes the folder of the
+current ``FLOW_BUILD`` and ``ENGINES`` with ``-D flow=``.
 
 The ECO stage reads the extracted routed design. It repairs slew, splits each clock leaf net
 whose register pins exceed 55 ps of slew at the slow corner (a copy of the leaf driver takes the
@@ -209,7 +239,8 @@ Restarting from a stage
 
 Each stage depends on a hash file, ``<stage>.hash``. make computes it on every call and rewrites it
 only when its value changes, so new file dates alone, as in a fresh checkout, rebuild nothing that
-build/ already holds. The value covers the SHA-256 of the stage's files, the values of named
+build/ already holds. The value covers the SHA-256 of the content of the stage's files, without
+their paths, so that a copy of a build folder matches its original, the values of named
 settings of flow/decon/setup.tcl (printed by flow/lib/settings.tcl) and a few words. A stage reruns
 when its hash file is newer than its output, and a stage that saves a changed database reruns every
 stage below it. A stage is restarted by changing one of its inputs or by deleting its hash file.
@@ -226,9 +257,9 @@ floorplan       decon/floorplan.tcl, decon/pins.tcl, SDC            ``design``, 
 pdn             decon/grid.tcl                                      ``design``
 scan            none                                                ``design``
 global_place    decon/pins.tcl, SDC                                 ``place``
-place           SDC                                                 ``place``, ``margin(place)``
-stitch          scan_flops.txt, SDC                                 ``margin(stitch)``
-cts             decon/clock.tcl, SDC                                ``place``, ``margin(cts)``,
+place           fanout_tree.tcl, SDC                                ``place``, ``margin(place)``
+stitch          decon/clock_taps.tcl, scan_flops.txt, SDC           ``margin(stitch)``
+cts             decon/clock.tcl, decon/clock_taps.tcl, SDC          ``place``, ``margin(cts)``,
                                                                     ``hold_margin(cts)``
 grt             SDC                                                 ``layers``, ``route``, ``place``,
                                                                     ``margin(grt)``, ``hold_margin(grt)``

@@ -182,10 +182,12 @@ gated with their domain's synchronised reset. Interface gives each reset's effec
 The modes are ``func`` and ``shift``. In shift, scan_en and test_mode are 1, both clocks come from the
 tester at 100 MHz, and chains never mix domains, so no lockup latch is needed. The flow repairs with
 one SDC in which scan_en and test_mode are free, so that shift paths are timed through the clock
-gates; only the sign-off mode SDCs hold them by case analysis. The chains are stitched by placement,
-about 675 flops each: 16 on clk_core and 1 on clk_out (10,877 flops over the 17 scan ports; the first
-estimate gave about 500). No chain ends on a
-synchroniser's first stage.
+gates; only the sign-off mode SDCs hold them by case analysis. The chains are stitched after
+placement, about 675 flops each: 16 on clk_core and 1 on clk_out (10,877 flops over the 17 scan
+ports; the first estimate gave about 500). The clk_core chains differ by at most five flops and
+follow the clock tree's taps, taking each tap's registers in a row, so that a shift path joins two
+taps only where a chain passes from one tap to the next. No chain ends on a synchroniser's first
+stage.
 
 Floorplan
 ---------

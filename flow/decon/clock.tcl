@@ -2,6 +2,8 @@
 # The platform's clock wire figure (51 ohm/um) is far above M5's 19, where the tree runs.
 set_wire_rc -clock -layer M5
 
+source flow/decon/clock_taps.tcl
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -15,11 +17,6 @@ foreach cell $tech(clock_cells) {
 set tree_cell [$db findMaster [lindex $clock_buffers end]]
 set gate_cell [$db findMaster $clock_tree(gate_cell)]
 set tap_cell [$db findMaster $clock_tree(tap_cell)]
-
-proc center {iterm} {
-  set box [[$iterm getInst] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -102,30 +99,13 @@ proc add_gate_copy {gate suffix x y input} {
 }
 
 # clock domains
-# The free clock and each gate's clock, with every register pin on them.
 set root_net [$block findNet clk_core]
-set domains {}
-set sram_pins {}
-set queue [list [list $root_net NULL]]
-while {[llength $queue]} {
-  lassign [lindex $queue 0] net gate
-  set queue [lrange $queue 1 end]
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      $inst swapMaster $gate_cell
-      lappend queue [list [[$inst findITerm GCLK] getNet] $inst]
-    } elseif {[[$inst getMaster] isBlock]} {
-      lappend sram_pins [list $iterm [llength $domains]]
-    } else {
-      lappend sinks $iterm
-    }
+lassign [clock_domains $root_net] domains sram_pins
+foreach domain $domains {
+  set gate [lindex $domain 1]
+  if {$gate ne "NULL"} {
+    $gate swapMaster $gate_cell
   }
-  lappend domains [list $net $gate $sinks]
 }
 
 # SRAM clock pins
@@ -173,14 +153,10 @@ for {set level 0} {$level < $clock_tree(levels)} {incr level} {
   set index 0
   foreach region $regions {
     lassign $region x0 y0 x1 y1 input
-    set xm [expr {($x0 + $x1) / 2}]
-    set ym [expr {($y0 + $y1) / 2}]
-    set net [add_buffer clock_spine_${level}_$index $xm $ym $input]
+    set net [add_buffer clock_spine_${level}_$index [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $input]
     lappend spine_nets $net
-    if {$x1 - $x0 >= $y1 - $y0} {
-      lappend next [list $x0 $y0 $xm $y1 $net] [list $xm $y0 $x1 $y1 $net]
-    } else {
-      lappend next [list $x0 $y0 $x1 $ym $net] [list $x0 $ym $x1 $y1 $net]
+    foreach half [halve $x0 $y0 $x1 $y1] {
+      lappend next [concat $half [list $net]]
     }
     incr index
   }
@@ -197,75 +173,8 @@ foreach net [concat $trunk_nets $spine_nets] {
 }
 
 # register groups
-# Every register pin joins the leaf region around it, one group for each domain.
-proc region_of {x y} {
-  global regions
-  set index 0
-  foreach region $regions {
-    lassign $region x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-      return $index
-    }
-    incr index
-  }
-  set best 0
-  set best_distance -1
-  set index 0
-  foreach region $regions {
-    lassign $region x0 y0 x1 y1
-    set distance [expr {abs($x - ($x0 + $x1) / 2) + abs($y - ($y0 + $y1) / 2)}]
-    if {$best_distance < 0 || $distance < $best_distance} {
-      set best $index
-      set best_distance $distance
-    }
-    incr index
-  }
-  return $best
-}
-
-set groups [dict create]
-set domain_index 0
-foreach domain $domains {
-  foreach iterm [lindex $domain 2] {
-    dict lappend groups [list $domain_index [region_of {*}[center $iterm]]] [concat [center $iterm] [list $iterm]]
-  }
-  incr domain_index
-}
-
-# A group smaller than one of the builder's clusters is left to a branch built
-# by hand. The builder would give it a light and early tree, and joining it to
-# the next group of its domain would stretch that whole group's tree.
-set strays {}
-set kept [dict create]
-dict for {key points} $groups {
-  if {[llength $points] >= $clock_tree(cluster_sinks)} {
-    dict set kept [lindex $key 0] 1
-  }
-}
-dict for {key points} $groups {
-  if {[llength $points] < $clock_tree(cluster_sinks) && [dict exists $kept [lindex $key 0]]} {
-    lappend strays [list [lindex $key 0] $points]
-    dict unset groups $key
-  }
-}
-
-# A group over clock_tree(tap_sinks) is cut into equal parts across its longer side.
-proc bisect {points parts} {
-  if {$parts <= 1} {
-    return [list $points]
-  }
-  set xs {}
-  set ys {}
-  foreach point $points {
-    lappend xs [lindex $point 0]
-    lappend ys [lindex $point 1]
-  }
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set points [lsort -integer -index $axis $points]
-  set first [expr {$parts / 2}]
-  set cut [expr {[llength $points] * $first / $parts}]
-  return [concat [bisect [lrange $points 0 [expr {$cut - 1}]] $first] [bisect [lrange $points $cut end] [expr {$parts - $first}]]]
-}
+# Stitching orders the scan chains by these same taps, so the grouping stays in clock_taps.tcl.
+lassign [clock_taps $domains $regions $clock_tree(cluster_sinks) $clock_tree(tap_sinks)] taps strays
 
 # taps
 # Every group gets a tap at its region's leaf point: a tree buffer for the free
@@ -275,35 +184,32 @@ proc bisect {points parts} {
 set tap_nets {}
 set gate_used [dict create]
 set tap_index 0
-foreach key [lsort [dict keys $groups]] {
-  lassign $key domain_index region
+foreach tap $taps {
+  lassign $tap domain_index region points
   lassign [lindex $domains $domain_index] domain_net gate
   lassign [lindex $regions $region] x0 y0 x1 y1 input
   set x [expr {($x0 + $x1) / 2}]
   set y [expr {($y0 + $y1) / 2}]
-  set parts [expr {int(ceil(double([llength [dict get $groups $key]]) / $clock_tree(tap_sinks)))}]
-  foreach points [bisect [dict get $groups $key] $parts] {
-    if {$gate eq "NULL"} {
-      set net [add_buffer clock_tap_$tap_index $x $y $input $tap_cell]
-    } elseif {![dict exists $gate_used [$gate getName]]} {
-      dict set gate_used [$gate getName] 1
-      place_cell $gate $x $y
-      [$gate findITerm CLK] disconnect
-      [$gate findITerm CLK] connect $input
-      set net $domain_net
-    } else {
-      set net [add_gate_copy $gate tap$tap_index $x $y $input]
-    }
-    foreach point $points {
-      set iterm [lindex $point 2]
-      if {[$iterm getNet] ne $net} {
-        $iterm disconnect
-        $iterm connect $net
-      }
-    }
-    lappend tap_nets [$net getName]
-    incr tap_index
+  if {$gate eq "NULL"} {
+    set net [add_buffer clock_tap_$tap_index $x $y $input $tap_cell]
+  } elseif {![dict exists $gate_used [$gate getName]]} {
+    dict set gate_used [$gate getName] 1
+    place_cell $gate $x $y
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $input
+    set net $domain_net
+  } else {
+    set net [add_gate_copy $gate tap$tap_index $x $y $input]
   }
+  foreach point $points {
+    set iterm [lindex $point 2]
+    if {[$iterm getNet] ne $net} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  lappend tap_nets [$net getName]
+  incr tap_index
 }
 
 # hand-built branches
@@ -313,7 +219,7 @@ foreach key [lsort [dict keys $groups]] {
 proc hand_branch {name domain_index x y} {
   global domains regions tap_cell
   set gate [lindex $domains $domain_index 1]
-  lassign [lindex $regions [region_of $x $y]] x0 y0 x1 y1 input
+  lassign [lindex $regions [region_of $regions $x $y]] x0 y0 x1 y1 input
   set tap_x [expr {($x0 + $x1) / 2}]
   set tap_y [expr {($y0 + $y1) / 2}]
   if {$gate eq "NULL"} {

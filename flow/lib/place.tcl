@@ -7,6 +7,15 @@ estimate_parasitics -placement
 # The fanout limit is the flow's own and not in the SDC, so sign-off keeps the
 # Liberty limits.
 set_max_fanout $place(max_fanout) [current_design]
+
+# fanout trees
+# The repair chains buffers on a net of many loads, so a net that needs more
+# than two levels of buffers gets a balanced tree first, each buffer sized for
+# 60 ps of slew at its loads.
+source flow/lib/fanout_tree.tcl
+fanout_trees [expr {$place(max_fanout) * $place(max_fanout)}] $place(max_fanout) \
+  {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} 60
+
 repair_design -max_wire_length $route(max_wire_length)
 
 # drivers of long nets
