@@ -234,6 +234,50 @@ whose pins changed. When the router stops on a pin without access point (DRT-123
 exits with code 3 and make starts another round from the saved edits with that pin's net added, at
 most four rounds (run R020 needed two).
 
+The ECO's router runs in single steps (``detailed_route -single_step_dr``, then ``drt::step_dr``):
+one incremental pass over the whole die, which routes the open nets with every old wire fixed, and
+then the router's own repair passes (its iterations 3 to 16), which run only on the tiles with
+violations. The stage fails when a violation is left after them. The router's stock schedule
+makes a second incremental pass over the whole die when the first leaves a violation. In run R025
+the two passes took 228 and 227 s with eight threads, for one short that the first had left, and
+the repair passes that then cleared it took 1 s. The tool marks the single-step mode as meant for
+algorithm development and leaves it out of its help, so a new OpenROAD release must be checked
+against the stage. Pin access (219 s in R025) still covers every instance. With ``-no_pin_access`` the router
+takes the access points from the database, where the new cells have none, and it then aborts in its
+guide processing (OpenROAD 26Q2, on R025's eco_edit.odb).
+
+The first hold repair judges each net that the edits change by the parasitics that it had before
+them, or by none. A split leaf keeps the extracted wire to the loads that it lost, and the copy's
+net has no wire at all. In run R025 the repair therefore saw a scan path from the near half of the
+split leaf (u_ola.line_data[1][48]_reg to u_ola.segment_address[0][3]_reg) at +8.8 ps at FF, where
+the extraction after the ECO gave +1.5 ps: the routed leaf brought the launch 5.1 ps earlier and
+its sharper slew took another 2.2 ps off the clock-to-output delay. When the extraction of the
+routed ECO is under the hold margin, the session ends with code 3 as well, and the next round reads
+eco.odb and eco.spef, repairs hold on them with the same margin and routes the new buffers' nets.
+It cannot go on in the same session, because extraction drops the router's patches from the
+database in memory. A database saved after extraction gave the next round's router 2.8 million
+violations and a crash, in a trial of the stage on run R025's route database. Only one such hold
+round is made, and the stage fails when its repair changes no cell. eco.routed.txt keeps the
+figures from before its repair, eco.after.txt those of the final extraction.
+
+The stage was rerun on a copy of run R025's build folder, from its route.odb and route.spef, with
+eight OpenROAD threads on four cores of a shared machine. make ran the first round, whose edits,
+routing and extraction are as described here, and the hold round was then started by hand with
+make's commands, after the trial of saving the extracted database had failed. The first round made
+the same edits as R025 and routed them to the same figures (hold +1.5 ps at FF). The hold round
+added three hold buffers and ended at +5.5 ps at FF, with setup still +20.0 ps at SS and no router
+violation. The router's own step times follow (s).
+
+==========================  ==========  ===================  ===================
+router step                 R025        trial, first round   trial, hold round
+==========================  ==========  ===================  ===================
+nets routed again           20          20                   6
+pin access                  219         442                  401
+track assignment            14          24                   20
+incremental passes          228, 227    436                  432
+repair passes               1           5                    2
+==========================  ==========  ===================  ===================
+
 Restarting from a stage
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -318,9 +362,10 @@ total              4,638      about 77 minutes, 53% of it in the route and ECO s
 =================  =========  ======================================================================
 
 The views, the project's own checks and the whole sign-off run then take about 65 minutes, of which
-the sign-off run's gate-level simulation is the longest part (29 minutes). An incremental detailed route still runs the router's pin access and first passes
-over the whole die, so the ECO stage costs about 10 minutes even for a few nets, and its memory is
-that of a full route.
+the sign-off run's gate-level simulation is the longest part (29 minutes). Each ECO round's router
+still makes pin access and one incremental pass over the whole die however few its nets are, and
+its memory is that of a full route (19.2 GB at most in the trial of the ECO section). A hold round
+on the extraction adds a second router run to the stage.
 
 Checks
 ------

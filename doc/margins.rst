@@ -81,9 +81,15 @@ placement ended at +57.0 ps against 75, stitching at +31.5 against 35, the tree 
 against 55 and global route at +49.1 against 50, and the design ended at +20.0 ps. Placement stops
 short at the filter's multipliers and at scan_en, whose fanout repair chains four BUFx2 in a row.
 The hold margins of the tree and global route stages do not cover their largest losses (up to
-21.8 ps), since the ECO repairs hold on the extraction itself. The ECO's own 5 ps hold margin is not
-reached either: after its split of slow clock leaf nets, its hold repair left +1.5 ps in R024 and
-+2.9 ps in R023, against sign-off's zero.
+21.8 ps), since the ECO repairs hold on the extraction itself. The ECO's own 5 ps hold margin was
+not reached either (+1.5 ps in R024 and R025, +2.9 ps in R023). Its hold repair judged a split clock
+leaf by the leaf's extraction from before the split, with the wire to the loads that it had lost.
+Once routed, the near half of the leaf clocked its flops 5.1 ps earlier, with 2.2 ps less
+clock-to-output delay, and in R025 a scan path from u_ola.line_data[1][48]_reg to
+u_ola.segment_address[0][3]_reg that the repair saw at +8.8 ps ended at +1.5 ps. No path was
+refused and the repair did not stop early: it ended at +5.1 ps in its own view. The ECO now repairs
+hold once more on the extraction of its routed result when that misses the margin. Rerun from R025's
+route.odb and route.spef, it added three hold buffers there and ended at +5.5 ps at FF.
 
 With the kit's RC (R019) the stage losses were smaller, but the tree stage read long nets with many
 loads at a third of their routed delay, and the slack that the 2,000 worst endpoints lost from the

@@ -4,7 +4,9 @@ source flow/lib/common.tcl
 # design, makes the edits and keeps them unrouted in eco_edit.odb. When the router
 # stops on a pin without access point (DRT-1231), the session exits with code 3 and
 # make starts the next round from eco_edit.odb, because the router keeps its own copy
-# of the design across calls in a session, half routed after a failure.
+# of the design across calls in a session, half routed after a failure. A round whose
+# extraction misses the hold margin exits the same way, and the next round repairs hold
+# on eco.odb and its extraction and routes the new cells' nets.
 set round [expr {[info exists ::env(FLOW_ECO_ROUND)] ? $::env(FLOW_ECO_ROUND) : 1}]
 set last_round 4
 set session_start [clock seconds]
@@ -47,6 +49,70 @@ proc route_again {net} {
   dict set touched [$net getName] 1
 }
 
+# cells and net pins before an edit
+proc record_state {} {
+  global before pins_before
+  array unset before
+  array unset pins_before
+  foreach inst [[ord::get_db_block] getInsts] {
+    set before([$inst getName]) [cell_state $inst]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    set pins_before([$net getName]) [net_pins $net]
+  }
+}
+
+# Existing cells are locked while the new ones are legalised a site away from their
+# neighbours, which leaves the neighbours' pin access as it was.
+proc place_new_cells {} {
+  global before
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[info exists before([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  set_placement_padding -global -left 0 -right 0
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+
+# Only the nets of new, resized or moved cells, and nets whose pins changed, lose
+# their wires. These are the nets that the incremental global route updates.
+proc open_changed_nets {} {
+  global before pins_before
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && $before($name) eq [cell_state $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        route_again [$iterm getNet]
+      }
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+      route_again $net
+    }
+  }
+}
+
+proc save_edits {} {
+  global out touched
+  save_stage eco_edit
+  set channel [open $out/eco.nets.txt w]
+  puts $channel [join [dict keys $touched] \n]
+  close $channel
+}
+
 set touched [dict create]
 if {$round == 1} {
   load_stage $::env(FLOW_IN) {ss ff}
@@ -57,20 +123,12 @@ if {$round == 1} {
   }
   set block [ord::get_db_block]
   eco_report before "extracted from route.odb"
-  file delete $out/eco.rounds.txt
+  file delete $out/eco.rounds.txt $out/eco.routed.txt
 
-  # cells and net pins before the edits
-  foreach inst [$block getInsts] {
-    set before([$inst getName]) [cell_state $inst]
-  }
-  foreach net [$block getNets] {
-    set pins_before([$net getName]) [net_pins $net]
-  }
+  record_state
 
   # repair on the extracted wire
-  # Hold and slew misses left after routing are mended with the route-stage hold
-  # margin. Existing cells are locked while the new ones are legalised a site
-  # away from their neighbours, which leaves the neighbours' pin access as it was.
+  # Hold and slew misses left after routing are mended with the route-stage hold margin.
   remove_fillers
   global_route -start_incremental
   repair_design -slew_margin 5
@@ -123,69 +181,58 @@ if {$round == 1} {
 
   # hold, after every change to the clock
   repair_timing -hold -hold_margin $hold_margin(route)
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[info exists before([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set_placement_padding -global -left 1 -right 1
-  detailed_placement
-  set_placement_padding -global -left 0 -right 0
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-
-  # nets to route again
-  # Only the nets of new, resized or moved cells, and nets whose pins changed, lose
-  # their wires. These are the nets that the incremental global route updates.
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists before($name)] && $before($name) eq [cell_state $inst]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL"} {
-        route_again [$iterm getNet]
-      }
-    }
-  }
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
-      route_again $net
-    }
-  }
+  place_new_cells
+  open_changed_nets
   global_route -end_incremental
-  save_stage eco_edit
-  set channel [open $out/eco.nets.txt w]
-  puts $channel [join [dict keys $touched] \n]
-  close $channel
+  save_edits
 } else {
-  load_stage $out/eco_edit.odb {ss ff}
-  set ::clock_tree_built 1
-  read_constraints
-  set block [ord::get_db_block]
   set channel [open $out/eco.nets.txt]
   foreach name [split [string trim [read $channel]] \n] {
     dict set touched $name 1
   }
   close $channel
+  set channel [open $out/eco.rounds.txt]
+  set rounds [split [string trim [read $channel]] \n]
+  close $channel
+}
+if {$round > 1 && [lindex $rounds end 3] eq "hold"} {
+  load_stage $out/eco.odb {ss ff}
+  set ::clock_tree_built 1
+  read_constraints
+  foreach corner {ss ff} {
+    read_spef -corner $corner $out/eco.spef
+  }
+  set block [ord::get_db_block]
+
+  # hold on the extraction of the routed ECO
+  remove_fillers
+  global_route -start_incremental
+  record_state
+  set opened [dict size $touched]
+  repair_timing -hold -hold_margin $hold_margin(route)
+  place_new_cells
+  open_changed_nets
+  global_route -end_incremental
+  if {[dict size $touched] == $opened} {
+    error "eco: the hold repair on the extraction of round [expr {$round - 1}] changed no net"
+  }
+  save_edits
+} elseif {$round > 1} {
+  load_stage $out/eco_edit.odb {ss ff}
+  set ::clock_tree_built 1
+  read_constraints
+  set block [ord::get_db_block]
 
   # nets of the pins that the router named in earlier rounds
   # A pin named once gets its own net routed again. An instance named twice gets
   # every signal net on its pins routed again.
   set named [dict create]
-  set channel [open $out/eco.rounds.txt]
-  foreach line [split [string trim [read $channel]] \n] {
+  foreach line $rounds {
     foreach pin [lindex $line 2] {
       set slash [string last / $pin]
       dict lappend named [string range $pin 0 [expr {$slash - 1}]] [string range $pin [expr {$slash + 1}] end]
     }
   }
-  close $channel
   dict for {inst_name terms} $named {
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
@@ -208,11 +255,32 @@ if {$round == 1} {
 puts "eco: round $round, [dict size $touched] nets to route again"
 
 # detailed route
+# The router's stock schedule makes a second incremental pass over the whole die when the
+# first leaves a violation, which cost another 227 s for one short in run R025. The stage
+# runs the router in single steps instead: one incremental pass, then the router's own
+# repair passes (its iterations 3 to 16), which work only on the tiles with violations.
+# step_dr takes the worker size and offset in gcells, the maze iterations, the DRC,
+# marker and fixed-shape costs, the marker decay, the rip-up mode (3 keeps every routed
+# net, 0 rips up around violations) and whether to follow the guides.
+proc route_eco {drc_report} {
+  detailed_route -output_drc $drc_report -verbose 1 -single_step_dr
+  drt::step_dr 7 0 3 8 0 8 0.95 3 1
+  foreach {offset drc_cost fixed_cost} {
+    0 8 16  -1 8 16  -2 8 16  -3 8 16  -4 8 16  -5 8 16  -6 8 16
+    0 16 24  -1 16 24  -2 16 24  -3 16 24  -4 16 24  -5 16 32  -6 16 32
+  } {
+    if {[detailed_route_num_drvs] == 0} {
+      break
+    }
+    drt::step_dr 7 $offset 8 $drc_cost 32 $fixed_cost 0.95 0 0
+  }
+  drt::step_end
+}
+
 # tee keeps the router's messages, since the error it raises carries only its code.
 set_routing_layers -signal [join $layers(signal) -] -clock [join $layers(clock) -]
 set route_start [clock seconds]
-set route_command [list detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1]
-set failed [catch {tee -variable route_log $route_command} message]
+set failed [catch {tee -variable route_log [list route_eco $out/eco_drc.rpt]} message]
 set route_seconds [expr {[clock seconds] - $route_start}]
 if {$failed} {
   set pins [lmap {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {set pin}]
@@ -231,6 +299,9 @@ if {$failed} {
 
 # fill and router violations
 set violations [fill_and_count_violations $out/eco_drc.rpt]
+if {$violations > 0} {
+  error "eco: $violations router violations left after the repair passes"
+}
 save_stage eco
 
 # timing on the re-extracted routed design
@@ -240,22 +311,47 @@ write_spef $out/eco.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $out/eco.spef
 }
-eco_report after "extracted from eco.odb"
 
 set seconds [expr {[clock seconds] - $session_start}]
 set added 0
+set hold_rounds 0
 if {[file exists $out/eco.rounds.txt]} {
   set channel [open $out/eco.rounds.txt]
   foreach line [split [string trim [read $channel]] \n] {
     incr seconds [lindex $line 1]
     incr added [llength [lindex $line 2]]
+    if {[lindex $line 3] eq "hold"} {
+      incr hold_rounds
+    }
   }
   close $channel
 }
+
+# hold on the routed extraction
+# The first hold repair sees the nets that the edits change without their routed wire.
+# A split clock leaf keeps the extracted wire to the loads that it has lost, so its flops
+# launch later there than once it is routed again: in run R025 the repair saw +8.8 ps
+# on a path from the near half of a split leaf, and the extraction of the routed ECO gave
+# +1.5 ps. A hold miss of the margin on this extraction is repaired once more by the next
+# round, which reads eco.odb again, since extraction has dropped the router's patches
+# from the database in memory.
+if {[sta::worst_slack -scene ff -min] < $hold_margin(route) && $hold_rounds == 0} {
+  eco_report routed "extracted from eco.odb, before the hold repair on it"
+  if {$round >= $last_round} {
+    error "eco: no round left for the hold repair on the extraction of round $round"
+  }
+  set channel [open $out/eco.rounds.txt a]
+  puts $channel [list $round [expr {[clock seconds] - $session_start}] {} hold]
+  close $channel
+  puts "eco: round $round ends under the hold margin, the next round repairs hold on its extraction"
+  exit 3
+}
+eco_report after "extracted from eco.odb"
 set report [open $out/eco.drc.txt w]
 puts $report "rounds $round"
 puts $report "nets routed again [dict size $touched]"
 puts $report "pins without access point $added"
+puts $report "hold repairs on the extraction $hold_rounds"
 puts $report "router violations $violations"
 puts $report "last detailed route $route_seconds s"
 puts $report "stage $seconds s"
