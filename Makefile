@@ -45,11 +45,13 @@ clock-picture: $(CLOCK_PICTURE_ODB)
 	$(PYTHON) scripts/clock_tree_picture.py build/checks/clock_segments.txt $(CLOCK_PICTURE)
 
 # scan_en's buffer tree on a placed database, in shift mode at the slow corner
+# A database with a SPEF beside it (final.odb and final.spef) is timed on its extraction.
 FANOUT_ODB ?= $(FLOW_DIR)/place.odb
 
 fanout-tree-report: $(FANOUT_ODB)
 	@mkdir -p build/checks
-	$(FLOW_ENV) FLOW_OUT=build/checks FLOW_SDC=constraints/decon_shift.sdc FANOUT_ODB=$(FANOUT_ODB) \
+	env $(FLOW_ENV) FLOW_OUT=build/checks FLOW_SDC=constraints/decon_shift.sdc FANOUT_ODB=$(FANOUT_ODB) \
+	  $$([ -f $(FANOUT_ODB:.odb=.spef) ] && echo FANOUT_SPEF=$(FANOUT_ODB:.odb=.spef)) \
 	  openroad -no_init -exit scripts/fanout_tree_report.tcl
 
 # continuous integration: model, bench, four-state run, flow through global placement, early sign-off, floorplan rules

@@ -8,7 +8,12 @@ read_db $::env(FANOUT_ODB)
 read_constraints
 unset_case_analysis [get_ports scan_en]
 set_input_delay 0 -clock clk_core [get_ports scan_en]
-estimate_parasitics -placement
+if {[info exists ::env(FANOUT_SPEF)]} {
+  read_spef $::env(FANOUT_SPEF)
+  sta::find_delays
+} else {
+  estimate_parasitics -placement
+}
 
 set report [open $out/fanout_tree.txt w]
 proc note {line} {
@@ -16,7 +21,7 @@ proc note {line} {
   puts $::report $line
 }
 note "database $::env(FANOUT_ODB)"
-note "constraints $::env(FLOW_SDC), scan_en free, ss"
+note "constraints $::env(FLOW_SDC), scan_en free, ss, [expr {[info exists ::env(FANOUT_SPEF)] ? "parasitics of $::env(FANOUT_SPEF)" : "placement estimate"}]"
 
 # buffer levels between the port's buffer and each load
 proc levels {net depth} {
@@ -48,7 +53,11 @@ set earliest ""
 set worst_slew ""
 set missing 0
 dict for {name depth} $depths {
-  set pin [get_pins $name]
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    incr missing
+    continue
+  }
   set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
   if {$arrival eq "-INF" || $arrival < $start} {
     incr missing
