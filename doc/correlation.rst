@@ -42,7 +42,9 @@ all routed wire of their nets, vias excluded, and the vias keep one resistance p
 holds only pins and keeps the kit's figure, and so do M7 and V6, which carry too little wire (446 um
 and 108 vias in R011) for a figure that holds from run to run.
 
-The committed fit comes from the final database of run R011:
+The committed fit comes from the final database of run R025 (release 1.2), which replaced the fit
+of run R011 when the trunk rule's figures were added. Every figure of R011's fit is within 3.7% of
+R025's, and M5's capacitance moved most:
 
 .. list-table::
    :header-rows: 1
@@ -57,44 +59,44 @@ The committed fit comes from the final database of run R011:
      - 46.2
      - 29.7
      - 0.185
-     - 0.165
-     - 153,115
+     - 0.166
+     - 155,722
    * - M3
      - 36.3
      - 31.3
      - 0.154
-     - 0.150
-     - 186,489
+     - 0.151
+     - 194,378
    * - M4
      - 20.3
      - 18.0
      - 0.189
-     - 0.170
-     - 102,993
+     - 0.174
+     - 109,297
    * - M5
      - 19.3
      - 19.0
      - 0.172
-     - 0.136
-     - 18,171
+     - 0.141
+     - 19,172
    * - M6
      - 11.9
      - 11.9
      - 0.176
-     - 0.164
-     - 38,229
+     - 0.169
+     - 36,584
    * - signal nets
      - 32.3
      - 26.2
      - 0.173
-     - 0.160
-     - 473,696
+     - 0.162
+     - 492,219
    * - clock nets
      - 51.4
-     - 25.0
+     - 25.7
      - 0.145
-     - 0.147
-     - 25,747
+     - 0.145
+     - 23,241
 
 The fitted resistances equal the extraction rules' own per-um figures for each layer, and the via
 resistances (17.2 ohm for V1 to V3, 11.8 for V4 and V5) equal the kit's. The kit
@@ -161,6 +163,16 @@ Global route against extraction
      - 65 of 2,000
      - +8.15%
      - +3.02%
+   * - R024's global-route database timed again with the trunk rule's fit
+     - fitted, trunk rule
+     - 43 of 2,000
+     - +6.22%
+     - +1.53%
+   * - R026, the whole flow with the trunk rule's fit, x2 drivers on long nets and fanout trees
+     - fitted, trunk rule
+     - 0 of 2,000
+     - +3.96%
+     - +1.14%
 
 In R011 the estimate ran slower than extraction at every endpoint. At the worst endpoint of the
 slack-loss table below, the global-route estimate put the launch clock at the register 35 ps after
@@ -376,29 +388,85 @@ estimate by 5.5 ps on average for nets of 20 to 23 loads and by 10 ps from 24 lo
 67.82 ps at worst and from 29.75 to 9.38 ps on average over the 2,000 endpoints, and the design
 ended at +20.0 ps of setup, against +8.8 ps in R020.
 
-Twenty endpoints still lose more than the 55 ps margin. They are the OTF write data from
+Twenty endpoints still lost more than the 55 ps margin. They were the OTF write data from
 ``u_ingress.otf_zone[0]_reg`` and the overlap-add sums from ``u_ola.segment_bank[3][0]_reg``, with 57
-to 100 ps of extracted slack. Their paths carry single loads at the end of long wires driven by x1
+to 100 ps of extracted slack. Their paths carried single loads at the end of long wires driven by x1
 cells, whose capacitance extraction puts at 1.7 to 1.9 times the tree stage's (``_150754_``, 7.1
 against 12.4 fF), so that both the wire and the next cell's slew are slower.
 
 Clock estimate at global route
 ------------------------------
 
-At global route every register's clock arrives 29.2 ps later than at extraction on average (4.5 to
-55 ps, R024). The trunk and the H-tree have the double-spacing rule, and the global-route estimate
-gives each segment its layer's figure for default spacing, since it has no setting for a
-non-default rule. ``clock_trunk_0`` runs 98 um on M4 and reads 19.1 fF at global route against
-10.0 fF extracted. Launch and capture clocks are both late, so slack hardly moves, but the arrival
-that the 5% target compares carries the launch clock whole. With each path's launch clock set to
-its extracted latency, 16 of R024's 65 endpoints would stay over 5% (worst 5.95%).
+The trunk and the H-tree have the double-spacing rule, and the global-route estimate gives each
+segment its layer's figure for default spacing, since it has no setting for a non-default rule. In
+R024 every register's clock therefore arrived 29.2 ps later at global route than at extraction on
+average (4.5 to 55 ps). ``clock_trunk_0`` runs 98 um on M4 and read 16.8 fF of wire at global route
+against 10.0 fF extracted. Launch and capture clocks are both late, so slack hardly moves, but the
+arrival that the 5% target compares carries the launch clock whole.
 
-Open
-----
+The fit now sums the wire of each non-default rule's nets apart (``set_ndr_rc`` lines of
+flow/decon/layer_rc.tcl, for layers with at least 100 um of the rule's wire). On R025's extraction
+the rule gives these figures:
 
-Both targets stay unmet after four attempts, and signoff/pending lists them with R024's figures:
-the fit alone (R016), the fit with repeaters at global route (R017) and at placement (R020), and the
-fit with the fanout limit (R024). What remains is the clock estimate of the double-spaced trunk at
-global route, which neither the fit nor the flow can set per net, and the long single-load wires of
-x1 cells at the tree stage. Release 1.1 (R023) has the kit's RC and neither limit, so its figures are
-R019's.
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - rule's C (fF/um)
+     - layer's C (fF/um)
+     - rule's routed length (um)
+   * - M4
+     - 0.117
+     - 0.174
+     - 433
+   * - M5
+     - 0.105
+     - 0.141
+     - 549
+   * - M6
+     - 0.108
+     - 0.169
+     - 107
+
+After each global-route estimate, the flow scales the reduced model of every net of the rule (its
+pi model and the Elmore delay to each load) by the ratio of the rule's resistance and wire
+capacitance to the layer figures over the lengths of the net's route guides, and sets it on the
+driver (``estimate_global_route_parasitics`` in flow/lib/common.tcl). The same procedure serves the
+global-route stage and its correlation table. A whole SPEF written by ``estimate_parasitics
+-spef_file`` and read back could not serve instead, since the reading alone moved the worst slack of
+R025's global route from +49.1 to +57.2 ps. On R025's global-route database the trunk then read
+11.6 fF, and the clock of the 10,812 clk_core registers arrived 6.7 ps after extraction on average
+(-1.3 to 31.6 ps). The correlation tables carry each path's launch clock, and ``make
+check-timing-correlation`` reports its mean and worst difference from extraction (R026: 6.2 and
+27.8 ps at global route, 14.7 and 35.7 ps at the tree stage).
+
+Long nets of x1 drivers
+-----------------------
+
+In R024 and R025 twenty endpoints lost more than the tree stage's 55 ps margin, all on paths with
+single loads at the end of nets of 45 to 75 um driven by x1 cells. The net of ``_099449_`` (NOR2x1)
+on the OTF write data spans 46 um between its pins and routed 67 um, 42 um of it on M6 and 19 um on
+M5, with a stack of vias at each end. Extraction gave it 16.8 fF against 9.1 fF at the tree stage,
+and its delay rose from 75.7 to 105.7 ps. No per-um figure covers such detours and layer changes, so
+placement now gives every x1 driver of a net whose pins spread over more than 30 um
+(``place(upsize_length)``) its x2 cell of the same function and threshold voltage, which halves the
+delay that each extra fF costs. R026 upsized 815 drivers. Cells without an x2 (AOI21, OAI21 and
+others) keep their x1.
+
+Results
+-------
+
+With the trunk rule's fit, the x2 drivers, the fanout trees of placement (Flow library, Stages) and
+the tap-ordered chains, run R026 met both targets on its final layout: 0 of the 2,000 endpoints over
+5% (worst +3.96% at ``u_window.sample_low_4[20]_reg/D``), and at most 54.63 ps of slack lost from
+the tree stage (``u_out_fifo.block_beat[1]_reg/D``) against the 55 ps margin. The loss keeps only
+0.37 ps to its margin, so a later change of the flow can cross it again. The 2,000 endpoints of R026
+run from +34.37 to +146.89 ps of extracted slack.
+
+History
+-------
+
+Both targets stayed unmet after four attempts: the fit alone (R016), the fit with repeaters at
+global route (R017) and at placement (R020), and the fit with the fanout limit (R024). The fifth
+(R026) added the trunk rule's fit at global route and the x2 drivers on long nets. Release 1.1
+(R023) has the kit's RC and neither limit, so its figures are R019's.

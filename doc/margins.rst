@@ -16,9 +16,9 @@ reported in Timing correlation.
 
 The margins are those that run R017 measured with the RC fitted to this block's extraction, and the
 figures below come from run R024, the first whole flow with them, the fit, and the fanout and wire
-length limits of placement, and from run R019, which had the kit's RC and the earlier margins
-(placement 45, stitch 45, tree 25, global route 15 ps). Each is measured against its own final
-extraction.
+length limits of placement, and from run R026, which added the trunk rule's fit at global route,
+x2 drivers on long nets, fanout trees and tap-ordered chains. Each is measured against its own
+final extraction.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +27,8 @@ extraction.
      - setup margin
      - hold margin
      - reason
+     - measured loss (R026)
      - measured loss (R024)
-     - measured loss (R019)
    * - synthesis
      - 100
      - --
@@ -47,49 +47,72 @@ extraction.
      - --
      - the tree's insertion and skew, the scan chains and the routed wire are still to come (R017:
        71.6 ps)
+     - 45.2 ps over 440 endpoints
      - 57.0 ps over 445 endpoints
-     - 41.2 ps over 428 endpoints
    * - scan stitching
      - 35
      - --
      - reports only, since the chains' wire joins the netlist before the tree stage repairs again
+     - 33.9 ps over 153 endpoints
      - 16.9 ps over 66 endpoints
-     - 11.9 ps over 143 endpoints
    * - clock tree
      - 55
      - 10
      - global route's wire, its detours and coupling, and the routed wire are still to come (R017:
        53.4 ps)
+     - setup 26.3 ps over 457 endpoints; hold 15.2 ps at most
      - setup 47.3 ps over 584 endpoints; hold 16.4 ps at most
-     - setup 6.5 ps over 346 endpoints; hold 13.8 ps at most
    * - global route
      - 50
      - 10
      - the routed wire and its coupling are still to come (R017: 46.1 ps)
+     - setup 16.0 ps over 538 endpoints; hold 18.8 ps at most
      - setup 32.4 ps over 881 endpoints; hold 21.8 ps at most
-     - setup 8.5 ps over 530 endpoints; hold 15.8 ps at most
    * - detailed route and ECO
      - 0
      - 5
      - sign-off judges the extracted routed design itself, and the ECO repairs hold on it
+     - hold +5.0 ps at FF after the ECO
      - hold +1.5 ps at FF after the ECO
-     - hold +2.9 ps at FF after the ECO (R023)
 
+Every setup margin covers its measured loss in R024 and in R026, which added the x2 drivers on long
+nets, the fanout trees and the tap-ordered chains. The margins were kept, so R026's losses leave
+room at every stage. Stitching reached its margin in R026 (+47.2 ps against 35), and the other
+stages ended short of theirs at the paths below, each the worst path that the stage's repair left
+after its last pass. The design ended at +34.4 ps after the ECO.
 
-Every setup margin covers its measured loss in R024. Its stages did not all reach their margins:
-placement ended at +57.0 ps against 75, stitching at +31.5 against 35, the tree stage at +53.7
-against 55 and global route at +49.1 against 50, and the design ended at +20.0 ps. Placement stops
-short at the filter's multipliers and at scan_en, whose fanout repair chains four BUFx2 in a row.
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (R026), margin
+     - path that stops the stage
+     - why
+   * - placement
+     - +62.5, 75
+     - ``a_tiles[1]_reg`` to the write inputs of ``u_fwd_transpose.u_bank0.u_macro``
+     - the tile phase fans out through 19 stages, two levels of an enable's fanout tree among them,
+       to a macro input that carries the macro's setup
+   * - clock tree
+     - +54.0, 55
+     - ``u_filter.denominator[25]_reg`` to ``u_filter.u_newton.reduce[1].adder[1].third[39]_reg``
+     - the Newton step's carry-save reduction of the denominator product
+   * - global route
+     - +49.8, 50
+     - ``u_window.weight_column_1[9]_reg`` to ``u_window.weight_high_2[22]_reg``
+     - the window's weight product, a multiplier stage
+
 The hold margins of the tree and global route stages do not cover their largest losses (up to
-21.8 ps), since the ECO repairs hold on the extraction itself. The ECO's own 5 ps hold margin was
-not reached either (+1.5 ps in R024 and R025, +2.9 ps in R023). Its hold repair judged a split clock
-leaf by the leaf's extraction from before the split, with the wire to the loads that it had lost.
-Once routed, the near half of the leaf clocked its flops 5.1 ps earlier, with 2.2 ps less
-clock-to-output delay, and in R025 a scan path from u_ola.line_data[1][48]_reg to
-u_ola.segment_address[0][3]_reg that the repair saw at +8.8 ps ended at +1.5 ps. No path was
-refused and the repair did not stop early: it ended at +5.1 ps in its own view. The ECO now repairs
-hold once more on the extraction of its routed result when that misses the margin. Rerun from R025's
-route.odb and route.spef, it added three hold buffers there and ended at +5.5 ps at FF.
+18.8 ps in R026), since the ECO repairs hold on the extraction itself. In R024 and R025 the ECO's own
+5 ps hold margin was not reached (+1.5 ps). Its hold repair judged a split clock leaf by the leaf's
+extraction from before the split, with the wire to the loads that it had lost. Once routed, the near
+half of the leaf clocked its flops 5.1 ps earlier, with 2.2 ps less clock-to-output delay, and in
+R025 a scan path from u_ola.line_data[1][48]_reg to u_ola.segment_address[0][3]_reg that the repair
+saw at +8.8 ps ended at +1.5 ps. No path was refused and the repair did not stop early: it ended at
++5.1 ps in its own view. The ECO now repairs hold once more on the extraction of its routed result
+when that misses the margin. Rerun from R025's route.odb and route.spef, it added three hold buffers
+there and ended at +5.5 ps at FF. In R026, with the chains ordered by clock tap, the first round's
+extraction gave +5.0 ps, so no second round was needed.
 
 With the kit's RC (R019) the stage losses were smaller, but the tree stage read long nets with many
 loads at a third of their routed delay, and the slack that the 2,000 worst endpoints lost from the

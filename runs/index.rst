@@ -268,3 +268,13 @@ router's markers and then the kit's deck in sign-off.
      - 0
      - 0
      - 13,310
+   * - R026
+     - 1bf61ad
+     - 2
+     - trunk rule's RC at global route, x2 drivers on nets over 30 um, fanout trees, tap-ordered chains, stepped ECO router, to GDS; correlation check: both targets pass
+     - +34.4 (final, extracted)
+     - 0.0
+     - +5.0 (final, FF)
+     - 0
+     - 0 (router)
+     - 13,252
