@@ -3,6 +3,10 @@ SLVT_NETLIST ?= build/flow/e2/synth.v
 PYTHON ?= python3
 export TMPDIR ?= /tmp
 
+# threads of each view and check session, and how many of them make signoff runs at once
+CHECK_THREADS ?= 4
+SIGNOFF_JOBS ?= 4
+
 .PHONY: all ci check-model cases bench bench-engines4 picture clock-picture check-slvt signoff clean check-bumps check-clock-tree \
 	check-clock-tree-bad check-slvt-final check-timing-correlation fanout-tree-report
 
@@ -72,25 +76,40 @@ check-bumps: $(FLOW_DIR)/pdn.odb
 	BUMP_ODB=$(FLOW_DIR)/pdn.odb BUMP_OUT=build/checks/decon.bumps.toml openroad -no_init -exit scripts/bump_sources.tcl
 	diff signoff/decon.bumps.toml build/checks/decon.bumps.toml
 
-# clk_core insertion delay and skew on the extracted layout, in both modes, one session a corner
-CLOCK_CHECK = CHECK_ODB=$(FLOW_DIR)/final.odb CHECK_SPEF=$(FLOW_DIR)/final.spef openroad -no_init -exit scripts/clock_tree_check.tcl
+# clk_core insertion delay and skew on the extracted layout, in both modes, and clk_out's tree, one
+# session a corner
+CLOCK_CHECK = CHECK_ODB=$(FLOW_DIR)/final.odb CHECK_SPEF=$(FLOW_DIR)/final.spef CHECK_THREADS=$(CHECK_THREADS) \
+	openroad -no_init -exit scripts/clock_tree_check.tcl
+CLOCK_CORNERS := ss tt ff
+CLOCK_FUNC := $(addprefix check-clock-tree-func-,$(CLOCK_CORNERS))
+CLOCK_SHIFT := $(addprefix check-clock-tree-shift-,$(CLOCK_CORNERS))
+CLOCK_OUT := $(addprefix check-clock-tree-out-,$(CLOCK_CORNERS))
 
-check-clock-tree: $(FLOW_DIR)/final.odb check-clock-tree-bad
-	@mkdir -p build/checks/clock_func build/checks/clock_shift
-	status=0; for corner in ss tt ff; do \
-	  scripts/pending_check.sh clock_tree build/checks/clock_func_$$corner.log \
-	    env $(FLOW_ENV) FLOW_SDC=constraints/decon_func.sdc FLOW_OUT=build/checks/clock_func CHECK_CORNER=$$corner \
-	    $(CLOCK_CHECK) || status=1; \
-	  scripts/pending_check.sh clock_tree build/checks/clock_shift_$$corner.log \
-	    env $(FLOW_ENV) FLOW_SDC=constraints/decon_shift.sdc FLOW_OUT=build/checks/clock_shift CHECK_CORNER=$$corner \
-	    CHECK_FREE=scan_en $(CLOCK_CHECK) || status=1; \
-	  env $(FLOW_ENV) FLOW_SDC=constraints/decon_func.sdc FLOW_OUT=build/checks/clock_func CHECK_CORNER=$$corner \
-	    CHECK_CLOCK=clk_out $(CLOCK_CHECK) > build/checks/clock_out_$$corner.log 2>&1 || status=1; \
-	done; exit $$status
+.PHONY: $(CLOCK_FUNC) $(CLOCK_SHIFT) $(CLOCK_OUT)
+
+check-clock-tree: check-clock-tree-bad $(CLOCK_FUNC) $(CLOCK_SHIFT) $(CLOCK_OUT)
+
+$(CLOCK_FUNC): check-clock-tree-func-%: $(FLOW_DIR)/final.odb
+	@mkdir -p build/checks/clock_func
+	scripts/pending_check.sh clock_tree build/checks/clock_func_$*.log \
+	  env $(FLOW_ENV) FLOW_SDC=constraints/decon_func.sdc FLOW_OUT=build/checks/clock_func CHECK_CORNER=$* $(CLOCK_CHECK)
+
+$(CLOCK_SHIFT): check-clock-tree-shift-%: $(FLOW_DIR)/final.odb
+	@mkdir -p build/checks/clock_shift
+	scripts/pending_check.sh clock_tree build/checks/clock_shift_$*.log \
+	  env $(FLOW_ENV) FLOW_SDC=constraints/decon_shift.sdc FLOW_OUT=build/checks/clock_shift CHECK_CORNER=$* \
+	  CHECK_FREE=scan_en $(CLOCK_CHECK)
+
+# clk_out's report goes beside clk_core's in the functional folder, under its own name
+$(CLOCK_OUT): check-clock-tree-out-%: $(FLOW_DIR)/final.odb
+	@mkdir -p build/checks/clock_func
+	env $(FLOW_ENV) FLOW_SDC=constraints/decon_func.sdc FLOW_OUT=build/checks/clock_func CHECK_CORNER=$* \
+	  CHECK_CLOCK=clk_out $(CLOCK_CHECK) > build/checks/clock_out_$*.log 2>&1
 
 # The placed design has no tree, so its one clock net must fail the check. With scan_en held at 1,
 # as in the shift SDC, the registers behind the clock gates have no arrival, and that must fail too.
-CLOCK_CHECK_BAD = CHECK_CORNER=ss CHECK_ODB=$(FLOW_DIR)/place.odb openroad -no_init -exit scripts/clock_tree_check.tcl
+CLOCK_CHECK_BAD = CHECK_CORNER=ss CHECK_ODB=$(FLOW_DIR)/place.odb CHECK_THREADS=$(CHECK_THREADS) \
+	openroad -no_init -exit scripts/clock_tree_check.tcl
 
 check-clock-tree-bad: $(FLOW_DIR)/place.odb
 	@mkdir -p build/checks/clock_bad build/checks/clock_bad_shift
@@ -114,8 +133,10 @@ check-timing-correlation: $(FLOW_DIR)/final.odb check-correlation-bad
 OWN_CHECKS = check-floorplan check-bumps check-clock-tree check-slvt-final check-scan check-scan-bad check-xprop \
 	check-xprop-bad check-timing-correlation check-layer-rc
 
+# The views and the own checks run side by side, SIGNOFF_JOBS sessions at once with the flow's eight
+# threads shared out between them. At four jobs they peaked at 6.4 GB on R025's build.
 signoff: flow-final
-	$(MAKE) -k views $(OWN_CHECKS); own=$$?; \
+	$(MAKE) -k -j $(SIGNOFF_JOBS) --output-sync=target CHECK_THREADS=$$((8 / $(SIGNOFF_JOBS))) views $(OWN_CHECKS); own=$$?; \
 	signoff run signoff/decon.toml -D flow=$(FLOW_DIR) $(SIGNOFF_FLAGS); run=$$?; \
 	[ $$own -eq 0 ] && [ $$run -eq 0 ]
 

@@ -367,6 +367,28 @@ still makes pin access and one incremental pass over the whole die however few i
 its memory is that of a full route (19.2 GB at most in the trial of the ECO section). A hold round
 on the extraction adds a second router run to the stage.
 
+R025 ran the views and the own checks one after another. ``make signoff`` now runs the views and the own checks side by side, SIGNOFF_JOBS (4) sessions at a
+time with CHECK_THREADS (8 / 4 = 2) threads each, and the clock check as one target per mode and
+corner. No two of these targets write the same file or folder. The table gives ``make -k views``
+with the own checks on R025's build, pinned to two cores of the machine, so the gain on eight cores
+is not measured here. The first run was partly beside other sessions at the lowest priority, and
+the SS hold model of the second was made in a session of its own after it (228 s).
+
+========================================  ==========  ========  ===========
+run                                       sessions    time (s)  peak memory
+========================================  ==========  ========  ===========
+one after another, as in R025             4 threads   2,457     2.7 GB
+one after another, with the hold models   4 threads   3,266     2.7 GB
+side by side, with the hold models        4 x 2       1,620     6.4 GB
+========================================  ==========  ========  ===========
+
+Every check gave the same result and the same report in all three runs, apart from the netlist's
+output arcs, which the views now time after reading the SPEF again (Integration notes, section
+Timing models). Some lines of the views come in another order from run to run, because write_sdc
+and write_timing_model give them in no fixed order, and R025's own views differ from the first run
+in the same way. Each hold model session reads the SPEF again at each of its seven load points, so
+at about four minutes it is the longest view.
+
 Checks
 ------
 

@@ -218,6 +218,9 @@ kept in the repository. Every timing view is written in a session with one corne
    * - timing models
      - decon_ss.lib, decon_tt.lib, decon_ff.lib
      - write_timing_model on the netlist and SPEF, functional SDC without set_driving_cell
+   * - hold models
+     - decon_hold_ss.lib, decon_hold_tt.lib, decon_hold_ff.lib
+     - the timing model of the corner with the earliest clock-to-output timed on the netlist and SPEF
    * - netlists
      - decon.v, decon_pg.v (with VDD and VSS)
      - the final netlists, copied
@@ -267,84 +270,187 @@ Timing models
 -------------
 
 The models carry no OCV derate and no input driver. They come from the functional mode, so the scan
-ports have no arcs, and neither do the lane bits of m_axis_tdata that are tied to zero. The SRAM
-macros have typical timing only. Inside the models they use it at every corner without the 10%
-derate of sign-off, so any model figure that involves an SRAM is an estimate. Each output has one
-clock-to-output arc, its latest delay, which a timer also takes as the earliest.
+ports have no setup or hold arcs, and the lane bits of m_axis_tdata that are tied to zero have no
+arcs at all. The SRAM macros have typical timing only. Inside the models they use it at every corner
+without the 10% derate of sign-off, so any model figure that involves an SRAM is an estimate.
 
-.. list-table:: Port arcs in ps, outputs at 10 fF (views of run R025)
+Each output has one clock-to-output arc in the timing model, its latest delay, which a timer also
+takes as the earliest. The hold model of the same corner gives the earliest instead, so the SoC
+reads the pair for each corner:
+
+.. code-block:: tcl
+
+   read_liberty -max decon_ss.lib
+   read_liberty -min decon_hold_ss.lib
+
+A hold model is its timing model with the 69 clock-to-output arcs replaced (48 bits of m_axis_tdata,
+m_axis_tvalid, m_axis_tlast, s_axis_tready, status_error and the 17 scan_out ports). Each table
+point is the earliest arrival at the output on decon.v with its SPEF, from the clock port's edge
+through the propagated tree and a register, without derates. It is timed in a session with the
+corner alone and the model's SDC (the functional SDC without set_driving_cell), with the point's
+load on the port, and it is written at that load plus the pin's own capacitance, which a timer adds
+to the net. The transition tables hold the slew at the port on the earliest path. Setup and hold
+arcs, pin capacitances and the clock tree paths are the timing model's. OpenSTA was run on the pair
+with a wrapper that takes s_axis_tready to a port with 10 fF and a propagated clk_core: it times
+504.7 ps earliest and 663.8 ps latest at SS and 319.9 and 421.4 ps at FF, the hold model's and the
+timing model's arcs.
+
+.. list-table:: Earliest clock-to-output at 10 fF in ps, timing model against hold model (views of run R025's final database)
+   :header-rows: 1
+
+   * - outputs
+     - SS timing model
+     - SS hold model
+     - TT timing model
+     - TT hold model
+     - FF timing model
+     - FF hold model
+   * - s_axis_tready
+     - 651.0
+     - 504.7
+     - 499.0
+     - 386.3
+     - 415.4
+     - 319.9
+   * - status_error
+     - 448.3
+     - 425.4
+     - 346.3
+     - 328.7
+     - 288.9
+     - 274.6
+   * - m_axis_tvalid
+     - 227.9
+     - 170.6
+     - 168.4
+     - 128.2
+     - 135.5
+     - 105.1
+   * - m_axis_tlast
+     - 205.5
+     - 195.1
+     - 152.0
+     - 144.5
+     - 121.5
+     - 115.8
+   * - m_axis_tdata (48 bits)
+     - 183.1 to 260.8
+     - 172.8 to 249.9
+     - 137.1 to 185.4
+     - 130.0 to 177.6
+     - 110.5 to 142.7
+     - 105.2 to 137.0
+   * - scan_out (17 bits)
+     - 251.7 to 602.2
+     - 243.5 to 573.1
+     - 186.5 to 457.3
+     - 180.2 to 436.0
+     - 148.4 to 378.0
+     - 143.7 to 360.9
+
+
+Without the hold models, the SoC would take s_axis_tready as switching 146 ps (SS), 113 ps (TT) and
+95 ps (FF) later than it can, m_axis_tvalid 57 ps later at SS, and every other output 4 ps (FF) to
+29 ps (SS) later. At 10 fF every arc of the hold models is within 0.07 ps of the
+earliest arrival on the netlist. ``make views`` checks that each hold model has every
+clock-to-output arc of its timing model, that its delays rise with the load, and that no arc is
+later at 10 fF than the timing model's.
+
+.. list-table:: Port arcs in ps, outputs at 10 fF (views of run R025's final database)
    :header-rows: 1
 
    * - arc
      - SS model
+     - SS hold model
      - SS netlist
      - SS netlist, 5% OCV
      - FF model
+     - FF hold model
      - FF netlist
      - FF netlist, 5% OCV
    * - s_axis_tdata[0] setup to clk_core
      - -105.5
+     -
      - -105.5
      - -86.3
      - -103.1
+     -
      - -103.1
      - -90.7
    * - s_axis_tdata[0] hold to clk_core
      - 150.0
      - 150.0
+     - 150.0
      - 169.9
+     - 133.9
      - 133.9
      - 133.9
      - 146.8
    * - s_axis_tready from clk_core, latest
      - 663.8
-     - 662.8
-     - 695.9
+     -
+     - 664.4
+     - 697.7
      - 421.4
-     - 420.9
-     - 441.9
+     -
+     - 422.1
+     - 443.2
    * - s_axis_tready from clk_core, earliest
      - 651.0
-     - 503.0
-     - 477.9
+     - 504.7
+     - 504.7
+     - 479.5
      - 415.4
-     - 318.7
-     - 302.8
+     - 319.9
+     - 319.9
+     - 303.9
    * - m_axis_tready setup to clk_out
      - 457.4
+     -
      - 457.4
      - 484.4
      - 236.3
+     -
      - 236.3
      - 251.2
    * - m_axis_tready hold to clk_out
      - -19.4
      - -19.4
+     - -19.4
      - -12.0
+     - 6.0
      - 6.0
      - 6.0
      - 10.6
    * - m_axis_tdata[0] from clk_out, latest
      - 197.5
-     - 193.5
-     - 203.1
+     -
+     - 199.2
+     - 209.2
      - 115.6
-     - 113.6
-     - 119.2
+     -
+     - 117.1
+     - 123.0
    * - m_axis_tdata[0] from clk_out, earliest
      - 190.4
-     - 175.5
-     - 166.8
+     - 180.2
+     - 180.2
+     - 171.2
      - 115.2
-     - 106.9
-     - 101.5
+     - 110.0
+     - 110.0
+     - 104.5
 
 
-The netlist columns time the same arcs on decon.v with its SPEF and the model's constraints, without
-derates as the models are written, and with the 5% OCV of sign-off. The setup and hold arcs of the
-models equal the netlist's without derates, and OCV adds 5 to 27 ps to them. The latest
-clock-to-output delays agree within 4.0 ps, because the model's table also counts the output pin's
-own capacitance. The earliest clock-to-output is not modelled: on s_axis_tready it is 148 ps (SS)
-and 97 ps (FF) earlier than the model states. Hold at the SoC on paths fed by the block's outputs
-must therefore be timed flat with decon.v and its SPEF, or against the block's minimum output
-budget, which sign-off holds. The table is made by ``make views-arcs``.
+The netlist columns time the same arcs on decon.v with its SPEF and the model's constraints, in a
+session apart from the hold model's, without derates as the models are written, and with the 5% OCV
+of sign-off. The setup and hold arcs of the models equal the netlist's without derates, and OCV adds
+5 to 27 ps to them. The earliest clock-to-output of the hold models equals the netlist's. The latest
+clock-to-output of the timing models is up to 1.7 ps earlier than the netlist's (m_axis_tdata[0] at
+SS), since write_timing_model scales each table with the driving cell's own Liberty table rather
+than timing the output net at each load. write_timing_model also leaves the output nets without
+their parasitics, so the netlist arcs are timed after the SPEF is read again. Release 1.2's table
+was made before that and gave the output arcs 1.2 to 5.7 ps early, and the earliest arc of
+s_axis_tready 148 ps (SS) and 97 ps (FF) before the timing model's. Hold at the SoC on paths fed by
+the block's outputs is timed with the hold models and the SoC's own derates. The table is made by
+``make views-arcs``.

@@ -119,7 +119,9 @@ Own checks outside signoff
 --------------------------
 
 Each of these is run by ``make signoff`` and was seen to fail on a bad input. A measured miss stands
-as open only while signoff/pending lists its key, with its figure.
+as open only while signoff/pending lists its key, with its figure. ``make signoff`` runs them and the
+views side by side (``make -k -j 4``, two threads a session), and check-clock-tree runs as one target
+per mode and corner (check-clock-tree-func-ss to check-clock-tree-out-ff) beside its bad case.
 
 .. list-table::
    :header-rows: 1
@@ -161,8 +163,12 @@ as open only while signoff/pending lists its key, with its figure.
      - check-layer-rc-bad: the committed fit with M3's capacitance raised by a tenth
    * - views
      - every hand-off view exists and is not empty, no delivered SDC has a source line or an
-       unresolved budget, and each delivered SDC gives the mode SDC's slack at every port alone
-     - views-check-bad: a views folder with an empty abstract and an SDC with a source line
+       unresolved budget, and each delivered SDC gives the mode SDC's slack at every port alone.
+       Every hold model has each clock-to-output arc of its corner's timing model, rising with the
+       load, and none later at 10 fF than the timing model's
+     - views-check-bad: a views folder with an empty abstract, an SDC with a source line, hold
+       models without arcs, and tests/cases/views_bad (a hold arc later than the timing model's
+       and one arc left out)
 
 In shift, check-clock-tree removes the case analysis on scan_en, because OpenSTA passes no edge
 through a clock gate whose test enable is held at 1, so the shift figures count every sink as the

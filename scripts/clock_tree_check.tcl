@@ -1,5 +1,5 @@
 source flow/lib/common.tcl
-set_thread_count 4
+set_thread_count [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 4}]
 
 # One corner a session, because a pin's arrival in OpenSTA is the worst over every loaded corner.
 set corner $::env(CHECK_CORNER)

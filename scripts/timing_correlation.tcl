@@ -1,5 +1,5 @@
 source flow/lib/common.tcl
-set_thread_count 4
+set_thread_count [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 4}]
 
 set stage $::env(CORR_STAGE)
 set database $::env(CORR_ODB)

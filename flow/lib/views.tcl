@@ -1,7 +1,7 @@
 source flow/lib/common.tcl
 
-# Make runs the corners side by side, so each session takes fewer threads than a flow stage.
-set_thread_count 4
+# Make runs the views side by side with the checks and sets each session's share of the threads.
+set_thread_count $::env(VIEW_THREADS)
 
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)

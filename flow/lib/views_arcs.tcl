@@ -44,7 +44,8 @@ proc at_load {table load} {
   return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
 }
 
-# The model has one clock-to-output arc, its latest delay, so a timer takes it for the earliest too.
+# The timing model has one clock-to-output arc, its latest delay, so a timer takes it for the
+# earliest too. The hold model's arc is the earliest.
 proc model_arc {text port clock check load} {
   set kinds [dict create setup {setup_rising {rise_constraint fall_constraint}} \
     hold {hold_rising {rise_constraint fall_constraint}} \
@@ -75,7 +76,10 @@ foreach corner $corners {
   set file [open $views/decon_$corner.lib]
   set text [read $file]
   close $file
-  lappend header "$corner model" "$corner netlist" "$corner netlist, 5% ocv"
+  set file [open $views/decon_hold_$corner.lib]
+  set hold_text [read $file]
+  close $file
+  lappend header "$corner model" "$corner hold model" "$corner netlist" "$corner netlist, 5% ocv"
   set file [open $views/work/arcs_$corner.txt]
   foreach line [split [read $file] \n] {
     if {$line eq "" || [string match #* $line]} {
@@ -88,12 +92,16 @@ foreach corner $corners {
     }
     set pin_cap 0.0
     regexp {capacitance : ([0-9.]+);} [pin_body $text $port] -> pin_cap
-    dict lappend rows $key [model_arc $text $port $clock $check [expr {$load + $pin_cap}]] $nominal $derated
+    set hold --
+    if {$check in {hold min}} {
+      set hold [model_arc $hold_text $port $clock $check [expr {$load + $pin_cap}]]
+    }
+    dict lappend rows $key [model_arc $text $port $clock $check [expr {$load + $pin_cap}]] $hold $nominal $derated
   }
   close $file
 }
 
-puts "# written by flow/lib/views_arcs.tcl from the Liberty models and the netlist arcs in $views, in ps at $load fF"
+puts "# written by flow/lib/views_arcs.tcl from the Liberty models, hold models and netlist arcs in $views, in ps at $load fF"
 set widths {}
 foreach column $header {
   lappend widths [string length $column]

@@ -21,6 +21,9 @@ read_sdc $model_sdc
 
 write_timing_model -library_name decon_$corner -cell_name decon $::env(VIEW_OUT)
 
+# write_timing_model leaves the output nets without their annotated parasitics, so they are read again.
+read_spef $::env(VIEW_SPEF)
+
 # port arcs on the netlist, as the model defines them
 # Each port gets a zero delay against its clock, so arrivals count from the clock port's edge. A
 # check is the data's arrival at the register against the capture clock's, plus the register's own

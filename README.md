@@ -71,6 +71,10 @@ Closed:
   of slow clock leaf nets ahead of its hold repair (R021, R022).
 - The per-layer RC fitted to this block's extraction is read by the technology set-up and checked
   for drift on every whole run (commit ce90665, R025).
+- Hold models beside the timing models, with the earliest clock-to-output of every output, so the
+  SoC times hold on the block's outputs against the views (added after release 1.2 and built from
+  R025's final database: s_axis_tready 504.7 ps at SS against the timing model's 651.0,
+  doc/integration.rst).
 
 Open:
 
@@ -87,19 +91,19 @@ Open:
   design ends at +20.0 ps. The ECO's hold repair ends at +1.5 ps at FF, under its own 5 ps margin.
 - The fanout repair at placement chains its buffers (scan_en passes four BUFx2 in a row) rather than
   building trees; the tool's gain-based buffering stopped with EST-0104 (doc/flow.rst).
-- The timing models give no earliest clock-to-output arc, so hold at the SoC on the block's outputs
-  must be timed on the netlist (doc/integration.rst).
 - Six surviving mutants that change nothing a check of the specification can see (doc/verification.rst).
 
 ## Hand-off views
 
 `make views` builds the views of the final database into `build/flow/e2/views` (none is committed),
 and `make signoff` builds them too: the GDS, a LEF abstract, Liberty timing models at SS, TT and FF
-(each written in a session with one corner loaded, from an SDC without a driving cell), the netlist
-with and without supply pins, SPEF for each corner, an SDC for func and shift at each corner with
-the port budgets written as figures, and the scan chain order. `make views-arcs` tables a few port
-arcs from the models beside the same arcs timed on the netlist. doc/integration.rst gives the
-clocks, budgets, resets, pins, supply, power, scan chains and the limits of the models.
+(each written in a session with one corner loaded, from an SDC without a driving cell), a hold
+model at each of those corners with every output's earliest clock-to-output (decon_hold_ss.lib,
+decon_hold_tt.lib, decon_hold_ff.lib), the netlist with and without supply pins, SPEF for each
+corner, an SDC for func and shift at each corner with the port budgets written as figures, and the
+scan chain order. `make views-arcs` tables a few port arcs from the models and hold models beside
+the same arcs timed on the netlist. doc/integration.rst gives the clocks, budgets, resets, pins,
+supply, power, scan chains and the limits of the models.
 
 ## Running it
 
@@ -114,7 +118,7 @@ stitched database and the floorplan check. CI stitches the chains so that the ea
 functional bound on scan_out, which matches a path only once the chains exist.
 
 `make signoff` rebuilds everything from a clean checkout to GDS at eight OpenROAD threads, builds
-the views, runs the project's own checks (doc/verification.rst) and then
+the views and runs the project's own checks side by side (doc/verification.rst), and then runs
 `signoff run signoff/decon.toml` whole; `make signoff SIGNOFF_FLAGS=--record` also records the
 run's figures in runs/signoff.csv. R025 took 2 h 23 min on 15 cores, partly beside other runs. doc/flow.rst describes the
 stages, the restart from a stage and the time of each. Other targets: `make flow-final` (the flow to
