@@ -208,7 +208,13 @@ by default) in shift mode at SS with scan_en freed from its case analysis and la
 clk_core edge, and writes build/checks/fanout_tree.txt: the loads of scan_en by buffer levels, the
 latest and earliest arrival at a load after the port's buffer and the worst slew at a load.
 R025's placed database, built before the trees, gives scan_en 879 buffers in 2 to 12 levels, an
-insertion delay of 122.6 to 823.1 ps and a worst slew of 222.1 ps at a load.
+insertion delay of 122.6 to 823.1 ps and a worst slew of 222.1 ps at a load. With the trees, run
+R026's placed database gives 586 buffers in 5 to 8 levels, 306.9 to 454.5 ps and 65.3 ps. A final
+database is timed on its SPEF (``FANOUT_ODB=build/flow/e2/final.odb``): on R026's, which R027
+repeated, most flops' SE pins sit 5 to 8 levels down, the earliest 312.5 ps after the port's
+buffer. The clock gates that the tree stage copies for its taps join scan_en after placement, so
+the later design rule repairs chain their SE pins again: 58 of the 92 gates sit 9 to 12 levels
+down, and the latest load is such a gate at 628.6 ps. The worst slew at a load is 111.6 ps, at ``u_tables.u_cg_zone.u_icg/SE``.
 
 The scan swap comes before placement because scan_replace fails on ASAP7, and the chains are
 stitched once the cells are placed. The chains on clk_core follow the clock tree's taps, so that a
@@ -337,29 +343,35 @@ sign-off run to build/signoff/early and the testbench to build/bench.
 Time per stage
 ~~~~~~~~~~~~~~
 
-The figures are make's own ``took`` lines of run R025, one ``make signoff`` from a clean build on a
-machine of 15 cores and 47 GB, with eight OpenROAD threads, partly beside other runs.
+The figures are make's own ``took`` lines of run R027 (release 1.3), one ``make signoff`` from a
+clean build on a machine of 15 cores and 47 GB, with eight OpenROAD threads, beside a CI run during
+synthesis and global placement. R025 (release 1.2) is given for comparison.
 
-=================  =========  ======================================================================
-stage              time (s)   note
-=================  =========  ======================================================================
-tech               3
-synth              112
-floorplan          11
-pdn                59
-scan               10
-global_place       435
-place              151        the fanout and wire length repair, then setup repair
-stitch             54
-cts                300
-grt                796        repair to the 50 ps margin after global route
-route              1,526      detailed routing, peak about 16 GB
-route_extract      36
-eco                948        one round, 20 nets routed again, of which 701 s in the router
-final              180
-stream             17
-total              4,638      about 77 minutes, 53% of it in the route and ECO stages
-=================  =========  ======================================================================
+=================  ==========  ==========  ===========================================================
+stage              R027 (s)    R025 (s)    note
+=================  ==========  ==========  ===========================================================
+tech               2           3
+synth              114         112
+floorplan          8           11
+pdn                54          59
+scan               9           10
+global_place       374         435
+place              205         151         fanout trees, design rule repair, x2 drivers, setup repair
+stitch             54          54
+cts                233         300         fewer hold buffers with the tap-ordered chains
+grt                384         796         repair to the 50 ps margin after global route
+route              1,507       1,526       detailed routing, peak about 16 GB
+route_extract      41          36
+eco                716         948         one round; R027 routed 53 nets again with 456 s in the
+                                           router, R025 20 nets with 701 s
+final              202         180
+stream             12          17
+total              3,915       4,638       65 minutes in R027, 57% of it in the route and ECO stages
+=================  ==========  ==========  ===========================================================
+
+In R027 the ECO's router spent 202 s on pin access, 15 s on track assignment, 220 s on its one
+incremental pass over the whole die (70 violations) and 8 s on the repair passes that cleared them,
+with a peak of 19.2 GB.
 
 The views, the project's own checks and the whole sign-off run then take about 65 minutes, of which
 the sign-off run's gate-level simulation is the longest part (29 minutes). Each ECO round's router

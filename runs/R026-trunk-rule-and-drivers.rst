@@ -90,10 +90,11 @@ margin. The stage margin figures (near-critical loss) were placement 45.2, stitc
 1,482 s, ECO 656 s (948), of which 439 s in the router: 187 s pin access, 219 s for the one
 whole-die pass (70 violations) and 9 s of repair passes.
 
-On the final layout scan_en reaches its flops' SE pins through 5 to 8 buffer levels, 312.5 to
-454 ps after the port's buffer. The clock gates that the tree stage copies for its taps join
-scan_en after placement, so the later repairs chain them again: they sit 9 to 12 levels down, up to
-628.6 ps, and one gate's SE pin sees 111.6 ps of slew.
+On the final layout scan_en reaches most flops' SE pins through 5 to 8 buffer levels, the earliest
+312.5 ps after the port's buffer. The clock gates that the tree stage copies for its taps join
+scan_en after placement, so the later repairs chain them again: 58 of the 92 sit 9 to 12 levels
+down (and 14 flops 9 levels down), the latest load is such a gate at 628.6 ps, and the worst slew at a load is 111.6 ps, at a gate's SE
+pin.
 
 Not run here: the views, the clock, scan, four-state and SLVT checks, and the sign-off run, which
 the release run R027 made on the same flow.
