@@ -4,7 +4,7 @@ Integration notes
 decon is a flat hard block of 250.128 x 157.680 um with one core supply (VDD and VSS, 0.70 V
 nominal, 0.63 V at the slow corner) and two asynchronous clocks, clk_core at 943 ps and clk_out at
 1,667 ps. Its views are built from the final database by ``make views``. The figures below come
-from run R025 (release 1.2, commit ce90665) unless a row names another run.
+from run R027 (release 1.3, commit c7c56a9) unless a row names another run.
 
 Pins
 ----
@@ -62,39 +62,39 @@ figures).
      - sinks
    * - clk_core
      - SS
-     - 303.8
-     - 237.7
-     - 66.2
+     - 306.8
+     - 236.3
+     - 70.5
      - 10,812
    * - clk_core
      - TT
-     - 245.5
-     - 189.8
-     - 55.7
+     - 248.2
+     - 188.3
+     - 59.8
      - 10,812
    * - clk_core
      - FF
-     - 216.1
-     - 165.2
-     - 50.9
+     - 218.7
+     - 163.7
+     - 55.0
      - 10,812
    * - clk_out
      - SS
-     - 80.9
-     - 69.3
-     - 11.6
+     - 73.4
+     - 64.1
+     - 9.2
      - 77
    * - clk_out
      - TT
-     - 63.4
-     - 53.2
-     - 10.2
+     - 57.5
+     - 49.4
+     - 8.1
      - 77
    * - clk_out
      - FF
-     - 54.8
-     - 44.5
-     - 10.3
+     - 49.5
+     - 41.7
+     - 7.8
      - 77
 
 
@@ -161,11 +161,11 @@ Static IR drop inside the block is held to 2.5% per rail with the SoC's bump arr
 16 um bumps on a 50 um pitch, the VDD bumps at (25 + 50i, 25 + 50j) um from the block's origin and
 the VSS bumps 25 um further in x and y. Each bump feeds every M9 strap of its net under its pad, at
 points 4 um apart along the strap (signoff/decon.bumps.toml, written from the grid by
-scripts/bump_sources.tcl). The block uses 1.83% (12.8 mV) on VDD and 2.03% (14.2 mV) on VSS of its
+scripts/bump_sources.tcl). The block uses 1.83% (12.8 mV) on VDD and 2.05% (14.4 mV) on VSS of its
 2.5% share of the SoC's drop. An SoC whose bumps lie elsewhere over the block must repeat the
 analysis.
 
-Power on the workload is 84.8 mW: 15.9 mW of clock, 1.8 mW of leakage at the typical corner, and
+Power on the workload is 85.5 mW: 16.7 mW of clock, 1.8 mW of leakage at the typical corner, and
 44.0 mW in the SRAMs. The SRAM figure counts both the macros' Liberty power and the specification's
 20.1 mW (1.2 mW per 256x32, 2.5 mW per 256x128, 1.8 mW per 256x64, 0.6 mW for the 64x28), so it is
 an estimate that rests on typical-only models and is high rather than low.
@@ -179,9 +179,9 @@ Test
    * - item
      - value
    * - chains
-     - 17, stitched by placement after detailed placement
+     - 17, stitched after placement, the clk_core chains in the order of the clock tree's taps
    * - chains 0 to 15
-     - scan_in[15:0] to scan_out[15:0], clk_core, 675 or 667 flops each
+     - scan_in[15:0] to scan_out[15:0], clk_core, 674 to 676 flops each
    * - chain 16
      - scan_in[16] to scan_out[16], clk_out, 69 flops
    * - shift
@@ -246,17 +246,17 @@ budgets were taken against.
      - func, late / early (ps)
      - shift, late / early (ps)
    * - clk_core at SS
-     - 288.2 / 244.1
-     - 283.8 / 240.3
+     - 283.4 / 238.9
+     - 287.5 / 242.1
    * - clk_core at FF
-     - 198.1 / 168.3
-     - 198.5 / 168.9
+     - 205.3 / 173.2
+     - 206.0 / 174.6
    * - clk_out at SS
-     - 84.3 / 70.9
-     - 84.3 / 70.9
+     - 73.0 / 61.6
+     - 73.0 / 61.6
    * - clk_out at FF
-     - 56.7 / 47.8
-     - 56.7 / 47.8
+     - 49.4 / 41.7
+     - 49.4 / 41.7
 
 
 Every delivered SDC reads alone in OpenSTA with decon.v and its SPEF, and gives the same worst
@@ -292,10 +292,10 @@ load on the port, and it is written at that load plus the pin's own capacitance,
 to the net. The transition tables hold the slew at the port on the earliest path. Setup and hold
 arcs, pin capacitances and the clock tree paths are the timing model's. OpenSTA was run on the pair
 with a wrapper that takes s_axis_tready to a port with 10 fF and a propagated clk_core: it times
-504.7 ps earliest and 663.8 ps latest at SS and 319.9 and 421.4 ps at FF, the hold model's and the
+408.2 ps earliest and 676.1 ps latest at SS and 264.0 and 437.6 ps at FF, the hold model's and the
 timing model's arcs.
 
-.. list-table:: Earliest clock-to-output at 10 fF in ps, timing model against hold model (views of run R025's final database)
+.. list-table:: Earliest clock-to-output at 10 fF in ps, timing model against hold model (views of run R027's final database)
    :header-rows: 1
 
    * - outputs
@@ -306,57 +306,57 @@ timing model's arcs.
      - FF timing model
      - FF hold model
    * - s_axis_tready
-     - 651.0
-     - 504.7
-     - 499.0
-     - 386.3
-     - 415.4
-     - 319.9
+     - 662.2
+     - 408.2
+     - 508.4
+     - 314.8
+     - 425.5
+     - 264.0
    * - status_error
-     - 448.3
-     - 425.4
-     - 346.3
-     - 328.7
-     - 288.9
-     - 274.6
+     - 432.8
+     - 409.7
+     - 334.3
+     - 317.2
+     - 280.2
+     - 266.3
    * - m_axis_tvalid
-     - 227.9
-     - 170.6
-     - 168.4
-     - 128.2
-     - 135.5
-     - 105.1
+     - 217.7
+     - 157.8
+     - 158.8
+     - 117.6
+     - 125.9
+     - 95.6
    * - m_axis_tlast
-     - 205.5
-     - 195.1
-     - 152.0
-     - 144.5
-     - 121.5
-     - 115.8
+     - 188.6
+     - 179.9
+     - 137.9
+     - 131.9
+     - 109.2
+     - 104.8
    * - m_axis_tdata (48 bits)
-     - 183.1 to 260.8
-     - 172.8 to 249.9
-     - 137.1 to 185.4
-     - 130.0 to 177.6
-     - 110.5 to 142.7
-     - 105.2 to 137.0
+     - 176.8 to 233.3
+     - 167.5 to 224.2
+     - 131.0 to 165.7
+     - 124.5 to 159.7
+     - 104.9 to 127.4
+     - 100.1 to 123.0
    * - scan_out (17 bits)
-     - 251.7 to 602.2
-     - 243.5 to 573.1
-     - 186.5 to 457.3
-     - 180.2 to 436.0
-     - 148.4 to 378.0
-     - 143.7 to 360.9
+     - 235.0 to 612.8
+     - 227.2 to 586.2
+     - 172.9 to 468.6
+     - 167.4 to 448.2
+     - 137.2 to 389.7
+     - 133.0 to 372.8
 
 
-Without the hold models, the SoC would take s_axis_tready as switching 146 ps (SS), 113 ps (TT) and
-95 ps (FF) later than it can, m_axis_tvalid 57 ps later at SS, and every other output 4 ps (FF) to
-29 ps (SS) later. At 10 fF every arc of the hold models is within 0.07 ps of the
+Without the hold models, the SoC would take s_axis_tready as switching 254 ps (SS), 194 ps (TT) and
+162 ps (FF) later than it can, m_axis_tvalid 60 ps (SS) to 30 ps (FF) later, and every other output
+4 ps (FF) to 31 ps (SS) later. At 10 fF every arc of the hold models is within 0.08 ps of the
 earliest arrival on the netlist. ``make views`` checks that each hold model has every
 clock-to-output arc of its timing model, that its delays rise with the load, and that no arc is
 later at 10 fF than the timing model's.
 
-.. list-table:: Port arcs in ps, outputs at 10 fF (views of run R025's final database)
+.. list-table:: Port arcs in ps, outputs at 10 fF (views of run R027's final database)
    :header-rows: 1
 
    * - arc
@@ -369,84 +369,84 @@ later at 10 fF than the timing model's.
      - FF netlist
      - FF netlist, 5% OCV
    * - s_axis_tdata[0] setup to clk_core
-     - -105.5
+     - -101.7
      -
-     - -105.5
-     - -86.3
-     - -103.1
+     - -101.7
+     - -82.2
+     - -100.9
      -
-     - -103.1
-     - -90.7
+     - -100.9
+     - -88.4
    * - s_axis_tdata[0] hold to clk_core
-     - 150.0
-     - 150.0
-     - 150.0
-     - 169.9
-     - 133.9
-     - 133.9
-     - 133.9
-     - 146.8
+     - 146.4
+     - 146.4
+     - 146.4
+     - 166.7
+     - 131.5
+     - 131.5
+     - 131.5
+     - 144.7
    * - s_axis_tready from clk_core, latest
-     - 663.8
+     - 676.1
      -
-     - 664.4
-     - 697.7
-     - 421.4
+     - 676.8
+     - 710.7
+     - 437.6
      -
-     - 422.1
-     - 443.2
+     - 438.4
+     - 460.3
    * - s_axis_tready from clk_core, earliest
-     - 651.0
-     - 504.7
-     - 504.7
-     - 479.5
-     - 415.4
-     - 319.9
-     - 319.9
-     - 303.9
+     - 662.2
+     - 408.2
+     - 408.2
+     - 387.8
+     - 425.5
+     - 264.0
+     - 264.0
+     - 250.8
    * - m_axis_tready setup to clk_out
-     - 457.4
+     - 445.9
      -
-     - 457.4
-     - 484.4
-     - 236.3
+     - 445.9
+     - 471.9
+     - 221.1
      -
-     - 236.3
-     - 251.2
+     - 221.1
+     - 235.2
    * - m_axis_tready hold to clk_out
-     - -19.4
-     - -19.4
-     - -19.4
-     - -12.0
-     - 6.0
-     - 6.0
-     - 6.0
-     - 10.6
+     - -19.6
+     - -19.6
+     - -19.6
+     - -12.9
+     - 2.4
+     - 2.4
+     - 2.4
+     - 6.6
    * - m_axis_tdata[0] from clk_out, latest
-     - 197.5
+     - 192.5
      -
-     - 199.2
-     - 209.2
-     - 115.6
+     - 193.9
+     - 203.6
+     - 109.4
      -
-     - 117.1
-     - 123.0
+     - 110.7
+     - 116.2
    * - m_axis_tdata[0] from clk_out, earliest
-     - 190.4
-     - 180.2
-     - 180.2
-     - 171.2
-     - 115.2
-     - 110.0
-     - 110.0
+     - 184.6
+     - 175.3
+     - 175.3
+     - 166.5
+     - 109.2
      - 104.5
+     - 104.5
+     - 99.3
 
 
 The netlist columns time the same arcs on decon.v with its SPEF and the model's constraints, in a
 session apart from the hold model's, without derates as the models are written, and with the 5% OCV
 of sign-off. The setup and hold arcs of the models equal the netlist's without derates, and OCV adds
-5 to 27 ps to them. The earliest clock-to-output of the hold models equals the netlist's. The latest
-clock-to-output of the timing models is up to 1.7 ps earlier than the netlist's (m_axis_tdata[0] at
+4 to 26 ps to them. The earliest clock-to-output of the hold models equals the netlist's. The latest
+clock-to-output of the timing models is up to 1.4 ps earlier than the netlist's (m_axis_tdata[0] at
 SS), since write_timing_model scales each table with the driving cell's own Liberty table rather
 than timing the output net at each load. write_timing_model also leaves the output nets without
 their parasitics, so the netlist arcs are timed after the SPEF is read again. Release 1.2's table

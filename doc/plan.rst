@@ -84,9 +84,10 @@ throughput limit follows it at 8 cycles per pixel.
 
 The estimate was low by about half, so the planned size is taken from the first synthesis instead.
 With 2 engines the block is about 97,000 synthesised cells (97,048 in run R011, 10,877 of them
-flops) and about 102,000 placed cells (102,021 in run R025). Placement first removes the synthesis
-buffers and buffers again, with about 2,400 buffers that split nets of more than 20 loads, then the
-clock tree and hold repair add about 5,000 cells, 3,000 of them hold buffers. About 10,900 of the cells are the inverters behind the scan flops, whose only output
+flops) and about 100,000 placed cells (99,976 in run R027). Placement first removes the synthesis
+buffers and buffers again, with balanced trees on the nets of more than 400 loads and buffers that
+split other nets of more than 20 loads, then the clock tree and hold repair add about 3,400 cells,
+826 of them hold buffers (run R027). About 10,900 of the cells are the inverters behind the scan flops, whose only output
 is inverted. The cells setting of the limits stays at 100,000, so sign-off's size ratio admits up to
 150,000 synthesised cells.
 

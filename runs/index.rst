@@ -278,3 +278,13 @@ router's markers and then the kit's deck in sign-off.
      - 0
      - 0 (router)
      - 13,252
+   * - R027
+     - c7c56a9
+     - 2
+     - release 1.3: make signoff from a clean checkout, GDS and the whole sign-off run: SIGNOFF PASS, 28 checks, every own check passing; signoff run --release on the same build
+     - +34.4 (sign-off)
+     - 0.0
+     - +5.1 (sign-off, FF)
+     - 0
+     - 0
+     - 13,253

@@ -1,17 +1,17 @@
 name,figure,value
 decon,bench_cycles_per_pixel,8
 decon,bench_pixels_within_1lsb_pct,100
-decon,cell_area_um2,13309.8
+decon,cell_area_um2,13253.1
 decon,core_area_um2,37697.1
 decon,die_area_um2,39440.2
 decon,die_aspect,1.5863
-decon,excepted_endpoints,12860
+decon,excepted_endpoints,12864
 decon,exceptions,14
-decon,hold_slack_ns,0.001472
+decon,hold_slack_ns,0.005147
 decon,max_delays_ns,10.943
 decon,period_ns,0.943
-decon,power_mw,84.7751
-decon,setup_slack_ns,0.019983
+decon,power_mw,85.479
+decon,setup_slack_ns,0.034373
 decon,synth_cells,97048
-decon,timed_endpoints,45583
-decon,wire_length_um,500496
+decon,timed_endpoints,45587
+decon,wire_length_um,500573

@@ -9,45 +9,68 @@ with the OTF of the tile's lens zone, transforms back, overlap-adds the tiles an
 
 ![routed decon: M2 to M7 in colour, SRAM macros blue](doc/layout.png)
 
-*Routed GDS of run R025 (release 1.2, commit ce90665), 250.1 x 157.7 um die; drawn by `make picture`.*
+*Routed GDS of run R027 (release 1.3, commit c7c56a9), 250.1 x 157.7 um die; drawn by `make picture`.*
 
-**Status: not signed off, with one target open.** Release 1.2 is run R025, one `make signoff` from a
-clean checkout of commit ce90665. Its whole sign-off run gave SIGNOFF PASS (28 checks passed, none
-failed), and every project check passed except the timing correlation, which signoff/pending lists
-with its figures: global route reads 65 of the 2,000 worst endpoints more than 5% above extraction,
-and the slack lost from the tree stage reaches 67.8 ps against the 55 ps margin. The flow of this
-release reads the per-layer RC fitted to the block's extraction and limits fanout and wire length at
-placement, which took those figures down from 1,997 endpoints and 102.45 ps in release 1.1 (R023).
+**Status: signed off at release 1.3.** Release 1.3 is run R027, one `make signoff` from a clean
+checkout of commit c7c56a9. Its whole sign-off run gave SIGNOFF PASS (28 checks passed, none failed),
+every project check passed, the timing correlation among them, signoff/pending lists nothing, and
+`signoff run --release` passed on the same build. The flow of this release gives the clock trunk's
+non-default rule its own RC at global route, gives long nets of x1 drivers an x2 cell, builds nets
+of many loads as balanced buffer trees and orders the scan chains by clock tap, which met both
+correlation targets that releases 1.1 and 1.2 missed.
 
 ## Targets and measured results
 
-Every figure comes from run R025, one `make signoff` from a clean checkout of commit ce90665
-(release 1.2), unless the row names another run.
+Every figure comes from run R027, one `make signoff` from a clean checkout of commit c7c56a9
+(release 1.3), unless the row names another run.
 
-| target | limit | measured in R025 |
+| target | limit | measured in R027 |
 |---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks |
-| setup at SS, hold at FF, func and shift, extracted, 5% OCV | no negative slack | setup +20.0 ps at SS, hold +1.5 ps at FF (sign-off slack 36 of 36) |
-| clock pin slew at TT (sign-off clocks) | at most 60 ps | 42.1 ps |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` passes (29 checks, record included) |
+| setup at SS, hold at FF, func and shift, extracted, 5% OCV | no negative slack | setup +34.4 ps at SS, hold +5.1 ps at FF (sign-off slack 36 of 36) |
+| clock pin slew at TT (sign-off clocks) | at most 60 ps | 31.7 ps |
 | slew, capacitance | Liberty limits | sign-off electrical 13 of 13 |
 | DRC, LVS, routing | no marker beyond a stock block's; every net connected | 0 router violations; sign-off drc, lvs and routing pass |
-| static IR drop | at most 2.5% per rail | VDD 1.83% (12.8 mV), VSS 2.03% (14.2 mV), both at u_ola.u_quarter |
-| power on the workload | -- | 84.8 mW, 44.0 of it in the SRAMs (Liberty power and the specification's 20.1 mW, an estimate) |
-| clk_core insertion delay, without derates | at most 350 ps, every corner | 303.8 ps SS, 245.5 TT, 216.1 FF (extracted, func and shift) |
-| clk_core skew, without derates | at most 80 ps, every corner | 66.2 ps SS, 55.7 TT, 50.9 FF (derated: 93.2, 77.4, 70.0) |
+| static IR drop | at most 2.5% per rail | VDD 1.83% (12.8 mV), VSS 2.05% (14.4 mV) |
+| power on the workload | -- | 85.5 mW, 44.0 of it in the SRAMs (Liberty power and the specification's 20.1 mW, an estimate) |
+| clk_core insertion delay, without derates | at most 350 ps, every corner | 306.8 ps SS, 248.2 TT, 218.7 FF (extracted, func and shift) |
+| clk_core skew, without derates | at most 80 ps, every corner | 70.5 ps SS, 59.8 TT, 55.0 FF (derated: 97.6, 81.6, 74.1) |
 | throughput `cycles_per_pixel` | at most 8.0 (2 engines) | 8.0 |
 | accuracy `pixels_within_1lsb_pct` | at least 99.9 | 100.0 |
 | die | at most 39,441 um^2, 1.55 to 1.65:1 | 250.128 x 157.680 um, 39,440 um^2, 1.586:1 |
-| size | 100,000 cells setting, synthesis at most 1.5 times | 97,048 synthesised, 102,021 placed, utilisation 58.3% |
-| SLVT share | at most 32% of cells | 5.33% of the final netlist |
-| global route against extraction | within 5% on the 2,000 worst endpoints | 65 over 5%, worst +8.15%: misses |
-| slack lost from CTS to sign-off | within the CTS-stage margin (55 ps) | worst 67.82 ps at 20 endpoints over: misses |
-| per-layer RC fitted to the block | fit read by the set-up, drift checked | read; every figure within 5% of the committed fit |
-| scan shift through every chain | every chain shifts | 17 chains shift: 16 on clk_core of 675 or 667 flops, 1 on clk_out of 69 |
+| size | 100,000 cells setting, synthesis at most 1.5 times | 97,048 synthesised, 99,976 placed, utilisation 58.2% |
+| SLVT share | at most 32% of cells | 4.84% of the final netlist |
+| global route against extraction | within 5% on the 2,000 worst endpoints | 0 over 5%, worst +3.96%, mean 1.14% |
+| slack lost from CTS to sign-off | within the CTS-stage margin (55 ps) | worst 54.63 ps, mean 5.49 ps |
+| per-layer RC fitted to the block | fit read by the set-up, drift checked | read, with the trunk rule's own figures; every figure within 5% of the committed fit |
+| stage margins | each stage's written setup margin covers its measured loss | placement 45.2 of 75 ps, stitching 33.9 of 35, tree 26.3 of 55, global route 16.0 of 50 (R026, which R027 repeated) |
+| scan shift through every chain | every chain shifts | 17 chains shift: 16 on clk_core of 674 to 676 flops, 1 on clk_out of 69 |
 | no control output unknown after reset | none | none in the RTL |
 | RTL coverage | 90% lines and branches | 99.9% lines, 99.3% branches |
 | mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 16 of 20 |
 | netlists against RTL | gatesim, equiv and rtl pass | gatesim 24 of 24 on the synthesised and the final netlist; equiv and rtl pass |
+
+## Stage margins and correlation
+
+Each stage repairs to a written setup margin (doc/margins.rst). The losses are R026's, measured by
+`make margin-figures` over the endpoints that each stage saw within 25 ps of its own worst slack,
+and R027 repeated R026's layout exactly.
+
+| stage | setup margin | hold margin | worst slack in R027 | measured loss |
+|---|---|---|---|---|
+| placement | 75 | -- | +62.5 (a_tiles[1]_reg to a transpose macro's write inputs) | 45.2 |
+| scan stitching | 35 | -- | +47.2 | 33.9 |
+| clock tree | 55 | 10 | +54.0 (the filter's Newton step) | 26.3; hold 15.2 |
+| global route | 50 | 10 | +49.8 (the window's weight product) | 16.0; hold 18.8 |
+| detailed route and ECO | 0 | 5 | +34.4, hold +5.1 | -- |
+
+`make check-timing-correlation` on R027 (doc/correlation.rst):
+
+    PASS global route against extraction: worst +3.96% at u_window.sample_low_4[20]_reg/D, 0 of 2000 endpoints over 5%, 0 missing (at most 20)
+    PASS slack lost from cts to extraction: worst 54.63 ps at u_out_fifo.block_beat[1]_reg/D against the cts margin of 55 ps, 0 missing (at most 20)
+
+The tree-stage loss keeps only 0.37 ps to its margin, and launch clocks still read 6.2 ps late at
+global route on average (27.8 ps at worst).
 
 ## What is closed and what is open
 
@@ -66,32 +89,43 @@ Closed:
   (R012, R020), and the hand-off views.
 - The clock tree targets on the extracted layout in func and shift, with the measurement settled
   in the plan (Clock tree figures); the throughput goal of 8 cycles per pixel with 2 engines.
-- `make signoff` run as one command from a clean checkout (R019), and SIGNOFF PASS from two such
-  runs (R023, release 1.1, and R025, release 1.2), with sign-off's clock slew met by the ECO's split
-  of slow clock leaf nets ahead of its hold repair (R021, R022).
+- `make signoff` run as one command from a clean checkout (R019), and SIGNOFF PASS from three such
+  runs (R023, release 1.1; R025, release 1.2; R027, release 1.3), with sign-off's clock slew met by
+  the ECO's split of slow clock leaf nets ahead of its hold repair (R021, R022).
 - The per-layer RC fitted to this block's extraction is read by the technology set-up and checked
-  for drift on every whole run (commit ce90665, R025).
+  for drift on every whole run (commit ce90665, R025), and from release 1.3 it holds the clock
+  trunk's non-default rule apart, which global route applies to those nets (R026, R027).
+- Both correlation targets: 0 of the 2,000 worst endpoints over 5% at global route and at most
+  54.63 ps of slack lost from the tree stage against its 55 ps margin, after five attempts (R016,
+  R017, R020, R024, R026; runs/R026-trunk-rule-and-drivers.rst, doc/correlation.rst).
+- Every stage's setup margin covers its measured loss, and the stages that end short of their own
+  margin are named with the path that stops them (doc/margins.rst). The ECO reaches its 5 ps hold
+  margin (+5.1 ps), and repairs hold once more on its own extraction when it does not.
+- Nets of more than 400 loads, scan_en among them, are balanced buffer trees built at placement,
+  and `make fanout-tree-report` gives scan_en's levels, insertion delay and slew in shift at SS.
+- The clk_core chains follow the clock tree's taps (118 of 10,776 links join two taps, against
+  2,198 in R025), which took the tree stage's hold buffers from 2,250 to 729.
 - Hold models beside the timing models, with the earliest clock-to-output of every output, so the
-  SoC times hold on the block's outputs against the views (added after release 1.2 and built from
-  R025's final database: s_axis_tready 504.7 ps at SS against the timing model's 651.0,
-  doc/integration.rst).
+  SoC times hold on the block's outputs against the views (s_axis_tready 408.2 ps at SS against the
+  timing model's 662.2, doc/integration.rst).
+- The views and own checks of `make signoff` run four at a time with two threads each, and the
+  ECO's router makes one whole-die pass (doc/flow.rst): R027 took 1 h 55 min against R025's 2 h 23.
 
 Open:
 
-- Global-route estimates against extraction, and the slack lost from the tree stage (signoff/pending),
-  after four attempts: the fit alone (R016), the fit with repeaters (R017, R020), and the fit with a
-  fanout limit of 20 loads and repeaters at placement (R024, repeated by R025). Twenty endpoints
-  lose more than the 55 ps tree-stage margin, at most 67.8 ps, on long wires from x1 cells to the
-  OTF write data and the overlap-add sums. 65 endpoints stay over 5%, because the global-route
-  estimate gives the trunk and H-tree wires, which have double spacing, the capacitance of default
-  spacing and so reads every launch clock about 29 ps late; with the launch clocks at their
-  extracted latency 16 would remain (runs/R024-fanout-limit.rst, doc/correlation.rst).
-- Some stages end short of their margins (R025): placement at +57.0 ps against 75, stitching at
-  +31.5 against 35, the tree stage at +53.7 against 55 and global route at +49.1 against 50; the
-  design ends at +20.0 ps. The ECO's hold repair ends at +1.5 ps at FF, under its own 5 ps margin.
-- The fanout repair at placement chains its buffers (scan_en passes four BUFx2 in a row) rather than
-  building trees; the tool's gain-based buffering stopped with EST-0104 (doc/flow.rst).
+- A thin margin on the tree-stage correlation: the worst loss is 54.63 ps against 55, so a
+  change of the flow can cross it again.
+- Three stages end short of their own setup margin (R027): placement at +62.5 ps against 75, the
+  tree stage at +54.0 against 55 and global route at +49.8 against 50, each at the path that
+  doc/margins.rst names. Every margin still covers its measured loss.
+- The clock gates that the tree stage copies for its taps join scan_en after placement, so the
+  later design rule repairs chain them: 58 of the 92 gates sit 9 to 12 buffer levels down, and the
+  latest scan_en load is such a gate at 628.6 ps (shift at SS, R026's final layout).
+- The ECO's router still makes pin access over every instance (202 s in R027), which no option of
+  this OpenROAD release narrows, and it runs in the router's single-step mode, which the tool marks
+  as meant for algorithm development.
 - Six surviving mutants that change nothing a check of the specification can see (doc/verification.rst).
+- The four-engine grade (decon_e4) is not built yet.
 
 ## Hand-off views
 
@@ -120,10 +154,10 @@ functional bound on scan_out, which matches a path only once the chains exist.
 `make signoff` rebuilds everything from a clean checkout to GDS at eight OpenROAD threads, builds
 the views and runs the project's own checks side by side (doc/verification.rst), and then runs
 `signoff run signoff/decon.toml` whole; `make signoff SIGNOFF_FLAGS=--record` also records the
-run's figures in runs/signoff.csv. R025 took 2 h 23 min on 15 cores, partly beside other runs. doc/flow.rst describes the
-stages, the restart from a stage and the time of each. Other targets: `make flow-final` (the flow to
+run's figures in runs/signoff.csv. R027 took 1 h 55 min on 15 cores, beside a CI run for its first
+17 minutes. doc/flow.rst describes the stages, the restart from a stage and the time of each. Other targets: `make flow-final` (the flow to
 GDS), `make views`, `make picture`, `make clock-picture`, `make margin-figures`,
-`make bench-engines4` (the bench with 4 engines), `make flow-synth-compare` (cell counts of both
+`make fanout-tree-report` (scan_en's buffer tree), `make bench-engines4` (the bench with 4 engines), `make flow-synth-compare` (cell counts of both
 sizes) and `make cases` (regenerate tests/cases from the model).
 
 ## Tools
@@ -146,6 +180,21 @@ Python module (`$PYTHON_EXE`), Python 3 with NumPy, and the ASAP7 platform in `$
 | signoff/ | sign-off configuration, locked limits, pending list |
 | doc/ | specification, integration notes and the flow's manual (reStructuredText) |
 | runs/ | table of runs and their records |
+
+## Release 1.3
+
+Release 1.3 is commit c7c56a9, built and judged by run R027: one `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout beside the project's lock folder, with build/ linked to
+an empty folder, in 1 h 55 min (runs/R027-release.rst, runs/R027-signoff.json,
+runs/R027-worst-paths.txt, runs/signoff.csv). Its verdict is SIGNOFF PASS: 28 checks passed, and
+frozen, antenna, rebuilt, levels, faults and record had nothing to judge. Every project check
+passed, the timing correlation among them, and `signoff run signoff/decon.toml --release` then
+passed on the same build, so decon is signed off at this release. Against release 1.2 its flow
+gives the trunk's non-default rule its own RC at global route, gives x1 drivers of nets over 30 um
+their x2 cell, builds nets of more than 400 loads as balanced buffer trees, orders the clk_core
+chains by clock tap, routes the ECO in single steps and repairs its hold once more on its own
+extraction when needed. It repeated the experiment run R026 exactly, and gained 14.4 ps of setup
+and 3.6 ps of hold over release 1.2, with 2,045 fewer cells.
 
 ## Release 1.2
 
