@@ -373,8 +373,9 @@ In R027 the ECO's router spent 202 s on pin access, 15 s on track assignment, 22
 incremental pass over the whole die (70 violations) and 8 s on the repair passes that cleared them,
 with a peak of 19.2 GB.
 
-The views, the project's own checks and the whole sign-off run then take about 65 minutes, of which
-the sign-off run's gate-level simulation is the longest part (29 minutes). Each ECO round's router
+In R027 the views and the project's own checks then took about 16 minutes side by side, and the
+whole sign-off run about 33 minutes, of which gate-level simulation is the longest part. R025 took
+about 65 minutes for the same, with the checks one after another. Each ECO round's router
 still makes pin access and one incremental pass over the whole die however few its nets are, and
 its memory is that of a full route (19.2 GB at most in the trial of the ECO section). A hold round
 on the extraction adds a second router run to the stage.
