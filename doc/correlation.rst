@@ -461,7 +461,8 @@ the tap-ordered chains, run R026 met both targets on its final layout: 0 of the 
 5% (worst +3.96% at ``u_window.sample_low_4[20]_reg/D``), and at most 54.63 ps of slack lost from
 the tree stage (``u_out_fifo.block_beat[1]_reg/D``) against the 55 ps margin. The loss keeps only
 0.37 ps to its margin, so a later change of the flow can cross it again. The 2,000 endpoints of R026
-run from +34.37 to +146.89 ps of extracted slack.
+run from +34.37 to +146.89 ps of extracted slack. Release 1.3 (run R027) repeated R026's layout and
+gave the same figures in its own ``make check-timing-correlation``.
 
 History
 -------
