@@ -90,9 +90,9 @@ after its last pass. The design ended at +34.4 ps after the ECO.
      - why
    * - placement
      - +62.5, 75
-     - ``a_tiles[1]_reg`` to the write inputs of ``u_fwd_transpose.u_bank0.u_macro``
+     - ``a_tiles[1]_reg`` to ``u_fwd_transpose.u_bank0.u_macro/addr_in[7]``
      - the tile phase fans out through 19 stages, two levels of an enable's fanout tree among them,
-       to a macro input that carries the macro's setup
+       to a macro address input that carries the macro's setup
    * - clock tree
      - +54.0, 55
      - ``u_filter.denominator[25]_reg`` to ``u_filter.u_newton.reduce[1].adder[1].third[39]_reg``

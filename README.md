@@ -58,7 +58,7 @@ and R027 repeated R026's layout exactly.
 
 | stage | setup margin | hold margin | worst slack in R027 | measured loss |
 |---|---|---|---|---|
-| placement | 75 | -- | +62.5 (a_tiles[1]_reg to a transpose macro's write inputs) | 45.2 |
+| placement | 75 | -- | +62.5 (a_tiles[1]_reg to a transpose macro's address) | 45.2 |
 | scan stitching | 35 | -- | +47.2 | 33.9 |
 | clock tree | 55 | 10 | +54.0 (the filter's Newton step) | 26.3; hold 15.2 |
 | global route | 50 | 10 | +49.8 (the window's weight product) | 16.0; hold 18.8 |
