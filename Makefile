@@ -1,5 +1,4 @@
 SHELL := /bin/bash
-SLVT_NETLIST ?= build/flow/e2/synth.v
 PYTHON ?= python3
 export TMPDIR ?= /tmp
 
@@ -7,7 +6,7 @@ export TMPDIR ?= /tmp
 CHECK_THREADS ?= 4
 SIGNOFF_JOBS ?= 4
 
-.PHONY: all ci check-model cases bench bench-engines4 picture clock-picture check-slvt signoff clean check-bumps check-clock-tree \
+.PHONY: all ci ci-e4 signoff-e4 check-model cases bench bench-engines4 picture clock-picture check-slvt signoff clean check-bumps check-clock-tree \
 	check-clock-tree-bad check-slvt-final check-timing-correlation fanout-tree-report
 
 all: ci
@@ -20,14 +19,15 @@ check-model:
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
 
-# bench, coverage and mutants on the RTL
+# bench, coverage and mutants on the grade's RTL
 bench:
-	signoff run signoff/decon.toml --only lock,design,bench,coverage,mutants -j 6
+	signoff run signoff/$(GRADE).toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/bench_$(GRADE)
 
 bench-engines4:
 	$(MAKE) -f tb/Makefile.bench bench-engines4
 
 include flow/Makefile.flow
+SLVT_NETLIST ?= $(FLOW_DIR)/synth.v
 include tb/Makefile.dft
 include scripts/Makefile.timing
 include flow/Makefile.views
@@ -37,29 +37,33 @@ PICTURE_LEFS = $(FLOW_TECH)/merged.lef,$(subst $(eval) ,$(comma),$(foreach ram,f
 comma := ,
 
 picture: $(FLOW_DIR)/final.gds
-	$$PYTHON_EXE scripts/layout_picture.py $(PICTURE_LEFS) $(FLOW_DIR)/final.gds doc/layout.png
+	$$PYTHON_EXE scripts/layout_picture.py $(PICTURE_LEFS) $(FLOW_DIR)/final.gds doc/layout$(GRADE_KEY).png
 
 # clock tree of a database as lines from each clock net's driver to its loads, drawn over the macros
 CLOCK_PICTURE_ODB ?= $(FLOW_DIR)/cts.odb
-CLOCK_PICTURE ?= doc/clock_tree.png
+CLOCK_PICTURE ?= doc/clock_tree$(GRADE_KEY).png
 
 clock-picture: $(CLOCK_PICTURE_ODB)
-	@mkdir -p build/checks
-	PICTURE_ODB=$(CLOCK_PICTURE_ODB) PICTURE_SEGMENTS=build/checks/clock_segments.txt openroad -no_init -exit scripts/clock_tree_picture.tcl
-	$(PYTHON) scripts/clock_tree_picture.py build/checks/clock_segments.txt $(CLOCK_PICTURE)
+	@mkdir -p $(CHECK_DIR)
+	PICTURE_ODB=$(CLOCK_PICTURE_ODB) PICTURE_SEGMENTS=$(CHECK_DIR)/clock_segments.txt openroad -no_init -exit scripts/clock_tree_picture.tcl
+	$(PYTHON) scripts/clock_tree_picture.py $(CHECK_DIR)/clock_segments.txt $(CLOCK_PICTURE)
 
 # scan_en's buffer tree on a placed database, in shift mode at the slow corner
 # A database with a SPEF beside it (final.odb and final.spef) is timed on its extraction.
 FANOUT_ODB ?= $(FLOW_DIR)/place.odb
 
 fanout-tree-report: $(FANOUT_ODB)
-	@mkdir -p build/checks
-	env $(FLOW_ENV) FLOW_OUT=build/checks FLOW_SDC=constraints/decon_shift.sdc FANOUT_ODB=$(FANOUT_ODB) \
+	@mkdir -p $(CHECK_DIR)
+	env $(FLOW_ENV) FLOW_OUT=$(CHECK_DIR) FLOW_SDC=constraints/decon_shift.sdc FANOUT_ODB=$(FANOUT_ODB) \
 	  $$([ -f $(FANOUT_ODB:.odb=.spef) ] && echo FANOUT_SPEF=$(FANOUT_ODB:.odb=.spef)) \
 	  openroad -no_init -exit scripts/fanout_tree_report.tcl
 
-# continuous integration: model, bench, four-state run, flow through global placement, early sign-off, floorplan rules
-ci: check-model bench check-xprop check-xprop-bad flow-ci early check-floorplan
+# continuous integration: model, bench, four-state run, flow through global placement, early sign-off, floorplan rules,
+# and the four-engine grade's bench and early sign-off on its synthesised netlist
+ci: check-model bench check-xprop check-xprop-bad flow-ci early check-floorplan ci-e4
+
+ci-e4:
+	$(MAKE) --no-print-directory GRADE=decon_e4 bench early-synth
 
 # SLVT share of a netlist against the specification's 32%, and its bad case
 check-slvt:
@@ -67,14 +71,14 @@ check-slvt:
 	$(PYTHON) scripts/slvt_share.py $(SLVT_NETLIST)
 
 # IR feed points of the bump array, generated from the power grid
-signoff/decon.bumps.toml: $(FLOW_DIR)/pdn.odb scripts/bump_sources.tcl
+signoff/$(GRADE).bumps.toml: $(FLOW_DIR)/pdn.odb scripts/bump_sources.tcl scripts/bump_points.tcl
 	BUMP_ODB=$(FLOW_DIR)/pdn.odb BUMP_OUT=$@ openroad -no_init -exit scripts/bump_sources.tcl
 
 # the committed feed points must be those of the grid just built
 check-bumps: $(FLOW_DIR)/pdn.odb
-	@mkdir -p build/checks
-	BUMP_ODB=$(FLOW_DIR)/pdn.odb BUMP_OUT=build/checks/decon.bumps.toml openroad -no_init -exit scripts/bump_sources.tcl
-	diff signoff/decon.bumps.toml build/checks/decon.bumps.toml
+	@mkdir -p $(CHECK_DIR)
+	BUMP_ODB=$(FLOW_DIR)/pdn.odb BUMP_OUT=$(CHECK_DIR)/$(GRADE).bumps.toml openroad -no_init -exit scripts/bump_sources.tcl
+	diff signoff/$(GRADE).bumps.toml $(CHECK_DIR)/$(GRADE).bumps.toml
 
 # clk_core insertion delay and skew on the extracted layout, in both modes, and clk_out's tree, one
 # session a corner
@@ -90,21 +94,21 @@ CLOCK_OUT := $(addprefix check-clock-tree-out-,$(CLOCK_CORNERS))
 check-clock-tree: check-clock-tree-bad $(CLOCK_FUNC) $(CLOCK_SHIFT) $(CLOCK_OUT)
 
 $(CLOCK_FUNC): check-clock-tree-func-%: $(FLOW_DIR)/final.odb
-	@mkdir -p build/checks/clock_func
-	scripts/pending_check.sh clock_tree build/checks/clock_func_$*.log \
-	  env $(FLOW_ENV) FLOW_SDC=constraints/decon_func.sdc FLOW_OUT=build/checks/clock_func CHECK_CORNER=$* $(CLOCK_CHECK)
+	@mkdir -p $(CHECK_DIR)/clock_func
+	scripts/pending_check.sh clock_tree$(GRADE_KEY) $(CHECK_DIR)/clock_func_$*.log \
+	  env $(FLOW_ENV) FLOW_SDC=constraints/decon_func.sdc FLOW_OUT=$(CHECK_DIR)/clock_func CHECK_CORNER=$* $(CLOCK_CHECK)
 
 $(CLOCK_SHIFT): check-clock-tree-shift-%: $(FLOW_DIR)/final.odb
-	@mkdir -p build/checks/clock_shift
-	scripts/pending_check.sh clock_tree build/checks/clock_shift_$*.log \
-	  env $(FLOW_ENV) FLOW_SDC=constraints/decon_shift.sdc FLOW_OUT=build/checks/clock_shift CHECK_CORNER=$* \
+	@mkdir -p $(CHECK_DIR)/clock_shift
+	scripts/pending_check.sh clock_tree$(GRADE_KEY) $(CHECK_DIR)/clock_shift_$*.log \
+	  env $(FLOW_ENV) FLOW_SDC=constraints/decon_shift.sdc FLOW_OUT=$(CHECK_DIR)/clock_shift CHECK_CORNER=$* \
 	  CHECK_FREE=scan_en $(CLOCK_CHECK)
 
 # clk_out's report goes beside clk_core's in the functional folder, under its own name
 $(CLOCK_OUT): check-clock-tree-out-%: $(FLOW_DIR)/final.odb
-	@mkdir -p build/checks/clock_func
-	env $(FLOW_ENV) FLOW_SDC=constraints/decon_func.sdc FLOW_OUT=build/checks/clock_func CHECK_CORNER=$* \
-	  CHECK_CLOCK=clk_out $(CLOCK_CHECK) > build/checks/clock_out_$*.log 2>&1
+	@mkdir -p $(CHECK_DIR)/clock_func
+	env $(FLOW_ENV) FLOW_SDC=constraints/decon_func.sdc FLOW_OUT=$(CHECK_DIR)/clock_func CHECK_CORNER=$* \
+	  CHECK_CLOCK=clk_out $(CLOCK_CHECK) > $(CHECK_DIR)/clock_out_$*.log 2>&1
 
 # The placed design has no tree, so its one clock net must fail the check. With scan_en held at 1,
 # as in the shift SDC, the registers behind the clock gates have no arrival, and that must fail too.
@@ -112,22 +116,22 @@ CLOCK_CHECK_BAD = CHECK_CORNER=ss CHECK_ODB=$(FLOW_DIR)/place.odb CHECK_THREADS=
 	openroad -no_init -exit scripts/clock_tree_check.tcl
 
 check-clock-tree-bad: $(FLOW_DIR)/place.odb
-	@mkdir -p build/checks/clock_bad build/checks/clock_bad_shift
-	@if $(FLOW_ENV) FLOW_OUT=build/checks/clock_bad $(CLOCK_CHECK_BAD) > build/checks/clock_bad.log 2>&1; then \
-	  cat build/checks/clock_bad.log; echo "the placed design without a tree passed the clock check"; exit 1; fi
-	@grep '^FAIL ss skew' build/checks/clock_bad/clock_tree_clk_core_ss.txt
-	@if $(FLOW_ENV) FLOW_SDC=constraints/decon_shift.sdc FLOW_OUT=build/checks/clock_bad_shift $(CLOCK_CHECK_BAD) \
-	    > build/checks/clock_bad_shift.log 2>&1; then \
-	  cat build/checks/clock_bad_shift.log; echo "the clock check passed with the gated registers unclocked"; exit 1; fi
-	@grep '^ERROR ss .* sinks have no clk_core arrival' build/checks/clock_bad_shift/clock_tree_clk_core_ss.txt
+	@mkdir -p $(CHECK_DIR)/clock_bad $(CHECK_DIR)/clock_bad_shift
+	@if $(FLOW_ENV) FLOW_OUT=$(CHECK_DIR)/clock_bad $(CLOCK_CHECK_BAD) > $(CHECK_DIR)/clock_bad.log 2>&1; then \
+	  cat $(CHECK_DIR)/clock_bad.log; echo "the placed design without a tree passed the clock check"; exit 1; fi
+	@grep '^FAIL ss skew' $(CHECK_DIR)/clock_bad/clock_tree_clk_core_ss.txt
+	@if $(FLOW_ENV) FLOW_SDC=constraints/decon_shift.sdc FLOW_OUT=$(CHECK_DIR)/clock_bad_shift $(CLOCK_CHECK_BAD) \
+	    > $(CHECK_DIR)/clock_bad_shift.log 2>&1; then \
+	  cat $(CHECK_DIR)/clock_bad_shift.log; echo "the clock check passed with the gated registers unclocked"; exit 1; fi
+	@grep '^ERROR ss .* sinks have no clk_core arrival' $(CHECK_DIR)/clock_bad_shift/clock_tree_clk_core_ss.txt
 
 # SLVT share of the final netlist
 check-slvt-final: $(FLOW_DIR)/final.odb check-slvt
-	scripts/pending_check.sh slvt_share build/checks/slvt_final.log $(PYTHON) scripts/slvt_share.py $(FLOW_DIR)/final.v
+	scripts/pending_check.sh slvt_share$(GRADE_KEY) $(CHECK_DIR)/slvt_final.log $(PYTHON) scripts/slvt_share.py $(FLOW_DIR)/final.v
 
 # global route and CTS against extraction, with their bad case
 check-timing-correlation: $(FLOW_DIR)/final.odb check-correlation-bad
-	scripts/pending_check.sh timing_correlation build/checks/correlation.log $(MAKE) --no-print-directory check-correlation
+	scripts/pending_check.sh timing_correlation$(GRADE_KEY) $(CHECK_DIR)/correlation.log $(MAKE) --no-print-directory check-correlation
 
 # everything from a clean checkout to GDS, the whole sign-off run and the project's own checks
 OWN_CHECKS = check-floorplan check-bumps check-clock-tree check-slvt-final check-scan check-scan-bad check-xprop \
@@ -137,8 +141,11 @@ OWN_CHECKS = check-floorplan check-bumps check-clock-tree check-slvt-final check
 # threads shared out between them. At four jobs they peaked at 6.4 GB on R025's build.
 signoff: flow-final
 	$(MAKE) -k -j $(SIGNOFF_JOBS) --output-sync=target CHECK_THREADS=$$((8 / $(SIGNOFF_JOBS))) views $(OWN_CHECKS); own=$$?; \
-	signoff run signoff/decon.toml -D flow=$(FLOW_DIR) $(SIGNOFF_FLAGS); run=$$?; \
+	signoff run signoff/$(GRADE).toml -D flow=$(FLOW_DIR) $(SIGNOFF_FLAGS); run=$$?; \
 	[ $$own -eq 0 ] && [ $$run -eq 0 ]
+
+signoff-e4:
+	$(MAKE) --no-print-directory GRADE=decon_e4 signoff
 
 clean:
 	rm -rf build/*

@@ -1,5 +1,10 @@
 module decon #(
+  // the four-engine grade sets its engine count through this define, since the bench cannot override a parameter
+`ifdef DECON_ENGINES
+  parameter int ENGINES = `DECON_ENGINES
+`else
   parameter int ENGINES = 2
+`endif
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

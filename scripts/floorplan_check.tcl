@@ -64,12 +64,12 @@ set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 set fixed_width [expr {$floorplan(core_width) + 2 * $floorplan(core_margin)}]
 set fixed_height [expr {$floorplan(core_height) + 2 * $floorplan(core_margin)}]
-set channel [open signoff/decon.limits.toml]
+set channel [open signoff/$design(grade).limits.toml]
 set limits [read $channel]
 close $channel
 if {![regexp {figure = "die_area_um2"\s*\nmax = ([\d.]+)} $limits -> area_max]
     || ![regexp {figure = "die_aspect"\s*\n[^\n]*\nmin = ([\d.]+)\s*\nmax = ([\d.]+)} $limits -> aspect_min aspect_max]} {
-  result FAIL outline "die_area_um2 or die_aspect not found in signoff/decon.limits.toml"
+  result FAIL outline "die_area_um2 or die_aspect not found in signoff/$design(grade).limits.toml"
 } elseif {abs($die_width - $fixed_width) > 0.001 || abs($die_height - $fixed_height) > 0.001
     || $die_width * $die_height > $area_max
     || $die_width / $die_height < $aspect_min || $die_width / $die_height > $aspect_max} {

@@ -1,6 +1,7 @@
 # design
+# A grade is one configuration of the same RTL, with its own settings file beside this one.
 set design(top) decon
-set design(engines) [expr {[info exists ::env(ENGINES)] ? $::env(ENGINES) : 2}]
+set design(grade) [expr {[info exists ::env(FLOW_GRADE)] ? $::env(FLOW_GRADE) : "decon"}]
 set design(macros) {fakeram7_256x32 fakeram_256x128 fakeram_256x64 fakeram7_64x28}
 set design(scan_enable) scan_en
 
@@ -22,13 +23,6 @@ set synth(uncertainty) 28
 # floorplan
 set floorplan(utilization) 0.54
 set floorplan(aspect) 1.6
-
-# The outline is fixed at rtl freeze, so that no later synthesis moves it. The core was sized
-# from the first full synthesis with ENGINES = 2 (97,048 cells, 11,684 um2 of cells and 8,515 um2
-# of macros, run R011) at 54% utilization and 1.6:1, then snapped to 0.432 um in x and to row
-# pairs in y.
-set floorplan(core_width) 245.808
-set floorplan(core_height) 153.360
 set floorplan(core_margin) 2.16
 set floorplan(macro_halo) 2.0
 set floorplan(tap_distance) 25
@@ -36,6 +30,17 @@ set floorplan(row_min_width) 2.0
 # a south row may run under the OTFs only with this much room between the rows
 set floorplan(min_row_gap) 10.0
 set floorplan(mouth_depth) 6.0
+
+# power grid straps: width, spacing, pitch and offset (um)
+# M5 and M6 at the platform's pitch, M7 joining M6 to M8, and an M8 and M9 mesh whose straps lie
+# four to each bump pitch of 50 um. The M9 offset puts two straps of its own net under every 16 um
+# bump pad of either rail (VSS centres 5.05 um and VDD centres 7.45 um past each multiple of
+# 12.5 um); at the old offset of 2.0 um each VSS pad covered one strap and VSS dropped 3.35% in R010.
+set grid(M5) {0.12 0.072 5.4 0.3}
+set grid(M6) {0.288 0.096 5.4 0.513}
+set grid(M7) {0.544 0.128 10.8 1.0}
+set grid(M8) {1.6 0.8 12.5 2.0}
+set grid(M9) {1.6 0.8 12.5 2.89}
 
 # routing layers
 set layers(signal) {M2 M7}
@@ -101,3 +106,6 @@ set route(end_iteration) 64
 # estimates lose track of the routed delay, so longer wires get repeaters.
 set route(max_wire_length) 90
 set route(fill_cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# what the grade's size changes
+source flow/decon/$design(grade).tcl

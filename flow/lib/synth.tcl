@@ -13,7 +13,11 @@ foreach lib [concat $tech(libs,ss) $tech(macro_libs)] {
 
 # read
 # The kit macros stay black boxes even where a simulation model of the same name is among the sources.
-set slang_args [list -D SYNTHESIS --ignore-assertions --top $design(top) -G ENGINES=$design(engines)]
+# The grade's defines come from its design description, as the bench and sign-off take them.
+set slang_args [list -D SYNTHESIS --ignore-assertions --top $design(top)]
+foreach define [expr {[info exists ::env(FLOW_DEFINES)] ? $::env(FLOW_DEFINES) : {}}] {
+  lappend slang_args -D $define
+}
 foreach directory [expr {[info exists ::env(FLOW_INC)] ? $::env(FLOW_INC) : {}}] {
   lappend slang_args -I $directory
 }
@@ -114,7 +118,7 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 set report [open $out/synth_cells.txt w]
-puts $report "engines $design(engines)"
+puts $report "grade $design(grade)"
 puts $report "abc target $target ps"
 puts $report "cells $total"
 puts $report "flops $flops"

@@ -1,0 +1,64 @@
+include = ["signoff/decon_e4.limits.toml"]
+design = "designs/decon_e4.json"
+patience = 4
+
+[vars]
+flow = "build/flow/e4"
+stage = "final"
+
+[files]
+synth = "$flow/synth.v"
+odb = "$flow/$stage.odb"
+gds = "$flow/$stage.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/decon_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/decon_shift.sdc"]
+
+# the kit's model of the 64x28 is an empty stub and the others OR each write into the old word
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/macros/fakeram7_64x28.sv"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_out_fifo.write_pointer_gray[*]_reg", "u_out_fifo.read_pointer_gray[*]_reg"]
+reason = "Gray-coded FIFO pointers, each taken by a two-flop synchroniser in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_out_fifo.memory[*][*]_reg"]
+reason = "FIFO words, read in clk_out only at addresses that the synchronised write pointer shows written"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_out_n"]
+modes = ["func"]
+reason = "each raw reset enters its own and the other domain through a two-flop reset synchroniser"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after placement; scan and test controls are 0 in functional operation"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[12]", "m_axis_tdata[13]", "m_axis_tdata[14]", "m_axis_tdata[15]", "m_axis_tdata[28]", "m_axis_tdata[29]", "m_axis_tdata[30]", "m_axis_tdata[31]", "m_axis_tdata[44]", "m_axis_tdata[45]", "m_axis_tdata[46]", "m_axis_tdata[47]", "m_axis_tdata[60]", "m_axis_tdata[61]", "m_axis_tdata[62]", "m_axis_tdata[63]"]
+reason = "output pixels are 12-bit and the interface fixes bits 15:12 of every lane at zero"
