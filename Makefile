@@ -6,7 +6,7 @@ export TMPDIR ?= /tmp
 CHECK_THREADS ?= 4
 SIGNOFF_JOBS ?= 4
 
-.PHONY: all ci ci-e4 signoff-e4 check-model cases bench bench-engines4 picture clock-picture check-slvt signoff clean check-bumps check-clock-tree \
+.PHONY: all ci ci-e4 signoff-e4 check-pending-keys grid-estimate check-model cases bench bench-engines4 picture clock-picture check-slvt signoff clean check-bumps check-clock-tree \
 	check-clock-tree-bad check-slvt-final check-timing-correlation fanout-tree-report
 
 all: ci
@@ -60,7 +60,7 @@ fanout-tree-report: $(FANOUT_ODB)
 
 # continuous integration: model, bench, four-state run, flow through global placement, early sign-off, floorplan rules,
 # and the four-engine grade's bench and early sign-off on its synthesised netlist
-ci: check-model bench check-xprop check-xprop-bad flow-ci early check-floorplan ci-e4
+ci: check-model bench check-xprop check-xprop-bad flow-ci early check-floorplan ci-e4 check-pending-keys
 
 ci-e4:
 	$(MAKE) --no-print-directory GRADE=decon_e4 bench early-synth
@@ -149,3 +149,28 @@ signoff-e4:
 
 clean:
 	rm -rf build/*
+
+# Each grade's own checks read their own pending keys: a row of the four-engine grade must not
+# excuse a miss of decon, and must excuse the grade's own.
+check-pending-keys:
+	@mkdir -p build/checks
+	@if PENDING_FILE=tests/cases/pending_bad/pending scripts/pending_check.sh timing_correlation \
+	    build/checks/pending_bad.log sh -c 'echo "FAIL stand-in miss"; exit 1' > /dev/null; then \
+	  echo "pending: decon's miss was excused by the grade's row"; exit 1; fi
+	@PENDING_FILE=tests/cases/pending_bad/pending scripts/pending_check.sh timing_correlation_e4 \
+	  build/checks/pending_e4.log sh -c 'echo "FAIL stand-in miss"; exit 1' > /dev/null \
+	  || { echo "pending: the grade's listed miss was not excused"; exit 1; }
+	@echo "pending: each grade's row excuses only its own check"
+
+# Static drop of the grade's grid on its stitched design, with GRID_LOGIC_MW of logic shared by cell
+# area and the macros at the specification's figures, for sizing a grid before routing (R028).
+# GRID_SETTINGS names a file of grid straps to build in place of the grade's own.
+GRID_LOGIC_MW ?= 85
+
+grid-estimate: $(FLOW_DIR)/stitch.odb
+	@mkdir -p $(CHECK_DIR)/grid
+	env $(FLOW_ENV) FLOW_OUT=$(CHECK_DIR)/grid GRID_ODB=$< GRID_LOGIC_MW=$(GRID_LOGIC_MW) \
+	  $(if $(GRID_SETTINGS),GRID_SETTINGS=$(GRID_SETTINGS)) GRID_OUT=$(CHECK_DIR)/grid/estimate.txt \
+	  openroad -no_init -exit scripts/grid_estimate.tcl > $(CHECK_DIR)/grid/estimate.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/grid/estimate.log; exit 1; }
+	@cat $(CHECK_DIR)/grid/estimate.txt

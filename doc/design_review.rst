@@ -128,3 +128,44 @@ Second round
      - The FIFO has no clock gate; both pointers and their clear logic run on the free clocks.
      - test=reset_out (idle, pointers not at zero)
 
+
+Four-engine grade
+-----------------
+
+The grade decon_e4 (ENGINES = 4, see Four-engine grade in the plan) was reviewed in the same way
+before it was built, from the requirements, the plan's section on the grade, both limits files
+and the shared bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - serious
+     - The bench instantiates decon without a parameter and sign-off forbids an override, so ENGINES = 4 set by a synthesis option leaves the bench at 8 cycles per pixel and equivalence comparing two different designs.
+     - A guarded define (DECON_ENGINES) sets the default of the top's ENGINES, 2 when it is not set. The grade's design description carries it and synthesis takes the same define.
+     - R028: the grade's bench at 4.0 cycles per pixel, decon's synthesised netlist identical to release 1.3's, and release 1.3's final netlist passing rtl and equiv against the changed RTL; equiv and rtl in each grade's sign-off run
+   * - G2
+     - serious
+     - decon drops 14.2 of 17.5 mV on VSS at 84.8 mW. At 1.6 times the power on a die 10% larger under the same bump pitch, the grade drops about 22 mV.
+     - The grade's power is estimated after its first synthesis, and its grid and bump feeds are sized in its own settings and bumps file.
+     - signoff ir on the grade
+   * - G3
+     - serious
+     - The grade's flow through stitching adds about 16 minutes to CI, and both grades in one checkout share the early-run folder, the technology set-up and the checks folder.
+     - CI runs the grade's bench checks and its early run on its synthesised netlist, and its layout checks run in make signoff. Each grade has its own build, checks, correlation, scan and report folders; the technology set-up is built once for both.
+     - CI's duration on a clean clone
+   * - G4
+     - serious
+     - The grade's mutant draw differs from decon's where code depends on ENGINES, and the lock bars a better test if more mutants survive.
+     - The grade's coverage and mutants were measured before its layout. A survivor is listed with the test that would catch it, so that the locked bench can be renewed.
+     - R028: mutants 29 of 30 and 16 of 20, five survivors listed in Verification
+   * - G5
+     - serious
+     - The own checks read one key each (timing_correlation) from one pending list, so a row added for the grade would excuse a miss of decon.
+     - Each grade's own checks use keys of their own, ending in _e4 for the grade.
+     - make check-pending-keys (in CI): a row of the grade must not excuse decon's miss

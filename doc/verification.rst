@@ -97,6 +97,76 @@ all twelve runs with a monitor on every port, from a zero start and from two ran
 
 The bench was therefore left as it is; these six stay listed here.
 
+Four-engine grade
+~~~~~~~~~~~~~~~~~
+
+The grade decon_e4 is the same RTL with ENGINES = 4, set by the DECON_ENGINES define, and is
+judged by the same twelve runs of the bench. In the grade's first bench run on commit 7b9e70a,
+signoff measured 99.7% of lines (1,021 of 1,024) and 99.1% of branches (421 of 425), and the
+benches caught 29 of 30 mutants over all modules and 16 of 20 in control logic. The lines not
+reached give the forward transpose's column exponents 4 and 5 (rtl/decon_transpose.sv:293 to 296).
+The branches not reached are the two at that line, the test_mode arm of the reset synchroniser
+and the clamp of the window spectrum (rtl/decon_tables.sv:264).
+
+Five mutants survived. Each was rebuilt by hand in a scratch copy of the RTL with
+DECON_ENGINES=4 and run through all twelve runs with a monitor on every port and on the mutated
+logic, from a zero start, from all ones (with assertions off, as in signoff's mutant runs) and
+from two random starts. Every run passed, and every port and the output FIFO's write stream were
+the same as on the unmutated RTL at every edge of both clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - finding
+     - test that would catch it
+   * - rtl/decon_ola.sv:230, bank_write[2] stuck at 1 in the enable of u_line2
+     - u_line2 is also read on every OLA edge on which it is idle (50,224 accesses in place of
+       3,840 in test=workload)
+     - no port changes: a bank's read data is taken into line_data on the next edge, and a sum
+       is written back or sent only for a half row that read its own bank two edges before
+       (update and emit imply a read). The extra reads only cost power.
+     - none, since no input shows it at a port
+   * - rtl/decon_transpose.sv:63, write_valid stuck at 1 in the write enable of u_inv_transpose
+     - none seen: write_enable never differed in any run
+     - no port changes. In this grade write_valid is stage B's advance and write_real is the
+       inverse column engine's output tag, whose clock runs only with that advance or in reset,
+       which clears the tag. Stage B stops only after 256 flush samples, and a real sample leaves
+       the 78 advances from the transpose read to that output long before, so write_real is never
+       high while write_valid is low.
+     - none, since no input shows it at a port
+   * - rtl/decon_ola.sv:120, segment_last reset condition inverted (as drawn, at stage 2 alone)
+     - segment_last[2] keeps its value through a reset, and a flag held there reaches block_last
+       on the third OLA edge after the reset (16 resets in test=reset_min from a zero start)
+     - no port changes: block_last enters the FIFO only with a block write, and the flag is gone
+       on the fourth OLA edge. The first block write after any reset needs a real sample through
+       the inverse transpose read and the inverse row engine, at least 30 OLA edges later (931 in
+       these runs).
+     - none, since no input shows it at a port
+   * - rtl/decon_filter.sv:422, in_valid stuck at 1 for the offset sum
+     - offset_re_sum also loads on filter clock edges without an advance (OTF writes while stage B
+       is stopped); it never changed value in the runs
+     - no port changes. Stage B stops only after 256 flush samples, so on such an edge the filter
+       holds only flush samples, and bin_count, which moves only with real samples, has left
+       window_row and window_column on the bins whose sum offset_re_sum already holds. A changed
+       sum could only reach a flush sample, whose result is forced to zero, and the next advance
+       reloads it from the same stage 6 registers.
+     - none, since no input shows it at a port
+   * - rtl/decon_filter.sv:131, !tile_bypass stuck at 1 in the OTF read request
+     - the OTF macro of a bypassed tile's zone is read. The read data changed only in
+       test=malformed (2,304 samples), since every other bypassed tile has a zone from 12 to 15,
+       which selects no macro.
+     - no port changes: in bypass the gain is forced to 512 and the product shift to 8, so no
+       read data reaches the result, and an OTF packet waits for filter_idle, so the extra read
+       never meets an OTF write.
+     - none, since no input shows it at a port
+
+No test at the ports can catch these five, so the bench stays as it is and they stay listed here.
+The runs reached the internal change of the first, third and fifth, while the second and fourth
+changed nothing in any run. That no input at all can change a port rests on the reasoning in
+the table, because signoff's proof settled none of the five.
+
 Gate-level simulation
 ---------------------
 

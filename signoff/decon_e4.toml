@@ -1,4 +1,4 @@
-include = ["signoff/decon_e4.limits.toml"]
+include = ["signoff/decon_e4.limits.toml", "signoff/decon_e4.bumps.toml"]
 design = "designs/decon_e4.json"
 patience = 4
 
