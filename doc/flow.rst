@@ -3,7 +3,10 @@ Flow library
 
 decon is built from RTL to GDS by the project's own Tcl library, driven by make. The scripts in
 flow/lib are the stages and hold nothing specific to the block. flow/decon holds the block's
-settings (setup.tcl) and its floorplan, pin, power grid and clock tree scripts. flow/Makefile.flow
+settings (setup.tcl) and its floorplan, pin, power grid and clock tree scripts. Both grades, decon
+and decon_e4, are built by the same scripts; setup.tcl reads a settings file of the grade's own
+(flow/decon/decon.tcl or decon_e4.tcl) with what the size changes, which is the outline and the
+power grid's straps. flow/Makefile.flow
 runs each stage as one tool session, Yosys for synthesis and OpenROAD for the rest, and each stage
 reads what the stage before it saved.
 
@@ -133,13 +136,16 @@ the flow reads it together with the fanout and wire length limits of placement (
 Making a run
 ------------
 
-``ENGINES`` (2 by default, or 4) selects the size of the RTL and the stage folder, ``e2`` or ``e4``.
+``GRADE`` (decon by default, or decon_e4) selects the design description (design.json or
+designs/decon_e4.json) with its defines, the grade's settings file, its sign-off configuration
+(signoff/GRADE.toml) and bumps file, the keys of its open items (ending in ``_e4`` for decon_e4),
+and its folders. ``make signoff-e4`` is ``make signoff GRADE=decon_e4``.
 ``FLOW_BUILD`` (build/flow by default) holds the set-up and the stage folders. ``FLOW_HOME`` and
 ``PYTHON_EXE``, the Python with KLayout that writes the GDS, come from the installation.
 
 flow/lib/common.tcl sets eight threads (``set_thread_count 8``) for every OpenROAD stage. Yosys and
 the set-up run on one thread. make passes each tool its folders through the environment
-(``FLOW_TECH``, ``FLOW_OUT``, ``FLOW_SDC``, ``ENGINES``) together with its input (``FLOW_IN``, and
+(``FLOW_TECH``, ``FLOW_OUT``, ``FLOW_SDC``, ``FLOW_GRADE``, ``FLOW_DEFINES``) together with its input (``FLOW_IN``, and
 ``FLOW_NETLIST``, ``FLOW_FLOPS``, ``FLOW_SPEF``, ``FLOW_RTL``, ``FLOW_INC`` where a stage needs
 them), so a stage can be run by hand with the same variables. The timing stages read
 constraints/decon_flow.sdc, in which scan_en and test_mode are free.
@@ -205,7 +211,7 @@ longer than 90 um, and it still chains the buffers of smaller nets.
 
 ``make fanout-tree-report`` reads a placed database (``FANOUT_ODB``, place.odb of the current build
 by default) in shift mode at SS with scan_en freed from its case analysis and launched at the
-clk_core edge, and writes build/checks/fanout_tree.txt: the loads of scan_en by buffer levels, the
+clk_core edge, and writes build/checks/GRADE/fanout_tree.txt: the loads of scan_en by buffer levels, the
 latest and earliest arrival at a load after the port's buffer and the worst slew at a load.
 R025's placed database, built before the trees, gives scan_en 879 buffers in 2 to 12 levels, an
 insertion delay of 122.6 to 823.1 ps and a worst slew of 222.1 ps at a load. With the trees, run
@@ -229,8 +235,8 @@ again on the placement that the clock tree stage reads and logs how many chain l
 
 Extraction drops the detailed router's patches, so the ECO and final stages read the routed database
 itself and take the extracted parasitics from a separate SPEF. signoff reads the stage folder that
-``flow`` names in signoff/decon.toml (build/flow/e2), and ``make signoff`` passes the folder of the
-current ``FLOW_BUILD`` and ``ENGINES`` with ``-D flow=``.
+``flow`` names in signoff/decon.toml (build/flow/e2) or signoff/decon_e4.toml (build/flow/e4), and
+``make signoff`` passes the folder of the current ``FLOW_BUILD`` and grade with ``-D flow=``.
 
 The ECO stage reads the extracted routed design. It repairs slew, splits each clock leaf net
 whose register pins exceed 55 ps of slew at the slow corner (a copy of the leaf driver takes the
@@ -301,10 +307,10 @@ stage           files hashed besides its script and input           settings and
 tech            none                                                ``design(macros)``, ``synth``,
                                                                     listing of the kit's folders
 synth           tech digest, RTL and include files                  ``design``, ``clock``, ``synth``,
-                                                                    ``margin(synth)``, ENGINES
+                                                                    ``margin(synth)``, defines
 floorplan       decon/floorplan.tcl, decon/pins.tcl, SDC            ``design``, ``floorplan``,
                                                                     ``layers``
-pdn             decon/grid.tcl                                      ``design``
+pdn             decon/grid.tcl                                      ``design``, ``grid``
 scan            none                                                ``design``
 global_place    decon/pins.tcl, SDC                                 ``place``
 place           fanout_tree.tcl, SDC                                ``place``, ``margin(place)``
@@ -334,11 +340,14 @@ the folder that wrote them, so the copy reads the original's set-up until its ow
 Build folder
 ~~~~~~~~~~~~
 
-build/ is made by make and is not committed. The set-up goes to build/flow/tech, and each value of
-ENGINES has its stage folder (build/flow/e2, e4), which holds every stage's hash file, log, reports
-and database, and the final views and GDS. The project's own checks write to build/checks,
-build/dft and build/correlation, the floorplan check's bad case to build/flow/bad, CI's early
-sign-off run to build/signoff/early and the testbench to build/bench.
+build/ is made by make and is not committed. The set-up goes to build/flow/tech and serves both
+grades. Each grade has its stage folder (build/flow/e2 for decon, build/flow/e4 for decon_e4),
+which holds every stage's hash file, log, reports and database, and the final views and GDS. The
+project's own checks of a grade write to build/checks/GRADE, build/dft/GRADE and
+build/correlation/GRADE, with the floorplan check's and the views check's bad cases under
+build/checks/GRADE. signoff writes its whole run to build/signoff/GRADE, the bench checks to
+build/signoff/bench_GRADE and CI's early runs to build/signoff/early_GRADE (stitched database) and
+build/signoff/early_synth_GRADE (synthesised netlist).
 
 Time per stage
 ~~~~~~~~~~~~~~

@@ -349,3 +349,31 @@ because OpenSTA gives a pin's arrival as the worst over every corner loaded.
 The tree is the same in both modes. In shift the case analysis on scan_en is removed for this
 measurement, since OpenSTA passes no edge through a clock gate whose test enable is held at 1.
 Sign-off times shift with scan_en held.
+
+Four-engine grade
+-----------------
+
+The grade decon_e4 is the planned configuration, ENGINES = 4, built from the same RTL beside decon.
+Each pass has an engine of its own (forward row, forward column, inverse column, inverse row), a
+tile starts every 256 cycles and an output pixel leaves every 4 cycles. The bench is one file for
+both grades and overrides no parameter, so the grade sets ENGINES through the define
+``DECON_ENGINES`` that decon.sv takes as the parameter's default (2 when it is not defined). The
+grade's design description (designs/decon_e4.json) carries the define, and synthesis, the bench,
+equivalence and the flow all read it from there. decon's synthesised netlist is unchanged by the
+define (run R028).
+
+Ports, clocks, modes, port budgets, constraints, pin sides, macros and their rows are decon's. The
+grade synthesises to 114,168 cells (12,925 flops, 13,751 um^2 of cells, run R028). Its outline
+follows the same rule from that synthesis: 54% starting utilisation and 1.6:1, snapped as decon's,
+which gives a core of 257.904 x 160.920 um and a die of 262.224 x 165.240 um (43,330 um^2,
+1.587:1) within the grade's limits of 43,650 um^2 and 1.55 to 1.65:1. The macro rows are spaced
+from the core edges by their pin channels as in decon, and the two engines that decon does not have
+are placed with their transposes, between the north row and the south row.
+
+The grade's workload draws about twice decon's logic power, since each unit handles a tile twice as
+often, on a die 10% larger under the same bump array. The grid keeps decon's structure with denser
+and wider straps (flow/decon/decon_e4.tcl): M5 and M6 at a 2.7 um pitch, M7 at 5.4 um, and M8 and
+M9 straps of 2.0 um, the widest the kit allows, with the M9 offset that keeps two straps of each net
+under every bump pad. The grade has its own bumps file (signoff/decon_e4.bumps.toml). The clock
+tree, its taps and regions and the scan chains (16 on clk_core of equal length and the clk_out
+chain) follow from the same scripts.

@@ -288,3 +288,13 @@ router's markers and then the kit's deck in sign-off.
      - 0
      - 0
      - 13,253
+   * - R028
+     - 7b9e70a
+     - 4 (decon_e4)
+     - the grade's first synthesis, outline, bench checks, and layout to global route with decon's grid; grid sized by estimate
+     - +42.0 (global route)
+     - 0.0
+     - +10.0 (global route, FF)
+     - 0
+     - not run
+     - 15,648
