@@ -30,7 +30,8 @@ The specification holds the estimates to extraction in two targets, both measure
 Per-layer RC
 ------------
 
-The fit to this block's extraction is ``flow/decon/layer_rc.tcl``, which
+The fit to this block's extraction is ``flow/decon/layer_rc.tcl`` (the four-engine grade has its
+own, ``layer_rc_e4.tcl``, from run R030), which
 ``scripts/fit_layer_rc.tcl`` writes from a routed database. The technology set-up reads it from
 commit ce90665 on, together with the fanout and wire length limits of placement (run R024, below).
 Release 1.1 (run R023) still took the kit's ``set_layer_rc`` and ``set_wire_rc`` figures, because

@@ -25,12 +25,12 @@ lib/            NLDM Liberty at SS, TT and FF, decompressed                 lib/
 merged.lef      technology LEF, LVT cells, SLVT combinational cells         lef/asap7_tech_1x_*.lef,
                                                                             lef/asap7sc7p5t_28_{L,SL}_1x_*.lef
 tracks.tcl      make_tracks for M1 to M9                                    openRoad/make_tracks.tcl
-rc.tcl          wire and via RC for the parasitic estimates                 setRC.tcl, rcx_patterns.rules
+rc_GRADE.tcl    wire and via RC for the parasitic estimates, one a grade    setRC.tcl, rcx_patterns.rules
 platform.tcl    the ``tech`` array that synthesis and flow/lib/common.tcl
                 read (files by corner, site, cell lists)
 dont_use.txt    each don't-use pattern with its reason
-digest          SHA-256 of platform.tcl, merged.lef, tracks.tcl, rc.tcl
-                and the libraries
+digest          SHA-256 of platform.tcl, merged.lef, tracks.tcl and the
+                libraries; each grade's stages hash their RC file apart
 ==============  ==========================================================  ================================
 
 The script stops with an error when a kit file pattern matches no file or more than one, when a
@@ -103,15 +103,18 @@ Tracks and layer RC
 tracks.tcl keeps the kit's pitches and offsets for M1 to M9, with the seven M2 patterns on the
 0.27 um row, and leaves out the Pad layer, on which nothing routes. The floorplan stage sources it.
 
-rc.tcl takes the ``set_layer_rc`` and ``set_wire_rc`` lines of the kit's setRC.tcl, a fit made on
+Each RC file takes the ``set_layer_rc`` and ``set_wire_rc`` lines of the kit's setRC.tcl, a fit made on
 other designs. It gives per-layer resistance and capacitance for M1 to M7, one figure each for
 signal and clock wire, and via resistance for V1 to V8. The kit's M1 capacitance is a placeholder of
 1e-10 fF/um, which it sets because its own fit came out negative. The kit leaves M8 and M9 at zero
 resistance, so the set-up gives each the first resistance of the extraction rules (8.4 and
-8.9 ohm/um). The fit to this block's extraction, flow/decon/layer_rc.tcl, follows these lines and
-replaces every figure that it holds, and the set-up stops when that file does not name its
-generator, holds no figure or has a line that it cannot read. Each timing stage sources rc.tcl
-together with the SDC. The clock tree stage then
+8.9 ohm/um). The fit to the grade's own extraction, flow/decon/layer_rc.tcl for decon and
+flow/decon/layer_rc_e4.tcl for decon_e4, follows these lines and replaces every figure that it
+holds, and the set-up stops when a fit does not name its generator, holds no figure or has a line
+that it cannot read. The set-up writes rc_decon.tcl and rc_decon_e4.tcl, and each timing stage
+sources its grade's file together with the SDC. decon's fit read M5 5% and the clock trunk's M6
+12% low on the grade's extraction (run R030), whose denser M5 and M6 straps add coupling, so the
+grade has a fit of its own. The clock tree stage then
 estimates clock wire with M5's figures (``set_wire_rc -clock -layer M5``), because the kit's clock
 figure of 51 ohm/um is far above M5's 19 ohm/um, where the tree runs.
 
@@ -124,11 +127,12 @@ resistance and capacitance of the signal and clock nets by layer and by net type
 capacitance counted whole, and writes ``set_layer_rc`` for each layer with enough wire and
 ``set_wire_rc -signal`` and ``-clock`` for the two net types, with the routed length beside each
 line. Vias keep one resistance for each cut layer, and M1, which holds only pins, keeps the kit's
-figure. The committed fit, flow/decon/layer_rc.tcl, comes from the final database of run R011,
-which its first line names. ``make layer-rc LAYER_RC_RUN=...`` writes it again.
+figure. The committed fits name the run they come from on their first line: decon's
+(flow/decon/layer_rc.tcl) comes from run R025, the grade's (layer_rc_e4.tcl) from run R030.
+``make layer-rc LAYER_RC_RUN=...`` writes the selected grade's fit again.
 
 ``make check-layer-rc`` fits the current run's final database again and fails when any figure moves
-by more than 5% from the committed file, which is then regenerated from that run. The set-up reads
+by more than 5% from the grade's committed file, which is then regenerated from that run. The set-up reads
 the fit from run R024 on. With the fit alone the whole flow ended 32 ps short of setup at extraction
 (run R016), because the placement estimate still read long nets with many loads far too fast, so
 the flow reads it together with the fanout and wire length limits of placement (Stages).

@@ -367,8 +367,12 @@ grade synthesises to 114,168 cells (12,925 flops, 13,751 um^2 of cells, run R028
 follows the same rule from that synthesis: 54% starting utilisation and 1.6:1, snapped as decon's,
 which gives a core of 257.904 x 160.920 um and a die of 262.224 x 165.240 um (43,330 um^2,
 1.587:1) within the grade's limits of 43,650 um^2 and 1.55 to 1.65:1. The macro rows are spaced
-from the core edges by their pin channels as in decon, and the two engines that decon does not have
-are placed with their transposes, between the north row and the south row.
+from the core edges by their pin channels as in decon, so every macro stands where it stands in
+decon and the wider core adds logic area in the middle and the east. The placer puts the forward
+column engine in decon's forward engine's place, west beside the forward transposes, and the
+forward row engine east of it under the OTFs; the inverse column engine takes decon's inverse
+engine's place east of the inverse transposes, and the inverse row engine lies in the east beside
+the overlap-add (median register positions of run R030's placement).
 
 The grade's workload draws about twice decon's logic power, since each unit handles a tile twice as
 often, on a die 10% larger under the same bump array. The grid keeps decon's structure with denser

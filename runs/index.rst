@@ -298,3 +298,23 @@ router's markers and then the kit's deck in sign-off.
      - 0
      - not run
      - 15,648
+   * - R029
+     - d07865a
+     - 2
+     - make signoff from a clean checkout beside R030: SIGNOFF PASS, 28 checks, every own check passing; figures equal to R027's
+     - +34.4 (sign-off)
+     - 0.0
+     - +5.1 (sign-off, FF)
+     - 0
+     - 0
+     - 13,253
+   * - R030
+     - d07865a
+     - 4 (decon_e4)
+     - make signoff-e4 from a clean checkout: SIGNOFF FAIL, 27 checks passed, rtl failed; own checks: clock skew at SS 81.4 ps and the RC drift missed
+     - +29.4 (sign-off)
+     - 0.0
+     - +4.5 (sign-off, FF)
+     - 0
+     - 0
+     - 15,615

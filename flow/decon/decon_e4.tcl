@@ -17,3 +17,9 @@ set grid(M6) {0.288 0.096 2.7 0.513}
 set grid(M7) {0.544 0.128 5.4 1.0}
 set grid(M8) {2.0 0.8 12.5 2.0}
 set grid(M9) {2.0 0.8 12.5 2.69}
+
+# clock tree
+# Taps of up to 120 registers left the whole tap of the south centre 30 to 40 ps late, and the
+# skew at SS 1.4 ps over its limit (run R030). On R030's stitched design the tree with taps of up
+# to 80 registers read 63.4 ps of skew at SS against 71.0, and one with taps of 60 read 73.3.
+set clock_tree(tap_sinks) 80

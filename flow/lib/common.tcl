@@ -21,7 +21,7 @@ proc read_corners {corners} {
 proc read_constraints {} {
   global tech
   read_sdc $::env(FLOW_SDC)
-  source $tech(rc)
+  source $tech(rc,$::design(grade))
   set_dont_use $tech(dont_use)
 }
 
@@ -147,7 +147,7 @@ proc estimate_global_route_parasitics {} {
   }
 
   set layer_rc [dict create]
-  set channel [open $tech(rc)]
+  set channel [open $tech(rc,$::design(grade))]
   foreach line [split [read $channel] \n] {
     if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
       dict set layer_rc $layer [list $resistance $capacitance]
