@@ -5,15 +5,21 @@ camera SoC. It takes 16 x 16 tiles of 12-bit pixels on a 64-bit AXI4-Stream, win
 transforms them with 16-point FFT engines, filters every bin by `X conj(H) / (|H|^2 + gamma |P|^2)`
 with the OTF of the tile's lens zone, transforms back, overlap-adds the tiles and sends finished
 8 x 8 blocks on a second AXI4-Stream in its own clock domain. It is one flat block in ASAP7 with
-12 SRAM macros, at 943 ps (1.06 GHz) at the slow corner, built with ENGINES = 2.
+12 SRAM macros, at 943 ps (1.06 GHz) at the slow corner. Two grades are built from the same RTL:
+decon with two transform engines (8 cycles per pixel), the released product, and decon_e4 with
+four (4 cycles per pixel), described in its own section below.
 
 ![routed decon: M2 to M7 in colour, SRAM macros blue](doc/layout.png)
 
 *Routed GDS of run R027 (release 1.3, commit c7c56a9), 250.1 x 157.7 um die; drawn by `make picture`.*
 
-**Status: signed off at release 1.3.** Release 1.3 is run R027, one `make signoff` from a clean
+**Status: decon is signed off at release 1.3, and again on commit d07865a (run R029); decon_e4 is
+not signed off.** The grade's first whole run (R030) passed 27 sign-off checks, with setup, hold, IR
+and every other layout target met, and failed the netlist-against-RTL check; its own checks missed
+the clock skew at SS by 1.4 ps and the per-layer RC drift. Release 2.0, one clean run of each grade
+from one commit, is open. Release 1.3 is run R027, one `make signoff` from a clean
 checkout of commit c7c56a9. Its whole sign-off run gave SIGNOFF PASS (28 checks passed, none failed),
-every project check passed, the timing correlation among them, signoff/pending lists nothing, and
+every project check passed, the timing correlation among them, signoff/pending listed nothing, and
 `signoff run --release` passed on the same build. The flow of this release gives the clock trunk's
 non-default rule its own RC at global route, gives long nets of x1 drivers an x2 cell, builds nets
 of many loads as balanced buffer trees and orders the scan chains by clock tap, which met both
@@ -22,7 +28,8 @@ correlation targets that releases 1.1 and 1.2 missed.
 ## Targets and measured results
 
 Every figure comes from run R027, one `make signoff` from a clean checkout of commit c7c56a9
-(release 1.3), unless the row names another run.
+(release 1.3), unless the row names another run. Run R029, the same from commit d07865a with the
+flow of both grades, gave the same sign-off figures.
 
 | target | limit | measured in R027 |
 |---|---|---|
@@ -125,7 +132,68 @@ Open:
   this OpenROAD release narrows, and it runs in the router's single-step mode, which the tool marks
   as meant for algorithm development.
 - Six surviving mutants that change nothing a check of the specification can see (doc/verification.rst).
-- The four-engine grade (decon_e4) is not built yet.
+- decon_e4 is not signed off, and release 2.0 is not made (see Four-engine grade below).
+- Two small duplicates: the Liberty interpolation of flow/lib/views_check.tcl and views_arcs.tcl,
+  and the buffer walk of flow/lib/fanout_tree.tcl and its report.
+
+## Four-engine grade (decon_e4)
+
+![routed decon_e4: M2 to M7 in colour, SRAM macros blue](doc/layout_e4.png)
+
+*Routed GDS of run R030 (commit d07865a), 262.2 x 165.2 um die; drawn by `make picture GRADE=decon_e4`.*
+
+decon_e4 is the planned configuration of the same RTL with four transform engines, one per pass,
+so a tile starts every 256 cycles. The locked bench overrides no parameter, so the grade sets
+ENGINES through the define DECON_ENGINES, which its design description (designs/decon_e4.json)
+carries to the bench, synthesis, equivalence and the flow; decon's netlist does not change with it
+(R028). Ports, clocks, modes, port budgets, constraints, pin sides and macro rows are decon's. What
+the size changes is in flow/decon/decon_e4.tcl: the outline from the grade's first synthesis
+(54%, 1.6:1), a grid with denser M5 to M7 straps and wider M8 and M9 straps for its power (with its
+own bumps file, signoff/decon_e4.bumps.toml), taps of at most 80 registers, and its own per-layer
+RC fit (flow/decon/layer_rc_e4.tcl). The plan's Four-engine grade section and doc/design_review.rst
+(G1 to G5) give the reasons.
+
+Every figure is from run R030, one `make signoff-e4` from a clean checkout of commit d07865a,
+unless the row names another run. The taps of 80 registers and the grade's own RC fit came after
+R030 and have not had a whole run yet.
+
+| target | limit | measured in R030 |
+|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 27 checks passed, rtl failed (pending) |
+| setup at SS, hold at FF, func and shift, extracted, 5% OCV | no negative slack | setup +29.4 ps, hold +4.5 ps (sign-off slack 36 of 36) |
+| clock pin slew at TT | at most 60 ps | 42.7 ps |
+| DRC, LVS, routing | as decon | 0 router violations; sign-off drc, lvs and routing pass |
+| static IR drop | at most 2.5% per rail | VDD 1.58% (11.1 mV), VSS 0.84% (5.9 mV) |
+| power on the workload | -- | 113.5 mW (SRAMs at Liberty and the specification's figures, an estimate) |
+| clk_core insertion delay | at most 350 ps | 323.6 ps SS, 262.6 TT, 232.2 FF |
+| clk_core skew | at most 80 ps | 81.4 ps SS (missed, pending), 67.8 TT, 62.2 FF |
+| throughput `cycles_per_pixel` | at most 4.0 | 4.0 |
+| accuracy `pixels_within_1lsb_pct` | at least 99.9 | 100.0 |
+| die | at most 43,650 um^2, 1.55 to 1.65:1 | 262.224 x 165.240 um, 43,330 um^2, 1.587:1 |
+| size | 115,000 cells setting, synthesis at most 1.5 times | 114,168 synthesised, 117,786 placed |
+| SLVT share | at most 32% | 5.00% |
+| global route against extraction | within 5% on 2,000 endpoints | 0 over 5%, worst +4.07% |
+| slack lost from CTS to sign-off | within 55 ps | worst 46.89 ps |
+| per-layer RC drift | within 5% of the fit | M5 +5.01%, trunk M6 +12.05% against decon's fit (pending); own fit since |
+| scan shift | every chain shifts | 17 chains: 16 on clk_core of 801 to 804 flops, 1 on clk_out of 69 |
+| RTL coverage, mutants (R028) | 90%; 85% of 30, 70% of 20 | 99.7% lines, 99.1% branches; 29 of 30, 16 of 20 |
+| netlists against RTL | gatesim, equiv and rtl pass | gatesim and equiv pass; rtl fails on 86 registers (pending) |
+
+Open for the grade (signoff/pending, under keys of its own):
+
+- rtl: 86 of 13,887 registers differ from the RTL, all through registers that synthesis left
+  without a partner of the same name; the cause is not traced yet.
+- clock_tree_e4: 81.4 ps of skew at SS; taps of at most 80 registers read 63.4 ps against 71.0 on
+  R030's design at the tree stage and wait for a whole run.
+- layer_rc_e4: decon's fit drifted on the grade's extraction; the grade's own fit from R030 waits
+  for a whole run to be judged.
+- CI runs the grade's bench checks and its early run on the synthesised netlist, whose scan_out
+  exceptions match a path only once the chains are stitched (an early row in signoff/pending).
+
+`make signoff-e4` (or `make signoff GRADE=decon_e4`) builds the grade into build/flow/e4, with
+checks in build/checks/decon_e4 and the sign-off report in build/signoff/decon_e4; `make views
+GRADE=decon_e4` writes its views into build/flow/e4/views under the same names as decon's. R030
+took 2 h 16 min beside decon's run R029 in the same checkout.
 
 ## Hand-off views
 
@@ -148,7 +216,10 @@ The test command, which CI runs:
 It regenerates nothing: it checks the model and the committed cases, runs signoff on the RTL
 (`--only lock,design,bench,coverage,mutants`), runs the four-state simulation and its bad case, runs
 the flow through placement and scan stitching with its checks, runs `signoff run --early` on the
-stitched database and the floorplan check. CI stitches the chains so that the early run times the
+stitched database and the floorplan check. For decon_e4 it runs the same bench checks and
+`signoff run --early` on the grade's synthesised netlist, and `make check-pending-keys` holds each
+grade's pending rows to its own checks. It took 22 min on a clean clone with an empty HOME beside
+two whole runs. CI stitches the chains so that the early run times the
 functional bound on scan_out, which matches a path only once the chains exist.
 
 `make signoff` rebuilds everything from a clean checkout to GDS at eight OpenROAD threads, builds
@@ -158,7 +229,8 @@ run's figures in runs/signoff.csv. R027 took 1 h 55 min on 15 cores, beside a CI
 17 minutes. doc/flow.rst describes the stages, the restart from a stage and the time of each. Other targets: `make flow-final` (the flow to
 GDS), `make views`, `make picture`, `make clock-picture`, `make margin-figures`,
 `make fanout-tree-report` (scan_en's buffer tree), `make bench-engines4` (the bench with 4 engines), `make flow-synth-compare` (cell counts of both
-sizes) and `make cases` (regenerate tests/cases from the model).
+grades), `make grid-estimate` (static drop of a grade's grid on its placed design, R028) and `make cases`
+(regenerate tests/cases from the model). Every target takes `GRADE=decon_e4` for the grade.
 
 ## Tools
 
@@ -175,9 +247,10 @@ Python module (`$PYTHON_EXE`), Python 3 with NumPy, and the ASAP7 platform in `$
 | model/ | bit-exact and floating-point models, case generator |
 | tests/cases/ | generated inputs and expected outputs, and the bad cases of the own checks |
 | constraints/ | SDC by mode |
-| flow/ | the Tcl flow library (flow/lib), the block's settings and scripts (flow/decon), driven by make |
+| flow/ | the Tcl flow library (flow/lib), the block's settings and scripts (flow/decon, with a settings file per grade), driven by make |
+| designs/ | the design description of decon_e4 (decon's is design.json) |
 | scripts/ | own checks, figures and pictures |
-| signoff/ | sign-off configuration, locked limits, pending list |
+| signoff/ | sign-off configuration, locked limits and bumps file of each grade, pending list |
 | doc/ | specification, integration notes and the flow's manual (reStructuredText) |
 | runs/ | table of runs and their records |
 
