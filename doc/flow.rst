@@ -382,6 +382,11 @@ stream             12          17
 total              3,915       4,638       65 minutes in R027, 57% of it in the route and ECO stages
 =================  ==========  ==========  ===========================================================
 
+The four-engine grade's run R030 took 585 s in global placement, 286 s in placement, 378 s in the
+tree stage, 641 s in global route, 2,054 s in detailed route and 814 s in the ECO, with the views,
+checks and sign-off run after them, 2 h 16 min in all. It ran beside decon's run R029 (2 h 2 min),
+so both shared the 15 cores, and its stages are not comparable one for one with R027's.
+
 In R027 the ECO's router spent 202 s on pin access, 15 s on track assignment, 220 s on its one
 incremental pass over the whole die (70 violations) and 8 s on the repair passes that cleared them,
 with a peak of 19.2 GB.
