@@ -379,5 +379,8 @@ often, on a die 10% larger under the same bump array. The grid keeps decon's str
 and wider straps (flow/decon/decon_e4.tcl): M5 and M6 at a 2.7 um pitch, M7 at 5.4 um, and M8 and
 M9 straps of 2.0 um, the widest the kit allows, with the M9 offset that keeps two straps of each net
 under every bump pad. The grade has its own bumps file (signoff/decon_e4.bumps.toml). The clock
-tree, its taps and regions and the scan chains (16 on clk_core of equal length and the clk_out
-chain) follow from the same scripts.
+tree, its taps and regions and the scan chains (16 on clk_core and the clk_out chain) follow from
+the same scripts, with two settings of the grade's own. The eight last buffers of the distribution
+drive between 9 and 39 taps each in the grade, so each of them gets a copy beside it on the same
+input for every four taps, which keeps the leaf points' arrivals together, and a tap holds at most
+80 registers (run R031).

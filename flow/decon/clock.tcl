@@ -212,6 +212,43 @@ foreach tap $taps {
   incr tap_index
 }
 
+# leaf loads
+# A leaf point whose region holds many taps drives them late, so a leaf buffer
+# with more than leaf_taps taps gets copies beside it on the same input, each
+# taking an equal share of the taps. A leaf_taps of 0 keeps one buffer a leaf.
+if {$clock_tree(leaf_taps) > 0} {
+  set by_leaf [dict create]
+  foreach name $tap_nets {
+    set tap_inst [[[$block findNet $name] getFirstOutput] getInst]
+    foreach iterm [$tap_inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        dict lappend by_leaf [[$iterm getNet] getName] $iterm
+      }
+    }
+  }
+  dict for {leaf_name inputs} $by_leaf {
+    set copies [expr {int(ceil(double([llength $inputs]) / $clock_tree(leaf_taps)))}]
+    if {$copies < 2} {
+      continue
+    }
+    set leaf_inst [[[$block findNet $leaf_name] getFirstOutput] getInst]
+    set feed [[$leaf_inst findITerm A] getNet]
+    lassign [$leaf_inst getLocation] leaf_x leaf_y
+    set leaf_x [expr {$leaf_x + [[$leaf_inst getMaster] getWidth] / 2}]
+    set leaf_y [expr {$leaf_y + [[$leaf_inst getMaster] getHeight] / 2}]
+    for {set copy 1} {$copy < $copies} {incr copy} {
+      set net [add_buffer [$leaf_inst getName]_copy$copy $leaf_x $leaf_y $feed]
+      assign_ndr -ndr clock_trunk -net [$net getName]
+      for {set index $copy} {$index < [llength $inputs]} {incr index $copies} {
+        set iterm [lindex $inputs $index]
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    puts "clock: [llength $inputs] taps at [$leaf_inst getName] shared by $copies leaf buffers"
+  }
+}
+
 # hand-built branches
 # A macro clock pin or a stray group gets a tap of its own domain at its
 # region's leaf point and two tree buffers, one halfway and one at its loads,

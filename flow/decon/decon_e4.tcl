@@ -19,7 +19,10 @@ set grid(M8) {2.0 0.8 12.5 2.0}
 set grid(M9) {2.0 0.8 12.5 2.69}
 
 # clock tree
-# Taps of up to 120 registers left the whole tap of the south centre 30 to 40 ps late, and the
-# skew at SS 1.4 ps over its limit (run R030). On R030's stitched design the tree with taps of up
-# to 80 registers read 63.4 ps of skew at SS against 71.0, and one with taps of 60 read 73.3.
+# The eight last buffers of the distribution drove 9 to 39 taps each, so the leaf points of the
+# south centre came 25 ps after those of the north centre, and the skew at SS missed its limit by
+# 1.4 ps (run R030). With copies of the leaf buffer for every four taps, the tree stage of run R031's
+# design read 57.0 ps of skew and 330.4 ps of insertion at SS against 71.3 and 344.0 without them.
+# Taps of at most 80 registers read 57.0 ps there against 60.9 with 120.
 set clock_tree(tap_sinks) 80
+set clock_tree(leaf_taps) 4

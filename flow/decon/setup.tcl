@@ -93,6 +93,8 @@ set clock_tree(repeater_step) 100
 # for the smaller clusters of a wide group.
 set clock_tree(cluster_sinks) 12
 set clock_tree(tap_sinks) 120
+# one leaf buffer drives every tap of its leaf point
+set clock_tree(leaf_taps) 0
 # Gated and free taps are a gate and a buffer whose delays agree within 1 ps at
 # every corner from 4 to 20 fF.
 set clock_tree(gate_cell) ICGx5_ASAP7_75t_L
