@@ -149,13 +149,13 @@ carries to the bench, synthesis, equivalence and the flow; decon's netlist does 
 (R028). Ports, clocks, modes, port budgets, constraints, pin sides and macro rows are decon's. What
 the size changes is in flow/decon/decon_e4.tcl: the outline from the grade's first synthesis
 (54%, 1.6:1), a grid with denser M5 to M7 straps and wider M8 and M9 straps for its power (with its
-own bumps file, signoff/decon_e4.bumps.toml), taps of at most 80 registers, and its own per-layer
-RC fit (flow/decon/layer_rc_e4.tcl). The plan's Four-engine grade section and doc/design_review.rst
+own bumps file, signoff/decon_e4.bumps.toml), taps of at most 80 registers with a copy of a last
+distribution buffer for every four taps, and its own per-layer RC fit (flow/decon/layer_rc_e4.tcl). The plan's Four-engine grade section and doc/design_review.rst
 (G1 to G5) give the reasons.
 
 Every figure is from run R030, one `make signoff-e4` from a clean checkout of commit d07865a,
-unless the row names another run. The taps of 80 registers and the grade's own RC fit came after
-R030 and have not had a whole run yet.
+unless the row names another run. The grade's own RC fit and tree settings came after R030 and
+have not had a whole run yet.
 
 | target | limit | measured in R030 |
 |---|---|---|
@@ -183,8 +183,9 @@ Open for the grade (signoff/pending, under keys of its own):
 
 - rtl: 86 of 13,887 registers differ from the RTL, all through registers that synthesis left
   without a partner of the same name; the cause is not traced yet.
-- clock_tree_e4: 81.4 ps of skew at SS; taps of at most 80 registers read 63.4 ps against 71.0 on
-  R030's design at the tree stage and wait for a whole run.
+- clock_tree_e4: 81.4 ps of skew at SS in R030, where the last distribution buffers drove 9 to 39
+  taps each. A copy of such a buffer for every four taps read 57.0 ps against 71.3 at the tree stage
+  of R031's design, and waits for a whole run.
 - layer_rc_e4: decon's fit drifted on the grade's extraction; the grade's own fit from R030 waits
   for a whole run to be judged.
 - CI runs the grade's bench checks and its early run on the synthesised netlist, whose scan_out
