@@ -318,3 +318,13 @@ router's markers and then the kit's deck in sign-off.
      - 0
      - 0
      - 15,615
+   * - R031
+     - 850427f
+     - 4 (decon_e4)
+     - the grade's own RC fit and taps of 80 registers, to GDS; clock check 73.8 ps of skew at SS (passes); RC drift fails on the trunk's M6 only; tree experiments with copies of the last distribution buffers
+     - +42.0 (final, extracted)
+     - 0.0
+     - +5.4 (final, FF)
+     - 0
+     - 0 (router)
+     - 15,705
