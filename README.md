@@ -184,10 +184,12 @@ Open for the grade (signoff/pending, under keys of its own):
 - rtl: 86 of 13,887 registers differ from the RTL, all through registers that synthesis left
   without a partner of the same name; the cause is not traced yet.
 - clock_tree_e4: 81.4 ps of skew at SS in R030, where the last distribution buffers drove 9 to 39
-  taps each. A copy of such a buffer for every four taps read 57.0 ps against 71.3 at the tree stage
-  of R031's design, and waits for a whole run.
-- layer_rc_e4: decon's fit drifted on the grade's extraction; the grade's own fit from R030 waits
-  for a whole run to be judged.
+  taps each. Run R031 (the grade's own RC fit, taps of 80 registers, to GDS but no sign-off run)
+  read 73.8 ps at SS on its extracted layout, and a copy of such a buffer for every four taps read
+  57.0 ps against 71.3 at R031's tree stage; that tree waits for a whole run.
+- layer_rc_e4: decon's fit drifted on the grade's extraction (R030). Against the grade's own fit,
+  R031 was within 1.5% on every figure but the clock trunk's M6 capacitance (+10.12% on 114 um of
+  wire), which stays open.
 - CI runs the grade's bench checks and its early run on the synthesised netlist, whose scan_out
   exceptions match a path only once the chains are stitched (an early row in signoff/pending).
 
