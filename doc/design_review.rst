@@ -148,7 +148,7 @@ and the shared bench.
      - serious
      - The bench instantiates decon without a parameter and sign-off forbids an override, so ENGINES = 4 set by a synthesis option leaves the bench at 8 cycles per pixel and equivalence comparing two different designs.
      - A guarded define (DECON_ENGINES) sets the default of the top's ENGINES, 2 when it is not set. The grade's design description carries it and synthesis takes the same define.
-     - R028: the grade's bench at 4.0 cycles per pixel, decon's synthesised netlist identical to release 1.3's, and release 1.3's final netlist passing rtl and equiv against the changed RTL; in each grade's sign-off run equiv passes, and rtl passes on decon (R029) and fails on 86 registers of the grade (R030, listed in signoff/pending)
+     - R028: the grade's bench at 4.0 cycles per pixel, decon's synthesised netlist identical to release 1.3's, and release 1.3's final netlist passing rtl and equiv against the changed RTL; in each grade's sign-off run equiv passes, and rtl passes on decon (R029) and failed on 86 registers of the grade (R030), which passes on the same database with the six registers that synthesis moves listed as retimed
    * - G2
      - serious
      - decon drops 14.2 of 17.5 mV on VSS at 84.8 mW. At 1.6 times the power on a die 10% larger under the same bump pitch, the grade drops about 22 mV.

@@ -84,8 +84,25 @@ reciprocal sum and carry registers, and every difference comes through 87 RTL re
 no partner in the netlist (bits of the engines' twiddle sums and of the filter's offset and noise
 sums) and 68 netlist registers that have none in the RTL (stages of the filter's Newton step).
 The same RTL passes the check at ENGINES = 2, gatesim passes the bench on the grade's synthesised
-and final netlists, and equiv proves the final netlist equal to the synthesised one. The cause was
-not traced in this run.
+and final netlists, and equiv proves the final netlist equal to the synthesised one.
+
+The 68 netlist registers come from synthesis. Yosys turns the Newton step's slope and offset
+lookups (``NEWTON_SLOPE`` and ``NEWTON_OFFSET``, indexed by ``mantissa[14:9]``) into constant
+tables and merges the index register into their read ports (``memory_dff``, "merged address FF to
+cell"), so those six registers stand after the tables as 68 registers with the Newton step's names.
+decon's synthesised netlist has the same 68 registers. sign-off's optimised reading of the RTL
+makes the same move and pairs them, which held on R030's databases up to the tree stage; from
+global route on, after repair had touched those outputs, that comparison failed and the check fell
+back to the plain reading, where they have no partner. The 87 RTL registers without a partner are
+constant bits that synthesis removes, and they stay as notes when the check passes.
+
+signoff/decon_e4.toml now lists the six RTL registers under ``[[retimed]]`` with that reason, and
+``signoff run --only rtl`` on R030's final database then passed every item (13,527 of 13,887
+registers proved, 360 of 40,663 points on 64 random runs of 20,000 cycles, no difference), so the
+row was taken off signoff/pending. Synthesis with ``-nordff``, which leaves the register before
+the tables, paired the names on the grade's floorplan and scan databases and left decon's netlist
+unchanged, but it changes the grade's netlist and was not carried through a layout, so it was not
+taken.
 
 The clock check measured 81.4 ps of skew at SS in both modes (limit 80). The latest sinks are the
 whole tap of 119 registers in the south centre, 30 to 40 ps after the bulk, and the earliest are the
@@ -118,6 +135,6 @@ at half decon's pitch, so signal and trunk wires there see more coupling. The gr
 its own fit, made from R030's extraction by ``make layer-rc GRADE=decon_e4`` (flow/decon/
 layer_rc_e4.tcl), and the set-up writes an RC file for each grade.
 
-All three stay in signoff/pending under the grade's own keys. runs/R030-signoff.json and
+The clock skew and the RC drift stay in signoff/pending under the grade's own keys. runs/R030-signoff.json and
 runs/R030-worst-paths.txt are excerpts of the run, and runs/signoff.csv holds its figures beside
 decon's.

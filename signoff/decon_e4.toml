@@ -62,3 +62,11 @@ reason = "scan flops are swapped in and chains stitched after placement; scan an
 what = "constant_output"
 names = ["m_axis_tdata[12]", "m_axis_tdata[13]", "m_axis_tdata[14]", "m_axis_tdata[15]", "m_axis_tdata[28]", "m_axis_tdata[29]", "m_axis_tdata[30]", "m_axis_tdata[31]", "m_axis_tdata[44]", "m_axis_tdata[45]", "m_axis_tdata[46]", "m_axis_tdata[47]", "m_axis_tdata[60]", "m_axis_tdata[61]", "m_axis_tdata[62]", "m_axis_tdata[63]"]
 reason = "output pixels are 12-bit and the interface fixes bits 15:12 of every lane at zero"
+
+# Yosys turns the Newton step's slope and offset lookups into constant tables and merges the seed
+# index register into their read ports, so these six registers stand after the tables in the
+# netlist. decon's netlist has the same move and pairs without the entry; the grade's does not once
+# repair has touched the tables' outputs (run R030).
+[[retimed]]
+registers = ["u_filter.mantissa[9]", "u_filter.mantissa[10]", "u_filter.mantissa[11]", "u_filter.mantissa[12]", "u_filter.mantissa[13]", "u_filter.mantissa[14]"]
+reason = "synthesis merges the seed index of the Newton step's slope and offset tables into the tables' read ports, so the six registers stand after the tables in the netlist"

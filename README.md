@@ -15,7 +15,8 @@ four (4 cycles per pixel), described in its own section below.
 
 **Status: decon is signed off at release 1.3, and again on commit d07865a (run R029); decon_e4 is
 not signed off.** The grade's first whole run (R030) passed 27 sign-off checks, with setup, hold, IR
-and every other layout target met, and failed the netlist-against-RTL check; its own checks missed
+and every other layout target met, and failed the netlist-against-RTL check, which passes on the
+same database since six registers that synthesis moves are listed as retimed; its own checks missed
 the clock skew at SS by 1.4 ps and the per-layer RC drift. Release 2.0, one clean run of each grade
 from one commit, is open. Release 1.3 is run R027, one `make signoff` from a clean
 checkout of commit c7c56a9. Its whole sign-off run gave SIGNOFF PASS (28 checks passed, none failed),
@@ -159,7 +160,7 @@ have not had a whole run yet.
 
 | target | limit | measured in R030 |
 |---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 27 checks passed, rtl failed (pending) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 27 checks passed, rtl failed (since mended in the configuration) |
 | setup at SS, hold at FF, func and shift, extracted, 5% OCV | no negative slack | setup +29.4 ps, hold +4.5 ps (sign-off slack 36 of 36) |
 | clock pin slew at TT | at most 60 ps | 42.7 ps |
 | DRC, LVS, routing | as decon | 0 router violations; sign-off drc, lvs and routing pass |
@@ -177,12 +178,10 @@ have not had a whole run yet.
 | per-layer RC drift | within 5% of the fit | M5 +5.01%, trunk M6 +12.05% against decon's fit (pending); own fit since |
 | scan shift | every chain shifts | 17 chains: 16 on clk_core of 801 to 804 flops, 1 on clk_out of 69 |
 | RTL coverage, mutants (R028) | 90%; 85% of 30, 70% of 20 | 99.7% lines, 99.1% branches; 29 of 30, 16 of 20 |
-| netlists against RTL | gatesim, equiv and rtl pass | gatesim and equiv pass; rtl fails on 86 registers (pending) |
+| netlists against RTL | gatesim, equiv and rtl pass | gatesim and equiv pass; rtl failed on 86 registers, and passes on the same database with the six registers that synthesis moves listed as retimed |
 
 Open for the grade (signoff/pending, under keys of its own):
 
-- rtl: 86 of 13,887 registers differ from the RTL, all through registers that synthesis left
-  without a partner of the same name; the cause is not traced yet.
 - clock_tree_e4: 81.4 ps of skew at SS in R030, where the last distribution buffers drove 9 to 39
   taps each. Run R031 (the grade's own RC fit, taps of 80 registers, to GDS but no sign-off run)
   read 73.8 ps at SS on its extracted layout, and a copy of such a buffer for every four taps read
