@@ -31,7 +31,7 @@ Per-layer RC
 ------------
 
 The fit to this block's extraction is ``flow/decon/layer_rc.tcl`` (the four-engine grade has its
-own, ``layer_rc_e4.tcl``, from run R030), which
+own, ``layer_rc_e4.tcl``, from run R031), which
 ``scripts/fit_layer_rc.tcl`` writes from a routed database. The technology set-up reads it from
 commit ce90665 on, together with the fanout and wire length limits of placement (run R024, below).
 Release 1.1 (run R023) still took the kit's ``set_layer_rc`` and ``set_wire_rc`` figures, because
@@ -472,3 +472,23 @@ Both targets stayed unmet after four attempts: the fit alone (R016), the fit wit
 global route (R017) and at placement (R020), and the fit with the fanout limit (R024). The fifth
 (R026) added the trunk rule's fit at global route and the x2 drivers on long nets. Release 1.1
 (R023) has the kit's RC and neither limit, so its figures are R019's.
+
+Four-engine grade
+-----------------
+
+The grade runs the same checks against its own fit and keys (``timing_correlation_e4``,
+``layer_rc_e4``). Its first whole run, R030, met both correlation targets: 0 of 2,000 endpoints over
+5% (worst +4.07%) and at most 46.89 ps of slack lost from the tree stage. Release 2.0's run, R033,
+met the first (worst +3.37%) and missed the second: 67.21 ps lost at the write data of an OTF macro
+(``u_filter.u_otf1.u_macro/wd_in[86]``), with 4 of the 2,000 endpoints over the 55 ps margin, three
+of them on the OTF macros' write data, all ending at +46.9 ps or more. On that path the cells are
+the same at both stages, and one NOR2x2 toward the macro saw 9.7 fF at the placement estimate and
+18.5 fF routed (22 ps). That NOR2x2 stands east of OTF2 at x = 106 um and its loads in the channel
+west of OTF1 at x = 57 to 62 um, so its net crosses OTF1 and OTF2, which obstruct M1 to M4, 25 um
+north of their south ends, while the placement estimate runs straight across. The attempts above are in the flow of both grades; no attempt has been made
+on the grade's OTF write-data nets, and the miss stands in signoff/pending.
+
+The grade's RC drift missed on the clock trunk's rule in R030 (decon's fit), R031 (the grade's fit
+from R030) and R033 (the fit from R031): its wire on one layer is a few segments whose layer and
+neighbours change from run to run, and the copies of the last distribution buffers (R033) took its
+M5 wire from 555 to 1,983 um. Every other layer, net type and via stayed within 2.9% in R033.

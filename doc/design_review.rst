@@ -148,17 +148,17 @@ and the shared bench.
      - serious
      - The bench instantiates decon without a parameter and sign-off forbids an override, so ENGINES = 4 set by a synthesis option leaves the bench at 8 cycles per pixel and equivalence comparing two different designs.
      - A guarded define (DECON_ENGINES) sets the default of the top's ENGINES, 2 when it is not set. The grade's design description carries it and synthesis takes the same define.
-     - R028: the grade's bench at 4.0 cycles per pixel, decon's synthesised netlist identical to release 1.3's, and release 1.3's final netlist passing rtl and equiv against the changed RTL; in each grade's sign-off run equiv passes, and rtl passes on decon (R029) and failed on 86 registers of the grade (R030), which passes on the same database with the six registers that synthesis moves listed as retimed
+     - R028: the grade's bench at 4.0 cycles per pixel, decon's synthesised netlist identical to release 1.3's, and release 1.3's final netlist passing rtl and equiv against the changed RTL; in each grade's sign-off run equiv passes, and rtl passes on decon (R029) and failed on 86 registers of the grade (R030), which passes on the same database with the six registers that synthesis moves listed as retimed; release 2.0: both grades' whole runs pass equiv and rtl (R032, R033), and decon's netlists are byte for byte R029's
    * - G2
      - serious
      - decon drops 14.2 of 17.5 mV on VSS at 84.8 mW. At 1.6 times the power on a die 10% larger under the same bump pitch, the grade drops about 22 mV.
      - The grade's power is estimated after its first synthesis, and its grid and bump feeds are sized in its own settings and bumps file: M5 and M6 straps at 2.7 um, M7 at 5.4 um, M8 and M9 at 2.0 um wide (R028).
-     - signoff ir on the grade: 1.58% on VDD and 0.84% on VSS at 113.5 mW (R030)
+     - signoff ir on the grade: 1.58% on VDD and 0.84% on VSS at 113.5 mW (R030); 1.59% and 0.84% at 114.9 mW (R033, release 2.0)
    * - G3
      - serious
      - The grade's flow through stitching adds about 16 minutes to CI, and both grades in one checkout share the early-run folder, the technology set-up and the checks folder.
      - CI runs the grade's bench checks and its early run on its synthesised netlist, and its layout checks run in make signoff. Each grade has its own build, checks, correlation, scan and report folders; the technology set-up is built once for both.
-     - CI's duration on a clean clone: 22 min, beside two whole runs
+     - CI's duration on a clean clone: 22 min, beside two whole runs; 19 min 22 s on commit a379555 (release 2.0), beside its two runs
    * - G4
      - serious
      - The grade's mutant draw differs from decon's where code depends on ENGINES, and the lock bars a better test if more mutants survive.

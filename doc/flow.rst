@@ -128,7 +128,8 @@ capacitance counted whole, and writes ``set_layer_rc`` for each layer with enoug
 ``set_wire_rc -signal`` and ``-clock`` for the two net types, with the routed length beside each
 line. Vias keep one resistance for each cut layer, and M1, which holds only pins, keeps the kit's
 figure. The committed fits name the run they come from on their first line: decon's
-(flow/decon/layer_rc.tcl) comes from run R025, the grade's (layer_rc_e4.tcl) from run R030.
+(flow/decon/layer_rc.tcl) comes from run R025, the grade's (layer_rc_e4.tcl) from run R031, whose flow
+already read the grade's first fit (from R030).
 ``make layer-rc LAYER_RC_RUN=...`` writes the selected grade's fit again.
 
 ``make check-layer-rc`` fits the current run's final database again and fails when any figure moves
@@ -385,7 +386,10 @@ total              3,915       4,638       65 minutes in R027, 57% of it in the 
 The four-engine grade's run R030 took 585 s in global placement, 286 s in placement, 378 s in the
 tree stage, 641 s in global route, 2,054 s in detailed route and 814 s in the ECO, with the views,
 checks and sign-off run after them, 2 h 16 min in all. It ran beside decon's run R029 (2 h 2 min),
-so both shared the 15 cores, and its stages are not comparable one for one with R027's.
+so both shared the 15 cores, and its stages are not comparable one for one with R027's. Release
+2.0's run of the grade, R033, took 516 s in global placement, 253 s in placement, 428 s in the tree
+stage, 675 s in global route, 1,974 s in detailed route and 931 s in the ECO, 2 h 10 min in all
+beside decon's R032 (1 h 51 min).
 
 In R027 the ECO's router spent 202 s on pin access, 15 s on track assignment, 220 s on its one
 incremental pass over the whole die (70 violations) and 8 s on the repair passes that cleared them,

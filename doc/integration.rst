@@ -460,9 +460,8 @@ Four-engine grade
 
 decon_e4 has decon's ports, pin sides and layers, clocks, resets, port budgets, scan controls and
 views under the same names (built into build/flow/e4/views). Its figures differ where the larger
-design changes them. The table gives run R030 (commit d07865a) against decon's release 1.3, whose
-figures R029 repeated. The grade is not signed off, and these figures come from a run whose clock
-skew at SS missed its limit.
+design changes them. The table gives run R033 (release 2.0, commit a379555), where the grade gave
+SIGNOFF PASS, against decon's release 1.3, whose figures R029 and R032 (release 2.0) repeated.
 
 .. list-table::
    :header-rows: 1
@@ -478,35 +477,35 @@ skew at SS missed its limit.
      - 21 each, 2.0 um
    * - clk_core insertion delay, SS, TT, FF (ps)
      - 306.8, 248.2, 218.7
-     - 323.6, 262.6, 232.2
+     - 301.6, 246.1, 218.7
    * - clk_core skew, SS, TT, FF (ps)
      - 70.5, 59.8, 55.0
-     - 81.4, 67.8, 62.2
+     - 55.2, 47.3, 44.5
    * - clk_out insertion delay, SS, TT, FF (ps)
      - 73.4, 57.5, 49.5
-     - 79.2, 61.3, 52.0
+     - 79.0, 61.9, 53.3
    * - clk_core sinks
      - 10,812
      - 12,860
    * - scan chains 0 to 15 (clk_core)
      - 674 to 676 flops
-     - 801 to 804 flops
+     - 802 to 803 flops
    * - scan chain 16 (clk_out)
      - 69 flops
      - 69 flops
    * - power on the workload
      - 85.5 mW
-     - 113.5 mW
+     - 114.9 mW
    * - IR drop VDD, VSS
      - 1.83%, 2.05%
-     - 1.58%, 0.84%
+     - 1.59%, 0.84%
    * - s_axis_tready clock to output at SS, timing model's latest and hold model's earliest (ps)
      - 676.1, 408.2
-     - 670.0, 439.9
+     - 635.8, 431.3
    * - m_axis_tdata[0] clock to output at SS, the same (ps)
      - 192.5, 175.3
-     - 193.3, 176.9
+     - 192.4, 176.0
 
-The port arcs come from ``make views-arcs GRADE=decon_e4`` on R030's views, at 10 fF. The bump
+The port arcs come from ``make views-arcs GRADE=decon_e4`` on R033's views, at 10 fF. The bump
 feed points are those of signoff/decon_e4.bumps.toml, written from the grade's grid, since its M9
 straps lie at other offsets than decon's.

@@ -383,4 +383,5 @@ tree, its taps and regions and the scan chains (16 on clk_core and the clk_out c
 the same scripts, with two settings of the grade's own. The eight last buffers of the distribution
 drive between 9 and 39 taps each in the grade, so each of them gets a copy beside it on the same
 input for every four taps, which keeps the leaf points' arrivals together, and a tap holds at most
-80 registers (run R031).
+80 registers (run R031). On release 2.0's run of the grade (R033) the skew at SS on the extracted
+layout was 55.2 ps, against 81.4 ps in R030 without the copies and 73.8 ps in R031.

@@ -328,3 +328,23 @@ router's markers and then the kit's deck in sign-off.
      - 0
      - 0 (router)
      - 15,705
+   * - R032
+     - a379555
+     - 2
+     - release 2.0, make signoff from a clean checkout beside R033: SIGNOFF PASS, 28 checks, every own check passing; netlists and figures equal to R029's
+     - +34.4 (sign-off)
+     - 0.0
+     - +5.1 (sign-off, FF)
+     - 0
+     - 0
+     - 13,253
+   * - R033
+     - a379555
+     - 4 (decon_e4)
+     - release 2.0, make signoff-e4 from a clean checkout: SIGNOFF PASS, 28 checks; clock skew at SS 55.2 ps; own checks missed the tree-stage slack loss (67.21 ps) and the trunk's RC drift
+     - +33.2 (sign-off)
+     - 0.0
+     - +5.3 (sign-off, FF)
+     - 0
+     - 0
+     - 15,722

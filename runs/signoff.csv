@@ -17,17 +17,17 @@ decon,timed_endpoints,45587
 decon,wire_length_um,500573
 decon_e4,bench_cycles_per_pixel,4
 decon_e4,bench_pixels_within_1lsb_pct,100
-decon_e4,cell_area_um2,15616
+decon_e4,cell_area_um2,15722.4
 decon_e4,core_area_um2,41501.9
 decon_e4,die_area_um2,43329.9
 decon_e4,die_aspect,1.58693
-decon_e4,excepted_endpoints,12402
+decon_e4,excepted_endpoints,12486
 decon_e4,exceptions,14
-decon_e4,hold_slack_ns,0.004457
+decon_e4,hold_slack_ns,0.005288
 decon_e4,max_delays_ns,10.943
 decon_e4,period_ns,0.943
-decon_e4,power_mw,113.502
-decon_e4,setup_slack_ns,0.029439
+decon_e4,power_mw,114.945
+decon_e4,setup_slack_ns,0.033211
 decon_e4,synth_cells,114168
-decon_e4,timed_endpoints,53831
-decon_e4,wire_length_um,561100
+decon_e4,timed_endpoints,53915
+decon_e4,wire_length_um,563360
