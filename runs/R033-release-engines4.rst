@@ -139,5 +139,6 @@ scripts/report_excerpt.py. doc/layout_e4.png (``make picture GRADE=decon_e4``) a
 doc/clock_tree_e4.png (``make clock-picture GRADE=decon_e4``) are drawn from this run's build.
 
 Afterwards ``signoff run signoff/decon_e4.toml -D flow=build/flow/e4 --release``, with its own
-output folder, passed on the same build: 29 checks, the record among them, which found the run's figures equal to runs/signoff.csv. That verdict
-covers sign-off's checks; the two own checks above stay open.
+output folder, passed on the same build: 29 checks, the record among them, which found the run's
+figures equal to runs/signoff.csv. That verdict covers sign-off's checks; the two own checks above
+stay open.
