@@ -119,6 +119,9 @@ Closed:
   timing model's 662.2, doc/integration.rst).
 - The views and own checks of `make signoff` run four at a time with two threads each, and the
   ECO's router makes one whole-die pass (doc/flow.rst): R027 took 1 h 55 min against R025's 2 h 23.
+- The four-engine grade decon_e4 at 4.0 cycles per pixel: SIGNOFF PASS from a clean checkout of
+  release 2.0 (R033), beside decon's SIGNOFF PASS from the same commit (R032), with its clock skew
+  at SS met (55.2 ps) by copies of the last distribution buffers after R030 missed at 81.4 ps.
 
 Open:
 
