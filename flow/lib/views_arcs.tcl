@@ -1,3 +1,5 @@
+source flow/lib/views_liberty.tcl
+
 set views [lindex $argv 0]
 set corners [lrange $argv 1 end]
 set load 10.0
@@ -30,20 +32,6 @@ proc model_groups {text port} {
   return $groups
 }
 
-# a table's value at one load, linear between its points
-proc at_load {table load} {
-  lassign $table index values
-  if {![llength $index]} {
-    return [lindex $values 0]
-  }
-  for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $load} {incr i} {}
-  set x0 [lindex $index [expr {$i - 1}]]
-  set x1 [lindex $index $i]
-  set y0 [lindex $values [expr {$i - 1}]]
-  set y1 [lindex $values $i]
-  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
-}
-
 # The timing model has one clock-to-output arc, its latest delay, so a timer takes it for the
 # earliest too. The hold model's arc is the earliest.
 proc model_arc {text port clock check load} {
@@ -59,7 +47,7 @@ proc model_arc {text port clock check load} {
     }
     foreach name $names {
       if {[dict exists $tables $name]} {
-        lappend found [at_load [dict get $tables $name] $load]
+        lappend found [at_load {*}[dict get $tables $name] $load]
       }
     }
   }

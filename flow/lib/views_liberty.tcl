@@ -36,3 +36,16 @@ proc model_tables {lines} {
   }
   return [list $entries $capacitances]
 }
+
+# a table's value at one load, linear between its points and beyond its ends
+proc at_load {index values load} {
+  if {![llength $index]} {
+    return [lindex $values 0]
+  }
+  for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $load} {incr i} {}
+  set x0 [lindex $index [expr {$i - 1}]]
+  set x1 [lindex $index $i]
+  set y0 [lindex $values [expr {$i - 1}]]
+  set y1 [lindex $values $i]
+  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
