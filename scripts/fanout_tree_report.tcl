@@ -23,28 +23,14 @@ proc note {line} {
 note "database $::env(FANOUT_ODB)"
 note "constraints $::env(FLOW_SDC), scan_en free, ss, [expr {[info exists ::env(FANOUT_SPEF)] ? "parasitics of $::env(FANOUT_SPEF)" : "placement estimate"}]"
 
-# buffer levels between the port's buffer and each load
-proc levels {net depth} {
-  global depths
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set output [$inst findITerm Y]
-    if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [llength [[$output getNet] getBTerms]] == 0} {
-      levels [$output getNet] [expr {$depth + 1}]
-    } else {
-      dict set depths [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $depth
-    }
-  }
-}
 set port_net [[[ord::get_db_block] findBTerm scan_en] getNet]
 set port_buffer [[lindex [$port_net getITerms] 0] getInst]
 set root [[$port_buffer findITerm Y] getNet]
-lassign [buffered_loads $root] loads buffers
+lassign [buffered_loads $root] loads buffers load_depths
 set depths [dict create]
-levels $root 0
+foreach iterm $loads depth $load_depths {
+  dict set depths [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $depth
+}
 note "loads [llength $loads], buffers [llength $buffers] below the port buffer [$port_buffer getName]"
 
 set start [get_property [get_pins [$port_buffer getName]/A] arrival_max_rise]

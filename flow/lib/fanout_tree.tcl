@@ -1,8 +1,12 @@
-# The loads below a net through its buffers, and those buffers. A port
-# buffer counts as a load.
-proc buffered_loads {net} {
+# buffers of the fanout trees and their repairs, smallest first
+set fanout_buffer_cells {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# The loads below a net through its buffers, those buffers, and each load's
+# number of buffer levels. A port buffer counts as a load.
+proc buffered_loads {net {depth 0}} {
   set loads {}
   set buffers {}
+  set depths {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -11,14 +15,31 @@ proc buffered_loads {net} {
     set output [$inst findITerm Y]
     if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [llength [[$output getNet] getBTerms]] == 0} {
       lappend buffers $inst
-      lassign [buffered_loads [$output getNet]] below_loads below_buffers
+      lassign [buffered_loads [$output getNet] [expr {$depth + 1}]] below_loads below_buffers below_depths
       lappend loads {*}$below_loads
       lappend buffers {*}$below_buffers
+      lappend depths {*}$below_depths
     } else {
       lappend loads $iterm
+      lappend depths $depth
     }
   }
-  return [list $loads $buffers]
+  return [list $loads $buffers $depths]
+}
+
+# The net above a net's buffers, up to a gate, a register or a port's buffer.
+proc buffer_tree_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set input [[[$driver getInst] findITerm A] getNet]
+    if {$input eq "NULL" || [llength [$input getBTerms]] > 0} {
+      return $net
+    }
+    set net $input
+  }
 }
 
 # Points are cut across the longer side of their box into equal parts.
@@ -134,16 +155,52 @@ proc buffer_tree {net limit master name} {
   return [list [llength $loads] [llength $buffers] $levels]
 }
 
-# Every net of more than loads_over loads gets a balanced tree, built of the
-# largest of buffer_cells. Each buffer then takes the smallest cell whose slew
-# at its loads stays within max_slew (ps), from the last level to the first,
-# so that a buffer is sized with its own loads final and a strong driver above.
-proc fanout_trees {loads_over limit buffer_cells max_slew} {
-  set master [[ord::get_db] findMaster [lindex $buffer_cells end]]
+# Each buffer takes the smallest cell whose slew at its loads stays within
+# max_slew (ps). Buffers are taken in the order given.
+proc size_buffers {buffers buffer_cells max_slew} {
+  foreach buffer $buffers {
+    set loads [get_pins -of_objects [get_nets [[[$buffer findITerm Y] getNet] getName]] -filter "direction == input"]
+    foreach cell $buffer_cells {
+      replace_cell [$buffer getName] $cell
+      set slew [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max}]]
+      if {$slew <= $max_slew} {
+        break
+      }
+    }
+  }
+}
+
+# names of the block's buffers, and the buffers not among them
+proc buffer_names {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      dict set names [$inst getName] 1
+    }
+  }
+  return $names
+}
+
+proc new_buffers {names} {
+  set buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match BUF* [[$inst getMaster] getName]] && ![dict exists $names [$inst getName]] && ![$inst isDoNotTouch]} {
+      lappend buffers $inst
+    }
+  }
+  return $buffers
+}
+
+# Each net gets a balanced tree, built of the largest buffer cell, and then
+# sized from the last level to the first, so that a buffer is sized with its
+# own loads final and a strong driver above.
+proc fanout_trees {nets limit max_slew {prefix fanout_tree}} {
+  global fanout_buffer_cells
+  set master [[ord::get_db] findMaster [lindex $fanout_buffer_cells end]]
   set trees {}
-  foreach net [high_fanout_nets $loads_over] {
+  foreach net $nets {
     set name [$net getName]
-    lassign [buffer_tree $net $limit $master fanout_tree_[llength $trees]] loads removed levels
+    lassign [buffer_tree $net $limit $master ${prefix}_[llength $trees]] loads removed levels
     puts "fanout tree: $name, $loads loads, $removed buffers replaced by [llength [concat {*}$levels]] in [llength $levels] levels"
     lappend trees $levels
   }
@@ -151,16 +208,7 @@ proc fanout_trees {loads_over limit buffer_cells max_slew} {
   estimate_parasitics -placement
   foreach levels $trees {
     foreach level $levels {
-      foreach buffer $level {
-        set loads [get_pins -of_objects [get_nets [[[$buffer findITerm Y] getNet] getName]] -filter "direction == input"]
-        foreach cell $buffer_cells {
-          replace_cell [$buffer getName] $cell
-          set slew [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max}]]
-          if {$slew <= $max_slew} {
-            break
-          }
-        }
-      }
+      size_buffers $level $fanout_buffer_cells $max_slew
     }
   }
   estimate_parasitics -placement

@@ -48,11 +48,66 @@ set report [open $out/grt.timing.txt a]
 puts $report "antenna nets $antenna_nets"
 close $report
 
+# clock trunk layers
+# The router picks the trunk rule's layers afresh in every run, and a few segments
+# moving between M3, M4, M6 and M7 moved the rule's fitted figures by up to 12%
+# (R030 to R033). Its guides are therefore moved onto one pair, M5 for vertical
+# and M6 for horizontal runs, with a via stack from M2 at every bend, branch and
+# pin, and the pin guides are kept as they were.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tech_db [ord::get_db_tech]
+set trunk_vertical [$tech_db findLayer M5]
+set trunk_horizontal [$tech_db findLayer M6]
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  set kept {}
+  set runs {}
+  set points [dict create]
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[$guide isConnectedToTerm]} {
+      lappend kept [list [$guide getLayer] [$guide getViaLayer] $corners]
+    }
+    if {[$box dx] == [$box dy]} {
+      dict set points $corners 1
+      continue
+    }
+    lassign $corners x0 y0 x1 y1
+    set cell [expr {min([$box dx], [$box dy])}]
+    set layer [expr {[$box dx] > [$box dy] ? $trunk_horizontal : $trunk_vertical}]
+    lappend runs [list $layer $corners]
+    dict set points [list $x0 $y0 [expr {$x0 + $cell}] [expr {$y0 + $cell}]] 1
+    dict set points [list [expr {$x1 - $cell}] [expr {$y1 - $cell}] $x1 $y1] 1
+  }
+  $net clearGuides
+  foreach entry $kept {
+    lassign $entry layer via_layer corners
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect {*}$corners] 0]
+    $guide setIsConnectedToTerm 1
+  }
+  foreach entry $runs {
+    lassign $entry layer corners
+    odb::dbGuide_create $net $layer $layer [odb::new_Rect {*}$corners] 0
+  }
+  foreach corners [dict keys $points] {
+    for {set level 2} {$level <= 6} {incr level} {
+      set layer [$tech_db findRoutingLayer $level]
+      set via_layer [expr {$level < 6 ? [$tech_db findRoutingLayer [expr {$level + 1}]] : $layer}]
+      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect {*}$corners] 0
+    }
+  }
+  incr trunk_nets
+}
+puts "grt: guides of $trunk_nets trunk rule nets on M5 and M6"
+
 # wire length by layer, gcell centre to gcell centre
 # The router's own total (GRT-0018) adds one gcell to every segment, about a
 # third over the routed wire on this block, so the guides are measured instead.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set guide_total 0.0
 foreach net [$block getNets] {
   foreach guide [$net getGuides] {

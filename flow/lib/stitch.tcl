@@ -259,9 +259,13 @@ foreach inst [$block getInsts] {
 }
 
 # legalise and repair the chain wires
+source flow/lib/fanout_tree.tcl
 detailed_placement
 estimate_parasitics -placement
+set buffers_before [buffer_names]
 repair_design
+estimate_parasitics -placement
+size_buffers [new_buffers $buffers_before] $fanout_buffer_cells 60
 detailed_placement
 check_placement
 optimize_mirroring
