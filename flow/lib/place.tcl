@@ -114,20 +114,34 @@ foreach net [$block getNets] {
   set far {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [blocked $driver_x $driver_y {*}[pin_point $iterm]]} {
-      lappend far [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      lappend far $iterm
     }
   }
   if {[llength $far] > 0} {
     lappend crossings [list [$net getName] $driver_x $driver_y $far]
   }
 }
-set index 0
+
+# The tool adds a number to the buffer's name, so the buffer is found as the
+# far loads' new driver, and made don't-touch so that the timing repair keeps it.
 foreach crossing $crossings {
   lassign $crossing net_name x y far
-  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $net_name -load_pins [get_pins $far] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name macro_crossing_$index
-  set_dont_touch [get_cells macro_crossing_$index]
-  incr index
+  set pins {}
+  foreach pin [get_pins -of_objects [get_nets $net_name]] {
+    if {[sta::sta_to_db_pin $pin] in $far} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] != [llength $far]} {
+    error "$net_name: [llength $pins] of [llength $far] far loads found in the timing graph"
+  }
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $net_name -load_pins $pins \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name macro_crossing
+  set buffer [[[[lindex $far 0] getNet] getFirstOutput] getInst]
+  if {[[$buffer getMaster] getName] ne "BUFx6f_ASAP7_75t_L"} {
+    error "no crossing buffer on $net_name"
+  }
+  $buffer setDoNotTouch 1
 }
 puts "place: [llength $crossings] nets across a macro get a BUFx6f at the driver"
 detailed_placement
