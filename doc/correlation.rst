@@ -485,10 +485,61 @@ of them on the OTF macros' write data, all ending at +46.9 ps or more. On that p
 the same at both stages, and one NOR2x2 toward the macro saw 9.7 fF at the placement estimate and
 18.5 fF routed (22 ps). That NOR2x2 stands east of OTF2 at x = 106 um and its loads in the channel
 west of OTF1 at x = 57 to 62 um, so its net crosses OTF1 and OTF2, which obstruct M1 to M4, 25 um
-north of their south ends, while the placement estimate runs straight across. The attempts above are in the flow of both grades; no attempt has been made
-on the grade's OTF write-data nets, and the miss stands in signoff/pending.
+north of their south ends, while the placement estimate runs straight across.
+
+Nets across a macro
+-------------------
+
+A net whose loads lie beyond a macro cannot route straight, since the macro blocks M1 to M4: it
+climbs over on M5 and M6 or goes round, with a via stack at each end, and the placement estimate
+sees neither. Placement now gives such loads a BUFx6f at the driver (Flow library, Stages), so that
+the crossing wire has a strong driver whose delay moves little with the detour. In the same runs
+the repair's fanout buffers were sized for 60 ps of slew and nets of more than 40 loads became
+balanced trees. R034 and R035 (runs/R034-R035-crossing-buffers-trunk-pair.rst) were the first runs
+with these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint (the grade)
+     - R033 tree stage, extracted, lost (ps)
+     - R034
+   * - ``u_filter.u_otf1.u_macro/wd_in[86]``
+     - +114.11, +46.90, 67.21
+     - +383.14, +359.15, 23.99
+   * - ``u_inv_transpose.bank_data[22]_reg/D``
+     - +123.99, +60.24, 63.75
+     - +128.58, +106.72, 21.86
+   * - ``u_filter.u_otf1.u_macro/wd_in[77]``
+     - +118.85, +58.98, 59.87
+     - +385.76, +354.38, 31.38
+   * - ``u_filter.u_otf0.u_macro/wd_in[65]``
+     - +110.94, +55.48, 55.46
+     - +381.04, +340.18, 40.86
+
+The write data of OTF1 rose by about 300 ps, since the control fanout ahead of the NOR2x2 was a
+chain of three x2 repair buffers on 16 to 20 loads each (177 ps of slew) in R033 and a balanced tree
+in R034. Over all 784 write-data pins of the OTF macros, 112 lost more than 55 ps in R033 and none
+in R034 (worst 50.2 ps). Both runs still missed the target, each at a net of the same kind whose
+crossing buffer the timing repair had removed: the tool adds a number to an inserted buffer's name,
+so the don't-touch set by name reached no buffer. On decon a NOR2x2 at x = 59 um drives
+``g_two.u_fft_fwd.tag_delay[3][2]_reg/D`` at x = 105 um, 8.0 fF at the tree stage and 15.9 fF
+routed, 75.62 ps lost. On the grade an XOR2x2 at x = 104 um drives
+``u_twiddle4.sum_im[15]_reg/D`` at x = 63 um, 7.2 fF and 16.0 fF, 95.39 ps lost, with 13 more
+endpoints of that adder over the margin. The buffers are now found by their loads and made
+don't-touch in the database. Release 2.1's runs are the first with that.
+
+The trunk on one layer pair
+---------------------------
 
 The grade's RC drift missed on the clock trunk's rule in R030 (decon's fit), R031 (the grade's fit
-from R030) and R033 (the fit from R031): its wire on one layer is a few segments whose layer and
-neighbours change from run to run, and the copies of the last distribution buffers (R033) took its
-M5 wire from 555 to 1,983 um. Every other layer, net type and via stayed within 2.9% in R033.
+from R030) and R033 (the fit from R031). The router chose the rule's layers afresh in every run,
+so the rule's wire on a layer was a few segments whose layer and neighbours changed from run to
+run: M6 went from 114 to 87 um and M7 from under 100 to 167 um between R031 and R033, and the
+copies of the last distribution buffers took the M5 wire from 555 to 1,983 um. Global route now
+moves the rule's guides onto M5 for vertical and M6 for horizontal runs, with a via stack from M2 at
+every bend, branch and pin, and the detailed router keeps to them. In R034 the grade's rule ran
+2,072 um on M5 and 609 um on M6, with 57 um on M4, 8 um on M7 and 144 um of pin access on M3; on
+decon (R035) 543 um on M5, 521 um on M6, 13 um on M4 and 43 um on M3. decon's trunk figures on M5
+and M6 were within 2.6% of a fit made before the change. Both fits were made again from these runs,
+since the rule's M4 figure of the old fits no longer had a wire to describe.

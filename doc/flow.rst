@@ -203,29 +203,80 @@ the placement estimate (run R020), which the later stages then had to recover.
 The fanout repair builds chains of buffers, each driving up to 20 loads, rather than balanced trees,
 and the tool's gain-based buffering (``repair_design -buffer_gain``) is deprecated in this release
 and stopped with EST-0104. Placement therefore builds its own trees first (flow/lib/fanout_tree.tcl)
-on every net that reaches more than 400 loads (``place(max_fanout)`` squared) through buffers from a
-gate, a register or an input port's buffer, clock nets and nets to clock pins excepted. A net's
+on every net that reaches more than 40 loads (twice ``place(max_fanout)``) through buffers from a
+gate, a register or an input port's buffer, clock nets and nets to clock pins excepted. Up to
+release 2.0 the threshold was 400 loads, and a reset net of about 45 loads passed a chain of three
+repair buffers (x2, x4 and x4) on the grade's worst global-route path (R033). A net's
 buffers from global placement are removed, its loads are cut by location across the longer side into
 the fewest equal groups of at most 20, and each group gets a buffer at its centre, level by level,
 until the driver has at most 20 loads. The buffers are built as BUFx16f and then sized from the
 loads up to the smallest of BUFx2, BUFx4, BUFx6f, BUFx8, BUFx12 and BUFx16f that keeps the slew at
-its loads within 60 ps at SS. On the global placement of run R025 this selects scan_en (10,887
-loads) and seven gate and register outputs of 490 to 2,176 loads, among them bit 0 of the output
-FIFO's read pointer and its inverse. The repair then adds repeaters only where a branch of a tree is
-longer than 90 um, and it still chains the buffers of smaller nets.
+its loads within 60 ps at SS. The buffers that ``repair_design`` adds at placement, stitching and the
+tree stage take the same sizes, because the repair left x2 buffers on up to 20 loads: stitching's
+worst path in R033 passed a BUFx2 on 19 loads, 39.7 fF at 253 ps of slew.
+
+A macro blocks M1 to M4, so a net whose loads lie beyond one must climb over it or go around it,
+which the placement estimate does not see. The OTF write data of R033 is the example: a NOR2x2 east
+of OTF2 drove loads west of OTF1, 9.7 fF at the estimate and 18.5 fF routed. After the x2 drivers of
+long nets, placement finds every net with a load for which both L-shaped routes from the driver
+cross a macro, and gives those loads a BUFx6f at the driver (``insert_buffer``), marked don't-touch
+in the database so that the timing repair keeps it. The tool adds a number to the name it is
+given, so the buffer is found as the far loads' new driver, and the stage stops if a load or the
+buffer is missing. The crossing wire then has a strong driver, and its delay moves
+little with the detour. This takes 876 nets on the grade and 853 on decon (R034, R035).
+
+Global route chooses the layers of the clock trunk's non-default rule afresh in every run, so the
+rule's wire on a layer was a few segments whose layer and neighbours changed from run to run, and
+its fitted figures drifted by up to 12% (R030 to R033). The router has no layer range for one net
+or one rule, and ``set_nets_to_route`` keeps the nets of an earlier call, so the rule's nets cannot
+be routed apart. At the end of the stage the rule's guides are therefore moved onto M5 for
+vertical and M6 for horizontal runs, with a via stack from M2 to M6 at every bend, branch and pin,
+and the pin guides are kept. The detailed router keeps to them: in R034 the grade's rule ran
+2,072 um on M5 and 609 um on M6, and 57 um on M4 and 8 um on M7.
+
+The clock gates that the tree stage copies for its taps join the scan enable nets of their gates
+after placement built scan_en's tree, and up to release 2.0 the later repairs chained their SE pins
+(R026: 58 of decon's 92 gates 9 to 12 levels down). The tree stage therefore builds the tree of
+every net that feeds a clock gate's SE pin again, scan_en's among them, with the gate copies in it,
+before its own repair.
 
 ``make fanout-tree-report`` reads a placed database (``FANOUT_ODB``, place.odb of the current build
 by default) in shift mode at SS with scan_en freed from its case analysis and launched at the
 clk_core edge, and writes build/checks/GRADE/fanout_tree.txt: the loads of scan_en by buffer levels, the
 latest and earliest arrival at a load after the port's buffer and the worst slew at a load.
-R025's placed database, built before the trees, gives scan_en 879 buffers in 2 to 12 levels, an
-insertion delay of 122.6 to 823.1 ps and a worst slew of 222.1 ps at a load. With the trees, run
-R026's placed database gives 586 buffers in 5 to 8 levels, 306.9 to 454.5 ps and 65.3 ps. A final
-database is timed on its SPEF (``FANOUT_ODB=build/flow/e2/final.odb``): on R026's, which R027
-repeated, most flops' SE pins sit 5 to 8 levels down, the earliest 312.5 ps after the port's
-buffer. The clock gates that the tree stage copies for its taps join scan_en after placement, so
-the later design rule repairs chain their SE pins again: 58 of the 92 gates sit 9 to 12 levels
-down, and the latest load is such a gate at 628.6 ps. The worst slew at a load is 111.6 ps, at ``u_tables.u_cg_zone.u_icg/SE``.
+A final database is timed on its SPEF (``FANOUT_ODB=build/flow/e2/final.odb``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - buffer levels
+     - arrival after the port's buffer (ps)
+     - worst slew at a load (ps)
+   * - R025 placed, before the trees
+     - 2 to 12
+     - 122.6 to 823.1
+     - 222.1
+   * - R026 placed
+     - 5 to 8
+     - 306.9 to 454.5
+     - 65.3
+   * - R032 final (decon, release 2.0)
+     - 5 to 12
+     - 312.5 to 628.6 (``u_cg_filter.u_icg_stray4/SE``)
+     - 111.6
+   * - R033 final (decon_e4, release 2.0)
+     - 5 to 13
+     - 271.2 to 670.4 (``g_four.u_cg_fft_fwd_col.u_icg_tap91/SE``)
+     - 154.2
+   * - R035 global route (decon)
+     - 5 to 7
+     - 317.7 to 470.3
+     - 61.3
+   * - R034 global route (decon_e4)
+     - 6 to 8
+     - 292.6 to 465.9
+     - 65.5
 
 The scan swap comes before placement because scan_replace fails on ASAP7, and the chains are
 stitched once the cells are placed. The chains on clk_core follow the clock tree's taps, so that a

@@ -118,3 +118,27 @@ With the kit's RC (R019) the stage losses were smaller, but the tree stage read 
 loads at a third of their routed delay, and the slack that the 2,000 worst endpoints lost from the
 tree stage reached 102.45 ps. The target on that loss, which counts every one of the 2,000 and not
 only the critical ones, is reported in Timing correlation.
+
+Reset into the clock gate enables
+---------------------------------
+
+The grade's worst setup path at sign-off in release 2.0 (R033, +33.2 ps) runs from
+``u_rst_sync_core.stage_out_reg`` through 19 cells, 11 of them buffers of the flow, into
+``u_cg_ola.u_icg_tap137/ENA``. The launch flop's clock arrives at 301.9 ps and the gate's at
+180.4 ps, since every gate or gate copy stands at a leaf point of the tree, so the check loses
+121.5 ps to the early gate clock, of which common-path pessimism removal gives back 22.3 ps. The
+synchronised reset reaches 1,852 loads through 114 buffers, and every one of the 160 ENA pins (the
+12 gates of the RTL and their copies) has a path from it.
+
+The path does not use the enable's reset term (``advance || reset_active``), which reaches the same
+pin at +139.0 ps. It enters through the output FIFO's ``has_room`` (``room && !clear_core``, where
+``clear_core`` holds ``!rst_core_n``) into stage C's start and ``c_advance``. With every path from
+the reset flop removed in a scratch session, as a measurement only, clk_core's worst slack moves
+from +33.21 to +33.40 ps, at ``u_filter.product_re_sum[23]_reg/D``. A reset registered near the
+taps would replace the direct term, which is not the limit, and would hold the gates open one edge
+after the reset ends, when the filter and column engines have no advance. The design is therefore
+kept as it is. The path belongs to the plan's clock structure, and the limit of a faster grade is
+the filter's product sum, 0.19 ps behind it. Read from the RTL, the route through ``has_room``
+cannot decide the enable on a reset edge, because the direct term holds it at 1 on assertion and
+stage C flushes on release. No proof or bench assertion covers that reading, so the path is timed
+as it stands.

@@ -348,3 +348,23 @@ router's markers and then the kit's deck in sign-off.
      - 0
      - 0
      - 15,722
+   * - R034
+     - 3cb0105
+     - 4 (decon_e4)
+     - crossing buffers, repair buffers sized for slew, scan enable trees rebuilt at the tree stage, trunk rule on M5 and M6; make signoff without recording: SIGNOFF PASS (29 checks); own checks missed the tree-stage loss (95.39 ps, crossing buffers removed by the repair) and the trunk's RC drift (M4 key gone)
+     - +17.7 (final, extracted)
+     - 0.0
+     - +5.9 (final, FF)
+     - 0
+     - 0
+     - 15,896
+   * - R035
+     - 3cb0105
+     - 2
+     - as R034 on decon: SIGNOFF PASS (29 checks); own checks missed the tree-stage loss (75.62 ps, one endpoint), global route against extraction (+5.42%, one endpoint) and the trunk's RC drift (M4 key gone)
+     - +37.1 (final, extracted)
+     - 0.0
+     - +5.2 (final, FF)
+     - 0
+     - 0
+     - 13,411
