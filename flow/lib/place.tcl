@@ -124,6 +124,8 @@ foreach net [$block getNets] {
 
 # The tool adds a number to the buffer's name, so the buffer is found as the
 # far loads' new driver, and made don't-touch so that the timing repair keeps it.
+# The supply pins are connected first, since global_connect passes over don't-touch cells.
+set crossing_buffers {}
 foreach crossing $crossings {
   lassign $crossing net_name x y far
   set pins {}
@@ -140,6 +142,15 @@ foreach crossing $crossings {
   set buffer [[[[lindex $far 0] getNet] getFirstOutput] getInst]
   if {[[$buffer getMaster] getName] ne "BUFx6f_ASAP7_75t_L"} {
     error "no crossing buffer on $net_name"
+  }
+  lappend crossing_buffers $buffer
+}
+global_connect
+foreach buffer $crossing_buffers {
+  foreach pin {VDD VSS} {
+    if {[[$buffer findITerm $pin] getNet] eq "NULL"} {
+      error "crossing buffer [$buffer getName] has no $pin"
+    }
   }
   $buffer setDoNotTouch 1
 }
