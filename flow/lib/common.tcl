@@ -130,6 +130,25 @@ proc fill_and_count_violations {drc_report} {
   return $violations
 }
 
+# setup repair that keeps placement's crossing buffers
+# The repair removes buffers whose use the placement estimate does not show, and
+# it cannot see the macro that a crossing buffer drives across. The buffers are
+# don't-touch only for this repair, because the hold repair stops on a net whose
+# loads are all don't-touch (RSZ-3009) and global_connect passes over them.
+proc repair_setup {args} {
+  set kept {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match macro_crossing* [$inst getName]]} {
+      $inst setDoNotTouch 1
+      lappend kept $inst
+    }
+  }
+  repair_timing -setup {*}$args
+  foreach inst $kept {
+    $inst setDoNotTouch 0
+  }
+}
+
 # non-default rule figures of the RC fit
 proc set_ndr_rc {args} {
   array set option $args

@@ -36,7 +36,7 @@ estimate_parasitics -placement
 size_buffers [new_buffers $buffers_before] $fanout_buffer_cells 60
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $margin(cts) -repair_tns $place(tns_end_percent)
+repair_setup -setup_margin $margin(cts) -repair_tns $place(tns_end_percent)
 repair_timing -hold -hold_margin $hold_margin(cts)
 detailed_placement
 check_placement

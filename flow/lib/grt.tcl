@@ -22,7 +22,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out/grt_congestion_design.rpt
 
 estimate_global_route_parasitics
-repair_timing -setup -setup_margin $margin(grt) -repair_tns $place(tns_end_percent)
+repair_setup -setup_margin $margin(grt) -repair_tns $place(tns_end_percent)
 repair_timing -hold -hold_margin $hold_margin(grt)
 global_route -start_incremental
 detailed_placement

@@ -123,9 +123,7 @@ foreach net [$block getNets] {
 }
 
 # The tool adds a number to the buffer's name, so the buffer is found as the
-# far loads' new driver, and made don't-touch so that the timing repair keeps it.
-# The supply pins are connected first, since global_connect passes over don't-touch cells.
-set crossing_buffers {}
+# far loads' new driver.
 foreach crossing $crossings {
   lassign $crossing net_name x y far
   set pins {}
@@ -143,16 +141,6 @@ foreach crossing $crossings {
   if {[[$buffer getMaster] getName] ne "BUFx6f_ASAP7_75t_L"} {
     error "no crossing buffer on $net_name"
   }
-  lappend crossing_buffers $buffer
-}
-global_connect
-foreach buffer $crossing_buffers {
-  foreach pin {VDD VSS} {
-    if {[[$buffer findITerm $pin] getNet] eq "NULL"} {
-      error "crossing buffer [$buffer getName] has no $pin"
-    }
-  }
-  $buffer setDoNotTouch 1
 }
 puts "place: [llength $crossings] nets across a macro get a BUFx6f at the driver"
 detailed_placement
@@ -162,7 +150,7 @@ check_placement
 # Both corners are loaded, so sizing and buffers keep the fast corner's slew
 # and capacitance limits while setup is repaired against the slow one.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $margin(place) -repair_tns $place(tns_end_percent)
+repair_setup -setup_margin $margin(place) -repair_tns $place(tns_end_percent)
 detailed_placement
 check_placement
 optimize_mirroring
