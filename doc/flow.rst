@@ -219,10 +219,14 @@ A macro blocks M1 to M4, so a net whose loads lie beyond one must climb over it 
 which the placement estimate does not see. The OTF write data of R033 is the example: a NOR2x2 east
 of OTF2 drove loads west of OTF1, 9.7 fF at the estimate and 18.5 fF routed. After the x2 drivers of
 long nets, placement finds every net with a load for which both L-shaped routes from the driver
-cross a macro, and gives those loads a BUFx6f at the driver (``insert_buffer``), marked don't-touch
-in the database so that the timing repair keeps it. The tool adds a number to the name it is
-given, so the buffer is found as the far loads' new driver, and the stage stops if a load or the
-buffer is missing. The crossing wire then has a strong driver, and its delay moves
+cross a macro, and gives those loads a BUFx6f at the driver (``insert_buffer``). The tool adds a
+number to the name it is given, so the buffer is found as the far loads' new driver, and the stage
+stops if a load or the buffer is missing. The setup repair removes buffers whose use the placement
+estimate does not show, so every setup repair of the flow (``repair_setup`` in
+flow/lib/common.tcl) makes the crossing buffers don't-touch for its own run only. They cannot stay
+don't-touch, because the hold repair stops with RSZ-3009 on a net whose loads are all don't-touch,
+and ``global_connect`` leaves a don't-touch cell's supply pins unconnected (release 2.1's first
+runs, R036 and R037). The crossing wire then has a strong driver, and its delay moves
 little with the detour. This takes 876 nets on the grade and 853 on decon (R034, R035).
 
 Global route chooses the layers of the clock trunk's non-default rule afresh in every run, so the

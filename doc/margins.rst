@@ -102,6 +102,43 @@ after its last pass. The design ended at +34.4 ps after the ECO.
      - ``u_window.weight_column_1[9]_reg`` to ``u_window.weight_high_2[22]_reg``
      - the window's weight product, a multiplier stage
 
+With the repair's buffers sized for slew, nets of more than 40 loads on balanced trees and the
+crossing buffers of placement (runs R034 and R035, commit 3cb0105), the stages ended as below. The
+grade's stitching stage, which R033 left at +6.9 ps behind a BUFx2 on 19 loads, reached its margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (margin)
+     - R034 (decon_e4)
+     - R035 (decon)
+   * - placement (75)
+     - +49.1: ``u_twiddle8.index[1]_reg`` to ``u_twiddle8.saved_sum_re[14]_reg`` in the inverse row
+       engine, an index decode through three fanout trees of 16 to 20 loads and then eight levels
+       of the adder's XOR tree
+     - +66.0: the port path from ``rst_out_n`` to ``m_axis_tvalid`` under its port budgets; the worst
+       register path is the filter's product sum at +68.4
+   * - stitching (35)
+     - +41.7: ``u_filter.denominator[18]_reg`` to the Newton step's multiplicand, an x1 flop on
+       11.5 fF at 150 ps of slew
+     - +48.8: the filter's gain into its product carry
+   * - clock tree (55)
+     - +44.0: ``g_four.u_stage_b.phase[0]_reg`` to ``u_inv_transpose.u_bank1.u_macro/addr_in[7]``,
+       through an x2 buffer on 17 loads (112 ps of slew) and a hold buffer ahead of the macro's setup
+     - +43.8: the synchronised reset into ``u_cg_filter.u_icg_stray4/ENA``, whose clock arrives
+       131 ps before the launch flop's (the reset path below)
+   * - global route (50)
+     - +49.1: the window's weight product, ``u_window.weight_3[3]_reg`` to
+       ``u_window.sample_low_4[19]_reg``
+     - +36.4: the window's weight product, ``u_window.weight_row_1[13]_reg`` to
+       ``u_window.weight_high_2[22]_reg``, behind an INVx1 on 10 loads (166 ps of slew) and 79 ps
+       of skew between the launch and capture taps
+
+In release 2.1's first runs (R036, R037) stitching ended at +26.5 ps on decon, at an x1 flop whose
+QN drives 7 loads and its chain link (13.9 fF, 177 ps of slew), and at +31.0 ps on the grade. The
+stitching stage only reports, and the tree stage repairs these paths. The stage losses of these
+runs were not measured with ``make margin-figures``.
+
 The hold margins of the tree and global route stages do not cover their largest losses (up to
 18.8 ps in R026), since the ECO repairs hold on the extraction itself. In R024 and R025 the ECO's own
 5 ps hold margin was not reached (+1.5 ps). Its hold repair judged a split clock leaf by the leaf's

@@ -368,3 +368,23 @@ router's markers and then the kit's deck in sign-off.
      - 0
      - 0
      - 13,411
+   * - R036
+     - f5b53be
+     - 2
+     - release 2.1's first start, make signoff from a clean checkout (an earlier start on b99b7da was stopped when CI found the crossing buffers without supply): stopped in the tree stage's hold repair (RSZ-3009 on a net whose loads were all don't-touch crossing buffers)
+     - +26.5 (stitching)
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - R037
+     - f5b53be
+     - 4 (decon_e4)
+     - as R036 on the grade: stopped in the tree stage's hold repair (RSZ-3009)
+     - +31.0 (stitching)
+     - --
+     - --
+     - --
+     - --
+     - --

@@ -13,7 +13,14 @@ four (4 cycles per pixel), described in its own section below.
 
 *Routed GDS of run R027 (release 1.3, commit c7c56a9), 250.1 x 157.7 um die; drawn by `make picture`.*
 
-**Status: release 2.0 is commit a379555. Both grades give SIGNOFF PASS from a clean checkout of it:
+**Status: release 2.0 is commit a379555, and every table below gives its figures. Work toward
+release 2.1 is on main and is not a release yet:** the flow now buffers nets across the SRAM
+macros, sizes the repair's buffers for slew, builds scan_en's tree again with the tree stage's gate
+copies and routes the clock trunk's rule on M5 and M6 (commits 3cb0105 to 2cf7b8a). Runs R034
+(decon_e4) and R035 (decon) gave SIGNOFF PASS with it and missed the tree-stage correlation where
+the timing repair had removed crossing buffers; release 2.1's first runs (R036, R037) stopped at the
+tree stage, and the fix of 2cf7b8a has had no whole run yet (Toward release 2.1, below).
+**Release 2.0: Both grades give SIGNOFF PASS from a clean checkout of it:
 decon in run R032 (28 checks, every project check passing) and decon_e4 in run R033 (28 checks). Two
 of the grade's own checks missed in R033 and stay open in signoff/pending: the slack lost from the
 clock tree stage to extraction (67.21 ps against the stage's 55 ps margin, on paths that end
@@ -112,6 +119,16 @@ Closed:
   margin (+5.1 ps), and repairs hold once more on its own extraction when it does not.
 - Nets of more than 400 loads, scan_en among them, are balanced buffer trees built at placement,
   and `make fanout-tree-report` gives scan_en's levels, insertion delay and slew in shift at SS.
+- The clock gates that the tree stage copies join scan_en's balanced tree: the tree stage builds
+  the trees of the gates' scan enable again once the copies exist (commit 3cb0105). At global route
+  every scan_en load sits 5 to 7 buffer levels down on decon and 6 to 8 on the grade, the latest at
+  470.3 and 465.9 ps with at most 61.3 and 65.5 ps of slew (R035, R034), against 12 levels and
+  628.6 ps on R032's final layout (doc/flow.rst).
+- The reset path into the clock gate enables, the grade's worst at release 2.0, stays as designed:
+  it is not what limits the grade, and a registered reset near the taps would not remove it
+  (doc/margins.rst, Reset into the clock gate enables).
+- The Liberty interpolation of the view checks and the buffer walk of the fanout trees are one
+  proc each.
 - The clk_core chains follow the clock tree's taps (118 of 10,776 links join two taps, against
   2,198 in R025), which took the tree stage's hold buffers from 2,250 to 729.
 - Hold models beside the timing models, with the earliest clock-to-output of every output, so the
@@ -125,22 +142,21 @@ Closed:
 
 Open:
 
-- A thin margin on the tree-stage correlation: the worst loss is 54.63 ps against 55, so a
-  change of the flow can cross it again.
-- Three stages end short of their own setup margin (R027): placement at +62.5 ps against 75, the
-  tree stage at +54.0 against 55 and global route at +49.8 against 50, each at the path that
-  doc/margins.rst names. Every margin still covers its measured loss.
-- The clock gates that the tree stage copies for its taps join scan_en after placement, so the
-  later design rule repairs chain them: 58 of the 92 gates sit 9 to 12 buffer levels down, and the
-  latest scan_en load is such a gate at 628.6 ps (shift at SS, R026's final layout).
+- The tree-stage correlation on main: R035 lost 75.62 ps at one endpoint against the 55 ps margin,
+  a net across OTF1 and OTF2 whose crossing buffer the repair had removed, and read one endpoint
+  +5.42% at global route through the trunk's old fit (signoff/pending, timing_correlation and
+  layer_rc). Release 2.0 met both at 54.63 ps and +3.96%. The fixes (b99b7da to 2cf7b8a) await a
+  whole run.
+- Stages that end short of their own setup margin: in R027 placement at +62.5 ps against 75, the
+  tree stage at +54.0 against 55 and global route at +49.8 against 50; in R035 the tree stage at
+  +43.8 (the reset into a filter gate copy's enable) and global route at +36.4 (an INVx1 on 10
+  loads in the window's weight product), with doc/margins.rst naming each path.
 - The ECO's router still makes pin access over every instance (202 s in R027), which no option of
   this OpenROAD release narrows, and it runs in the router's single-step mode, which the tool marks
   as meant for algorithm development.
 - Six surviving mutants that change nothing a check of the specification can see (doc/verification.rst).
 - Two of decon_e4's own checks, the tree-stage slack loss and the trunk's RC drift (see
   Four-engine grade below).
-- Two small duplicates: the Liberty interpolation of flow/lib/views_check.tcl and views_arcs.tcl,
-  and the buffer walk of flow/lib/fanout_tree.tcl and its report.
 
 ## Four-engine grade (decon_e4)
 
@@ -187,21 +203,20 @@ Every figure is from run R033, one `make signoff-e4` from a clean checkout of co
 
 Open for the grade (signoff/pending, under keys of its own):
 
-- timing_correlation_e4: 67.21 ps of slack lost from the tree stage to extraction at
-  u_filter.u_otf1's wd_in[86] in R033, against the tree stage's 55 ps margin. The path's cells are
-  the same at both stages; a NOR2x2 east of the OTF macros drives loads in the channel west of
-  OTF1, across OTF1 and OTF2, and saw 9.7 fF at the placement estimate and 18.5 fF routed. R030
-  passed at 46.89 ps. decon's attempts at the tree-stage loss (R016 to R026)
-  are in the flow of both grades; none was made on this grade's OTF write-data nets.
-- layer_rc_e4: after three fits (decon's, from R030, from R031), the clock trunk's rule still
-  drifts, because its wire on each layer is a few segments whose layer and neighbours change from
-  run to run, and the buffer copies of R033 added trunk wire on M5. Every other figure holds.
+- timing_correlation_e4: release 2.0 (R033) lost 67.21 ps from the tree stage to extraction at
+  u_filter.u_otf1's wd_in[86], a NOR2x2 whose net crosses OTF1 and OTF2. With the crossing buffers
+  (R034) none of the 784 OTF write-data pins lost more than 55 ps (112 in R033), and the four
+  endpoints over the margin in R033 lost 22 to 41 ps. R034 still missed at 95.39 ps, on an adder
+  whose crossing buffer the timing repair had removed; commits b99b7da to 2cf7b8a keep them.
+- layer_rc_e4: the trunk rule drifted through three fits because the router chose its layers afresh
+  in every run. From commit 3cb0105 global route puts the rule on M5 and M6 (R034: 2,072 and 609 um,
+  57 um on M4), and the fit was made again from R034; no whole run has been checked against it.
 - CI runs the grade's bench checks and its early run on the synthesised netlist, whose scan_out
   exceptions match a path only once the chains are stitched (an early row in signoff/pending).
-- In R033 the placement, stitch and global route stages ended at +44.5, +6.9 and +37.8 ps, below
-  their own margins of 75, 35 and 50 ps and below R031's figures. The stitch stage's worst path is
-  the filter's product sum behind a BUFx2 that drives 19 loads (39.7 fF, 253 ps of slew), which
-  the tree stage's repair took back to +50.2 ps; the other two stages' paths were not read.
+- In R033 placement, stitching and global route ended at +44.5, +6.9 and +37.8 ps against their
+  margins of 75, 35 and 50 ps. In R034, with the repair's buffers sized for slew and nets of more
+  than 40 loads on balanced trees, they ended at +49.1, +41.7 and +49.1 ps, and the tree stage at
+  +44.0 against 55 (doc/margins.rst names each path).
 
 `make signoff-e4` (or `make signoff GRADE=decon_e4`) builds the grade into build/flow/e4, with
 checks in build/checks/decon_e4 and the sign-off report in build/signoff/decon_e4; `make views
@@ -287,6 +302,21 @@ runs/signoff.csv holds both names' rows; decon's did not change. `signoff run --
 on the same build for both names (29 checks each, record included, with its own output folder).
 For decon_e4 that verdict covers sign-off's checks only: the two own checks above are open in
 signoff/pending under the grade's own keys, which are the project's and not sign-off's.
+
+## Toward release 2.1
+
+- R034 (decon_e4) and R035 (decon), commit 3cb0105, from release 2.0's global placement: SIGNOFF
+  PASS on both (29 checks, not recorded), setup +17.7 and +37.1 ps, hold +5.9 and +5.2 ps. The OTF
+  write data no longer loses more than the tree stage's margin. Both missed the tree-stage loss
+  (95.39 and 75.62 ps) where the timing repair had removed a crossing buffer, R035 missed global
+  route against extraction by one endpoint (+5.42%), and both RC checks failed on the trunk rule's
+  M4 figure, which the new route no longer uses (runs/R034-R035-crossing-buffers-trunk-pair.rst).
+- R036 and R037, release 2.1's first runs from a clean checkout of f5b53be, stopped in the tree
+  stage's hold repair (RSZ-3009), which stops on a net whose loads are all don't-touch. An earlier
+  start on b99b7da was stopped when CI found the don't-touch crossing buffers without supply
+  (runs/R036-R037-release-2.1-first-attempt.rst). From 2cf7b8a the buffers are don't-touch only
+  through each setup repair.
+- CI passed on f5b53be in 23 min 39 s with an empty HOME, beside both runs.
 
 What is signed off: decon at every target of the table above, and decon_e4 by sign-off's verdict at
 every target of its own table except the two own checks named. What is open: the grade's tree-stage
