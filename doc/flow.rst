@@ -281,6 +281,14 @@ A final database is timed on its SPEF (``FANOUT_ODB=build/flow/e2/final.odb``).
      - 6 to 8
      - 292.6 to 465.9
      - 65.5
+   * - R035 final (decon)
+     - 5 to 7
+     - 326.8 to 497.2 (``u_window.weight_high_2[18]_reg/SE``)
+     - 73.4
+   * - R034 final (decon_e4)
+     - 6 to 8
+     - 293.9 to 471.7 (``u_twiddle4.sum_im[21]_reg/SE``)
+     - 71.3
 
 The scan swap comes before placement because scan_replace fails on ASAP7, and the chains are
 stitched once the cells are placed. The chains on clk_core follow the clock tree's taps, so that a

@@ -120,10 +120,11 @@ Closed:
 - Nets of more than 400 loads, scan_en among them, are balanced buffer trees built at placement,
   and `make fanout-tree-report` gives scan_en's levels, insertion delay and slew in shift at SS.
 - The clock gates that the tree stage copies join scan_en's balanced tree: the tree stage builds
-  the trees of the gates' scan enable again once the copies exist (commit 3cb0105). At global route
-  every scan_en load sits 5 to 7 buffer levels down on decon and 6 to 8 on the grade, the latest at
-  470.3 and 465.9 ps with at most 61.3 and 65.5 ps of slew (R035, R034), against 12 levels and
-  628.6 ps on R032's final layout (doc/flow.rst).
+  the trees of the gates' scan enable again once the copies exist (commit 3cb0105). On the final
+  layouts of R035 and R034 (shift at SS, `make fanout-tree-report` on the extraction) every scan_en
+  load sits 5 to 7 buffer levels down on decon and 6 to 8 on the grade, the latest at 497.2 and
+  471.7 ps with at most 73.4 and 71.3 ps of slew, against 12 and 13 levels, 628.6 and 670.4 ps and
+  111.6 and 154.2 ps on release 2.0's (R032, R033; doc/flow.rst).
 - The reset path into the clock gate enables, the grade's worst at release 2.0, stays as designed:
   it is not what limits the grade, and a registered reset near the taps would not remove it
   (doc/margins.rst, Reset into the clock gate enables).
