@@ -388,3 +388,23 @@ router's markers and then the kit's deck in sign-off.
      - --
      - --
      - --
+   * - R038
+     - 2cf7b8a
+     - 2
+     - crossing buffers don't-touch only through each setup repair; from global placement in R036's checkout to the final layout, no sign-off: global route against extraction passes (+4.59%), tree-stage loss 61.48 ps at u_filter.result_re[1]_reg/D (16 endpoints over 55 ps)
+     - +18.9 (final, extracted)
+     - 0.0
+     - +5.5 (final, FF)
+     - 0
+     - 0 (router)
+     - --
+   * - R039
+     - 2cf7b8a
+     - 4 (decon_e4)
+     - as R038 on the grade: tree stage +52.8, global route +48.4; detailed route still running at the landing
+     - +48.4 (global route)
+     - --
+     - --
+     - --
+     - --
+     - --

@@ -317,6 +317,13 @@ signoff/pending under the grade's own keys, which are the project's and not sign
   start on b99b7da was stopped when CI found the don't-touch crossing buffers without supply
   (runs/R036-R037-release-2.1-first-attempt.rst). From 2cf7b8a the buffers are don't-touch only
   through each setup repair.
+- R038 (decon) and R039 (decon_e4), commit 2cf7b8a, not release runs: every crossing buffer stayed
+  and the tree stage's hold repair ran through. The tree stage ended at +54.8 and +52.8 ps and global
+  route at +47.2 and +48.4 ps, against R035's +43.8 and +36.4 and R034's +44.0 and +49.1. R038's
+  final layout: setup +18.9 ps, hold +5.5 ps, global route against extraction passing again (+4.59%),
+  and 61.48 ps lost from the tree stage at 16 u_filter.result_re registers behind the synchronised
+  reset (runs/R038-R039-crossing-buffers-kept.rst). R039 was routing at the landing. Release 2.1 is
+  the next step, from a clean checkout.
 - CI passed on f5b53be in 23 min 39 s with an empty HOME, beside both runs.
 
 What is signed off: decon at every target of the table above, and decon_e4 by sign-off's verdict at
