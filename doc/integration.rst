@@ -149,7 +149,7 @@ Resets
 Each reset is active low, asynchronous at the pin and synchronised inside into both clock domains
 by two-stage synchronisers, so the logic behind a port is in reset from the third edge of its clock
 after the pin falls. rst_core_n and rst_out_n must each be held low for at least 8 cycles of
-clk_core and 4 cycles of clk_out (7.5 ns in func, 80 ns in shift), and the first transfer may occur
+clk_core and 4 cycles of clk_out (7.6 ns in func, 80 ns in shift), and the first transfer may occur
 on the third edge of each clock after the pin rises. Either reset may be asserted alone, and the
 block completes or drops the beat on m_axis as Interface, section Resets, states. The DMA's
 stream master is reset with rst_core_n and starts again with a header.

@@ -135,7 +135,7 @@ recognised by lane 3 equal to 16'hDEC0. Lane 0 bits 3:0 give the type.
      - zone table
      - --
      - 17
-     - entry i in lane i mod 4 of beat i / 4, bits 3:0; entries 0 to 64 used
+     - entry i in lane i mod 4 of beat i / 4, bits 3:0 (bits 15:4 ignored); entries 0 to 64 used
    * - 4
      - window
      - --
@@ -159,10 +159,10 @@ m >> 8 = i. The zone table gives the zone of every tile in tile column tx.
 Tiles and blocks
 ----------------
 
-A stripe of width W (8 to 512, a multiple of 8) and height H is sent as H/8 + 1 bands of W/8 + 1
-tiles, band by band, each band from tx = 0. Tile (tx, ty) covers stripe columns 8 tx - 8 to 8 tx + 7
-and rows 8 ty - 8 to 8 ty + 7; the DMA supplies the samples outside the stripe. Each output pixel is
-covered by four tiles, whose windowed shares add up to the deconvolved pixel.
+A stripe of width W (8 to 512, a multiple of 8) and height H (a multiple of 8) is sent as H/8 + 1
+bands of W/8 + 1 tiles, band by band, each band from tx = 0. Tile (tx, ty) covers stripe columns
+8 tx - 8 to 8 tx + 7 and rows 8 ty - 8 to 8 ty + 7; the DMA supplies the samples outside the stripe.
+Each output pixel is covered by four tiles, whose windowed shares add up to the deconvolved pixel.
 
 Tile (tx, ty) completes block (tx - 1, ty - 1), which covers stripe columns 8 tx - 8 to 8 tx - 1 and
 rows 8 ty - 8 to 8 ty - 1, and sends it when tx and ty are both at least 1. A block is 16 beats:
@@ -183,7 +183,8 @@ A tile is therefore passed with the filter bypassed until an OTF and a zone tabl
 Malformed packets
 -----------------
 
-Each case below sets status_error, which stays set until rst_core_n. The defined outcome is given.
+Each case below sets status_error, which rises on the clk_core edge after the transfer of the beat
+that shows the fault and stays set until rst_core_n. The defined outcome is given.
 
 .. list-table::
    :header-rows: 1
@@ -228,22 +229,23 @@ written; after a window packet that includes the computation of the window's spe
 2,052 clk_core cycles. No tile is processed with a partly written table, and a table write never meets a read of
 the same memory, so the order of requests on one table or macro is always that of the stream.
 
-A tile header is accepted at once if a forward transpose bank is free; its data beats are then taken
-at up to one beat every four clk_core cycles, and a tile is never stalled inside the block once
-its last beat is in.
+A tile header is accepted at once if a forward transpose bank is free. Its data beats are then taken
+at up to one beat every four clk_core cycles on average, and data beat k is taken no earlier than
+4 (k - 1) clk_core cycles after data beat 0. A tile is never stalled inside the block once its last
+beat is in.
 
 Flow control and throughput
 ---------------------------
 
-Back-pressure on m_axis reaches s_axis_tready tile by tile: a tile starts its output pass only when
-the output FIFO has room for a whole block, so no unit stalls inside a tile. With m_axis always ready
-and tiles offered without gaps, one tile enters every 256 clk_core cycles (512 with ENGINES = 2) and
-the block rate is one 8 x 8 block per tile. ``cycles_per_pixel`` is the number of clk_core cycles
-between the first data beats of tiles k and k + N of one band, divided by 64 N, and is 4.0 (8.0 with
-ENGINES = 2).
+Back-pressure on m_axis reaches s_axis_tready, which can stop inside a tile after its header and
+first data beats. A tile starts its output pass only when the output FIFO has room for a whole block,
+so no unit stalls inside a tile. With m_axis always ready and tiles offered without gaps, one tile
+enters every 256 clk_core cycles (512 with ENGINES = 2) and the block rate is one 8 x 8 block per
+tile. ``cycles_per_pixel`` is the number of clk_core cycles between the first data beats of tiles k
+and k + N of one band, divided by 64 N, and is 4.0 (8.0 with ENGINES = 2).
 
-Latency from the last data beat of a tile to the first beat of its block on m_axis is about three
-tile intervals plus the FIFO crossing.
+Latency from the last data beat of a tile to the first beat of its block on m_axis is about 1.5 tile
+intervals with ENGINES = 2 and 1.7 with ENGINES = 4, plus the FIFO crossing.
 
 Resets
 ------
@@ -260,9 +262,9 @@ never used.
    * - reset
      - effect
    * - rst_core_n
-     - every clk_core register returns to its default: tiles inside the block are lost, tables return to the default state, status_error clears, and s_axis_tready is 0 from the third clk_core edge after the pin falls, where the synchronised reset first acts, until the reset ends. The FIFO is emptied. The beat already presented on m_axis completes; if it was not the last of its block, the block is completed with zero beats up to tlast, so m_axis only ever carries whole blocks.
+     - every clk_core register returns to its default: tiles inside the block are lost, tables return to the default state, status_error clears, and s_axis_tready is 0 from the third clk_core edge after the pin falls, where the synchronised reset first acts, until the reset ends. The FIFO is emptied. The beat on m_axis at the third clk_out edge after the pin falls, where the synchronised reset first acts in clk_out, completes. If it was not the last of its block, the block is completed with zero beats up to tlast, so m_axis only ever carries whole blocks.
    * - rst_out_n
-     - the clk_out side clears: m_axis_tvalid is 0 from the third clk_out edge after the pin falls until the reset ends, the FIFO is emptied and the beat on m_axis is dropped. The core sees the FIFO as full for as long as the reset acts, so no tile starts its output pass and back-pressure reaches s_axis; no tile inside the core is lost.
+     - the clk_out side clears: m_axis_tvalid is 0 from the third clk_out edge after the pin falls until the reset ends, the FIFO is emptied and the beat on m_axis is dropped. This loses the block on m_axis and at most two more, those whose tiles had begun their output pass, and m_axis does not show how many. The core sees the FIFO as full for as long as the reset acts, so no tile starts its output pass and back-pressure reaches s_axis; no tile inside the core is lost.
    * - both
      - both of the above
 
@@ -281,10 +283,11 @@ The DMA's stream master is reset with rst_core_n and starts again with a header.
 beats of an interrupted packet are discarded up to their tlast, as beats where a header is due.
 
 Minimum reset length: rst_core_n and rst_out_n must each be held low for at least 8 cycles of
-clk_core and 4 cycles of clk_out (7.5 ns in func, 80 ns in shift). This covers the two-stage
+clk_core and 4 cycles of clk_out (7.6 ns in func, 80 ns in shift). This covers the two-stage
 synchroniser in each domain, the clearing of both FIFO pointers, the crossing of each cleared
 pointer to the other side, and the clearing of every pipeline register. The first transfer may
-occur on the third edge of each clock after the pin rises.
+occur on the third edge of each clock after the pin rises. Either clock may stop between resets
+without loss, but both must run through a reset.
 
 While rst_out_n acts and a block is being written into the FIFO, the rest of that block is dropped,
 so m_axis restarts with a whole block. After an out reset m_axis_tdata and m_axis_tlast read 0 until
