@@ -6,7 +6,7 @@ export TMPDIR ?= /tmp
 CHECK_THREADS ?= 4
 SIGNOFF_JOBS ?= 4
 
-.PHONY: all ci ci-e4 signoff-e4 check-pending-keys grid-estimate check-model cases bench bench-engines4 picture clock-picture check-slvt signoff clean check-bumps check-clock-tree \
+.PHONY: all ci ci-e4 check-accuracy check-accuracy-bad signoff-e4 check-pending-keys grid-estimate check-model cases bench bench-engines4 picture clock-picture check-slvt signoff clean check-bumps check-clock-tree \
 	check-clock-tree-bad check-slvt-final check-timing-correlation fanout-tree-report
 
 all: ci
@@ -18,6 +18,21 @@ check-model:
 
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
+
+# the whole block at both grades on the wide-blur case, bit-exact and against the floating-point model
+check-accuracy:
+	sh tb/unit/run_top_smoke.sh case:wideblur
+
+# lane 0 of one beat in fifty of the floating-point reference moved by 2 LSB, which the check must refuse
+check-accuracy-bad: check-accuracy
+	$(PYTHON) -c 'import sys; lines = [l for l in open(sys.argv[1]) if not l.startswith("//")]; \
+	  out = [format(int(l, 16) + (2 if i % 50 == 0 else 0), "016x") for i, l in enumerate(lines)]; \
+	  open(sys.argv[2], "w").write("\n".join(out) + "\n")' tests/cases/wideblur_float.hex build/unit_top/wideblur_float_bad.hex
+	build/unit_top/obj_4/Vtop_smoke_tb +in=tests/cases/wideblur_in.hex +expect=tests/cases/wideblur_out.hex \
+	  +float=build/unit_top/wideblur_float_bad.hex > build/unit_top/wideblur_bad.log 2>&1 || true
+	grep -q '^ERROR accuracy below 99.9%' build/unit_top/wideblur_bad.log
+	! grep -q '^SMOKE PASS' build/unit_top/wideblur_bad.log
+	@echo "PASS: the accuracy check refused a reference with one pixel in 200 moved by 2 LSB"
 
 # bench, coverage and mutants on the grade's RTL
 bench:
@@ -60,7 +75,8 @@ fanout-tree-report: $(FANOUT_ODB)
 
 # continuous integration: model, bench, four-state run, flow through global placement, early sign-off, floorplan rules,
 # and the four-engine grade's bench and early sign-off on its synthesised netlist
-ci: check-model bench check-xprop check-xprop-bad flow-ci early check-floorplan ci-e4 check-pending-keys
+ci: check-model bench check-xprop check-xprop-bad check-accuracy check-accuracy-bad flow-ci early check-floorplan ci-e4 \
+	check-pending-keys
 
 ci-e4:
 	$(MAKE) --no-print-directory GRADE=decon_e4 bench early-synth

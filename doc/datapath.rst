@@ -16,8 +16,9 @@ shift right (floor division by 2^n). Rounding is round half up:
 ``rnde(v, n)`` rounds half to even: it equals ``rnd(v, n)`` except that a value exactly halfway
 between two results goes to the even one.
 
-``sat16(v)`` limits v to [-32768, 32767] and ``sat17(v)`` to [-65536, 65535]. A complex value is a pair (re, im) and every operation
-on it is done on both parts with the same rule. ``bitrev(i)`` reverses the four bits of i.
+``satN(v)`` limits v to [-2^(N-1), 2^(N-1) - 1], and ``wrap16(v)`` keeps the low 16 bits of v as a
+signed value (v modulo 2^16). A complex value is a pair (re, im) and every operation on it is done
+on both parts with the same rule. ``bitrev(i)`` reverses the four bits of i.
 
 Window
 ------
@@ -44,11 +45,10 @@ The window's own spectrum is computed whenever the window is written, with
 Transform engine
 ----------------
 
-Each decon_fft16 computes a 16-point transform of one block of 16 samples. Its input sample is
-17-bit signed complex, and each block carries an output shift ``os`` (0 to 7).
-
-Inside, every input is multiplied by 4 (two guard bits) and the data is 24 bits wide, which cannot
-overflow. Twiddle factors are ``Tw[n] = (round(2^14 cos(2 pi n / 16)), round(-2^14 sin(2 pi n / 16)))``
+Each decon_fft16 computes a 16-point transform of one block of 16 samples, and each block carries
+an output shift ``os`` (0 to 7). A forward engine's input is 17-bit signed complex and is multiplied
+by 4 inside (two guard bits), ``a[n] = 4 x[n]``. An inverse engine's input is 19-bit signed complex
+and enters as it is, ``a[n] = x[n]``. The data inside is 24 bits wide, which cannot overflow. Twiddle factors are ``Tw[n] = (round(2^14 cos(2 pi n / 16)), round(-2^14 sin(2 pi n / 16)))``
 for the forward direction and their conjugates for the inverse direction. A product with a twiddle
 is rounded once per part:
 
@@ -56,8 +56,7 @@ is rounded once per part:
 
     twiddle(v, t) = (rnd(v.re*t.re - v.im*t.im, 14), rnd(v.re*t.im + v.im*t.re, 14))
 
-Forward engine (decimation in frequency, natural order in, bit-reversed order out). With
-``a[n] = 4 x[n]`` and stages of span L = 8, 4, 2, 1, for every group start g (a multiple of 2L)
+Forward engine (decimation in frequency, natural order in, bit-reversed order out). With stages of span L = 8, 4, 2, 1, for every group start g (a multiple of 2L)
 and j = 0 .. L-1:
 
 ::
@@ -67,8 +66,7 @@ and j = 0 .. L-1:
     a[g + j]     = p + q
     a[g + j + L] = twiddle(p - q, Tw[j * 8 / L])
 
-Inverse engine (decimation in time, bit-reversed order in, natural order out). With
-``a[n] = 4 x[n]`` and stages of span L = 1, 2, 4, 8:
+Inverse engine (decimation in time, bit-reversed order in, natural order out). With stages of span L = 1, 2, 4, 8:
 
 ::
 
@@ -77,10 +75,18 @@ Inverse engine (decimation in time, bit-reversed order in, natural order out). W
     a[g + j]     = p + t
     a[g + j + L] = p - t
 
-Output sample n of the block is ``sat16(rnd(a[n], os))``. With exact arithmetic the forward engine
-gives ``out[n] = X[bitrev(n)] * 4 / 2^os`` with X the DFT of the block, and the inverse engine
-gives ``out[n] = 4 / 2^os`` times the sum over k of ``Y[k] exp(+j 2 pi k n / 16)`` where the input
-is ``x[i] = Y[bitrev(i)]``.
+Output sample n of the block is ``sat16(rnd(a[n], os))``, except in the inverse row pass, where it
+is ``wrap16(rnde(a[n], os))``. With exact arithmetic the forward engine gives
+``out[n] = X[bitrev(n)] * 4 / 2^os`` with X the DFT of the block, and the inverse engine gives
+``out[n] = 1 / 2^os`` times the sum over k of ``Y[k] exp(+j 2 pi k n / 16)`` where the input is
+``x[i] = Y[bitrev(i)]``.
+
+In the inverse column pass the engine chooses os for each block from the block's own input. With f
+the block's filter exponent and ``L1Y`` the sum of ``|re| + |im|`` over its 16 input samples, os is
+the least value from ``max(0, 5 - f)`` to ``min(7, 9 - f)`` with ``L1Y < 2^(15 + os)``, or
+``min(7, 9 - f)`` if there is none. The block's column exponent is ``c = os + f - 6`` (-1 to 3).
+Because the real and imaginary parts of ``a[n]`` are at most L1Y, the output saturates only when
+the upper limit is taken, or when the rounding lifts a value just below 2^15 to 2^15.
 
 Sample order through the block
 ------------------------------
@@ -138,28 +144,47 @@ Scaling
      - 2 + e_j
    * - filter output, frame j
      - --
-     - 2^e_j
+     - 2^(f_j - 2)
      - --
    * - inverse column, frame j
-     - 2^e_j
-     - z_j (1 or 1/2)
-     - 6 - e_j if z_j = 1, else 5 - e_j
+     - 2^(f_j - 2)
+     - 2^c_j
+     - 6 + c_j - f_j, chosen by the engine
    * - inverse row
-     - 1/2 (aligned)
-     - 1/8
-     - 4
+     - 2^(C - 3)
+     - 1/4
+     - 5 - C
 
 
-Steps are in pixel units of the unnormalised transform. ``z_j = 1`` for the three frames whose kc
-is 0, 1 or 15, where the window's energy lies, and 1/2 for the others. Before the inverse row
-engine, a sample with z = 1 is shifted left by one bit into the engine's 17-bit input, so that all
-sixteen inputs of a row have the step 1/2.
+Steps are in pixel units of the unnormalised transform. Every format is chosen so that no value
+of a legal configuration leaves it. The tile's share of a pixel can lie far outside the pixel range
+(a filter with a gain above 1 at the bins of the window's own spectrum scales the windowed tile
+there), and the shares of neighbouring tiles cancel that part only in the overlap-add. The inverse
+row output and the overlap-add sums therefore wrap instead of saturating, and the exponents of the
+filter output and of the inverse column output follow the data of each frame.
 
 Column exponent. While the forward row pass writes a tile into the forward transpose, the sum
 ``L1_j`` of ``|re| + |im|`` of the 16 samples of each frame j is accumulated (21 bits unsigned). The
 frame's exponent is the least ``e_j`` in 0 .. 5 with ``L1_j < 2^(15 + e_j)``, or 5. Because the
 column transform's output cannot exceed L1_j, the forward column output never saturates for
-e_j < 5. The sixteen exponents travel with the tile to the inverse column pass.
+e_j < 5.
+
+Filter exponent. The filter output of frame j holds ``G (X + OW) - OW`` with a gain G of at most 4,
+so its exponent bounds both terms. With ``kc = bitrev(j)`` and the offset bound
+``OB_j = 16 (|W[kc].re| + |W[kc].im|)``, which no OW of the frame exceeds (``|W[kr]|`` is at most
+W[0] = 8 for a legal window),
+
+::
+
+    B_j = 4 L1_j + 5 OB_j + ((L1_j + OB_j) >> 6)
+
+and ``f_j`` is the least value in 0 .. 7 with ``B_j < 2^(17 + f_j)``, or 7. The last term covers the
+gain's rounding above 4. Both exponents of every frame travel with the tile to the filter.
+
+Inverse transpose. The inverse transpose keeps the column exponent ``c_j`` of every frame and the
+tile's largest, ``C = max c_j``. Sample (r, j) enters the inverse row engine's 19-bit input as
+``z << (c_j - C + 3)``, or as ``rnde(z, 1)`` where ``c_j = C - 4``, so that all sixteen inputs of a
+row have the step 2^(C - 3).
 
 Offset spectrum
 ---------------
@@ -190,45 +215,47 @@ gamma = g / 2^16), and the Laplacian term ``s = a[kr] + a[kc]`` with
     r0  = seed[m[14:9]]                                 unsigned 16-bit
     r1  = min(65535, rnd(r0 * (2^32 - m * r0), 31))     one Newton step
     Gm  = rnd(conj(H) * r1, 14)                         complex, about conj(H) / D, 18 bits
-    Yh  = rnd(A * Gm, p - 12)                           complex
-    Y   = sat17(rnde(Yh - OW, e_j + 1))                 step 2^e_j, 17 bits
+    Yq  = rnd(A * Gm, p - 13)                           complex, quarter-pixel units
+    Y   = sat19(rnde(Yq - 2 OW, f_j))                   step 2^(f_j - 2), 19 bits
 
 with ``seed[i] = min(65535, round(2^16 / (1 + (i + 0.5) / 64)))`` for i = 0 .. 63.
 
-Y is 17 bits wide, because a legal gain of 4 on a column whose output is near its L1 bound needs
-twice the column's range; it enters the inverse column engine's 17-bit input directly. Y alone is
-rounded half to even: with round half up, the bias of Y adds up in both inverse engines at tile
-pixel (0, 0), and a flat field came out 1 LSB high at some levels.
+Y enters the inverse column engine's 19-bit input directly, and with the filter exponent it never
+saturates in a legal configuration. Y and the inverse row output are rounded half to even: with
+round half up, their bias adds up in the inverse engines at tile pixel (0, 0), and a flat field
+comes out 1 LSB high at some levels.
 
 A tile whose zone is invalid or 12 and above is passed with the filter bypassed, which is the same
-arithmetic with ``Yh = A``.
+arithmetic with ``Yq = 2 A``.
 
 Legal ranges. The window sums to one at 50% overlap (``w[n] + w[n + 8] = 65536``), the magnitude
 of H is at most 1 in every bin, H at bin (0, 0) equal to 1 (16384, 0), g from 16 to
 65535 (gamma from 2^-12), and a gain ``|H| / (|H|^2 + gamma |P|^2)`` of at most 4 in every bin. The
-model rejects a configuration outside these. With a larger gain the arithmetic is still defined and
-saturates, and the accuracy target does not apply.
+model rejects a configuration outside these. With a larger gain the arithmetic is still defined,
+and the accuracy target does not apply.
 
 Overlap-add and output
 ----------------------
 
-The inverse row output y (step 1/8, 16 bits) is the tile's share of each pixel less its windowed
-offset. decon_ola adds the four shares of a pixel in 16-bit saturating sums (step 1/8, range -4096
-to 4095.875). The output pixel is
+The inverse row output y (step 1/4, 16 bits) is the tile's share of each pixel less its windowed
+offset, modulo 2^16. decon_ola adds the four shares of a pixel in 16-bit sums that wrap in the same
+way (step 1/4). The final sum is therefore exact whenever the pixel before clamping lies within
+-6144 to 10239. That range holds a full-scale checkerboard at the largest legal gain of 4 (-6142
+to 10238) and the ringing of the bench cases (-1296 to 5266 at most, in the floating-point
+model), but it is no bound for every scene: a legal filter can ring further on some inputs, and
+such a pixel wraps. The output pixel is
 
 ::
 
-    out = min(4095, max(0, (sum + 2048 * 8 + 4) >> 3))
+    out = min(4095, max(0, (sum + 2048 * 4 + 2) >> 2))
 
 Accuracy
 --------
 
-The accuracy target is met when at least 99.9% of the output pixels of the workload are within
-1 LSB of the floating-point model's pixels, each rounded to the nearest integer and clamped to 0 to
-4095. The scaling above was chosen on a rounding-only model of this chapter (the engines' internal
-twiddle rounding left out). On two synthetic stripes of 64 x 256 pixels (smooth shading, rectangles
-and strokes, a Gaussian blur of one pixel and noise of 3 LSB), with a Gaussian OTF of one pixel and
-gamma giving the largest legal gain of 4, 99.98% and 99.99% of pixels were within 1 LSB. A uniform
-scale after the column pass gave 87% and one exponent per tile 98.4%.
-The figure of record is the bench's
-``pixels_within_1lsb_pct`` on the bit-exact model and the RTL.
+The accuracy target is met when at least 99.9% of the output pixels are within 1 LSB of the
+floating-point model's pixels, each rounded to the nearest integer and clamped to 0 to 4095, for
+every legal window and filter. It is judged on the workload (the bench's run test=workload) and on
+the wide-blur case of Verification, which holds flat fields at full scale, lenses of up to 3.5
+pixels and a window other than the sine-squared one. The figures of record are
+``pixels_within_1lsb_pct`` of the workload run and of ``make check-accuracy``, on the bit-exact
+model and the RTL of both grades.

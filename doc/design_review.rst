@@ -169,3 +169,28 @@ and the shared bench.
      - The own checks read one key each (timing_correlation) from one pending list, so a row added for the grade would excuse a miss of decon.
      - Each grade's own checks use keys of their own, ending in _e4 for the grade.
      - make check-pending-keys (in CI): a row of the grade must not excuse decon's miss
+
+Datapath scaling for every legal filter
+---------------------------------------
+
+The scaling was reviewed again when the accuracy target was judged on the legal ranges instead of
+the workload alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - serious
+     - A Gaussian lens of 3 pixels with g = 2234 (largest gain 3.9996) on a flat stripe at 4095 gives a tile share of up to 6,777 pixels at its window's bins. The filter output saturated at 17 bits, the inverse column and row outputs at 16 bits, and the overlap-add sums at step 1/8, so pixels came out as low as 2031 and 53.1% were within 1 LSB.
+     - The filter exponent bounds G (X + OW) - OW, the inverse column engine picks its shift from each block's L1, the inverse row input aligns the frames to the tile's largest exponent, and the inverse row output and the overlap-add sums wrap at step 1/4, so only the finished sum has to lie in the pixel range (Datapath arithmetic, Scaling and Overlap-add and output).
+     - make check-accuracy (the wide-blur case on both grades, bit-exact and against the floating-point model); test=workload
+   * - S2
+     - moderate
+     - Wrapping sums turn a pixel whose unclamped value leaves -6144 to 10239 into a pixel from the other end of the range, where saturation kept it at its clamp (the case of R12).
+     - None within the fixed 16-bit sums: step 1/4 keeps a full-scale checkerboard at gain 4 (-6142 to 10238) inside, which step 1/8 (-2048 to 6143) would not. The limit is stated in Datapath arithmetic.
+     - test=saturation (outside the legal ranges, bit-exact)

@@ -59,6 +59,54 @@ unknown values are not exercised there.
 Every unit also has a bench of its own under tb/unit, with its own reference, each seen to fail
 on a planted fault.
 
+Accuracy over the legal ranges
+------------------------------
+
+The top-level bench is locked, so the accuracy target beyond the workload is judged by ``make
+check-accuracy`` (in CI). It runs the whole block at both grades (tb/unit/top_smoke_tb.sv, m_axis
+always ready) on the generated case wideblur, checks every beat bit for bit against the bit-exact
+model and fails when fewer than 99.9% of the pixels are within 1 LSB of the floating-point model.
+The case holds lenses whose gain lies above 1 at the bins of the window's own spectrum, each at a
+largest gain of 3.991 to 3.9999:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stripe
+     - window
+     - lens
+     - g
+   * - flat at 4095 and at 3072, 64 x 16
+     - sine-squared
+     - Gaussian of 3 pixels, all twelve zones
+     - 2234
+   * - flat at 4095 and at 3602, 64 x 16
+     - 1 for n = 0 to 3 and 12 to 15, 65535 for n = 4 to 11
+     - Gaussian of 1 pixel
+     - 131
+   * - scene of the workload's kind, 96 x 16
+     - sine-squared
+     - Gaussian of 3.5 pixels
+     - 10561
+   * - scene, 96 x 16
+     - sine-squared
+     - Gaussian of 1 pixel, point spread function 4 pixels off centre
+     - 131
+   * - scene, 96 x 16
+     - 1 and 65535, as above
+     - Gaussian of 1 pixel
+     - 131
+
+With the scaling of the legal ranges in the RTL, signoff's bench, coverage and mutants pass on
+both grades: the same six survivors on decon and the same five on the grade as in the tables above
+(now at rtl/decon_ola.sv:222 and 112, rtl/decon_filter.sv:429 and 133 and
+rtl/decon_transpose.sv:68), and the same points left unreached.
+
+On the RTL of commit 21c93f7, which saturated the filter output, the inverse engines' outputs and
+the overlap-add sums, 71.27% of the case's 8,704 pixels were within 1 LSB on both grades, with
+pixels up to 2,064 LSB off; after the change, 100.00% on both. ``make check-accuracy-bad`` shows
+the check failing on a reference with one pixel in 200 moved by 2 LSB.
+
 Coverage and mutants
 --------------------
 

@@ -49,13 +49,16 @@ def check_engines(rng):
     out_re, out_im = bitexact.fft16(data_re, data_im, shift, True)
     spectrum = np.zeros((count, 16), dtype=np.complex128)
     spectrum[:, bitexact.BITREV] = data_re + 1j * data_im
-    reference = np.fft.ifft(spectrum) * 16 * 4 / 16
+    reference = np.fft.ifft(spectrum) * 16 / 16
     error = max(np.abs(out_re - reference.real).max(), np.abs(out_im - reference.imag).max())
     record("inverse engine against numpy FFT", error < 1.0, f"largest error {error:.3f} LSB")
 
     wide = np.full((1, 16), 1 << 16)
-    record("engine refuses an input beyond 17 bits",
+    record("forward engine refuses an input beyond 17 bits",
            raises(lambda: bitexact.fft16(wide, wide, np.zeros(1), False), bitexact.ArithmeticRangeError))
+    wide = np.full((1, 16), 1 << 18)
+    record("inverse engine refuses an input beyond 19 bits",
+           raises(lambda: bitexact.fft16(wide, wide, np.zeros(1), True), bitexact.ArithmeticRangeError))
 
 
 def check_window_and_reciprocal():
@@ -84,7 +87,7 @@ def check_tile_path():
     gamma = np.full(count, noise[3])
     for bypass in (True, False):
         flags = np.full(count, bypass)
-        shares = bitexact.process_tiles(pixels, windows, otf, gamma, flags) / 8
+        shares = bitexact.process_tiles(pixels, windows, otf, gamma, flags) / 4
         reference = floating.process_tiles(pixels, windows, otf, gamma, flags)
         error = shares - reference
         largest = np.abs(error).max()
@@ -100,9 +103,9 @@ def flat_sums(levels, window, otf, gamma_code, bypass):
     share = bitexact.process_tiles(pixels, np.broadcast_to(window, (count, 16)),
                                    np.broadcast_to(otf, (count, 256, 2)), np.full(count, gamma_code),
                                    np.full(count, bypass))
-    total = bitexact.sat16(share[:, 8:, 8:] + share[:, 8:, :8])
-    total = bitexact.sat16(total + share[:, :8, 8:])
-    return bitexact.sat16(total + share[:, :8, :8])
+    total = bitexact.wrap16(share[:, 8:, 8:] + share[:, 8:, :8])
+    total = bitexact.wrap16(total + share[:, :8, 8:])
+    return bitexact.wrap16(total + share[:, :8, :8])
 
 
 def check_flat_field():

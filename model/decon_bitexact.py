@@ -7,8 +7,7 @@ OTF_ONE = 16384
 GAIN_LIMIT = 4.0
 GAMMA_MIN = 16
 
-# the specification's filter output is 16 bits; 17 is the proposed widening, for evaluation only
-FILTER_OUTPUT_BITS = 17
+FILTER_OUTPUT_BITS = 19
 
 
 class ArithmeticRangeError(Exception):
@@ -49,8 +48,9 @@ BIN_KR = BITREV[BIN % 16]
 BIN_KC = BITREV[BIN // 16]
 BIN_FRAME = BIN // 16
 
-# frames whose kc is 0, 1 or 15 keep the full step through the inverse column pass
-FULL_STEP_FRAME = np.array([BITREV[j] in (0, 1, 15) for j in range(16)])
+# column exponent limits, from the inverse row engine's input
+COLUMN_EXPONENT_MIN = -1
+COLUMN_EXPONENT_MAX = 3
 
 
 def check_range(value, bits, name, signed=True):
@@ -107,6 +107,11 @@ class SaturationCounter:
         return self.saturate(value, 16, name)
 
 
+def wrap16(value):
+    value = np.asarray(value, dtype=np.int64)
+    return ((value + 32768) & 65535) - 32768
+
+
 def sat16(value):
     return np.clip(np.asarray(value, dtype=np.int64), -32768, 32767)
 
@@ -139,13 +144,15 @@ def twiddle(value_re, value_im, factor_re, factor_im):
             rnd(value_re * factor_im + value_im * factor_re, 14))
 
 
-def fft16(in_re, in_im, shift, inverse, counter=None, name="engine"):
+def fft16(in_re, in_im, shift, inverse, counter=None, name="engine", wrap=False):
     in_re = np.asarray(in_re, dtype=np.int64)
     in_im = np.asarray(in_im, dtype=np.int64)
-    check_range(in_re, 17, f"{name} input")
-    check_range(in_im, 17, f"{name} input")
-    data_re = 4 * in_re
-    data_im = 4 * in_im
+    # forward input 17 bits with two guard bits, inverse input 19 bits as it is
+    bits, scale = (19, 1) if inverse else (17, 4)
+    check_range(in_re, bits, f"{name} input")
+    check_range(in_im, bits, f"{name} input")
+    data_re = scale * in_re
+    data_im = scale * in_im
     spans = (1, 2, 4, 8) if inverse else (8, 4, 2, 1)
     for span in spans:
         tops = np.array([group + j for group in range(0, 16, 2 * span) for j in range(span)])
@@ -174,6 +181,8 @@ def fft16(in_re, in_im, shift, inverse, counter=None, name="engine"):
         check_range(data_re, 24, f"{name} stage span {span}")
         check_range(data_im, 24, f"{name} stage span {span}")
     shift = np.asarray(shift, dtype=np.int64)[..., None]
+    if wrap:
+        return wrap16(rnde(data_re, shift)), wrap16(rnde(data_im, shift))
     out_re = rnd(data_re, shift)
     out_im = rnd(data_im, shift)
     if counter is None:
@@ -190,6 +199,28 @@ def column_exponents(row_re, row_im):
     for e in range(5, -1, -1):
         exponent = np.where(l1 < (1 << (15 + e)), e, exponent)
     return exponent, l1
+
+
+def filter_exponents(l1, spectrum):
+    """f of each frame from its column L1 and the largest offset bin in it"""
+    frame_spectrum = spectrum[..., BITREV, :]
+    offset_bound = 16 * (np.abs(frame_spectrum[..., 0]) + np.abs(frame_spectrum[..., 1]))
+    bound = 4 * l1 + 5 * offset_bound + ((l1 + offset_bound) >> 6)
+    exponent = np.full(bound.shape, 7, dtype=np.int64)
+    for f in range(7, -1, -1):
+        exponent = np.where(bound < (1 << (17 + f)), f, exponent)
+    return exponent
+
+
+def inverse_column_shifts(y_re, y_im, filter_exponent):
+    """os of each inverse column block from the L1 of its 16 inputs, and the frame's column exponent"""
+    l1 = (np.abs(y_re) + np.abs(y_im)).sum(axis=-1)
+    low = np.maximum(0, 5 - filter_exponent)
+    high = np.minimum(7, 9 - filter_exponent)
+    shift = high.copy()
+    for candidate in range(7, -1, -1):
+        shift = np.where((candidate >= low) & (candidate <= high) & (l1 < (1 << (15 + candidate))), candidate, shift)
+    return shift, shift + filter_exponent - 6, l1
 
 
 # filter
@@ -211,9 +242,9 @@ def leading_one(value):
     return position
 
 
-def filter_bins(x_re, x_im, exponent, spectrum, otf, gamma_code, bypass, counter, trace=None,
+def filter_bins(x_re, x_im, exponent, out_exponent, spectrum, otf, gamma_code, bypass, counter, trace=None,
                 output_bits=FILTER_OUTPUT_BITS):
-    # all arrays per tile and bin in bin order: x (N, 256), exponent (N, 256), otf (N, 256, 2)
+    # all arrays per tile and bin in bin order: x (N, 256), exponents (N, 256), otf (N, 256, 2)
     gamma_code = np.asarray(gamma_code, dtype=np.int64)[:, None]
     ow_re, ow_im = offset_spectrum(spectrum)
 
@@ -237,15 +268,15 @@ def filter_bins(x_re, x_im, exponent, spectrum, otf, gamma_code, bypass, counter
     check_range(gain_re, 18, "Gm")
     check_range(gain_im, 18, "Gm")
 
-    product_shift = position - 12
+    product_shift = position - 13
     filtered_re = rnd(guard(a_re * gain_re - a_im * gain_im, "Yh"), product_shift)
     filtered_im = rnd(guard(a_re * gain_im + a_im * gain_re, "Yh"), product_shift)
     bypass = np.asarray(bypass, dtype=bool)[:, None]
-    filtered_re = np.where(bypass, a_re, filtered_re)
-    filtered_im = np.where(bypass, a_im, filtered_im)
+    filtered_re = np.where(bypass, 2 * a_re, filtered_re)
+    filtered_im = np.where(bypass, 2 * a_im, filtered_im)
 
-    y_re = counter.saturate(rnde(filtered_re - ow_re, exponent + 1), output_bits, "filter")
-    y_im = counter.saturate(rnde(filtered_im - ow_im, exponent + 1), output_bits, "filter")
+    y_re = counter.saturate(rnde(filtered_re - 2 * ow_re, out_exponent), output_bits, "filter")
+    y_im = counter.saturate(rnde(filtered_im - 2 * ow_im, out_exponent), output_bits, "filter")
     if trace is not None:
         trace.update(ow_re=ow_re, ow_im=ow_im, a_re=a_re, a_im=a_im, d=denominator, p=position,
                      m=mantissa, r0=seed, r1=newton, gm_re=gain_re, gm_im=gain_im,
@@ -277,22 +308,31 @@ def process_tiles(pixels, windows, otf, gamma_code, bypass, counter=None, trace=
 
     spectrum = window_spectrum(windows)
     check_range(spectrum, 16, "window spectrum W")
-    bin_exponent = exponent[:, BIN_FRAME]
-    y_re, y_im = filter_bins(x_re.reshape(count, 256), x_im.reshape(count, 256), bin_exponent,
-                             spectrum, otf, gamma_code, bypass, counter, trace, filter_output_bits)
+    out_exponent = filter_exponents(l1, spectrum)
+    y_re, y_im = filter_bins(x_re.reshape(count, 256), x_im.reshape(count, 256), exponent[:, BIN_FRAME],
+                             out_exponent[:, BIN_FRAME], spectrum, otf, gamma_code, bypass, counter, trace,
+                             filter_output_bits)
 
-    inverse_shift = np.where(FULL_STEP_FRAME[None, :], 6 - exponent, 5 - exponent)
-    z_re, z_im = fft16(y_re.reshape(count, 16, 16), y_im.reshape(count, 16, 16), inverse_shift, True,
-                       counter, "inverse column")
+    y_re = y_re.reshape(count, 16, 16)
+    y_im = y_im.reshape(count, 16, 16)
+    column_shift, column_exponent, l1y = inverse_column_shifts(y_re, y_im, out_exponent)
+    z_re, z_im = fft16(y_re, y_im, column_shift, True, counter, "inverse column")
 
-    align = np.where(FULL_STEP_FRAME, 2, 1)
-    row_in_re = np.swapaxes(z_re, 1, 2) * align
-    row_in_im = np.swapaxes(z_im, 1, 2) * align
-    out_re, out_im = fft16(row_in_re, row_in_im, np.full((count, 16), 4), True, counter, "inverse row")
+    # frames aligned to the tile's largest column exponent
+    tile_exponent = column_exponent.max(axis=1)
+    align = (column_exponent - tile_exponent[:, None] + 3)[:, None, :]
+    row_in_re = np.swapaxes(z_re, 1, 2)
+    row_in_im = np.swapaxes(z_im, 1, 2)
+    row_in_re = np.where(align >= 0, row_in_re << np.maximum(align, 0), rnde(row_in_re, np.maximum(-align, 0)))
+    row_in_im = np.where(align >= 0, row_in_im << np.maximum(align, 0), rnde(row_in_im, np.maximum(-align, 0)))
+    row_shift = np.repeat((5 - tile_exponent)[:, None], 16, axis=1)
+    out_re, out_im = fft16(row_in_re, row_in_im, row_shift, True, counter, "inverse row", wrap=True)
 
     if trace is not None:
         trace.update(samples=samples, row_re=row_re, row_im=row_im, l1=l1, exponent=exponent,
-                     x_re=x_re, x_im=x_im, spectrum=spectrum, z_re=z_re, z_im=z_im,
+                     x_re=x_re, x_im=x_im, spectrum=spectrum, out_exponent=out_exponent, l1y=l1y,
+                     column_shift=column_shift, column_exponent=column_exponent, tile_exponent=tile_exponent,
+                     z_re=z_re, z_im=z_im,
                      row_in_re=row_in_re, row_in_im=row_in_im, out_re=out_re, out_im=out_im)
     return out_re
 
@@ -300,7 +340,7 @@ def process_tiles(pixels, windows, otf, gamma_code, bypass, counter=None, trace=
 # overlap-add and output
 
 def output_pixels(sums):
-    return np.clip((np.asarray(sums, dtype=np.int64) + 2048 * 8 + 4) >> 3, 0, 4095)
+    return np.clip((np.asarray(sums, dtype=np.int64) + 2048 * 4 + 2) >> 2, 0, 4095)
 
 
 class OverlapAdd:
@@ -315,7 +355,7 @@ class OverlapAdd:
         self.counter = counter if counter is not None else SaturationCounter()
 
     def add(self, share, tx, first_band):
-        """share (16, 16) at step 1/8; returns the finished block of sums (8, 8) or None"""
+        """share (16, 16) at step 1/4; returns the finished block of sums (8, 8) or None"""
         share = np.asarray(share, dtype=np.int64)
         left = 8 * tx - 8
         columns = left + np.arange(8)
@@ -328,7 +368,7 @@ class OverlapAdd:
         if tx >= 1 and not first_band:
             if not self.line_known[:, columns].all():
                 raise ArithmeticRangeError(f"block of tile column {tx} reads line store words not written since reset")
-            block = self.counter.sat16(self.line[:, columns] + share[0:8, 0:8], "overlap-add")
+            block = wrap16(self.line[:, columns] + share[0:8, 0:8])
         if tx == 0:
             previous, previous_known = np.zeros((8, 8), dtype=np.int64), np.ones((8, 8), dtype=bool)
         else:
@@ -336,13 +376,11 @@ class OverlapAdd:
         self.line[:, columns[inside]] = previous[:, inside]
         self.line_known[:, columns[inside]] = previous_known[:, inside]
         target = right_columns[right_inside]
-        self.line[:, target] = self.counter.sat16(self.line[:, target] + share[0:8, 8:16][:, right_inside],
-                                                  "overlap-add")
+        self.line[:, target] = wrap16(self.line[:, target] + share[0:8, 8:16][:, right_inside])
 
         # rows 8 to 15
         target = columns[inside]
-        self.line[:, target] = self.counter.sat16(self.line[:, target] + share[8:16, 0:8][:, inside],
-                                                  "overlap-add")
+        self.line[:, target] = wrap16(self.line[:, target] + share[8:16, 0:8][:, inside])
         self.quarter = share[8:16, 8:16].copy()
         self.quarter_known = np.ones((8, 8), dtype=bool)
         return block

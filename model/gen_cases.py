@@ -236,6 +236,48 @@ def flatfield_case():
     return Case("flatfield", [Segment(beats)])
 
 
+def gaussian_grid(width, shift_rows=0):
+    """Gaussian OTF on the (kr, kc) grid, its point spread function moved down by shift_rows pixels"""
+    fr = scenes.signed_frequency()[:, None]
+    fc = scenes.signed_frequency()[None, :]
+    grid = np.exp(-2 * np.pi ** 2 * width ** 2 * (fr ** 2 + fc ** 2)) * np.exp(-2j * np.pi * fr * shift_rows)
+    otf = scenes.to_bin_order(grid)
+    bitexact.check_otf(otf)
+    return otf
+
+
+# legal windows other than the sine-squared default
+BOXCAR_WINDOW = np.array([1] * 4 + [65535] * 8 + [1] * 4, dtype=np.int64)
+
+
+def wideblur_case():
+    """legal lenses whose gain lies above 1 where the window's own spectrum is, on flat and busy stripes"""
+    parts = [
+        # window, OTF width, PSF offset, g, zones, stripe
+        (bitexact.SINE_SQUARED_WINDOW, 3.0, 0, 2234, 12, ("flat", 4095, 64)),
+        (None, None, None, None, None, ("flat", 3072, 64)),
+        (BOXCAR_WINDOW, 1.0, 0, 131, 1, ("flat", 4095, 64)),
+        (None, None, None, None, None, ("flat", 3602, 64)),
+        (bitexact.SINE_SQUARED_WINDOW, 3.5, 0, 10561, 1, ("scene", 3, 96)),
+        (None, 1.0, 4, 131, 1, ("scene", 4, 96)),
+        (BOXCAR_WINDOW, 1.0, 0, 131, 1, ("scene", 5, 96)),
+    ]
+    height = 16
+    blur = {0: scenes.gaussian_otf(1.0, 0, 0, 0)}
+    beats = []
+    for window, width, offset, gamma_code, zones, (kind, value, stripe_width) in parts:
+        if width is not None:
+            otf = gaussian_grid(width, offset)
+            zone_table = [tx % zones for tx in range(stream.TILE_COLUMNS)]
+            beats += configuration({zone: otf for zone in range(zones)}, zone_table, [gamma_code] * 16, window)
+        if kind == "flat":
+            image = np.full((height + 16, stripe_width + 16), value)
+        else:
+            image = scenes.stripe(stripe_width, height, [0] * stream.TILE_COLUMNS, blur, seed=value)
+        beats += stripe_beats(image, stripe_width, height)
+    return Case("wideblur", [Segment(beats)])
+
+
 def highgain_case(otfs, noise):
     width, height = 64, 16
     zone_table = padded([11] * 9)
@@ -322,7 +364,7 @@ def build_cases(filter_output_bits):
     noise = scenes.noise_table(otfs)
     cases = [workload_case(otfs, noise), config_case(otfs, noise), width8_case(otfs, noise),
              malformed_case(otfs, noise), saturation_case(), flatfield_case(), highgain_case(otfs, noise),
-             reset_case(otfs, noise)]
+             reset_case(otfs, noise), wideblur_case()]
     for case in cases:
         evaluate(case, filter_output_bits)
     return {case.name: case for case in cases}, noise
@@ -365,13 +407,13 @@ def main():
 
     if arguments.filter_output_bits != bitexact.FILTER_OUTPUT_BITS:
         print(f"note: filter output of {arguments.filter_output_bits} bits departs from the specification")
-    for name in ("workload", "highgain"):
+    for name in ("workload", "highgain", "wideblur"):
         figures = accuracy(cases[name])
         for key, value in figures.items():
             print(f"{name} {key} {value:.4f}" if isinstance(value, float) else f"{name} {key} {value}")
         if figures["pixels_within_1lsb_pct"] < 99.9:
             print(f"MISS {name}: accuracy {figures['pixels_within_1lsb_pct']:.3f}% is below 99.9%")
-            if name == "workload":
+            if name in ("workload", "wideblur"):
                 failures += 1
 
     flat = flatfield_report(cases["flatfield"])

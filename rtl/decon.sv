@@ -203,9 +203,9 @@ module decon #(
   logic        forward_read_ready;
   logic        forward_read_bank;
   logic        forward_read_real;
-  logic [16:0] forward_read_re;
-  logic [16:0] forward_read_im;
-  logic [2:0]  forward_read_exponent;
+  logic [18:0] forward_read_re;
+  logic [18:0] forward_read_im;
+  logic [5:0]  forward_read_exponent;
   logic [1:0][FORWARD_DESCRIPTOR-1:0] forward_descriptor;
 
   logic        filter_clock;
@@ -214,24 +214,25 @@ module decon #(
   logic [15:0] filter_in_im;
   logic        filter_in_real;
   logic [2:0]  filter_in_exponent;
+  logic [2:0]  filter_in_filter_exponent;
   logic        filter_out_valid;
-  logic [16:0] filter_out_re;
-  logic [16:0] filter_out_im;
+  logic [18:0] filter_out_re;
+  logic [18:0] filter_out_im;
   logic        filter_out_real;
   logic [2:0]  filter_out_exponent;
   logic [FORWARD_DESCRIPTOR-1:0] filter_descriptor;
 
   logic        column_in_advance;
-  logic [16:0] column_in_re;
-  logic [16:0] column_in_im;
+  logic [18:0] column_in_re;
+  logic [18:0] column_in_im;
   logic        column_in_real;
   logic [2:0]  column_in_exponent;
-  logic [2:0]  column_in_shift;
 
   logic        inverse_write_valid;
   logic        inverse_write_real;
   logic [15:0] inverse_write_re;
   logic [15:0] inverse_write_im;
+  logic [2:0]  inverse_write_exponent;
   logic [INVERSE_DESCRIPTOR-1:0] inverse_write_descriptor;
   logic        inverse_write_bank;
   logic [1:0]  inverse_bank_free;
@@ -241,8 +242,9 @@ module decon #(
   logic        inverse_read_ready;
   logic        inverse_read_bank;
   logic        inverse_read_real;
-  logic [16:0] inverse_read_re;
-  logic [16:0] inverse_read_im;
+  logic [18:0] inverse_read_re;
+  logic [18:0] inverse_read_im;
+  logic [5:0]  inverse_read_exponent;
   logic [1:0][INVERSE_DESCRIPTOR-1:0] inverse_descriptor;
 
   logic        ola_clock;
@@ -304,6 +306,7 @@ module decon #(
     .write_real(forward_write_real),
     .write_re(forward_write_re),
     .write_im(forward_write_im),
+    .write_exponent(3'd0),
     .write_descriptor(forward_write_descriptor),
     .write_bank(),
     .bank_free(forward_bank_free),
@@ -316,6 +319,7 @@ module decon #(
     .read_re(forward_read_re),
     .read_im(forward_read_im),
     .read_exponent(forward_read_exponent),
+    .window_spectrum(window_spectrum),
     .descriptor(forward_descriptor)
   );
 
@@ -352,6 +356,7 @@ module decon #(
     .in_im(filter_in_im),
     .in_real(filter_in_real),
     .in_exponent(filter_in_exponent),
+    .in_filter_exponent(filter_in_filter_exponent),
     .tile_zone(filter_descriptor[26:23]),
     .tile_bypass(filter_descriptor[27]),
     .tile_gamma(gamma),
@@ -393,7 +398,7 @@ module decon #(
   localparam int COLUMN_PAD = ENGINES == 2 ? PAD_2 : PAD;
 
   decon_delay #(
-    .WIDTH(38),
+    .WIDTH(42),
     .LENGTH(COLUMN_PAD)
   ) u_column_pad (
     .clk(clk_core),
@@ -403,15 +408,10 @@ module decon #(
     .q({column_in_exponent, column_in_real, column_in_im, column_in_re})
   );
 
-  // inverse column shift of frame j
+  // inverse column frames
   logic [7:0] column_in_count;
-  logic [3:0] column_frame;
-  logic       column_full_step;
 
   assign column_in_advance = filter_advance;
-  assign column_frame = column_in_count[7:4];
-  assign column_full_step = column_frame == 4'd0 || column_frame == 4'd8 || column_frame == 4'd15;
-  assign column_in_shift = column_full_step ? 3'd6 - column_in_exponent : 3'd5 - column_in_exponent;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_sync_n)
@@ -437,6 +437,7 @@ module decon #(
     .write_real(inverse_write_real),
     .write_re(inverse_write_re),
     .write_im(inverse_write_im),
+    .write_exponent(inverse_write_exponent),
     .write_descriptor(inverse_write_descriptor),
     .write_bank(inverse_write_bank),
     .bank_free(inverse_bank_free),
@@ -448,7 +449,8 @@ module decon #(
     .read_real(inverse_read_real),
     .read_re(inverse_read_re),
     .read_im(inverse_read_im),
-    .read_exponent(),
+    .read_exponent(inverse_read_exponent),
+    .window_spectrum('0),
     .descriptor(inverse_descriptor)
   );
 
@@ -540,7 +542,7 @@ module decon #(
     logic [4:0] forward_row_tag;
     logic [15:0] forward_row_re;
     logic [15:0] forward_row_im;
-    logic [4:0] forward_column_tag;
+    logic [7:0] forward_column_tag;
     logic [1:0] inverse_column_tag;
     logic [1:0] inverse_row_tag;
     logic [15:0] inverse_row_im;
@@ -584,9 +586,12 @@ module decon #(
       .in_re({window_out_sample[15], window_out_sample}),
       .in_im('0),
       .in_shift(3'd5),
+      .in_scale(1'b0),
+      .in_wrap(1'b0),
       .in_tag({4'd0, window_out_real}),
       .out_re(forward_row_re),
       .out_im(forward_row_im),
+      .out_exponent(),
       .out_tag(forward_row_tag)
     );
 
@@ -627,22 +632,26 @@ module decon #(
 
     decon_fft16 #(
       .INVERSE(1'b0),
-      .TAG_WIDTH(5)
+      .TAG_WIDTH(8)
     ) u_fft_fwd_col (
       .clk(clock_forward_column),
       .rst_n(rst_core_sync_n),
-      .in_re(forward_read_re),
-      .in_im(forward_read_im),
-      .in_shift(3'd2 + forward_read_exponent),
+      .in_re(forward_read_re[16:0]),
+      .in_im(forward_read_im[16:0]),
+      .in_shift(3'd2 + forward_read_exponent[2:0]),
+      .in_scale(1'b0),
+      .in_wrap(1'b0),
       .in_tag({1'b1, forward_read_exponent, forward_read_real}),
       .out_re(filter_in_re),
       .out_im(filter_in_im),
+      .out_exponent(),
       .out_tag(forward_column_tag)
     );
 
     assign filter_advance = b_advance;
     assign filter_in_real = forward_column_tag[0];
     assign filter_in_exponent = forward_column_tag[3:1];
+    assign filter_in_filter_exponent = forward_column_tag[6:4];
 
     decon_clock_gate u_cg_fft_inv_col (
       .clk(clk_core),
@@ -653,16 +662,20 @@ module decon #(
 
     decon_fft16 #(
       .INVERSE(1'b1),
-      .TAG_WIDTH(2)
+      .TAG_WIDTH(2),
+      .BLOCK_SCALE(1'b1)
     ) u_fft_inv_col (
       .clk(clock_inverse_column),
       .rst_n(rst_core_sync_n),
       .in_re(column_in_re),
       .in_im(column_in_im),
-      .in_shift(column_in_shift),
+      .in_shift(column_in_exponent),
+      .in_scale(1'b1),
+      .in_wrap(1'b0),
       .in_tag({1'b1, column_in_real}),
       .out_re(inverse_write_re),
       .out_im(inverse_write_im),
+      .out_exponent(inverse_write_exponent),
       .out_tag(inverse_column_tag)
     );
 
@@ -706,10 +719,13 @@ module decon #(
       .rst_n(rst_core_sync_n),
       .in_re(inverse_read_re),
       .in_im(inverse_read_im),
-      .in_shift(3'd4),
+      .in_shift(inverse_read_exponent[2:0]),
+      .in_scale(1'b0),
+      .in_wrap(1'b1),
       .in_tag({1'b0, inverse_read_real}),
       .out_re(ola_in_re),
       .out_im(inverse_row_im),
+      .out_exponent(),
       .out_tag(inverse_row_tag)
     );
 
@@ -748,20 +764,20 @@ module decon #(
     logic [3:0]  frame_row;
     logic        frame_parity;
 
-    logic [4:0]  forward_in_tag;
+    logic [7:0]  forward_in_tag;
     logic [16:0] forward_in_re;
     logic [16:0] forward_in_im;
     logic [2:0]  forward_in_shift;
     logic [15:0] forward_out_re;
     logic [15:0] forward_out_im;
-    logic [4:0]  forward_out_tag;
+    logic [7:0]  forward_out_tag;
     logic [15:0] aligned_re;
     logic [15:0] aligned_im;
-    logic [4:0]  aligned_tag;
+    logic [7:0]  aligned_tag;
 
     logic        inverse_in_column;
-    logic [16:0] inverse_in_re;
-    logic [16:0] inverse_in_im;
+    logic [18:0] inverse_in_re;
+    logic [18:0] inverse_in_im;
     logic [2:0]  inverse_in_shift;
     logic [1:0]  inverse_in_tag;
     logic [15:0] inverse_out_re;
@@ -909,11 +925,11 @@ module decon #(
         forward_in_re = frame_real ? {buffer_head[15], buffer_head} : '0;
         forward_in_im = '0;
         forward_in_shift = 3'd5;
-        forward_in_tag = {4'd0, frame_real};
+        forward_in_tag = {7'd0, frame_real};
       end else begin
-        forward_in_re = forward_read_re;
-        forward_in_im = forward_read_im;
-        forward_in_shift = 3'd2 + forward_read_exponent;
+        forward_in_re = forward_read_re[16:0];
+        forward_in_im = forward_read_im[16:0];
+        forward_in_shift = 3'd2 + forward_read_exponent[2:0];
         forward_in_tag = {1'b1, forward_read_exponent, forward_read_real};
       end
     end
@@ -927,21 +943,24 @@ module decon #(
 
     decon_fft16 #(
       .INVERSE(1'b0),
-      .TAG_WIDTH(5)
+      .TAG_WIDTH(8)
     ) u_fft_fwd (
       .clk(clock_forward),
       .rst_n(rst_core_sync_n),
       .in_re(forward_in_re),
       .in_im(forward_in_im),
       .in_shift(forward_in_shift),
+      .in_scale(1'b0),
+      .in_wrap(1'b0),
       .in_tag(forward_in_tag),
       .out_re(forward_out_re),
       .out_im(forward_out_im),
+      .out_exponent(),
       .out_tag(forward_out_tag)
     );
 
     decon_delay #(
-      .WIDTH(37),
+      .WIDTH(40),
       .LENGTH(ALIGN_2)
     ) u_forward_align (
       .clk(clk_core),
@@ -952,16 +971,17 @@ module decon #(
     );
 
     // row frames to the forward transpose, column frames to the filter
-    assign forward_write_valid = tick && !aligned_tag[4];
+    assign forward_write_valid = tick && !aligned_tag[7];
     assign forward_write_real = aligned_tag[0];
     assign forward_write_re = aligned_re;
     assign forward_write_im = aligned_im;
 
-    assign filter_advance = tick && aligned_tag[4];
+    assign filter_advance = tick && aligned_tag[7];
     assign filter_in_re = aligned_re;
     assign filter_in_im = aligned_im;
     assign filter_in_real = aligned_tag[0];
     assign filter_in_exponent = aligned_tag[3:1];
+    assign filter_in_filter_exponent = aligned_tag[6:4];
 
     // inverse engine, column frames from the filter and row frames from stage C
     assign inverse_in_column = filter_advance;
@@ -970,12 +990,12 @@ module decon #(
       if (inverse_in_column) begin
         inverse_in_re = column_in_re;
         inverse_in_im = column_in_im;
-        inverse_in_shift = column_in_shift;
+        inverse_in_shift = column_in_exponent;
         inverse_in_tag = {1'b1, column_in_real};
       end else begin
         inverse_in_re = inverse_read_re;
         inverse_in_im = inverse_read_im;
-        inverse_in_shift = 3'd4;
+        inverse_in_shift = inverse_read_exponent[2:0];
         inverse_in_tag = {1'b0, inverse_read_real};
       end
     end
@@ -989,16 +1009,20 @@ module decon #(
 
     decon_fft16 #(
       .INVERSE(1'b1),
-      .TAG_WIDTH(2)
+      .TAG_WIDTH(2),
+      .BLOCK_SCALE(1'b1)
     ) u_fft_inv (
       .clk(clock_inverse),
       .rst_n(rst_core_sync_n),
       .in_re(inverse_in_re),
       .in_im(inverse_in_im),
       .in_shift(inverse_in_shift),
+      .in_scale(inverse_in_column),
+      .in_wrap(!inverse_in_column),
       .in_tag(inverse_in_tag),
       .out_re(inverse_out_re),
       .out_im(inverse_out_im),
+      .out_exponent(inverse_write_exponent),
       .out_tag(inverse_out_tag)
     );
 
@@ -1013,7 +1037,7 @@ module decon #(
 
     // schedule checks
     assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
-        !(tick && aligned_tag[0]) || aligned_tag[4] == (5'(phase - 5'(INVERSE_PHASE_2)) >= 5'd16))
+        !(tick && aligned_tag[0]) || aligned_tag[7] == (5'(phase - 5'(INVERSE_PHASE_2)) >= 5'd16))
       else $error("forward engine output off its slot: ENGINE_LATENCY differs from the engine");
     assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
         !(filter_advance && column_in_real && column_in_count[3:0] == 4'd0) || phase[3:0] == 4'd0)

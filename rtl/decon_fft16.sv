@@ -1,17 +1,22 @@
 module decon_fft16 #(
   parameter int INVERSE = 0,
   parameter int TAG_WIDTH = 2,
-  parameter int LATENCY = 28
+  parameter int LATENCY = 28,
+  parameter bit BLOCK_SCALE = 1'b0,
+  localparam int IN_WIDTH = INVERSE != 0 ? 19 : 17
 ) (
-  input  logic                 clk,
-  input  logic                 rst_n,
-  input  logic signed [16:0]   in_re,
-  input  logic signed [16:0]   in_im,
-  input  logic [2:0]           in_shift,
-  input  logic [TAG_WIDTH-1:0] in_tag,
-  output logic signed [15:0]   out_re,
-  output logic signed [15:0]   out_im,
-  output logic [TAG_WIDTH-1:0] out_tag
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic signed [IN_WIDTH-1:0] in_re,
+  input  logic signed [IN_WIDTH-1:0] in_im,
+  input  logic [2:0]                 in_shift,
+  input  logic                       in_scale,
+  input  logic                       in_wrap,
+  input  logic [TAG_WIDTH-1:0]       in_tag,
+  output logic signed [15:0]         out_re,
+  output logic signed [15:0]         out_im,
+  output logic [2:0]                 out_exponent,
+  output logic [TAG_WIDTH-1:0]       out_tag
 );
 
   // advances from the input pin to the last butterfly's output register
@@ -19,19 +24,25 @@ module decon_fft16 #(
 
   logic [3:0] count;
 
-  logic signed [16:0] sample_re;
-  logic signed [16:0] sample_im;
+  logic signed [IN_WIDTH-1:0] sample_re;
+  logic signed [IN_WIDTH-1:0] sample_im;
 
   logic signed [23:0] result_re;
   logic signed [23:0] result_im;
 
-  logic [2:0]           shift_delay [RESULT_DEPTH];
+  logic [2:0]           shift_delay [RESULT_DEPTH-1];
+  logic [2:0]           applied_shift;
+  logic                 wrap_delay [RESULT_DEPTH+1];
   logic [TAG_WIDTH-1:0] tag_delay [LATENCY];
 
   logic signed [24:0] scaled_re;
   logic signed [24:0] scaled_im;
+  logic               sticky_re;
+  logic               sticky_im;
   logic [16:0]        rounded_re;
   logic [16:0]        rounded_im;
+  logic               tie_re;
+  logic               tie_im;
 
   // Position within the block of the sample held at a given depth. Blocks start
   // at count 0 after reset, and every edge is one advance.
@@ -49,6 +60,17 @@ module decon_fft16 #(
     return rounded[16:1];
   endfunction
 
+  // any bit set below the rounding bit of a shift by amount
+  function automatic logic sticky(input logic signed [23:0] value, input logic [2:0] amount);
+    logic below;
+    below = 1'b0;
+    for (int index = 0; index < 6; index++) begin
+      if (amount > 3'(index + 1))
+        below = below | value[index];
+    end
+    return below;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       count <= '0;
@@ -63,11 +85,12 @@ module decon_fft16 #(
     sample_im <= in_im;
   end
 
-  // The two guard bits stay zero up to the first rounded twiddle product, so the stages
-  // before it carry the input's own scale and that product rounds by 12 bits, not 14.
-  // Link widths hold the worst case of every input, as the reference model's interval
-  // check shows. A butterfly adds SPAN + 1 advances of depth, the general multiplier 2,
-  // the 11585 multiplier 3 and the rotation 1.
+  // In the forward engine the two guard bits stay zero up to the first rounded twiddle
+  // product, so the stages before it carry the input's own scale and that product rounds
+  // by 12 bits, not 14. The inverse input has no guard bits. Link widths hold the worst
+  // case of every input, as the reference model's interval check shows. A butterfly adds
+  // SPAN + 1 advances of depth, the general multiplier 2, the 11585 multiplier 3 and the
+  // rotation 1.
   if (INVERSE == 0) begin : g_forward
     logic signed [17:0] span8_re;
     logic signed [17:0] span8_im;
@@ -170,12 +193,12 @@ module decon_fft16 #(
       .out_im(result_im)
     );
   end else begin : g_inverse
-    logic signed [17:0] span1_re;
-    logic signed [17:0] span1_im;
-    logic signed [17:0] twiddle2_re;
-    logic signed [17:0] twiddle2_im;
-    logic signed [18:0] span2_re;
-    logic signed [18:0] span2_im;
+    logic signed [19:0] span1_re;
+    logic signed [19:0] span1_im;
+    logic signed [19:0] twiddle2_re;
+    logic signed [19:0] twiddle2_im;
+    logic signed [20:0] span2_re;
+    logic signed [20:0] span2_im;
     logic signed [21:0] twiddle4_re;
     logic signed [21:0] twiddle4_im;
     logic signed [22:0] span4_re;
@@ -185,7 +208,7 @@ module decon_fft16 #(
 
     decon_fft16_butterfly #(
       .SPAN(1),
-      .IN_WIDTH(17)
+      .IN_WIDTH(19)
     ) u_span1 (
       .clk(clk),
       .position(position(count, 1)),
@@ -197,7 +220,7 @@ module decon_fft16 #(
 
     decon_fft16_rotate #(
       .INVERSE(1),
-      .WIDTH(18)
+      .WIDTH(20)
     ) u_twiddle2 (
       .clk(clk),
       .position(position(count, 3)),
@@ -209,7 +232,7 @@ module decon_fft16 #(
 
     decon_fft16_butterfly #(
       .SPAN(2),
-      .IN_WIDTH(18)
+      .IN_WIDTH(20)
     ) u_span2 (
       .clk(clk),
       .position(position(count, 4)),
@@ -221,9 +244,9 @@ module decon_fft16 #(
 
     decon_fft16_scale #(
       .INVERSE(1),
-      .IN_WIDTH(19),
+      .IN_WIDTH(21),
       .OUT_WIDTH(22),
-      .ROUND(12)
+      .ROUND(14)
     ) u_twiddle4 (
       .clk(clk),
       .position(position(count, 7)),
@@ -272,11 +295,18 @@ module decon_fft16 #(
     );
   end
 
-  // shift and tag delays
+
+  // shift, wrap and tag delays
   always_ff @(posedge clk) begin
     shift_delay[0] <= in_shift;
-    for (int stage = 1; stage < RESULT_DEPTH; stage++)
+    for (int stage = 1; stage < RESULT_DEPTH - 1; stage++)
       shift_delay[stage] <= shift_delay[stage - 1];
+  end
+
+  always_ff @(posedge clk) begin
+    wrap_delay[0] <= in_wrap;
+    for (int stage = 1; stage <= RESULT_DEPTH; stage++)
+      wrap_delay[stage] <= wrap_delay[stage - 1];
   end
 
   always_ff @(posedge clk) begin
@@ -290,20 +320,123 @@ module decon_fft16 #(
     end
   end
 
+  if (BLOCK_SCALE) begin : g_block_scale
+    localparam int MAGNITUDE_WIDTH = IN_WIDTH + 1;
+    localparam int SUM_WIDTH = IN_WIDTH + 5;
+
+    logic                       scale_delay [RESULT_DEPTH-1];
+    logic [IN_WIDTH-1:0]        inverted_re;
+    logic [IN_WIDTH-1:0]        inverted_im;
+    logic [MAGNITUDE_WIDTH-1:0] magnitude;
+    logic                       negative_im;
+    logic [SUM_WIDTH-1:0]       base;
+    logic [SUM_WIDTH-1:0]       sum;
+    logic [7:0]                 below;
+    logic [2:0]                 filter_exponent;
+    logic [2:0]                 lowest;
+    logic [2:0]                 highest;
+    logic [2:0]                 choice;
+    logic [2:0]                 chosen_shift;
+    logic [2:0]                 chosen_exponent;
+    logic [2:0]                 block_shift;
+    logic [2:0]                 block_exponent;
+    logic [2:0]                 exponent_delay [3];
+
+    always_ff @(posedge clk) begin
+      scale_delay[0] <= in_scale;
+      for (int stage = 1; stage < RESULT_DEPTH - 1; stage++)
+        scale_delay[stage] <= scale_delay[stage - 1];
+    end
+
+    // Block L1. A negative part is inverted, and the two +1 that complete the
+    // magnitudes enter as the carries of the two adds.
+    assign inverted_re = IN_WIDTH'(sample_re) ^ {IN_WIDTH{sample_re[IN_WIDTH-1]}};
+    assign inverted_im = IN_WIDTH'(sample_im) ^ {IN_WIDTH{sample_im[IN_WIDTH-1]}};
+    assign base = position(count, 2) == 4'd0 ? '0 : sum;
+
+    always_ff @(posedge clk) begin
+      magnitude <= MAGNITUDE_WIDTH'(inverted_re) + MAGNITUDE_WIDTH'(inverted_im)
+                   + MAGNITUDE_WIDTH'(sample_re[IN_WIDTH-1]);
+      negative_im <= sample_im[IN_WIDTH-1];
+      sum <= base + SUM_WIDTH'(magnitude) + SUM_WIDTH'(negative_im);
+    end
+
+    // A block's sum is complete in the advance that adds the next block's first
+    // magnitude, and the block's last shift is then at depth 3.
+    always_ff @(posedge clk) begin
+      if (position(count, 2) == 4'd0) begin
+        for (int limit = 0; limit < 8; limit++)
+          below[limit] <= (sum >> (15 + limit)) == '0;
+        filter_exponent <= shift_delay[2];
+      end
+    end
+
+    // output shift within the filter exponent's limits
+    assign lowest = filter_exponent < 3'd5 ? 3'd5 - filter_exponent : 3'd0;
+    assign highest = filter_exponent > 3'd2 ? 3'(4'd9 - 4'(filter_exponent)) : 3'd7;
+
+    always_comb begin
+      choice = highest;
+      for (int candidate = 7; candidate >= 0; candidate--) begin
+        if (3'(candidate) >= lowest && 3'(candidate) <= highest && below[candidate])
+          choice = 3'(candidate);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      chosen_shift <= choice;
+      chosen_exponent <= chosen_shift + filter_exponent - 3'd5;
+    end
+
+    // The chosen values are taken over as the block's first sample reaches the last
+    // shift stage, so the next block's choice can be made while this block leaves.
+    always_ff @(posedge clk) begin
+      if (position(count, RESULT_DEPTH - 2) == 4'd0) begin
+        block_shift <= chosen_shift;
+        block_exponent <= chosen_exponent;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      applied_shift <= scale_delay[RESULT_DEPTH-2] ? block_shift : shift_delay[RESULT_DEPTH-2];
+      exponent_delay[0] <= scale_delay[RESULT_DEPTH-2] ? block_exponent : 3'd0;
+      exponent_delay[1] <= exponent_delay[0];
+      exponent_delay[2] <= exponent_delay[1];
+    end
+
+    assign out_exponent = exponent_delay[2];
+  end else begin : g_fixed_scale
+    always_ff @(posedge clk) begin
+      applied_shift <= shift_delay[RESULT_DEPTH-2];
+    end
+
+    assign out_exponent = 3'd0;
+  end
+
   // Output rounding in two steps. The doubled value is shifted by os, which keeps the
   // rounding bit, and adding one there then halving gives rnd(a, os) for every os from
-  // 0 to 7.
+  // 0 to 7. A tie has the rounding bit set and no sticky bit.
   always_ff @(posedge clk) begin
-    scaled_re <= signed'({result_re, 1'b0}) >>> shift_delay[RESULT_DEPTH-1];
-    scaled_im <= signed'({result_im, 1'b0}) >>> shift_delay[RESULT_DEPTH-1];
+    scaled_re <= signed'({result_re, 1'b0}) >>> applied_shift;
+    scaled_im <= signed'({result_im, 1'b0}) >>> applied_shift;
+    sticky_re <= sticky(result_re, applied_shift);
+    sticky_im <= sticky(result_im, applied_shift);
   end
 
   assign rounded_re = scaled_re[16:0] + 17'd1;
   assign rounded_im = scaled_im[16:0] + 17'd1;
+  assign tie_re = scaled_re[0] && !sticky_re;
+  assign tie_im = scaled_im[0] && !sticky_im;
 
+  // wrapped output, rounded half to even
   always_ff @(posedge clk) begin
-    out_re <= saturate(scaled_re, rounded_re);
-    out_im <= saturate(scaled_im, rounded_im);
+    if (wrap_delay[RESULT_DEPTH]) begin
+      out_re <= {rounded_re[16:2], rounded_re[1] && !tie_re};
+      out_im <= {rounded_im[16:2], rounded_im[1] && !tie_im};
+    end else begin
+      out_re <= saturate(scaled_re, rounded_re);
+      out_im <= saturate(scaled_im, rounded_im);
+    end
   end
 
   assign out_tag = tag_delay[LATENCY-1];

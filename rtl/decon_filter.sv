@@ -8,6 +8,7 @@ module decon_filter #(
   input  logic [15:0]  in_im,
   input  logic         in_real,
   input  logic [2:0]   in_exponent,
+  input  logic [2:0]   in_filter_exponent,
   input  logic [3:0]   tile_zone,
   input  logic         tile_bypass,
   input  logic [15:0]  tile_gamma,
@@ -19,8 +20,8 @@ module decon_filter #(
   input  logic [15:0]  otf_write_re,
   input  logic [15:0]  otf_write_im,
   output logic         out_valid,
-  output logic [16:0]  out_re,
-  output logic [16:0]  out_im,
+  output logic [18:0]  out_re,
+  output logic [18:0]  out_im,
   output logic         out_real,
   output logic [2:0]   out_exponent
 );
@@ -90,7 +91,8 @@ module decon_filter #(
 
   // tags and carried operands, indexed by stage
   logic               real_tag [1:LATENCY];
-  logic [2:0]         exponent_tag [1:LATENCY];
+  logic [2:0]         exponent_tag [1:8];
+  logic [2:0]         filter_exponent_tag [1:LATENCY];
   logic               bypass_tag [1:8];
   logic [7:0]         bin_tag [1:5];
   logic signed [15:0] sample_re [1:8];
@@ -177,15 +179,20 @@ module decon_filter #(
     if (!rst_n) begin
       for (int stage = 1; stage <= LATENCY; stage++) begin
         real_tag[stage] <= 1'b0;
-        exponent_tag[stage] <= '0;
+        filter_exponent_tag[stage] <= '0;
       end
+      for (int stage = 1; stage <= 8; stage++)
+        exponent_tag[stage] <= '0;
     end else if (in_valid) begin
       real_tag[1] <= in_real;
       exponent_tag[1] <= in_exponent;
+      filter_exponent_tag[1] <= in_filter_exponent;
       for (int stage = 2; stage <= LATENCY; stage++) begin
         real_tag[stage] <= real_tag[stage - 1];
-        exponent_tag[stage] <= exponent_tag[stage - 1];
+        filter_exponent_tag[stage] <= filter_exponent_tag[stage - 1];
       end
+      for (int stage = 2; stage <= 8; stage++)
+        exponent_tag[stage] <= exponent_tag[stage - 1];
     end
   end
 
@@ -330,7 +337,7 @@ module decon_filter #(
     end
   end
 
-  // stage 6: Newton step as U - f V, product shift p - 13, window spectrum bins
+  // stage 6: Newton step as U - f V, rounding position p - 14, window spectrum bins
   logic [5:0]  seed_index;
   logic [8:0]  fraction;
   logic [47:0] reciprocal_sum;
@@ -357,12 +364,12 @@ module decon_filter #(
     .carry(reciprocal_carry_next)
   );
 
-  // in bypass the gain becomes 2^9 and p - 13 becomes 8, so that Yh = A
+  // in bypass the gain becomes 2^9 and p - 14 becomes 7, so that Yq = 2 A
   always_ff @(posedge clk) begin
     if (in_valid) begin
       reciprocal_sum <= reciprocal_sum_next;
       reciprocal_carry <= reciprocal_carry_next;
-      product_shift[6] <= bypass_tag[5] ? 5'd8 : 5'd21 - normal_shift;
+      product_shift[6] <= bypass_tag[5] ? 5'd7 : 5'd20 - normal_shift;
       window_row <= window_spectrum[32 * bit_reverse(bin_tag[5][3:0]) +: 32];
       window_column <= window_spectrum[32 * bit_reverse(bin_tag[5][7:4]) +: 32];
     end
@@ -485,23 +492,26 @@ module decon_filter #(
 
   // stage 9: Gm = rnd(conj(H) r1, 14), A = (X << e) + OW, and the rounding addend R
   //
-  // R = (1 + 2^(e + 1) - 2 OW) << (p - 13) makes (A Gm + R) >> (p - 12) equal to
-  // Yh - OW + 2^e, so that one sum serves both roundings.
+  // R = (1 + 2^f - 4 OW) << (p - 14) for f > 0, and (1 - 4 OW) << (p - 14) for f = 0, makes
+  // (A Gm + R) >> (p - 13) equal to Yq - 2 OW + 2^(f - 1), or Yq - 2 OW, so that one sum
+  // serves both roundings.
   logic [32:0]        gain_re_total;
   logic [32:0]        gain_im_total;
   logic signed [17:0] gain_re;
   logic signed [17:0] gain_im;
   logic signed [22:0] a_re;
   logic signed [22:0] a_im;
-  logic signed [23:0] round_re_base;
-  logic signed [23:0] round_im_base;
+  logic signed [24:0] round_constant;
+  logic signed [24:0] round_re_base;
+  logic signed [24:0] round_im_base;
   logic signed [44:0] round_re;
   logic signed [44:0] round_im;
 
   assign gain_re_total = gain_re_sum + gain_re_carry;
   assign gain_im_total = gain_im_sum + gain_im_carry;
-  assign round_re_base = 24'sd1 + (24'sd2 <<< exponent_tag[8]) - (24'(offset_re) <<< 1);
-  assign round_im_base = 24'sd1 + (24'sd2 <<< exponent_tag[8]) - (24'(offset_im) <<< 1);
+  assign round_constant = (25'sd1 <<< filter_exponent_tag[8]) | 25'sd1;
+  assign round_re_base = round_constant - (25'(offset_re) <<< 2);
+  assign round_im_base = round_constant - (25'(offset_im) <<< 2);
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
@@ -563,47 +573,49 @@ module decon_filter #(
 
   // stage 11: A Gm + R, which lies within 45 signed bits, and the rounding shift and tie mask
   //
-  // rnd(Yh - OW, e + 1) is (A Gm + R) >> (p - 11 + e). A tie leaves the e + 1 bits below that
-  // shift zero, and round half to even then only clears bit 0 of an odd result, which needs no
-  // carry.
+  // rnd(Yq - 2 OW, f) is (A Gm + R) >> (p - 13 + f). A tie leaves the f bits below that shift
+  // zero, and round half to even then only clears bit 0 of an odd result, which needs no carry.
+  // With f = 0 the mask is empty and nothing is rounded, so the tie is disabled.
   logic signed [44:0] rounded_re;
   logic signed [44:0] rounded_im;
   logic [4:0]         result_shift;
   logic [44:0]        tie_mask;
+  logic               tie_enable;
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
       rounded_re <= product_re_sum + product_re_carry;
       rounded_im <= product_im_sum + product_im_carry;
-      result_shift <= scale_shift[10] + 5'(exponent_tag[10]) + 5'd1;
-      tie_mask <= ((45'd2 << exponent_tag[10]) - 45'd1) << scale_shift[10];
+      result_shift <= scale_shift[10] + 5'(filter_exponent_tag[10]);
+      tie_mask <= ((45'd1 << filter_exponent_tag[10]) - 45'd1) << scale_shift[10];
+      tie_enable <= filter_exponent_tag[10] != 3'd0;
     end
   end
 
-  // stage 12: Y = sat17(rnde(Yh - OW, e + 1)), zero for flush samples
+  // stage 12: Y = sat19(rnde(Yq - 2 OW, f)), zero for flush samples
   logic signed [44:0] result_re_wide;
   logic signed [44:0] result_im_wide;
   logic               tie_re;
   logic               tie_im;
-  logic signed [16:0] result_re_next;
-  logic signed [16:0] result_im_next;
-  logic signed [16:0] result_re;
-  logic signed [16:0] result_im;
+  logic signed [18:0] result_re_next;
+  logic signed [18:0] result_im_next;
+  logic signed [18:0] result_re;
+  logic signed [18:0] result_im;
 
-  function automatic logic signed [16:0] saturate(input logic signed [44:0] value);
-    if (value > 45'sd65535)
-      return 17'sh0ffff;
-    if (value < -45'sd65536)
-      return 17'sh10000;
-    return value[16:0];
+  function automatic logic signed [18:0] saturate(input logic signed [44:0] value);
+    if (value > 45'sd262143)
+      return 19'sh3ffff;
+    if (value < -45'sd262144)
+      return 19'sh40000;
+    return value[18:0];
   endfunction
 
   assign result_re_wide = rounded_re >>> result_shift;
   assign result_im_wide = rounded_im >>> result_shift;
-  assign tie_re = (rounded_re & tie_mask) == '0;
-  assign tie_im = (rounded_im & tie_mask) == '0;
-  assign result_re_next = real_tag[11] ? saturate({result_re_wide[44:1], result_re_wide[0] && !tie_re}) : 17'sd0;
-  assign result_im_next = real_tag[11] ? saturate({result_im_wide[44:1], result_im_wide[0] && !tie_im}) : 17'sd0;
+  assign tie_re = tie_enable && (rounded_re & tie_mask) == '0;
+  assign tie_im = tie_enable && (rounded_im & tie_mask) == '0;
+  assign result_re_next = real_tag[11] ? saturate({result_re_wide[44:1], result_re_wide[0] && !tie_re}) : 19'sd0;
+  assign result_im_next = real_tag[11] ? saturate({result_im_wide[44:1], result_im_wide[0] && !tie_im}) : 19'sd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -619,6 +631,6 @@ module decon_filter #(
   assign out_re = result_re;
   assign out_im = result_im;
   assign out_real = real_tag[LATENCY];
-  assign out_exponent = exponent_tag[LATENCY];
+  assign out_exponent = filter_exponent_tag[LATENCY];
 
 endmodule

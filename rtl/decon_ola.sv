@@ -16,23 +16,15 @@ module decon_ola (
   // copy written at stage 5.
   localparam int STAGES = 6;
 
-  function automatic logic [15:0] add_saturate(input logic [15:0] sum, input logic [15:0] share);
-    logic [16:0] total;
-    total = {sum[15], sum} + {share[15], share};
-    if (total[16] != total[15])
-      return total[16] ? 16'h8000 : 16'h7fff;
-    return total[15:0];
-  endfunction
-
-  // (sum + 2048 * 8 + 4) >> 3, clamped to 0 .. 4095
+  // (sum + 2048 * 4 + 2) >> 2, clamped to 0 .. 4095
   function automatic logic [11:0] output_pixel(input logic [15:0] sum);
     logic [16:0] biased;
-    biased = {sum[15], sum} + 17'd16388;
+    biased = {sum[15], sum} + 17'd8194;
     if (biased[16])
       return 12'd0;
-    if (biased[15])
+    if (biased[15:14] != 2'd0)
       return 12'hfff;
-    return biased[14:3];
+    return biased[13:2];
   endfunction
 
   logic [7:0]  sample_index;
@@ -253,12 +245,13 @@ module decon_ola (
     end
   end
 
-  // four lane sums
+  // Four lane sums. They wrap like the shares: a share can lie far outside the
+  // pixel range, and only the finished sum of four is back inside it.
   assign selected_word = line_data[segment_bank[3]];
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++)
-      sum_next[16 * lane +: 16] = add_saturate(selected_word[16 * lane +: 16], share[3 - lane]);
+      sum_next[16 * lane +: 16] = selected_word[16 * lane +: 16] + share[3 - lane];
   end
 
   always_ff @(posedge clk) begin

@@ -10,6 +10,7 @@ module decon_transpose #(
   input  logic                             write_real,
   input  logic [15:0]                      write_re,
   input  logic [15:0]                      write_im,
+  input  logic [2:0]                       write_exponent,
   input  logic [DESCRIPTOR_WIDTH-1:0]      write_descriptor,
   output logic                             write_bank,
   output logic [1:0]                       bank_free,
@@ -20,9 +21,11 @@ module decon_transpose #(
   output logic                             read_ready,
   output logic                             read_bank,
   output logic                             read_real,
-  output logic [16:0]                      read_re,
-  output logic [16:0]                      read_im,
-  output logic [2:0]                       read_exponent,
+  output logic [18:0]                      read_re,
+  output logic [18:0]                      read_im,
+  output logic [5:0]                       read_exponent,
+
+  input  logic [511:0]                     window_spectrum,
 
   output logic [1:0][DESCRIPTOR_WIDTH-1:0] descriptor
 );
@@ -50,14 +53,16 @@ module decon_transpose #(
 
   logic        issued;
   logic        issued_bank;
-  logic [2:0]  issued_exponent;
-  logic        issued_double;
+  logic [5:0]  issued_exponent;
+  logic [2:0]  issued_align;
   logic        stage_bank;
-  logic [2:0]  stage_exponent;
-  logic        stage_double;
+  logic [5:0]  stage_exponent;
+  logic [2:0]  stage_align;
   logic [31:0] stage_data;
 
-  logic [1:0][15:0][2:0] exponent;
+  // forward: {f, e} of each frame; inverse: c + 1 of each frame and of the tile
+  logic [1:0][15:0][5:0] exponent;
+  logic [1:0][2:0]       tile_exponent;
 
   // write side
   assign write_enable = write_valid && write_real;
@@ -163,6 +168,14 @@ module decon_transpose #(
     .read_data(bank_read_data[1])
   );
 
+  logic [2:0] read_tile_exponent;
+  logic [5:0] read_frame_word;
+  logic [2:0] read_frame_exponent;
+
+  assign read_tile_exponent = read_bank ? tile_exponent[1] : tile_exponent[0];
+  assign read_frame_word = read_bank ? exponent[1][read_position[3:0]] : exponent[0][read_position[3:0]];
+  assign read_frame_exponent = read_frame_word[2:0];
+
   // read pipeline
   // The reader never pauses between a read and the next advance, so the data
   // register beside each bank takes the macro output before anything else
@@ -172,12 +185,18 @@ module decon_transpose #(
       issued <= 1'b0;
       issued_bank <= 1'b0;
       issued_exponent <= '0;
-      issued_double <= 1'b0;
+      issued_align <= '0;
     end else if (read_advance) begin
       issued <= read_issue;
       issued_bank <= read_bank;
-      issued_exponent <= read_bank ? exponent[1][read_position[7:4]] : exponent[0][read_position[7:4]];
-      issued_double <= read_position[3:0] == 4'd0 || read_position[3:0] == 4'd8 || read_position[3:0] == 4'd15;
+      if (FORWARD) begin
+        issued_exponent <= read_bank ? exponent[1][read_position[7:4]] : exponent[0][read_position[7:4]];
+        issued_align <= '0;
+      end else begin
+        // row shift 5 - C, and c_j - C + 4 (0 to 4) for the alignment
+        issued_exponent <= {3'd0, 3'd6 - read_tile_exponent};
+        issued_align <= read_frame_exponent + 3'd4 - read_tile_exponent;
+      end
     end
   end
 
@@ -195,26 +214,36 @@ module decon_transpose #(
       read_real <= 1'b0;
       stage_bank <= 1'b0;
       stage_exponent <= '0;
-      stage_double <= 1'b0;
+      stage_align <= '0;
     end else if (read_advance) begin
       read_real <= issued;
       stage_bank <= issued_bank;
       stage_exponent <= issued_exponent;
-      stage_double <= issued_double;
+      stage_align <= issued_align;
     end
   end
 
   assign stage_data = read_real ? bank_data[stage_bank] : '0;
-  assign read_exponent = FORWARD ? stage_exponent : 3'd0;
+  assign read_exponent = stage_exponent;
 
-  // frames of kc 0, 1 and 15 are doubled into the inverse row engine
+  // inverse frames aligned to the tile's step 2^(C - 3), the finest by rnde(z, 1)
+  function automatic logic [18:0] aligned(input logic [15:0] value, input logic [2:0] align);
+    case (align)
+      3'd0: return 19'(signed'(value[15:1])) + 19'(value[0] && value[1]);
+      3'd1: return 19'(signed'(value));
+      3'd2: return {{2{value[15]}}, value, 1'b0};
+      3'd3: return {value[15], value, 2'b0};
+      default: return {value, 3'b0};
+    endcase
+  endfunction
+
   always_comb begin
-    if (!FORWARD && stage_double) begin
-      read_re = {stage_data[15:0], 1'b0};
-      read_im = {stage_data[31:16], 1'b0};
+    if (FORWARD) begin
+      read_re = 19'(signed'(stage_data[15:0]));
+      read_im = 19'(signed'(stage_data[31:16]));
     end else begin
-      read_re = {stage_data[15], stage_data[15:0]};
-      read_im = {stage_data[31], stage_data[31:16]};
+      read_re = aligned(stage_data[15:0], stage_align);
+      read_im = aligned(stage_data[31:16], stage_align);
     end
   end
 
@@ -231,10 +260,18 @@ module decon_transpose #(
     logic [15:0][20:0] sum;
     logic [20:0] sum_next;
     logic        total_valid;
-    logic [20:15] total;
+    logic [20:0] total;
     logic [3:0]  total_position;
     logic        total_bank;
     logic [2:0]  exponent_next;
+    logic [31:0] frame_spectrum;
+    logic [20:0] offset_bound;
+    logic [24:0] bound;
+    logic        bound_valid;
+    logic [3:0]  bound_position;
+    logic        bound_bank;
+    logic [2:0]  bound_exponent;
+    logic [2:0]  filter_exponent_next;
 
     assign absolute_re = write_re[15] ? 16'(-write_re) : write_re;
     assign absolute_im = write_im[15] ? 16'(-write_im) : write_im;
@@ -275,11 +312,16 @@ module decon_transpose #(
         total_bank <= 1'b0;
       end else begin
         total_valid <= magnitude_valid && magnitude_last;
-        total <= sum_next[20:15];
+        total <= sum_next;
         total_position <= magnitude_position;
         total_bank <= magnitude_bank;
       end
     end
+
+    // filter exponent bound 4 L1 + 5 OB + ((L1 + OB) >> 6), with OB from W[bitrev(j)]
+    assign frame_spectrum = window_spectrum[32 * {total_position[0], total_position[1], total_position[2], total_position[3]} +: 32];
+    assign offset_bound = {17'(frame_spectrum[15] ? 16'(-frame_spectrum[15:0]) : frame_spectrum[15:0])
+                           + 17'(frame_spectrum[31] ? 16'(-frame_spectrum[31:16]) : frame_spectrum[31:16]), 4'd0};
 
     always_comb begin
       if (total[20:15] == '0)
@@ -297,15 +339,70 @@ module decon_transpose #(
     end
 
     always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        bound_valid <= 1'b0;
+        bound <= '0;
+        bound_position <= '0;
+        bound_bank <= 1'b0;
+        bound_exponent <= '0;
+      end else begin
+        bound_valid <= total_valid;
+        bound <= 25'({total, 2'b0}) + 25'({offset_bound, 2'b0}) + 25'(offset_bound) + ((25'(total) + 25'(offset_bound)) >> 6);
+        bound_position <= total_position;
+        bound_bank <= total_bank;
+        bound_exponent <= exponent_next;
+      end
+    end
+
+    always_comb begin
+      filter_exponent_next = 3'd7;
+      for (int f = 6; f >= 0; f--)
+        if (bound[24:17] >> f == '0)
+          filter_exponent_next = 3'(f);
+    end
+
+    always_ff @(posedge clk) begin
       if (!rst_n)
         exponent <= '0;
-      else if (total_valid && total_bank)
-        exponent[1][total_position] <= exponent_next;
-      else if (total_valid && !total_bank)
-        exponent[0][total_position] <= exponent_next;
+      else if (bound_valid && bound_bank)
+        exponent[1][bound_position] <= {filter_exponent_next, bound_exponent};
+      else if (bound_valid)
+        exponent[0][bound_position] <= {filter_exponent_next, bound_exponent};
     end
-  end else begin : g_no_exponent
-    assign exponent = '0;
+
+    assign tile_exponent = '0;
+  end else begin : g_column_exponent
+    logic [15:0][2:0] pending;
+    logic [2:0]       pending_largest;
+
+    // c + 1 of each frame as the inverse column engine writes it, and the tile's
+    // largest. They reach the bank with the tile's last write, because the reads of
+    // the bank's previous tile can still be running when its first write comes.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pending <= '0;
+        pending_largest <= '0;
+      end else if (write_enable) begin
+        pending[write_count[7:4]] <= write_exponent;
+        if (write_count == 8'd0 || write_exponent > pending_largest)
+          pending_largest <= write_exponent;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        exponent <= '0;
+        tile_exponent <= '0;
+      end else if (write_last && write_bank) begin
+        for (int frame = 0; frame < 16; frame++)
+          exponent[1][frame] <= {3'd0, pending[frame]};
+        tile_exponent[1] <= pending_largest;
+      end else if (write_last) begin
+        for (int frame = 0; frame < 16; frame++)
+          exponent[0][frame] <= {3'd0, pending[frame]};
+        tile_exponent[0] <= pending_largest;
+      end
+    end
   end
 
   // a write never meets a read or a tile still to be read

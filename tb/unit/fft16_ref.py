@@ -8,28 +8,33 @@ import sys
 import numpy
 
 POINTS = 16
-INPUT_MIN = -65536
-INPUT_MAX = 65535
 LATENCY = 28
 TAG_WIDTH = 5
 
 # word layout of one cycle in the vector file, low bit first
 FIELDS = [
     ("rst_n", 1),
-    ("in_re", 17),
-    ("in_im", 17),
+    ("in_re", 19),
+    ("in_im", 19),
     ("in_shift", 3),
+    ("in_scale", 1),
+    ("in_wrap", 1),
     ("in_tag", TAG_WIDTH),
     ("check", 2),
     ("out_re", 16),
     ("out_im", 16),
+    ("out_exponent", 3),
     ("out_tag", TAG_WIDTH),
 ]
 WORD_BITS = 96
 CHECK_TAG = 1
 CHECK_ALL = 2
 
-# signed width of every link in full units (input times 4), as built in the RTL
+FIXED = "fixed"
+WRAP = "wrap"
+SCALE = "scale"
+
+# signed width of every link in full units, as built in the RTL
 LINK_WIDTHS = {
     0: [("input", 19), ("span 8", 20), ("twiddle 8", 21), ("span 4", 22), ("twiddle 4", 22),
         ("span 2", 23), ("twiddle 2", 23), ("span 1", 24)],
@@ -38,18 +43,56 @@ LINK_WIDTHS = {
 }
 
 
+def input_bits(inverse):
+    return 19 if inverse else 17
+
+
+def input_limits(inverse):
+    bits = input_bits(inverse)
+    return -(1 << (bits - 1)), (1 << (bits - 1)) - 1
+
+
+def input_gain(inverse):
+    # the forward engine takes two guard bits inside, the inverse engine none
+    return 1 if inverse else 4
+
+
 def rnd(value, shift):
     if shift == 0:
         return value
     return (value + (1 << (shift - 1))) >> shift
 
 
+def rnde(value, shift):
+    result = rnd(value, shift)
+    if shift > 0 and value & ((1 << shift) - 1) == 1 << (shift - 1):
+        result &= ~1
+    return result
+
+
 def sat16(value):
     return max(-32768, min(32767, value))
 
 
+def wrap16(value):
+    return ((value + 32768) & 65535) - 32768
+
+
 def bitrev(index):
     return int(format(index, "04b")[::-1], 2)
+
+
+def shift_limits(filter_exponent):
+    return max(0, 5 - filter_exponent), min(7, 9 - filter_exponent)
+
+
+def block_shift(block, filter_exponent):
+    l1 = sum(abs(re) + abs(im) for re, im in block)
+    lowest, highest = shift_limits(filter_exponent)
+    for shift in range(lowest, highest + 1):
+        if l1 < 1 << (15 + shift):
+            return shift, l1
+    return highest, l1
 
 
 def twiddle_table(error=None):
@@ -86,7 +129,8 @@ def stage_spans(inverse):
 
 
 def engine(block, inverse, table):
-    a = [(4 * re, 4 * im) for re, im in block]
+    gain = input_gain(inverse)
+    a = [(gain * re, gain * im) for re, im in block]
     for span in stage_spans(inverse):
         for group in range(0, POINTS, 2 * span):
             for j in range(span):
@@ -103,13 +147,80 @@ def engine(block, inverse, table):
     return a
 
 
-def transform(block, inverse, shift, table):
-    return [(sat16(rnd(re, shift)), sat16(rnd(im, shift))) for re, im in engine(block, inverse, table)]
+class Coverage:
+    def __init__(self, inverse, block_scale):
+        self.counts = {}
+        self.required = [f"{FIXED}: saturated", f"{WRAP}: tie rounded down", f"{WRAP}: tie rounded up",
+                         f"{WRAP}: beyond 16 bits"]
+        modes = (FIXED, WRAP, SCALE) if block_scale else (FIXED, WRAP)
+        for first in modes:
+            for second in modes:
+                if first != second:
+                    self.required.append(f"{first} block then {second} block")
+        if block_scale:
+            for f in range(8):
+                lowest, highest = shift_limits(f)
+                for shift in range(lowest, highest + 1):
+                    self.required.append(f"{SCALE} f {f}: os {shift}")
+                    for offset in (-1, 0, 1):
+                        self.required.append(f"{SCALE} f {f}: L1Y 2^{15 + shift} {offset:+d}")
+                self.required.append(f"{SCALE} f {f}: saturated at the upper limit")
+        else:
+            self.required.append("in_scale asserted and ignored")
+
+    def hit(self, name):
+        self.counts[name] = self.counts.get(name, 0) + 1
+
+    def report(self):
+        missing = [name for name in self.required if not self.counts.get(name)]
+        for name in self.required:
+            print(f"  {name:40s} {self.counts.get(name, 0):6d}")
+        for name in sorted(set(self.counts) - set(self.required)):
+            print(f"  {name:40s} {self.counts[name]:6d}  (not required)")
+        return missing
+
+
+def transform(block, inverse, mode, control, table, coverage=None):
+    """outputs and the exponent of one block; control is os, or f in scale mode"""
+    a = engine(block, inverse, table)
+    exponent = 0
+    if mode == WRAP:
+        shift = control
+        outputs = [(wrap16(rnde(re, shift)), wrap16(rnde(im, shift))) for re, im in a]
+    else:
+        shift = control
+        if mode == SCALE:
+            shift, l1 = block_shift(block, control)
+            exponent = shift + control - 5
+        outputs = [(sat16(rnd(re, shift)), sat16(rnd(im, shift))) for re, im in a]
+    if coverage is not None:
+        for value in (part for pair in a for part in pair):
+            exact = rnd(value, shift)
+            if mode == WRAP:
+                if shift > 0 and value & ((1 << shift) - 1) == 1 << (shift - 1):
+                    coverage.hit(f"{WRAP}: tie rounded {'down' if exact & 1 else 'up'}")
+                if wrap16(rnde(value, shift)) != rnde(value, shift):
+                    coverage.hit(f"{WRAP}: beyond 16 bits")
+            elif sat16(exact) != exact:
+                if mode == FIXED:
+                    coverage.hit(f"{FIXED}: saturated")
+                elif shift == shift_limits(control)[1]:
+                    coverage.hit(f"{SCALE} f {control}: saturated at the upper limit")
+                else:
+                    coverage.hit(f"{SCALE} f {control}: saturated below the upper limit")
+        if mode == SCALE:
+            coverage.hit(f"{SCALE} f {control}: os {shift}")
+            for limit in range(8):
+                offset = l1 - (1 << (15 + limit))
+                if -1 <= offset <= 1:
+                    coverage.hit(f"{SCALE} f {control}: L1Y 2^{15 + limit} {offset:+d}")
+    return outputs, exponent
 
 
 def transform_exact(block, inverse):
     # the same stages with exact twiddles and no rounding
-    a = [complex(4 * re, 4 * im) for re, im in block]
+    gain = input_gain(inverse)
+    a = [complex(gain * re, gain * im) for re, im in block]
     for span in stage_spans(inverse):
         for group in range(0, POINTS, 2 * span):
             for j in range(span):
@@ -132,7 +243,7 @@ def numpy_reference(block, inverse):
         spectrum = numpy.zeros(POINTS, dtype=complex)
         for i in range(POINTS):
             spectrum[bitrev(i)] = x[i]
-        return 4 * numpy.fft.ifft(spectrum) * POINTS
+        return numpy.fft.ifft(spectrum) * POINTS
     spectrum = numpy.fft.fft(x)
     return 4 * numpy.array([spectrum[bitrev(n)] for n in range(POINTS)])
 
@@ -167,7 +278,9 @@ def interval_add(a, b, sign):
 
 def link_bounds(inverse, table):
     # worst case of every link over every input, by interval arithmetic per part
-    full = (4 * INPUT_MIN, 4 * INPUT_MAX)
+    low, high = input_limits(inverse)
+    gain = input_gain(inverse)
+    full = (gain * low, gain * high)
     a = [(full, full)] * POINTS
     links = {"input": list(a)}
     for span in stage_spans(inverse):
@@ -213,38 +326,39 @@ def check_widths(inverse, table):
     return failures
 
 
-def random_block(kind, rng, shift):
+def random_block(kind, rng, shift, inverse):
+    low, high = input_limits(inverse)
     if kind == "boundary":
-        # an impulse at position 0 gives 4 v in every output, placed about the saturation limits
-        base = round(32768 * 2**shift / 4)
+        # an impulse at position 0 gives gain x v in every output, placed about the saturation limits
+        base = round(32768 * 2**shift / input_gain(inverse))
         value = rng.choice((base, -base)) + rng.randint(-2, 2)
-        value = max(INPUT_MIN, min(INPUT_MAX, value))
+        value = max(low, min(high, value))
         return [(value, rng.choice((value, -value - 1))) if n == 0 else (0, 0) for n in range(POINTS)]
     if kind == "full":
-        return [(rng.randint(INPUT_MIN, INPUT_MAX), rng.randint(INPUT_MIN, INPUT_MAX)) for _ in range(POINTS)]
+        return [(rng.randint(low, high), rng.randint(low, high)) for _ in range(POINTS)]
     if kind == "small":
         return [(rng.randint(-16, 15), rng.randint(-16, 15)) for _ in range(POINTS)]
     if kind == "minimum":
-        return [(INPUT_MIN, INPUT_MIN)] * POINTS
+        return [(low, low)] * POINTS
     if kind == "maximum":
-        return [(INPUT_MAX, INPUT_MAX)] * POINTS
+        return [(high, high)] * POINTS
     if kind == "extremes":
-        return [(rng.choice((INPUT_MIN, INPUT_MAX)), rng.choice((INPUT_MIN, INPUT_MAX))) for _ in range(POINTS)]
+        return [(rng.choice((low, high)), rng.choice((low, high))) for _ in range(POINTS)]
     if kind == "alternating":
-        return [((INPUT_MIN, INPUT_MAX) if n % 2 else (INPUT_MAX, INPUT_MIN)) for n in range(POINTS)]
+        return [((low, high) if n % 2 else (high, low)) for n in range(POINTS)]
     if kind == "real":
-        return [(rng.randint(INPUT_MIN, INPUT_MAX), 0) for _ in range(POINTS)]
+        return [(rng.randint(low, high), 0) for _ in range(POINTS)]
     if kind == "impulse":
         position = rng.randrange(POINTS)
-        value = (rng.choice((INPUT_MIN, INPUT_MAX)), rng.choice((INPUT_MIN, INPUT_MAX)))
+        value = (rng.choice((low, high)), rng.choice((low, high)))
         return [value if n == position else (0, 0) for n in range(POINTS)]
     if kind == "tone":
         bin_index = rng.randrange(POINTS)
-        amplitude = rng.randint(1, INPUT_MAX)
+        amplitude = rng.randint(1, high)
         return [(round(amplitude * math.cos(2 * math.pi * bin_index * n / POINTS)),
                  round(amplitude * math.sin(2 * math.pi * bin_index * n / POINTS))) for n in range(POINTS)]
     if kind == "power":
-        scale = 1 << rng.randrange(17)
+        scale = 1 << rng.randrange(input_bits(inverse))
         return [(rng.randint(-scale, scale - 1), rng.randint(-scale, scale - 1)) for _ in range(POINTS)]
     return [(0, 0)] * POINTS
 
@@ -253,59 +367,143 @@ KINDS = ["full", "small", "minimum", "maximum", "extremes", "alternating", "real
          "boundary"]
 
 
-def make_cycles(inverse, blocks, seed, table):
-    rng = random.Random(seed)
-    plan = []
+def tie_block(rng, shift, inverse):
+    # an impulse at position 0 gives the same value in every output, here halfway between two results
+    gain = input_gain(inverse)
+    low, high = input_limits(inverse)
+    parts = []
+    for _ in range(2):
+        quotient = rng.randint(-(1 << (18 - shift)), (1 << (18 - shift)) - 2)
+        parts.append(((quotient << shift) + (1 << (shift - 1))) // gain)
+    assert all(low <= part <= high for part in parts)
+    return [tuple(parts) if n == 0 else (0, 0) for n in range(POINTS)]
+
+
+def l1_block(rng, l1, inverse):
+    # 32 parts of random size and sign that add up to exactly l1
+    low, high = input_limits(inverse)
+    cuts = sorted(rng.randint(0, l1) for _ in range(31))
+    sizes = [b - a for a, b in zip([0] + cuts, cuts + [l1])]
+    excess = sum(max(0, size - high) for size in sizes)
+    sizes = [min(size, high) for size in sizes]
+    while excess:
+        index = rng.randrange(32)
+        room = min(high - sizes[index], excess)
+        sizes[index] += room
+        excess -= room
+    parts = [size if rng.random() < 0.5 else -size for size in sizes]
+    return [(parts[2 * n], parts[2 * n + 1]) for n in range(POINTS)]
+
+
+def saturating_block(rng, filter_exponent):
+    # every sample the same, so output 0 carries 16 times the sample and the rest is zero
+    highest = shift_limits(filter_exponent)[1]
+    value = (1 << 18) - 1
+    if highest < 7 and rng.random() < 0.5:
+        value = -(1 << 18)
+    return [(value, rng.choice((1, -1)))] * POINTS
+
+
+def make_plan(inverse, block_scale, blocks, rng):
+    modes = (FIXED, WRAP, SCALE) if block_scale else (FIXED, WRAP)
+    general = []
     for index in range(blocks):
         kind = KINDS[index % len(KINDS)]
-        shift = (index // len(KINDS)) % 8 if index < 8 * len(KINDS) else rng.randrange(8)
-        plan.append((kind, shift))
+        control = (index // len(KINDS)) % 8 if index < 8 * len(KINDS) else rng.randrange(8)
+        general.append((kind, rng.choice(modes), control, None))
+
+    special = []
+    for shift in range(1 if inverse else 3, 8):
+        for _ in range(4):
+            special.append(("tie", WRAP, shift, tie_block(rng, shift, inverse)))
+    if block_scale:
+        for f in range(8):
+            lowest, highest = shift_limits(f)
+            for shift in range(lowest, highest + 1):
+                for offset in (-1, 0, 1):
+                    special.append(("l1", SCALE, f, l1_block(rng, (1 << (15 + shift)) + offset, inverse)))
+            special.append(("saturating", SCALE, f, saturating_block(rng, f)))
+            # a constant block 16 below a threshold, whose output 0 rounds up to 2^15
+            shift = max(lowest, 5)
+            if shift < highest:
+                value = ((1 << (15 + shift)) - 16) // 16
+                special.append(("rounding", SCALE, f, [(value, 0)] * POINTS))
+    rng.shuffle(special)
+
+    # special blocks alternate with general ones, so modes change from block to block
+    plan = []
+    while general or special:
+        if general:
+            plan.append(general.pop(0))
+        if special:
+            plan.append(special.pop(0))
+    return plan
+
+
+def make_cycles(inverse, block_scale, blocks, seed, table, coverage):
+    rng = random.Random(seed)
+    plan = make_plan(inverse, block_scale, blocks, rng)
 
     # a reset cuts a block after some of its samples, and the next block starts at count 0
+    # and never a special block, so that their coverage is kept
     cut = {}
-    if blocks > 8:
-        for index in rng.sample(range(2, blocks - 2), 3):
+    general = [index for index in range(2, len(plan) - 2) if plan[index][3] is None]
+    if len(general) >= 3:
+        for index in rng.sample(general, 3):
             cut[index] = rng.randrange(POINTS)
 
     cycles = []
     segment_inputs = []
     segment_outputs = []
+    previous_mode = [None]
 
     def reset(length):
         for _ in range(length):
-            cycles.append({"rst_n": 0, "in_re": 0, "in_im": 0, "in_shift": 0, "in_tag": 0,
-                           "check": CHECK_TAG, "out_re": 0, "out_im": 0, "out_tag": 0})
+            cycles.append({"rst_n": 0, "in_re": 0, "in_im": 0, "in_shift": 0, "in_scale": 0, "in_wrap": 0,
+                           "in_tag": 0, "check": CHECK_TAG, "out_re": 0, "out_im": 0, "out_exponent": 0,
+                           "out_tag": 0})
         segment_inputs.clear()
         segment_outputs.clear()
+        previous_mode[0] = None
 
-    def emit(re, im, shift, tag):
-        segment_inputs.append((re, im, shift, tag))
+    def emit(re, im, mode, control, scale, tag):
+        segment_inputs.append((re, im, mode, control, tag))
         if len(segment_inputs) % POINTS == 0:
             block = segment_inputs[-POINTS:]
-            result = transform([(s[0], s[1]) for s in block], inverse, block[0][2], table)
+            result, exponent = transform([(s[0], s[1]) for s in block], inverse, mode, control, table, coverage)
+            if previous_mode[0] is not None and previous_mode[0] != mode:
+                coverage.hit(f"{previous_mode[0]} block then {mode} block")
+            if scale and not block_scale:
+                coverage.hit("in_scale asserted and ignored")
+            previous_mode[0] = mode
             for n in range(POINTS):
-                segment_outputs.append((result[n], block[n][3]))
-        cycle = {"rst_n": 1, "in_re": re, "in_im": im, "in_shift": shift, "in_tag": tag}
+                segment_outputs.append((result[n], exponent, block[n][4]))
+        cycle = {"rst_n": 1, "in_re": re, "in_im": im, "in_shift": control, "in_scale": scale,
+                 "in_wrap": int(mode == WRAP), "in_tag": tag}
         index = len(segment_inputs) - LATENCY
         if index < 0:
-            cycle.update(check=CHECK_TAG, out_re=0, out_im=0, out_tag=0)
+            cycle.update(check=CHECK_TAG, out_re=0, out_im=0, out_exponent=0, out_tag=0)
         else:
-            (out_re, out_im), out_tag = segment_outputs[index]
-            cycle.update(check=CHECK_ALL, out_re=out_re, out_im=out_im, out_tag=out_tag)
+            (out_re, out_im), out_exponent, out_tag = segment_outputs[index]
+            cycle.update(check=CHECK_ALL, out_re=out_re, out_im=out_im, out_exponent=out_exponent,
+                         out_tag=out_tag)
         cycles.append(cycle)
 
     reset(3)
-    for index, (kind, shift) in enumerate(plan):
-        block = random_block(kind, rng, shift)
+    for index, (kind, mode, control, block) in enumerate(plan):
+        if block is None:
+            block = random_block(kind, rng, control if mode != SCALE else 0, inverse)
+        # without block scaling in_scale must have no effect
+        scale = int(mode == SCALE) if block_scale else rng.randrange(2)
         length = cut.get(index, POINTS)
         for re, im in block[:length]:
-            emit(re, im, shift, rng.randrange(1 << TAG_WIDTH))
+            emit(re, im, mode, control, scale, rng.randrange(1 << TAG_WIDTH))
         if index in cut:
             reset(rng.randint(1, 3))
 
     # flush samples carry tag 0 and move the last block out
     for _ in range(LATENCY):
-        emit(0, 0, 0, 0)
+        emit(0, 0, FIXED, 0, 0, 0)
     return cycles
 
 
@@ -325,15 +523,16 @@ def sanity(inverse, table, rng):
     # times the input's size, plus half a unit per part of every rounded product feeding
     # one output (8 + 4 of them).
     quantization = math.sqrt(0.5) / 2**14
+    gain = input_gain(inverse)
     worst_exact = 0.0
     worst_ratio = 0.0
     for _ in range(10):
         for kind in KINDS:
-            block = random_block(kind, rng, rng.randrange(8))
+            block = random_block(kind, rng, rng.randrange(8), inverse)
             reference = numpy_reference(block, inverse)
             exact = transform_exact(block, inverse)
             fixed = engine(block, inverse, table)
-            size = sum(4 * abs(complex(re, im)) for re, im in block)
+            size = sum(gain * abs(complex(re, im)) for re, im in block)
             limit = 2 * quantization * size + 12 * math.sqrt(0.5)
             worst_exact = max(worst_exact, max(abs(exact[n] - reference[n]) for n in range(POINTS)))
             error = max(abs(complex(*fixed[n]) - reference[n]) for n in range(POINTS))
@@ -344,6 +543,7 @@ def sanity(inverse, table, rng):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--inverse", type=int, choices=(0, 1), required=True)
+    parser.add_argument("--block-scale", type=int, choices=(0, 1), default=0)
     parser.add_argument("--blocks", type=int, default=400)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--vectors", required=True)
@@ -363,7 +563,13 @@ def main():
     if worst_exact > 1e-6 or worst_ratio > 1.0:
         status = 1
 
-    cycles = make_cycles(options.inverse, options.blocks, options.seed, table)
+    coverage = Coverage(options.inverse, options.block_scale)
+    cycles = make_cycles(options.inverse, options.block_scale, options.blocks, options.seed, table, coverage)
+    print(f"coverage of checked blocks, inverse {options.inverse}, block scale {options.block_scale}")
+    missing = coverage.report()
+    if missing:
+        print(f"coverage missing: {', '.join(missing)}")
+        status = 1
     with open(options.vectors, "w") as handle:
         handle.write(f"{len(cycles):0{WORD_BITS // 4}x}\n")
         for cycle in cycles:

@@ -3,7 +3,9 @@
 module fft16_tb;
 
   parameter int INVERSE = 0;
+  parameter bit BLOCK_SCALE = 1'b0;
 
+  localparam int IN_WIDTH = INVERSE != 0 ? 19 : 17;
   localparam int PERIOD = 943;
   localparam int TAG_WIDTH = 5;
   localparam int WORD_BITS = 96;
@@ -11,15 +13,18 @@ module fft16_tb;
   localparam int CHECK_TAG = 1;
   localparam int CHECK_ALL = 2;
 
-  logic                  clk = 1'b0;
-  logic                  rst_n;
-  logic signed [16:0]    in_re;
-  logic signed [16:0]    in_im;
-  logic [2:0]            in_shift;
-  logic [TAG_WIDTH-1:0]  in_tag;
-  logic signed [15:0]    out_re;
-  logic signed [15:0]    out_im;
-  logic [TAG_WIDTH-1:0]  out_tag;
+  logic                       clk = 1'b0;
+  logic                       rst_n;
+  logic signed [IN_WIDTH-1:0] in_re;
+  logic signed [IN_WIDTH-1:0] in_im;
+  logic [2:0]                 in_shift;
+  logic                       in_scale;
+  logic                       in_wrap;
+  logic [TAG_WIDTH-1:0]       in_tag;
+  logic signed [15:0]         out_re;
+  logic signed [15:0]         out_im;
+  logic [2:0]                 out_exponent;
+  logic [TAG_WIDTH-1:0]       out_tag;
 
   logic [WORD_BITS-1:0] vectors [MAXIMUM_CYCLES];
   string                vector_file;
@@ -30,35 +35,43 @@ module fft16_tb;
 
   // fields of one cycle, as packed by the reference model
   logic                 word_rst_n;
-  logic signed [16:0]   word_in_re;
-  logic signed [16:0]   word_in_im;
+  logic signed [18:0]   word_in_re;
+  logic signed [18:0]   word_in_im;
   logic [2:0]           word_in_shift;
+  logic                 word_in_scale;
+  logic                 word_in_wrap;
   logic [TAG_WIDTH-1:0] word_in_tag;
   logic [1:0]           word_check;
   logic signed [15:0]   word_out_re;
   logic signed [15:0]   word_out_im;
+  logic [2:0]           word_out_exponent;
   logic [TAG_WIDTH-1:0] word_out_tag;
 
   decon_fft16 #(
     .INVERSE(INVERSE),
-    .TAG_WIDTH(TAG_WIDTH)
+    .TAG_WIDTH(TAG_WIDTH),
+    .BLOCK_SCALE(BLOCK_SCALE)
   ) dut (
     .clk(clk),
     .rst_n(rst_n),
     .in_re(in_re),
     .in_im(in_im),
     .in_shift(in_shift),
+    .in_scale(in_scale),
+    .in_wrap(in_wrap),
     .in_tag(in_tag),
     .out_re(out_re),
     .out_im(out_im),
+    .out_exponent(out_exponent),
     .out_tag(out_tag)
   );
 
   always #(PERIOD / 2) clk = ~clk;
 
   task automatic unpack(input logic [WORD_BITS-1:0] word);
-    {word_out_tag, word_out_im, word_out_re, word_check, word_in_tag, word_in_shift, word_in_im, word_in_re,
-     word_rst_n} = word[1 + 17 + 17 + 3 + TAG_WIDTH + 2 + 16 + 16 + TAG_WIDTH - 1:0];
+    {word_out_tag, word_out_exponent, word_out_im, word_out_re, word_check, word_in_tag, word_in_wrap, word_in_scale,
+     word_in_shift, word_in_im, word_in_re, word_rst_n} = word[1 + 19 + 19 + 3 + 1 + 1 + TAG_WIDTH + 2 + 16 + 16 + 3
+                                                              + TAG_WIDTH - 1:0];
   endtask
 
   initial begin
@@ -73,14 +86,17 @@ module fft16_tb;
       $display("FAIL: %s holds no vectors", vector_file);
       $finish;
     end
-    $display("INVERSE %0d, LATENCY %0d, %0d cycles from %s", INVERSE, dut.LATENCY, cycles, vector_file);
+    $display("INVERSE %0d, BLOCK_SCALE %0d, LATENCY %0d, %0d cycles from %s", INVERSE, BLOCK_SCALE, dut.LATENCY,
+             cycles, vector_file);
 
     for (int index = 0; index < cycles; index++) begin
       unpack(vectors[index + 1]);
       rst_n = word_rst_n;
-      in_re = word_in_re;
-      in_im = word_in_im;
+      in_re = IN_WIDTH'(word_in_re);
+      in_im = IN_WIDTH'(word_in_im);
       in_shift = word_in_shift;
+      in_scale = word_in_scale;
+      in_wrap = word_in_wrap;
       in_tag = word_in_tag;
 `ifdef BAD_SHIFT
       // blocks are given another shift than the reference used
@@ -103,11 +119,11 @@ module fft16_tb;
       end
       if (word_check == CHECK_ALL) begin
         checked++;
-        if (out_re !== word_out_re || out_im !== word_out_im) begin
+        if (out_re !== word_out_re || out_im !== word_out_im || out_exponent !== word_out_exponent) begin
           errors++;
           if (errors <= 10)
-            $display("ERROR cycle %0d: out (%0d, %0d), expected (%0d, %0d)", index, out_re, out_im, word_out_re,
-                     word_out_im);
+            $display("ERROR cycle %0d: out (%0d, %0d) exponent %0d, expected (%0d, %0d) exponent %0d", index, out_re,
+                     out_im, out_exponent, word_out_re, word_out_im, word_out_exponent);
         end
       end
     end

@@ -31,8 +31,14 @@ statistics = {}
 
 
 def clear_statistics():
-    statistics.update({"bins": 0, "bypass": 0, "floor": 0, "zero H": 0, "saturated": 0,
-                       "ties": 0, "p min": 99, "p max": 0})
+    statistics.clear()
+    statistics.update({"bins": 0, "bypass": 0, "floor": 0, "zero H": 0, "saturated high": 0,
+                       "saturated low": 0, "f <= e": 0, "f > e": 0, "p min": 99, "p max": 0})
+    for f in range(8):
+        statistics[f"f{f}"] = 0
+    for f in range(1, 8):
+        statistics[f"ties f{f} down"] = 0
+        statistics[f"ties f{f} up"] = 0
 
 
 clear_statistics()
@@ -56,8 +62,8 @@ def rnde(value, shift):
     return quotient + (quotient & 1)
 
 
-def sat17(value):
-    return max(-65536, min(65535, value))
+def sat19(value):
+    return max(-262144, min(262143, value))
 
 
 def bitrev(index):
@@ -78,7 +84,7 @@ def complex_multiply(a, b):
     return (a[0] * b[0] - a[1] * b[1], a[0] * b[1] + a[1] * b[0])
 
 
-def filter_bin(x, exponent, w_row, w_column, h, gamma, laplacian, bypass, seeds=SEED):
+def filter_bin(x, exponent, filter_exponent, w_row, w_column, h, gamma, laplacian, bypass, seeds=SEED):
     """One bin: x, w_row, w_column, h are (re, im) pairs of 16-bit integers."""
     product = complex_multiply(w_row, w_column)
     for i in range(2):
@@ -90,10 +96,12 @@ def filter_bin(x, exponent, w_row, w_column, h, gamma, laplacian, bypass, seeds=
         signed_fits(a[i], 23, "A")
 
     statistics["bins"] += 1
+    statistics[f"f{filter_exponent}"] += 1
+    statistics["f <= e" if filter_exponent <= exponent else "f > e"] += 1
     if bypass:
         statistics["bypass"] += 1
-        y_high = a
-        # the RTL reaches Yh = A with Gm = 2^9 and p = 21
+        y_quarter = tuple(2 * part for part in a)
+        # the RTL reaches Yq = 2 A with Gm = 2^9 and p = 21
         gain = (512, 0)
         position = 21
     else:
@@ -125,23 +133,30 @@ def filter_bin(x, exponent, w_row, w_column, h, gamma, laplacian, bypass, seeds=
         for i in range(2):
             signed_fits(gain[i], 18, "Gm")
         product = complex_multiply(a, gain)
-        y_high = tuple(rnd(part, position - 12) for part in product)
+        y_quarter = tuple(rnd(part, position - 13) for part in product)
 
-    difference = tuple(y_high[i] - offset[i] for i in range(2))
-    unsaturated = tuple(rnde(part, exponent + 1) for part in difference)
-    result = tuple(sat17(part) for part in unsaturated)
-    statistics["saturated"] += result != unsaturated
-    statistics["ties"] += sum(part % (2 << exponent) == 1 << exponent for part in difference)
+    difference = tuple(y_quarter[i] - 2 * offset[i] for i in range(2))
+    unsaturated = tuple(rnde(part, filter_exponent) for part in difference)
+    result = tuple(sat19(part) for part in unsaturated)
+    for i in range(2):
+        statistics["saturated high"] += unsaturated[i] > result[i]
+        statistics["saturated low"] += unsaturated[i] < result[i]
+        # "up" ties are the ones where half up and half to even differ
+        if filter_exponent and difference[i] % (1 << filter_exponent) == 1 << (filter_exponent - 1):
+            changed = unsaturated[i] != rnd(difference[i], filter_exponent)
+            statistics[f"ties f{filter_exponent} {'up' if changed else 'down'}"] += 1
 
-    # the RTL's rounding: T = (A Gm + R) >> (p - 12) = Yh - OW + 2^e, then a tie clears bit 0
+    # the RTL's rounding: T = (A Gm + R) >> (p - 13) = Yq - 2 OW + 2^(f - 1), then a tie clears bit 0
     product = complex_multiply(a, gain)
     for i in range(2):
-        rounding = (1 + (2 << exponent) - 2 * offset[i]) << (position - 13)
+        base = ((1 << filter_exponent) | 1) - 4 * offset[i]
+        signed_fits(base, 25, "R / 2^(p - 14)")
+        rounding = base << (position - 14)
         signed_fits(rounding, 45, "R")
         signed_fits(product[i] + rounding, 45, "A Gm + R")
-        scaled = (product[i] + rounding) >> (position - 12)
-        even = scaled >> (exponent + 1)
-        if scaled % (2 << exponent) == 0:
+        scaled = (product[i] + rounding) >> (position - 13)
+        even = scaled >> filter_exponent
+        if filter_exponent and scaled % (1 << filter_exponent) == 0:
             even &= ~1
         if even != unsaturated[i]:
             raise ValueError("the rounding of the RTL differs from the specification")
@@ -181,8 +196,9 @@ class Scenario:
                                | to_unsigned(value[1], 16) << 16
                                | to_unsigned(value[0], 16))
 
-    def sample(self, real, x, exponent, zone, bypass, gamma):
+    def sample(self, real, x, exponent, filter_exponent, zone, bypass, gamma):
         self.operations.append(OP_SAMPLE << 124
+                               | filter_exponent << 64
                                | gamma << 48
                                | int(bypass) << 44
                                | zone << 40
@@ -198,23 +214,24 @@ class Scenario:
     def flush(self, count):
         for _ in range(count):
             x = (self.rng.randrange(-32768, 32768), self.rng.randrange(-32768, 32768))
-            self.sample(False, x, self.rng.randrange(8), self.rng.randrange(16),
+            self.sample(False, x, self.rng.randrange(8), self.rng.randrange(8), self.rng.randrange(16),
                         self.rng.random() < 0.5, self.rng.randrange(65536))
 
-    def tile(self, zone, bypass, gamma, exponents, samples, gaps=0.0):
+    def tile(self, zone, bypass, gamma, exponents, filter_exponents, samples, gaps=0.0):
         for t in range(256):
             kr = bitrev(t % 16)
             kc = bitrev(t // 16)
             exponent = exponents[t // 16]
+            filter_exponent = filter_exponents[t // 16]
             x = samples[t]
             h = self.otf[zone][t] if zone < 12 else (0, 0)
             laplacian = LAPLACIAN[kr] + LAPLACIAN[kc]
-            y = filter_bin(x, exponent, self.window[kr], self.window[kc], h, gamma,
+            y = filter_bin(x, exponent, filter_exponent, self.window[kr], self.window[kc], h, gamma,
                            laplacian, bypass)
-            self.expected.append(exponent << 56
-                                 | to_unsigned(y[1], 17) << 32
-                                 | to_unsigned(y[0], 17))
-            self.sample(True, x, exponent, zone, bypass, gamma)
+            self.expected.append(filter_exponent << 56
+                                 | to_unsigned(y[1], 19) << 32
+                                 | to_unsigned(y[0], 19))
+            self.sample(True, x, exponent, filter_exponent, zone, bypass, gamma)
             if gaps and self.rng.random() < gaps:
                 self.idle(self.rng.randrange(1, 4))
 
@@ -340,7 +357,7 @@ def reciprocal_sweep(rng):
                 h = otf_for_mantissa(mantissa)
                 for _ in range(400):
                     x = (rng.randrange(-32768, 32768), rng.randrange(-32768, 32768))
-                    arguments = (x, 0, (0, 0), (0, 0), h, 0, 624, False)
+                    arguments = (x, 0, 0, (0, 0), (0, 0), h, 0, 624, False)
                     if filter_bin(*arguments) != filter_bin(*arguments, seeds=wrong):
                         bins.append((h, x))
                         found += 1
@@ -357,6 +374,47 @@ def reciprocal_sweep(rng):
     return bins
 
 
+def rounding_samples(rng):
+    """Bypass samples for frames with f = j % 8, e = 0 below frame 8 and e = 5 from it.
+
+    In bypass Yq - 2 OW is 2 (X << e), so X alone sets the ties of every f from 2 up (e = 0) and
+    the values on both sides of the sat19 limits (e = 5).
+    """
+    samples = []
+    for frame in range(16):
+        f = frame % 8
+        values = []
+        if frame < 8 and f >= 2:
+            limit = (32768 >> (f - 2)) // 4
+            for index in range(8):
+                odd = 4 * rng.randrange(-limit, limit - 1) + (1 if index % 2 else 3)
+                values.append(odd << (f - 2))
+            values += [values[0] + 1, values[1] - 1]
+        else:
+            high = (262143 << f) >> 6
+            low = -(4096 << f)
+            values += [high, high + 1, low, low - 1, rng.randrange(-32768, 32768) | 1]
+        values += [32767, -32768, 0, 1, -1]
+        while len(values) < 16:
+            values.append(rng.randrange(-32768, 32768))
+        values = [max(-32768, min(32767, value)) for value in values]
+        samples += [(value, rng.choice(values)) for value in values]
+    return samples
+
+
+def random_filter_exponents(rng, exponents):
+    """f of each frame, either e + 1 to e + 3 or any value"""
+    if rng.random() < 0.5:
+        return [rng.randrange(8) for _ in exponents]
+    return [max(0, min(7, e + 2 + rng.randrange(-1, 2))) for e in exponents]
+
+
+def check_coverage():
+    missing = [key for key, value in statistics.items() if key not in ("p min", "p max") and value == 0]
+    if missing:
+        raise RuntimeError("the vectors never reach " + ", ".join(missing))
+
+
 def build(seed, tiles):
     rng = random.Random(seed)
     scenario = Scenario(rng)
@@ -369,7 +427,7 @@ def build(seed, tiles):
     clear_statistics()
     for t, (h, x) in enumerate(sweep):
         scenario.write_otf(sweep_zone, t, h)
-    scenario.tile(sweep_zone, False, 0, [0] * 16, [x for h, x in sweep])
+    scenario.tile(sweep_zone, False, 0, [0] * 16, [0] * 16, [x for h, x in sweep])
     scenario.flush(40)
 
     # configuration while the filter is empty
@@ -385,12 +443,18 @@ def build(seed, tiles):
 
     # the worst case of every operand in one tile: bin (8, 8) is t = 17
     extreme_zone = zones[2]
-    scenario.tile(extreme_zone, False, 65535, [5] * 16, random_samples(rng, "full"))
+    scenario.tile(extreme_zone, False, 65535, [5] * 16, list(range(8)) * 2, random_samples(rng, "full"))
     scenario.flush(rng.randrange(0, 20))
 
     # zero and tiny H with gamma 0 meet the floor of D
-    scenario.tile(zones[1], False, 0, [rng.randrange(6) for _ in range(16)],
+    exponents = [rng.randrange(6) for _ in range(16)]
+    scenario.tile(zones[1], False, 0, exponents, random_filter_exponents(rng, exponents),
                   random_samples(rng, "random"))
+    scenario.flush(rng.randrange(0, 20))
+
+    # ties and saturation limits of every filter exponent
+    scenario.tile(rng.randrange(12, 16), True, random_gamma(rng), [0] * 8 + [5] * 8, list(range(8)) * 2,
+                  rounding_samples(rng))
     scenario.flush(rng.randrange(0, 20))
 
     for index in range(tiles):
@@ -426,10 +490,12 @@ def build(seed, tiles):
         gamma = random_gamma(rng)
         exponents = [rng.randrange(6) for _ in range(16)]
         samples = random_samples(rng, rng.choice(["random", "random", "full", "small", "zero"]))
-        scenario.tile(zone, bypass, gamma, exponents, samples, gaps=0.02 if index % 4 == 3 else 0.0)
+        scenario.tile(zone, bypass, gamma, exponents, random_filter_exponents(rng, exponents), samples,
+                      gaps=0.02 if index % 4 == 3 else 0.0)
         scenario.flush(rng.choice([0, 0, 1, 5, 16, 30]))
 
     scenario.flush(40)
+    check_coverage()
     return scenario
 
 

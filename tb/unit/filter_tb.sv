@@ -19,6 +19,7 @@ module filter_tb;
   logic [15:0]  in_im = '0;
   logic         in_real = 1'b0;
   logic [2:0]   in_exponent = '0;
+  logic [2:0]   in_filter_exponent = '0;
   logic [3:0]   tile_zone = 4'd15;
   logic         tile_bypass = 1'b1;
   logic [15:0]  tile_gamma = '0;
@@ -30,8 +31,8 @@ module filter_tb;
   logic [15:0]  otf_write_re = '0;
   logic [15:0]  otf_write_im = '0;
   logic         out_valid;
-  logic [16:0]  out_re;
-  logic [16:0]  out_im;
+  logic [18:0]  out_re;
+  logic [18:0]  out_im;
   logic         out_real;
   logic [2:0]   out_exponent;
 
@@ -43,6 +44,7 @@ module filter_tb;
     .in_im(in_im),
     .in_real(in_real),
     .in_exponent(in_exponent),
+    .in_filter_exponent(in_filter_exponent),
     .tile_zone(tile_zone),
     .tile_bypass(tile_bypass),
     .tile_gamma(tile_gamma),
@@ -89,13 +91,13 @@ module filter_tb;
         if (checked >= expected_count) begin
           errors++;
           $display("ERROR output %0d beyond the %0d expected", checked, expected_count);
-        end else if (out_re !== expected[checked][16:0] || out_im !== expected[checked][48:32]
+        end else if (out_re !== expected[checked][18:0] || out_im !== expected[checked][50:32]
                      || out_exponent !== expected[checked][58:56]) begin
           errors++;
           if (errors <= 10)
-            $display("ERROR bin %0d of tile %0d: got re %0d im %0d e %0d, expected re %0d im %0d e %0d",
+            $display("ERROR bin %0d of tile %0d: got re %0d im %0d f %0d, expected re %0d im %0d f %0d",
                      checked % 256, checked / 256, $signed(out_re), $signed(out_im), out_exponent,
-                     $signed(expected[checked][16:0]), $signed(expected[checked][48:32]),
+                     $signed(expected[checked][18:0]), $signed(expected[checked][50:32]),
                      expected[checked][58:56]);
         end
         checked++;
@@ -142,6 +144,7 @@ module filter_tb;
     in_re = operation[15:0];
     in_im = operation[31:16];
     in_exponent = operation[34:32];
+    in_filter_exponent = operation[66:64];
     in_real = operation[36];
     tile_zone = operation[43:40];
     tile_bypass = operation[44];
@@ -215,6 +218,7 @@ module filter_tb;
       in_re = 16'($urandom);
       in_im = 16'($urandom);
       in_exponent = 3'($urandom);
+      in_filter_exponent = 3'($urandom);
       tile_zone = 4'($urandom);
       tile_bypass = 1'($urandom);
     end

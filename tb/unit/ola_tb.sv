@@ -62,6 +62,59 @@ module ola_tb;
     .fifo_write_last(fifo_write_last)
   );
 
+`ifdef BAD_SATURATE
+  // lane sums that saturate
+  function automatic logic [15:0] saturated_sum(input logic [15:0] stored, input logic [15:0] share);
+    logic [16:0] total;
+    total = {stored[15], stored} + {share[15], share};
+    if (total[16] != total[15])
+      return total[16] ? 16'h8000 : 16'h7fff;
+    return total[15:0];
+  endfunction
+
+  logic [63:0] saturated_sums;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++)
+      saturated_sums[16 * lane +: 16] = saturated_sum(u_ola.selected_word[16 * lane +: 16], u_ola.share[3 - lane]);
+  end
+
+  initial
+    force u_ola.sum_next = saturated_sums;
+`endif
+
+  // output pixel with a wrong bias, shift or clamp limit
+`ifdef BAD_ROUND
+  `define BROKEN_OUTPUT 16388, 3, 32768
+`elsif BAD_TIE
+  `define BROKEN_OUTPUT 8193, 2, 16384
+`elsif BAD_CLAMP
+  `define BROKEN_OUTPUT 8194, 2, 32768
+`endif
+
+`ifdef BROKEN_OUTPUT
+  function automatic logic [11:0] broken_pixel(input logic [15:0] sum, input int bias, input int shift,
+                                               input int limit);
+    int biased;
+    biased = $signed(sum) + bias;
+    if (biased < 0)
+      return 12'd0;
+    if (biased >= limit)
+      return 12'hfff;
+    return 12'(biased >> shift);
+  endfunction
+
+  logic [47:0] broken_pixels;
+
+  always @(posedge gated_clk) begin
+    for (int lane = 0; lane < 4; lane++)
+      broken_pixels[12 * lane +: 12] <= broken_pixel(u_ola.sum[16 * lane +: 16], `BROKEN_OUTPUT);
+  end
+
+  initial
+    force u_ola.block_pixels = broken_pixels;
+`endif
+
   // output FIFO write side, on the free clock
   always @(posedge clk) begin
     if (fifo_write_valid) begin

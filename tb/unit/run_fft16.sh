@@ -10,36 +10,54 @@ sources="rtl/decon_fft16_compress.sv rtl/decon_fft16_butterfly.sv rtl/decon_fft1
          rtl/decon_fft16_multiply.sv rtl/decon_fft16.sv"
 mkdir -p "$build"
 
+# configurations as INVERSE_BLOCKSCALE: forward, inverse row, inverse with block scaling
+configurations="0_0 1_0 1_1"
+
+# compile VARIANT CONFIGURATION [verilator options], with the engine from ENGINE if set
 compile() {
   variant=$1
-  inverse=$2
+  configuration=$2
   shift 2
+  engine=${ENGINE:-rtl/decon_fft16.sv}
   verilator --binary --timing -j 4 --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
-    --top-module fft16_tb -GINVERSE="$inverse" -Mdir "$build/obj_${variant}_$inverse" "$@" $sources tb/unit/fft16_tb.sv \
-    > "$build/build_${variant}_$inverse.log" 2>&1 \
-    || { echo "build of $variant, inverse $inverse failed, see $build/build_${variant}_$inverse.log"; exit 1; }
+    --top-module fft16_tb -GINVERSE="${configuration%_*}" -GBLOCK_SCALE="${configuration#*_}" \
+    -Mdir "$build/obj_${variant}_$configuration" "$@" $(echo $sources | sed "s#rtl/decon_fft16.sv#$engine#") \
+    tb/unit/fft16_tb.sv > "$build/build_${variant}_$configuration.log" 2>&1 \
+    || { echo "build of $variant, configuration $configuration failed, see $build/build_${variant}_$configuration.log"
+         exit 1; }
 }
 
-# vectors from the model; the model's own checks (link widths, numpy) must pass too
+# vectors from the model; the model's own checks (link widths, numpy, coverage) must pass too
 vectors() {
   name=$1
-  inverse=$2
+  configuration=$2
   seed=$3
   shift 3
-  "$python" tb/unit/fft16_ref.py --inverse "$inverse" --seed "$seed" --vectors "$build/$name.hex" "$@" \
-    > "$build/$name.model.log" 2>&1
+  "$python" tb/unit/fft16_ref.py --inverse "${configuration%_*}" --block-scale "${configuration#*_}" --seed "$seed" \
+    --vectors "$build/$name.hex" "$@" > "$build/$name.model.log" 2>&1
 }
 
 simulate() {
   variant=$1
-  inverse=$2
+  configuration=$2
   name=$3
-  log="$build/$name.log"
-  "$build/obj_${variant}_$inverse/Vfft16_tb" +vectors="$build/$name.hex" +verilator+seed+"${4:-1}" \
+  log="$build/$name.$variant.log"
+  "$build/obj_${variant}_$configuration/Vfft16_tb" +vectors="$build/$name.hex" +verilator+seed+"${4:-1}" \
     +verilator+rand+reset+2 > "$log" 2>&1 || true
   verdict=$(grep -E '^(PASS|FAIL)' "$log" | tail -n 1)
-  echo "$name: ${verdict:-no verdict}"
+  echo "$name, $variant: ${verdict:-no verdict}"
   [ "$verdict" = PASS ] && ! grep -q '^ERROR' "$log"
+}
+
+# mutant NAME PATTERN REPLACEMENT: a copy of the engine with one change, in ENGINE
+mutant() {
+  ENGINE=$build/mutant_$1/decon_fft16.sv
+  mkdir -p "$build/mutant_$1"
+  sed "s/$2/$3/" rtl/decon_fft16.sv > "$ENGINE"
+  if cmp -s rtl/decon_fft16.sv "$ENGINE"; then
+    echo "mutant $1: pattern not found in rtl/decon_fft16.sv"
+    exit 1
+  fi
 }
 
 if [ "${1:-}" = "bad" ]; then
@@ -52,27 +70,47 @@ if [ "${1:-}" = "bad" ]; then
       echo "  failed as it should"
     fi
   }
-  for inverse in 0 1; do
-    compile good "$inverse"
-    compile BAD_SHIFT "$inverse" +define+BAD_SHIFT
-    compile BAD_TAG "$inverse" +define+BAD_TAG
+  for configuration in $configurations; do
+    compile good "$configuration"
+    compile BAD_SHIFT "$configuration" +define+BAD_SHIFT
+    compile BAD_TAG "$configuration" +define+BAD_TAG
 
-    echo "inverse $inverse: reference with Tw[3] one LSB off"
-    vectors "twiddle_$inverse" "$inverse" 1 --twiddle-error 3 1 || { echo "  model failed"; status=1; }
-    expect_failure simulate good "$inverse" "twiddle_$inverse"
-    grep -m 2 ERROR "$build/twiddle_$inverse.log" || true
+    echo "configuration $configuration: reference with Tw[3] one LSB off"
+    vectors "twiddle_$configuration" "$configuration" 1 --twiddle-error 3 1 || { echo "  model failed"; status=1; }
+    expect_failure simulate good "$configuration" "twiddle_$configuration"
+    grep -m 2 ERROR "$build/twiddle_$configuration.good.log" || true
 
-    echo "inverse $inverse: reference with Tw[3] 2000 LSB off, seen by the numpy check"
-    expect_failure vectors "numpy_$inverse" "$inverse" 1 --twiddle-error 3 2000
-    grep "numpy" "$build/numpy_$inverse.model.log" || true
+    echo "configuration $configuration: reference with Tw[3] 2000 LSB off, seen by the numpy check"
+    expect_failure vectors "numpy_$configuration" "$configuration" 1 --twiddle-error 3 2000
+    grep "numpy" "$build/numpy_$configuration.model.log" || true
 
-    vectors "good_${inverse}_1" "$inverse" 1 || { echo "  model failed"; status=1; }
-    echo "inverse $inverse: blocks driven with another shift"
-    expect_failure simulate BAD_SHIFT "$inverse" "good_${inverse}_1"
-    grep -m 2 ERROR "$build/good_${inverse}_1.log" || true
-    echo "inverse $inverse: one tag changed"
-    expect_failure simulate BAD_TAG "$inverse" "good_${inverse}_1"
-    grep -m 2 ERROR "$build/good_${inverse}_1.log" || true
+    vectors "good_${configuration}_1" "$configuration" 1 || { echo "  model failed"; status=1; }
+    echo "configuration $configuration: blocks driven with another shift"
+    expect_failure simulate BAD_SHIFT "$configuration" "good_${configuration}_1"
+    grep -m 2 ERROR "$build/good_${configuration}_1.BAD_SHIFT.log" || true
+    echo "configuration $configuration: one tag changed"
+    expect_failure simulate BAD_TAG "$configuration" "good_${configuration}_1"
+    grep -m 2 ERROR "$build/good_${configuration}_1.BAD_TAG.log" || true
+  done
+
+  # faults in the wrap and block scale logic
+  for fault in wrap_half_up threshold_off load_early; do
+    case $fault in
+      wrap_half_up)
+        mutant "$fault" 'rounded_re\[1\] && !tie_re' 'rounded_re[1]'
+        configuration=1_0 ;;
+      threshold_off)
+        mutant "$fault" '(sum >> (15 + limit)) == .0' 'sum <= (1 << (15 + limit))'
+        configuration=1_1 ;;
+      load_early)
+        mutant "$fault" 'position(count, RESULT_DEPTH - 2)' 'position(count, RESULT_DEPTH - 3)'
+        configuration=1_1 ;;
+    esac
+    compile "$fault" "$configuration"
+    ENGINE=
+    echo "configuration $configuration: engine with fault $fault"
+    expect_failure simulate "$fault" "$configuration" "good_${configuration}_1"
+    grep -m 2 ERROR "$build/good_${configuration}_1.$fault.log" || true
   done
   exit $status
 fi
@@ -113,7 +151,7 @@ dnsize -c
 EOF
     printf 'set_driving_cell BUFx2_ASAP7_75t_L\nset_load 3.898\n' > "$name.constr"
     cat > "$name.ys" <<EOF
-read_slang $(echo $sources) --top decon_fft16 -GINVERSE=$inverse -GTAG_WIDTH=2
+read_slang $(echo $sources) --top decon_fft16 -GINVERSE=$inverse -GTAG_WIDTH=2 -GBLOCK_SCALE=$inverse
 hierarchy -check -top decon_fft16
 synth -flatten -top decon_fft16 -noabc $adder_map
 rename -wire t:\$_*DFF*
@@ -139,7 +177,8 @@ set_timing_derate -late 1.05
 set_input_delay 0 -clock clk [delete_from_list [all_inputs] [get_ports clk]]
 report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] -fields {fanout cap slew}
 foreach stage {count* sample* *u_span8.* *u_twiddle8.* *u_span4.* *u_twiddle4.* *u_span2.* *u_twiddle2.* *u_span1.*
-               shift_delay* tag_delay* scaled* out_*} {
+               shift_delay* wrap_delay* tag_delay* *g_block_scale.sum* *g_block_scale.* applied_shift* scaled* sticky_*
+               out_*} {
   set ends [get_pins -quiet -of_objects [get_cells -quiet \$stage] -filter "name == D"]
   if {[llength \$ends] == 0} {
     puts "stage \$stage: no registers"
@@ -177,22 +216,23 @@ EOF
 fi
 
 status=0
-for inverse in 0 1; do
-  compile good "$inverse"
+for configuration in $configurations; do
+  compile good "$configuration"
   for seed in 1 2 3; do
-    vectors "good_${inverse}_$seed" "$inverse" "$seed" \
-      || { echo "model checks failed, see $build/good_${inverse}_$seed.model.log"; status=1; continue; }
-    simulate good "$inverse" "good_${inverse}_$seed" "$seed" || status=1
+    vectors "good_${configuration}_$seed" "$configuration" "$seed" \
+      || { echo "model checks failed, see $build/good_${configuration}_$seed.model.log"; status=1; continue; }
+    simulate good "$configuration" "good_${configuration}_$seed" "$seed" || status=1
   done
 
   # four-state: out_tag is compared from the first edge of reset, so it must never be unknown
-  iverilog -g2012 -o "$build/icarus_$inverse.vvp" -s fft16_tb -P fft16_tb.INVERSE="$inverse" $sources \
-    tb/unit/fft16_tb.sv > "$build/icarus_build_$inverse.log" 2>&1 \
-    || { echo "icarus build, inverse $inverse failed, see $build/icarus_build_$inverse.log"; exit 1; }
-  log="$build/icarus_${inverse}_1.log"
-  vvp -n "$build/icarus_$inverse.vvp" +vectors="$build/good_${inverse}_1.hex" > "$log" 2>&1 || true
+  iverilog -g2012 -o "$build/icarus_$configuration.vvp" -s fft16_tb -P fft16_tb.INVERSE="${configuration%_*}" \
+    -P fft16_tb.BLOCK_SCALE="${configuration#*_}" $sources tb/unit/fft16_tb.sv \
+    > "$build/icarus_build_$configuration.log" 2>&1 \
+    || { echo "icarus build, configuration $configuration failed, see $build/icarus_build_$configuration.log"; exit 1; }
+  log="$build/icarus_${configuration}_1.log"
+  vvp -n "$build/icarus_$configuration.vvp" +vectors="$build/good_${configuration}_1.hex" > "$log" 2>&1 || true
   verdict=$(grep -E '^(PASS|FAIL)' "$log" | tail -n 1)
-  echo "icarus_${inverse}_1: ${verdict:-no verdict}"
+  echo "icarus_${configuration}_1: ${verdict:-no verdict}"
   [ "$verdict" = PASS ] && ! grep -q '^ERROR' "$log" || status=1
 done
 exit $status

@@ -56,23 +56,37 @@ netlist)
   exit $status
   ;;
 
-# a copy of the RTL with one wrong seed entry, which the bench must fail
+# copies of the RTL with a planted fault each, which the bench must fail
 bad)
-  mkdir -p "$build/bad"
+  mkdir -p "$build/seed_entry" "$build/half_up"
   # seed entry 37 one lower than the formula gives (one higher would change no r1)
   sed 's|16'"'"'((2 \*\* 24 / (129 + 2 \* index) + 1) / 2)|16'"'"'((2 ** 24 / (129 + 2 * index) + 1) / 2 - ((index == 37) ? 1 : 0))|' \
-    rtl/decon_filter.sv > "$build/bad/decon_filter.sv"
-  if cmp -s rtl/decon_filter.sv "$build/bad/decon_filter.sv"; then
-    echo "the seed table was not found, so no bad copy was made"
-    exit 1
-  fi
-  compile bad "$build/bad/decon_filter.sv"
-  if simulate bad 1; then
-    echo "bad seed: passed, so the bench missed it"
-    exit 1
-  fi
-  echo "bad seed: failed as it should"
-  grep -m 3 '^ERROR' "$build/filter_bad_1.log" || true
+    rtl/decon_filter.sv > "$build/seed_entry/decon_filter.sv"
+  # the output rounded half up, by leaving bit 0 of a tie set
+  sed 's| && !tie_re}|}|; s| && !tie_im}|}|' rtl/decon_filter.sv > "$build/half_up/decon_filter.sv"
+  status=0
+  for variant in seed_entry half_up; do
+    if cmp -s rtl/decon_filter.sv "$build/$variant/decon_filter.sv"; then
+      echo "$variant: the line to change was not found, so no faulty copy was made"
+      status=1
+      continue
+    fi
+    if [ "$variant" = half_up ] && grep -q '!tie_' "$build/$variant/decon_filter.sv"; then
+      echo "$variant: one part still rounds half to even, so the copy is not the planted fault"
+      status=1
+      continue
+    fi
+    compile "$variant" "$build/$variant/decon_filter.sv"
+    printf '%s seed 1: ' "$variant"
+    if simulate "$variant" 1; then
+      echo "$variant: passed, so the bench missed it"
+      status=1
+    else
+      echo "$variant: failed as it should"
+      grep -m 3 '^ERROR' "$build/filter_${variant}_1.log" || true
+    fi
+  done
+  exit $status
   ;;
 
 # synthesis alone and timing at SS, which passes at 100 ps of slack

@@ -135,7 +135,7 @@ case "${1:-}" in
   bad)
     stimulus 1
     status=0
-    for variant in BAD_SHARE BAD_FIRST_BAND; do
+    for variant in BAD_SHARE BAD_FIRST_BAND BAD_SATURATE BAD_ROUND BAD_TIE BAD_CLAMP; do
       compile "$variant" "+define+$variant"
       if simulate "$variant" 1; then
         echo "$variant: passed, so the test missed it"

@@ -23,6 +23,11 @@ case $kind in
     mkdir -p "$build/cases"
     cp "tests/cases/${name}_in.hex" "$build/cases/${name}_in.hex"
     cp "tests/cases/${name}_out.hex" "$build/cases/${name}_out.hex"
+    # the floating-point model's pixels, where the case has them, are judged for accuracy too
+    if [ -f "tests/cases/${name}_float.hex" ]; then
+      cp "tests/cases/${name}_float.hex" "$build/cases/${name}_float.hex"
+      set -- "$@" +float="$build/cases/${name}_float.hex"
+    fi
     ;;
   *)
     python3 tb/unit/top_smoke_cases.py "$kind" --width "$width" --height "$height" --out "$build/cases" > "$build/cases_$kind.log"

@@ -58,6 +58,11 @@ module top_smoke_tb;
 
   logic [67:0] in_beats [MAX_BEATS];
   logic [67:0] out_beats [MAX_BEATS];
+  logic [63:0] float_beats [MAX_BEATS];
+  bit float_given;
+  real least_pct;
+  longint near_pixels;
+  longint judged_pixels;
   int in_count;
   int out_count;
   int in_index;
@@ -104,6 +109,14 @@ module top_smoke_tb;
     end
     $readmemh(in_path, in_beats);
     $readmemh(out_path, out_beats);
+    begin
+      string float_path;
+      float_given = $value$plusargs("float=%s", float_path);
+      if (float_given)
+        $readmemh(float_path, float_beats);
+      if (!$value$plusargs("least_pct=%f", least_pct))
+        least_pct = 99.9;
+    end
     in_count = count_lines(in_beats);
     out_count = count_lines(out_beats);
     $display("engines %0d, %0d input beats, %0d output beats expected", ENGINES, in_count, out_count);
@@ -160,6 +173,16 @@ module top_smoke_tb;
                  m_axis_tlast, m_axis_tdata, out_beats[out_index][64], out_beats[out_index][63:0]);
         errors++;
       end
+      if (float_given && out_index < out_count)
+        for (int lane = 0; lane < 4; lane++) begin
+          int got;
+          int model;
+          got = int'(m_axis_tdata[16 * lane +: 12]);
+          model = int'(float_beats[out_index][16 * lane +: 12]);
+          judged_pixels++;
+          if (got - model <= 1 && model - got <= 1)
+            near_pixels++;
+        end
       out_index++;
       last_progress = cycle;
     end
@@ -258,6 +281,14 @@ module top_smoke_tb;
     $display("tiles %0d, tile interval in steady state %0d to %0d cycles, worst band %.4f cycles per pixel",
              tiles, shortest, longest, worst);
     $display("output beats %0d of %0d, status_error %0d", out_index, out_count, status_error);
+    if (float_given) begin
+      $display("pixels within 1 LSB of the floating-point model: %0d of %0d, %.4f%%", near_pixels, judged_pixels,
+               100.0 * real'(near_pixels) / real'(judged_pixels));
+      if (judged_pixels == 0 || 100.0 * real'(near_pixels) < least_pct * real'(judged_pixels)) begin
+        $display("ERROR accuracy below %.1f%%", least_pct);
+        errors++;
+      end
+    end
     if (errors == 0 && out_index == out_count)
       $display("SMOKE PASS");
     else
