@@ -19,7 +19,12 @@ macros, sizes the repair's buffers for slew, builds scan_en's tree again with th
 copies and routes the clock trunk's rule on M5 and M6 (commits 3cb0105 to 2cf7b8a). Runs R034
 (decon_e4) and R035 (decon) gave SIGNOFF PASS with it and missed the tree-stage correlation where
 the timing repair had removed crossing buffers; release 2.1's first runs (R036, R037) stopped at the
-tree stage, and the fix of 2cf7b8a has had no whole run yet (Toward release 2.1, below).
+tree stage, and the fix of 2cf7b8a has had no whole run yet (Toward release 2.1, below). Main also
+carries a change of the datapath's scaling (commit 1e753a5): legal lenses whose gain lies above 1 at
+the window's own bins overflowed the fixed-point path, so flat bright fields came out up to 2,064
+LSB dark. The RTL, model and specification now meet the accuracy target on those cases (`make
+check-accuracy`, 100.00% at both grades), and no layout has been run on this RTL yet, so the tables
+below are of the earlier RTL.
 **Release 2.0: Both grades give SIGNOFF PASS from a clean checkout of it:
 decon in run R032 (28 checks, every project check passing) and decon_e4 in run R033 (28 checks). Two
 of the grade's own checks missed in R033 and stay open in signoff/pending: the slack lost from the
@@ -143,6 +148,12 @@ Closed:
 
 Open:
 
+- Layout and sign-off of the datapath scaling change (commit 1e753a5) on both grades. Until then
+  the layout figures of this page are of release 2.0's RTL, whose accuracy holds on the workload
+  but not on every legal lens (Datapath arithmetic, design review row S1).
+- Pixels whose unclamped value lies outside -6144 to 10239 wrap in the overlap-add's 16-bit sums;
+  the fixed memories leave no room for more range at the step the accuracy needs (design review
+  row S2).
 - The tree-stage correlation on main: R035 lost 75.62 ps at one endpoint against the 55 ps margin,
   a net across OTF1 and OTF2 whose crossing buffer the repair had removed, and read one endpoint
   +5.42% at global route through the trunk's old fit (signoff/pending, timing_correlation and
