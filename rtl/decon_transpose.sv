@@ -266,6 +266,12 @@ module decon_transpose #(
     logic [2:0]  exponent_next;
     logic [31:0] frame_spectrum;
     logic [20:0] offset_bound;
+    logic        partial_valid;
+    logic [21:0] partial;
+    logic [20:0] partial_offset;
+    logic [3:0]  partial_position;
+    logic        partial_bank;
+    logic [2:0]  partial_exponent;
     logic [24:0] bound;
     logic        bound_valid;
     logic [3:0]  bound_position;
@@ -304,24 +310,26 @@ module decon_transpose #(
         sum[magnitude_position] <= sum_next;
     end
 
+    // the frame's offset bound OB = 16 (|W.re| + |W.im|) of W[bitrev(j)], beside its L1
+    assign frame_spectrum = window_spectrum[32 * {magnitude_position[0], magnitude_position[1],
+                                                  magnitude_position[2], magnitude_position[3]} +: 32];
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         total_valid <= 1'b0;
         total <= '0;
         total_position <= '0;
         total_bank <= 1'b0;
+        offset_bound <= '0;
       end else begin
         total_valid <= magnitude_valid && magnitude_last;
         total <= sum_next;
         total_position <= magnitude_position;
         total_bank <= magnitude_bank;
+        offset_bound <= {17'(frame_spectrum[15] ? 16'(-frame_spectrum[15:0]) : frame_spectrum[15:0])
+                         + 17'(frame_spectrum[31] ? 16'(-frame_spectrum[31:16]) : frame_spectrum[31:16]), 4'd0};
       end
     end
-
-    // filter exponent bound 4 L1 + 5 OB + ((L1 + OB) >> 6), with OB from W[bitrev(j)]
-    assign frame_spectrum = window_spectrum[32 * {total_position[0], total_position[1], total_position[2], total_position[3]} +: 32];
-    assign offset_bound = {17'(frame_spectrum[15] ? 16'(-frame_spectrum[15:0]) : frame_spectrum[15:0])
-                           + 17'(frame_spectrum[31] ? 16'(-frame_spectrum[31:16]) : frame_spectrum[31:16]), 4'd0};
 
     always_comb begin
       if (total[20:15] == '0)
@@ -338,19 +346,32 @@ module decon_transpose #(
         exponent_next = 3'd5;
     end
 
+    // filter exponent bound 4 L1 + 5 OB + ((L1 + OB) >> 6), in two steps
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        partial_valid <= 1'b0;
+        partial <= '0;
+        partial_offset <= '0;
+        partial_position <= '0;
+        partial_bank <= 1'b0;
+        partial_exponent <= '0;
         bound_valid <= 1'b0;
         bound <= '0;
         bound_position <= '0;
         bound_bank <= 1'b0;
         bound_exponent <= '0;
       end else begin
-        bound_valid <= total_valid;
-        bound <= 25'({total, 2'b0}) + 25'({offset_bound, 2'b0}) + 25'(offset_bound) + ((25'(total) + 25'(offset_bound)) >> 6);
-        bound_position <= total_position;
-        bound_bank <= total_bank;
-        bound_exponent <= exponent_next;
+        partial_valid <= total_valid;
+        partial <= 22'(total) + 22'(offset_bound);
+        partial_offset <= offset_bound;
+        partial_position <= total_position;
+        partial_bank <= total_bank;
+        partial_exponent <= exponent_next;
+        bound_valid <= partial_valid;
+        bound <= 25'({partial, 2'b0}) + 25'(partial_offset) + 25'(partial >> 6);
+        bound_position <= partial_position;
+        bound_bank <= partial_bank;
+        bound_exponent <= partial_exponent;
       end
     end
 
