@@ -250,8 +250,9 @@ per mode and corner (check-clock-tree-func-ss to check-clock-tree-out-ff) beside
    * - check-floorplan (also in CI)
      - utilisation, aspect, the fixed outline against the limits' die area and aspect, macro edges
        and orientation, halos, keep-outs, pin sides, routing layers, every scan flop stitched with
-       one chain from each scan_in port
-     - tests/cases/floorplan_bad
+       one chain from each scan_in port; a rule's miss stands open only while signoff/pending
+       lists floorplan_RULE (with _e4 for the grade), so one row excuses one rule of one grade
+     - tests/cases/floorplan_bad, checked without the pending list
    * - check-scan
      - a marker and a PRBS15 stretch shifted through all 17 chains of the final netlist in Icarus;
        each scan_out against the chain file's polarity, each chain's length, every flop by name

@@ -408,3 +408,43 @@ router's markers and then the kit's deck in sign-off.
      - --
      - --
      - --
+   * - R040
+     - 21c93f7
+     - 2
+     - release 2.1's clean checkout of the flow fixes, with the earlier RTL: stages equal R038's to the 0.1 ps (placement +62.1, stitching +26.5, tree +54.8, global route +47.2); stopped in detailed routing to give its cores to R042 and R043
+     - +47.2 (global route)
+     - 0.0
+     - +10.1 (global route, FF)
+     - --
+     - --
+     - --
+   * - R041
+     - 21c93f7
+     - 4 (decon_e4)
+     - as R040 on the grade: stages equal R039's (+49.2, +31.0, +52.8, +48.4); stopped in detailed routing
+     - +48.4 (global route)
+     - 0.0
+     - +10.0 (global route, FF)
+     - --
+     - --
+     - --
+   * - R042
+     - 1e753a5
+     - 2
+     - the datapath scaling change, release 2.1's first start with it: placement at -59.2 ps on the forward transpose's new bound register (7 endpoints); stopped
+     - -59.2 (placement)
+     - -394.3
+     - -8.0 (placement, FF)
+     - --
+     - --
+     - --
+   * - R043
+     - 1e753a5
+     - 4 (decon_e4)
+     - as R042 on the grade; stopped in placement
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --

@@ -380,14 +380,29 @@ if {$plain > 0 && $flops > 0} {
   result PASS scan "$stitched of $flops scan inputs are stitched, one chain from each of the $ports scan_in ports"
 }
 
+# A measured miss of a rule stands as open where the pending list names the rule's key
+# (floorplan_RULE and the grade's suffix); the bad case runs without a list.
+set listed {}
+if {[info exists ::env(CHECK_PENDING)]} {
+  set pending [open $::env(CHECK_PENDING)]
+  foreach row [split [read $pending] \n] {
+    lappend listed [lindex [split [string trim $row]] 0]
+  }
+  close $pending
+}
+
 set report [open $out/floorplan_check.txt w]
 set failed 0
 foreach line $results {
+  if {[regexp {^FAIL (\S+): (.*)$} $line -> rule text]} {
+    if {[info exists ::env(CHECK_PENDING)] && "floorplan_$rule$::env(CHECK_PENDING_SUFFIX)" in $listed} {
+      set line "OPEN $rule: $text (listed in $::env(CHECK_PENDING) as floorplan_$rule$::env(CHECK_PENDING_SUFFIX))"
+    } else {
+      incr failed
+    }
+  }
   puts $report $line
   puts $line
-  if {[string match FAIL* $line]} {
-    incr failed
-  }
 }
 close $report
 exit [expr {$failed ? 1 : 0}]
