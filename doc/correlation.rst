@@ -527,7 +527,11 @@ so the don't-touch set by name reached no buffer. On decon a NOR2x2 at x = 59 um
 routed, 75.62 ps lost. On the grade an XOR2x2 at x = 104 um drives
 ``u_twiddle4.sum_im[15]_reg/D`` at x = 63 um, 7.2 fF and 16.0 fF, 95.39 ps lost, with 13 more
 endpoints of that adder over the margin. The buffers are now found by their loads and made
-don't-touch in the database. Release 2.1's runs are the first with that.
+don't-touch through each setup repair. In release 2.1 (R044 and R045, with the datapath's new
+scaling) decon lost at most 39.89 ps and read +4.20% at global route. The grade read +4.19% and lost
+60.52 ps at worst: its 14 endpoints over the margin are all enables of the inverse column engine's
+gate copies from the reset synchroniser (+107.5 ps at the tree stage, about +48 ps extracted), and
+no OTF write data or adder across the macros is among them.
 
 The trunk on one layer pair
 ---------------------------
@@ -542,4 +546,6 @@ every bend, branch and pin, and the detailed router keeps to them. In R034 the g
 2,072 um on M5 and 609 um on M6, with 57 um on M4, 8 um on M7 and 144 um of pin access on M3; on
 decon (R035) 543 um on M5, 521 um on M6, 13 um on M4 and 43 um on M3. decon's trunk figures on M5
 and M6 were within 2.6% of a fit made before the change. Both fits were made again from these runs,
-since the rule's M4 figure of the old fits no longer had a wire to describe.
+since the rule's M4 figure of the old fits no longer had a wire to describe. Against them, the
+grade's release 2.1 run (R045) kept every figure within 5%, and decon's (R044) every figure but the
+trunk's M6 capacitance, +10.08% against the fit from R035.

@@ -3,8 +3,10 @@ Integration notes
 
 decon is a flat hard block of 250.128 x 157.680 um with one core supply (VDD and VSS, 0.70 V
 nominal, 0.63 V at the slow corner) and two asynchronous clocks, clk_core at 943 ps and clk_out at
-1,667 ps. Its views are built from the final database by ``make views``. The figures below come
-from run R027 (release 1.3, commit c7c56a9) unless a row names another run.
+1,667 ps. Its views are built from the final database by ``make views``. The supply, power and
+port-arc figures below come from run R044 (release 2.1, commit 58df317); the rest come from run R027
+(release 1.3, commit c7c56a9), whose hold-model comparison was not made again, unless a row names
+another run.
 
 Pins
 ----
@@ -161,12 +163,11 @@ Static IR drop inside the block is held to 2.5% per rail with the SoC's bump arr
 16 um bumps on a 50 um pitch, the VDD bumps at (25 + 50i, 25 + 50j) um from the block's origin and
 the VSS bumps 25 um further in x and y. Each bump feeds every M9 strap of its net under its pad, at
 points 4 um apart along the strap (signoff/decon.bumps.toml, written from the grid by
-scripts/bump_sources.tcl). The block uses 1.83% (12.8 mV) on VDD and 2.05% (14.4 mV) on VSS of its
+scripts/bump_sources.tcl). The block uses 1.84% (12.9 mV) on VDD and 2.09% (14.6 mV) on VSS of its
 2.5% share of the SoC's drop. An SoC whose bumps lie elsewhere over the block must repeat the
 analysis.
 
-Power on the workload is 85.5 mW: 16.7 mW of clock, 1.8 mW of leakage at the typical corner, and
-44.0 mW in the SRAMs. The SRAM figure counts both the macros' Liberty power and the specification's
+Power on the workload is 87.2 mW, 44.0 mW of it in the SRAMs. The SRAM figure counts both the macros' Liberty power and the specification's
 20.1 mW (1.2 mW per 256x32, 2.5 mW per 256x128, 1.8 mW per 256x64, 0.6 mW for the 64x28), so it is
 an estimate that rests on typical-only models and is high rather than low.
 
@@ -356,7 +357,7 @@ earliest arrival on the netlist. ``make views`` checks that each hold model has 
 clock-to-output arc of its timing model, that its delays rise with the load, and that no arc is
 later at 10 fF than the timing model's.
 
-.. list-table:: Port arcs in ps, outputs at 10 fF (views of run R027's final database)
+.. list-table:: Port arcs in ps, outputs at 10 fF (views of run R044's final database)
    :header-rows: 1
 
    * - arc
@@ -369,85 +370,85 @@ later at 10 fF than the timing model's.
      - FF netlist
      - FF netlist, 5% OCV
    * - s_axis_tdata[0] setup to clk_core
-     - -101.7
+     - -109.4
      -
-     - -101.7
-     - -82.2
-     - -100.9
+     - -109.4
+     - -89.7
+     - -104.6
      -
-     - -100.9
-     - -88.4
+     - -104.6
+     - -92.1
    * - s_axis_tdata[0] hold to clk_core
-     - 146.4
-     - 146.4
-     - 146.4
-     - 166.7
-     - 131.5
-     - 131.5
-     - 131.5
-     - 144.7
+     - 154.9
+     - 154.9
+     - 154.9
+     - 175.4
+     - 135.7
+     - 135.7
+     - 135.7
+     - 149.0
    * - s_axis_tready from clk_core, latest
-     - 676.1
+     - 645.7
      -
-     - 676.8
-     - 710.7
-     - 437.6
+     - 650.5
+     - 683.0
+     - 423.9
      -
-     - 438.4
-     - 460.3
+     - 430.3
+     - 451.8
    * - s_axis_tready from clk_core, earliest
-     - 662.2
-     - 408.2
-     - 408.2
-     - 387.8
-     - 425.5
-     - 264.0
-     - 264.0
-     - 250.8
+     - 624.6
+     - 399.9
+     - 399.9
+     - 379.9
+     - 414.6
+     - 262.4
+     - 262.4
+     - 249.3
    * - m_axis_tready setup to clk_out
-     - 445.9
+     - 399.6
      -
-     - 445.9
-     - 471.9
-     - 221.1
+     - 399.6
+     - 427.4
+     - 185.7
      -
-     - 221.1
-     - 235.2
+     - 185.7
+     - 201.4
    * - m_axis_tready hold to clk_out
-     - -19.6
-     - -19.6
-     - -19.6
-     - -12.9
-     - 2.4
-     - 2.4
-     - 2.4
-     - 6.6
+     - 12.5
+     - 12.5
+     - 12.5
+     - 21.9
+     - 33.2
+     - 33.2
+     - 33.2
+     - 39.4
    * - m_axis_tdata[0] from clk_out, latest
-     - 192.5
+     - 221.2
      -
-     - 193.9
-     - 203.6
-     - 109.4
+     - 223.2
+     - 234.4
+     - 135.9
      -
-     - 110.7
-     - 116.2
+     - 137.7
+     - 144.6
    * - m_axis_tdata[0] from clk_out, earliest
-     - 184.6
-     - 175.3
-     - 175.3
-     - 166.5
-     - 109.2
-     - 104.5
-     - 104.5
-     - 99.3
+     - 214.7
+     - 206.2
+     - 206.3
+     - 195.9
+     - 135.8
+     - 131.3
+     - 131.4
+     - 124.8
 
 
 The netlist columns time the same arcs on decon.v with its SPEF and the model's constraints, in a
 session apart from the hold model's, without derates as the models are written, and with the 5% OCV
 of sign-off. The setup and hold arcs of the models equal the netlist's without derates, and OCV adds
-4 to 26 ps to them. The earliest clock-to-output of the hold models equals the netlist's. The latest
-clock-to-output of the timing models is up to 1.4 ps earlier than the netlist's (m_axis_tdata[0] at
-SS), since write_timing_model scales each table with the driving cell's own Liberty table rather
+6 to 28 ps to them. The earliest clock-to-output of the hold models equals the netlist's within
+0.1 ps. The latest clock-to-output of the timing models is up to 6.4 ps earlier than the netlist's
+(s_axis_tready at FF), since write_timing_model scales each table with the driving cell's own Liberty table rather
 than timing the output net at each load. write_timing_model also leaves the output nets without
 their parasitics, so the netlist arcs are timed after the SPEF is read again. Release 1.2's table
 was made before that and gave the output arcs 1.2 to 5.7 ps early, and the earliest arc of
@@ -460,8 +461,8 @@ Four-engine grade
 
 decon_e4 has decon's ports, pin sides and layers, clocks, resets, port budgets, scan controls and
 views under the same names (built into build/flow/e4/views). Its figures differ where the larger
-design changes them. The table gives run R033 (release 2.0, commit a379555), where the grade gave
-SIGNOFF PASS, against decon's release 1.3, whose figures R029 and R032 (release 2.0) repeated.
+design changes them. The table gives runs R044 and R045 (release 2.1, commit 58df317), one beside
+the other from one checkout.
 
 .. list-table::
    :header-rows: 1
@@ -476,36 +477,36 @@ SIGNOFF PASS, against decon's release 1.3, whose figures R029 and R032 (release 
      - 21 each, 1.6 um
      - 21 each, 2.0 um
    * - clk_core insertion delay, SS, TT, FF (ps)
-     - 306.8, 248.2, 218.7
-     - 301.6, 246.1, 218.7
+     - 295.2, 236.5, 207.9
+     - 301.0, 243.2, 214.4
    * - clk_core skew, SS, TT, FF (ps)
-     - 70.5, 59.8, 55.0
-     - 55.2, 47.3, 44.5
-   * - clk_out insertion delay, SS, TT, FF (ps)
-     - 73.4, 57.5, 49.5
-     - 79.0, 61.9, 53.3
+     - 59.8, 48.1, 44.0
+     - 56.5, 48.0, 44.3
+   * - clk_out latest arrival, SS, TT, FF (ps)
+     - 126.5, 100.5, 87.7 (u_rst_sync_core_to_out)
+     - 85.2, 67.3, 58.6
    * - clk_core sinks
-     - 10,812
-     - 12,860
+     - 11,475
+     - 13,516
    * - scan chains 0 to 15 (clk_core)
-     - 674 to 676 flops
-     - 802 to 803 flops
+     - 715 to 716 flops
+     - 843 to 844 flops
    * - scan chain 16 (clk_out)
      - 69 flops
      - 69 flops
    * - power on the workload
-     - 85.5 mW
-     - 114.9 mW
+     - 87.2 mW
+     - 117.9 mW
    * - IR drop VDD, VSS
-     - 1.83%, 2.05%
-     - 1.59%, 0.84%
+     - 1.84%, 2.09%
+     - 1.60%, 0.84%
    * - s_axis_tready clock to output at SS, timing model's latest and hold model's earliest (ps)
-     - 676.1, 408.2
-     - 635.8, 431.3
+     - 645.7, 399.9
+     - 696.9, 451.1
    * - m_axis_tdata[0] clock to output at SS, the same (ps)
-     - 192.5, 175.3
-     - 192.4, 176.0
+     - 221.2, 206.2
+     - 202.4, 185.7
 
-The port arcs come from ``make views-arcs GRADE=decon_e4`` on R033's views, at 10 fF. The bump
+The port arcs come from ``make views-arcs`` and ``make views-arcs GRADE=decon_e4`` on R044's and R045's views, at 10 fF. The bump
 feed points are those of signoff/decon_e4.bumps.toml, written from the grade's grid, since its M9
 straps lie at other offsets than decon's.

@@ -1,5 +1,5 @@
 R028 Four-engine grade: first synthesis, outline, bench checks and layout to global route
-========================================================================================
+=========================================================================================
 
 The first runs of the grade decon_e4 (ENGINES = 4 through the DECON_ENGINES define), from the flow
 of commit 7b9e70a in the working build folder, 8 threads: synthesis, the grade's bench, coverage

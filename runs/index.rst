@@ -448,3 +448,23 @@ router's markers and then the kit's deck in sign-off.
      - --
      - --
      - --
+   * - R044
+     - 58df317
+     - 2
+     - release 2.1: SIGNOFF PASS (28 checks), --release passes; own checks miss utilization at the floorplan (55.69%) and the trunk's M6 RC (+10.08%); correlation passes (+4.20%, 39.89 ps)
+     - +46.1 (final, extracted)
+     - 0.0
+     - +6.0 (final, FF)
+     - 0
+     - 0 (router), sign-off drc passes
+     - 14,106.5
+   * - R045
+     - 58df317
+     - 4 (decon_e4)
+     - release 2.1: SIGNOFF PASS (28 checks), --release passes; own checks pass but the tree-stage loss (60.52 ps, 14 gate enables behind the reset synchroniser); RC drift passes
+     - +26.5 (final, extracted)
+     - 0.0
+     - +5.6 (final, FF)
+     - 0
+     - 0 (router), sign-off drc passes
+     - 16,535.1

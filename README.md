@@ -11,87 +11,73 @@ four (4 cycles per pixel), described in its own section below.
 
 ![routed decon: M2 to M7 in colour, SRAM macros blue](doc/layout.png)
 
-*Routed GDS of run R027 (release 1.3, commit c7c56a9), 250.1 x 157.7 um die; drawn by `make picture`.*
+*Routed GDS of run R044 (release 2.1, commit 58df317), 250.1 x 157.7 um die; drawn by `make picture`.*
 
-**Status: release 2.0 is commit a379555, and every table below gives its figures. Work toward
-release 2.1 is on main and is not a release yet:** the flow now buffers nets across the SRAM
-macros, sizes the repair's buffers for slew, builds scan_en's tree again with the tree stage's gate
-copies and routes the clock trunk's rule on M5 and M6 (commits 3cb0105 to 2cf7b8a). Runs R034
-(decon_e4) and R035 (decon) gave SIGNOFF PASS with it and missed the tree-stage correlation where
-the timing repair had removed crossing buffers; release 2.1's first runs (R036, R037) stopped at the
-tree stage, and the fix of 2cf7b8a has had no whole run yet (Toward release 2.1, below). Main also
-carries a change of the datapath's scaling (commit 1e753a5): legal lenses whose gain lies above 1 at
-the window's own bins overflowed the fixed-point path, so flat bright fields came out up to 2,064
-LSB dark. The RTL, model and specification now meet the accuracy target on those cases (`make
-check-accuracy`, 100.00% at both grades), and no layout has been run on this RTL yet, so the tables
-below are of the earlier RTL.
-**Release 2.0: Both grades give SIGNOFF PASS from a clean checkout of it:
-decon in run R032 (28 checks, every project check passing) and decon_e4 in run R033 (28 checks). Two
-of the grade's own checks missed in R033 and stay open in signoff/pending: the slack lost from the
-clock tree stage to extraction (67.21 ps against the stage's 55 ps margin, on paths that end
-at +46.9 ps or more) and the drift of the clock trunk's per-layer RC.** decon's netlists and figures in
-R032 are byte for byte and figure for figure those of release 1.3. Release 1.3 is run R027, one
-`make signoff` from a clean checkout of commit c7c56a9. Its whole sign-off run gave SIGNOFF PASS (28
-checks passed, none failed), every project check passed, the timing correlation among them,
-signoff/pending listed nothing, and `signoff run --release` passed on the same build. The flow of
-this release gives the clock trunk's non-default rule its own RC at global route, gives long nets of
-x1 drivers an x2 cell, builds nets of many loads as balanced buffer trees and orders the scan chains
-by clock tap, which met both correlation targets that releases 1.1 and 1.2 missed.
+**Status: release 2.1 is commit 58df317, and every table below gives its figures.** Both grades
+give SIGNOFF PASS from one clean checkout of it, and `signoff run --release` passed on the same
+builds: decon in run R044 (28 checks) and decon_e4 in run R045 (28 checks). Release 2.1 carries the
+datapath scaling that meets the accuracy target on every legal lens and window (commits 1e753a5
+and 58df317; `make check-accuracy`, 100.00% at both grades, against 71.27% on release 2.0's RTL)
+and the flow's buffers across the SRAM macros, slew-sized repair buffers, scan_en's rebuilt tree and
+the clock trunk on M5 and M6 (3cb0105 to 2cf7b8a). **Three of the project's own checks miss and
+stand in signoff/pending, so neither grade is signed off at every target:** decon's utilization at
+the floorplan (55.69% against 54% with 1.5 points allowed, since the scaling added 634 um^2 of cells
+inside the fixed outline) and its clock trunk's RC drift (M6 capacitance +10.08%), and the grade's
+slack lost from the tree stage (60.52 ps against 55 ps, on 14 gate enables behind the reset
+synchroniser). Every other target that these runs measure is met on both grades, the two
+correlation targets of decon and the grade's RC drift among them; the stage losses were not
+measured again (R026's stand). Release 2.0 was commit a379555 (runs R032 and R033).
 
 ## Targets and measured results
 
-Every figure comes from run R027, one `make signoff` from a clean checkout of commit c7c56a9
-(release 1.3), unless the row names another run. Runs R029 (commit d07865a) and R032 (commit
-a379555, release 2.0), the same with the flow of both grades, gave the same figures, and R032 the
-same synthesised and final netlists.
+Every figure comes from run R044, one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
+commit 58df317 (release 2.1), unless the row names another run.
 
-| target | limit | measured in R027 |
+| target | limit | measured in R044 |
 |---|---|---|
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` passes (29 checks, record included) |
-| setup at SS, hold at FF, func and shift, extracted, 5% OCV | no negative slack | setup +34.4 ps at SS, hold +5.1 ps at FF (sign-off slack 36 of 36) |
-| clock pin slew at TT (sign-off clocks) | at most 60 ps | 31.7 ps |
+| setup at SS, hold at FF, func and shift, extracted, 5% OCV | no negative slack | setup +46.1 ps at SS, hold +6.0 ps at FF (sign-off slack 36 of 36) |
+| clock pin slew at TT (sign-off clocks) | at most 60 ps | 53.4 ps (u_ola.line_data[1][35]_reg/CLK) |
 | slew, capacitance | Liberty limits | sign-off electrical 13 of 13 |
 | DRC, LVS, routing | no marker beyond a stock block's; every net connected | 0 router violations; sign-off drc, lvs and routing pass |
-| static IR drop | at most 2.5% per rail | VDD 1.83% (12.8 mV), VSS 2.05% (14.4 mV) |
-| power on the workload | -- | 85.5 mW, 44.0 of it in the SRAMs (Liberty power and the specification's 20.1 mW, an estimate) |
-| clk_core insertion delay, without derates | at most 350 ps, every corner | 306.8 ps SS, 248.2 TT, 218.7 FF (extracted, func and shift) |
-| clk_core skew, without derates | at most 80 ps, every corner | 70.5 ps SS, 59.8 TT, 55.0 FF (derated: 97.6, 81.6, 74.1) |
+| static IR drop | at most 2.5% per rail | VDD 1.84% (12.9 mV), VSS 2.09% (14.6 mV) |
+| power on the workload | -- | 87.2 mW, 44.0 of it in the SRAMs (Liberty power and the specification's 20.1 mW, an estimate) |
+| clk_core insertion delay, without derates | at most 350 ps, every corner | 295.2 ps SS, 236.5 TT, 207.9 FF (extracted, func and shift) |
+| clk_core skew, without derates | at most 80 ps, every corner | 59.8 ps SS, 48.1 TT, 44.0 FF |
 | throughput `cycles_per_pixel` | at most 8.0 (2 engines) | 8.0 |
-| accuracy `pixels_within_1lsb_pct` | at least 99.9 | 100.0 |
+| accuracy `pixels_within_1lsb_pct` | at least 99.9 | 100.0 on the workload; 100.00 on the wide-blur case (`make check-accuracy`, both grades) |
 | die | at most 39,441 um^2, 1.55 to 1.65:1 | 250.128 x 157.680 um, 39,440 um^2, 1.586:1 |
-| size | 100,000 cells setting, synthesis at most 1.5 times | 97,048 synthesised, 99,976 placed, utilisation 58.2% |
-| SLVT share | at most 32% of cells | 4.84% of the final netlist |
-| global route against extraction | within 5% on the 2,000 worst endpoints | 0 over 5%, worst +3.96%, mean 1.14% |
-| slack lost from CTS to sign-off | within the CTS-stage margin (55 ps) | worst 54.63 ps, mean 5.49 ps |
-| per-layer RC fitted to the block | fit read by the set-up, drift checked | read, with the trunk rule's own figures; every figure within 5% of the committed fit |
-| stage margins | each stage's written setup margin covers its measured loss | placement 45.2 of 75 ps, stitching 33.9 of 35, tree 26.3 of 55, global route 16.0 of 50 (R026, which R027 repeated) |
-| scan shift through every chain | every chain shifts | 17 chains shift: 16 on clk_core of 674 to 676 flops, 1 on clk_out of 69 |
+| utilization at the floorplan | 54%, 1.5 points allowed | **missed**: 55.69% (pending, floorplan_utilization); release 2.0 54.00% |
+| size | 100,000 cells setting, synthesis at most 1.5 times | 102,932 synthesised, 106,111 placed, utilisation 60.4% |
+| SLVT share | at most 32% of cells | 5.06% of the final netlist |
+| global route against extraction | within 5% on the 2,000 worst endpoints | 0 over 5%, worst +4.20%, mean 0.77% |
+| slack lost from CTS to sign-off | within the CTS-stage margin (55 ps) | worst 39.89 ps, mean 11.86 ps |
+| per-layer RC fitted to the block | fit read by the set-up, drift within 5% | **missed** on the clock trunk's M6 capacitance, +10.08% against the fit from R035 (pending, layer_rc); every other figure within 2.05% |
+| stage margins | each stage's written setup margin covers its measured loss | placement 45.2 of 75 ps, stitching 33.9 of 35, tree 26.3 of 55, global route 16.0 of 50 (R026, not measured again) |
+| scan shift through every chain | every chain shifts | 17 chains shift: 16 on clk_core of 715 to 716 flops, 1 on clk_out of 69 |
 | no control output unknown after reset | none | none in the RTL |
-| RTL coverage | 90% lines and branches | 99.9% lines, 99.3% branches |
+| RTL coverage | 90% lines and branches | 99.9% lines, 99.4% branches |
 | mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 16 of 20 |
 | netlists against RTL | gatesim, equiv and rtl pass | gatesim 24 of 24 on the synthesised and the final netlist; equiv and rtl pass |
 
 ## Stage margins and correlation
 
 Each stage repairs to a written setup margin (doc/margins.rst). The losses are R026's, measured by
-`make margin-figures` over the endpoints that each stage saw within 25 ps of its own worst slack,
-and R027 repeated R026's layout exactly.
+`make margin-figures` over the endpoints that each stage saw within 25 ps of its own worst slack;
+they were not measured again on release 2.1.
 
-| stage | setup margin | hold margin | worst slack in R027 | measured loss |
+| stage | setup margin | hold margin | worst slack in R044 (R027) | measured loss (R026) |
 |---|---|---|---|---|
-| placement | 75 | -- | +62.5 (a_tiles[1]_reg to a transpose macro's address) | 45.2 |
-| scan stitching | 35 | -- | +47.2 | 33.9 |
-| clock tree | 55 | 10 | +54.0 (the filter's Newton step) | 26.3; hold 15.2 |
-| global route | 50 | 10 | +49.8 (the window's weight product) | 16.0; hold 18.8 |
-| detailed route and ECO | 0 | 5 | +34.4, hold +5.1 | -- |
+| placement | 75 | -- | +70.0 (+62.5) | 45.2 |
+| scan stitching | 35 | -- | +63.6 (+47.2) | 33.9 |
+| clock tree | 55 | 10 | +54.1, hold +8.5 (+54.0) | 26.3; hold 15.2 |
+| global route | 50 | 10 | +49.7, hold +10.0 (+49.8) | 16.0; hold 18.8 |
+| detailed route and ECO | 0 | 5 | +46.1, hold +6.0 (+34.4, +5.1) | -- |
 
-`make check-timing-correlation` on R027 (doc/correlation.rst):
+`make check-timing-correlation` on R044 (doc/correlation.rst):
 
-    PASS global route against extraction: worst +3.96% at u_window.sample_low_4[20]_reg/D, 0 of 2000 endpoints over 5%, 0 missing (at most 20)
-    PASS slack lost from cts to extraction: worst 54.63 ps at u_out_fifo.block_beat[1]_reg/D against the cts margin of 55 ps, 0 missing (at most 20)
-
-The tree-stage loss keeps only 0.37 ps to its margin, and launch clocks still read 6.2 ps late at
-global route on average (27.8 ps at worst).
+    PASS global route against extraction: worst +4.20% at u_filter.gain_im_carry[11]_reg/D, 0 of 2000 endpoints over 5%, 0 missing (at most 20)
+    PASS slack lost from cts to extraction: worst 39.89 ps at u_filter.offset_re_sum[16]_reg/D against the cts margin of 55 ps, 0 missing (at most 20)
 
 ## What is closed and what is open
 
@@ -116,9 +102,21 @@ Closed:
 - The per-layer RC fitted to this block's extraction is read by the technology set-up and checked
   for drift on every whole run (commit ce90665, R025), and from release 1.3 it holds the clock
   trunk's non-default rule apart, which global route applies to those nets (R026, R027).
-- Both correlation targets: 0 of the 2,000 worst endpoints over 5% at global route and at most
-  54.63 ps of slack lost from the tree stage against its 55 ps margin, after five attempts (R016,
-  R017, R020, R024, R026; runs/R026-trunk-rule-and-drivers.rst, doc/correlation.rst).
+- Both correlation targets on decon: 0 of the 2,000 worst endpoints over 5% at global route and at
+  most 39.89 ps of slack lost from the tree stage against its 55 ps margin in R044 (release 2.1),
+  with the crossing buffers kept through the setup repairs; first met in R026 after five attempts
+  (doc/correlation.rst).
+- Accuracy on every legal lens and window: the filter exponent bounds G (X + OW) - OW, the inverse
+  column engine picks each block's shift from its L1, the inverse transpose aligns the frames to the
+  tile's largest exponent, and the shares and overlap-add sums wrap at step 1/4 (Datapath
+  arithmetic; commits 1e753a5 and 58df317). `make check-accuracy` (in CI) runs the whole block at
+  both grades on the generated wide-blur case: 100.00% of 8,704 pixels within 1 LSB, against 71.27%
+  on release 2.0's RTL. The workload stays at 100%, and flat fields stay exact.
+- The grade's clock trunk RC: every figure within 5% of the fit made from R034 in R045, after four
+  attempts (the trunk's rule on M5 and M6 from commit 3cb0105).
+- Interface and integration notes: the minimum reset length (7.6 ns in func), latency, tile data
+  rate, back-pressure inside a tile, zone table bits, stripe height, the m_axis beat under each reset
+  and when status_error rises are stated (commit f2d28ba).
 - Every stage's setup margin covers its measured loss, and the stages that end short of their own
   margin are named with the path that stops them (doc/margins.rst). The ECO reaches its 5 ps hold
   margin (+5.1 ps), and repairs hold once more on its own extraction when it does not.
@@ -142,39 +140,42 @@ Closed:
   timing model's 662.2, doc/integration.rst).
 - The views and own checks of `make signoff` run four at a time with two threads each, and the
   ECO's router makes one whole-die pass (doc/flow.rst): R027 took 1 h 55 min against R025's 2 h 23.
-- The four-engine grade decon_e4 at 4.0 cycles per pixel: SIGNOFF PASS from a clean checkout of
-  release 2.0 (R033), beside decon's SIGNOFF PASS from the same commit (R032), with its clock skew
-  at SS met (55.2 ps) by copies of the last distribution buffers after R030 missed at 81.4 ps.
+- The four-engine grade decon_e4 at 4.0 cycles per pixel: SIGNOFF PASS from clean checkouts of
+  release 2.0 (R033) and release 2.1 (R045), each beside decon's SIGNOFF PASS from the same commit
+  (R032, R044), with its clock skew at SS met (55.2 and 56.5 ps) by copies of the last distribution
+  buffers after R030 missed at 81.4 ps.
 
 Open:
 
-- Layout and sign-off of the datapath scaling change (commit 1e753a5) on both grades. Until then
-  the layout figures of this page are of release 2.0's RTL, whose accuracy holds on the workload
-  but not on every legal lens (Datapath arithmetic, design review row S1).
+- decon's utilization at the floorplan, 55.69% against 54% with 1.5 points allowed (signoff/pending,
+  floorplan_utilization): the datapath scaling added 634 um^2 of synthesised cells (663 flops)
+  inside the outline that RTL freeze fixed and the limits lock. About 72 um^2 less logic would pass;
+  the pending row names two places (the forward column engine's exponent tag and the inverse
+  transpose's pending copy). The grade reads 55.46% in its own outline and passes.
+- decon's clock trunk RC drift: its M6 capacitance read +10.08% against the fit made from R035
+  (signoff/pending, layer_rc); every other figure is within 2.05%. A fit made again from R044 has
+  not been run.
 - Pixels whose unclamped value lies outside -6144 to 10239 wrap in the overlap-add's 16-bit sums;
   the fixed memories leave no room for more range at the step the accuracy needs (design review
   row S2).
-- The tree-stage correlation on main: R035 lost 75.62 ps at one endpoint against the 55 ps margin,
-  a net across OTF1 and OTF2 whose crossing buffer the repair had removed, and read one endpoint
-  +5.42% at global route through the trunk's old fit (signoff/pending, timing_correlation and
-  layer_rc). Release 2.0 met both at 54.63 ps and +3.96%. The fixes (b99b7da to 2cf7b8a) await a
-  whole run.
-- Stages that end short of their own setup margin: in R027 placement at +62.5 ps against 75, the
-  tree stage at +54.0 against 55 and global route at +49.8 against 50; in R035 the tree stage at
-  +43.8 (the reset into a filter gate copy's enable) and global route at +36.4 (an INVx1 on 10
-  loads in the window's weight product), with doc/margins.rst naming each path.
+- Stages that end short of their own setup margin: in R044 placement at +70.0 ps against 75, the
+  tree stage at +54.1 against 55 and global route at +49.7 against 50; in R045 placement at +60.8,
+  stitching at +24.0 against 35 and global route at +40.6. doc/margins.rst names the paths of
+  earlier runs; those of R044 and R045 were not read.
 - The ECO's router still makes pin access over every instance (202 s in R027), which no option of
   this OpenROAD release narrows, and it runs in the router's single-step mode, which the tool marks
   as meant for algorithm development.
 - Six surviving mutants that change nothing a check of the specification can see (doc/verification.rst).
-- Two of decon_e4's own checks, the tree-stage slack loss and the trunk's RC drift (see
-  Four-engine grade below).
+- One of decon_e4's own checks, the slack lost from the tree stage (see Four-engine grade below).
+- CI took 74 min 29 s on commit 6b6c93b at nice 10 beside both release runs (sixteen OpenROAD
+  threads on 15 cores), far above its 20 min aim; on f5b53be it took 23 min 39 s beside two runs.
+  It has not been timed alone.
 
 ## Four-engine grade (decon_e4)
 
 ![routed decon_e4: M2 to M7 in colour, SRAM macros blue](doc/layout_e4.png)
 
-*Routed GDS of run R033 (release 2.0, commit a379555), 262.2 x 165.2 um die; drawn by `make picture GRADE=decon_e4`.*
+*Routed GDS of run R045 (release 2.1, commit 58df317), 262.2 x 165.2 um die; drawn by `make picture GRADE=decon_e4`.*
 
 decon_e4 is the planned configuration of the same RTL with four transform engines, one per pass,
 so a tile starts every 256 cycles. The locked bench overrides no parameter, so the grade sets
@@ -188,52 +189,49 @@ a last distribution buffer for every four taps, and its own per-layer RC fit
 (flow/decon/layer_rc_e4.tcl, from run R031). The plan's Four-engine grade section and
 doc/design_review.rst (G1 to G5) give the reasons.
 
-Every figure is from run R033, one `make signoff-e4` from a clean checkout of commit a379555
-(release 2.0), unless the row names another run.
+Every figure is from run R045, one `make signoff-e4 SIGNOFF_FLAGS=--record` from a clean checkout of
+commit 58df317 (release 2.1) beside decon's run R044, unless the row names another run.
 
-| target | limit | measured in R033 |
+| target | limit | measured in R045 |
 |---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks (R030, the first whole run, failed rtl) |
-| setup at SS, hold at FF, func and shift, extracted, 5% OCV | no negative slack | setup +33.2 ps, hold +5.3 ps (sign-off slack 36 of 36) |
-| clock pin slew at TT | at most 60 ps | 38.3 ps |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` passes |
+| setup at SS, hold at FF, func and shift, extracted, 5% OCV | no negative slack | setup +26.5 ps, hold +5.6 ps (sign-off slack 36 of 36) |
+| clock pin slew at TT | at most 60 ps | 27.5 ps |
 | DRC, LVS, routing | as decon | 0 router violations; sign-off drc, lvs and routing pass |
-| static IR drop | at most 2.5% per rail | VDD 1.59% (11.1 mV), VSS 0.84% (5.9 mV) |
-| power on the workload | -- | 114.9 mW, 52.9 of it in the SRAMs (Liberty power and the specification's figures, an estimate) |
-| clk_core insertion delay, without derates | at most 350 ps | 301.6 ps SS, 246.1 TT, 218.7 FF (extracted, func and shift) |
-| clk_core skew, without derates | at most 80 ps | 55.2 ps SS, 47.3 TT, 44.5 FF (derated: 82.6, 69.5, 64.1); R030 missed at 81.4 ps SS |
+| static IR drop | at most 2.5% per rail | VDD 1.60% (11.2 mV), VSS 0.84% (5.9 mV) |
+| power on the workload | -- | 117.9 mW, 52.9 of it in the SRAMs (Liberty power and the specification's figures, an estimate) |
+| clk_core insertion delay, without derates | at most 350 ps | 301.0 ps SS, 243.2 TT, 214.4 FF (extracted, func and shift) |
+| clk_core skew, without derates | at most 80 ps | 56.5 ps SS, 48.0 TT, 44.3 FF |
 | throughput `cycles_per_pixel` | at most 4.0 | 4.0 |
-| accuracy `pixels_within_1lsb_pct` | at least 99.9 | 100.0 |
+| accuracy `pixels_within_1lsb_pct` | at least 99.9 | 100.0 on the workload; 100.00 on the wide-blur case (`make check-accuracy`) |
 | die | at most 43,650 um^2, 1.55 to 1.65:1 | 262.224 x 165.240 um, 43,330 um^2, 1.587:1 |
-| size | 115,000 cells setting, synthesis at most 1.5 times | 114,168 synthesised, 118,553 placed, utilisation 58.8% |
-| SLVT share | at most 32% | 5.73% |
-| global route against extraction | within 5% on 2,000 endpoints | 0 over 5%, worst +3.37%, mean 1.43% |
-| slack lost from CTS to sign-off | within the CTS-stage margin (55 ps) | **missed**: worst 67.21 ps at an OTF macro's write data, 4 of 2,000 endpoints over (pending); R030 46.89 ps |
-| per-layer RC fitted to the grade | drift within 5% | **missed** on the clock trunk's rule: M5 +6.81%, its wire on other layers than in the fit (pending); every layer, net type and via within 2.9% |
-| scan shift | every chain shifts | 17 chains: 16 on clk_core of 802 to 803 flops, 1 on clk_out of 69 |
+| utilization at the floorplan | 54%, 1.5 points allowed | 55.46% |
+| size | 115,000 cells setting, synthesis at most 1.5 times | 119,112 synthesised, 123,949 placed, utilisation 60.8% |
+| SLVT share | at most 32% | 5.87% |
+| global route against extraction | within 5% on 2,000 endpoints | 0 over 5%, worst +4.19%, mean 0.84% |
+| slack lost from CTS to sign-off | within the CTS-stage margin (55 ps) | **missed**: worst 60.52 ps, 14 of 2,000 endpoints over, all gate enables of the inverse column engine behind the reset synchroniser (pending); mean 16.91 ps |
+| per-layer RC fitted to the grade | drift within 5% | every figure within 5% of the fit from R034 |
+| scan shift | every chain shifts | 17 chains: 16 on clk_core of 843 to 844 flops, 1 on clk_out of 69 |
 | RTL coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.7% lines, 99.1% branches; 29 of 30, 16 of 20 |
-| netlists against RTL | gatesim, equiv and rtl pass | gatesim 24 of 24, equiv and rtl pass (six registers that synthesis moves listed as retimed) |
+| netlists against RTL | gatesim, equiv and rtl pass | gatesim 24 of 24, equiv and rtl pass |
 
 Open for the grade (signoff/pending, under keys of its own):
 
-- timing_correlation_e4: release 2.0 (R033) lost 67.21 ps from the tree stage to extraction at
-  u_filter.u_otf1's wd_in[86], a NOR2x2 whose net crosses OTF1 and OTF2. With the crossing buffers
-  (R034) none of the 784 OTF write-data pins lost more than 55 ps (112 in R033), and the four
-  endpoints over the margin in R033 lost 22 to 41 ps. R034 still missed at 95.39 ps, on an adder
-  whose crossing buffer the timing repair had removed; commits b99b7da to 2cf7b8a keep them.
-- layer_rc_e4: the trunk rule drifted through three fits because the router chose its layers afresh
-  in every run. From commit 3cb0105 global route puts the rule on M5 and M6 (R034: 2,072 and 609 um,
-  57 um on M4), and the fit was made again from R034; no whole run has been checked against it.
+- timing_correlation_e4: R045 lost 60.52 ps from the tree stage to extraction at
+  g_four.u_cg_fft_inv_col.u_icg_tap68/ENA. All 14 endpoints over the margin are enables of that
+  engine's gate copies from u_rst_sync_core.stage_out, the path that doc/margins.rst keeps as
+  designed, and all end at +47.0 ps or more at sign-off. With the crossing buffers kept, no OTF
+  write data or adder across the macros is over the margin any more (R034 lost 95.39 ps, R033
+  67.21 ps there).
 - CI runs the grade's bench checks and its early run on the synthesised netlist, whose scan_out
   exceptions match a path only once the chains are stitched (an early row in signoff/pending).
-- In R033 placement, stitching and global route ended at +44.5, +6.9 and +37.8 ps against their
-  margins of 75, 35 and 50 ps. In R034, with the repair's buffers sized for slew and nets of more
-  than 40 loads on balanced trees, they ended at +49.1, +41.7 and +49.1 ps, and the tree stage at
-  +44.0 against 55 (doc/margins.rst names each path).
+- In R045 placement, stitching and global route ended at +60.8, +24.0 and +40.6 ps against their
+  margins of 75, 35 and 50 ps, and the tree stage at +55.0; their paths were not read.
 
 `make signoff-e4` (or `make signoff GRADE=decon_e4`) builds the grade into build/flow/e4, with
 checks in build/checks/decon_e4 and the sign-off report in build/signoff/decon_e4; `make views
-GRADE=decon_e4` writes its views into build/flow/e4/views under the same names as decon's. R033
-took 2 h 10 min beside decon's run R032 in the same checkout.
+GRADE=decon_e4` writes its views into build/flow/e4/views under the same names as decon's. R045
+took 3 h 0 min beside decon's run R044 in the same checkout and a CI run.
 
 ## Hand-off views
 
@@ -255,7 +253,8 @@ The test command, which CI runs:
 
 It regenerates nothing: it checks the model and the committed cases, runs signoff on the RTL
 (`--only lock,design,bench,coverage,mutants`), runs the four-state simulation and its bad case, runs
-the flow through placement and scan stitching with its checks, runs `signoff run --early` on the
+the accuracy check on the wide-blur case at both grades and its bad case, runs the flow through
+placement and scan stitching with its checks, runs `signoff run --early` on the
 stitched database and the floorplan check. For decon_e4 it runs the same bench checks and
 `signoff run --early` on the grade's synthesised netlist, and `make check-pending-keys` holds each
 grade's pending rows to its own checks. It took 19 min 22 s on a clean clone of commit a379555
@@ -266,7 +265,8 @@ functional bound on scan_out, which matches a path only once the chains exist.
 the views and runs the project's own checks side by side (doc/verification.rst), and then runs
 `signoff run signoff/decon.toml` whole; `make signoff SIGNOFF_FLAGS=--record` also records the
 run's figures in runs/signoff.csv. R027 took 1 h 55 min on 15 cores, beside a CI run for its first
-17 minutes; R032 (release 2.0) took 1 h 51 min beside the grade's run R033 and a CI run. doc/flow.rst describes the stages, the restart from a stage and the time of each. Other targets: `make flow-final` (the flow to
+17 minutes; R032 (release 2.0) took 1 h 51 min beside the grade's run R033 and a CI run, and R044
+(release 2.1) 2 h 40 min beside R045 and a CI run. doc/flow.rst describes the stages, the restart from a stage and the time of each. Other targets: `make flow-final` (the flow to
 GDS), `make views`, `make picture`, `make clock-picture`, `make margin-figures`,
 `make fanout-tree-report` (scan_en's buffer tree), `make bench-engines4` (the bench with 4 engines), `make flow-synth-compare` (cell counts of both
 grades), `make grid-estimate` (static drop of a grade's grid on its placed design, R028) and `make cases`
@@ -294,6 +294,33 @@ Python module (`$PYTHON_EXE`), Python 3 with NumPy, and the ASAP7 platform in `$
 | doc/ | specification, integration notes and the flow's manual (reStructuredText) |
 | runs/ | table of runs and their records |
 
+## Release 2.1
+
+Release 2.1 is commit 58df317, built and judged by two runs started side by side in one clean
+checkout beside the project's lock folder, with build/ linked to an empty folder
+(runs/R044-R045-release-2.1.rst):
+
+- R044, `make signoff SIGNOFF_FLAGS=--record` (decon), 2 h 40 min: SIGNOFF PASS, 28 checks passed,
+  and frozen, antenna, rebuilt, levels, faults and record had nothing to judge. `make signoff` ended
+  with an error, since two of the project's own checks missed: utilization at the floorplan (55.69%)
+  and the clock trunk's RC drift (M6 +10.08%), both in signoff/pending on main. Both correlation
+  targets passed (runs/R044-signoff.json, runs/R044-worst-paths.txt).
+- R045, `make signoff-e4 SIGNOFF_FLAGS=--record` (decon_e4), 3 h 0 min: SIGNOFF PASS, 28 checks
+  passed, with the same six N/A; its own checks passed but for the tree-stage slack loss (60.52 ps),
+  which its pending row lists (runs/R045-signoff.json, runs/R045-worst-paths.txt).
+
+runs/signoff.csv holds both names' rows. `signoff run --release` then passed on the same build for
+both names (29 checks each, record included, with their own output folders). That verdict covers
+sign-off's checks only: the three own checks above are the project's and stay open.
+
+Before these, release 2.1 was started four times: R036 and R037 (f5b53be) stopped in the tree
+stage's hold repair, R040 and R041 (21c93f7, the earlier RTL) repeated R038 and R039 stage for stage
+and were stopped in routing when the datapath changed, and R042 and R043 (1e753a5) were stopped at
+placement on the new bound register of the forward transpose, which 58df317 pipelines
+(runs/R036-R037-release-2.1-first-attempt.rst, runs/R040-R043-release-2.1-restarts.rst). Runs R034,
+R035, R038 and R039 tried the flow changes on release 2.0's layout
+(runs/R034-R035-crossing-buffers-trunk-pair.rst, runs/R038-R039-crossing-buffers-kept.rst).
+
 ## Release 2.0
 
 Release 2.0 is commit a379555, built and judged by two runs started side by side in one clean
@@ -314,33 +341,6 @@ runs/signoff.csv holds both names' rows; decon's did not change. `signoff run --
 on the same build for both names (29 checks each, record included, with its own output folder).
 For decon_e4 that verdict covers sign-off's checks only: the two own checks above are open in
 signoff/pending under the grade's own keys, which are the project's and not sign-off's.
-
-## Toward release 2.1
-
-- R034 (decon_e4) and R035 (decon), commit 3cb0105, from release 2.0's global placement: SIGNOFF
-  PASS on both (29 checks, not recorded), setup +17.7 and +37.1 ps, hold +5.9 and +5.2 ps. The OTF
-  write data no longer loses more than the tree stage's margin. Both missed the tree-stage loss
-  (95.39 and 75.62 ps) where the timing repair had removed a crossing buffer, R035 missed global
-  route against extraction by one endpoint (+5.42%), and both RC checks failed on the trunk rule's
-  M4 figure, which the new route no longer uses (runs/R034-R035-crossing-buffers-trunk-pair.rst).
-- R036 and R037, release 2.1's first runs from a clean checkout of f5b53be, stopped in the tree
-  stage's hold repair (RSZ-3009), which stops on a net whose loads are all don't-touch. An earlier
-  start on b99b7da was stopped when CI found the don't-touch crossing buffers without supply
-  (runs/R036-R037-release-2.1-first-attempt.rst). From 2cf7b8a the buffers are don't-touch only
-  through each setup repair.
-- R038 (decon) and R039 (decon_e4), commit 2cf7b8a, not release runs: every crossing buffer stayed
-  and the tree stage's hold repair ran through. The tree stage ended at +54.8 and +52.8 ps and global
-  route at +47.2 and +48.4 ps, against R035's +43.8 and +36.4 and R034's +44.0 and +49.1. R038's
-  final layout: setup +18.9 ps, hold +5.5 ps, global route against extraction passing again (+4.59%),
-  and 61.48 ps lost from the tree stage at 16 u_filter.result_re registers behind the synchronised
-  reset (runs/R038-R039-crossing-buffers-kept.rst). R039 was routing at the landing. Release 2.1 is
-  the next step, from a clean checkout.
-- CI passed on f5b53be in 23 min 39 s with an empty HOME, beside both runs.
-
-What is signed off: decon at every target of the table above, and decon_e4 by sign-off's verdict at
-every target of its own table except the two own checks named. What is open: the grade's tree-stage
-slack loss and trunk RC drift, the grade's early row in CI, and the items under What is closed and
-what is open.
 
 ## Release 1.3
 
