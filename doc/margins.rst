@@ -139,6 +139,31 @@ QN drives 7 loads and its chain link (13.9 fF, 177 ps of slew), and at +31.0 ps 
 stitching stage only reports, and the tree stage repairs these paths. The stage losses of these
 runs were not measured with ``make margin-figures``.
 
+Release 2.1 (R044 and R045, commit 58df317, with the datapath's new scaling) ended its stages as
+below. The paths that stop them were not read, and the losses were not measured again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (margin)
+     - R044 (decon)
+     - R045 (decon_e4)
+   * - placement (75)
+     - +70.0
+     - +60.8
+   * - stitching (35)
+     - +63.6
+     - +24.0
+   * - clock tree (55)
+     - +54.1, hold +8.5
+     - +55.0, hold +8.5
+   * - global route (50)
+     - +49.7, hold +10.0
+     - +40.6, hold +10.1
+   * - final, extracted
+     - +46.1, hold +6.0
+     - +26.5, hold +5.6
+
 The hold margins of the tree and global route stages do not cover their largest losses (up to
 18.8 ps in R026), since the ECO repairs hold on the extraction itself. In R024 and R025 the ECO's own
 5 ps hold margin was not reached (+1.5 ps). Its hold repair judged a split clock leaf by the leaf's
