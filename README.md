@@ -167,9 +167,8 @@ Open:
   as meant for algorithm development.
 - Six surviving mutants that change nothing a check of the specification can see (doc/verification.rst).
 - One of decon_e4's own checks, the slack lost from the tree stage (see Four-engine grade below).
-- CI took 74 min 29 s on commit 6b6c93b at nice 10 beside both release runs (sixteen OpenROAD
-  threads on 15 cores), far above its 20 min aim; on f5b53be it took 23 min 39 s beside two runs.
-  It has not been timed alone.
+- CI takes longer than its 20 min aim: 22 min 56 s alone on a clean clone of commit 38cde05 with
+  an empty HOME, and 74 min 29 s on 6b6c93b at nice 10 beside both release runs.
 
 ## Four-engine grade (decon_e4)
 
@@ -257,8 +256,8 @@ the accuracy check on the wide-blur case at both grades and its bad case, runs t
 placement and scan stitching with its checks, runs `signoff run --early` on the
 stitched database and the floorplan check. For decon_e4 it runs the same bench checks and
 `signoff run --early` on the grade's synthesised netlist, and `make check-pending-keys` holds each
-grade's pending rows to its own checks. It took 19 min 22 s on a clean clone of commit a379555
-with an empty HOME, beside the two runs of release 2.0. CI stitches the chains so that the early run times the
+grade's pending rows to its own checks. It took 22 min 56 s on a clean clone of commit 38cde05
+with an empty HOME, with nothing else running. CI stitches the chains so that the early run times the
 functional bound on scan_out, which matches a path only once the chains exist.
 
 `make signoff` rebuilds everything from a clean checkout to GDS at eight OpenROAD threads, builds
