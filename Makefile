@@ -19,9 +19,10 @@ check-model:
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
 
-# the whole block at both grades on the wide-blur case, bit-exact and against the floating-point model
+# the whole block at both grades on the wide-blur and lens cases, bit-exact and against the floating-point model
 check-accuracy:
 	sh tb/unit/run_top_smoke.sh case:wideblur
+	sh tb/unit/run_top_smoke.sh case:lens
 
 # lane 0 of one beat in fifty of the floating-point reference moved by 2 LSB, which the check must refuse
 check-accuracy-bad: check-accuracy

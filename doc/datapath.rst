@@ -23,17 +23,25 @@ on both parts with the same rule. ``bitrev(i)`` reverses the four bits of i.
 Window
 ------
 
-The window is given by 16 unsigned coefficients ``w[n]`` (value w[n] / 2^16). The two-dimensional
-weight and the windowed sample of pixel ``x`` (12-bit unsigned) at row r and column c are:
+The window is given by 16 unsigned coefficients ``w[n]`` (value w[n] / 2^16). Each tile is centred
+on an offset ``256 k``, where the offset code k (0 to 15) comes from the mean M of the tile before it
+in the stream (M is the sum of its 256 pixels shifted right by 8):
+
+::
+
+    k  = min(15, (M + 128) >> 8)               (8 for the first tile after reset)
+
+The two-dimensional weight and the windowed sample of pixel ``x`` (12-bit unsigned) at row r and
+column c are:
 
 ::
 
     w2 = rnd(w[r] * w[c], 16)                  (unsigned, 0 .. 65535)
-    s  = rnd((x - 2048) * w2, 12)              (16-bit, step 1/16 pixel)
+    s  = rnd((x - 256 k) * w2, 12)             (17-bit, step 1/16 pixel)
 
-Subtracting 2048 centres the data, so that a row transform of the sine-squared window stays inside
-16 bits at a step of 1/2. The offset is put back exactly in the filter (see Offset spectrum) and at
-the output.
+Neighbouring tiles have similar means, so the centred samples of a smooth tile are small and the
+forward row pass can keep them at a fine step. The offset is put back exactly in the filter (see
+Offset spectrum).
 
 The window's own spectrum is computed whenever the window is written, with
 ``T[n] = (round(2^14 cos(2 pi n / 16)), round(-2^14 sin(2 pi n / 16)))``:
@@ -46,9 +54,8 @@ Transform engine
 ----------------
 
 Each decon_fft16 computes a 16-point transform of one block of 16 samples, and each block carries
-an output shift ``os`` (0 to 7). A forward engine's input is 17-bit signed complex and is multiplied
-by 4 inside (two guard bits), ``a[n] = 4 x[n]``. An inverse engine's input is 19-bit signed complex
-and enters as it is, ``a[n] = x[n]``. The data inside is 24 bits wide, which cannot overflow. Twiddle factors are ``Tw[n] = (round(2^14 cos(2 pi n / 16)), round(-2^14 sin(2 pi n / 16)))``
+an output shift ``os`` (0 to 7). The input is 19-bit signed complex in both directions and enters as
+it is, ``a[n] = x[n]``. The data inside is 24 bits wide, which cannot overflow. Twiddle factors are ``Tw[n] = (round(2^14 cos(2 pi n / 16)), round(-2^14 sin(2 pi n / 16)))``
 for the forward direction and their conjugates for the inverse direction. A product with a twiddle
 is rounded once per part:
 
@@ -76,10 +83,16 @@ Inverse engine (decimation in time, bit-reversed order in, natural order out). W
     a[g + j + L] = p - t
 
 Output sample n of the block is ``sat16(rnd(a[n], os))``, except in the inverse row pass, where it
-is ``wrap16(rnde(a[n], os))``. With exact arithmetic the forward engine gives
-``out[n] = X[bitrev(n)] * 4 / 2^os`` with X the DFT of the block, and the inverse engine gives
-``out[n] = 1 / 2^os`` times the sum over k of ``Y[k] exp(+j 2 pi k n / 16)`` where the input is
+is ``wrap16(rnde(43691 a[n], os + 16))``. The factor 43691 / 2^16 is 2/3 to within 5.1e-6, so the
+inverse row output has a step of 3/2 times that of ``a[n] / 2^os``. With exact arithmetic the forward
+engine gives ``out[n] = X[bitrev(n)] / 2^os`` with X the DFT of the block, and the inverse engine
+gives ``out[n] = 1 / 2^os`` times the sum over k of ``Y[k] exp(+j 2 pi k n / 16)`` where the input is
 ``x[i] = Y[bitrev(i)]``.
+
+In the forward row pass the input is ``4 s``, and the engine chooses os for each block from the
+block's own input: os is the least value from 3 to 6 with ``L1 < 2^(15 + os)``, or 6, where L1 is
+the sum of ``|re| + |im|`` over the 16 inputs. The block's row exponent ``q = os - 3`` (0 to 3) is
+written into the forward transpose beside the block.
 
 In the inverse column pass the engine chooses os for each block from the block's own input. With f
 the block's filter exponent and ``L1Y`` the sum of ``|re| + |im|`` over its 16 input samples, os is
@@ -134,12 +147,12 @@ Scaling
      - input step
      - output step
      - os
-   * - forward row
-     - 1/16
-     - 1/2
-     - 5
+   * - forward row, row r
+     - 1/64
+     - 2^(q_r - 3)
+     - 3 + q_r, chosen by the engine
    * - forward column, frame j
-     - 1/2
+     - 1/8
      - 2^(e_j - 1)
      - 2 + e_j
    * - filter output, frame j
@@ -152,8 +165,8 @@ Scaling
      - 6 + c_j - f_j, chosen by the engine
    * - inverse row
      - 2^(C - 3)
-     - 1/4
-     - 5 - C
+     - 3/8
+     - 5 - C, with the factor 43691 / 2^16
 
 
 Steps are in pixel units of the unnormalised transform. Every format is chosen so that no value
@@ -161,25 +174,28 @@ of a legal configuration leaves it. The tile's share of a pixel can lie far outs
 (a filter with a gain above 1 at the bins of the window's own spectrum scales the windowed tile
 there), and the shares of neighbouring tiles cancel that part only in the overlap-add. The inverse
 row output and the overlap-add sums therefore wrap instead of saturating, and the exponents of the
-filter output and of the inverse column output follow the data of each frame.
+forward row output, the filter output and the inverse column output follow the data of each block.
 
-Column exponent. While the forward row pass writes a tile into the forward transpose, the sum
-``L1_j`` of ``|re| + |im|`` of the 16 samples of each frame j is accumulated (21 bits unsigned). The
-frame's exponent is the least ``e_j`` in 0 .. 5 with ``L1_j < 2^(15 + e_j)``, or 5. Because the
-column transform's output cannot exceed L1_j, the forward column output never saturates for
-e_j < 5.
+Column exponent. The column engine's input sample of row r and frame j is the stored value shifted
+left by ``q_r`` (19 bits, step 1/8). While the forward row pass writes a tile into the forward
+transpose, the sum ``L1_j`` of ``|re| + |im|`` of the 16 shifted samples of each frame j is
+accumulated (24 bits unsigned). The frame's exponent is the least ``e_j`` in 0 .. 5 with
+``L1_j < 2^(17 + e_j)``, or 5. Because the column transform's output cannot exceed L1_j, the forward
+column output never saturates for e_j < 5.
 
-Filter exponent. The filter output of frame j holds ``G (X + OW) - OW`` with a gain G of at most 4,
-so its exponent bounds both terms. With ``kc = bitrev(j)`` and the offset bound
-``OB_j = 16 (|W[kc].re| + |W[kc].im|)``, which no OW of the frame exceeds (``|W[kr]|`` is at most
-W[0] = 8 for a legal window),
+Filter exponent. The filter output of frame j holds ``G (X + OW)`` with a gain G of at most 4, so its
+exponent bounds the frame's data and its offset. With ``kc = bitrev(j)``, k the tile's offset code
+and the offset bound ``OB_j = 2 k (|W[kc].re| + |W[kc].im|)``, which no OW of the frame exceeds
+(``|W[kr]|`` is at most W[0] = 8 for a legal window),
 
 ::
 
-    B_j = 4 L1_j + 5 OB_j + ((L1_j + OB_j) >> 6)
+    T_j = ((L1_j + 3) >> 2) + OB_j
+    B_j = 4 T_j + (T_j >> 6)
 
 and ``f_j`` is the least value in 0 .. 7 with ``B_j < 2^(17 + f_j)``, or 7. The last term covers the
-gain's rounding above 4. Both exponents of every frame travel with the tile to the filter.
+gain's rounding above 4. The forward transpose keeps both exponents of every frame of each bank,
+and the filter reads them for the frame that it is filtering.
 
 Inverse transpose. The inverse transpose keeps the column exponent ``c_j`` of every frame and the
 tile's largest, ``C = max c_j``. Sample (r, j) enters the inverse row engine's 19-bit input as
@@ -189,13 +205,14 @@ row have the step 2^(C - 3).
 Offset spectrum
 ---------------
 
-The offset removed by the window has the spectrum ``2048 W[kr] W[kc]``. The filter adds it to the
-bin before the filter gain and removes it after, so that the result is the filtered spectrum of the
-windowed pixels less the windowed offset. In half-pixel units:
+The offset removed by the window has the spectrum ``256 k W[kr] W[kc]``. The filter adds it to the
+bin before the filter gain, so that the result is the filtered spectrum of the windowed pixels
+themselves. In half-pixel units:
 
 ::
 
-    OW = rnd(W[kr] * W[kc], 10)          (complex product, then rounded per part)
+    P  = W[kr] * W[kc]                   (exact complex product)
+    OW = rnd(k * P, 13)                  (per part)
 
 Filter
 ------
@@ -216,7 +233,7 @@ gamma = g / 2^16), and the Laplacian term ``s = a[kr] + a[kc]`` with
     r1  = min(65535, rnd(r0 * (2^32 - m * r0), 31))     one Newton step
     Gm  = rnd(conj(H) * r1, 14)                         complex, about conj(H) / D, 18 bits
     Yq  = rnd(A * Gm, p - 13)                           complex, quarter-pixel units
-    Y   = sat19(rnde(Yq - 2 OW, f_j))                   step 2^(f_j - 2), 19 bits
+    Y   = sat19(rnde(Yq, f_j))                          step 2^(f_j - 2), 19 bits
 
 with ``seed[i] = min(65535, round(2^16 / (1 + (i + 0.5) / 64)))`` for i = 0 .. 63.
 
@@ -237,25 +254,29 @@ and the accuracy target does not apply.
 Overlap-add and output
 ----------------------
 
-The inverse row output y (step 1/4, 16 bits) is the tile's share of each pixel less its windowed
-offset, modulo 2^16. decon_ola adds the four shares of a pixel in 16-bit sums that wrap in the same
-way (step 1/4). The final sum is therefore exact whenever the pixel before clamping lies within
--6144 to 10239. That range holds a full-scale checkerboard at the largest legal gain of 4 (-6142
-to 10238) and the ringing of the bench cases (-1296 to 5266 at most, in the floating-point
-model), but it is no bound for every scene: a legal filter can ring further on some inputs, and
-such a pixel wraps. The output pixel is
+The inverse row output y (step 3/8, 16 bits) is the tile's share of each pixel, modulo 2^16.
+decon_ola adds the four shares of a pixel in 16-bit sums that wrap in the same way. The sum is read
+in the window of -6144 to 18431 pixels:
 
 ::
 
-    out = min(4095, max(0, (sum + 2048 * 4 + 2) >> 2))
+    u   = (sum + 16384) mod 2^16               (unsigned)
+    out = min(4095, max(0, ((3 u + 4) >> 3) - 6144))
+
+The window holds a full-scale checkerboard at the largest legal gain of 4 (-6142 to 10238) and a
+saturated point source at that gain (up to about 4 x 4095 above its background). The 16-bit sums
+fix the span at 24,576 pixels, and a step of 3/8 is the finest that holds both ends. The four
+shares are each rounded to that step, so the sum can differ from the exact one by up to 0.75 pixel,
+and a flat field can come out 1 LSB off at some pixels.
 
 Accuracy
 --------
 
 The accuracy target is met when at least 99.9% of the output pixels are within 1 LSB of the
 floating-point model's pixels, each rounded to the nearest integer and clamped to 0 to 4095, for
-every legal window and filter. It is judged on the workload (the bench's run test=workload) and on
+every legal window and filter. It is judged on the workload (the bench's run test=workload), on
 the wide-blur case of Verification, which holds flat fields at full scale, lenses of up to 3.5
-pixels and a window other than the sine-squared one. The figures of record are
-``pixels_within_1lsb_pct`` of the workload run and of ``make check-accuracy``, on the bit-exact
-model and the RTL of both grades.
+pixels and a window other than the sine-squared one, and on the lens case, which holds saturated
+point sources and natural stripes through two lenses with a halo at the largest gains that g = 16
+gives them (3.31 and 3.88). The figures of record are ``pixels_within_1lsb_pct`` of the workload run
+and of ``make check-accuracy``, on the bit-exact model and the RTL of both grades.

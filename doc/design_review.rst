@@ -187,10 +187,15 @@ the workload alone.
    * - S1
      - serious
      - A Gaussian lens of 3 pixels with g = 2234 (largest gain 3.9996) on a flat stripe at 4095 gives a tile share of up to 6,777 pixels at its window's bins. The filter output saturated at 17 bits, the inverse column and row outputs at 16 bits, and the overlap-add sums at step 1/8, so pixels came out as low as 2031 and 53.1% were within 1 LSB.
-     - The filter exponent bounds G (X + OW) - OW, the inverse column engine picks its shift from each block's L1, the inverse row input aligns the frames to the tile's largest exponent, and the inverse row output and the overlap-add sums wrap at step 1/4, so only the finished sum has to lie in the pixel range (Datapath arithmetic, Scaling and Overlap-add and output).
+     - The filter exponent bounds each frame's G (X + OW), the inverse column engine picks its shift from each block's L1, the inverse row input aligns the frames to the tile's largest exponent, and the inverse row output and the overlap-add sums wrap, so only the finished sum has to lie in the window that the output reads (Datapath arithmetic, Scaling and Overlap-add and output).
      - make check-accuracy (the wide-blur case on both grades, bit-exact and against the floating-point model); test=workload
    * - S2
-     - moderate
-     - Wrapping sums turn a pixel whose unclamped value leaves -6144 to 10239 into a pixel from the other end of the range, where saturation kept it at its clamp (the case of R12).
-     - None within the fixed 16-bit sums: step 1/4 keeps a full-scale checkerboard at gain 4 (-6142 to 10238) inside, which step 1/8 (-2048 to 6143) would not. The limit is stated in Datapath arithmetic.
-     - test=saturation (outside the legal ranges, bit-exact)
+     - serious
+     - A lens with a halo (30% of the light in a sharp core, the rest in a Gaussian of 3 pixels; largest gain 3.31 at g = 16) on point sources that saturate a 12-bit sensor over a dark field of 150 gives 11,926 pixels before the clamp. Sums that wrap at step 1/4 hold only -6144 to 10239, so every source came out 0 and 98.05% of the pixels were within 1 LSB.
+     - The shares include the tile's offset, and the inverse row output and the sums are at a step of 3/8 pixel (the engine's factor 43691 / 2^16), read in the window -6144 to 18431, which holds a full-scale checkerboard and a saturated source at gain 4 (Datapath arithmetic, Overlap-add and output).
+     - make check-accuracy (the lens case on both grades, bit-exact and against the floating-point model)
+   * - S3
+     - serious
+     - The same lens, and one of 25% in the core and a Gaussian of 2 pixels (largest gain 3.88), on the natural stripes of the scene generator: 99.85% to 99.90% and 99.51% to 99.71% of the pixels within 1 LSB. The forward row output's fixed step of 1/2 pixel, amplified by a gain above 3 over most bins, was the largest rounding.
+     - Each tile is centred on 256 k from the previous tile's mean, the forward row engine picks each block's shift from its L1 (step 1/8 to 1), and the forward transpose aligns the rows to the column engine's 19-bit input at step 1/8 (Datapath arithmetic, Window and Scaling). The lens case reads 99.99% on the bit-exact model.
+     - make check-accuracy (the lens case); test=workload

@@ -10,7 +10,9 @@ import stream
 
 # known misses of the specification's arithmetic, printed on every run
 LISTED_MISSES = {
-    "flat field exact": "the sums carry up to 0.5 LSB of biased rounding, so some flat levels show pixels 1 LSB high",
+    "flat field exact": "the four shares are each rounded to a step of 3/8 pixel, so a flat level can show pixels 1 LSB off",
+    "flat stripes 1, 2048 and 4095 equal their input through the line store":
+        "the same rounding of the shares to 3/8 pixel reaches the stripes",
 }
 
 results = []
@@ -41,7 +43,7 @@ def check_engines(rng):
     data_re = rng.integers(-4096, 4096, (count, 16))
     data_im = rng.integers(-4096, 4096, (count, 16))
     shift = np.full(count, 4)
-    out_re, out_im = bitexact.fft16(data_re, data_im, shift, False)
+    out_re, out_im = bitexact.fft16(4 * data_re, 4 * data_im, shift, False)
     reference = np.fft.fft(data_re + 1j * data_im)[:, bitexact.BITREV] * 4 / 16
     error = max(np.abs(out_re - reference.real).max(), np.abs(out_im - reference.imag).max())
     record("forward engine against numpy FFT", error < 1.0, f"largest error {error:.3f} LSB")
@@ -53,10 +55,9 @@ def check_engines(rng):
     error = max(np.abs(out_re - reference.real).max(), np.abs(out_im - reference.imag).max())
     record("inverse engine against numpy FFT", error < 1.0, f"largest error {error:.3f} LSB")
 
-    wide = np.full((1, 16), 1 << 16)
-    record("forward engine refuses an input beyond 17 bits",
-           raises(lambda: bitexact.fft16(wide, wide, np.zeros(1), False), bitexact.ArithmeticRangeError))
     wide = np.full((1, 16), 1 << 18)
+    record("forward engine refuses an input beyond 19 bits",
+           raises(lambda: bitexact.fft16(wide, wide, np.zeros(1), False), bitexact.ArithmeticRangeError))
     record("inverse engine refuses an input beyond 19 bits",
            raises(lambda: bitexact.fft16(wide, wide, np.zeros(1), True), bitexact.ArithmeticRangeError))
 
@@ -87,7 +88,7 @@ def check_tile_path():
     gamma = np.full(count, noise[3])
     for bypass in (True, False):
         flags = np.full(count, bypass)
-        shares = bitexact.process_tiles(pixels, windows, otf, gamma, flags) / 4
+        shares = bitexact.process_tiles(pixels, windows, otf, gamma, flags) * 3 / 8
         reference = floating.process_tiles(pixels, windows, otf, gamma, flags)
         error = shares - reference
         largest = np.abs(error).max()
@@ -129,9 +130,11 @@ def check_flat_field():
             beats += stream.tile_packet(tx, ty, pixels)
     result = stream.run(beats)
     blocks = np.array(result.blocks).reshape(3, -1, 8, 8)
-    equal = all(np.all(blocks[index] == level) for index, level in enumerate((1, 2048, 4095)))
-    record("flat stripes 1, 2048 and 4095 equal their input through the line store", equal,
-           f"{len(result.blocks)} blocks")
+    deviation = max(int(np.abs(blocks[index] - level).max()) for index, level in enumerate((1, 2048, 4095)))
+    record("flat stripes 1, 2048 and 4095 equal their input through the line store", deviation == 0,
+           f"{len(result.blocks)} blocks, largest deviation {deviation}")
+    record("flat stripes 1, 2048 and 4095 within 1 LSB through the line store", deviation <= 1,
+           f"largest deviation {deviation}")
 
 
 def check_legal_ranges():

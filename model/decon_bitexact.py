@@ -9,6 +9,9 @@ GAMMA_MIN = 16
 
 FILTER_OUTPUT_BITS = 19
 
+# 2/3 in Q0.16, from a step of 1/4 to one of 3/8
+SHARE_SCALE = 43691
+
 
 class ArithmeticRangeError(Exception):
     pass
@@ -123,8 +126,16 @@ def window_weights(window):
     return rnd(window[..., :, None] * window[..., None, :], 16)
 
 
-def window_samples(pixels, weights):
-    return rnd((np.asarray(pixels, dtype=np.int64) - 2048) * weights, 12)
+def offset_codes(pixels, first=8):
+    """k of each tile from the mean of the tile before it in the stream"""
+    means = np.asarray(pixels, dtype=np.int64).sum(axis=(-2, -1)) >> 8
+    codes = np.minimum(15, (means + 128) >> 8)
+    return np.concatenate([[first], codes[:-1]]).astype(np.int64)
+
+
+def window_samples(pixels, weights, codes):
+    offsets = 256 * np.asarray(codes, dtype=np.int64)[:, None, None]
+    return rnd((np.asarray(pixels, dtype=np.int64) - offsets) * weights, 12)
 
 
 def window_spectrum(window):
@@ -147,12 +158,10 @@ def twiddle(value_re, value_im, factor_re, factor_im):
 def fft16(in_re, in_im, shift, inverse, counter=None, name="engine", wrap=False):
     in_re = np.asarray(in_re, dtype=np.int64)
     in_im = np.asarray(in_im, dtype=np.int64)
-    # forward input 17 bits with two guard bits, inverse input 19 bits as it is
-    bits, scale = (19, 1) if inverse else (17, 4)
-    check_range(in_re, bits, f"{name} input")
-    check_range(in_im, bits, f"{name} input")
-    data_re = scale * in_re
-    data_im = scale * in_im
+    check_range(in_re, 19, f"{name} input")
+    check_range(in_im, 19, f"{name} input")
+    data_re = in_re.copy()
+    data_im = in_im.copy()
     spans = (1, 2, 4, 8) if inverse else (8, 4, 2, 1)
     for span in spans:
         tops = np.array([group + j for group in range(0, 16, 2 * span) for j in range(span)])
@@ -182,7 +191,9 @@ def fft16(in_re, in_im, shift, inverse, counter=None, name="engine", wrap=False)
         check_range(data_im, 24, f"{name} stage span {span}")
     shift = np.asarray(shift, dtype=np.int64)[..., None]
     if wrap:
-        return wrap16(rnde(data_re, shift)), wrap16(rnde(data_im, shift))
+        # shares at a step of 3/8 pixel
+        return (wrap16(rnde(guard(data_re * SHARE_SCALE, "share"), shift + 16)),
+                wrap16(rnde(guard(data_im * SHARE_SCALE, "share"), shift + 16)))
     out_re = rnd(data_re, shift)
     out_im = rnd(data_im, shift)
     if counter is None:
@@ -190,22 +201,33 @@ def fft16(in_re, in_im, shift, inverse, counter=None, name="engine", wrap=False)
     return counter.sat16(out_re, name), counter.sat16(out_im, name)
 
 
-def column_exponents(row_re, row_im):
-    # row_* is (..., row, position); frame j gathers position j of every row
-    magnitude = np.abs(row_re) + np.abs(row_im)
+def row_shifts(samples):
+    """os of each forward row block from the L1 of its engine input 4 s"""
+    l1 = (4 * np.abs(samples)).sum(axis=-1)
+    shift = np.full(l1.shape, 6, dtype=np.int64)
+    for candidate in range(6, 2, -1):
+        shift = np.where(l1 < (1 << (15 + candidate)), candidate, shift)
+    return shift
+
+
+def column_exponents(column_re, column_im):
+    # column_* is (..., row, position) at step 1/8; frame j gathers position j of every row
+    magnitude = np.abs(column_re) + np.abs(column_im)
     l1 = magnitude.sum(axis=-2)
-    check_range(l1, 21, "column L1", signed=False)
+    check_range(l1, 24, "column L1", signed=False)
     exponent = np.full(l1.shape, 5, dtype=np.int64)
     for e in range(5, -1, -1):
-        exponent = np.where(l1 < (1 << (15 + e)), e, exponent)
+        exponent = np.where(l1 < (1 << (17 + e)), e, exponent)
     return exponent, l1
 
 
-def filter_exponents(l1, spectrum):
+def filter_exponents(l1, spectrum, codes):
     """f of each frame from its column L1 and the largest offset bin in it"""
     frame_spectrum = spectrum[..., BITREV, :]
-    offset_bound = 16 * (np.abs(frame_spectrum[..., 0]) + np.abs(frame_spectrum[..., 1]))
-    bound = 4 * l1 + 5 * offset_bound + ((l1 + offset_bound) >> 6)
+    codes = np.asarray(codes, dtype=np.int64)[:, None]
+    offset_bound = 2 * codes * (np.abs(frame_spectrum[..., 0]) + np.abs(frame_spectrum[..., 1]))
+    total = ((l1 + 3) >> 2) + offset_bound
+    bound = 4 * total + (total >> 6)
     exponent = np.full(bound.shape, 7, dtype=np.int64)
     for f in range(7, -1, -1):
         exponent = np.where(bound < (1 << (17 + f)), f, exponent)
@@ -225,11 +247,12 @@ def inverse_column_shifts(y_re, y_im, filter_exponent):
 
 # filter
 
-def offset_spectrum(spectrum):
+def offset_spectrum(spectrum, codes):
     w_r = spectrum[..., BIN_KR, :]
     w_c = spectrum[..., BIN_KC, :]
-    ow_re = rnd(w_r[..., 0] * w_c[..., 0] - w_r[..., 1] * w_c[..., 1], 10)
-    ow_im = rnd(w_r[..., 0] * w_c[..., 1] + w_r[..., 1] * w_c[..., 0], 10)
+    codes = np.asarray(codes, dtype=np.int64)[:, None]
+    ow_re = rnd(codes * (w_r[..., 0] * w_c[..., 0] - w_r[..., 1] * w_c[..., 1]), 13)
+    ow_im = rnd(codes * (w_r[..., 0] * w_c[..., 1] + w_r[..., 1] * w_c[..., 0]), 13)
     return ow_re, ow_im
 
 
@@ -242,11 +265,11 @@ def leading_one(value):
     return position
 
 
-def filter_bins(x_re, x_im, exponent, out_exponent, spectrum, otf, gamma_code, bypass, counter, trace=None,
+def filter_bins(x_re, x_im, exponent, out_exponent, spectrum, otf, gamma_code, bypass, codes, counter, trace=None,
                 output_bits=FILTER_OUTPUT_BITS):
     # all arrays per tile and bin in bin order: x (N, 256), exponents (N, 256), otf (N, 256, 2)
     gamma_code = np.asarray(gamma_code, dtype=np.int64)[:, None]
-    ow_re, ow_im = offset_spectrum(spectrum)
+    ow_re, ow_im = offset_spectrum(spectrum, codes)
 
     a_re = x_re * (np.int64(1) << exponent) + ow_re
     a_im = x_im * (np.int64(1) << exponent) + ow_im
@@ -275,8 +298,8 @@ def filter_bins(x_re, x_im, exponent, out_exponent, spectrum, otf, gamma_code, b
     filtered_re = np.where(bypass, 2 * a_re, filtered_re)
     filtered_im = np.where(bypass, 2 * a_im, filtered_im)
 
-    y_re = counter.saturate(rnde(filtered_re - 2 * ow_re, out_exponent), output_bits, "filter")
-    y_im = counter.saturate(rnde(filtered_im - 2 * ow_im, out_exponent), output_bits, "filter")
+    y_re = counter.saturate(rnde(filtered_re, out_exponent), output_bits, "filter")
+    y_im = counter.saturate(rnde(filtered_im, out_exponent), output_bits, "filter")
     if trace is not None:
         trace.update(ow_re=ow_re, ow_im=ow_im, a_re=a_re, a_im=a_im, d=denominator, p=position,
                      m=mantissa, r0=seed, r1=newton, gm_re=gain_re, gm_im=gain_im,
@@ -287,30 +310,35 @@ def filter_bins(x_re, x_im, exponent, out_exponent, spectrum, otf, gamma_code, b
 # whole tile path
 
 def process_tiles(pixels, windows, otf, gamma_code, bypass, counter=None, trace=None,
-                  filter_output_bits=FILTER_OUTPUT_BITS):
-    """pixels (N, 16, 16), windows (N, 16), otf (N, 256, 2) in bin order, gamma_code (N,), bypass (N,)"""
+                  filter_output_bits=FILTER_OUTPUT_BITS, codes=None):
+    """pixels (N, 16, 16), windows (N, 16), otf (N, 256, 2) in bin order, gamma_code (N,), bypass (N,),
+    codes (N,) the offset codes, by default those of a stream that starts after reset"""
     if counter is None:
         counter = SaturationCounter()
     pixels = np.asarray(pixels, dtype=np.int64)
     windows = np.asarray(windows, dtype=np.int64)
     count = pixels.shape[0]
+    codes = offset_codes(pixels) if codes is None else np.asarray(codes, dtype=np.int64)
+    check_range(codes, 4, "offset code", signed=False)
 
-    samples = window_samples(pixels, window_weights(windows))
-    check_range(samples, 16, "windowed sample")
+    samples = window_samples(pixels, window_weights(windows), codes)
+    check_range(samples, 17, "windowed sample")
 
-    row_re, row_im = fft16(samples, np.zeros_like(samples), np.full((count, 16), 5), False,
-                           counter, "forward row")
+    row_shift = row_shifts(samples)
+    row_re, row_im = fft16(4 * samples, np.zeros_like(samples), row_shift, False, counter, "forward row")
 
-    exponent, l1 = column_exponents(row_re, row_im)
-    column_in_re = np.swapaxes(row_re, 1, 2)
-    column_in_im = np.swapaxes(row_im, 1, 2)
+    # rows aligned to a step of 1/8
+    row_exponent = (row_shift - 3)[..., None]
+    column_in_re = np.swapaxes(row_re << row_exponent, 1, 2)
+    column_in_im = np.swapaxes(row_im << row_exponent, 1, 2)
+    exponent, l1 = column_exponents(np.swapaxes(column_in_re, 1, 2), np.swapaxes(column_in_im, 1, 2))
     x_re, x_im = fft16(column_in_re, column_in_im, 2 + exponent, False, counter, "forward column")
 
     spectrum = window_spectrum(windows)
     check_range(spectrum, 16, "window spectrum W")
-    out_exponent = filter_exponents(l1, spectrum)
+    out_exponent = filter_exponents(l1, spectrum, codes)
     y_re, y_im = filter_bins(x_re.reshape(count, 256), x_im.reshape(count, 256), exponent[:, BIN_FRAME],
-                             out_exponent[:, BIN_FRAME], spectrum, otf, gamma_code, bypass, counter, trace,
+                             out_exponent[:, BIN_FRAME], spectrum, otf, gamma_code, bypass, codes, counter, trace,
                              filter_output_bits)
 
     y_re = y_re.reshape(count, 16, 16)
@@ -329,7 +357,8 @@ def process_tiles(pixels, windows, otf, gamma_code, bypass, counter=None, trace=
     out_re, out_im = fft16(row_in_re, row_in_im, row_shift, True, counter, "inverse row", wrap=True)
 
     if trace is not None:
-        trace.update(samples=samples, row_re=row_re, row_im=row_im, l1=l1, exponent=exponent,
+        trace.update(codes=codes, samples=samples, row_shift=row_shift, row_re=row_re, row_im=row_im, l1=l1,
+                     exponent=exponent,
                      x_re=x_re, x_im=x_im, spectrum=spectrum, out_exponent=out_exponent, l1y=l1y,
                      column_shift=column_shift, column_exponent=column_exponent, tile_exponent=tile_exponent,
                      z_re=z_re, z_im=z_im,
@@ -340,7 +369,9 @@ def process_tiles(pixels, windows, otf, gamma_code, bypass, counter=None, trace=
 # overlap-add and output
 
 def output_pixels(sums):
-    return np.clip((np.asarray(sums, dtype=np.int64) + 2048 * 4 + 2) >> 2, 0, 4095)
+    # sums at a step of 3/8 pixel, read in the window -6144 .. 18431
+    window = (np.asarray(sums, dtype=np.int64) + 16384) & 65535
+    return np.clip(((3 * window + 4) >> 3) - 6144, 0, 4095)
 
 
 class OverlapAdd:
@@ -355,7 +386,7 @@ class OverlapAdd:
         self.counter = counter if counter is not None else SaturationCounter()
 
     def add(self, share, tx, first_band):
-        """share (16, 16) at step 1/4; returns the finished block of sums (8, 8) or None"""
+        """share (16, 16) at step 3/8; returns the finished block of sums (8, 8) or None"""
         share = np.asarray(share, dtype=np.int64)
         left = 8 * tx - 8
         columns = left + np.arange(8)

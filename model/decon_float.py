@@ -11,7 +11,7 @@ def otf_grid(otf):
 
 
 def process_tiles(pixels, windows, otf, gamma_code, bypass):
-    """tile shares in pixel units less the windowed offset of 2048, same arguments as the bit-exact path"""
+    """tile shares in pixel units, same arguments as the bit-exact path"""
     pixels = np.asarray(pixels, dtype=np.float64)
     weight = np.asarray(windows, dtype=np.float64) / 65536
     weight2 = weight[:, :, None] * weight[:, None, :]
@@ -27,8 +27,7 @@ def process_tiles(pixels, windows, otf, gamma_code, bypass):
             gamma = gamma_code[index] / 65536
             filtered = spectrum[index] * np.conj(h) / (np.abs(h) ** 2 + gamma * p2)
         shares[index] = np.fft.ifft2(filtered).real
-    # with a window that sums to one the offsets of the four shares add up to 2048 exactly
-    return shares - 2048 * weight2
+    return shares
 
 
 def round_pixels(values):
@@ -50,4 +49,4 @@ class OverlapAdd:
             return None
         total = (self.shares[(tx, ty)][0:8, 0:8] + self.shares[(tx - 1, ty)][0:8, 8:16]
                  + self.shares[(tx, ty - 1)][8:16, 0:8] + self.shares[(tx - 1, ty - 1)][8:16, 8:16])
-        return total + 2048
+        return total

@@ -278,6 +278,28 @@ def wideblur_case():
     return Case("wideblur", [Segment(beats)])
 
 
+def halo_otf(core, width):
+    """lens of a sharp core holding a share core of the light and a Gaussian halo of the given width"""
+    fr = scenes.signed_frequency()[:, None]
+    fc = scenes.signed_frequency()[None, :]
+    grid = core + (1 - core) * np.exp(-2 * np.pi ** 2 * width ** 2 * (fr ** 2 + fc ** 2))
+    otf = scenes.to_bin_order(grid.astype(np.complex128))
+    bitexact.check_otf(otf)
+    return otf
+
+
+def lens_case():
+    """saturated light sources and natural stripes through two lenses with a halo, at g = 16"""
+    beats = []
+    for core, width in ((0.3, 3.0), (0.25, 2.0)):
+        otf = halo_otf(core, width)
+        beats += configuration({0: otf}, [0] * stream.TILE_COLUMNS, [bitexact.GAMMA_MIN] * 16)
+        beats += stripe_beats(scenes.light_sources(64, 32, otf), 64, 32)
+        for seed in (1, 2, 3):
+            beats += stripe_beats(scenes.stripe(256, 32, [0] * stream.TILE_COLUMNS, {0: otf}, seed), 256, 32)
+    return Case("lens", [Segment(beats)])
+
+
 def highgain_case(otfs, noise):
     width, height = 64, 16
     zone_table = padded([11] * 9)
@@ -364,7 +386,7 @@ def build_cases(filter_output_bits):
     noise = scenes.noise_table(otfs)
     cases = [workload_case(otfs, noise), config_case(otfs, noise), width8_case(otfs, noise),
              malformed_case(otfs, noise), saturation_case(), flatfield_case(), highgain_case(otfs, noise),
-             reset_case(otfs, noise), wideblur_case()]
+             reset_case(otfs, noise), wideblur_case(), lens_case()]
     for case in cases:
         evaluate(case, filter_output_bits)
     return {case.name: case for case in cases}, noise
@@ -407,13 +429,13 @@ def main():
 
     if arguments.filter_output_bits != bitexact.FILTER_OUTPUT_BITS:
         print(f"note: filter output of {arguments.filter_output_bits} bits departs from the specification")
-    for name in ("workload", "highgain", "wideblur"):
+    for name in ("workload", "highgain", "wideblur", "lens"):
         figures = accuracy(cases[name])
         for key, value in figures.items():
             print(f"{name} {key} {value:.4f}" if isinstance(value, float) else f"{name} {key} {value}")
         if figures["pixels_within_1lsb_pct"] < 99.9:
             print(f"MISS {name}: accuracy {figures['pixels_within_1lsb_pct']:.3f}% is below 99.9%")
-            if name in ("workload", "wideblur"):
+            if name in ("workload", "wideblur", "lens"):
                 failures += 1
 
     flat = flatfield_report(cases["flatfield"])

@@ -156,6 +156,17 @@ def stripe(width, height, zone_of_column, otfs, seed):
     return np.clip(np.floor(blurred + noise + 0.5), 0, 4095).astype(np.int64)
 
 
+def light_sources(width, height, otf, level=20000, background=150, seed=1):
+    """dark field with a point source at every row 3 and column 5 mod 8, saturating a 12-bit sensor"""
+    rng = np.random.default_rng(seed)
+    rows, columns = height + 16, width + 16
+    row, column = np.mgrid[0:rows, 0:columns]
+    sharp = np.where((row % 8 == 3) & (column % 8 == 5), float(level), float(background))
+    blurred = convolve(sharp, point_spread(otf))
+    noise = rng.normal(0, 3, blurred.shape)
+    return np.clip(np.floor(blurred + noise + 0.5), 0, 4095).astype(np.int64)
+
+
 def tiles_of(image, width, height):
     """tile packets' pixels in stream order: band by band, tx from 0"""
     tiles = []

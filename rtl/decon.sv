@@ -57,7 +57,7 @@ module decon #(
   localparam int FORWARD_TAIL = ENGINES == 2 ? FORWARD_TAIL_2 : FORWARD_TAIL_4;
   localparam int INVERSE_TAIL = ENGINES == 2 ? INVERSE_TAIL_2 : INVERSE_TAIL_4;
 
-  localparam int FORWARD_DESCRIPTOR = 32;
+  localparam int FORWARD_DESCRIPTOR = 36;
   localparam int INVERSE_DESCRIPTOR = 8;
 
   // resets
@@ -188,8 +188,11 @@ module decon #(
   logic        window_advance;
   logic        window_in_real;
   logic        window_out_real;
-  logic [15:0] window_out_sample;
+  logic [16:0] window_out_sample;
   logic [11:0] tile_mean;
+  logic [3:0]  tile_offset;
+  logic [2:0]  forward_write_exponent;
+  logic [1:0][15:0][5:0] forward_frame_exponent;
 
   logic        forward_write_valid;
   logic        forward_write_real;
@@ -279,7 +282,8 @@ module decon #(
     .coefficients(window_coefficients),
     .out_real(window_out_real),
     .out_sample(window_out_sample),
-    .tile_mean(tile_mean)
+    .tile_mean(tile_mean),
+    .tile_offset(tile_offset)
   );
 
   // tile tags of stage A, taken with the tile's last pixel
@@ -292,7 +296,7 @@ module decon #(
       a_descriptor <= {tile_bypass, tile_zone, tile_ty, tile_tx};
   end
 
-  assign forward_write_descriptor = {tile_mean[11:8], a_descriptor};
+  assign forward_write_descriptor = {tile_offset, tile_mean[11:8], a_descriptor};
 
   // forward transpose
   decon_transpose #(
@@ -306,7 +310,8 @@ module decon #(
     .write_real(forward_write_real),
     .write_re(forward_write_re),
     .write_im(forward_write_im),
-    .write_exponent(3'd0),
+    .write_exponent(forward_write_exponent),
+    .write_offset(tile_offset),
     .write_descriptor(forward_write_descriptor),
     .write_bank(),
     .bank_free(forward_bank_free),
@@ -320,6 +325,7 @@ module decon #(
     .read_im(forward_read_im),
     .read_exponent(forward_read_exponent),
     .window_spectrum(window_spectrum),
+    .frame_exponent(forward_frame_exponent),
     .descriptor(forward_descriptor)
   );
 
@@ -339,6 +345,8 @@ module decon #(
   end
 
   assign filter_descriptor = forward_descriptor[filter_parity];
+  assign filter_in_exponent = forward_frame_exponent[filter_parity][filter_in_count[7:4]][2:0];
+  assign filter_in_filter_exponent = forward_frame_exponent[filter_parity][filter_in_count[7:4]][5:3];
   assign gamma_index = filter_descriptor[31:28];
 
   decon_clock_gate u_cg_filter (
@@ -359,6 +367,7 @@ module decon #(
     .in_filter_exponent(filter_in_filter_exponent),
     .tile_zone(filter_descriptor[26:23]),
     .tile_bypass(filter_descriptor[27]),
+    .tile_offset_code(filter_descriptor[35:32]),
     .tile_gamma(gamma),
     .window_spectrum(window_spectrum),
     .otf_write_valid(otf_write_valid),
@@ -438,6 +447,7 @@ module decon #(
     .write_re(inverse_write_re),
     .write_im(inverse_write_im),
     .write_exponent(inverse_write_exponent),
+    .write_offset(4'd0),
     .write_descriptor(inverse_write_descriptor),
     .write_bank(inverse_write_bank),
     .bank_free(inverse_bank_free),
@@ -451,6 +461,7 @@ module decon #(
     .read_im(inverse_read_im),
     .read_exponent(inverse_read_exponent),
     .window_spectrum('0),
+    .frame_exponent(),
     .descriptor(inverse_descriptor)
   );
 
@@ -542,7 +553,7 @@ module decon #(
     logic [4:0] forward_row_tag;
     logic [15:0] forward_row_re;
     logic [15:0] forward_row_im;
-    logic [7:0] forward_column_tag;
+    logic [1:0] forward_column_tag;
     logic [1:0] inverse_column_tag;
     logic [1:0] inverse_row_tag;
     logic [15:0] inverse_row_im;
@@ -579,19 +590,20 @@ module decon #(
 
     decon_fft16 #(
       .INVERSE(1'b0),
-      .TAG_WIDTH(5)
+      .TAG_WIDTH(5),
+      .BLOCK_SCALE(1'b1)
     ) u_fft_fwd_row (
       .clk(clock_forward_row),
       .rst_n(rst_core_sync_n),
-      .in_re({window_out_sample[15], window_out_sample}),
+      .in_re({window_out_sample, 2'b0}),
       .in_im('0),
-      .in_shift(3'd5),
-      .in_scale(1'b0),
+      .in_shift(3'd0),
+      .in_scale(1'b1),
       .in_wrap(1'b0),
       .in_tag({4'd0, window_out_real}),
       .out_re(forward_row_re),
       .out_im(forward_row_im),
-      .out_exponent(),
+      .out_exponent(forward_write_exponent),
       .out_tag(forward_row_tag)
     );
 
@@ -632,16 +644,16 @@ module decon #(
 
     decon_fft16 #(
       .INVERSE(1'b0),
-      .TAG_WIDTH(8)
+      .TAG_WIDTH(2)
     ) u_fft_fwd_col (
       .clk(clock_forward_column),
       .rst_n(rst_core_sync_n),
-      .in_re(forward_read_re[16:0]),
-      .in_im(forward_read_im[16:0]),
+      .in_re(forward_read_re),
+      .in_im(forward_read_im),
       .in_shift(3'd2 + forward_read_exponent[2:0]),
       .in_scale(1'b0),
       .in_wrap(1'b0),
-      .in_tag({1'b1, forward_read_exponent, forward_read_real}),
+      .in_tag({1'b1, forward_read_real}),
       .out_re(filter_in_re),
       .out_im(filter_in_im),
       .out_exponent(),
@@ -650,8 +662,6 @@ module decon #(
 
     assign filter_advance = b_advance;
     assign filter_in_real = forward_column_tag[0];
-    assign filter_in_exponent = forward_column_tag[3:1];
-    assign filter_in_filter_exponent = forward_column_tag[6:4];
 
     decon_clock_gate u_cg_fft_inv_col (
       .clk(clk_core),
@@ -758,22 +768,24 @@ module decon #(
     logic [WINDOW_LATENCY-2:0] window_stages;
     logic [4:0]  buffer_count;
     logic [2:0]  buffer_coming;
-    logic [15:0] buffer_head;
+    logic [16:0] buffer_head;
     logic        frame_real;
     logic        frame_real_held;
     logic [3:0]  frame_row;
     logic        frame_parity;
 
-    logic [7:0]  forward_in_tag;
-    logic [16:0] forward_in_re;
-    logic [16:0] forward_in_im;
+    logic [1:0]  forward_in_tag;
+    logic [18:0] forward_in_re;
+    logic [18:0] forward_in_im;
     logic [2:0]  forward_in_shift;
     logic [15:0] forward_out_re;
     logic [15:0] forward_out_im;
-    logic [7:0]  forward_out_tag;
+    logic [2:0]  forward_out_exponent;
+    logic [1:0]  forward_out_tag;
     logic [15:0] aligned_re;
     logic [15:0] aligned_im;
-    logic [7:0]  aligned_tag;
+    logic [1:0]  aligned_exponent;
+    logic [1:0]  aligned_tag;
 
     logic        inverse_in_column;
     logic [18:0] inverse_in_re;
@@ -922,15 +934,15 @@ module decon #(
     // forward engine
     always_comb begin
       if (a_slot) begin
-        forward_in_re = frame_real ? {buffer_head[15], buffer_head} : '0;
+        forward_in_re = frame_real ? {buffer_head, 2'b0} : '0;
         forward_in_im = '0;
-        forward_in_shift = 3'd5;
-        forward_in_tag = {7'd0, frame_real};
+        forward_in_shift = 3'd0;
+        forward_in_tag = {1'b0, frame_real};
       end else begin
-        forward_in_re = forward_read_re[16:0];
-        forward_in_im = forward_read_im[16:0];
+        forward_in_re = forward_read_re;
+        forward_in_im = forward_read_im;
         forward_in_shift = 3'd2 + forward_read_exponent[2:0];
-        forward_in_tag = {1'b1, forward_read_exponent, forward_read_real};
+        forward_in_tag = {1'b1, forward_read_real};
       end
     end
 
@@ -943,45 +955,45 @@ module decon #(
 
     decon_fft16 #(
       .INVERSE(1'b0),
-      .TAG_WIDTH(8)
+      .TAG_WIDTH(2),
+      .BLOCK_SCALE(1'b1)
     ) u_fft_fwd (
       .clk(clock_forward),
       .rst_n(rst_core_sync_n),
       .in_re(forward_in_re),
       .in_im(forward_in_im),
       .in_shift(forward_in_shift),
-      .in_scale(1'b0),
+      .in_scale(a_slot),
       .in_wrap(1'b0),
       .in_tag(forward_in_tag),
       .out_re(forward_out_re),
       .out_im(forward_out_im),
-      .out_exponent(),
+      .out_exponent(forward_out_exponent),
       .out_tag(forward_out_tag)
     );
 
     decon_delay #(
-      .WIDTH(40),
+      .WIDTH(36),
       .LENGTH(ALIGN_2)
     ) u_forward_align (
       .clk(clk_core),
       .rst_n(rst_core_sync_n),
       .advance(tick),
-      .d({forward_out_tag, forward_out_im, forward_out_re}),
-      .q({aligned_tag, aligned_im, aligned_re})
+      .d({forward_out_exponent[1:0], forward_out_tag, forward_out_im, forward_out_re}),
+      .q({aligned_exponent, aligned_tag, aligned_im, aligned_re})
     );
 
     // row frames to the forward transpose, column frames to the filter
-    assign forward_write_valid = tick && !aligned_tag[7];
+    assign forward_write_valid = tick && !aligned_tag[1];
     assign forward_write_real = aligned_tag[0];
     assign forward_write_re = aligned_re;
     assign forward_write_im = aligned_im;
 
-    assign filter_advance = tick && aligned_tag[7];
+    assign filter_advance = tick && aligned_tag[1];
     assign filter_in_re = aligned_re;
     assign filter_in_im = aligned_im;
     assign filter_in_real = aligned_tag[0];
-    assign filter_in_exponent = aligned_tag[3:1];
-    assign filter_in_filter_exponent = aligned_tag[6:4];
+    assign forward_write_exponent = {1'b0, aligned_exponent};
 
     // inverse engine, column frames from the filter and row frames from stage C
     assign inverse_in_column = filter_advance;
@@ -1037,7 +1049,7 @@ module decon #(
 
     // schedule checks
     assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
-        !(tick && aligned_tag[0]) || aligned_tag[7] == (5'(phase - 5'(INVERSE_PHASE_2)) >= 5'd16))
+        !(tick && aligned_tag[0]) || aligned_tag[1] == (5'(phase - 5'(INVERSE_PHASE_2)) >= 5'd16))
       else $error("forward engine output off its slot: ENGINE_LATENCY differs from the engine");
     assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
         !(filter_advance && column_in_real && column_in_count[3:0] == 4'd0) || phase[3:0] == 4'd0)

@@ -3,7 +3,7 @@ module decon_fft16 #(
   parameter int TAG_WIDTH = 2,
   parameter int LATENCY = 28,
   parameter bit BLOCK_SCALE = 1'b0,
-  localparam int IN_WIDTH = INVERSE != 0 ? 19 : 17
+  localparam int IN_WIDTH = 19
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -32,17 +32,12 @@ module decon_fft16 #(
 
   logic [2:0]           shift_delay [RESULT_DEPTH-1];
   logic [2:0]           applied_shift;
-  logic                 wrap_delay [RESULT_DEPTH+1];
   logic [TAG_WIDTH-1:0] tag_delay [LATENCY];
 
   logic signed [24:0] scaled_re;
   logic signed [24:0] scaled_im;
-  logic               sticky_re;
-  logic               sticky_im;
   logic [16:0]        rounded_re;
   logic [16:0]        rounded_im;
-  logic               tie_re;
-  logic               tie_im;
 
   // Position within the block of the sample held at a given depth. Blocks start
   // at count 0 after reset, and every edge is one advance.
@@ -60,17 +55,6 @@ module decon_fft16 #(
     return rounded[16:1];
   endfunction
 
-  // any bit set below the rounding bit of a shift by amount
-  function automatic logic sticky(input logic signed [23:0] value, input logic [2:0] amount);
-    logic below;
-    below = 1'b0;
-    for (int index = 0; index < 6; index++) begin
-      if (amount > 3'(index + 1))
-        below = below | value[index];
-    end
-    return below;
-  endfunction
-
   always_ff @(posedge clk) begin
     if (!rst_n)
       count <= '0;
@@ -85,15 +69,12 @@ module decon_fft16 #(
     sample_im <= in_im;
   end
 
-  // In the forward engine the two guard bits stay zero up to the first rounded twiddle
-  // product, so the stages before it carry the input's own scale and that product rounds
-  // by 12 bits, not 14. The inverse input has no guard bits. Link widths hold the worst
-  // case of every input, as the reference model's interval check shows. A butterfly adds
-  // SPAN + 1 advances of depth, the general multiplier 2, the 11585 multiplier 3 and the
-  // rotation 1.
+  // Link widths hold the worst case of every input, as the reference model's interval
+  // check shows. A butterfly adds SPAN + 1 advances of depth, the general multiplier 2,
+  // the 11585 multiplier 3 and the rotation 1.
   if (INVERSE == 0) begin : g_forward
-    logic signed [17:0] span8_re;
-    logic signed [17:0] span8_im;
+    logic signed [19:0] span8_re;
+    logic signed [19:0] span8_im;
     logic signed [20:0] twiddle8_re;
     logic signed [20:0] twiddle8_im;
     logic signed [21:0] span4_re;
@@ -107,7 +88,7 @@ module decon_fft16 #(
 
     decon_fft16_butterfly #(
       .SPAN(8),
-      .IN_WIDTH(17)
+      .IN_WIDTH(19)
     ) u_span8 (
       .clk(clk),
       .position(position(count, 1)),
@@ -119,9 +100,9 @@ module decon_fft16 #(
 
     decon_fft16_multiply #(
       .INVERSE(0),
-      .IN_WIDTH(18),
+      .IN_WIDTH(20),
       .OUT_WIDTH(21),
-      .ROUND(12)
+      .ROUND(14)
     ) u_twiddle8 (
       .clk(clk),
       .position(position(count, 10)),
@@ -296,17 +277,11 @@ module decon_fft16 #(
   end
 
 
-  // shift, wrap and tag delays
+  // shift and tag delays
   always_ff @(posedge clk) begin
     shift_delay[0] <= in_shift;
     for (int stage = 1; stage < RESULT_DEPTH - 1; stage++)
       shift_delay[stage] <= shift_delay[stage - 1];
-  end
-
-  always_ff @(posedge clk) begin
-    wrap_delay[0] <= in_wrap;
-    for (int stage = 1; stage <= RESULT_DEPTH; stage++)
-      wrap_delay[stage] <= wrap_delay[stage - 1];
   end
 
   always_ff @(posedge clk) begin
@@ -323,6 +298,8 @@ module decon_fft16 #(
   if (BLOCK_SCALE) begin : g_block_scale
     localparam int MAGNITUDE_WIDTH = IN_WIDTH + 1;
     localparam int SUM_WIDTH = IN_WIDTH + 5;
+    localparam int FIRST_LIMIT = INVERSE != 0 ? 0 : 3;
+    localparam int LAST_LIMIT = INVERSE != 0 ? 7 : 6;
 
     logic                       scale_delay [RESULT_DEPTH-1];
     logic [IN_WIDTH-1:0]        inverted_re;
@@ -331,10 +308,10 @@ module decon_fft16 #(
     logic                       negative_im;
     logic [SUM_WIDTH-1:0]       base;
     logic [SUM_WIDTH-1:0]       sum;
-    logic [7:0]                 below;
-    logic [2:0]                 filter_exponent;
+    logic [LAST_LIMIT:FIRST_LIMIT] below;
     logic [2:0]                 lowest;
     logic [2:0]                 highest;
+    logic [2:0]                 exponent_base;
     logic [2:0]                 choice;
     logic [2:0]                 chosen_shift;
     logic [2:0]                 chosen_exponent;
@@ -365,19 +342,32 @@ module decon_fft16 #(
     // magnitude, and the block's last shift is then at depth 3.
     always_ff @(posedge clk) begin
       if (position(count, 2) == 4'd0) begin
-        for (int limit = 0; limit < 8; limit++)
+        for (int limit = FIRST_LIMIT; limit <= LAST_LIMIT; limit++)
           below[limit] <= (sum >> (15 + limit)) == '0;
-        filter_exponent <= shift_delay[2];
       end
     end
 
-    // output shift within the filter exponent's limits
-    assign lowest = filter_exponent < 3'd5 ? 3'd5 - filter_exponent : 3'd0;
-    assign highest = filter_exponent > 3'd2 ? 3'(4'd9 - 4'(filter_exponent)) : 3'd7;
+    // output shift within the filter exponent's limits, or from 3 to 6 for rows
+    if (INVERSE != 0) begin : g_column_limits
+      logic [2:0] filter_exponent;
+
+      always_ff @(posedge clk) begin
+        if (position(count, 2) == 4'd0)
+          filter_exponent <= shift_delay[2];
+      end
+
+      assign lowest = filter_exponent < 3'd5 ? 3'd5 - filter_exponent : 3'd0;
+      assign highest = filter_exponent > 3'd2 ? 3'(4'd9 - 4'(filter_exponent)) : 3'd7;
+      assign exponent_base = filter_exponent - 3'd5;
+    end else begin : g_row_limits
+      assign lowest = 3'd3;
+      assign highest = 3'd6;
+      assign exponent_base = 3'(-3);
+    end
 
     always_comb begin
       choice = highest;
-      for (int candidate = 7; candidate >= 0; candidate--) begin
+      for (int candidate = LAST_LIMIT; candidate >= FIRST_LIMIT; candidate--) begin
         if (3'(candidate) >= lowest && 3'(candidate) <= highest && below[candidate])
           choice = 3'(candidate);
       end
@@ -385,7 +375,7 @@ module decon_fft16 #(
 
     always_ff @(posedge clk) begin
       chosen_shift <= choice;
-      chosen_exponent <= chosen_shift + filter_exponent - 3'd5;
+      chosen_exponent <= chosen_shift + exponent_base;
     end
 
     // The chosen values are taken over as the block's first sample reaches the last
@@ -415,25 +405,124 @@ module decon_fft16 #(
 
   // Output rounding in two steps. The doubled value is shifted by os, which keeps the
   // rounding bit, and adding one there then halving gives rnd(a, os) for every os from
-  // 0 to 7. A tie has the rounding bit set and no sticky bit.
+  // 0 to 7.
   always_ff @(posedge clk) begin
     scaled_re <= signed'({result_re, 1'b0}) >>> applied_shift;
     scaled_im <= signed'({result_im, 1'b0}) >>> applied_shift;
-    sticky_re <= sticky(result_re, applied_shift);
-    sticky_im <= sticky(result_im, applied_shift);
   end
 
   assign rounded_re = scaled_re[16:0] + 17'd1;
   assign rounded_im = scaled_im[16:0] + 17'd1;
-  assign tie_re = scaled_re[0] && !sticky_re;
-  assign tie_im = scaled_im[0] && !sticky_im;
 
-  // wrapped output, rounded half to even
-  always_ff @(posedge clk) begin
-    if (wrap_delay[RESULT_DEPTH]) begin
-      out_re <= {rounded_re[16:2], rounded_re[1] && !tie_re};
-      out_im <= {rounded_im[16:2], rounded_im[1] && !tie_im};
-    end else begin
+  if (INVERSE != 0) begin : g_wrap
+    localparam int PRODUCT_WIDTH = 39;
+    localparam int KEPT = PRODUCT_WIDTH - 15;
+    localparam logic [PRODUCT_WIDTH-1:0] ONE = 1;
+
+    logic                                    wrap_delay [RESULT_DEPTH+1];
+    logic [9:0][PRODUCT_WIDTH-1:0]           rows_re;
+    logic [9:0][PRODUCT_WIDTH-1:0]           rows_im;
+    logic [PRODUCT_WIDTH-1:0]                tree_sum_re;
+    logic [PRODUCT_WIDTH-1:0]                tree_sum_im;
+    logic [PRODUCT_WIDTH-1:0]                tree_carry_re;
+    logic [PRODUCT_WIDTH-1:0]                tree_carry_im;
+    logic [PRODUCT_WIDTH-1:0]                total_re;
+    logic [PRODUCT_WIDTH-1:0]                total_im;
+    logic [KEPT-1:0]                         product_re;
+    logic [KEPT-1:0]                         product_im;
+    logic                                    exact_re;
+    logic                                    exact_im;
+    logic [2:0]                              product_shift;
+    logic [16:0]                             field_re;
+    logic [16:0]                             field_im;
+    logic                                    tie_re;
+    logic                                    tie_im;
+
+    always_ff @(posedge clk) begin
+      wrap_delay[0] <= in_wrap;
+      for (int stage = 1; stage <= RESULT_DEPTH; stage++)
+        wrap_delay[stage] <= wrap_delay[stage - 1];
+    end
+
+    // 43691 = 2^15 + 2^13 + 2^11 + 2^9 + 2^7 + 2^5 + 2^3 + 2^1 + 2^0. Each row's sign bit
+    // is inverted to bias it positive, and the biases, 43691 x 2^23 in all, leave bits
+    // 0 to 22 of the constant row free for the rounding bit 2^(os + 15).
+    function automatic logic [9:0][PRODUCT_WIDTH-1:0] wrap_rows(input logic signed [23:0] value,
+                                                                input logic [2:0] amount);
+      logic [9:0][PRODUCT_WIDTH-1:0] rows;
+      logic [23:0]                   biased;
+      int                            place;
+      biased = {~value[23], value[22:0]};
+      for (int row = 0; row < 9; row++) begin
+        place = row == 8 ? 0 : 15 - 2 * row;
+        rows[row] = PRODUCT_WIDTH'(biased) << place;
+      end
+      rows[9] = -(PRODUCT_WIDTH'(43691) << 23) | (ONE << (15 + 32'(amount)));
+      return rows;
+    endfunction
+
+    // P mod 2^n is zero exactly when a mod 2^n is, because 43691 is odd
+    function automatic logic low_zero(input logic signed [23:0] value, input logic [2:0] amount);
+      logic any;
+      any = |value[14:0];
+      for (int index = 15; index < 22; index++) begin
+        if (amount > 3'(index - 15))
+          any = any | value[index];
+      end
+      return !any;
+    endfunction
+
+    assign rows_re = wrap_rows(result_re, applied_shift);
+    assign rows_im = wrap_rows(result_im, applied_shift);
+
+    decon_fft16_compress #(
+      .ROWS(10),
+      .WIDTH(PRODUCT_WIDTH)
+    ) u_wrap_re (
+      .rows(rows_re),
+      .sum(tree_sum_re),
+      .carry(tree_carry_re)
+    );
+
+    decon_fft16_compress #(
+      .ROWS(10),
+      .WIDTH(PRODUCT_WIDTH)
+    ) u_wrap_im (
+      .rows(rows_im),
+      .sum(tree_sum_im),
+      .carry(tree_carry_im)
+    );
+
+    assign total_re = tree_sum_re + tree_carry_re;
+    assign total_im = tree_sum_im + tree_carry_im;
+
+    always_ff @(posedge clk) begin
+      product_re <= total_re[PRODUCT_WIDTH-1:15];
+      product_im <= total_im[PRODUCT_WIDTH-1:15];
+      exact_re <= low_zero(result_re, applied_shift);
+      exact_im <= low_zero(result_im, applied_shift);
+      product_shift <= applied_shift;
+    end
+
+    // bit 0 of a field is bit os + 15 of P + 2^(os + 15), and a tie leaves it and every
+    // bit below it zero
+    assign field_re = 17'(product_re >> product_shift);
+    assign field_im = 17'(product_im >> product_shift);
+    assign tie_re = !field_re[0] && exact_re;
+    assign tie_im = !field_im[0] && exact_im;
+
+    // wrapped output, rounded half to even
+    always_ff @(posedge clk) begin
+      if (wrap_delay[RESULT_DEPTH]) begin
+        out_re <= {field_re[16:2], field_re[1] && !tie_re};
+        out_im <= {field_im[16:2], field_im[1] && !tie_im};
+      end else begin
+        out_re <= saturate(scaled_re, rounded_re);
+        out_im <= saturate(scaled_im, rounded_im);
+      end
+    end
+  end else begin : g_saturate
+    always_ff @(posedge clk) begin
       out_re <= saturate(scaled_re, rounded_re);
       out_im <= saturate(scaled_im, rounded_im);
     end

@@ -11,6 +11,7 @@ module decon_filter #(
   input  logic [2:0]   in_filter_exponent,
   input  logic [3:0]   tile_zone,
   input  logic         tile_bypass,
+  input  logic [3:0]   tile_offset_code,
   input  logic [15:0]  tile_gamma,
   input  logic [511:0] window_spectrum,
   input  logic         otf_write_valid,
@@ -95,6 +96,7 @@ module decon_filter #(
   logic [2:0]         filter_exponent_tag [1:LATENCY];
   logic               bypass_tag [1:8];
   logic [7:0]         bin_tag [1:5];
+  logic [3:0]         offset_code_tag [1:5];
   logic signed [15:0] sample_re [1:8];
   logic signed [15:0] sample_im [1:8];
   logic signed [15:0] otf_re [2:7];
@@ -201,6 +203,7 @@ module decon_filter #(
     if (in_valid) begin
       bypass_tag[1] <= tile_bypass;
       bin_tag[1] <= bin_count;
+      offset_code_tag[1] <= tile_offset_code;
       sample_re[1] <= in_re;
       sample_im[1] <= in_im;
       for (int stage = 2; stage <= 8; stage++) begin
@@ -208,8 +211,10 @@ module decon_filter #(
         sample_re[stage] <= sample_re[stage - 1];
         sample_im[stage] <= sample_im[stage - 1];
       end
-      for (int stage = 2; stage <= 5; stage++)
+      for (int stage = 2; stage <= 5; stage++) begin
         bin_tag[stage] <= bin_tag[stage - 1];
+        offset_code_tag[stage] <= offset_code_tag[stage - 1];
+      end
       for (int stage = 3; stage <= 7; stage++) begin
         otf_re[stage] <= otf_re[stage - 1];
         otf_im[stage] <= otf_im[stage - 1];
@@ -337,7 +342,7 @@ module decon_filter #(
     end
   end
 
-  // stage 6: Newton step as U - f V, rounding position p - 14, window spectrum bins
+  // stage 6: Newton step as U - f V, rounding position p - 14, k W[kr] and W[kc]
   logic [5:0]  seed_index;
   logic [8:0]  fraction;
   logic [47:0] reciprocal_sum;
@@ -345,10 +350,17 @@ module decon_filter #(
   logic [47:0] reciprocal_sum_next;
   logic [47:0] reciprocal_carry_next;
   logic [31:0] window_row;
+  logic [19:0] scaled_re_sum;
+  logic [19:0] scaled_re_carry;
+  logic [19:0] scaled_im_sum;
+  logic [19:0] scaled_im_carry;
+  logic signed [19:0] scaled_row_re;
+  logic signed [19:0] scaled_row_im;
   logic [31:0] window_column;
 
   assign seed_index = mantissa[14:9];
   assign fraction = mantissa[8:0];
+  assign window_row = window_spectrum[32 * bit_reverse(bin_tag[5][3:0]) +: 32];
 
   decon_filter_multiplier #(
     .A_WIDTH(33),
@@ -364,63 +376,86 @@ module decon_filter #(
     .carry(reciprocal_carry_next)
   );
 
+  decon_filter_multiplier #(
+    .A_WIDTH(16),
+    .B_WIDTH(4),
+    .B_SIGNED(1'b0),
+    .WIDTH(20)
+  ) u_scale_re (
+    .a(window_row[15:0]),
+    .b(offset_code_tag[5]),
+    .addend(20'd0),
+    .sum(scaled_re_sum),
+    .carry(scaled_re_carry)
+  );
+
+  decon_filter_multiplier #(
+    .A_WIDTH(16),
+    .B_WIDTH(4),
+    .B_SIGNED(1'b0),
+    .WIDTH(20)
+  ) u_scale_im (
+    .a(window_row[31:16]),
+    .b(offset_code_tag[5]),
+    .addend(20'd0),
+    .sum(scaled_im_sum),
+    .carry(scaled_im_carry)
+  );
+
   // in bypass the gain becomes 2^9 and p - 14 becomes 7, so that Yq = 2 A
   always_ff @(posedge clk) begin
     if (in_valid) begin
       reciprocal_sum <= reciprocal_sum_next;
       reciprocal_carry <= reciprocal_carry_next;
       product_shift[6] <= bypass_tag[5] ? 5'd7 : 5'd20 - normal_shift;
-      window_row <= window_spectrum[32 * bit_reverse(bin_tag[5][3:0]) +: 32];
+      scaled_row_re <= scaled_re_sum + scaled_re_carry;
+      scaled_row_im <= scaled_im_sum + scaled_im_carry;
       window_column <= window_spectrum[32 * bit_reverse(bin_tag[5][7:4]) +: 32];
     end
   end
 
   // stage 7: r1, which stays below 65533, so the clamp to 65535 is never reached;
-  // W[kr] W[kc] + 2^9
+  // k W[kr] W[kc] + 2^12, of which only bits 13 to 34 are kept
   logic [47:0]        reciprocal_total;
   logic [15:0]        reciprocal;
-  logic signed [15:0] row_re;
-  logic signed [15:0] row_im;
   logic signed [15:0] column_re;
   logic signed [15:0] column_im;
-  logic [33:0]        offset_re_sum;
-  logic [33:0]        offset_re_carry;
-  logic [33:0]        offset_im_sum;
-  logic [33:0]        offset_im_carry;
-  logic [33:0]        offset_re_sum_next;
-  logic [33:0]        offset_re_carry_next;
-  logic [33:0]        offset_im_sum_next;
-  logic [33:0]        offset_im_carry_next;
+  logic [34:0]        offset_re_sum;
+  logic [34:0]        offset_re_carry;
+  logic [34:0]        offset_im_sum;
+  logic [34:0]        offset_im_carry;
+  logic [34:0]        offset_re_sum_next;
+  logic [34:0]        offset_re_carry_next;
+  logic [34:0]        offset_im_sum_next;
+  logic [34:0]        offset_im_carry_next;
 
   assign reciprocal_total = reciprocal_sum + reciprocal_carry;
-  assign row_re = window_row[15:0];
-  assign row_im = window_row[31:16];
   assign column_re = window_column[15:0];
   assign column_im = window_column[31:16];
 
   decon_filter_multiplier #(
-    .A_WIDTH(16),
+    .A_WIDTH(20),
     .B_WIDTH(16),
     .TERMS(2),
     .NEGATE(2'b10),
-    .WIDTH(34)
+    .WIDTH(35)
   ) u_offset_re (
-    .a({row_im, row_re}),
+    .a({scaled_row_im, scaled_row_re}),
     .b({column_im, column_re}),
-    .addend(34'd512),
+    .addend(35'd4096),
     .sum(offset_re_sum_next),
     .carry(offset_re_carry_next)
   );
 
   decon_filter_multiplier #(
-    .A_WIDTH(16),
+    .A_WIDTH(20),
     .B_WIDTH(16),
     .TERMS(2),
-    .WIDTH(34)
+    .WIDTH(35)
   ) u_offset_im (
-    .a({row_im, row_re}),
+    .a({scaled_row_im, scaled_row_re}),
     .b({column_re, column_im}),
-    .addend(34'd512),
+    .addend(35'd4096),
     .sum(offset_im_sum_next),
     .carry(offset_im_carry_next)
   );
@@ -435,7 +470,7 @@ module decon_filter #(
     end
   end
 
-  // stage 8: conj(H) r1 + 2^13, OW = rnd(W[kr] W[kc], 10)
+  // stage 8: conj(H) r1 + 2^13, OW = rnd(k W[kr] W[kc], 13)
   logic [32:0] gain_re_sum;
   logic [32:0] gain_re_carry;
   logic [32:0] gain_im_sum;
@@ -444,10 +479,10 @@ module decon_filter #(
   logic [32:0] gain_re_carry_next;
   logic [32:0] gain_im_sum_next;
   logic [32:0] gain_im_carry_next;
-  logic [33:0] offset_re_total;
-  logic [33:0] offset_im_total;
-  logic signed [22:0] offset_re;
-  logic signed [22:0] offset_im;
+  logic [34:0] offset_re_total;
+  logic [34:0] offset_im_total;
+  logic signed [21:0] offset_re;
+  logic signed [21:0] offset_im;
 
   decon_filter_multiplier #(
     .A_WIDTH(16),
@@ -485,79 +520,73 @@ module decon_filter #(
       gain_re_carry <= gain_re_carry_next;
       gain_im_sum <= gain_im_sum_next;
       gain_im_carry <= gain_im_carry_next;
-      offset_re <= offset_re_total[32:10];
-      offset_im <= offset_im_total[32:10];
+      offset_re <= offset_re_total[34:13];
+      offset_im <= offset_im_total[34:13];
     end
   end
 
   // stage 9: Gm = rnd(conj(H) r1, 14), A = (X << e) + OW, and the rounding addend R
   //
-  // R = (1 + 2^f - 4 OW) << (p - 14) for f > 0, and (1 - 4 OW) << (p - 14) for f = 0, makes
-  // (A Gm + R) >> (p - 13) equal to Yq - 2 OW + 2^(f - 1), or Yq - 2 OW, so that one sum
-  // serves both roundings.
+  // R = (1 + 2^f) << (p - 14) for f > 0, and 1 << (p - 14) for f = 0, makes (A Gm + R) >> (p - 13)
+  // equal to Yq + 2^(f - 1), or Yq, so that one sum serves both roundings. A and OW are kept
+  // modulo 2^22, which is exact because A fits 22 bits.
   logic [32:0]        gain_re_total;
   logic [32:0]        gain_im_total;
   logic signed [17:0] gain_re;
   logic signed [17:0] gain_im;
-  logic signed [22:0] a_re;
-  logic signed [22:0] a_im;
-  logic signed [24:0] round_constant;
-  logic signed [24:0] round_re_base;
-  logic signed [24:0] round_im_base;
-  logic signed [44:0] round_re;
-  logic signed [44:0] round_im;
+  logic signed [21:0] a_re;
+  logic signed [21:0] a_im;
+  logic [7:0]         round_constant;
+  logic [27:0]        round_addend;
 
   assign gain_re_total = gain_re_sum + gain_re_carry;
   assign gain_im_total = gain_im_sum + gain_im_carry;
-  assign round_constant = (25'sd1 <<< filter_exponent_tag[8]) | 25'sd1;
-  assign round_re_base = round_constant - (25'(offset_re) <<< 2);
-  assign round_im_base = round_constant - (25'(offset_im) <<< 2);
+  assign round_constant = (8'd1 << filter_exponent_tag[8]) | 8'd1;
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
       gain_re <= bypass_tag[8] ? 18'sd512 : gain_re_total[31:14];
       gain_im <= bypass_tag[8] ? 18'sd0 : gain_im_total[31:14];
-      a_re <= (23'(sample_re[8]) <<< exponent_tag[8]) + offset_re;
-      a_im <= (23'(sample_im[8]) <<< exponent_tag[8]) + offset_im;
-      round_re <= 45'(round_re_base) <<< product_shift[8];
-      round_im <= 45'(round_im_base) <<< product_shift[8];
+      a_re <= (22'(sample_re[8]) <<< exponent_tag[8]) + offset_re;
+      a_im <= (22'(sample_im[8]) <<< exponent_tag[8]) + offset_im;
+      round_addend <= 28'(round_constant) << product_shift[8];
       scale_shift[9] <= product_shift[8] + 5'd1;
     end
   end
 
   // stage 10: A Gm + R
-  logic [44:0] product_re_sum;
-  logic [44:0] product_re_carry;
-  logic [44:0] product_im_sum;
-  logic [44:0] product_im_carry;
-  logic [44:0] product_re_sum_next;
-  logic [44:0] product_re_carry_next;
-  logic [44:0] product_im_sum_next;
-  logic [44:0] product_im_carry_next;
+  logic [40:0] product_re_sum;
+  logic [40:0] product_re_carry;
+  logic [40:0] product_im_sum;
+  logic [40:0] product_im_carry;
+  logic [40:0] product_re_sum_next;
+  logic [40:0] product_re_carry_next;
+  logic [40:0] product_im_sum_next;
+  logic [40:0] product_im_carry_next;
 
   decon_filter_multiplier #(
-    .A_WIDTH(23),
+    .A_WIDTH(22),
     .B_WIDTH(18),
     .TERMS(2),
     .NEGATE(2'b10),
-    .WIDTH(45)
+    .WIDTH(41)
   ) u_product_re (
     .a({a_im, a_re}),
     .b({gain_im, gain_re}),
-    .addend(round_re),
+    .addend(41'(round_addend)),
     .sum(product_re_sum_next),
     .carry(product_re_carry_next)
   );
 
   decon_filter_multiplier #(
-    .A_WIDTH(23),
+    .A_WIDTH(22),
     .B_WIDTH(18),
     .TERMS(2),
-    .WIDTH(45)
+    .WIDTH(41)
   ) u_product_im (
     .a({a_im, a_re}),
     .b({gain_re, gain_im}),
-    .addend(round_im),
+    .addend(41'(round_addend)),
     .sum(product_im_sum_next),
     .carry(product_im_carry_next)
   );
@@ -571,15 +600,16 @@ module decon_filter #(
     end
   end
 
-  // stage 11: A Gm + R, which lies within 45 signed bits, and the rounding shift and tie mask
+  // stage 11: A Gm + R, which lies within 41 signed bits (|A| < 2^21, |Gm| < 2^17, R < 2^28),
+  // and the rounding shift and tie mask
   //
-  // rnd(Yq - 2 OW, f) is (A Gm + R) >> (p - 13 + f). A tie leaves the f bits below that shift
-  // zero, and round half to even then only clears bit 0 of an odd result, which needs no carry.
-  // With f = 0 the mask is empty and nothing is rounded, so the tie is disabled.
-  logic signed [44:0] rounded_re;
-  logic signed [44:0] rounded_im;
+  // rnd(Yq, f) is (A Gm + R) >> (p - 13 + f). A tie leaves the f bits below that shift zero, and
+  // round half to even then only clears bit 0 of an odd result, which needs no carry. With f = 0
+  // the mask is empty and nothing is rounded, so the tie is disabled.
+  logic signed [40:0] rounded_re;
+  logic signed [40:0] rounded_im;
   logic [4:0]         result_shift;
-  logic [44:0]        tie_mask;
+  logic [27:0]        tie_mask;
   logic               tie_enable;
 
   always_ff @(posedge clk) begin
@@ -587,14 +617,14 @@ module decon_filter #(
       rounded_re <= product_re_sum + product_re_carry;
       rounded_im <= product_im_sum + product_im_carry;
       result_shift <= scale_shift[10] + 5'(filter_exponent_tag[10]);
-      tie_mask <= ((45'd1 << filter_exponent_tag[10]) - 45'd1) << scale_shift[10];
+      tie_mask <= ((28'd1 << filter_exponent_tag[10]) - 28'd1) << scale_shift[10];
       tie_enable <= filter_exponent_tag[10] != 3'd0;
     end
   end
 
-  // stage 12: Y = sat19(rnde(Yq - 2 OW, f)), zero for flush samples
-  logic signed [44:0] result_re_wide;
-  logic signed [44:0] result_im_wide;
+  // stage 12: Y = sat19(rnde(Yq, f)), zero for flush samples
+  logic signed [40:0] result_re_wide;
+  logic signed [40:0] result_im_wide;
   logic               tie_re;
   logic               tie_im;
   logic signed [18:0] result_re_next;
@@ -602,20 +632,20 @@ module decon_filter #(
   logic signed [18:0] result_re;
   logic signed [18:0] result_im;
 
-  function automatic logic signed [18:0] saturate(input logic signed [44:0] value);
-    if (value > 45'sd262143)
+  function automatic logic signed [18:0] saturate(input logic signed [40:0] value);
+    if (value > 41'sd262143)
       return 19'sh3ffff;
-    if (value < -45'sd262144)
+    if (value < -41'sd262144)
       return 19'sh40000;
     return value[18:0];
   endfunction
 
   assign result_re_wide = rounded_re >>> result_shift;
   assign result_im_wide = rounded_im >>> result_shift;
-  assign tie_re = tie_enable && (rounded_re & tie_mask) == '0;
-  assign tie_im = tie_enable && (rounded_im & tie_mask) == '0;
-  assign result_re_next = real_tag[11] ? saturate({result_re_wide[44:1], result_re_wide[0] && !tie_re}) : 19'sd0;
-  assign result_im_next = real_tag[11] ? saturate({result_im_wide[44:1], result_im_wide[0] && !tie_im}) : 19'sd0;
+  assign tie_re = tie_enable && (rounded_re[27:0] & tie_mask) == '0;
+  assign tie_im = tie_enable && (rounded_im[27:0] & tie_mask) == '0;
+  assign result_re_next = real_tag[11] ? saturate({result_re_wide[40:1], result_re_wide[0] && !tie_re}) : 19'sd0;
+  assign result_im_next = real_tag[11] ? saturate({result_im_wide[40:1], result_im_wide[0] && !tie_im}) : 19'sd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

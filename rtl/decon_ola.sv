@@ -16,15 +16,20 @@ module decon_ola (
   // copy written at stage 5.
   localparam int STAGES = 6;
 
-  // (sum + 2048 * 4 + 2) >> 2, clamped to 0 .. 4095
+  // ((3 u + 4) >> 3) - 6144 with u = (sum + 16384) modulo 2^16, clamped to 0 .. 4095
+  //
+  // For a sum from -16384 up this is (3 sum + 4) >> 3, whose clamp limits fall on powers of two.
+  // A sum below -16384 lies at the top of the decode window and gives 4095.
   function automatic logic [11:0] output_pixel(input logic [15:0] sum);
-    logic [16:0] biased;
-    biased = {sum[15], sum} + 17'd8194;
-    if (biased[16])
-      return 12'd0;
-    if (biased[15:14] != 2'd0)
+    logic [17:0] scaled;
+    scaled = {{2{sum[15]}}, sum} + {sum[15], sum, 1'b0} + 18'd4;
+    if (sum[15:14] == 2'b10)
       return 12'hfff;
-    return biased[13:2];
+    if (scaled[17])
+      return 12'd0;
+    if (scaled[16:15] != 2'd0)
+      return 12'hfff;
+    return scaled[14:3];
   endfunction
 
   logic [7:0]  sample_index;

@@ -11,6 +11,7 @@ module decon_transpose #(
   input  logic [15:0]                      write_re,
   input  logic [15:0]                      write_im,
   input  logic [2:0]                       write_exponent,
+  input  logic [3:0]                       write_offset,
   input  logic [DESCRIPTOR_WIDTH-1:0]      write_descriptor,
   output logic                             write_bank,
   output logic [1:0]                       bank_free,
@@ -27,6 +28,7 @@ module decon_transpose #(
 
   input  logic [511:0]                     window_spectrum,
 
+  output logic [1:0][15:0][5:0]            frame_exponent,
   output logic [1:0][DESCRIPTOR_WIDTH-1:0] descriptor
 );
 
@@ -60,8 +62,9 @@ module decon_transpose #(
   logic [2:0]  stage_align;
   logic [31:0] stage_data;
 
-  // forward: {f, e} of each frame; inverse: c + 1 of each frame and of the tile
+  // forward: {f, e} of each frame and q of each row; inverse: c + 1 of each frame and of the tile
   logic [1:0][15:0][5:0] exponent;
+  logic [1:0][15:0][1:0] row_exponent;
   logic [1:0][2:0]       tile_exponent;
 
   // write side
@@ -171,15 +174,19 @@ module decon_transpose #(
   logic [2:0] read_tile_exponent;
   logic [5:0] read_frame_word;
   logic [2:0] read_frame_exponent;
+  logic [1:0] read_row_exponent;
 
   assign read_tile_exponent = read_bank ? tile_exponent[1] : tile_exponent[0];
   assign read_frame_word = read_bank ? exponent[1][read_position[3:0]] : exponent[0][read_position[3:0]];
   assign read_frame_exponent = read_frame_word[2:0];
+  assign read_row_exponent = read_bank ? row_exponent[1][read_position[3:0]] : row_exponent[0][read_position[3:0]];
 
   // read pipeline
   // The reader never pauses between a read and the next advance, so the data
   // register beside each bank takes the macro output before anything else
-  // reaches that bank.
+  // reaches that bank. Every exponent of a read is taken at its issue, because
+  // the next tile's writes may change a bank's exponents in the cycle after its
+  // last issue.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issued <= 1'b0;
@@ -191,7 +198,7 @@ module decon_transpose #(
       issued_bank <= read_bank;
       if (FORWARD) begin
         issued_exponent <= read_bank ? exponent[1][read_position[7:4]] : exponent[0][read_position[7:4]];
-        issued_align <= '0;
+        issued_align <= 3'(read_row_exponent);
       end else begin
         // row shift 5 - C, and c_j - C + 4 (0 to 4) for the alignment
         issued_exponent <= {3'd0, 3'd6 - read_tile_exponent};
@@ -237,50 +244,75 @@ module decon_transpose #(
     endcase
   endfunction
 
+  // forward rows back to the step 1/8 of the tile, v << q
+  function automatic logic [18:0] restored(input logic [15:0] value, input logic [1:0] align);
+    return 19'(signed'(value)) << align;
+  endfunction
+
   always_comb begin
     if (FORWARD) begin
-      read_re = 19'(signed'(stage_data[15:0]));
-      read_im = 19'(signed'(stage_data[31:16]));
+      read_re = restored(stage_data[15:0], stage_align[1:0]);
+      read_im = restored(stage_data[31:16], stage_align[1:0]);
     end else begin
       read_re = aligned(stage_data[15:0], stage_align);
       read_im = aligned(stage_data[31:16], stage_align);
     end
   end
 
+  assign frame_exponent = exponent;
+
   // column exponents
   if (FORWARD) begin : g_exponent
     logic        magnitude_valid;
-    logic [16:0] magnitude;
+    logic [19:0] magnitude;
     logic [3:0]  magnitude_position;
     logic        magnitude_first;
     logic        magnitude_last;
     logic        magnitude_bank;
     logic [15:0] absolute_re;
     logic [15:0] absolute_im;
-    logic [15:0][20:0] sum;
-    logic [20:0] sum_next;
+    logic [16:0] absolute_sum;
+    logic [15:0][23:0] sum;
+    logic [23:0] sum_next;
+    logic [3:0]  offset;
     logic        total_valid;
-    logic [20:0] total;
+    logic [23:0] total;
     logic [3:0]  total_position;
     logic        total_bank;
     logic [2:0]  exponent_next;
     logic [31:0] frame_spectrum;
-    logic [20:0] offset_bound;
+    logic [16:0] spectrum_sum;
     logic        partial_valid;
-    logic [21:0] partial;
-    logic [20:0] partial_offset;
+    logic [22:0] partial;
     logic [3:0]  partial_position;
     logic        partial_bank;
     logic [2:0]  partial_exponent;
-    logic [24:0] bound;
+    logic [25:0] bound;
     logic        bound_valid;
     logic [3:0]  bound_position;
     logic        bound_bank;
     logic [2:0]  bound_exponent;
     logic [2:0]  filter_exponent_next;
 
+    // row exponent q, written in place like the row's data
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        row_exponent <= '0;
+      else if (write_enable)
+        row_exponent[write_bank][write_count[7:4]] <= write_exponent[1:0];
+    end
+
+    // the tile's offset code, taken with the first write of its last row
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        offset <= '0;
+      else if (write_enable && write_count == 8'd240)
+        offset <= write_offset;
+    end
+
     assign absolute_re = write_re[15] ? 16'(-write_re) : write_re;
     assign absolute_im = write_im[15] ? 16'(-write_im) : write_im;
+    assign absolute_sum = 17'(absolute_re) + 17'(absolute_im);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -292,7 +324,7 @@ module decon_transpose #(
         magnitude_bank <= 1'b0;
       end else begin
         magnitude_valid <= write_enable;
-        magnitude <= 17'(absolute_re) + 17'(absolute_im);
+        magnitude <= 20'(absolute_sum) << write_exponent[1:0];
         magnitude_position <= write_count[3:0];
         magnitude_first <= write_count[7:4] == 4'd0;
         magnitude_last <= write_count[7:4] == 4'd15;
@@ -300,8 +332,9 @@ module decon_transpose #(
       end
     end
 
-    // L1 of each frame, then its exponent from the total on the tile's last row
-    assign sum_next = (magnitude_first ? 21'd0 : sum[magnitude_position]) + 21'(magnitude);
+    // L1 of each frame at the step of the column input, then its exponent from the
+    // total on the tile's last row
+    assign sum_next = (magnitude_first ? 24'd0 : sum[magnitude_position]) + 24'(magnitude);
 
     always_ff @(posedge clk) begin
       if (!rst_n)
@@ -310,7 +343,7 @@ module decon_transpose #(
         sum[magnitude_position] <= sum_next;
     end
 
-    // the frame's offset bound OB = 16 (|W.re| + |W.im|) of W[bitrev(j)], beside its L1
+    // |W.re| + |W.im| of W[bitrev(j)], beside the frame's L1
     assign frame_spectrum = window_spectrum[32 * {magnitude_position[0], magnitude_position[1],
                                                   magnitude_position[2], magnitude_position[3]} +: 32];
 
@@ -320,38 +353,31 @@ module decon_transpose #(
         total <= '0;
         total_position <= '0;
         total_bank <= 1'b0;
-        offset_bound <= '0;
+        spectrum_sum <= '0;
       end else begin
         total_valid <= magnitude_valid && magnitude_last;
         total <= sum_next;
         total_position <= magnitude_position;
         total_bank <= magnitude_bank;
-        offset_bound <= {17'(frame_spectrum[15] ? 16'(-frame_spectrum[15:0]) : frame_spectrum[15:0])
-                         + 17'(frame_spectrum[31] ? 16'(-frame_spectrum[31:16]) : frame_spectrum[31:16]), 4'd0};
+        spectrum_sum <= 17'(frame_spectrum[15] ? 16'(-frame_spectrum[15:0]) : frame_spectrum[15:0])
+                        + 17'(frame_spectrum[31] ? 16'(-frame_spectrum[31:16]) : frame_spectrum[31:16]);
       end
     end
 
     always_comb begin
-      if (total[20:15] == '0)
-        exponent_next = 3'd0;
-      else if (total[20:16] == '0)
-        exponent_next = 3'd1;
-      else if (total[20:17] == '0)
-        exponent_next = 3'd2;
-      else if (total[20:18] == '0)
-        exponent_next = 3'd3;
-      else if (total[20:19] == '0)
-        exponent_next = 3'd4;
-      else
-        exponent_next = 3'd5;
+      exponent_next = 3'd5;
+      for (int e = 4; e >= 0; e--)
+        if (total[23:17] >> e == '0)
+          exponent_next = 3'(e);
     end
 
-    // filter exponent bound 4 L1 + 5 OB + ((L1 + OB) >> 6), in two steps
+    // Filter exponent bound in two steps. The sum S = L1h + OB with OB = 2 k (|W.re| + |W.im|)
+    // is taken as (L1 + 3 + 4 OB) >> 2, which equals it because 4 OB is a multiple of
+    // 4, so the rounding of L1h joins the adds of the offset's rows. Then B = 4 S + (S >> 6).
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         partial_valid <= 1'b0;
         partial <= '0;
-        partial_offset <= '0;
         partial_position <= '0;
         partial_bank <= 1'b0;
         partial_exponent <= '0;
@@ -362,13 +388,14 @@ module decon_transpose #(
         bound_exponent <= '0;
       end else begin
         partial_valid <= total_valid;
-        partial <= 22'(total) + 22'(offset_bound);
-        partial_offset <= offset_bound;
+        partial <= 23'((25'(total) + 25'd3 + (offset[0] ? 25'(spectrum_sum) << 3 : 25'd0)
+                        + (offset[1] ? 25'(spectrum_sum) << 4 : 25'd0) + (offset[2] ? 25'(spectrum_sum) << 5 : 25'd0)
+                        + (offset[3] ? 25'(spectrum_sum) << 6 : 25'd0)) >> 2);
         partial_position <= total_position;
         partial_bank <= total_bank;
         partial_exponent <= exponent_next;
         bound_valid <= partial_valid;
-        bound <= 25'({partial, 2'b0}) + 25'(partial_offset) + 25'(partial >> 6);
+        bound <= 26'({partial, 2'b0}) + 26'(partial >> 6);
         bound_position <= partial_position;
         bound_bank <= partial_bank;
         bound_exponent <= partial_exponent;
@@ -378,7 +405,7 @@ module decon_transpose #(
     always_comb begin
       filter_exponent_next = 3'd7;
       for (int f = 6; f >= 0; f--)
-        if (bound[24:17] >> f == '0)
+        if (bound[25:17] >> f == '0)
           filter_exponent_next = 3'(f);
     end
 
@@ -393,37 +420,20 @@ module decon_transpose #(
 
     assign tile_exponent = '0;
   end else begin : g_column_exponent
-    logic [15:0][2:0] pending;
-    logic [2:0]       pending_largest;
-
     // c + 1 of each frame as the inverse column engine writes it, and the tile's
-    // largest. They reach the bank with the tile's last write, because the reads of
-    // the bank's previous tile can still be running when its first write comes.
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        pending <= '0;
-        pending_largest <= '0;
-      end else if (write_enable) begin
-        pending[write_count[7:4]] <= write_exponent;
-        if (write_count == 8'd0 || write_exponent > pending_largest)
-          pending_largest <= write_exponent;
-      end
-    end
-
+    // largest, written in place like the frame's data
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         exponent <= '0;
         tile_exponent <= '0;
-      end else if (write_last && write_bank) begin
-        for (int frame = 0; frame < 16; frame++)
-          exponent[1][frame] <= {3'd0, pending[frame]};
-        tile_exponent[1] <= pending_largest;
-      end else if (write_last) begin
-        for (int frame = 0; frame < 16; frame++)
-          exponent[0][frame] <= {3'd0, pending[frame]};
-        tile_exponent[0] <= pending_largest;
+      end else if (write_enable) begin
+        exponent[write_bank][write_count[7:4]] <= {3'd0, write_exponent};
+        if (write_count == 8'd0 || write_exponent > tile_exponent[write_bank])
+          tile_exponent[write_bank] <= write_exponent;
       end
     end
+
+    assign row_exponent = '0;
   end
 
   // a write never meets a read or a tile still to be read

@@ -5,8 +5,9 @@ module decon_window (
   input  logic [11:0]  in_pixel,
   input  logic [255:0] coefficients,
   output logic         out_real,
-  output logic [15:0]  out_sample,
-  output logic [11:0]  tile_mean
+  output logic [16:0]  out_sample,
+  output logic [11:0]  tile_mean,
+  output logic [3:0]   tile_offset
 );
 
   // every edge of clk is one advance
@@ -36,6 +37,8 @@ module decon_window (
 
   logic [19:0] sum;
   logic [19:0] sum_next;
+  logic [3:0]  offset;
+  logic [3:0]  offset_next;
 
   // sample index of real samples
   assign last = in_real && index == 8'd255;
@@ -73,7 +76,7 @@ module decon_window (
       weight_high_2 <= '0;
     end else begin
       real_2 <= real_1;
-      centred_2 <= real_1 ? $signed({1'b0, pixel_1}) - 13'sd2048 : 13'sd0;
+      centred_2 <= real_1 ? {5'({1'b0, pixel_1[11:8]}) - 5'(offset), pixel_1[7:0]} : 13'sd0;
       weight_low_2 <= weight_row_1 * weight_column_1[7:0];
       weight_high_2 <= weight_row_1 * weight_column_1[15:8];
     end
@@ -114,21 +117,29 @@ module decon_window (
       out_sample <= '0;
     end else begin
       out_real <= real_4;
-      out_sample <= sample_sum[27:12];
+      out_sample <= sample_sum[28:12];
     end
   end
 
-  // tile mean
+  // tile mean and the offset code of the next tile
+  // The next tile's first pixel can be centred in the cycle after this tile's last
+  // pixel, so the code is taken from the sum at the same edge as the mean.
   assign sum_next = sum + 20'(pixel_1);
+  assign offset_next = sum_next[19:15] == 5'b11111 ? 4'd15 : sum_next[19:16] + 4'(sum_next[15]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sum <= '0;
       tile_mean <= '0;
+      offset <= 4'd8;
+      tile_offset <= 4'd8;
     end else if (real_1) begin
       sum <= last_1 ? '0 : sum_next;
-      if (last_1)
+      if (last_1) begin
         tile_mean <= sum_next[19:8];
+        offset <= offset_next;
+        tile_offset <= offset;
+      end
     end
   end
 

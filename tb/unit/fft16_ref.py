@@ -43,18 +43,13 @@ LINK_WIDTHS = {
 }
 
 
-def input_bits(inverse):
-    return 19 if inverse else 17
+INPUT_BITS = 19
+WRAP_FACTOR = 43691
+ROW_LIMITS = (3, 6)
 
 
 def input_limits(inverse):
-    bits = input_bits(inverse)
-    return -(1 << (bits - 1)), (1 << (bits - 1)) - 1
-
-
-def input_gain(inverse):
-    # the forward engine takes two guard bits inside, the inverse engine none
-    return 1 if inverse else 4
+    return -(1 << (INPUT_BITS - 1)), (1 << (INPUT_BITS - 1)) - 1
 
 
 def rnd(value, shift):
@@ -82,17 +77,36 @@ def bitrev(index):
     return int(format(index, "04b")[::-1], 2)
 
 
-def shift_limits(filter_exponent):
+def shift_limits(inverse, filter_exponent):
+    # inverse columns: within the filter exponent's limits; forward rows: 3 to 6
+    if not inverse:
+        return ROW_LIMITS
     return max(0, 5 - filter_exponent), min(7, 9 - filter_exponent)
 
 
-def block_shift(block, filter_exponent):
+def block_exponent(inverse, shift, filter_exponent):
+    return shift + filter_exponent - 5 if inverse else shift - ROW_LIMITS[0]
+
+
+def block_shift(block, inverse, filter_exponent):
     l1 = sum(abs(re) + abs(im) for re, im in block)
-    lowest, highest = shift_limits(filter_exponent)
+    lowest, highest = shift_limits(inverse, filter_exponent)
     for shift in range(lowest, highest + 1):
         if l1 < 1 << (15 + shift):
             return shift, l1
     return highest, l1
+
+
+def scale_name(inverse, filter_exponent):
+    return f"{SCALE} f {filter_exponent}" if inverse else f"{SCALE} row"
+
+
+def wrap_output(value, shift):
+    return wrap16(rnde(WRAP_FACTOR * value, shift + 16))
+
+
+def wrap_tie(value, shift):
+    return (WRAP_FACTOR * value) & ((1 << (shift + 16)) - 1) == 1 << (shift + 15)
 
 
 def twiddle_table(error=None):
@@ -129,8 +143,7 @@ def stage_spans(inverse):
 
 
 def engine(block, inverse, table):
-    gain = input_gain(inverse)
-    a = [(gain * re, gain * im) for re, im in block]
+    a = list(block)
     for span in stage_spans(inverse):
         for group in range(0, POINTS, 2 * span):
             for j in range(span):
@@ -147,24 +160,44 @@ def engine(block, inverse, table):
     return a
 
 
+def engine_modes(inverse, block_scale):
+    # only inverse engines wrap
+    modes = [FIXED]
+    if inverse:
+        modes.append(WRAP)
+    if block_scale:
+        modes.append(SCALE)
+    return modes
+
+
+def scale_controls(inverse):
+    return range(8) if inverse else [None]
+
+
 class Coverage:
     def __init__(self, inverse, block_scale):
         self.counts = {}
-        self.required = [f"{FIXED}: saturated", f"{WRAP}: tie rounded down", f"{WRAP}: tie rounded up",
-                         f"{WRAP}: beyond 16 bits"]
-        modes = (FIXED, WRAP, SCALE) if block_scale else (FIXED, WRAP)
+        self.required = [f"{FIXED}: saturated"]
+        if inverse:
+            self.required += [f"{WRAP}: tie rounded down", f"{WRAP}: tie rounded up", f"{WRAP}: beyond 16 bits"]
+            self.required += [f"{WRAP}: tie at os {shift}" for shift in range(8)]
+            self.required += [f"{WRAP}: highest sticky bit alone at os {shift}" for shift in range(8)]
+        else:
+            self.required.append("in_wrap asserted and ignored")
+        modes = engine_modes(inverse, block_scale)
         for first in modes:
             for second in modes:
                 if first != second:
                     self.required.append(f"{first} block then {second} block")
         if block_scale:
-            for f in range(8):
-                lowest, highest = shift_limits(f)
+            for f in scale_controls(inverse):
+                name = scale_name(inverse, f)
+                lowest, highest = shift_limits(inverse, f)
                 for shift in range(lowest, highest + 1):
-                    self.required.append(f"{SCALE} f {f}: os {shift}")
+                    self.required.append(f"{name}: os {shift}")
                     for offset in (-1, 0, 1):
-                        self.required.append(f"{SCALE} f {f}: L1Y 2^{15 + shift} {offset:+d}")
-                self.required.append(f"{SCALE} f {f}: saturated at the upper limit")
+                        self.required.append(f"{name}: L1 2^{15 + shift} {offset:+d}")
+                self.required.append(f"{name}: saturated at the upper limit")
         else:
             self.required.append("in_scale asserted and ignored")
 
@@ -184,43 +217,48 @@ def transform(block, inverse, mode, control, table, coverage=None):
     """outputs and the exponent of one block; control is os, or f in scale mode"""
     a = engine(block, inverse, table)
     exponent = 0
+    shift = control
     if mode == WRAP:
-        shift = control
-        outputs = [(wrap16(rnde(re, shift)), wrap16(rnde(im, shift))) for re, im in a]
+        outputs = [(wrap_output(re, shift), wrap_output(im, shift)) for re, im in a]
     else:
-        shift = control
         if mode == SCALE:
-            shift, l1 = block_shift(block, control)
-            exponent = shift + control - 5
+            shift, l1 = block_shift(block, inverse, control)
+            exponent = block_exponent(inverse, shift, control)
         outputs = [(sat16(rnd(re, shift)), sat16(rnd(im, shift))) for re, im in a]
     if coverage is not None:
+        name = scale_name(inverse, control)
         for value in (part for pair in a for part in pair):
-            exact = rnd(value, shift)
             if mode == WRAP:
-                if shift > 0 and value & ((1 << shift) - 1) == 1 << (shift - 1):
-                    coverage.hit(f"{WRAP}: tie rounded {'down' if exact & 1 else 'up'}")
-                if wrap16(rnde(value, shift)) != rnde(value, shift):
+                rounded = rnde(WRAP_FACTOR * value, shift + 16)
+                if value & ((1 << (shift + 15)) - 1) == 1 << (shift + 14):
+                    coverage.hit(f"{WRAP}: highest sticky bit alone at os {shift}")
+                if wrap_tie(value, shift):
+                    half_up = rnd(WRAP_FACTOR * value, shift + 16)
+                    coverage.hit(f"{WRAP}: tie rounded {'down' if half_up & 1 else 'up'}")
+                    coverage.hit(f"{WRAP}: tie at os {shift}")
+                if wrap16(rounded) != rounded:
                     coverage.hit(f"{WRAP}: beyond 16 bits")
-            elif sat16(exact) != exact:
+                continue
+            exact = rnd(value, shift)
+            if sat16(exact) != exact:
                 if mode == FIXED:
                     coverage.hit(f"{FIXED}: saturated")
-                elif shift == shift_limits(control)[1]:
-                    coverage.hit(f"{SCALE} f {control}: saturated at the upper limit")
+                elif shift == shift_limits(inverse, control)[1]:
+                    coverage.hit(f"{name}: saturated at the upper limit")
                 else:
-                    coverage.hit(f"{SCALE} f {control}: saturated below the upper limit")
+                    coverage.hit(f"{name}: saturated below the upper limit")
         if mode == SCALE:
-            coverage.hit(f"{SCALE} f {control}: os {shift}")
+            coverage.hit(f"{name}: os {shift}")
             for limit in range(8):
                 offset = l1 - (1 << (15 + limit))
                 if -1 <= offset <= 1:
-                    coverage.hit(f"{SCALE} f {control}: L1Y 2^{15 + limit} {offset:+d}")
+                    coverage.hit(f"{name}: L1 2^{15 + limit} {offset:+d}")
     return outputs, exponent
 
 
 def transform_exact(block, inverse):
     # the same stages with exact twiddles and no rounding
-    gain = input_gain(inverse)
-    a = [complex(gain * re, gain * im) for re, im in block]
+    a = [complex(re, im) for re, im in block]
     for span in stage_spans(inverse):
         for group in range(0, POINTS, 2 * span):
             for j in range(span):
@@ -245,7 +283,7 @@ def numpy_reference(block, inverse):
             spectrum[bitrev(i)] = x[i]
         return numpy.fft.ifft(spectrum) * POINTS
     spectrum = numpy.fft.fft(x)
-    return 4 * numpy.array([spectrum[bitrev(n)] for n in range(POINTS)])
+    return numpy.array([spectrum[bitrev(n)] for n in range(POINTS)])
 
 
 def signed_bits(low, high):
@@ -278,9 +316,7 @@ def interval_add(a, b, sign):
 
 def link_bounds(inverse, table):
     # worst case of every link over every input, by interval arithmetic per part
-    low, high = input_limits(inverse)
-    gain = input_gain(inverse)
-    full = (gain * low, gain * high)
+    full = input_limits(inverse)
     a = [(full, full)] * POINTS
     links = {"input": list(a)}
     for span in stage_spans(inverse):
@@ -329,8 +365,8 @@ def check_widths(inverse, table):
 def random_block(kind, rng, shift, inverse):
     low, high = input_limits(inverse)
     if kind == "boundary":
-        # an impulse at position 0 gives gain x v in every output, placed about the saturation limits
-        base = round(32768 * 2**shift / input_gain(inverse))
+        # an impulse at position 0 gives v in every output, placed about the saturation limits
+        base = 32768 << shift
         value = rng.choice((base, -base)) + rng.randint(-2, 2)
         value = max(low, min(high, value))
         return [(value, rng.choice((value, -value - 1))) if n == 0 else (0, 0) for n in range(POINTS)]
@@ -358,7 +394,7 @@ def random_block(kind, rng, shift, inverse):
         return [(round(amplitude * math.cos(2 * math.pi * bin_index * n / POINTS)),
                  round(amplitude * math.sin(2 * math.pi * bin_index * n / POINTS))) for n in range(POINTS)]
     if kind == "power":
-        scale = 1 << rng.randrange(input_bits(inverse))
+        scale = 1 << rng.randrange(INPUT_BITS)
         return [(rng.randint(-scale, scale - 1), rng.randint(-scale, scale - 1)) for _ in range(POINTS)]
     return [(0, 0)] * POINTS
 
@@ -367,16 +403,19 @@ KINDS = ["full", "small", "minimum", "maximum", "extremes", "alternating", "real
          "boundary"]
 
 
-def tie_block(rng, shift, inverse):
-    # an impulse at position 0 gives the same value in every output, here halfway between two results
-    gain = input_gain(inverse)
+def tie_block(rng, shift, inverse, below=0):
+    # A constant block u gives 16 u at output 0 and zero elsewhere. With u an odd multiple
+    # of 2^(os + 11), 43691 x 16 u lies halfway between two results at os + 16, since
+    # 43691 is odd. One step finer, only the highest bit below the rounding bit is set.
     low, high = input_limits(inverse)
     parts = []
     for _ in range(2):
-        quotient = rng.randint(-(1 << (18 - shift)), (1 << (18 - shift)) - 2)
-        parts.append(((quotient << shift) + (1 << (shift - 1))) // gain)
+        step = 1 << (shift + 11 - below)
+        count = (high + 1) // step
+        odd = rng.choice([value for value in range(-count, count) if value & 1])
+        parts.append(odd * step)
     assert all(low <= part <= high for part in parts)
-    return [tuple(parts) if n == 0 else (0, 0) for n in range(POINTS)]
+    return [tuple(parts)] * POINTS
 
 
 def l1_block(rng, l1, inverse):
@@ -395,9 +434,9 @@ def l1_block(rng, l1, inverse):
     return [(parts[2 * n], parts[2 * n + 1]) for n in range(POINTS)]
 
 
-def saturating_block(rng, filter_exponent):
+def saturating_block(rng, inverse, filter_exponent):
     # every sample the same, so output 0 carries 16 times the sample and the rest is zero
-    highest = shift_limits(filter_exponent)[1]
+    highest = shift_limits(inverse, filter_exponent)[1]
     value = (1 << 18) - 1
     if highest < 7 and rng.random() < 0.5:
         value = -(1 << 18)
@@ -405,7 +444,7 @@ def saturating_block(rng, filter_exponent):
 
 
 def make_plan(inverse, block_scale, blocks, rng):
-    modes = (FIXED, WRAP, SCALE) if block_scale else (FIXED, WRAP)
+    modes = engine_modes(inverse, block_scale)
     general = []
     for index in range(blocks):
         kind = KINDS[index % len(KINDS)]
@@ -413,16 +452,25 @@ def make_plan(inverse, block_scale, blocks, rng):
         general.append((kind, rng.choice(modes), control, None))
 
     special = []
-    for shift in range(1 if inverse else 3, 8):
-        for _ in range(4):
-            special.append(("tie", WRAP, shift, tie_block(rng, shift, inverse)))
+    if inverse:
+        for shift in range(8):
+            for _ in range(4):
+                special.append(("tie", WRAP, shift, tie_block(rng, shift, inverse)))
+                special.append(("near tie", WRAP, shift, tie_block(rng, shift, inverse, 1)))
     if block_scale:
-        for f in range(8):
-            lowest, highest = shift_limits(f)
+        for control in scale_controls(inverse):
+            # a forward row block ignores in_shift, so it gets a random one
+            f = control if inverse else rng.randrange(8)
+            lowest, highest = shift_limits(inverse, f)
             for shift in range(lowest, highest + 1):
                 for offset in (-1, 0, 1):
                     special.append(("l1", SCALE, f, l1_block(rng, (1 << (15 + shift)) + offset, inverse)))
-            special.append(("saturating", SCALE, f, saturating_block(rng, f)))
+                # random L1 within the range that selects this os
+                bottom = 0 if shift == lowest else 1 << (14 + shift)
+                top = (1 << (15 + shift)) - 1 if shift < highest else 31 * ((1 << 18) - 1)
+                for _ in range(4):
+                    special.append(("l1", SCALE, f, l1_block(rng, rng.randint(bottom, top), inverse)))
+            special.append(("saturating", SCALE, f, saturating_block(rng, inverse, f)))
             # a constant block 16 below a threshold, whose output 0 rounds up to 2^15
             shift = max(lowest, 5)
             if shift < highest:
@@ -466,7 +514,7 @@ def make_cycles(inverse, block_scale, blocks, seed, table, coverage):
         segment_outputs.clear()
         previous_mode[0] = None
 
-    def emit(re, im, mode, control, scale, tag):
+    def emit(re, im, mode, control, scale, wrap, tag):
         segment_inputs.append((re, im, mode, control, tag))
         if len(segment_inputs) % POINTS == 0:
             block = segment_inputs[-POINTS:]
@@ -479,7 +527,7 @@ def make_cycles(inverse, block_scale, blocks, seed, table, coverage):
             for n in range(POINTS):
                 segment_outputs.append((result[n], exponent, block[n][4]))
         cycle = {"rst_n": 1, "in_re": re, "in_im": im, "in_shift": control, "in_scale": scale,
-                 "in_wrap": int(mode == WRAP), "in_tag": tag}
+                 "in_wrap": wrap, "in_tag": tag}
         index = len(segment_inputs) - LATENCY
         if index < 0:
             cycle.update(check=CHECK_TAG, out_re=0, out_im=0, out_exponent=0, out_tag=0)
@@ -495,15 +543,19 @@ def make_cycles(inverse, block_scale, blocks, seed, table, coverage):
             block = random_block(kind, rng, control if mode != SCALE else 0, inverse)
         # without block scaling in_scale must have no effect
         scale = int(mode == SCALE) if block_scale else rng.randrange(2)
+        # nor in_wrap in a forward engine
+        wrap = int(mode == WRAP) if inverse else rng.randrange(2)
         length = cut.get(index, POINTS)
+        if wrap and not inverse and length == POINTS:
+            coverage.hit("in_wrap asserted and ignored")
         for re, im in block[:length]:
-            emit(re, im, mode, control, scale, rng.randrange(1 << TAG_WIDTH))
+            emit(re, im, mode, control, scale, wrap, rng.randrange(1 << TAG_WIDTH))
         if index in cut:
             reset(rng.randint(1, 3))
 
     # flush samples carry tag 0 and move the last block out
     for _ in range(LATENCY):
-        emit(0, 0, FIXED, 0, 0, 0)
+        emit(0, 0, FIXED, 0, 0, 0, 0)
     return cycles
 
 
@@ -523,7 +575,6 @@ def sanity(inverse, table, rng):
     # times the input's size, plus half a unit per part of every rounded product feeding
     # one output (8 + 4 of them).
     quantization = math.sqrt(0.5) / 2**14
-    gain = input_gain(inverse)
     worst_exact = 0.0
     worst_ratio = 0.0
     for _ in range(10):
@@ -532,7 +583,7 @@ def sanity(inverse, table, rng):
             reference = numpy_reference(block, inverse)
             exact = transform_exact(block, inverse)
             fixed = engine(block, inverse, table)
-            size = sum(gain * abs(complex(re, im)) for re, im in block)
+            size = sum(abs(complex(re, im)) for re, im in block)
             limit = 2 * quantization * size + 12 * math.sqrt(0.5)
             worst_exact = max(worst_exact, max(abs(exact[n] - reference[n]) for n in range(POINTS)))
             error = max(abs(complex(*fixed[n]) - reference[n]) for n in range(POINTS))

@@ -5,7 +5,7 @@ module fft16_tb;
   parameter int INVERSE = 0;
   parameter bit BLOCK_SCALE = 1'b0;
 
-  localparam int IN_WIDTH = INVERSE != 0 ? 19 : 17;
+  localparam int IN_WIDTH = 19;
   localparam int PERIOD = 943;
   localparam int TAG_WIDTH = 5;
   localparam int WORD_BITS = 96;
@@ -35,8 +35,8 @@ module fft16_tb;
 
   // fields of one cycle, as packed by the reference model
   logic                 word_rst_n;
-  logic signed [18:0]   word_in_re;
-  logic signed [18:0]   word_in_im;
+  logic signed [IN_WIDTH-1:0] word_in_re;
+  logic signed [IN_WIDTH-1:0] word_in_im;
   logic [2:0]           word_in_shift;
   logic                 word_in_scale;
   logic                 word_in_wrap;
@@ -70,7 +70,7 @@ module fft16_tb;
 
   task automatic unpack(input logic [WORD_BITS-1:0] word);
     {word_out_tag, word_out_exponent, word_out_im, word_out_re, word_check, word_in_tag, word_in_wrap, word_in_scale,
-     word_in_shift, word_in_im, word_in_re, word_rst_n} = word[1 + 19 + 19 + 3 + 1 + 1 + TAG_WIDTH + 2 + 16 + 16 + 3
+     word_in_shift, word_in_im, word_in_re, word_rst_n} = word[1 + IN_WIDTH + IN_WIDTH + 3 + 1 + 1 + TAG_WIDTH + 2 + 16 + 16 + 3
                                                               + TAG_WIDTH - 1:0];
   endtask
 
@@ -92,8 +92,8 @@ module fft16_tb;
     for (int index = 0; index < cycles; index++) begin
       unpack(vectors[index + 1]);
       rst_n = word_rst_n;
-      in_re = IN_WIDTH'(word_in_re);
-      in_im = IN_WIDTH'(word_in_im);
+      in_re = word_in_re;
+      in_im = word_in_im;
       in_shift = word_in_shift;
       in_scale = word_in_scale;
       in_wrap = word_in_wrap;

@@ -2,9 +2,10 @@
 """Bit-exact reference of decon_filter and vector generator for its unit testbench.
 
 The arithmetic follows the sections "Offset spectrum" and "Filter" of the Datapath
-arithmetic chapter. The RTL computes the Newton step from two tables and merges the two
-final roundings into one shift; both rearrangements, and every width that the RTL gives an
-intermediate, are checked on each bin, so a vector that would break one stops the generator.
+arithmetic chapter. The RTL computes the Newton step from two tables, merges the two final
+roundings into one shift and keeps OW and A modulo 2^22; these rearrangements, and every width
+that the RTL gives an intermediate, are checked on each bin, so a vector that would break one
+stops the generator.
 """
 
 import argparse
@@ -33,7 +34,10 @@ statistics = {}
 def clear_statistics():
     statistics.clear()
     statistics.update({"bins": 0, "bypass": 0, "floor": 0, "zero H": 0, "saturated high": 0,
-                       "saturated low": 0, "f <= e": 0, "f > e": 0, "p min": 99, "p max": 0})
+                       "saturated low": 0, "f <= e": 0, "f > e": 0, "p min": 99, "p max": 0,
+                       "k0 filtered": 0, "k15 filtered": 0, "k0 bypass": 0, "k15 bypass": 0,
+                       "A 2^21 - 1": 0, "A -2^21": 0, "A 2^20 and above": 0, "A +-524160": 0,
+                       "OW beyond 22 bits": 0})
     for f in range(8):
         statistics[f"f{f}"] = 0
     for f in range(1, 8):
@@ -84,18 +88,43 @@ def complex_multiply(a, b):
     return (a[0] * b[0] - a[1] * b[1], a[0] * b[1] + a[1] * b[0])
 
 
-def filter_bin(x, exponent, filter_exponent, w_row, w_column, h, gamma, laplacian, bypass, seeds=SEED):
-    """One bin: x, w_row, w_column, h are (re, im) pairs of 16-bit integers."""
+def offset_spectrum(w_row, w_column, offset_code):
+    """OW = rnd(k W[kr] W[kc], 13), and the same value as the RTL forms it, modulo 2^22"""
     product = complex_multiply(w_row, w_column)
+    offset = tuple(rnd(offset_code * part, 13) for part in product)
+    scaled = tuple(offset_code * part for part in w_row)
+    for part in scaled:
+        signed_fits(part, 20, "k W[kr]")
+    exact = complex_multiply(scaled, w_column)
     for i in range(2):
-        signed_fits(product[i] + 512, 34, "W[kr] W[kc] + 2^9")
-    offset = tuple(rnd(part, 10) for part in product)
+        if to_signed((to_unsigned(exact[i] + 4096, 35)) >> 13, 22) != to_signed(offset[i], 22):
+            raise ValueError("the offset of the RTL differs from the specification")
+    return offset
+
+
+def offset_fits(x, exponent, offset):
+    return all(-(1 << 21) <= (x[i] << exponent) + offset[i] < 1 << 21 for i in range(2))
+
+
+def filter_bin(x, exponent, filter_exponent, w_row, w_column, h, gamma, laplacian, bypass, offset_code=0,
+               seeds=SEED):
+    """One bin: x, w_row, w_column, h are (re, im) pairs of 16-bit integers, offset_code is k."""
+    offset = offset_spectrum(w_row, w_column, offset_code)
     a = tuple((x[i] << exponent) + offset[i] for i in range(2))
     for i in range(2):
-        signed_fits(offset[i], 23, "OW")
-        signed_fits(a[i], 23, "A")
+        signed_fits(a[i], 22, "A")
+        if to_signed((x[i] << exponent) + to_signed(offset[i], 22), 22) != a[i]:
+            raise ValueError("A modulo 2^22 differs from A")
 
     statistics["bins"] += 1
+    statistics[f"k{offset_code} {'bypass' if bypass else 'filtered'}"] = \
+        statistics.get(f"k{offset_code} {'bypass' if bypass else 'filtered'}", 0) + 1
+    for i in range(2):
+        statistics["A 2^21 - 1"] += a[i] == (1 << 21) - 1
+        statistics["A -2^21"] += a[i] == -(1 << 21)
+        statistics["A 2^20 and above"] += abs(a[i]) >= 1 << 20
+        statistics["A +-524160"] += abs(a[i]) == 524160
+        statistics["OW beyond 22 bits"] += not -(1 << 21) <= offset[i] < 1 << 21
     statistics[f"f{filter_exponent}"] += 1
     statistics["f <= e" if filter_exponent <= exponent else "f > e"] += 1
     if bypass:
@@ -135,7 +164,7 @@ def filter_bin(x, exponent, filter_exponent, w_row, w_column, h, gamma, laplacia
         product = complex_multiply(a, gain)
         y_quarter = tuple(rnd(part, position - 13) for part in product)
 
-    difference = tuple(y_quarter[i] - 2 * offset[i] for i in range(2))
+    difference = y_quarter
     unsaturated = tuple(rnde(part, filter_exponent) for part in difference)
     result = tuple(sat19(part) for part in unsaturated)
     for i in range(2):
@@ -146,14 +175,13 @@ def filter_bin(x, exponent, filter_exponent, w_row, w_column, h, gamma, laplacia
             changed = unsaturated[i] != rnd(difference[i], filter_exponent)
             statistics[f"ties f{filter_exponent} {'up' if changed else 'down'}"] += 1
 
-    # the RTL's rounding: T = (A Gm + R) >> (p - 13) = Yq - 2 OW + 2^(f - 1), then a tie clears bit 0
+    # the RTL's rounding: T = (A Gm + R) >> (p - 13) = Yq + 2^(f - 1), then a tie clears bit 0
     product = complex_multiply(a, gain)
     for i in range(2):
-        base = ((1 << filter_exponent) | 1) - 4 * offset[i]
-        signed_fits(base, 25, "R / 2^(p - 14)")
+        base = (1 << filter_exponent) | 1
         rounding = base << (position - 14)
-        signed_fits(rounding, 45, "R")
-        signed_fits(product[i] + rounding, 45, "A Gm + R")
+        unsigned_fits(rounding, 28, "R")
+        signed_fits(product[i] + rounding, 41, "A Gm + R")
         scaled = (product[i] + rounding) >> (position - 13)
         even = scaled >> filter_exponent
         if filter_exponent and scaled % (1 << filter_exponent) == 0:
@@ -196,8 +224,9 @@ class Scenario:
                                | to_unsigned(value[1], 16) << 16
                                | to_unsigned(value[0], 16))
 
-    def sample(self, real, x, exponent, filter_exponent, zone, bypass, gamma):
+    def sample(self, real, x, exponent, filter_exponent, zone, bypass, gamma, offset_code):
         self.operations.append(OP_SAMPLE << 124
+                               | offset_code << 68
                                | filter_exponent << 64
                                | gamma << 48
                                | int(bypass) << 44
@@ -215,23 +244,44 @@ class Scenario:
         for _ in range(count):
             x = (self.rng.randrange(-32768, 32768), self.rng.randrange(-32768, 32768))
             self.sample(False, x, self.rng.randrange(8), self.rng.randrange(8), self.rng.randrange(16),
-                        self.rng.random() < 0.5, self.rng.randrange(65536))
+                        self.rng.random() < 0.5, self.rng.randrange(65536), self.rng.randrange(16))
 
-    def tile(self, zone, bypass, gamma, exponents, filter_exponents, samples, gaps=0.0):
+    def fitted(self, offset_code, exponents, samples):
+        """the samples with those bins replaced whose A would leave 22 bits, or None if one cannot be fitted"""
+        fitted = []
+        for t in range(256):
+            exponent = exponents[t // 16]
+            offset = offset_spectrum(self.window[bitrev(t % 16)], self.window[bitrev(t // 16)], offset_code)
+            x = samples[t]
+            if not offset_fits(x, exponent, offset):
+                target = [self.rng.randrange(-(1 << 20), 1 << 20) for _ in range(2)]
+                x = tuple(max(-32768, min(32767, (target[i] - offset[i]) >> exponent)) for i in range(2))
+                if not offset_fits(x, exponent, offset):
+                    return None
+            fitted.append(x)
+        return fitted
+
+    def tile(self, zone, bypass, gamma, exponents, filter_exponents, samples, offset_code, gaps=0.0):
+        # a window beyond the legal range can need a lower k
+        while True:
+            fitted = self.fitted(offset_code, exponents, samples)
+            if fitted is not None:
+                break
+            offset_code //= 2
         for t in range(256):
             kr = bitrev(t % 16)
             kc = bitrev(t // 16)
             exponent = exponents[t // 16]
             filter_exponent = filter_exponents[t // 16]
-            x = samples[t]
+            x = fitted[t]
             h = self.otf[zone][t] if zone < 12 else (0, 0)
             laplacian = LAPLACIAN[kr] + LAPLACIAN[kc]
             y = filter_bin(x, exponent, filter_exponent, self.window[kr], self.window[kc], h, gamma,
-                           laplacian, bypass)
+                           laplacian, bypass, offset_code)
             self.expected.append(filter_exponent << 56
                                  | to_unsigned(y[1], 19) << 32
                                  | to_unsigned(y[0], 19))
-            self.sample(True, x, exponent, filter_exponent, zone, bypass, gamma)
+            self.sample(True, x, exponent, filter_exponent, zone, bypass, gamma, offset_code)
             if gaps and self.rng.random() < gaps:
                 self.idle(self.rng.randrange(1, 4))
 
@@ -377,8 +427,8 @@ def reciprocal_sweep(rng):
 def rounding_samples(rng):
     """Bypass samples for frames with f = j % 8, e = 0 below frame 8 and e = 5 from it.
 
-    In bypass Yq - 2 OW is 2 (X << e), so X alone sets the ties of every f from 2 up (e = 0) and
-    the values on both sides of the sat19 limits (e = 5).
+    With k = 0 the offset is zero and Yq is 2 (X << e) in bypass, so X alone sets the ties of every
+    f from 2 up (e = 0) and the values on both sides of the sat19 limits (e = 5).
     """
     samples = []
     for frame in range(16):
@@ -399,6 +449,49 @@ def rounding_samples(rng):
             values.append(rng.randrange(-32768, 32768))
         values = [max(-32768, min(32767, value)) for value in values]
         samples += [(value, rng.choice(values)) for value in values]
+    return samples
+
+
+def edge_spectrum(rng):
+    """A window whose bins (0, 1) and (0, 2) let A reach both ends of 22 bits with k = 15 and e = 5.
+
+    W[0] is real, so the real part of OW at those bins follows W[c].re alone and the imaginary
+    part W[c].im alone. Each is searched for an OW that X << 5 brings exactly to the end, and every
+    other bin stays within reach of X (|k W[kr] W[kc]| / 2^13 below 2^21 + 2^20).
+    """
+    high = (1 << 21) - 1
+    low = -(1 << 21)
+
+    def part(target):
+        sign = 1 if target > 0 else -1
+        for value in rng.sample(range(17476, 29000), 29000 - 17476):
+            offset = rnd(15 * 32767 * sign * value, 13)
+            if (target - offset) % 32 == 0 and -(1 << 20) <= (target - offset) >> 5 << 5 < 1 << 20:
+                return sign * value
+        raise RuntimeError("no window value for an edge of A")
+
+    # W[3] W[3] gives OW beyond 22 bits, which only the sum with X << 5 brings back
+    spectrum = [(32767, 0), (part(high), part(low)), (part(low), part(high)), (29000, 29000)]
+    spectrum += [(rng.randrange(-29000, 29001), rng.randrange(-29000, 29001)) for _ in range(12)]
+    return spectrum
+
+
+def edge_samples(rng, spectrum):
+    """X for e = 5 that puts A at the ends of 22 bits at bins (0, 1), (1, 0), (0, 2) and (2, 0), and
+    near them or anywhere at the others"""
+    samples = []
+    for t in range(256):
+        kr = bitrev(t % 16)
+        kc = bitrev(t // 16)
+        offset = offset_spectrum(spectrum[kr], spectrum[kc], 15)
+        if {kr, kc} == {0, 1}:
+            target = ((1 << 21) - 1, -(1 << 21))
+        elif {kr, kc} == {0, 2}:
+            target = (-(1 << 21), (1 << 21) - 1)
+        else:
+            target = tuple(rng.choice([(1 << 21) - 1 - rng.randrange(64), -(1 << 21) + 31 + rng.randrange(64),
+                                       rng.randrange(-(1 << 21) + 32, 1 << 21)]) for _ in range(2))
+        samples.append(tuple(max(-32768, min(32767, (target[i] - offset[i]) >> 5)) for i in range(2)))
     return samples
 
 
@@ -427,7 +520,17 @@ def build(seed, tiles):
     clear_statistics()
     for t, (h, x) in enumerate(sweep):
         scenario.write_otf(sweep_zone, t, h)
-    scenario.tile(sweep_zone, False, 0, [0] * 16, [0] * 16, [x for h, x in sweep])
+    scenario.tile(sweep_zone, False, 0, [0] * 16, [0] * 16, [x for h, x in sweep], rng.randrange(16))
+    scenario.flush(40)
+
+    # both ends of A, filtered and in bypass, with k = 15
+    spectrum = edge_spectrum(rng)
+    scenario.set_window(spectrum)
+    for bypass in (False, True):
+        exponents = [5] * 16
+        scenario.tile(sweep_zone, bypass, random_gamma(rng), exponents, random_filter_exponents(rng, exponents),
+                      edge_samples(rng, spectrum), 15)
+        scenario.flush(rng.randrange(0, 20))
     scenario.flush(40)
 
     # configuration while the filter is empty
@@ -441,20 +544,29 @@ def build(seed, tiles):
         valid.add(zone)
     scenario.idle(3)
 
-    # the worst case of every operand in one tile: bin (8, 8) is t = 17
+    # the worst case of every operand in one tile: bin (8, 8) is t = 17, and bin (0, 0) holds
+    # A = 2 * 64 * 4095, the spectrum of a flat tile of 4095 (and its negative in the imaginary part)
     extreme_zone = zones[2]
-    scenario.tile(extreme_zone, False, 65535, [5] * 16, list(range(8)) * 2, random_samples(rng, "full"))
+    samples = random_samples(rng, "full")
+    samples[0] = (1020, -16380)
+    scenario.tile(extreme_zone, False, 65535, [5] * 16, list(range(8)) * 2, samples, 15)
     scenario.flush(rng.randrange(0, 20))
 
     # zero and tiny H with gamma 0 meet the floor of D
     exponents = [rng.randrange(6) for _ in range(16)]
     scenario.tile(zones[1], False, 0, exponents, random_filter_exponents(rng, exponents),
-                  random_samples(rng, "random"))
+                  random_samples(rng, "random"), 0)
     scenario.flush(rng.randrange(0, 20))
 
     # ties and saturation limits of every filter exponent
     scenario.tile(rng.randrange(12, 16), True, random_gamma(rng), [0] * 8 + [5] * 8, list(range(8)) * 2,
-                  rounding_samples(rng))
+                  rounding_samples(rng), 0)
+    scenario.flush(rng.randrange(0, 20))
+
+    # the largest offset in bypass with the legal window
+    exponents = [rng.randrange(6) for _ in range(16)]
+    scenario.tile(rng.randrange(12, 16), True, random_gamma(rng), exponents,
+                  random_filter_exponents(rng, exponents), random_samples(rng, "full"), 15)
     scenario.flush(rng.randrange(0, 20))
 
     for index in range(tiles):
@@ -491,7 +603,7 @@ def build(seed, tiles):
         exponents = [rng.randrange(6) for _ in range(16)]
         samples = random_samples(rng, rng.choice(["random", "random", "full", "small", "zero"]))
         scenario.tile(zone, bypass, gamma, exponents, random_filter_exponents(rng, exponents), samples,
-                      gaps=0.02 if index % 4 == 3 else 0.0)
+                      rng.randrange(16), gaps=0.02 if index % 4 == 3 else 0.0)
         scenario.flush(rng.choice([0, 0, 1, 5, 16, 30]))
 
     scenario.flush(40)

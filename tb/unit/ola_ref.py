@@ -5,10 +5,13 @@ import random
 
 LINE_GROUPS = 64
 
-# sums that give pixels 0 and 4095 without clamping
-PIXEL_LOW = -8194
-PIXEL_HIGH = 8189
-BOUNDARIES = (-32768, -8195, -8194, 8189, 8190, 32767)
+# sums that give pixels 0 and 4095 without clamping, and the ends of the decode window
+PIXEL_LOW = -1
+PIXEL_HIGH = 10921
+WINDOW_LOW = -16384
+BOUNDARIES = (-32768, -16386, -16385, -16384, -2, -1, 10921, 10922, 32767)
+# finished sums beyond the window, which wrap to its other end
+OUTSIDE = (-16385, 49151, 49152, 32768, -32769)
 
 
 def wrap16(value):
@@ -20,7 +23,8 @@ def inside16(value):
 
 
 def output_pixel(total):
-    return min(4095, max(0, (total + 2048 * 4 + 2) >> 2))
+    window = (total + 16384) % 65536
+    return min(4095, max(0, ((3 * window + 4) >> 3) - 6144))
 
 
 class Sum:
@@ -51,8 +55,8 @@ class OverlapAdd:
         self.quarter = [[None] * 8 for _ in range(8)]
         self.events = dict.fromkeys(("line_high", "line_low", "block_high", "block_low", "returned",
                                      "finished_high", "finished_low", "clamp_high", "clamp_low",
-                                     "tie", "whole"), 0)
-        self.boundaries = dict.fromkeys(BOUNDARIES + (32768, -32769), 0)
+                                     "window_top") + tuple(f"u mod 8 = {r}" for r in range(8)), 0)
+        self.boundaries = dict.fromkeys(BOUNDARIES + OUTSIDE, 0)
 
     def classify(self, total):
         final = total.value
@@ -62,15 +66,16 @@ class OverlapAdd:
             self.events["finished_low"] += 1
         elif total.left_range and PIXEL_LOW <= final <= PIXEL_HIGH:
             self.events["returned"] += 1
-        if final < PIXEL_LOW:
+        if final < WINDOW_LOW:
+            self.events["window_top"] += 1
+        elif final < PIXEL_LOW:
             self.events["clamp_low"] += 1
         elif final > PIXEL_HIGH:
             self.events["clamp_high"] += 1
-        elif (final + 8194) & 3 == 0:
-            self.events["tie"] += 1
-        elif (final + 8194) & 3 == 2:
-            self.events["whole"] += 1
-        for value in (final, total.exact):
+        else:
+            # u mod 8 = 4 is the tie of (3 u + 4) >> 3
+            self.events[f"u mod 8 = {(final + 16384) % 8}"] += 1
+        for value in {final, total.exact}:
             if value in self.boundaries:
                 self.boundaries[value] += 1
 
@@ -153,9 +158,11 @@ def share_value(generator, kind):
     if kind == "small":
         return generator.randint(-40, 40)
     if kind == "edge_low":
-        return -2049 + generator.randint(-2, 2)
+        return generator.randint(-2, 1)
     if kind == "edge_high":
-        return 2047 + generator.randint(-2, 2)
+        return 2730 + generator.randint(-2, 2)
+    if kind == "edge_window":
+        return -4096 + generator.randint(-2, 2)
     raise ValueError(kind)
 
 
@@ -169,7 +176,8 @@ def final_target(generator):
     if choice < 0.35:
         return generator.randint(PIXEL_LOW, PIXEL_HIGH)
     if choice < 0.5:
-        return 4 * generator.randint(-2048, 2047) - 2
+        # ties of the rounding, u = 8 m + 4
+        return 8 * generator.randint(2048, 3413) - 16380
     if choice < 0.7:
         return generator.choice(BOUNDARIES)
     if choice < 0.85:
@@ -191,8 +199,8 @@ def wrap_share(generator, position, partial):
         return toward(partial, sign * generator.randint(40000, 98000))
     target = final_target(generator)
     if target is None:
-        # the least finished sum beyond 16 bits, or any that the share reaches
-        edge = 32768 if partial >= 0 else -32769
+        # a finished sum just beyond 16 bits or the window, or any that the share reaches
+        edge = generator.choice((32768, 49151, 49152) if partial >= 0 else (-32769, -16385))
         if generator.random() < 0.5 and inside16(edge - partial):
             return edge - partial
         return sign * generator.randint(16384, 32767)
@@ -241,6 +249,7 @@ def main():
         (64, 3, "random", None),
         (8, 3, "edge_low", None),
         (8, 3, "edge_high", None),
+        (8, 3, "edge_window", None),
         (64, 3, "wrap", None),
         (512, 2, "random", None),
         (64, 2, "random", (1, 5, generator.randint(0, 255))),

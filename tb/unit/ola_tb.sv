@@ -83,25 +83,29 @@ module ola_tb;
     force u_ola.sum_next = saturated_sums;
 `endif
 
-  // output pixel with a wrong bias, shift or clamp limit
+  // output pixel with a wrong rounding bias, clamp limit or window
 `ifdef BAD_ROUND
-  `define BROKEN_OUTPUT 16388, 3, 32768
+  `define BROKEN_OUTPUT 0, 4095, 1'b0
 `elsif BAD_TIE
-  `define BROKEN_OUTPUT 8193, 2, 16384
+  `define BROKEN_OUTPUT 3, 4095, 1'b0
 `elsif BAD_CLAMP
-  `define BROKEN_OUTPUT 8194, 2, 32768
+  `define BROKEN_OUTPUT 4, 8191, 1'b0
+`elsif BAD_WINDOW
+  `define BROKEN_OUTPUT 4, 4095, 1'b1
 `endif
 
 `ifdef BROKEN_OUTPUT
-  function automatic logic [11:0] broken_pixel(input logic [15:0] sum, input int bias, input int shift,
-                                               input int limit);
-    int biased;
-    biased = $signed(sum) + bias;
-    if (biased < 0)
+  function automatic logic [11:0] broken_pixel(input logic [15:0] sum, input int bias, input int limit,
+                                               input logic signed_window);
+    int window;
+    int pixel;
+    window = signed_window ? $signed(sum) + 16384 : (int'(sum) + 16384) & 65535;
+    pixel = ((3 * window + bias) >>> 3) - 6144;
+    if (pixel < 0)
       return 12'd0;
-    if (biased >= limit)
+    if (pixel > limit)
       return 12'hfff;
-    return 12'(biased >> shift);
+    return 12'(pixel);
   endfunction
 
   logic [47:0] broken_pixels;

@@ -10,8 +10,9 @@ sources="rtl/decon_fft16_compress.sv rtl/decon_fft16_butterfly.sv rtl/decon_fft1
          rtl/decon_fft16_multiply.sv rtl/decon_fft16.sv"
 mkdir -p "$build"
 
-# configurations as INVERSE_BLOCKSCALE: forward, inverse row, inverse with block scaling
-configurations="0_0 1_0 1_1"
+# configurations as INVERSE_BLOCKSCALE: forward column, forward with row block scaling, inverse row,
+# inverse with column block scaling
+configurations="0_0 0_1 1_0 1_1"
 
 # compile VARIANT CONFIGURATION [verilator options], with the engine from ENGINE if set
 compile() {
@@ -94,10 +95,17 @@ if [ "${1:-}" = "bad" ]; then
   done
 
   # faults in the wrap and block scale logic
-  for fault in wrap_half_up threshold_off load_early; do
+  for fault in wrap_half_up wrap_round_bit wrap_tie_short threshold_off load_early row_highest row_exponent \
+               row_load_early; do
     case $fault in
       wrap_half_up)
-        mutant "$fault" 'rounded_re\[1\] && !tie_re' 'rounded_re[1]'
+        mutant "$fault" 'field_re\[1\] && !tie_re' 'field_re[1]'
+        configuration=1_0 ;;
+      wrap_round_bit)
+        mutant "$fault" '(ONE << (15 + ' '(ONE << (14 + '
+        configuration=1_0 ;;
+      wrap_tie_short)
+        mutant "$fault" 'index < 22' 'index < 21'
         configuration=1_0 ;;
       threshold_off)
         mutant "$fault" '(sum >> (15 + limit)) == .0' 'sum <= (1 << (15 + limit))'
@@ -105,6 +113,15 @@ if [ "${1:-}" = "bad" ]; then
       load_early)
         mutant "$fault" 'position(count, RESULT_DEPTH - 2)' 'position(count, RESULT_DEPTH - 3)'
         configuration=1_1 ;;
+      row_highest)
+        mutant "$fault" "assign highest = 3'd6" "assign highest = 3'd5"
+        configuration=0_1 ;;
+      row_exponent)
+        mutant "$fault" "exponent_base = 3'(-3)" "exponent_base = 3'(-2)"
+        configuration=0_1 ;;
+      row_load_early)
+        mutant "$fault" 'position(count, RESULT_DEPTH - 2)' 'position(count, RESULT_DEPTH - 3)'
+        configuration=0_1 ;;
     esac
     compile "$fault" "$configuration"
     ENGINE=
@@ -151,7 +168,7 @@ dnsize -c
 EOF
     printf 'set_driving_cell BUFx2_ASAP7_75t_L\nset_load 3.898\n' > "$name.constr"
     cat > "$name.ys" <<EOF
-read_slang $(echo $sources) --top decon_fft16 -GINVERSE=$inverse -GTAG_WIDTH=2 -GBLOCK_SCALE=$inverse
+read_slang $(echo $sources) --top decon_fft16 -GINVERSE=$inverse -GTAG_WIDTH=2 -GBLOCK_SCALE=1
 hierarchy -check -top decon_fft16
 synth -flatten -top decon_fft16 -noabc $adder_map
 rename -wire t:\$_*DFF*
@@ -177,7 +194,7 @@ set_timing_derate -late 1.05
 set_input_delay 0 -clock clk [delete_from_list [all_inputs] [get_ports clk]]
 report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] -fields {fanout cap slew}
 foreach stage {count* sample* *u_span8.* *u_twiddle8.* *u_span4.* *u_twiddle4.* *u_span2.* *u_twiddle2.* *u_span1.*
-               shift_delay* wrap_delay* tag_delay* *g_block_scale.sum* *g_block_scale.* applied_shift* scaled* sticky_*
+               shift_delay* wrap_delay* tag_delay* *g_block_scale.sum* *g_block_scale.* applied_shift* scaled* *g_wrap.product* *g_wrap.exact*
                out_*} {
   set ends [get_pins -quiet -of_objects [get_cells -quiet \$stage] -filter "name == D"]
   if {[llength \$ends] == 0} {

@@ -58,14 +58,18 @@ netlist)
 
 # copies of the RTL with a planted fault each, which the bench must fail
 bad)
-  mkdir -p "$build/seed_entry" "$build/half_up"
+  mkdir -p "$build/seed_entry" "$build/half_up" "$build/offset_code" "$build/narrow_a"
   # seed entry 37 one lower than the formula gives (one higher would change no r1)
   sed 's|16'"'"'((2 \*\* 24 / (129 + 2 \* index) + 1) / 2)|16'"'"'((2 ** 24 / (129 + 2 * index) + 1) / 2 - ((index == 37) ? 1 : 0))|' \
     rtl/decon_filter.sv > "$build/seed_entry/decon_filter.sv"
   # the output rounded half up, by leaving bit 0 of a tie set
   sed 's| && !tie_re}|}|; s| && !tie_im}|}|' rtl/decon_filter.sv > "$build/half_up/decon_filter.sv"
+  # the top bit of the offset code lost
+  sed 's|\.b(offset_code_tag\[5\])|.b({1'"'"'b0, offset_code_tag[5][2:0]})|' rtl/decon_filter.sv > "$build/offset_code/decon_filter.sv"
+  # A wrapped at 21 bits
+  sed 's#^\( *a_\(re\|im\) <= \)\(.*\);$#\122'"'"'($signed(21'"'"'(\3)));#' rtl/decon_filter.sv > "$build/narrow_a/decon_filter.sv"
   status=0
-  for variant in seed_entry half_up; do
+  for variant in seed_entry half_up offset_code narrow_a; do
     if cmp -s rtl/decon_filter.sv "$build/$variant/decon_filter.sv"; then
       echo "$variant: the line to change was not found, so no faulty copy was made"
       status=1

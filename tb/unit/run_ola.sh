@@ -22,7 +22,7 @@ compile() {
 
 stimulus() {
   seed=$1
-  python3 tb/unit/ola_ref.py "$build/stimulus_$seed" --seed "$seed" > "$build/ref_$seed.log" 2>&1 \
+  "${PYTHON_EXE:-python3}" tb/unit/ola_ref.py "$build/stimulus_$seed" --seed "$seed" > "$build/ref_$seed.log" 2>&1 \
     || { echo "reference for seed $seed failed, see $build/ref_$seed.log"; return 1; }
 }
 
@@ -135,7 +135,7 @@ case "${1:-}" in
   bad)
     stimulus 1
     status=0
-    for variant in BAD_SHARE BAD_FIRST_BAND BAD_SATURATE BAD_ROUND BAD_TIE BAD_CLAMP; do
+    for variant in BAD_SHARE BAD_FIRST_BAND BAD_SATURATE BAD_ROUND BAD_TIE BAD_CLAMP BAD_WINDOW; do
       compile "$variant" "+define+$variant"
       if simulate "$variant" 1; then
         echo "$variant: passed, so the test missed it"

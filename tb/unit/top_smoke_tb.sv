@@ -5,7 +5,7 @@
 module top_smoke_tb;
 
   localparam int ENGINES = `ENGINES;
-  localparam int MAX_BEATS = 65536;
+  localparam int MAX_BEATS = 131072;
   localparam int MAX_TILES = 4096;
 
   logic        clk_core = 1'b0;
