@@ -16,20 +16,31 @@ shift right (floor division by 2^n). Rounding is round half up:
 ``rnde(v, n)`` rounds half to even: it equals ``rnd(v, n)`` except that a value exactly halfway
 between two results goes to the even one.
 
-``satN(v)`` limits v to [-2^(N-1), 2^(N-1) - 1], and ``wrap16(v)`` keeps the low 16 bits of v as a
-signed value (v modulo 2^16). A complex value is a pair (re, im) and every operation on it is done
-on both parts with the same rule. ``bitrev(i)`` reverses the four bits of i.
+``satN(v)`` limits v to [-2^(N-1), 2^(N-1) - 1]. A complex value is a pair (re, im) and every
+operation on it is done on both parts with the same rule. ``bitrev(i)`` reverses the four bits of i.
 
 Window
 ------
 
 The window is given by 16 unsigned coefficients ``w[n]`` (value w[n] / 2^16). Each tile is centred
-on an offset ``256 k``, where the offset code k (0 to 15) comes from the mean M of the tile before it
-in the stream (M is the sum of its 256 pixels shifted right by 8):
+on an offset ``256 k``, with the offset code ``k = code(v) = min(15, (v + 128) >> 8)`` of a value v
+that the stripe itself gives before the tile is windowed:
 
-::
+.. list-table::
+   :header-rows: 1
 
-    k  = min(15, (M + 128) >> 8)               (8 for the first tile after reset)
+   * - tile
+     - v
+   * - tx = 0, ty = 0
+     - its own first pixel, (0, 0)
+   * - tx = 0, ty > 0
+     - the mean of the last tile of column 0 before it, tile (0, ty - 1) in a well-formed stripe
+   * - tx > 0
+     - the mean of the tile before it in the stream
+
+The mean M of a tile is the sum of its 256 pixels shifted right by 8. After reset both the previous
+tile's code and column 0's code are 8. A stripe that starts with tile (0, 0) therefore gives the
+same result whatever came before it.
 
 The two-dimensional weight and the windowed sample of pixel ``x`` (12-bit unsigned) at row r and
 column c are:
@@ -83,8 +94,7 @@ Inverse engine (decimation in time, bit-reversed order in, natural order out). W
     a[g + j + L] = p - t
 
 Output sample n of the block is ``sat16(rnd(a[n], os))``, except in the inverse row pass, where it
-is ``wrap16(rnde(43691 a[n], os + 16))``. The factor 43691 / 2^16 is 2/3 to within 5.1e-6, so the
-inverse row output has a step of 3/2 times that of ``a[n] / 2^os``. With exact arithmetic the forward
+is the 18-bit ``sat18(rnde(a[n], os))``. With exact arithmetic the forward
 engine gives ``out[n] = X[bitrev(n)] / 2^os`` with X the DFT of the block, and the inverse engine
 gives ``out[n] = 1 / 2^os`` times the sum over k of ``Y[k] exp(+j 2 pi k n / 16)`` where the input is
 ``x[i] = Y[bitrev(i)]``.
@@ -165,16 +175,17 @@ Scaling
      - 6 + c_j - f_j, chosen by the engine
    * - inverse row
      - 2^(C - 3)
-     - 3/8
-     - 5 - C, with the factor 43691 / 2^16
+     - 1/4
+     - 5 - C
 
 
 Steps are in pixel units of the unnormalised transform. Every format is chosen so that no value
 of a legal configuration leaves it. The tile's share of a pixel can lie far outside the pixel range
 (a filter with a gain above 1 at the bins of the window's own spectrum scales the windowed tile
 there), and the shares of neighbouring tiles cancel that part only in the overlap-add. The inverse
-row output and the overlap-add sums therefore wrap instead of saturating, and the exponents of the
-forward row output, the filter output and the inverse column output follow the data of each block.
+row output and the overlap-add sums are therefore wider than the pixel range, and the exponents of
+the forward row output, the filter output and the inverse column output follow the data of each
+block.
 
 Column exponent. The column engine's input sample of row r and frame j is the stored value shifted
 left by ``q_r`` (19 bits, step 1/8). While the forward row pass writes a tile into the forward
@@ -254,20 +265,31 @@ and the accuracy target does not apply.
 Overlap-add and output
 ----------------------
 
-The inverse row output y (step 3/8, 16 bits) is the tile's share of each pixel, modulo 2^16.
-decon_ola adds the four shares of a pixel in 16-bit sums that wrap in the same way. The sum is read
-in the window of -6144 to 18431 pixels:
+The inverse row output y (step 1/4, 18 bits) is the tile's share of each pixel. decon_ola adds the
+four shares of a pixel. A partial sum that waits in the overlap-add's line store for the next band
+is kept as a 16-bit code, which holds the sum ``q`` in quarter pixels exactly from -1024 to 6143.75
+pixels and in half pixels beyond, from -7168 to 18431.5:
 
 ::
 
-    u   = (sum + 16384) mod 2^16               (unsigned)
-    out = min(4095, max(0, ((3 u + 4) >> 3) - 6144))
+    code  = rnde(q + 28672, 1)        q < -4096            (limited to 0 .. 12288)
+          = q + 16384                 -4096 <= q < 24576
+          = rnde(q + 57344, 1)        q >= 24576           (limited to 40960 .. 65535)
 
-The window holds a full-scale checkerboard at the largest legal gain of 4 (-6142 to 10238) and a
-saturated point source at that gain (up to about 4 x 4095 above its background). The 16-bit sums
-fix the span at 24,576 pixels, and a step of 3/8 is the finest that holds both ends. The four
-shares are each rounded to that step, so the sum can differ from the exact one by up to 0.75 pixel,
-and a flat field can come out 1 LSB off at some pixels.
+    value = 2 code - 28672            code < 12288
+          = code - 16384              12288 <= code < 40960
+          = 2 code - 57344            code >= 40960
+
+Every write of the store takes the code of the sum, and every read its value, so a partial sum within
+-1024 to 6143.75 pixels passes exactly, as every partial sum of a flat field of a lens without gain
+does. A partial sum beyond the coded range takes its nearest end. A saturated point source at the
+largest legal gain (up to about 4 x 4095 above its background) and a full-scale checkerboard at gain
+4 (-6142 to 10238) lie inside it.
+The finished sum s of a pixel, in quarter pixels, is
+
+::
+
+    out = min(4095, max(0, (s + 2) >> 2))
 
 Accuracy
 --------

@@ -123,12 +123,12 @@ arithmetic. Only the zone select of the OTF stands before its register.
    * - line store
      - fakeram_256x64
      - 4
-     - 16-bit sums of eight lines of 512 pixels, four per word
+     - coded 16-bit sums of eight lines of 512 pixels, four per word
      - 48 reads, 48 writes
    * - quarter store
      - fakeram7_64x28
      - 1
-     - previous tile's lower right quarter, one 16-bit sum per word
+     - previous tile's lower right quarter, one 18-bit share per word
      - 64 reads, 64 writes
 
 

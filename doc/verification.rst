@@ -64,10 +64,10 @@ Accuracy over the legal ranges
 
 The top-level bench is locked, so the accuracy target beyond the workload is judged by ``make
 check-accuracy`` (in CI). It runs the whole block at both grades (tb/unit/top_smoke_tb.sv, m_axis
-always ready) on the generated case wideblur, checks every beat bit for bit against the bit-exact
-model and fails when fewer than 99.9% of the pixels are within 1 LSB of the floating-point model.
-The case holds lenses whose gain lies above 1 at the bins of the window's own spectrum, each at a
-largest gain of 3.991 to 3.9999:
+always ready) on the generated cases wideblur and lens, checks every beat bit for bit against the
+bit-exact model and fails when fewer than 99.9% of the pixels are within 1 LSB of the
+floating-point model. The wide-blur case holds lenses whose gain lies above 1 at the bins of the
+window's own spectrum, each at a largest gain of 3.991 to 3.9999:
 
 .. list-table::
    :header-rows: 1
@@ -97,14 +97,46 @@ largest gain of 3.991 to 3.9999:
      - Gaussian of 1 pixel
      - 131
 
+The lens case holds two lenses with a halo, ``H = c + (1 - c) exp(-2 pi^2 sigma^2 (fr^2 + fc^2))``
+with imaginary part 0, at g = 16 in every noise entry and the sine-squared window. Each lens sees a
+stripe of point sources of 20,000 over a dark field of 150 (one at every row 3 and column 5 mod 8,
+blurred by the lens, 3 LSB of noise, clipped to 12 bits, so the core of every source saturates)
+and the scene generator's natural stripes of seeds 1 to 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lens
+     - c
+     - sigma
+     - largest gain
+     - stripes
+   * - A
+     - 0.3
+     - 3 pixels
+     - 3.31
+     - sources 64 x 32, natural 256 x 32 (seeds 1, 2, 3)
+   * - B
+     - 0.25
+     - 2 pixels
+     - 3.88
+     - sources 64 x 32, natural 256 x 32 (seeds 1, 2, 3)
+
+On release 2.1's arithmetic every source came out 0 (the floating-point model gives 11,926 and
+12,994 before the clamp), and its bit-exact model gave 99.62% of the case's 53,248 pixels within
+1 LSB; the RTL of commit af5b13d fails the case bit for bit on both grades. With the offset codes,
+the forward row shift per block, the 18-bit shares and the coded line store, the model gives
+99.9925% on the lens case and 99.9885% on the wide-blur case, with no pixel more than 2 LSB off, and
+100% on the workload.
+
 With the scaling of the legal ranges in the RTL, signoff's bench, coverage and mutants pass on
 both grades: the same six survivors on decon and the same five on the grade as in the tables above
 (now at rtl/decon_ola.sv:222 and 112, rtl/decon_filter.sv:429 and 133 and
 rtl/decon_transpose.sv:68), and the same points left unreached.
 
 On the RTL of commit 21c93f7, which saturated the filter output, the inverse engines' outputs and
-the overlap-add sums, 71.27% of the case's 8,704 pixels were within 1 LSB on both grades, with
-pixels up to 2,064 LSB off; after the change, 100.00% on both. ``make check-accuracy-bad`` shows
+the overlap-add sums, 71.27% of the wide-blur case's 8,704 pixels were within 1 LSB on both grades,
+with pixels up to 2,064 LSB off. ``make check-accuracy-bad`` shows
 the check failing on a reference with one pixel in 200 moved by 2 LSB.
 
 Coverage and mutants

@@ -10,9 +10,8 @@ import stream
 
 # known misses of the specification's arithmetic, printed on every run
 LISTED_MISSES = {
-    "flat field exact": "the four shares are each rounded to a step of 3/8 pixel, so a flat level can show pixels 1 LSB off",
-    "flat stripes 1, 2048 and 4095 equal their input through the line store":
-        "the same rounding of the shares to 3/8 pixel reaches the stripes",
+    "flat field exact": "the four shares are each rounded to a quarter pixel, and their rounding and that of the "
+                        "filter output can add up to half a pixel, so some flat levels show pixels 1 LSB off",
 }
 
 results = []
@@ -88,7 +87,7 @@ def check_tile_path():
     gamma = np.full(count, noise[3])
     for bypass in (True, False):
         flags = np.full(count, bypass)
-        shares = bitexact.process_tiles(pixels, windows, otf, gamma, flags) * 3 / 8
+        shares = bitexact.process_tiles(pixels, windows, otf, gamma, flags) / 4
         reference = floating.process_tiles(pixels, windows, otf, gamma, flags)
         error = shares - reference
         largest = np.abs(error).max()
@@ -104,9 +103,10 @@ def flat_sums(levels, window, otf, gamma_code, bypass):
     share = bitexact.process_tiles(pixels, np.broadcast_to(window, (count, 16)),
                                    np.broadcast_to(otf, (count, 256, 2)), np.full(count, gamma_code),
                                    np.full(count, bypass))
-    total = bitexact.wrap16(share[:, 8:, 8:] + share[:, 8:, :8])
-    total = bitexact.wrap16(total + share[:, :8, 8:])
-    return bitexact.wrap16(total + share[:, :8, :8])
+    total = bitexact.line_value(bitexact.line_code(share[:, 8:, 8:]))
+    total = bitexact.line_value(bitexact.line_code(total + share[:, 8:, :8]))
+    total = bitexact.line_value(bitexact.line_code(total + share[:, :8, 8:]))
+    return total + share[:, :8, :8]
 
 
 def check_flat_field():

@@ -9,9 +9,6 @@ GAMMA_MIN = 16
 
 FILTER_OUTPUT_BITS = 19
 
-# 2/3 in Q0.16, from a step of 1/4 to one of 3/8
-SHARE_SCALE = 43691
-
 
 class ArithmeticRangeError(Exception):
     pass
@@ -110,13 +107,25 @@ class SaturationCounter:
         return self.saturate(value, 16, name)
 
 
-def wrap16(value):
-    value = np.asarray(value, dtype=np.int64)
-    return ((value + 32768) & 65535) - 32768
-
-
 def sat16(value):
     return np.clip(np.asarray(value, dtype=np.int64), -32768, 32767)
+
+
+def sat18(value):
+    return np.clip(np.asarray(value, dtype=np.int64), -(1 << 17), (1 << 17) - 1)
+
+
+# line store code: quarter pixels in -4096 .. 24575 one to one, half pixels down to -28672 and up to 73726
+def line_code(value):
+    value = np.asarray(value, dtype=np.int64)
+    low = np.clip(rnde(value + 28672, 1), 0, 12288)
+    high = np.clip(rnde(value + 57344, 1), 40960, 65535)
+    return np.where(value < -4096, low, np.where(value < 24576, value + 16384, high))
+
+
+def line_value(code):
+    code = np.asarray(code, dtype=np.int64)
+    return np.where(code < 12288, 2 * code - 28672, np.where(code < 40960, code - 16384, 2 * code - 57344))
 
 
 # window
@@ -126,11 +135,31 @@ def window_weights(window):
     return rnd(window[..., :, None] * window[..., None, :], 16)
 
 
-def offset_codes(pixels, first=8):
-    """k of each tile from the mean of the tile before it in the stream"""
-    means = np.asarray(pixels, dtype=np.int64).sum(axis=(-2, -1)) >> 8
-    codes = np.minimum(15, (means + 128) >> 8)
-    return np.concatenate([[first], codes[:-1]]).astype(np.int64)
+def offset_code(value):
+    return min(15, (int(value) + 128) >> 8)
+
+
+def offset_codes(pixels, columns=None, bands=None):
+    """k of each tile in stream order: tile (0, 0) from its own first pixel, another tile of column 0 from
+    the mean of the last tile of column 0 before it, any other tile from the mean of the tile before it;
+    without tile positions every tile counts as tile (0, 0)"""
+    pixels = np.asarray(pixels, dtype=np.int64)
+    count = pixels.shape[0]
+    columns = np.zeros(count, dtype=np.int64) if columns is None else np.asarray(columns)
+    bands = np.zeros(count, dtype=np.int64) if bands is None else np.asarray(bands)
+    codes = np.empty(count, dtype=np.int64)
+    previous = column_zero = 8
+    for index in range(count):
+        if columns[index] == 0 and bands[index] == 0:
+            codes[index] = offset_code(pixels[index, 0, 0])
+        elif columns[index] == 0:
+            codes[index] = column_zero
+        else:
+            codes[index] = previous
+        previous = offset_code(int(pixels[index].sum()) >> 8)
+        if columns[index] == 0:
+            column_zero = previous
+    return codes
 
 
 def window_samples(pixels, weights, codes):
@@ -155,7 +184,7 @@ def twiddle(value_re, value_im, factor_re, factor_im):
             rnd(value_re * factor_im + value_im * factor_re, 14))
 
 
-def fft16(in_re, in_im, shift, inverse, counter=None, name="engine", wrap=False):
+def fft16(in_re, in_im, shift, inverse, counter=None, name="engine", share=False):
     in_re = np.asarray(in_re, dtype=np.int64)
     in_im = np.asarray(in_im, dtype=np.int64)
     check_range(in_re, 19, f"{name} input")
@@ -190,10 +219,11 @@ def fft16(in_re, in_im, shift, inverse, counter=None, name="engine", wrap=False)
         check_range(data_re, 24, f"{name} stage span {span}")
         check_range(data_im, 24, f"{name} stage span {span}")
     shift = np.asarray(shift, dtype=np.int64)[..., None]
-    if wrap:
-        # shares at a step of 3/8 pixel
-        return (wrap16(rnde(guard(data_re * SHARE_SCALE, "share"), shift + 16)),
-                wrap16(rnde(guard(data_im * SHARE_SCALE, "share"), shift + 16)))
+    if share:
+        # the shares, 18 bits, rounded half to even
+        if counter is None:
+            return sat18(rnde(data_re, shift)), sat18(rnde(data_im, shift))
+        return counter.saturate(rnde(data_re, shift), 18, name), counter.saturate(rnde(data_im, shift), 18, name)
     out_re = rnd(data_re, shift)
     out_im = rnd(data_im, shift)
     if counter is None:
@@ -354,7 +384,7 @@ def process_tiles(pixels, windows, otf, gamma_code, bypass, counter=None, trace=
     row_in_re = np.where(align >= 0, row_in_re << np.maximum(align, 0), rnde(row_in_re, np.maximum(-align, 0)))
     row_in_im = np.where(align >= 0, row_in_im << np.maximum(align, 0), rnde(row_in_im, np.maximum(-align, 0)))
     row_shift = np.repeat((5 - tile_exponent)[:, None], 16, axis=1)
-    out_re, out_im = fft16(row_in_re, row_in_im, row_shift, True, counter, "inverse row", wrap=True)
+    out_re, out_im = fft16(row_in_re, row_in_im, row_shift, True, counter, "inverse row", share=True)
 
     if trace is not None:
         trace.update(codes=codes, samples=samples, row_shift=row_shift, row_re=row_re, row_im=row_im, l1=l1,
@@ -369,9 +399,7 @@ def process_tiles(pixels, windows, otf, gamma_code, bypass, counter=None, trace=
 # overlap-add and output
 
 def output_pixels(sums):
-    # sums at a step of 3/8 pixel, read in the window -6144 .. 18431
-    window = (np.asarray(sums, dtype=np.int64) + 16384) & 65535
-    return np.clip(((3 * window + 4) >> 3) - 6144, 0, 4095)
+    return np.clip((np.asarray(sums, dtype=np.int64) + 2) >> 2, 0, 4095)
 
 
 class OverlapAdd:
@@ -386,7 +414,7 @@ class OverlapAdd:
         self.counter = counter if counter is not None else SaturationCounter()
 
     def add(self, share, tx, first_band):
-        """share (16, 16) at step 3/8; returns the finished block of sums (8, 8) or None"""
+        """share (16, 16) at step 1/4; returns the finished block of sums (8, 8) or None"""
         share = np.asarray(share, dtype=np.int64)
         left = 8 * tx - 8
         columns = left + np.arange(8)
@@ -399,19 +427,19 @@ class OverlapAdd:
         if tx >= 1 and not first_band:
             if not self.line_known[:, columns].all():
                 raise ArithmeticRangeError(f"block of tile column {tx} reads line store words not written since reset")
-            block = wrap16(self.line[:, columns] + share[0:8, 0:8])
+            block = line_value(self.line[:, columns]) + share[0:8, 0:8]
         if tx == 0:
             previous, previous_known = np.zeros((8, 8), dtype=np.int64), np.ones((8, 8), dtype=bool)
         else:
             previous, previous_known = self.quarter, self.quarter_known
-        self.line[:, columns[inside]] = previous[:, inside]
+        self.line[:, columns[inside]] = line_code(previous[:, inside])
         self.line_known[:, columns[inside]] = previous_known[:, inside]
         target = right_columns[right_inside]
-        self.line[:, target] = wrap16(self.line[:, target] + share[0:8, 8:16][:, right_inside])
+        self.line[:, target] = line_code(line_value(self.line[:, target]) + share[0:8, 8:16][:, right_inside])
 
         # rows 8 to 15
         target = columns[inside]
-        self.line[:, target] = wrap16(self.line[:, target] + share[8:16, 0:8][:, inside])
+        self.line[:, target] = line_code(line_value(self.line[:, target]) + share[8:16, 0:8][:, inside])
         self.quarter = share[8:16, 8:16].copy()
         self.quarter_known = np.ones((8, 8), dtype=bool)
         return block

@@ -265,8 +265,9 @@ def run(beats, strict=True, with_float=True, filter_output_bits=bitexact.FILTER_
     bypass = np.array([tile.bypass for tile in tiles])
 
     counter = bitexact.SaturationCounter()
+    codes = bitexact.offset_codes(pixels, [tile.tx for tile in tiles], [tile.ty for tile in tiles])
     shares = bitexact.process_tiles(pixels, windows, otfs, gammas, bypass, counter,
-                                    filter_output_bits=filter_output_bits)
+                                    filter_output_bits=filter_output_bits, codes=codes)
     overlap = bitexact.OverlapAdd(counter)
     float_shares = floating.process_tiles(pixels, windows, otfs, gammas, bypass) if with_float else None
     float_overlap = floating.OverlapAdd()

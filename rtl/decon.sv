@@ -193,6 +193,7 @@ module decon #(
   logic [3:0]  tile_offset;
   logic [2:0]  forward_write_exponent;
   logic [1:0][15:0][5:0] forward_frame_exponent;
+  logic [5:0]  filter_frame_exponent;
 
   logic        forward_write_valid;
   logic        forward_write_real;
@@ -252,7 +253,7 @@ module decon #(
 
   logic        ola_clock;
   logic        ola_advance;
-  logic [15:0] ola_in_re;
+  logic [17:0] ola_in_re;
   logic        ola_in_real;
   logic [INVERSE_DESCRIPTOR-1:0] ola_descriptor;
 
@@ -279,6 +280,8 @@ module decon #(
     .rst_n(rst_core_sync_n),
     .in_real(window_in_real),
     .in_pixel(pixel_data),
+    .in_first_column(tile_tx == 7'd0),
+    .in_first_row(tile_ty == 16'd0),
     .coefficients(window_coefficients),
     .out_real(window_out_real),
     .out_sample(window_out_sample),
@@ -345,8 +348,10 @@ module decon #(
   end
 
   assign filter_descriptor = forward_descriptor[filter_parity];
-  assign filter_in_exponent = forward_frame_exponent[filter_parity][filter_in_count[7:4]][2:0];
-  assign filter_in_filter_exponent = forward_frame_exponent[filter_parity][filter_in_count[7:4]][5:3];
+  assign filter_frame_exponent = filter_parity ? forward_frame_exponent[1][filter_in_count[7:4]]
+                                               : forward_frame_exponent[0][filter_in_count[7:4]];
+  assign filter_in_exponent = filter_frame_exponent[2:0];
+  assign filter_in_filter_exponent = filter_frame_exponent[5:3];
   assign gamma_index = filter_descriptor[31:28];
 
   decon_clock_gate u_cg_filter (
@@ -556,7 +561,6 @@ module decon #(
     logic [1:0] forward_column_tag;
     logic [1:0] inverse_column_tag;
     logic [1:0] inverse_row_tag;
-    logic [15:0] inverse_row_im;
 
     // stage A: pixels, window, forward row engine, forward transpose writes
     decon_stage_sequencer #(
@@ -599,10 +603,11 @@ module decon #(
       .in_im('0),
       .in_shift(3'd0),
       .in_scale(1'b1),
-      .in_wrap(1'b0),
+      .in_share(1'b0),
       .in_tag({4'd0, window_out_real}),
       .out_re(forward_row_re),
       .out_im(forward_row_im),
+      .out_share(),
       .out_exponent(forward_write_exponent),
       .out_tag(forward_row_tag)
     );
@@ -652,10 +657,11 @@ module decon #(
       .in_im(forward_read_im),
       .in_shift(3'd2 + forward_read_exponent[2:0]),
       .in_scale(1'b0),
-      .in_wrap(1'b0),
+      .in_share(1'b0),
       .in_tag({1'b1, forward_read_real}),
       .out_re(filter_in_re),
       .out_im(filter_in_im),
+      .out_share(),
       .out_exponent(),
       .out_tag(forward_column_tag)
     );
@@ -681,10 +687,11 @@ module decon #(
       .in_im(column_in_im),
       .in_shift(column_in_exponent),
       .in_scale(1'b1),
-      .in_wrap(1'b0),
+      .in_share(1'b0),
       .in_tag({1'b1, column_in_real}),
       .out_re(inverse_write_re),
       .out_im(inverse_write_im),
+      .out_share(),
       .out_exponent(inverse_write_exponent),
       .out_tag(inverse_column_tag)
     );
@@ -731,10 +738,11 @@ module decon #(
       .in_im(inverse_read_im),
       .in_shift(inverse_read_exponent[2:0]),
       .in_scale(1'b0),
-      .in_wrap(1'b1),
+      .in_share(1'b1),
       .in_tag({1'b0, inverse_read_real}),
-      .out_re(ola_in_re),
-      .out_im(inverse_row_im),
+      .out_re(),
+      .out_im(),
+      .out_share(ola_in_re),
       .out_exponent(),
       .out_tag(inverse_row_tag)
     );
@@ -794,6 +802,7 @@ module decon #(
     logic [1:0]  inverse_in_tag;
     logic [15:0] inverse_out_re;
     logic [15:0] inverse_out_im;
+    logic [17:0] inverse_out_share;
     logic [1:0]  inverse_out_tag;
 
     // Every tick advances both engines. Ticks stop only when no tile is
@@ -964,10 +973,11 @@ module decon #(
       .in_im(forward_in_im),
       .in_shift(forward_in_shift),
       .in_scale(a_slot),
-      .in_wrap(1'b0),
+      .in_share(1'b0),
       .in_tag(forward_in_tag),
       .out_re(forward_out_re),
       .out_im(forward_out_im),
+      .out_share(),
       .out_exponent(forward_out_exponent),
       .out_tag(forward_out_tag)
     );
@@ -1030,10 +1040,11 @@ module decon #(
       .in_im(inverse_in_im),
       .in_shift(inverse_in_shift),
       .in_scale(inverse_in_column),
-      .in_wrap(!inverse_in_column),
+      .in_share(!inverse_in_column),
       .in_tag(inverse_in_tag),
       .out_re(inverse_out_re),
       .out_im(inverse_out_im),
+      .out_share(inverse_out_share),
       .out_exponent(inverse_write_exponent),
       .out_tag(inverse_out_tag)
     );
@@ -1044,7 +1055,7 @@ module decon #(
     assign inverse_write_im = inverse_out_im;
 
     assign ola_advance = tick && !inverse_out_tag[1];
-    assign ola_in_re = inverse_out_re;
+    assign ola_in_re = inverse_out_share;
     assign ola_in_real = inverse_out_tag[0];
 
     // schedule checks

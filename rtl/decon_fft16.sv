@@ -11,16 +11,20 @@ module decon_fft16 #(
   input  logic signed [IN_WIDTH-1:0] in_im,
   input  logic [2:0]                 in_shift,
   input  logic                       in_scale,
-  input  logic                       in_wrap,
+  input  logic                       in_share,
   input  logic [TAG_WIDTH-1:0]       in_tag,
   output logic signed [15:0]         out_re,
   output logic signed [15:0]         out_im,
+  output logic signed [17:0]         out_share,
   output logic [2:0]                 out_exponent,
   output logic [TAG_WIDTH-1:0]       out_tag
 );
 
   // advances from the input pin to the last butterfly's output register
   localparam int RESULT_DEPTH = 26;
+
+  // the share output needs two more rounded bits
+  localparam int ROUNDED_WIDTH = INVERSE != 0 ? 19 : 17;
 
   logic [3:0] count;
 
@@ -34,10 +38,10 @@ module decon_fft16 #(
   logic [2:0]           applied_shift;
   logic [TAG_WIDTH-1:0] tag_delay [LATENCY];
 
-  logic signed [24:0] scaled_re;
-  logic signed [24:0] scaled_im;
-  logic [16:0]        rounded_re;
-  logic [16:0]        rounded_im;
+  logic signed [24:0]       scaled_re;
+  logic signed [24:0]       scaled_im;
+  logic [ROUNDED_WIDTH-1:0] rounded_re;
+  logic [16:0]              rounded_im;
 
   // Position within the block of the sample held at a given depth. Blocks start
   // at count 0 after reset, and every edge is one advance.
@@ -411,121 +415,73 @@ module decon_fft16 #(
     scaled_im <= signed'({result_im, 1'b0}) >>> applied_shift;
   end
 
-  assign rounded_re = scaled_re[16:0] + 17'd1;
+  assign rounded_re = scaled_re[ROUNDED_WIDTH-1:0] + ROUNDED_WIDTH'(1);
   assign rounded_im = scaled_im[16:0] + 17'd1;
 
-  if (INVERSE != 0) begin : g_wrap
-    localparam int PRODUCT_WIDTH = 39;
-    localparam int KEPT = PRODUCT_WIDTH - 15;
-    localparam logic [PRODUCT_WIDTH-1:0] ONE = 1;
+  if (INVERSE != 0) begin : g_share
+    logic               share_entry;
+    logic               share_block;
+    logic               exact;
+    logic               tie;
+    logic signed [17:0] share;
+    logic signed [17:0] real_part;
 
-    logic                                    wrap_delay [RESULT_DEPTH+1];
-    logic [9:0][PRODUCT_WIDTH-1:0]           rows_re;
-    logic [9:0][PRODUCT_WIDTH-1:0]           rows_im;
-    logic [PRODUCT_WIDTH-1:0]                tree_sum_re;
-    logic [PRODUCT_WIDTH-1:0]                tree_sum_im;
-    logic [PRODUCT_WIDTH-1:0]                tree_carry_re;
-    logic [PRODUCT_WIDTH-1:0]                tree_carry_im;
-    logic [PRODUCT_WIDTH-1:0]                total_re;
-    logic [PRODUCT_WIDTH-1:0]                total_im;
-    logic [KEPT-1:0]                         product_re;
-    logic [KEPT-1:0]                         product_im;
-    logic                                    exact_re;
-    logic                                    exact_im;
-    logic [2:0]                              product_shift;
-    logic [16:0]                             field_re;
-    logic [16:0]                             field_im;
-    logic                                    tie_re;
-    logic                                    tie_im;
-
+    // The share flag is taken once per block, with its sample 10 at the input pin, and
+    // moves on 16 advances later, while its sample 0 enters the scaled register. in_share
+    // must therefore be steady over every block.
     always_ff @(posedge clk) begin
-      wrap_delay[0] <= in_wrap;
-      for (int stage = 1; stage <= RESULT_DEPTH; stage++)
-        wrap_delay[stage] <= wrap_delay[stage - 1];
+      if (count == 4'd10) begin
+        share_entry <= in_share;
+        share_block <= share_entry;
+      end
     end
 
-    // 43691 = 2^15 + 2^13 + 2^11 + 2^9 + 2^7 + 2^5 + 2^3 + 2^1 + 2^0. Each row's sign bit
-    // is inverted to bias it positive, and the biases, 43691 x 2^23 in all, leave bits
-    // 0 to 22 of the constant row free for the rounding bit 2^(os + 15).
-    function automatic logic [9:0][PRODUCT_WIDTH-1:0] wrap_rows(input logic signed [23:0] value,
-                                                                input logic [2:0] amount);
-      logic [9:0][PRODUCT_WIDTH-1:0] rows;
-      logic [23:0]                   biased;
-      int                            place;
-      biased = {~value[23], value[22:0]};
-      for (int row = 0; row < 9; row++) begin
-        place = row == 8 ? 0 : 15 - 2 * row;
-        rows[row] = PRODUCT_WIDTH'(biased) << place;
-      end
-      rows[9] = -(PRODUCT_WIDTH'(43691) << 23) | (ONE << (15 + 32'(amount)));
-      return rows;
-    endfunction
-
-    // P mod 2^n is zero exactly when a mod 2^n is, because 43691 is odd
+    // the bits of a below the rounding bit, for a tie
     function automatic logic low_zero(input logic signed [23:0] value, input logic [2:0] amount);
       logic any;
-      any = |value[14:0];
-      for (int index = 15; index < 22; index++) begin
-        if (amount > 3'(index - 15))
+      any = 1'b0;
+      for (int index = 0; index < 6; index++) begin
+        if (amount > 3'(index + 1))
           any = any | value[index];
       end
       return !any;
     endfunction
 
-    assign rows_re = wrap_rows(result_re, applied_shift);
-    assign rows_im = wrap_rows(result_im, applied_shift);
-
-    decon_fft16_compress #(
-      .ROWS(10),
-      .WIDTH(PRODUCT_WIDTH)
-    ) u_wrap_re (
-      .rows(rows_re),
-      .sum(tree_sum_re),
-      .carry(tree_carry_re)
-    );
-
-    decon_fft16_compress #(
-      .ROWS(10),
-      .WIDTH(PRODUCT_WIDTH)
-    ) u_wrap_im (
-      .rows(rows_im),
-      .sum(tree_sum_im),
-      .carry(tree_carry_im)
-    );
-
-    assign total_re = tree_sum_re + tree_carry_re;
-    assign total_im = tree_sum_im + tree_carry_im;
-
     always_ff @(posedge clk) begin
-      product_re <= total_re[PRODUCT_WIDTH-1:15];
-      product_im <= total_im[PRODUCT_WIDTH-1:15];
-      exact_re <= low_zero(result_re, applied_shift);
-      exact_im <= low_zero(result_im, applied_shift);
-      product_shift <= applied_shift;
+      exact <= low_zero(result_re, applied_shift);
     end
 
-    // bit 0 of a field is bit os + 15 of P + 2^(os + 15), and a tie leaves it and every
-    // bit below it zero
-    assign field_re = 17'(product_re >> product_shift);
-    assign field_im = 17'(product_im >> product_shift);
-    assign tie_re = !field_re[0] && exact_re;
-    assign tie_im = !field_im[0] && exact_im;
+    // A tie clears the low bit of rnd. rnde and rnd leave the same values within 18
+    // bits, so the limits are tested on the scaled value as for 16 bits.
+    assign tie = scaled_re[0] && exact;
 
-    // wrapped output, rounded half to even
-    always_ff @(posedge clk) begin
-      if (wrap_delay[RESULT_DEPTH]) begin
-        out_re <= {field_re[16:2], field_re[1] && !tie_re};
-        out_im <= {field_im[16:2], field_im[1] && !tie_im};
-      end else begin
-        out_re <= saturate(scaled_re, rounded_re);
-        out_im <= saturate(scaled_im, rounded_im);
-      end
+    always_comb begin
+      if (scaled_re > 25'sd262142)
+        share = 18'sh1ffff;
+      else if (scaled_re < -25'sd262145)
+        share = 18'sh20000;
+      else
+        share = {rounded_re[18:2], rounded_re[1] && !tie};
     end
-  end else begin : g_saturate
+
+    // one register holds either output, and out_re shows its low half
     always_ff @(posedge clk) begin
-      out_re <= saturate(scaled_re, rounded_re);
+      if (share_block)
+        real_part <= share;
+      else
+        real_part <= 18'(saturate(scaled_re, rounded_re[16:0]));
       out_im <= saturate(scaled_im, rounded_im);
     end
+
+    assign out_re = real_part[15:0];
+    assign out_share = real_part;
+  end else begin : g_saturate
+    always_ff @(posedge clk) begin
+      out_re <= saturate(scaled_re, rounded_re[16:0]);
+      out_im <= saturate(scaled_im, rounded_im);
+    end
+
+    assign out_share = 18'(out_re);
   end
 
   assign out_tag = tag_delay[LATENCY-1];

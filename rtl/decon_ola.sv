@@ -2,7 +2,7 @@ module decon_ola (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        in_valid,
-  input  logic [15:0] in_re,
+  input  logic [17:0] in_re,
   input  logic        in_real,
   input  logic [6:0]  tile_tx,
   input  logic        tile_first_band,
@@ -16,20 +16,41 @@ module decon_ola (
   // copy written at stage 5.
   localparam int STAGES = 6;
 
-  // ((3 u + 4) >> 3) - 6144 with u = (sum + 16384) modulo 2^16, clamped to 0 .. 4095
-  //
-  // For a sum from -16384 up this is (3 sum + 4) >> 3, whose clamp limits fall on powers of two.
-  // A sum below -16384 lies at the top of the decode window and gives 4095.
-  function automatic logic [11:0] output_pixel(input logic [15:0] sum);
-    logic [17:0] scaled;
-    scaled = {{2{sum[15]}}, sum} + {sum[15], sum, 1'b0} + 18'd4;
-    if (sum[15:14] == 2'b10)
-      return 12'hfff;
-    if (scaled[17])
+  // Line words hold 16-bit codes of the sums: quarter pixels from -4096 to
+  // 24575, half pixels rounded to even beyond, and the nearest end past -28672
+  // and 73726.
+  function automatic logic [15:0] line_code(input logic [18:0] sum);
+    logic [15:0] half;
+    half = sum[16:1] + 16'(sum[1] & sum[0]);
+    if ($signed(sum) < -19'sd28672)
+      return 16'd0;
+    if ($signed(sum) < -19'sd4096)
+      return half + 16'd14336;
+    if ($signed(sum) < 19'sd24576)
+      return sum[15:0] + 16'd16384;
+    if ($signed(sum) < 19'sd73727)
+      return half + 16'd28672;
+    return 16'hffff;
+  endfunction
+
+  // The offsets are whole multiples of 4096, so only the top six bits are added.
+  function automatic logic [17:0] line_value(input logic [15:0] code);
+    logic low;
+    logic high;
+    logic [5:0] top;
+    low = code < 16'd12288;
+    high = code >= 16'd40960;
+    top = low || high ? {1'b0, code[15:11]} : {2'b0, code[15:12]};
+    top = top - (low ? 6'd7 : high ? 6'd14 : 6'd4);
+    return {top, low || high ? {code[10:0], 1'b0} : code[11:0]};
+  endfunction
+
+  function automatic logic [11:0] output_pixel(input logic [18:0] sum);
+    if (sum[18])
       return 12'd0;
-    if (scaled[16:15] != 2'd0)
+    if (sum[17:0] >= 18'd16382)
       return 12'hfff;
-    return scaled[14:3];
+    return sum[13:2] + 12'(sum[1]);
   endfunction
 
   logic [7:0]  sample_index;
@@ -53,7 +74,7 @@ module decon_ola (
   logic        segment_last [STAGES];
   logic [1:0]  segment_bank [STAGES];
   logic [7:0]  segment_address [STAGES];
-  logic [15:0] share [4];
+  logic [17:0] share [4];
   logic        quarter_read;
   logic        quarter_write;
   logic [5:0]  quarter_address;
@@ -61,13 +82,13 @@ module decon_ola (
   logic [63:0] line_read_data [4];
   logic [63:0] line_data [4];
   logic [27:0] quarter_read_data;
-  logic [15:0] quarter_data;
-  logic [15:0] quarter_delay [3];
+  logic [17:0] quarter_data;
+  logic [17:0] quarter_delay [2];
 
   logic [63:0] selected_word;
-  logic [63:0] sum_next;
-  logic [63:0] sum;
-  logic [63:0] quarter_word;
+  logic [75:0] sum_next;
+  logic [75:0] sum;
+  logic [75:0] quarter_word;
   logic        write_update;
   logic        write_copy;
   logic [7:0]  write_address;
@@ -167,30 +188,35 @@ module decon_ola (
     .enable(quarter_read || quarter_write),
     .write(quarter_write),
     .address(quarter_address),
-    .write_data({12'd0, share[0]}),
+    .write_data({10'd0, share[0]}),
     .read_data(quarter_read_data)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       quarter_data <= '0;
-      for (int tap = 0; tap < 3; tap++)
-        quarter_delay[tap] <= '0;
+      quarter_delay[0] <= '0;
+      quarter_delay[1] <= '0;
     end else begin
-      quarter_data <= quarter_read_data[15:0];
+      quarter_data <= quarter_read_data[17:0];
       quarter_delay[0] <= quarter_data;
-      for (int tap = 1; tap < 3; tap++)
-        quarter_delay[tap] <= quarter_delay[tap - 1];
+      quarter_delay[1] <= quarter_delay[0];
     end
   end
 
-  assign quarter_word = {quarter_data, quarter_delay[0], quarter_delay[1], quarter_delay[2]};
+  // a copy's four shares, one edge before its write
+  assign quarter_word = {quarter_read_data[17], quarter_read_data[17:0], quarter_data[17], quarter_data,
+                         quarter_delay[0][17], quarter_delay[0], quarter_delay[1][17], quarter_delay[1]};
 
   // one write port for the four banks
   assign write_update = segment_update[4];
   assign write_copy = segment_copy[5];
   assign write_address = write_update ? segment_address[4] : segment_address[5];
-  assign write_data = write_update ? sum : quarter_word;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++)
+      write_data[16 * lane +: 16] = line_code(sum[19 * lane +: 19]);
+  end
 
   // A copy write meets the read of the next half row, which lies in the other
   // column half and so in another bank. No other read and write can meet.
@@ -250,18 +276,25 @@ module decon_ola (
     end
   end
 
-  // Four lane sums. They wrap like the shares: a share can lie far outside the
-  // pixel range, and only the finished sum of four is back inside it.
+  // four lane sums
   assign selected_word = line_data[segment_bank[3]];
 
   always_comb begin
-    for (int lane = 0; lane < 4; lane++)
-      sum_next[16 * lane +: 16] = selected_word[16 * lane +: 16] + share[3 - lane];
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [17:0] value;
+      value = line_value(selected_word[16 * lane +: 16]);
+      sum_next[19 * lane +: 19] = {value[17], value} + {share[3 - lane][17], share[3 - lane]};
+    end
   end
 
+  // The sum register takes a copy's quarter shares on the edge that moves the
+  // copy from stage 4 to stage 5, so that one set of code logic serves both
+  // writes. No update or block beat uses the register in that cycle.
   always_ff @(posedge clk) begin
     if (!rst_n)
       sum <= '0;
+    else if (segment_copy[4])
+      sum <= quarter_word;
     else
       sum <= sum_next;
   end
@@ -276,7 +309,7 @@ module decon_ola (
       block_valid <= segment_emit[4];
       block_last <= segment_last[4];
       for (int lane = 0; lane < 4; lane++)
-        block_pixels[12 * lane +: 12] <= output_pixel(sum[16 * lane +: 16]);
+        block_pixels[12 * lane +: 12] <= output_pixel(sum[19 * lane +: 19]);
     end
   end
 

@@ -298,8 +298,10 @@ module decon_transpose #(
     always_ff @(posedge clk) begin
       if (!rst_n)
         row_exponent <= '0;
+      else if (write_enable && write_bank)
+        row_exponent[1][write_count[7:4]] <= write_exponent[1:0];
       else if (write_enable)
-        row_exponent[write_bank][write_count[7:4]] <= write_exponent[1:0];
+        row_exponent[0][write_count[7:4]] <= write_exponent[1:0];
     end
 
     // the tile's offset code, taken with the first write of its last row
@@ -426,10 +428,14 @@ module decon_transpose #(
       if (!rst_n) begin
         exponent <= '0;
         tile_exponent <= '0;
+      end else if (write_enable && write_bank) begin
+        exponent[1][write_count[7:4]] <= {3'd0, write_exponent};
+        if (write_count == 8'd0 || write_exponent > tile_exponent[1])
+          tile_exponent[1] <= write_exponent;
       end else if (write_enable) begin
-        exponent[write_bank][write_count[7:4]] <= {3'd0, write_exponent};
-        if (write_count == 8'd0 || write_exponent > tile_exponent[write_bank])
-          tile_exponent[write_bank] <= write_exponent;
+        exponent[0][write_count[7:4]] <= {3'd0, write_exponent};
+        if (write_count == 8'd0 || write_exponent > tile_exponent[0])
+          tile_exponent[0] <= write_exponent;
       end
     end
 

@@ -3,6 +3,8 @@ module decon_window (
   input  logic         rst_n,
   input  logic         in_real,
   input  logic [11:0]  in_pixel,
+  input  logic         in_first_column,
+  input  logic         in_first_row,
   input  logic [255:0] coefficients,
   output logic         out_real,
   output logic [16:0]  out_sample,
@@ -12,11 +14,16 @@ module decon_window (
 
   // every edge of clk is one advance
   logic [7:0]  index;
-  logic        last;
 
   logic        real_1;
+  logic        first_1;
   logic        last_1;
+  logic        column_1;
   logic [11:0] pixel_1;
+  logic [3:0]  pixel_offset;
+  logic [3:0]  column_offset;
+  logic [3:0]  tile_code;
+  logic [3:0]  code;
   logic [15:0] weight_row_1;
   logic [15:0] weight_column_1;
 
@@ -41,8 +48,6 @@ module decon_window (
   logic [3:0]  offset_next;
 
   // sample index of real samples
-  assign last = in_real && index == 8'd255;
-
   always_ff @(posedge clk) begin
     if (!rst_n)
       index <= '0;
@@ -54,13 +59,13 @@ module decon_window (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       real_1 <= 1'b0;
-      last_1 <= 1'b0;
+      column_1 <= 1'b0;
       pixel_1 <= '0;
       weight_row_1 <= '0;
       weight_column_1 <= '0;
     end else begin
       real_1 <= in_real;
-      last_1 <= last;
+      column_1 <= in_first_column;
       pixel_1 <= in_pixel;
       weight_row_1 <= coefficients[16*index[7:4] +: 16];
       weight_column_1 <= coefficients[16*index[3:0] +: 16];
@@ -76,7 +81,7 @@ module decon_window (
       weight_high_2 <= '0;
     end else begin
       real_2 <= real_1;
-      centred_2 <= real_1 ? {5'({1'b0, pixel_1[11:8]}) - 5'(offset), pixel_1[7:0]} : 13'sd0;
+      centred_2 <= real_1 ? {5'({1'b0, pixel_1[11:8]}) - 5'(code), pixel_1[7:0]} : 13'sd0;
       weight_low_2 <= weight_row_1 * weight_column_1[7:0];
       weight_high_2 <= weight_row_1 * weight_column_1[15:8];
     end
@@ -121,7 +126,18 @@ module decon_window (
     end
   end
 
-  // tile mean and the offset code of the next tile
+  // offset code of the tile
+  // The pixel in stage 1 is the tile's first when the index has moved on by one and its
+  // last when the index has wrapped. in_first_row is read while the first pixel is in
+  // stage 1, when the tile's header is still the one offered, since the ingress holds
+  // it until the tile's last pixel is taken.
+  assign first_1 = real_1 && index == 8'd1;
+  assign last_1 = real_1 && index == 8'd0;
+  assign pixel_offset = pixel_1[11:7] == 5'b11111 ? 4'd15 : pixel_1[11:8] + 4'(pixel_1[7]);
+  assign tile_code = in_first_row ? pixel_offset : column_offset;
+  assign code = first_1 && column_1 ? tile_code : offset;
+
+  // tile mean, the code of the next tile and the code of column 0
   // The next tile's first pixel can be centred in the cycle after this tile's last
   // pixel, so the code is taken from the sum at the same edge as the mean.
   assign sum_next = sum + 20'(pixel_1);
@@ -132,13 +148,18 @@ module decon_window (
       sum <= '0;
       tile_mean <= '0;
       offset <= 4'd8;
+      column_offset <= 4'd8;
       tile_offset <= 4'd8;
     end else if (real_1) begin
       sum <= last_1 ? '0 : sum_next;
+      if (first_1)
+        offset <= code;
       if (last_1) begin
         tile_mean <= sum_next[19:8];
         offset <= offset_next;
         tile_offset <= offset;
+        if (column_1)
+          column_offset <= offset_next;
       end
     end
   end

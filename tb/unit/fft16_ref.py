@@ -18,20 +18,22 @@ FIELDS = [
     ("in_im", 19),
     ("in_shift", 3),
     ("in_scale", 1),
-    ("in_wrap", 1),
+    ("in_share", 1),
     ("in_tag", TAG_WIDTH),
     ("check", 2),
     ("out_re", 16),
     ("out_im", 16),
     ("out_exponent", 3),
     ("out_tag", TAG_WIDTH),
+    ("out_share", 18),
 ]
-WORD_BITS = 96
+WORD_BITS = 112
 CHECK_TAG = 1
 CHECK_ALL = 2
+CHECK_SHARE = 3
 
 FIXED = "fixed"
-WRAP = "wrap"
+SHARE = "share"
 SCALE = "scale"
 
 # signed width of every link in full units, as built in the RTL
@@ -44,8 +46,9 @@ LINK_WIDTHS = {
 
 
 INPUT_BITS = 19
-WRAP_FACTOR = 43691
 ROW_LIMITS = (3, 6)
+SHARE_HIGH = (1 << 17) - 1
+SHARE_LOW = -(1 << 17)
 
 
 def input_limits(inverse):
@@ -69,8 +72,8 @@ def sat16(value):
     return max(-32768, min(32767, value))
 
 
-def wrap16(value):
-    return ((value + 32768) & 65535) - 32768
+def sat18(value):
+    return max(SHARE_LOW, min(SHARE_HIGH, value))
 
 
 def bitrev(index):
@@ -101,12 +104,12 @@ def scale_name(inverse, filter_exponent):
     return f"{SCALE} f {filter_exponent}" if inverse else f"{SCALE} row"
 
 
-def wrap_output(value, shift):
-    return wrap16(rnde(WRAP_FACTOR * value, shift + 16))
+def share_output(value, shift):
+    return sat18(rnde(value, shift))
 
 
-def wrap_tie(value, shift):
-    return (WRAP_FACTOR * value) & ((1 << (shift + 16)) - 1) == 1 << (shift + 15)
+def share_tie(value, shift):
+    return shift > 0 and value & ((1 << shift) - 1) == 1 << (shift - 1)
 
 
 def twiddle_table(error=None):
@@ -161,10 +164,10 @@ def engine(block, inverse, table):
 
 
 def engine_modes(inverse, block_scale):
-    # only inverse engines wrap
+    # only inverse engines give shares
     modes = [FIXED]
     if inverse:
-        modes.append(WRAP)
+        modes.append(SHARE)
     if block_scale:
         modes.append(SCALE)
     return modes
@@ -179,11 +182,15 @@ class Coverage:
         self.counts = {}
         self.required = [f"{FIXED}: saturated"]
         if inverse:
-            self.required += [f"{WRAP}: tie rounded down", f"{WRAP}: tie rounded up", f"{WRAP}: beyond 16 bits"]
-            self.required += [f"{WRAP}: tie at os {shift}" for shift in range(8)]
-            self.required += [f"{WRAP}: highest sticky bit alone at os {shift}" for shift in range(8)]
+            self.required += [f"{SHARE}: tie rounded down", f"{SHARE}: tie rounded up", f"{SHARE}: beyond 16 bits"]
+            self.required += [f"{SHARE}: {limit}" for limit in SHARE_LIMITS.values()]
+            self.required += [f"{SHARE}: tie to 2^17, saturated", f"{SHARE}: saturated high", f"{SHARE}: saturated low"]
+            self.required += [f"{SHARE}: tie at os {shift}" for shift in range(1, 8)]
+            for shift in range(2, 8):
+                self.required.append(f"{SHARE}: half and highest sticky bit at os {shift}, odd")
+                self.required.append(f"{SHARE}: half and lowest sticky bit at os {shift}, odd")
         else:
-            self.required.append("in_wrap asserted and ignored")
+            self.required.append("in_share asserted and ignored")
         modes = engine_modes(inverse, block_scale)
         for first in modes:
             for second in modes:
@@ -214,12 +221,13 @@ class Coverage:
 
 
 def transform(block, inverse, mode, control, table, coverage=None):
-    """outputs and the exponent of one block; control is os, or f in scale mode"""
+    """outputs and the exponent of one block; control is os, or f in scale mode; a share
+    output is the real part alone"""
     a = engine(block, inverse, table)
     exponent = 0
     shift = control
-    if mode == WRAP:
-        outputs = [(wrap_output(re, shift), wrap_output(im, shift)) for re, im in a]
+    if mode == SHARE:
+        outputs = [share_output(re, shift) for re, _ in a]
     else:
         if mode == SCALE:
             shift, l1 = block_shift(block, inverse, control)
@@ -227,18 +235,11 @@ def transform(block, inverse, mode, control, table, coverage=None):
         outputs = [(sat16(rnd(re, shift)), sat16(rnd(im, shift))) for re, im in a]
     if coverage is not None:
         name = scale_name(inverse, control)
+        if mode == SHARE:
+            for value in (re for re, _ in a):
+                share_coverage(coverage, value, shift)
+            return outputs, exponent
         for value in (part for pair in a for part in pair):
-            if mode == WRAP:
-                rounded = rnde(WRAP_FACTOR * value, shift + 16)
-                if value & ((1 << (shift + 15)) - 1) == 1 << (shift + 14):
-                    coverage.hit(f"{WRAP}: highest sticky bit alone at os {shift}")
-                if wrap_tie(value, shift):
-                    half_up = rnd(WRAP_FACTOR * value, shift + 16)
-                    coverage.hit(f"{WRAP}: tie rounded {'down' if half_up & 1 else 'up'}")
-                    coverage.hit(f"{WRAP}: tie at os {shift}")
-                if wrap16(rounded) != rounded:
-                    coverage.hit(f"{WRAP}: beyond 16 bits")
-                continue
             exact = rnd(value, shift)
             if sat16(exact) != exact:
                 if mode == FIXED:
@@ -254,6 +255,33 @@ def transform(block, inverse, mode, control, table, coverage=None):
                 if -1 <= offset <= 1:
                     coverage.hit(f"{name}: L1 2^{15 + limit} {offset:+d}")
     return outputs, exponent
+
+
+SHARE_LIMITS = {SHARE_HIGH: "2^17 - 1 kept", SHARE_HIGH + 1: "2^17 saturated", SHARE_LOW: "-2^17 kept",
+                SHARE_LOW - 1: "-2^17 - 1 saturated"}
+
+
+def share_coverage(coverage, value, shift):
+    rounded = rnde(value, shift)
+    low = value & ((1 << shift) - 1)
+    odd = rnd(value, shift) & 1
+    if shift >= 2 and low == 3 << (shift - 2) and odd:
+        coverage.hit(f"{SHARE}: half and highest sticky bit at os {shift}, odd")
+    if shift >= 2 and low == (1 << (shift - 1)) + 1 and odd:
+        coverage.hit(f"{SHARE}: half and lowest sticky bit at os {shift}, odd")
+    if share_tie(value, shift):
+        coverage.hit(f"{SHARE}: tie rounded {'down' if rnd(value, shift) & 1 else 'up'}")
+        coverage.hit(f"{SHARE}: tie at os {shift}")
+        if rounded == SHARE_HIGH + 1:
+            coverage.hit(f"{SHARE}: tie to 2^17, saturated")
+    if rounded in SHARE_LIMITS:
+        coverage.hit(f"{SHARE}: {SHARE_LIMITS[rounded]}")
+    if rounded > SHARE_HIGH:
+        coverage.hit(f"{SHARE}: saturated high")
+    elif rounded < SHARE_LOW:
+        coverage.hit(f"{SHARE}: saturated low")
+    elif sat16(rounded) != rounded:
+        coverage.hit(f"{SHARE}: beyond 16 bits")
 
 
 def transform_exact(block, inverse):
@@ -362,11 +390,11 @@ def check_widths(inverse, table):
     return failures
 
 
-def random_block(kind, rng, shift, inverse):
+def random_block(kind, rng, shift, inverse, bits=16):
     low, high = input_limits(inverse)
     if kind == "boundary":
         # an impulse at position 0 gives v in every output, placed about the saturation limits
-        base = 32768 << shift
+        base = 1 << (bits - 1 + shift)
         value = rng.choice((base, -base)) + rng.randint(-2, 2)
         value = max(low, min(high, value))
         return [(value, rng.choice((value, -value - 1))) if n == 0 else (0, 0) for n in range(POINTS)]
@@ -403,19 +431,32 @@ KINDS = ["full", "small", "minimum", "maximum", "extremes", "alternating", "real
          "boundary"]
 
 
-def tie_block(rng, shift, inverse, below=0):
-    # A constant block u gives 16 u at output 0 and zero elsewhere. With u an odd multiple
-    # of 2^(os + 11), 43691 x 16 u lies halfway between two results at os + 16, since
-    # 43691 is odd. One step finer, only the highest bit below the rounding bit is set.
-    low, high = input_limits(inverse)
-    parts = []
-    for _ in range(2):
-        step = 1 << (shift + 11 - below)
-        count = (high + 1) // step
-        odd = rng.choice([value for value in range(-count, count) if value & 1])
-        parts.append(odd * step)
-    assert all(low <= part <= high for part in parts)
-    return [tuple(parts)] * POINTS
+def impulse_block(value, rng):
+    # an inverse engine gives the value of an impulse at position 0 in every output
+    return [(value, rng.randint(-(1 << 18), (1 << 18) - 1)) if n == 0 else (0, 0) for n in range(POINTS)]
+
+
+def share_block(rng, shift, low_bits, odd):
+    # an impulse whose bits below os are low_bits, so every output has them, and whose
+    # rnd is odd or even as asked
+    low, high = input_limits(True)
+    step = 1 << shift
+    while True:
+        value = rng.randrange(low // step, (high + 1) // step) * step + low_bits
+        if rnd(value, shift) & 1 == odd:
+            return impulse_block(value, rng)
+
+
+def limit_block(rng, target, shift, tie):
+    # output 0 at target (less one half for a tie) times 2^os: an impulse where it fits,
+    # else a constant block u, whose output 0 is 16 u, or none
+    low, high = input_limits(True)
+    value = (target << shift) - (1 << (shift - 1) if tie else 0)
+    if low <= value <= high:
+        return impulse_block(value, rng)
+    if value % POINTS == 0 and low <= value // POINTS <= high:
+        return [(value // POINTS, 0)] * POINTS
+    return None
 
 
 def l1_block(rng, l1, inverse):
@@ -454,9 +495,19 @@ def make_plan(inverse, block_scale, blocks, rng):
     special = []
     if inverse:
         for shift in range(8):
-            for _ in range(4):
-                special.append(("tie", WRAP, shift, tie_block(rng, shift, inverse)))
-                special.append(("near tie", WRAP, shift, tie_block(rng, shift, inverse, 1)))
+            # a tie or a near tie whose rnd is odd shows a fault of the tie logic
+            if shift > 0:
+                for odd in (0, 0, 1, 1):
+                    special.append(("tie", SHARE, shift, share_block(rng, shift, 1 << (shift - 1), odd)))
+            if shift > 1:
+                for _ in range(2):
+                    special.append(("near tie", SHARE, shift, share_block(rng, shift, 3 << (shift - 2), 1)))
+                    special.append(("near tie", SHARE, shift, share_block(rng, shift, (1 << (shift - 1)) + 1, 1)))
+            for target in SHARE_LIMITS:
+                for tie in (False, True) if shift > 0 else (False,):
+                    block = limit_block(rng, target, shift, tie)
+                    if block is not None:
+                        special.append(("limit", SHARE, shift, block))
     if block_scale:
         for control in scale_controls(inverse):
             # a forward row block ignores in_shift, so it gets a random one
@@ -507,14 +558,14 @@ def make_cycles(inverse, block_scale, blocks, seed, table, coverage):
 
     def reset(length):
         for _ in range(length):
-            cycles.append({"rst_n": 0, "in_re": 0, "in_im": 0, "in_shift": 0, "in_scale": 0, "in_wrap": 0,
+            cycles.append({"rst_n": 0, "in_re": 0, "in_im": 0, "in_shift": 0, "in_scale": 0, "in_share": 0,
                            "in_tag": 0, "check": CHECK_TAG, "out_re": 0, "out_im": 0, "out_exponent": 0,
-                           "out_tag": 0})
+                           "out_tag": 0, "out_share": 0})
         segment_inputs.clear()
         segment_outputs.clear()
         previous_mode[0] = None
 
-    def emit(re, im, mode, control, scale, wrap, tag):
+    def emit(re, im, mode, control, scale, share, tag):
         segment_inputs.append((re, im, mode, control, tag))
         if len(segment_inputs) % POINTS == 0:
             block = segment_inputs[-POINTS:]
@@ -525,31 +576,35 @@ def make_cycles(inverse, block_scale, blocks, seed, table, coverage):
                 coverage.hit("in_scale asserted and ignored")
             previous_mode[0] = mode
             for n in range(POINTS):
-                segment_outputs.append((result[n], exponent, block[n][4]))
+                segment_outputs.append((mode, result[n], exponent, block[n][4]))
         cycle = {"rst_n": 1, "in_re": re, "in_im": im, "in_shift": control, "in_scale": scale,
-                 "in_wrap": wrap, "in_tag": tag}
+                 "in_share": share, "in_tag": tag, "out_re": 0, "out_im": 0, "out_share": 0}
         index = len(segment_inputs) - LATENCY
         if index < 0:
-            cycle.update(check=CHECK_TAG, out_re=0, out_im=0, out_exponent=0, out_tag=0)
+            cycle.update(check=CHECK_TAG, out_exponent=0, out_tag=0)
         else:
-            (out_re, out_im), out_exponent, out_tag = segment_outputs[index]
-            cycle.update(check=CHECK_ALL, out_re=out_re, out_im=out_im, out_exponent=out_exponent,
-                         out_tag=out_tag)
+            out_mode, result, out_exponent, out_tag = segment_outputs[index]
+            # out_re and out_im of a share block are free, as is out_share of any other
+            if out_mode == SHARE:
+                cycle.update(check=CHECK_SHARE, out_share=result)
+            else:
+                cycle.update(check=CHECK_ALL, out_re=result[0], out_im=result[1])
+            cycle.update(out_exponent=out_exponent, out_tag=out_tag)
         cycles.append(cycle)
 
     reset(3)
     for index, (kind, mode, control, block) in enumerate(plan):
         if block is None:
-            block = random_block(kind, rng, control if mode != SCALE else 0, inverse)
+            block = random_block(kind, rng, control if mode != SCALE else 0, inverse, 18 if mode == SHARE else 16)
         # without block scaling in_scale must have no effect
         scale = int(mode == SCALE) if block_scale else rng.randrange(2)
-        # nor in_wrap in a forward engine
-        wrap = int(mode == WRAP) if inverse else rng.randrange(2)
+        # nor in_share in a forward engine
+        share = int(mode == SHARE) if inverse else rng.randrange(2)
         length = cut.get(index, POINTS)
-        if wrap and not inverse and length == POINTS:
-            coverage.hit("in_wrap asserted and ignored")
+        if share and not inverse and length == POINTS:
+            coverage.hit("in_share asserted and ignored")
         for re, im in block[:length]:
-            emit(re, im, mode, control, scale, wrap, rng.randrange(1 << TAG_WIDTH))
+            emit(re, im, mode, control, scale, share, rng.randrange(1 << TAG_WIDTH))
         if index in cut:
             reset(rng.randint(1, 3))
 

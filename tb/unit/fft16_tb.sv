@@ -8,10 +8,11 @@ module fft16_tb;
   localparam int IN_WIDTH = 19;
   localparam int PERIOD = 943;
   localparam int TAG_WIDTH = 5;
-  localparam int WORD_BITS = 96;
+  localparam int WORD_BITS = 112;
   localparam int MAXIMUM_CYCLES = 1 << 16;
   localparam int CHECK_TAG = 1;
   localparam int CHECK_ALL = 2;
+  localparam int CHECK_SHARE = 3;
 
   logic                       clk = 1'b0;
   logic                       rst_n;
@@ -19,10 +20,11 @@ module fft16_tb;
   logic signed [IN_WIDTH-1:0] in_im;
   logic [2:0]                 in_shift;
   logic                       in_scale;
-  logic                       in_wrap;
+  logic                       in_share;
   logic [TAG_WIDTH-1:0]       in_tag;
   logic signed [15:0]         out_re;
   logic signed [15:0]         out_im;
+  logic signed [17:0]         out_share;
   logic [2:0]                 out_exponent;
   logic [TAG_WIDTH-1:0]       out_tag;
 
@@ -39,13 +41,14 @@ module fft16_tb;
   logic signed [IN_WIDTH-1:0] word_in_im;
   logic [2:0]           word_in_shift;
   logic                 word_in_scale;
-  logic                 word_in_wrap;
+  logic                 word_in_share;
   logic [TAG_WIDTH-1:0] word_in_tag;
   logic [1:0]           word_check;
   logic signed [15:0]   word_out_re;
   logic signed [15:0]   word_out_im;
   logic [2:0]           word_out_exponent;
   logic [TAG_WIDTH-1:0] word_out_tag;
+  logic signed [17:0]   word_out_share;
 
   decon_fft16 #(
     .INVERSE(INVERSE),
@@ -58,10 +61,11 @@ module fft16_tb;
     .in_im(in_im),
     .in_shift(in_shift),
     .in_scale(in_scale),
-    .in_wrap(in_wrap),
+    .in_share(in_share),
     .in_tag(in_tag),
     .out_re(out_re),
     .out_im(out_im),
+    .out_share(out_share),
     .out_exponent(out_exponent),
     .out_tag(out_tag)
   );
@@ -69,9 +73,9 @@ module fft16_tb;
   always #(PERIOD / 2) clk = ~clk;
 
   task automatic unpack(input logic [WORD_BITS-1:0] word);
-    {word_out_tag, word_out_exponent, word_out_im, word_out_re, word_check, word_in_tag, word_in_wrap, word_in_scale,
-     word_in_shift, word_in_im, word_in_re, word_rst_n} = word[1 + IN_WIDTH + IN_WIDTH + 3 + 1 + 1 + TAG_WIDTH + 2 + 16 + 16 + 3
-                                                              + TAG_WIDTH - 1:0];
+    {word_out_share, word_out_tag, word_out_exponent, word_out_im, word_out_re, word_check, word_in_tag, word_in_share,
+     word_in_scale, word_in_shift, word_in_im, word_in_re, word_rst_n} = word[1 + IN_WIDTH + IN_WIDTH + 3 + 1 + 1 + TAG_WIDTH
+                                                                              + 2 + 16 + 16 + 3 + TAG_WIDTH + 18 - 1:0];
   endtask
 
   initial begin
@@ -96,7 +100,7 @@ module fft16_tb;
       in_im = word_in_im;
       in_shift = word_in_shift;
       in_scale = word_in_scale;
-      in_wrap = word_in_wrap;
+      in_share = word_in_share;
       in_tag = word_in_tag;
 `ifdef BAD_SHIFT
       // blocks are given another shift than the reference used
@@ -124,6 +128,15 @@ module fft16_tb;
           if (errors <= 10)
             $display("ERROR cycle %0d: out (%0d, %0d) exponent %0d, expected (%0d, %0d) exponent %0d", index, out_re,
                      out_im, out_exponent, word_out_re, word_out_im, word_out_exponent);
+        end
+      end
+      if (word_check == CHECK_SHARE) begin
+        checked++;
+        if (out_share !== word_out_share || out_exponent !== word_out_exponent) begin
+          errors++;
+          if (errors <= 10)
+            $display("ERROR cycle %0d: share %0d exponent %0d, expected share %0d exponent %0d", index, out_share,
+                     out_exponent, word_out_share, word_out_exponent);
         end
       end
     end

@@ -2,82 +2,135 @@
 import argparse
 import os
 import random
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
+import decon_bitexact  # noqa: E402
 
 LINE_GROUPS = 64
+SHARE_LOW = -(1 << 17)
+SHARE_HIGH = (1 << 17) - 1
 
-# sums that give pixels 0 and 4095 without clamping, and the ends of the decode window
-PIXEL_LOW = -1
-PIXEL_HIGH = 10921
-WINDOW_LOW = -16384
-BOUNDARIES = (-32768, -16386, -16385, -16384, -2, -1, 10921, 10922, 32767)
-# finished sums beyond the window, which wrap to its other end
-OUTSIDE = (-16385, 49151, 49152, 32768, -32769)
-
-
-def wrap16(value):
-    return ((value + 32768) & 65535) - 32768
+# sums around each region boundary and limit of the line code
+CODE_SUMS = (-28675, -28674, -28673, -28672, -28671, -4099, -4098, -4097, -4096, -4095,
+             24574, 24575, 24576, 24577, 24578, 73725, 73726, 73727, 73728)
+# codes on each side of a region boundary of the value, and the ends
+READ_CODES = (0, 1, 12286, 12287, 12288, 12289, 40958, 40959, 40960, 40961, 65534, 65535)
+# finished sums around the rounding and both clamp ends
+FINISHED_SUMS = (-6, -5, -4, -3, -2, -1, 0, 1, 2, 3, 16376, 16377, 16378, 16379, 16380, 16381, 16382, 16383)
 
 
-def inside16(value):
-    return -32768 <= value <= 32767
+def rnde1(value):
+    return (value >> 1) + (value & (value >> 1) & 1)
+
+
+def line_code(total):
+    if total < -4096:
+        return min(12288, max(0, rnde1(total + 28672)))
+    if total < 24576:
+        return total + 16384
+    return min(65535, max(40960, rnde1(total + 57344)))
+
+
+def line_value(code):
+    if code < 12288:
+        return 2 * code - 28672
+    if code < 40960:
+        return code - 16384
+    return 2 * code - 57344
 
 
 def output_pixel(total):
-    window = (total + 16384) % 65536
-    return min(4095, max(0, ((3 * window + 4) >> 3) - 6144))
+    return min(4095, max(0, (total + 2) >> 2))
 
 
-class Sum:
-    """a line word lane: the wrapped sum, the exact sum of its shares, and whether an exact partial sum left 16 bits"""
-
-    def __init__(self, share):
-        self.value = share
-        self.exact = share
-        self.left_range = False
-
-    def plus(self, share, events, prefix):
-        total = self.value + share
-        if total > 32767:
-            events[f"{prefix}_high"] += 1
-        if total < -32768:
-            events[f"{prefix}_low"] += 1
-        result = Sum(wrap16(total))
-        result.exact = self.exact + share
-        result.left_range = self.left_range or not inside16(result.exact)
-        return result
+def cross_check(generator):
+    """this reference against the bit-exact model: every code, every 19-bit sum and a random set beyond"""
+    codes = np.arange(1 << 16)
+    ours = np.array([line_value(int(code)) for code in codes])
+    if not np.array_equal(ours, decon_bitexact.line_value(codes)):
+        raise SystemExit("ERROR line_value differs from the bit-exact model")
+    sums = np.arange(-(1 << 18), 1 << 18)
+    sums = np.concatenate([sums, np.array([generator.randint(-(1 << 40), 1 << 40) for _ in range(20000)])])
+    ours = np.array([line_code(int(total)) for total in sums])
+    if not np.array_equal(ours, decon_bitexact.line_code(sums)):
+        raise SystemExit("ERROR line_code differs from the bit-exact model")
+    ours = np.array([output_pixel(int(total)) for total in sums])
+    if not np.array_equal(ours, decon_bitexact.output_pixels(sums)):
+        raise SystemExit("ERROR output_pixel differs from the bit-exact model")
+    print(f"line_value over {1 << 16} codes, line_code and output_pixel over {sums.size} sums agree with the model")
 
 
 class OverlapAdd:
-    """line[g][r][c] holds the sums of stripe columns 8 g + c in the eight open lines"""
+    """line[g][r][c] holds the codes of stripe columns 8 g + c in the eight open lines"""
 
     def __init__(self):
         self.line = [[[None] * 8 for _ in range(8)] for _ in range(LINE_GROUPS)]
         self.quarter = [[None] * 8 for _ in range(8)]
-        self.events = dict.fromkeys(("line_high", "line_low", "block_high", "block_low", "returned",
-                                     "finished_high", "finished_low", "clamp_high", "clamp_low",
-                                     "window_top") + tuple(f"u mod 8 = {r}" for r in range(8)), 0)
-        self.boundaries = dict.fromkeys(BOUNDARIES + OUTSIDE, 0)
+        names = ("below_limit", "above_limit", "low_tie_down", "low_tie_up", "high_tie_down", "high_tie_up",
+                 "sum_beyond_18_high", "sum_beyond_18_low", "copy_beyond_16", "copy_low_region",
+                 "copy_high_region", "clamp_low", "clamp_high", "pixel_tie")
+        names += tuple(f"share {end} at {position}" for end in (SHARE_LOW, SHARE_HIGH)
+                       for position in ("copy", "update", "finish"))
+        self.events = dict.fromkeys(names, 0)
+        self.code_sums = dict.fromkeys(CODE_SUMS, 0)
+        self.read_codes = dict.fromkeys(READ_CODES, 0)
+        self.finished_sums = dict.fromkeys(FINISHED_SUMS, 0)
 
-    def classify(self, total):
-        final = total.value
-        if total.exact > 32767:
-            self.events["finished_high"] += 1
-        elif total.exact < -32768:
-            self.events["finished_low"] += 1
-        elif total.left_range and PIXEL_LOW <= final <= PIXEL_HIGH:
-            self.events["returned"] += 1
-        if final < WINDOW_LOW:
-            self.events["window_top"] += 1
-        elif final < PIXEL_LOW:
+    def share_end(self, share, position):
+        if share in (SHARE_LOW, SHARE_HIGH):
+            self.events[f"share {share} at {position}"] += 1
+
+    def code(self, total):
+        if total in self.code_sums:
+            self.code_sums[total] += 1
+        if total < -28673:
+            self.events["below_limit"] += 1
+        if total > 73726:
+            self.events["above_limit"] += 1
+        if -28673 <= total < -4096 and total % 2 == 1:
+            self.events["low_tie_up" if total % 4 == 3 else "low_tie_down"] += 1
+        if 24576 <= total <= 73726 and total % 2 == 1:
+            self.events["high_tie_up" if total % 4 == 3 else "high_tie_down"] += 1
+        return line_code(total)
+
+    def value(self, code):
+        if code in self.read_codes:
+            self.read_codes[code] += 1
+        return line_value(code)
+
+    def total(self, code, share, position):
+        self.share_end(share, position)
+        result = self.value(code) + share
+        if result > SHARE_HIGH:
+            self.events["sum_beyond_18_high"] += 1
+        if result < SHARE_LOW:
+            self.events["sum_beyond_18_low"] += 1
+        return result
+
+    def finish(self, total):
+        if total in self.finished_sums:
+            self.finished_sums[total] += 1
+        if total < -2:
             self.events["clamp_low"] += 1
-        elif final > PIXEL_HIGH:
+        elif total > 16381:
             self.events["clamp_high"] += 1
-        else:
-            # u mod 8 = 4 is the tie of (3 u + 4) >> 3
-            self.events[f"u mod 8 = {(final + 16384) % 8}"] += 1
-        for value in {final, total.exact}:
-            if value in self.boundaries:
-                self.boundaries[value] += 1
+        elif total % 4 == 2:
+            self.events["pixel_tie"] += 1
+        return output_pixel(total)
+
+    def copy(self, share):
+        if share is None:
+            return None
+        if not -32768 <= share <= 32767:
+            self.events["copy_beyond_16"] += 1
+        if share < -4096:
+            self.events["copy_low_region"] += 1
+        if share >= 24576:
+            self.events["copy_high_region"] += 1
+        return self.code(share)
 
     def tile(self, share, tx, first_band):
         left = tx - 1
@@ -94,12 +147,10 @@ class OverlapAdd:
                     stored = self.line[left][r][c]
                     if stored is None:
                         raise RuntimeError(f"tile {tx}: block reads an unwritten line word")
-                    total = stored.plus(share[r][c], self.events, "block")
-                    self.classify(total)
-                    block.append(output_pixel(total.value))
+                    block.append(self.finish(self.total(stored, share[r][c], "finish")))
         if left_inside:
             for r in range(8):
-                self.line[left][r] = list(self.quarter[r])
+                self.line[left][r] = [self.copy(self.quarter[r][c]) for c in range(8)]
 
         # upper right
         if right_inside and not first_band:
@@ -107,7 +158,7 @@ class OverlapAdd:
                 for c in range(8):
                     stored = self.line[right][r][c]
                     if stored is not None:
-                        self.line[right][r][c] = stored.plus(share[r][c + 8], self.events, "line")
+                        self.line[right][r][c] = self.code(self.total(stored, share[r][c + 8], "update"))
 
         # lower left
         if left_inside:
@@ -115,10 +166,13 @@ class OverlapAdd:
                 for c in range(8):
                     stored = self.line[left][r][c]
                     if stored is not None:
-                        self.line[left][r][c] = stored.plus(share[r + 8][c], self.events, "line")
+                        self.line[left][r][c] = self.code(self.total(stored, share[r + 8][c], "update"))
 
         # lower right
-        self.quarter = [[Sum(share[r + 8][c + 8]) for c in range(8)] for r in range(8)]
+        for r in range(8):
+            for c in range(8):
+                self.share_end(share[r + 8][c + 8], "copy")
+        self.quarter = [[share[r + 8][c + 8] for c in range(8)] for r in range(8)]
         return block
 
     def forget(self):
@@ -127,7 +181,7 @@ class OverlapAdd:
         self.quarter = [[None] * 8 for _ in range(8)]
 
     def partials(self, tx, first_band):
-        """the exact partial sum that each share of the next tile is added to, or None"""
+        """what each share of the next tile meets: (finish or update, the partial sum), copy, or None"""
         left = tx - 1
         right = tx
         left_inside = 0 <= left < LINE_GROUPS
@@ -135,93 +189,103 @@ class OverlapAdd:
         partial = [[None] * 16 for _ in range(16)]
         for r in range(8):
             for c in range(8):
-                if left_inside and not first_band and self.line[left][r][c] is not None:
-                    partial[r][c] = (3, self.line[left][r][c].exact)
-                if right_inside and not first_band and self.line[right][r][c] is not None:
-                    partial[r][c + 8] = (2, self.line[right][r][c].exact)
+                stored = self.line[left][r][c] if left_inside else None
+                if not first_band and stored is not None:
+                    partial[r][c] = ("finish", line_value(stored))
+                stored = self.line[right][r][c] if right_inside else None
+                if right_inside and not first_band and stored is not None:
+                    partial[r][c + 8] = ("update", line_value(stored))
                 if left_inside and self.quarter[r][c] is not None:
-                    partial[r + 8][c] = (1, self.quarter[r][c].exact)
+                    partial[r + 8][c] = ("update", line_value(line_code(self.quarter[r][c])))
+                partial[r + 8][c + 8] = ("copy", 0)
         return partial
+
+
+def clamp18(value):
+    return max(SHARE_LOW, min(SHARE_HIGH, value))
+
+
+def odd_in(generator, low, high):
+    return generator.randrange(low | 1, high, 2)
+
+
+def update_target(generator):
+    choice = generator.random()
+    if choice < 0.3:
+        return generator.choice(CODE_SUMS)
+    if choice < 0.45:
+        return odd_in(generator, -28673, -4097)
+    if choice < 0.6:
+        return odd_in(generator, 24577, 73727)
+    if choice < 0.7:
+        return generator.randint(-4096, 24575)
+    if choice < 0.8:
+        return generator.randint(-1, 16381)
+    if choice < 0.9:
+        return generator.choice((generator.randint(-160000, -28674), generator.randint(73727, 205000)))
+    # partial sums coded back from each code boundary
+    return line_value(generator.choice(READ_CODES))
+
+
+def finish_target(generator):
+    choice = generator.random()
+    if choice < 0.4:
+        return generator.randint(-2, 16381)
+    if choice < 0.55:
+        return 4 * generator.randint(0, 4094) + 2
+    if choice < 0.8:
+        return generator.choice(FINISHED_SUMS)
+    return generator.choice((generator.randint(-160000, -3), generator.randint(16382, 205000)))
+
+
+def copy_share(generator):
+    choice = generator.random()
+    if choice < 0.3:
+        return clamp18(generator.choice(CODE_SUMS))
+    if choice < 0.45:
+        return odd_in(generator, -28673, -4097)
+    if choice < 0.6:
+        return odd_in(generator, 24577, 73727)
+    if choice < 0.75:
+        return generator.randint(-4096, 24575)
+    if choice < 0.85:
+        return line_value(generator.choice(READ_CODES))
+    return generator.randint(SHARE_LOW, SHARE_HIGH)
+
+
+def steered_share(generator, meets):
+    if generator.random() < 0.03:
+        return generator.choice((SHARE_LOW, SHARE_HIGH))
+    if meets is None:
+        return generator.randint(SHARE_LOW, SHARE_HIGH)
+    kind, partial = meets
+    if kind == "copy":
+        return copy_share(generator)
+    if kind == "update":
+        return clamp18(update_target(generator) - partial)
+    return clamp18(finish_target(generator) - partial)
 
 
 def share_value(generator, kind):
     if generator.random() < 0.01:
-        return generator.choice((-32768, 32767))
+        return generator.choice((SHARE_LOW, SHARE_HIGH))
     if kind == "mixed":
-        return generator.randint(-4096, 4095)
+        return generator.randint(-4096, 8191)
     if kind == "full":
-        return generator.randint(-32768, 32767)
-    if kind == "high":
-        return generator.randint(8192, 32767)
-    if kind == "low":
-        return generator.randint(-32768, -8192)
+        return generator.randint(SHARE_LOW, SHARE_HIGH)
     if kind == "small":
-        return generator.randint(-40, 40)
-    if kind == "edge_low":
-        return generator.randint(-2, 1)
-    if kind == "edge_high":
-        return 2730 + generator.randint(-2, 2)
-    if kind == "edge_window":
-        return -4096 + generator.randint(-2, 2)
+        return generator.randint(-40, 4100)
+    if kind == "flat":
+        return 4 * generator.randint(0, 1023) + generator.randint(-2, 2)
     raise ValueError(kind)
-
-
-def toward(partial, target):
-    """the share that brings an exact partial sum to target, or as near as a 16-bit share goes"""
-    return max(-32768, min(32767, target - partial))
-
-
-def final_target(generator):
-    choice = generator.random()
-    if choice < 0.35:
-        return generator.randint(PIXEL_LOW, PIXEL_HIGH)
-    if choice < 0.5:
-        # ties of the rounding, u = 8 m + 4
-        return 8 * generator.randint(2048, 3413) - 16380
-    if choice < 0.7:
-        return generator.choice(BOUNDARIES)
-    if choice < 0.85:
-        return generator.choice((generator.randint(-32768, PIXEL_LOW - 1), generator.randint(PIXEL_HIGH + 1, 32767)))
-    return None
-
-
-def wrap_share(generator, position, partial):
-    """the second share takes the partial sum out of 16 bits, the third brings it back or far out, and the
-    last sets the wrapped finished sum"""
-    sign = 1 if partial >= 0 else -1
-    if position == 1:
-        if generator.random() < 0.8:
-            return toward(partial, sign * generator.randint(32768, 56000))
-        return toward(partial, generator.randint(-20000, 20000))
-    if position == 2:
-        if generator.random() < 0.7:
-            return toward(partial, generator.randint(-24000, 24000))
-        return toward(partial, sign * generator.randint(40000, 98000))
-    target = final_target(generator)
-    if target is None:
-        # a finished sum just beyond 16 bits or the window, or any that the share reaches
-        edge = generator.choice((32768, 49151, 49152) if partial >= 0 else (-32769, -16385))
-        if generator.random() < 0.5 and inside16(edge - partial):
-            return edge - partial
-        return sign * generator.randint(16384, 32767)
-    return wrap16(target - partial)
 
 
 def make_tile(generator, kind, partial):
     if kind == "random":
-        kind = generator.choice(("mixed", "mixed", "full", "high", "low", "small", "wrap", "wrap"))
-    share = []
-    for r in range(16):
-        row = []
-        for c in range(16):
-            if kind != "wrap":
-                row.append(share_value(generator, kind))
-            elif partial[r][c] is None:
-                row.append(generator.choice((-1, 1)) * generator.randint(8192, 32767))
-            else:
-                row.append(wrap_share(generator, *partial[r][c]))
-        share.append(row)
-    return share
+        kind = generator.choice(("mixed", "full", "small", "steer", "steer", "steer"))
+    if kind == "steer":
+        return [[steered_share(generator, partial[r][c]) for c in range(16)] for r in range(16)]
+    return [[share_value(generator, kind) for _ in range(16)] for _ in range(16)]
 
 
 def beats_of(block):
@@ -242,64 +306,78 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
     generator = random.Random(arguments.seed)
+    cross_check(generator)
 
     # width, bands, kind of shares, (band, tx, sample) of a reset
     stripes = [
-        (8, 3, "random", None),
+        (8, 3, "steer", None),
         (64, 3, "random", None),
-        (8, 3, "edge_low", None),
-        (8, 3, "edge_high", None),
-        (8, 3, "edge_window", None),
-        (64, 3, "wrap", None),
+        (8, 3, "flat", None),
+        (16, 4, "steer", None),
+        (64, 3, "steer", None),
         (512, 2, "random", None),
         (64, 2, "random", (1, 5, generator.randint(0, 255))),
-        (64, 2, "wrap", None),
-        (512, 3, "random", None),
+        (64, 2, "steer", None),
+        (512, 3, "steer", None),
         (8, 2, "full", None),
-        (8, 4, "wrap", None),
-        (512, 2, "wrap", None),
+        (8, 4, "steer", None),
+        (24, 3, "small", None),
+        (512, 2, "steer", None),
     ]
 
-    model = OverlapAdd()
+    reference = OverlapAdd()
+    model = decon_bitexact.OverlapAdd()
     tiles = []
     shares = []
     beats = []
     for width, bands, kind, cut in stripes:
         for band in range(bands):
             for tx in range(width // 8 + 1):
-                share = make_tile(generator, kind, model.partials(tx, band == 0))
-                block = model.tile(share, tx, band == 0)
+                share = make_tile(generator, kind, reference.partials(tx, band == 0))
+                block = reference.tile(share, tx, band == 0)
+
+                # the bit-exact model on the same shares
+                sums = model.add(np.array(share, dtype=np.int64), tx, band == 0)
+                expected = None if sums is None else decon_bitexact.output_pixels(sums).flatten().tolist()
+                if expected != block:
+                    raise SystemExit(f"ERROR band {band} tile {tx}: block differs from the bit-exact model")
+
                 word = tx | ((band == 0) << 7) | ((block is not None) << 9)
                 stop = cut is not None and cut[:2] == (band, tx)
                 if stop:
                     word |= (1 << 8) | (cut[2] << 16)
                 tiles.append(word)
-                shares.extend(value & 0xFFFF for row in share for value in row)
+                shares.extend(value & 0x3FFFF for row in share for value in row)
                 if block is not None:
                     beats.extend(beats_of(block))
                 if stop:
                     break
             if cut is not None and cut[0] == band:
-                model.forget()
+                reference.forget()
+                model = decon_bitexact.OverlapAdd()
                 break
 
     # tiles.hex: tx in bits 6:0, first band in bit 7, block sent in bit 9, and with bit 8 a reset
-    # after sample bits 23:16; beats.hex: {last, data}; sizes.hex: tiles, beats
+    # after sample bits 23:16; shares.hex: 18-bit shares; beats.hex: {last, data}; sizes.hex: tiles, beats
     os.makedirs(arguments.folder, exist_ok=True)
     with open(os.path.join(arguments.folder, "tiles.hex"), "w") as file:
         file.writelines(f"{word:08x}\n" for word in tiles)
     with open(os.path.join(arguments.folder, "shares.hex"), "w") as file:
-        file.writelines(f"{value:04x}\n" for value in shares)
+        file.writelines(f"{value:05x}\n" for value in shares)
     with open(os.path.join(arguments.folder, "beats.hex"), "w") as file:
         file.writelines(f"{beat:017x}\n" for beat in beats)
     with open(os.path.join(arguments.folder, "sizes.hex"), "w") as file:
         file.write(f"{len(tiles):08x}\n{len(beats):08x}\n")
 
-    print(f"{len(tiles)} tiles, {len(beats)} beats")
-    print(" ".join(f"{name} {count}" for name, count in model.events.items()))
-    print("sums " + " ".join(f"{value}: {count}" for value, count in model.boundaries.items()))
-    missing = [name for name, count in model.events.items() if count == 0]
-    missing += [f"sum {value}" for value, count in model.boundaries.items() if count == 0]
+    print(f"{len(tiles)} tiles, {len(beats)} beats, blocks agree with the bit-exact model")
+    print(" ".join(f"{name} {count}" for name, count in reference.events.items()))
+    print("coded sums " + " ".join(f"{value}: {count}" for value, count in reference.code_sums.items()))
+    print("read codes " + " ".join(f"{value}: {count}" for value, count in reference.read_codes.items()))
+    print("finished sums " + " ".join(f"{value}: {count}" for value, count in reference.finished_sums.items()))
+    missing = [name for name, count in reference.events.items() if count == 0]
+    missing += [f"coded sum {value}" for value, count in reference.code_sums.items() if count == 0]
+    missing += [f"read code {value}" for value, count in reference.read_codes.items() if count == 0]
+    missing += [f"finished sum {value}" for value, count in reference.finished_sums.items() if count == 0]
     if missing:
         print(f"ERROR no case for {', '.join(missing)}")
         raise SystemExit(1)

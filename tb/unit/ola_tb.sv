@@ -10,7 +10,7 @@ module ola_tb;
   logic gated_clk;
 
   logic        in_valid = 1'b0;
-  logic [15:0] in_re = '0;
+  logic [17:0] in_re = '0;
   logic        in_real = 1'b0;
   logic [6:0]  tile_tx = '0;
   logic        tile_first_band = 1'b0;
@@ -19,7 +19,7 @@ module ola_tb;
   logic        fifo_write_last;
 
   logic [31:0] tiles [MAX_TILES];
-  logic [15:0] shares [256 * MAX_TILES];
+  logic [17:0] shares [256 * MAX_TILES];
   logic [64:0] beats [MAX_BEATS];
   logic [31:0] sizes [2];
   int          tile_count;
@@ -62,46 +62,112 @@ module ola_tb;
     .fifo_write_last(fifo_write_last)
   );
 
-`ifdef BAD_SATURATE
-  // lane sums that saturate
-  function automatic logic [15:0] saturated_sum(input logic [15:0] stored, input logic [15:0] share);
-    logic [16:0] total;
-    total = {stored[15], stored} + {share[15], share};
-    if (total[16] != total[15])
-      return total[16] ? 16'h8000 : 16'h7fff;
-    return total[15:0];
+  // broken lane sums, line codes, quarter store or output pixels
+`ifdef BAD_WRAP
+  `define BROKEN_SUM 12288, 40960, 1'b1
+`elsif BAD_VALUE_LOW
+  `define BROKEN_SUM 12287, 40960, 1'b0
+`elsif BAD_VALUE_HIGH
+  `define BROKEN_SUM 12288, 40959, 1'b0
+`endif
+
+`ifdef BAD_CODE_LOW
+  `define BROKEN_CODE -4097, 24576, 1'b0, 0, 65535
+`elsif BAD_CODE_HIGH
+  `define BROKEN_CODE -4096, 24575, 1'b0, 0, 65535
+`elsif BAD_HALF_UP
+  `define BROKEN_CODE -4096, 24576, 1'b1, 0, 65535
+`elsif BAD_LIMIT_LOW
+  `define BROKEN_CODE -4096, 24576, 1'b0, 1, 65535
+`elsif BAD_LIMIT_HIGH
+  `define BROKEN_CODE -4096, 24576, 1'b0, 0, 65534
+`endif
+
+`ifdef BAD_ROUND
+  `define BROKEN_OUTPUT 0, 1'b1, 4095
+`elsif BAD_TIE
+  `define BROKEN_OUTPUT 1, 1'b1, 4095
+`elsif BAD_CLAMP
+  `define BROKEN_OUTPUT 2, 1'b1, 8191
+`elsif BAD_CLAMP_LOW
+  `define BROKEN_OUTPUT 2, 1'b0, 4095
+`endif
+
+`ifdef BROKEN_SUM
+  function automatic logic [18:0] broken_sum(input logic [15:0] code, input logic [17:0] share, input int low_end,
+                                             input int high_start, input logic narrow);
+    int value;
+    int total;
+    if (int'(code) < low_end)
+      value = 2 * int'(code) - 28672;
+    else if (int'(code) < high_start)
+      value = int'(code) - 16384;
+    else
+      value = 2 * int'(code) - 57344;
+    total = value + int'($signed(share));
+    if (narrow)
+      return 19'($signed(18'(total)));
+    return 19'(total);
   endfunction
 
-  logic [63:0] saturated_sums;
+  logic [75:0] broken_sums;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++)
-      saturated_sums[16 * lane +: 16] = saturated_sum(u_ola.selected_word[16 * lane +: 16], u_ola.share[3 - lane]);
+      broken_sums[19 * lane +: 19] = broken_sum(u_ola.selected_word[16 * lane +: 16], u_ola.share[3 - lane],
+                                                `BROKEN_SUM);
   end
 
   initial
-    force u_ola.sum_next = saturated_sums;
+    force u_ola.sum_next = broken_sums;
 `endif
 
-  // output pixel with a wrong rounding bias, clamp limit or window
-`ifdef BAD_ROUND
-  `define BROKEN_OUTPUT 0, 4095, 1'b0
-`elsif BAD_TIE
-  `define BROKEN_OUTPUT 3, 4095, 1'b0
-`elsif BAD_CLAMP
-  `define BROKEN_OUTPUT 4, 8191, 1'b0
-`elsif BAD_WINDOW
-  `define BROKEN_OUTPUT 4, 4095, 1'b1
+`ifdef BROKEN_CODE
+  function automatic logic [15:0] broken_code(input logic [18:0] sum, input int mid_start, input int high_start,
+                                              input logic half_up, input int lowest, input int highest);
+    int total;
+    int offset;
+    int half;
+    total = int'($signed(sum));
+    if (total >= mid_start && total < high_start)
+      return 16'(total + 16384);
+    offset = total < mid_start ? total + 28672 : total + 57344;
+    half = half_up ? (offset + 1) >>> 1 : (offset >>> 1) + (offset & (offset >>> 1) & 1);
+    if (total < mid_start)
+      return 16'(half < lowest ? lowest : half > 12288 ? 12288 : half);
+    return 16'(half > highest ? highest : half < 40960 ? 40960 : half);
+  endfunction
+
+  logic [63:0] broken_codes;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++)
+      broken_codes[16 * lane +: 16] = broken_code(u_ola.sum[19 * lane +: 19], `BROKEN_CODE);
+  end
+
+  initial
+    force u_ola.write_data = broken_codes;
+`endif
+
+`ifdef BAD_QUARTER
+  // quarter store of 16 bits
+  logic [75:0] short_quarter;
+
+  assign short_quarter = {{3{u_ola.quarter_read_data[15]}}, u_ola.quarter_read_data[15:0],
+                          {3{u_ola.quarter_data[15]}}, u_ola.quarter_data[15:0],
+                          {3{u_ola.quarter_delay[0][15]}}, u_ola.quarter_delay[0][15:0],
+                          {3{u_ola.quarter_delay[1][15]}}, u_ola.quarter_delay[1][15:0]};
+
+  initial
+    force u_ola.quarter_word = short_quarter;
 `endif
 
 `ifdef BROKEN_OUTPUT
-  function automatic logic [11:0] broken_pixel(input logic [15:0] sum, input int bias, input int limit,
-                                               input logic signed_window);
-    int window;
+  function automatic logic [11:0] broken_pixel(input logic [18:0] sum, input int bias, input logic clamp_low,
+                                               input int limit);
     int pixel;
-    window = signed_window ? $signed(sum) + 16384 : (int'(sum) + 16384) & 65535;
-    pixel = ((3 * window + bias) >>> 3) - 6144;
-    if (pixel < 0)
+    pixel = (int'($signed(sum)) + bias) >>> 2;
+    if (pixel < 0 && clamp_low)
       return 12'd0;
     if (pixel > limit)
       return 12'hfff;
@@ -112,7 +178,7 @@ module ola_tb;
 
   always @(posedge gated_clk) begin
     for (int lane = 0; lane < 4; lane++)
-      broken_pixels[12 * lane +: 12] <= broken_pixel(u_ola.sum[16 * lane +: 16], `BROKEN_OUTPUT);
+      broken_pixels[12 * lane +: 12] <= broken_pixel(u_ola.sum[19 * lane +: 19], `BROKEN_OUTPUT);
   end
 
   initial
@@ -148,7 +214,7 @@ module ola_tb;
   end
 
   // inputs change on the falling edge
-  task automatic advance(input logic valid, input logic real_sample, input logic [15:0] data,
+  task automatic advance(input logic valid, input logic real_sample, input logic [17:0] data,
                          input logic [6:0] tx, input logic first_band);
     @(negedge clk);
     rst_n = 1'b1;
@@ -162,7 +228,7 @@ module ola_tb;
   // inputs between tiles are not held, so they carry noise
   task automatic idle(input int cycles);
     repeat (cycles)
-      advance(1'b0, 1'b0, 16'($urandom), 7'($urandom), 1'($urandom));
+      advance(1'b0, 1'b0, 18'($urandom), 7'($urandom), 1'($urandom));
     idle_cycles += cycles;
   endtask
 
@@ -172,7 +238,7 @@ module ola_tb;
       rst_n = 1'b0;
       in_valid = 1'b0;
       in_real = 1'($urandom);
-      in_re = 16'($urandom);
+      in_re = 18'($urandom);
       tile_tx = 7'($urandom);
       tile_first_band = 1'($urandom);
     end
@@ -181,7 +247,7 @@ module ola_tb;
 
   task automatic flush_frame();
     repeat (256)
-      advance(1'b1, 1'b0, 16'($urandom), 7'($urandom), 1'($urandom));
+      advance(1'b1, 1'b0, 18'($urandom), 7'($urandom), 1'($urandom));
     flush_frames++;
   endtask
 
@@ -233,11 +299,11 @@ module ola_tb;
 
       samples = tiles[tile][8] ? int'(tiles[tile][23:16]) + 1 : 256;
       for (int t = 0; t < samples; t++) begin
-        logic [15:0] share;
+        logic [17:0] share;
         share = shares[256 * tile + t];
 `ifdef BAD_SHARE
         if (t == 0)
-          share = share + 16'd64;
+          share = share + 18'd64;
 `endif
         advance(1'b1, 1'b1, share, tx, first_band);
       end

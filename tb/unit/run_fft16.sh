@@ -94,19 +94,40 @@ if [ "${1:-}" = "bad" ]; then
     grep -m 2 ERROR "$build/good_${configuration}_1.BAD_TAG.log" || true
   done
 
-  # faults in the wrap and block scale logic
-  for fault in wrap_half_up wrap_round_bit wrap_tie_short threshold_off load_early row_highest row_exponent \
-               row_load_early; do
+  # faults in the share and block scale logic
+  for fault in share_half_up share_tie_high share_tie_low share_tie_half share_tie_next share_limit_high share_limit_low \
+               share_sixteen share_early share_late threshold_off load_early row_highest row_exponent row_load_early; do
     case $fault in
-      wrap_half_up)
-        mutant "$fault" 'field_re\[1\] && !tie_re' 'field_re[1]'
+      share_half_up)
+        mutant "$fault" 'rounded_re\[1\] && !tie' 'rounded_re[1]'
         configuration=1_0 ;;
-      wrap_round_bit)
-        mutant "$fault" '(ONE << (15 + ' '(ONE << (14 + '
+      share_tie_high)
+        mutant "$fault" 'index < 6' 'index < 5'
         configuration=1_0 ;;
-      wrap_tie_short)
-        mutant "$fault" 'index < 22' 'index < 21'
+      share_tie_low)
+        mutant "$fault" 'int index = 0; index < 6' 'int index = 1; index < 6'
         configuration=1_0 ;;
+      share_tie_half)
+        mutant "$fault" "amount > 3'(index + 1)" "amount > 3'(index)"
+        configuration=1_0 ;;
+      share_tie_next)
+        mutant "$fault" "amount > 3'(index + 1)" "amount > 3'(index + 2)"
+        configuration=1_0 ;;
+      share_limit_high)
+        mutant "$fault" "scaled_re > 25'sd262142" "scaled_re > 25'sd262143"
+        configuration=1_0 ;;
+      share_limit_low)
+        mutant "$fault" "scaled_re < -25'sd262145" "scaled_re < -25'sd262146"
+        configuration=1_0 ;;
+      share_sixteen)
+        mutant "$fault" 'real_part <= share;' "real_part <= 18'(saturate(scaled_re, rounded_re[16:0]));"
+        configuration=1_0 ;;
+      share_early)
+        mutant "$fault" "count == 4'd10" "count == 4'd9"
+        configuration=1_1 ;;
+      share_late)
+        mutant "$fault" "count == 4'd10" "count == 4'd11"
+        configuration=1_1 ;;
       threshold_off)
         mutant "$fault" '(sum >> (15 + limit)) == .0' 'sum <= (1 << (15 + limit))'
         configuration=1_1 ;;
@@ -194,8 +215,8 @@ set_timing_derate -late 1.05
 set_input_delay 0 -clock clk [delete_from_list [all_inputs] [get_ports clk]]
 report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] -fields {fanout cap slew}
 foreach stage {count* sample* *u_span8.* *u_twiddle8.* *u_span4.* *u_twiddle4.* *u_span2.* *u_twiddle2.* *u_span1.*
-               shift_delay* wrap_delay* tag_delay* *g_block_scale.sum* *g_block_scale.* applied_shift* scaled* *g_wrap.product* *g_wrap.exact*
-               out_*} {
+               shift_delay* tag_delay* *g_block_scale.sum* *g_block_scale.* applied_shift* scaled* *g_share.share*
+               *g_share.exact* *g_share.real_part* out_*} {
   set ends [get_pins -quiet -of_objects [get_cells -quiet \$stage] -filter "name == D"]
   if {[llength \$ends] == 0} {
     puts "stage \$stage: no registers"

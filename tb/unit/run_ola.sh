@@ -135,7 +135,8 @@ case "${1:-}" in
   bad)
     stimulus 1
     status=0
-    for variant in BAD_SHARE BAD_FIRST_BAND BAD_SATURATE BAD_ROUND BAD_TIE BAD_CLAMP BAD_WINDOW; do
+    for variant in BAD_SHARE BAD_FIRST_BAND BAD_WRAP BAD_VALUE_LOW BAD_VALUE_HIGH BAD_CODE_LOW BAD_CODE_HIGH \
+      BAD_HALF_UP BAD_LIMIT_LOW BAD_LIMIT_HIGH BAD_QUARTER BAD_ROUND BAD_TIE BAD_CLAMP BAD_CLAMP_LOW; do
       compile "$variant" "+define+$variant"
       if simulate "$variant" 1; then
         echo "$variant: passed, so the test missed it"
