@@ -23,8 +23,8 @@ Window
 ------
 
 The window is given by 16 unsigned coefficients ``w[n]`` (value w[n] / 2^16). Each tile is centred
-on an offset ``256 k``, with the offset code ``k = code(v) = min(15, (v + 128) >> 8)`` of a value v
-that the stripe itself gives before the tile is windowed:
+on an offset ``1024 k``, with the offset code ``k = code(v) = min(4, (v + 512) >> 10)`` (0 to 4) of a
+value v that the stripe itself gives before the tile is windowed:
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +39,7 @@ that the stripe itself gives before the tile is windowed:
      - the mean of the tile before it in the stream
 
 The mean M of a tile is the sum of its 256 pixels shifted right by 8. After reset both the previous
-tile's code and column 0's code are 8. A stripe that starts with tile (0, 0) therefore gives the
+tile's code and column 0's code are 2. A stripe that starts with tile (0, 0) therefore gives the
 same result whatever came before it.
 
 The two-dimensional weight and the windowed sample of pixel ``x`` (12-bit unsigned) at row r and
@@ -48,7 +48,7 @@ column c are:
 ::
 
     w2 = rnd(w[r] * w[c], 16)                  (unsigned, 0 .. 65535)
-    s  = rnd((x - 256 k) * w2, 12)             (17-bit, step 1/16 pixel)
+    s  = rnd((x - 1024 k) * w2, 12)            (17-bit, step 1/16 pixel)
 
 Neighbouring tiles have similar means, so the centred samples of a smooth tile are small and the
 forward row pass can keep them at a fine step. The offset is put back exactly in the filter (see
@@ -196,8 +196,8 @@ column output never saturates for e_j < 5.
 
 Filter exponent. The filter output of frame j holds ``G (X + OW)`` with a gain G of at most 4, so its
 exponent bounds the frame's data and its offset. With ``kc = bitrev(j)``, k the tile's offset code
-and the offset bound ``OB_j = 2 k (|W[kc].re| + |W[kc].im|)``, which no OW of the frame exceeds
-(``|W[kr]|`` is at most W[0] = 8 for a legal window),
+and the offset bound ``OB_j = 8 k (|W[kc].re| + |W[kc].im|)``, which the OW of the frame exceed by
+their rounding at most (``|W[kr]|`` is at most W[0] = 8 for a legal window),
 
 ::
 
@@ -205,7 +205,7 @@ and the offset bound ``OB_j = 2 k (|W[kc].re| + |W[kc].im|)``, which no OW of th
     B_j = 4 T_j + (T_j >> 6)
 
 and ``f_j`` is the least value in 0 .. 7 with ``B_j < 2^(17 + f_j)``, or 7. The last term covers the
-gain's rounding above 4. The forward transpose keeps both exponents of every frame of each bank,
+gain's rounding above 4 and that of OW. The forward transpose keeps both exponents of every frame of each bank,
 and the filter reads them for the frame that it is filtering.
 
 Inverse transpose. The inverse transpose keeps the column exponent ``c_j`` of every frame and the
@@ -216,14 +216,14 @@ row have the step 2^(C - 3).
 Offset spectrum
 ---------------
 
-The offset removed by the window has the spectrum ``256 k W[kr] W[kc]``. The filter adds it to the
-bin before the filter gain, so that the result is the filtered spectrum of the windowed pixels
+The offset removed by the window has the spectrum ``1024 k W[kr] W[kc]``. The filter adds it to
+the bin before the filter gain, so that the result is the filtered spectrum of the windowed pixels
 themselves. In half-pixel units:
 
 ::
 
     P  = W[kr] * W[kc]                   (exact complex product)
-    OW = rnd(k * P, 13)                  (per part)
+    OW = k * rnd(P, 11)                  (per part)
 
 Filter
 ------

@@ -136,7 +136,7 @@ def window_weights(window):
 
 
 def offset_code(value):
-    return min(15, (int(value) + 128) >> 8)
+    return min(4, (int(value) + 512) >> 10)
 
 
 def offset_codes(pixels, columns=None, bands=None):
@@ -148,7 +148,7 @@ def offset_codes(pixels, columns=None, bands=None):
     columns = np.zeros(count, dtype=np.int64) if columns is None else np.asarray(columns)
     bands = np.zeros(count, dtype=np.int64) if bands is None else np.asarray(bands)
     codes = np.empty(count, dtype=np.int64)
-    previous = column_zero = 8
+    previous = column_zero = 2
     for index in range(count):
         if columns[index] == 0 and bands[index] == 0:
             codes[index] = offset_code(pixels[index, 0, 0])
@@ -163,7 +163,7 @@ def offset_codes(pixels, columns=None, bands=None):
 
 
 def window_samples(pixels, weights, codes):
-    offsets = 256 * np.asarray(codes, dtype=np.int64)[:, None, None]
+    offsets = 1024 * np.asarray(codes, dtype=np.int64)[:, None, None]
     return rnd((np.asarray(pixels, dtype=np.int64) - offsets) * weights, 12)
 
 
@@ -255,7 +255,7 @@ def filter_exponents(l1, spectrum, codes):
     """f of each frame from its column L1 and the largest offset bin in it"""
     frame_spectrum = spectrum[..., BITREV, :]
     codes = np.asarray(codes, dtype=np.int64)[:, None]
-    offset_bound = 2 * codes * (np.abs(frame_spectrum[..., 0]) + np.abs(frame_spectrum[..., 1]))
+    offset_bound = 8 * codes * (np.abs(frame_spectrum[..., 0]) + np.abs(frame_spectrum[..., 1]))
     total = ((l1 + 3) >> 2) + offset_bound
     bound = 4 * total + (total >> 6)
     exponent = np.full(bound.shape, 7, dtype=np.int64)
@@ -281,8 +281,8 @@ def offset_spectrum(spectrum, codes):
     w_r = spectrum[..., BIN_KR, :]
     w_c = spectrum[..., BIN_KC, :]
     codes = np.asarray(codes, dtype=np.int64)[:, None]
-    ow_re = rnd(codes * (w_r[..., 0] * w_c[..., 0] - w_r[..., 1] * w_c[..., 1]), 13)
-    ow_im = rnd(codes * (w_r[..., 0] * w_c[..., 1] + w_r[..., 1] * w_c[..., 0]), 13)
+    ow_re = codes * rnd(w_r[..., 0] * w_c[..., 0] - w_r[..., 1] * w_c[..., 1], 11)
+    ow_im = codes * rnd(w_r[..., 0] * w_c[..., 1] + w_r[..., 1] * w_c[..., 0], 11)
     return ow_re, ow_im
 
 
@@ -349,7 +349,9 @@ def process_tiles(pixels, windows, otf, gamma_code, bypass, counter=None, trace=
     windows = np.asarray(windows, dtype=np.int64)
     count = pixels.shape[0]
     codes = offset_codes(pixels) if codes is None else np.asarray(codes, dtype=np.int64)
-    check_range(codes, 4, "offset code", signed=False)
+    check_range(codes, 3, "offset code", signed=False)
+    if np.any(codes > 4):
+        raise ArithmeticRangeError("offset code above 4")
 
     samples = window_samples(pixels, window_weights(windows), codes)
     check_range(samples, 17, "windowed sample")

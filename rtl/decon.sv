@@ -57,7 +57,7 @@ module decon #(
   localparam int FORWARD_TAIL = ENGINES == 2 ? FORWARD_TAIL_2 : FORWARD_TAIL_4;
   localparam int INVERSE_TAIL = ENGINES == 2 ? INVERSE_TAIL_2 : INVERSE_TAIL_4;
 
-  localparam int FORWARD_DESCRIPTOR = 36;
+  localparam int FORWARD_DESCRIPTOR = 35;
   localparam int INVERSE_DESCRIPTOR = 8;
 
   // resets
@@ -190,7 +190,7 @@ module decon #(
   logic        window_out_real;
   logic [16:0] window_out_sample;
   logic [11:0] tile_mean;
-  logic [3:0]  tile_offset;
+  logic [2:0]  tile_offset;
   logic [2:0]  forward_write_exponent;
   logic [1:0][15:0][5:0] forward_frame_exponent;
   logic [5:0]  filter_frame_exponent;
@@ -372,7 +372,7 @@ module decon #(
     .in_filter_exponent(filter_in_filter_exponent),
     .tile_zone(filter_descriptor[26:23]),
     .tile_bypass(filter_descriptor[27]),
-    .tile_offset_code(filter_descriptor[35:32]),
+    .tile_offset_code(filter_descriptor[34:32]),
     .tile_gamma(gamma),
     .window_spectrum(window_spectrum),
     .otf_write_valid(otf_write_valid),
@@ -452,7 +452,7 @@ module decon #(
     .write_re(inverse_write_re),
     .write_im(inverse_write_im),
     .write_exponent(inverse_write_exponent),
-    .write_offset(4'd0),
+    .write_offset(3'd0),
     .write_descriptor(inverse_write_descriptor),
     .write_bank(inverse_write_bank),
     .bank_free(inverse_bank_free),

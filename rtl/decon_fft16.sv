@@ -34,9 +34,11 @@ module decon_fft16 #(
   logic signed [23:0] result_re;
   logic signed [23:0] result_im;
 
-  logic [2:0]           shift_delay [RESULT_DEPTH-1];
+  logic                 block_point;
+  logic                 shift_point;
+  logic [2:0]           block_shift;
+  logic [TAG_WIDTH-1:0] block_tag;
   logic [2:0]           applied_shift;
-  logic [TAG_WIDTH-1:0] tag_delay [LATENCY];
 
   logic signed [24:0]       scaled_re;
   logic signed [24:0]       scaled_im;
@@ -281,21 +283,25 @@ module decon_fft16 #(
   end
 
 
-  // shift and tag delays
+  // block values
+  // in_shift, in_scale and in_tag are taken once per block, with sample 11 at the
+  // input pin, in the advance in which the output registers take the previous
+  // block's sample 0. They must therefore be steady over every block.
+  assign block_point = position(count, LATENCY - 1) == 4'd0;
+  assign shift_point = position(count, RESULT_DEPTH - 1) == 4'd0;
+
   always_ff @(posedge clk) begin
-    shift_delay[0] <= in_shift;
-    for (int stage = 1; stage < RESULT_DEPTH - 1; stage++)
-      shift_delay[stage] <= shift_delay[stage - 1];
+    if (block_point)
+      block_shift <= in_shift;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int stage = 0; stage < LATENCY; stage++)
-        tag_delay[stage] <= '0;
-    end else begin
-      tag_delay[0] <= in_tag;
-      for (int stage = 1; stage < LATENCY; stage++)
-        tag_delay[stage] <= tag_delay[stage - 1];
+      block_tag <= '0;
+      out_tag <= '0;
+    end else if (block_point) begin
+      block_tag <= in_tag;
+      out_tag <= block_tag;
     end
   end
 
@@ -305,7 +311,7 @@ module decon_fft16 #(
     localparam int FIRST_LIMIT = INVERSE != 0 ? 0 : 3;
     localparam int LAST_LIMIT = INVERSE != 0 ? 7 : 6;
 
-    logic                       scale_delay [RESULT_DEPTH-1];
+    logic                       block_scale;
     logic [IN_WIDTH-1:0]        inverted_re;
     logic [IN_WIDTH-1:0]        inverted_im;
     logic [MAGNITUDE_WIDTH-1:0] magnitude;
@@ -317,16 +323,10 @@ module decon_fft16 #(
     logic [2:0]                 highest;
     logic [2:0]                 exponent_base;
     logic [2:0]                 choice;
-    logic [2:0]                 chosen_shift;
-    logic [2:0]                 chosen_exponent;
-    logic [2:0]                 block_shift;
-    logic [2:0]                 block_exponent;
-    logic [2:0]                 exponent_delay [3];
 
     always_ff @(posedge clk) begin
-      scale_delay[0] <= in_scale;
-      for (int stage = 1; stage < RESULT_DEPTH - 1; stage++)
-        scale_delay[stage] <= scale_delay[stage - 1];
+      if (block_point)
+        block_scale <= in_scale;
     end
 
     // Block L1. A negative part is inverted, and the two +1 that complete the
@@ -342,8 +342,7 @@ module decon_fft16 #(
       sum <= base + SUM_WIDTH'(magnitude) + SUM_WIDTH'(negative_im);
     end
 
-    // A block's sum is complete in the advance that adds the next block's first
-    // magnitude, and the block's last shift is then at depth 3.
+    // a block's sum is complete in the advance that adds the next block's first magnitude
     always_ff @(posedge clk) begin
       if (position(count, 2) == 4'd0) begin
         for (int limit = FIRST_LIMIT; limit <= LAST_LIMIT; limit++)
@@ -352,17 +351,11 @@ module decon_fft16 #(
     end
 
     // output shift within the filter exponent's limits, or from 3 to 6 for rows
+    // A column block's in_shift carries its filter exponent, so block_shift is f here.
     if (INVERSE != 0) begin : g_column_limits
-      logic [2:0] filter_exponent;
-
-      always_ff @(posedge clk) begin
-        if (position(count, 2) == 4'd0)
-          filter_exponent <= shift_delay[2];
-      end
-
-      assign lowest = filter_exponent < 3'd5 ? 3'd5 - filter_exponent : 3'd0;
-      assign highest = filter_exponent > 3'd2 ? 3'(4'd9 - 4'(filter_exponent)) : 3'd7;
-      assign exponent_base = filter_exponent - 3'd5;
+      assign lowest = block_shift < 3'd5 ? 3'd5 - block_shift : 3'd0;
+      assign highest = block_shift > 3'd2 ? 3'(4'd9 - 4'(block_shift)) : 3'd7;
+      assign exponent_base = block_shift - 3'd5;
     end else begin : g_row_limits
       assign lowest = 3'd3;
       assign highest = 3'd6;
@@ -377,31 +370,20 @@ module decon_fft16 #(
       end
     end
 
+    // the block's shift is applied from its sample 0 at the last butterfly's output
     always_ff @(posedge clk) begin
-      chosen_shift <= choice;
-      chosen_exponent <= chosen_shift + exponent_base;
-    end
-
-    // The chosen values are taken over as the block's first sample reaches the last
-    // shift stage, so the next block's choice can be made while this block leaves.
-    always_ff @(posedge clk) begin
-      if (position(count, RESULT_DEPTH - 2) == 4'd0) begin
-        block_shift <= chosen_shift;
-        block_exponent <= chosen_exponent;
-      end
+      if (shift_point)
+        applied_shift <= block_scale ? choice : block_shift;
     end
 
     always_ff @(posedge clk) begin
-      applied_shift <= scale_delay[RESULT_DEPTH-2] ? block_shift : shift_delay[RESULT_DEPTH-2];
-      exponent_delay[0] <= scale_delay[RESULT_DEPTH-2] ? block_exponent : 3'd0;
-      exponent_delay[1] <= exponent_delay[0];
-      exponent_delay[2] <= exponent_delay[1];
+      if (block_point)
+        out_exponent <= block_scale ? applied_shift + exponent_base : 3'd0;
     end
-
-    assign out_exponent = exponent_delay[2];
   end else begin : g_fixed_scale
     always_ff @(posedge clk) begin
-      applied_shift <= shift_delay[RESULT_DEPTH-2];
+      if (shift_point)
+        applied_shift <= block_shift;
     end
 
     assign out_exponent = 3'd0;
@@ -483,7 +465,5 @@ module decon_fft16 #(
 
     assign out_share = 18'(out_re);
   end
-
-  assign out_tag = tag_delay[LATENCY-1];
 
 endmodule

@@ -11,7 +11,7 @@ module decon_filter #(
   input  logic [2:0]   in_filter_exponent,
   input  logic [3:0]   tile_zone,
   input  logic         tile_bypass,
-  input  logic [3:0]   tile_offset_code,
+  input  logic [2:0]   tile_offset_code,
   input  logic [15:0]  tile_gamma,
   input  logic [511:0] window_spectrum,
   input  logic         otf_write_valid,
@@ -96,7 +96,7 @@ module decon_filter #(
   logic [2:0]         filter_exponent_tag [1:LATENCY];
   logic               bypass_tag [1:8];
   logic [7:0]         bin_tag [1:5];
-  logic [3:0]         offset_code_tag [1:5];
+  logic [2:0]         offset_code_tag [1:8];
   logic signed [15:0] sample_re [1:8];
   logic signed [15:0] sample_im [1:8];
   logic signed [15:0] otf_re [2:7];
@@ -208,13 +208,12 @@ module decon_filter #(
       sample_im[1] <= in_im;
       for (int stage = 2; stage <= 8; stage++) begin
         bypass_tag[stage] <= bypass_tag[stage - 1];
+        offset_code_tag[stage] <= offset_code_tag[stage - 1];
         sample_re[stage] <= sample_re[stage - 1];
         sample_im[stage] <= sample_im[stage - 1];
       end
-      for (int stage = 2; stage <= 5; stage++) begin
+      for (int stage = 2; stage <= 5; stage++)
         bin_tag[stage] <= bin_tag[stage - 1];
-        offset_code_tag[stage] <= offset_code_tag[stage - 1];
-      end
       for (int stage = 3; stage <= 7; stage++) begin
         otf_re[stage] <= otf_re[stage - 1];
         otf_im[stage] <= otf_im[stage - 1];
@@ -342,7 +341,7 @@ module decon_filter #(
     end
   end
 
-  // stage 6: Newton step as U - f V, rounding position p - 14, k W[kr] and W[kc]
+  // stage 6: Newton step as U - f V, rounding position p - 14, window spectrum bins
   logic [5:0]  seed_index;
   logic [8:0]  fraction;
   logic [47:0] reciprocal_sum;
@@ -350,17 +349,10 @@ module decon_filter #(
   logic [47:0] reciprocal_sum_next;
   logic [47:0] reciprocal_carry_next;
   logic [31:0] window_row;
-  logic [19:0] scaled_re_sum;
-  logic [19:0] scaled_re_carry;
-  logic [19:0] scaled_im_sum;
-  logic [19:0] scaled_im_carry;
-  logic signed [19:0] scaled_row_re;
-  logic signed [19:0] scaled_row_im;
   logic [31:0] window_column;
 
   assign seed_index = mantissa[14:9];
   assign fraction = mantissa[8:0];
-  assign window_row = window_spectrum[32 * bit_reverse(bin_tag[5][3:0]) +: 32];
 
   decon_filter_multiplier #(
     .A_WIDTH(33),
@@ -376,86 +368,63 @@ module decon_filter #(
     .carry(reciprocal_carry_next)
   );
 
-  decon_filter_multiplier #(
-    .A_WIDTH(16),
-    .B_WIDTH(4),
-    .B_SIGNED(1'b0),
-    .WIDTH(20)
-  ) u_scale_re (
-    .a(window_row[15:0]),
-    .b(offset_code_tag[5]),
-    .addend(20'd0),
-    .sum(scaled_re_sum),
-    .carry(scaled_re_carry)
-  );
-
-  decon_filter_multiplier #(
-    .A_WIDTH(16),
-    .B_WIDTH(4),
-    .B_SIGNED(1'b0),
-    .WIDTH(20)
-  ) u_scale_im (
-    .a(window_row[31:16]),
-    .b(offset_code_tag[5]),
-    .addend(20'd0),
-    .sum(scaled_im_sum),
-    .carry(scaled_im_carry)
-  );
-
   // in bypass the gain becomes 2^9 and p - 14 becomes 7, so that Yq = 2 A
   always_ff @(posedge clk) begin
     if (in_valid) begin
       reciprocal_sum <= reciprocal_sum_next;
       reciprocal_carry <= reciprocal_carry_next;
       product_shift[6] <= bypass_tag[5] ? 5'd7 : 5'd20 - normal_shift;
-      scaled_row_re <= scaled_re_sum + scaled_re_carry;
-      scaled_row_im <= scaled_im_sum + scaled_im_carry;
+      window_row <= window_spectrum[32 * bit_reverse(bin_tag[5][3:0]) +: 32];
       window_column <= window_spectrum[32 * bit_reverse(bin_tag[5][7:4]) +: 32];
     end
   end
 
   // stage 7: r1, which stays below 65533, so the clamp to 65535 is never reached;
-  // k W[kr] W[kc] + 2^12, of which only bits 13 to 34 are kept
+  // W[kr] W[kc] + 2^10 modulo 2^33, of which bits 11 to 32 are kept
   logic [47:0]        reciprocal_total;
   logic [15:0]        reciprocal;
+  logic signed [15:0] row_re;
+  logic signed [15:0] row_im;
   logic signed [15:0] column_re;
   logic signed [15:0] column_im;
-  logic [34:0]        offset_re_sum;
-  logic [34:0]        offset_re_carry;
-  logic [34:0]        offset_im_sum;
-  logic [34:0]        offset_im_carry;
-  logic [34:0]        offset_re_sum_next;
-  logic [34:0]        offset_re_carry_next;
-  logic [34:0]        offset_im_sum_next;
-  logic [34:0]        offset_im_carry_next;
+  logic [32:0]        offset_re_sum;
+  logic [32:0]        offset_re_carry;
+  logic [32:0]        offset_im_sum;
+  logic [32:0]        offset_im_carry;
+  logic [32:0]        offset_re_sum_next;
+  logic [32:0]        offset_re_carry_next;
+  logic [32:0]        offset_im_sum_next;
+  logic [32:0]        offset_im_carry_next;
 
   assign reciprocal_total = reciprocal_sum + reciprocal_carry;
+  assign row_re = window_row[15:0];
+  assign row_im = window_row[31:16];
   assign column_re = window_column[15:0];
   assign column_im = window_column[31:16];
 
   decon_filter_multiplier #(
-    .A_WIDTH(20),
+    .A_WIDTH(16),
     .B_WIDTH(16),
     .TERMS(2),
     .NEGATE(2'b10),
-    .WIDTH(35)
+    .WIDTH(33)
   ) u_offset_re (
-    .a({scaled_row_im, scaled_row_re}),
+    .a({row_im, row_re}),
     .b({column_im, column_re}),
-    .addend(35'd4096),
+    .addend(33'd1024),
     .sum(offset_re_sum_next),
     .carry(offset_re_carry_next)
   );
 
   decon_filter_multiplier #(
-    .A_WIDTH(20),
+    .A_WIDTH(16),
     .B_WIDTH(16),
     .TERMS(2),
-    .WIDTH(35)
+    .WIDTH(33)
   ) u_offset_im (
-    .a({scaled_row_im, scaled_row_re}),
+    .a({row_im, row_re}),
     .b({column_re, column_im}),
-    .addend(35'd4096),
+    .addend(33'd1024),
     .sum(offset_im_sum_next),
     .carry(offset_im_carry_next)
   );
@@ -470,7 +439,7 @@ module decon_filter #(
     end
   end
 
-  // stage 8: conj(H) r1 + 2^13, OW = rnd(k W[kr] W[kc], 13)
+  // stage 8: conj(H) r1 + 2^13, rnd(W[kr] W[kc], 11)
   logic [32:0] gain_re_sum;
   logic [32:0] gain_re_carry;
   logic [32:0] gain_im_sum;
@@ -479,10 +448,10 @@ module decon_filter #(
   logic [32:0] gain_re_carry_next;
   logic [32:0] gain_im_sum_next;
   logic [32:0] gain_im_carry_next;
-  logic [34:0] offset_re_total;
-  logic [34:0] offset_im_total;
-  logic signed [21:0] offset_re;
-  logic signed [21:0] offset_im;
+  logic [32:0] offset_re_total;
+  logic [32:0] offset_im_total;
+  logic [21:0] offset_re;
+  logic [21:0] offset_im;
 
   decon_filter_multiplier #(
     .A_WIDTH(16),
@@ -520,8 +489,8 @@ module decon_filter #(
       gain_re_carry <= gain_re_carry_next;
       gain_im_sum <= gain_im_sum_next;
       gain_im_carry <= gain_im_carry_next;
-      offset_re <= offset_re_total[34:13];
-      offset_im <= offset_im_total[34:13];
+      offset_re <= offset_re_total[32:11];
+      offset_im <= offset_im_total[32:11];
     end
   end
 
@@ -529,11 +498,24 @@ module decon_filter #(
   //
   // R = (1 + 2^f) << (p - 14) for f > 0, and 1 << (p - 14) for f = 0, makes (A Gm + R) >> (p - 13)
   // equal to Yq + 2^(f - 1), or Yq, so that one sum serves both roundings. A and OW are kept
-  // modulo 2^22, which is exact because A fits 22 bits.
+  // modulo 2^22, which is exact because A fits 22 bits. OW = k rnd(P, 11) enters the sum as two
+  // terms, rnd(P, 11) for bit 0 of k and 2 or 4 times it for bits 1 and 2, which never meet for a
+  // code of 0 to 4.
   logic [32:0]        gain_re_total;
   logic [32:0]        gain_im_total;
   logic signed [17:0] gain_re;
   logic signed [17:0] gain_im;
+  logic [2:0]         offset_code;
+  logic [21:0]        single_re;
+  logic [21:0]        single_im;
+  logic [21:0]        multiple_re;
+  logic [21:0]        multiple_im;
+  logic [21:0]        shifted_re;
+  logic [21:0]        shifted_im;
+  logic [21:0]        partial_re;
+  logic [21:0]        partial_im;
+  logic [21:0]        majority_re;
+  logic [21:0]        majority_im;
   logic signed [21:0] a_re;
   logic signed [21:0] a_im;
   logic [7:0]         round_constant;
@@ -542,13 +524,26 @@ module decon_filter #(
   assign gain_re_total = gain_re_sum + gain_re_carry;
   assign gain_im_total = gain_im_sum + gain_im_carry;
   assign round_constant = (8'd1 << filter_exponent_tag[8]) | 8'd1;
+  assign offset_code = offset_code_tag[8];
+  assign single_re = offset_code[0] ? offset_re : '0;
+  assign single_im = offset_code[0] ? offset_im : '0;
+  assign multiple_re = ({22{offset_code[1]}} & (offset_re << 1)) | ({22{offset_code[2]}} & (offset_re << 2));
+  assign multiple_im = ({22{offset_code[1]}} & (offset_im << 1)) | ({22{offset_code[2]}} & (offset_im << 2));
+
+  // X << e and the two offset terms in carry-save form
+  assign shifted_re = 22'(sample_re[8]) << exponent_tag[8];
+  assign shifted_im = 22'(sample_im[8]) << exponent_tag[8];
+  assign partial_re = shifted_re ^ single_re ^ multiple_re;
+  assign partial_im = shifted_im ^ single_im ^ multiple_im;
+  assign majority_re = (shifted_re & single_re) | (shifted_re & multiple_re) | (single_re & multiple_re);
+  assign majority_im = (shifted_im & single_im) | (shifted_im & multiple_im) | (single_im & multiple_im);
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
       gain_re <= bypass_tag[8] ? 18'sd512 : gain_re_total[31:14];
       gain_im <= bypass_tag[8] ? 18'sd0 : gain_im_total[31:14];
-      a_re <= (22'(sample_re[8]) <<< exponent_tag[8]) + offset_re;
-      a_im <= (22'(sample_im[8]) <<< exponent_tag[8]) + offset_im;
+      a_re <= partial_re + (majority_re << 1);
+      a_im <= partial_im + (majority_im << 1);
       round_addend <= 28'(round_constant) << product_shift[8];
       scale_shift[9] <= product_shift[8] + 5'd1;
     end

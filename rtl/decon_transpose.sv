@@ -11,7 +11,7 @@ module decon_transpose #(
   input  logic [15:0]                      write_re,
   input  logic [15:0]                      write_im,
   input  logic [2:0]                       write_exponent,
-  input  logic [3:0]                       write_offset,
+  input  logic [2:0]                       write_offset,
   input  logic [DESCRIPTOR_WIDTH-1:0]      write_descriptor,
   output logic                             write_bank,
   output logic [1:0]                       bank_free,
@@ -274,7 +274,9 @@ module decon_transpose #(
     logic [16:0] absolute_sum;
     logic [15:0][23:0] sum;
     logic [23:0] sum_next;
-    logic [3:0]  offset;
+    logic [2:0]  offset;
+    logic [16:0] offset_single;
+    logic [18:0] offset_double;
     logic        total_valid;
     logic [23:0] total;
     logic [3:0]  total_position;
@@ -373,9 +375,13 @@ module decon_transpose #(
           exponent_next = 3'(e);
     end
 
-    // Filter exponent bound in two steps. The sum S = L1h + OB with OB = 2 k (|W.re| + |W.im|)
+    // k (|W.re| + |W.im|) in two terms, since a code of 0 to 4 never sets bits 1 and 2 together
+    assign offset_single = offset[0] ? spectrum_sum : 17'd0;
+    assign offset_double = (offset[1] ? 19'(spectrum_sum) << 1 : 19'd0) | (offset[2] ? 19'(spectrum_sum) << 2 : 19'd0);
+
+    // Filter exponent bound in two steps. The sum S = L1h + OB with OB = 8 k (|W.re| + |W.im|)
     // is taken as (L1 + 3 + 4 OB) >> 2, which equals it because 4 OB is a multiple of
-    // 4, so the rounding of L1h joins the adds of the offset's rows. Then B = 4 S + (S >> 6).
+    // 4, so the rounding of L1h joins the adds of the offset's terms. Then B = 4 S + (S >> 6).
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         partial_valid <= 1'b0;
@@ -390,9 +396,7 @@ module decon_transpose #(
         bound_exponent <= '0;
       end else begin
         partial_valid <= total_valid;
-        partial <= 23'((25'(total) + 25'd3 + (offset[0] ? 25'(spectrum_sum) << 3 : 25'd0)
-                        + (offset[1] ? 25'(spectrum_sum) << 4 : 25'd0) + (offset[2] ? 25'(spectrum_sum) << 5 : 25'd0)
-                        + (offset[3] ? 25'(spectrum_sum) << 6 : 25'd0)) >> 2);
+        partial <= 23'((25'(total) + 25'd3 + (25'(offset_single) << 5) + (25'(offset_double) << 5)) >> 2);
         partial_position <= total_position;
         partial_bank <= total_bank;
         partial_exponent <= exponent_next;
@@ -421,6 +425,10 @@ module decon_transpose #(
     end
 
     assign tile_exponent = '0;
+
+    // the two offset terms rely on a code of at most 4
+    assert property (@(posedge clk) disable iff (!rst_n) !write_enable || write_offset <= 3'd4)
+      else $error("transpose offset code above 4");
   end else begin : g_column_exponent
     // c + 1 of each frame as the inverse column engine writes it, and the tile's
     // largest, written in place like the frame's data

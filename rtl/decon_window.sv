@@ -9,7 +9,7 @@ module decon_window (
   output logic         out_real,
   output logic [16:0]  out_sample,
   output logic [11:0]  tile_mean,
-  output logic [3:0]   tile_offset
+  output logic [2:0]   tile_offset
 );
 
   // every edge of clk is one advance
@@ -20,10 +20,10 @@ module decon_window (
   logic        last_1;
   logic        column_1;
   logic [11:0] pixel_1;
-  logic [3:0]  pixel_offset;
-  logic [3:0]  column_offset;
-  logic [3:0]  tile_code;
-  logic [3:0]  code;
+  logic [2:0]  pixel_offset;
+  logic [2:0]  column_offset;
+  logic [2:0]  tile_code;
+  logic [2:0]  code;
   logic [15:0] weight_row_1;
   logic [15:0] weight_column_1;
 
@@ -44,8 +44,8 @@ module decon_window (
 
   logic [19:0] sum;
   logic [19:0] sum_next;
-  logic [3:0]  offset;
-  logic [3:0]  offset_next;
+  logic [2:0]  offset;
+  logic [2:0]  offset_next;
 
   // sample index of real samples
   always_ff @(posedge clk) begin
@@ -81,7 +81,7 @@ module decon_window (
       weight_high_2 <= '0;
     end else begin
       real_2 <= real_1;
-      centred_2 <= real_1 ? {5'({1'b0, pixel_1[11:8]}) - 5'(code), pixel_1[7:0]} : 13'sd0;
+      centred_2 <= real_1 ? {3'({1'b0, pixel_1[11:10]}) - code, pixel_1[9:0]} : 13'sd0;
       weight_low_2 <= weight_row_1 * weight_column_1[7:0];
       weight_high_2 <= weight_row_1 * weight_column_1[15:8];
     end
@@ -133,7 +133,8 @@ module decon_window (
   // it until the tile's last pixel is taken.
   assign first_1 = real_1 && index == 8'd1;
   assign last_1 = real_1 && index == 8'd0;
-  assign pixel_offset = pixel_1[11:7] == 5'b11111 ? 4'd15 : pixel_1[11:8] + 4'(pixel_1[7]);
+  // (v + 512) >> 10 of a 12-bit value never exceeds 4, so the code needs no limit
+  assign pixel_offset = 3'(pixel_1[11:10]) + 3'(pixel_1[9]);
   assign tile_code = in_first_row ? pixel_offset : column_offset;
   assign code = first_1 && column_1 ? tile_code : offset;
 
@@ -141,15 +142,15 @@ module decon_window (
   // The next tile's first pixel can be centred in the cycle after this tile's last
   // pixel, so the code is taken from the sum at the same edge as the mean.
   assign sum_next = sum + 20'(pixel_1);
-  assign offset_next = sum_next[19:15] == 5'b11111 ? 4'd15 : sum_next[19:16] + 4'(sum_next[15]);
+  assign offset_next = 3'(sum_next[19:18]) + 3'(sum_next[17]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sum <= '0;
       tile_mean <= '0;
-      offset <= 4'd8;
-      column_offset <= 4'd8;
-      tile_offset <= 4'd8;
+      offset <= 3'd2;
+      column_offset <= 3'd2;
+      tile_offset <= 3'd2;
     end else if (real_1) begin
       sum <= last_1 ? '0 : sum_next;
       if (first_1)

@@ -603,8 +603,10 @@ def make_cycles(inverse, block_scale, blocks, seed, table, coverage):
         length = cut.get(index, POINTS)
         if share and not inverse and length == POINTS:
             coverage.hit("in_share asserted and ignored")
+        # the engine takes in_shift, in_scale, in_share and in_tag once per block, as the top drives them
+        tag = rng.randrange(1 << TAG_WIDTH)
         for re, im in block[:length]:
-            emit(re, im, mode, control, scale, share, rng.randrange(1 << TAG_WIDTH))
+            emit(re, im, mode, control, scale, share, tag)
         if index in cut:
             reset(rng.randint(1, 3))
 

@@ -108,7 +108,8 @@ module fft16_tb;
         in_shift = word_in_shift ^ 3'd1;
 `endif
 `ifdef BAD_TAG
-      if (index == 700)
+      // tags are taken once per block, so one block's worth of cycles is changed
+      if (index >= 700 && index < 716)
         in_tag = word_in_tag ^ 5'd4;
 `endif
       @(posedge clk);

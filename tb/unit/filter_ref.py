@@ -3,9 +3,9 @@
 
 The arithmetic follows the sections "Offset spectrum" and "Filter" of the Datapath
 arithmetic chapter. The RTL computes the Newton step from two tables, merges the two final
-roundings into one shift and keeps OW and A modulo 2^22; these rearrangements, and every width
-that the RTL gives an intermediate, are checked on each bin, so a vector that would break one
-stops the generator.
+roundings into one shift, keeps OW and A modulo 2^22 and forms k rnd(P, 11) from two shifted
+terms; these rearrangements, and every width that the RTL gives an intermediate, are checked on
+each bin, so a vector that would break one stops the generator.
 """
 
 import argparse
@@ -35,9 +35,12 @@ def clear_statistics():
     statistics.clear()
     statistics.update({"bins": 0, "bypass": 0, "floor": 0, "zero H": 0, "saturated high": 0,
                        "saturated low": 0, "f <= e": 0, "f > e": 0, "p min": 99, "p max": 0,
-                       "k0 filtered": 0, "k15 filtered": 0, "k0 bypass": 0, "k15 bypass": 0,
                        "A 2^21 - 1": 0, "A -2^21": 0, "A 2^20 and above": 0, "A +-524160": 0,
-                       "OW beyond 22 bits": 0})
+                       "OW beyond 22 bits": 0, "k4 A 2^21 - 4": 0, "k4 A -2^21": 0,
+                       "rnd(P, 11) tie": 0})
+    for k in range(5):
+        statistics[f"k{k} filtered"] = 0
+        statistics[f"k{k} bypass"] = 0
     for f in range(8):
         statistics[f"f{f}"] = 0
     for f in range(1, 8):
@@ -89,15 +92,17 @@ def complex_multiply(a, b):
 
 
 def offset_spectrum(w_row, w_column, offset_code):
-    """OW = rnd(k W[kr] W[kc], 13), and the same value as the RTL forms it, modulo 2^22"""
+    """OW = k rnd(W[kr] W[kc], 11), and the same value as the RTL forms it, modulo 2^22"""
+    if not 0 <= offset_code <= 4:
+        raise ValueError(f"offset code {offset_code} is not 0 to 4")
     product = complex_multiply(w_row, w_column)
-    offset = tuple(rnd(offset_code * part, 13) for part in product)
-    scaled = tuple(offset_code * part for part in w_row)
-    for part in scaled:
-        signed_fits(part, 20, "k W[kr]")
-    exact = complex_multiply(scaled, w_column)
+    offset = tuple(offset_code * rnd(part, 11) for part in product)
     for i in range(2):
-        if to_signed((to_unsigned(exact[i] + 4096, 35)) >> 13, 22) != to_signed(offset[i], 22):
+        # the RTL keeps bits 11 to 32 of P + 2^10 and adds R for bit 0 of k, 2 R or 4 R for bits 1 and 2
+        rounded = to_unsigned(product[i] + 1024, 33) >> 11
+        single = rounded if offset_code & 1 else 0
+        multiple = (rounded << 1 if offset_code & 2 else 0) | (rounded << 2 if offset_code & 4 else 0)
+        if to_signed(single + multiple, 22) != to_signed(offset[i], 22):
             raise ValueError("the offset of the RTL differs from the specification")
     return offset
 
@@ -117,14 +122,17 @@ def filter_bin(x, exponent, filter_exponent, w_row, w_column, h, gamma, laplacia
             raise ValueError("A modulo 2^22 differs from A")
 
     statistics["bins"] += 1
-    statistics[f"k{offset_code} {'bypass' if bypass else 'filtered'}"] = \
-        statistics.get(f"k{offset_code} {'bypass' if bypass else 'filtered'}", 0) + 1
+    statistics[f"k{offset_code} {'bypass' if bypass else 'filtered'}"] += 1
+    if offset_code:
+        statistics["rnd(P, 11) tie"] += sum(part % 2048 == 1024 for part in complex_multiply(w_row, w_column))
     for i in range(2):
         statistics["A 2^21 - 1"] += a[i] == (1 << 21) - 1
         statistics["A -2^21"] += a[i] == -(1 << 21)
         statistics["A 2^20 and above"] += abs(a[i]) >= 1 << 20
         statistics["A +-524160"] += abs(a[i]) == 524160
         statistics["OW beyond 22 bits"] += not -(1 << 21) <= offset[i] < 1 << 21
+        statistics["k4 A 2^21 - 4"] += offset_code == 4 and a[i] == (1 << 21) - 4
+        statistics["k4 A -2^21"] += offset_code == 4 and a[i] == -(1 << 21)
     statistics[f"f{filter_exponent}"] += 1
     statistics["f <= e" if filter_exponent <= exponent else "f > e"] += 1
     if bypass:
@@ -244,7 +252,7 @@ class Scenario:
         for _ in range(count):
             x = (self.rng.randrange(-32768, 32768), self.rng.randrange(-32768, 32768))
             self.sample(False, x, self.rng.randrange(8), self.rng.randrange(8), self.rng.randrange(16),
-                        self.rng.random() < 0.5, self.rng.randrange(65536), self.rng.randrange(16))
+                        self.rng.random() < 0.5, self.rng.randrange(65536), self.rng.randrange(8))
 
     def fitted(self, offset_code, exponents, samples):
         """the samples with those bins replaced whose A would leave 22 bits, or None if one cannot be fitted"""
@@ -256,6 +264,11 @@ class Scenario:
             if not offset_fits(x, exponent, offset):
                 target = [self.rng.randrange(-(1 << 20), 1 << 20) for _ in range(2)]
                 x = tuple(max(-32768, min(32767, (target[i] - offset[i]) >> exponent)) for i in range(2))
+            if not offset_fits(x, exponent, offset):
+                # a large offset with a small e, brought to the nearer end of A
+                target = [max(-(1 << 21), min((1 << 21) - 1, part)) for part in offset]
+                x = tuple(max(-32768, min(32767, (target[i] - offset[i]) >> exponent if offset[i] > target[i]
+                                           else -((offset[i] - target[i]) >> exponent))) for i in range(2))
                 if not offset_fits(x, exponent, offset):
                     return None
             fitted.append(x)
@@ -452,47 +465,64 @@ def rounding_samples(rng):
     return samples
 
 
-def edge_spectrum(rng):
-    """A window whose bins (0, 1) and (0, 2) let A reach both ends of 22 bits with k = 15 and e = 5.
+def edge_ends(offset_code):
+    """the ends of 22 bits that A = (X << 5) + OW can take, (2^21 - 1, -2^21) for an odd k"""
+    return ((1 << 21) - (1 if offset_code % 2 else 4), -(1 << 21))
+
+
+def edge_spectrum(rng, offset_code):
+    """A window whose bins (0, 1) and (0, 2) let A reach both ends of 22 bits with k = 3 or 4 and e = 5.
 
     W[0] is real, so the real part of OW at those bins follows W[c].re alone and the imaginary
     part W[c].im alone. Each is searched for an OW that X << 5 brings exactly to the end, and every
-    other bin stays within reach of X (|k W[kr] W[kc]| / 2^13 below 2^21 + 2^20).
+    other bin stays within reach of X (|OW| below 2^21 + 2^20). W[0] is odd and well away from a
+    power of two, so that rnd(P, 11) takes every value modulo 32 across the search.
     """
-    high = (1 << 21) - 1
-    low = -(1 << 21)
+    high, low = edge_ends(offset_code)
+    row = 31111
+    smallest = {3: 22000, 4: 17000}[offset_code]
+    largest = {3: 30000, 4: 27000}[offset_code]
 
     def part(target):
         sign = 1 if target > 0 else -1
-        for value in rng.sample(range(17476, 29000), 29000 - 17476):
-            offset = rnd(15 * 32767 * sign * value, 13)
+        for value in rng.sample(range(smallest, largest), largest - smallest):
+            offset = offset_code * rnd(row * sign * value, 11)
             if (target - offset) % 32 == 0 and -(1 << 20) <= (target - offset) >> 5 << 5 < 1 << 20:
                 return sign * value
         raise RuntimeError("no window value for an edge of A")
 
     # W[3] W[3] gives OW beyond 22 bits, which only the sum with X << 5 brings back
-    spectrum = [(32767, 0), (part(high), part(low)), (part(low), part(high)), (29000, 29000)]
-    spectrum += [(rng.randrange(-29000, 29001), rng.randrange(-29000, 29001)) for _ in range(12)]
+    spectrum = [(row, 0), (part(high), part(low)), (part(low), part(high)), (27000, 27000)]
+    spectrum += [(rng.randrange(-27000, 27001), rng.randrange(-27000, 27001)) for _ in range(12)]
     return spectrum
 
 
-def edge_samples(rng, spectrum):
+def edge_samples(rng, spectrum, offset_code):
     """X for e = 5 that puts A at the ends of 22 bits at bins (0, 1), (1, 0), (0, 2) and (2, 0), and
     near them or anywhere at the others"""
+    high, low = edge_ends(offset_code)
     samples = []
     for t in range(256):
         kr = bitrev(t % 16)
         kc = bitrev(t // 16)
-        offset = offset_spectrum(spectrum[kr], spectrum[kc], 15)
+        offset = offset_spectrum(spectrum[kr], spectrum[kc], offset_code)
         if {kr, kc} == {0, 1}:
-            target = ((1 << 21) - 1, -(1 << 21))
+            target = (high, low)
         elif {kr, kc} == {0, 2}:
-            target = (-(1 << 21), (1 << 21) - 1)
+            target = (low, high)
         else:
-            target = tuple(rng.choice([(1 << 21) - 1 - rng.randrange(64), -(1 << 21) + 31 + rng.randrange(64),
-                                       rng.randrange(-(1 << 21) + 32, 1 << 21)]) for _ in range(2))
+            target = tuple(rng.choice([high - rng.randrange(64), low + 31 + rng.randrange(64),
+                                       rng.randrange(low + 32, high)]) for _ in range(2))
         samples.append(tuple(max(-32768, min(32767, (target[i] - offset[i]) >> 5)) for i in range(2)))
     return samples
+
+
+def tie_spectrum(rng):
+    """W[0] odd and real and every other part an odd multiple of 2^10, so that P is a tie of
+    rnd(P, 11) in both parts wherever kr or kc is 0"""
+    spectrum = [(rng.choice([1, 3, -1, -5]), 0)]
+    spectrum += [(1024 + 2048 * rng.randrange(-16, 16), 1024 + 2048 * rng.randrange(-16, 16)) for _ in range(15)]
+    return spectrum
 
 
 def random_filter_exponents(rng, exponents):
@@ -520,16 +550,26 @@ def build(seed, tiles):
     clear_statistics()
     for t, (h, x) in enumerate(sweep):
         scenario.write_otf(sweep_zone, t, h)
-    scenario.tile(sweep_zone, False, 0, [0] * 16, [0] * 16, [x for h, x in sweep], rng.randrange(16))
+    scenario.tile(sweep_zone, False, 0, [0] * 16, [0] * 16, [x for h, x in sweep], rng.randrange(5))
     scenario.flush(40)
 
-    # both ends of A, filtered and in bypass, with k = 15
-    spectrum = edge_spectrum(rng)
-    scenario.set_window(spectrum)
-    for bypass in (False, True):
-        exponents = [5] * 16
+    # both ends of A, filtered and in bypass, with k = 3 and k = 4
+    for offset_code in (3, 4):
+        spectrum = edge_spectrum(rng, offset_code)
+        scenario.set_window(spectrum)
+        for bypass in (False, True):
+            exponents = [5] * 16
+            scenario.tile(sweep_zone, bypass, random_gamma(rng), exponents, random_filter_exponents(rng, exponents),
+                          edge_samples(rng, spectrum, offset_code), offset_code)
+            scenario.flush(rng.randrange(0, 20))
+        scenario.flush(40)
+
+    # ties of rnd(P, 11) on both sides of zero
+    scenario.set_window(tie_spectrum(rng))
+    for bypass, offset_code in ((False, 3), (True, 1)):
+        exponents = [rng.randrange(6) for _ in range(16)]
         scenario.tile(sweep_zone, bypass, random_gamma(rng), exponents, random_filter_exponents(rng, exponents),
-                      edge_samples(rng, spectrum), 15)
+                      random_samples(rng, "random"), offset_code)
         scenario.flush(rng.randrange(0, 20))
     scenario.flush(40)
 
@@ -549,7 +589,7 @@ def build(seed, tiles):
     extreme_zone = zones[2]
     samples = random_samples(rng, "full")
     samples[0] = (1020, -16380)
-    scenario.tile(extreme_zone, False, 65535, [5] * 16, list(range(8)) * 2, samples, 15)
+    scenario.tile(extreme_zone, False, 65535, [5] * 16, list(range(8)) * 2, samples, 4)
     scenario.flush(rng.randrange(0, 20))
 
     # zero and tiny H with gamma 0 meet the floor of D
@@ -566,7 +606,7 @@ def build(seed, tiles):
     # the largest offset in bypass with the legal window
     exponents = [rng.randrange(6) for _ in range(16)]
     scenario.tile(rng.randrange(12, 16), True, random_gamma(rng), exponents,
-                  random_filter_exponents(rng, exponents), random_samples(rng, "full"), 15)
+                  random_filter_exponents(rng, exponents), random_samples(rng, "full"), 4)
     scenario.flush(rng.randrange(0, 20))
 
     for index in range(tiles):
@@ -603,7 +643,7 @@ def build(seed, tiles):
         exponents = [rng.randrange(6) for _ in range(16)]
         samples = random_samples(rng, rng.choice(["random", "random", "full", "small", "zero"]))
         scenario.tile(zone, bypass, gamma, exponents, random_filter_exponents(rng, exponents), samples,
-                      rng.randrange(16), gaps=0.02 if index % 4 == 3 else 0.0)
+                      rng.randrange(5), gaps=0.02 if index % 4 == 3 else 0.0)
         scenario.flush(rng.choice([0, 0, 1, 5, 16, 30]))
 
     scenario.flush(40)

@@ -22,7 +22,7 @@ module filter_tb;
   logic [2:0]   in_filter_exponent = '0;
   logic [3:0]   tile_zone = 4'd15;
   logic         tile_bypass = 1'b1;
-  logic [3:0]   tile_offset_code = '0;
+  logic [2:0]   tile_offset_code = '0;
   logic [15:0]  tile_gamma = '0;
   logic [511:0] window_spectrum = '0;
   logic         otf_write_valid = 1'b0;
@@ -150,7 +150,7 @@ module filter_tb;
     in_real = operation[36];
     tile_zone = operation[43:40];
     tile_bypass = operation[44];
-    tile_offset_code = operation[71:68];
+    tile_offset_code = operation[70:68];
     tile_gamma = operation[63:48];
   endtask
 
@@ -224,7 +224,7 @@ module filter_tb;
       in_filter_exponent = 3'($urandom);
       tile_zone = 4'($urandom);
       tile_bypass = 1'($urandom);
-      tile_offset_code = 4'($urandom);
+      tile_offset_code = 3'($urandom);
     end
     @(negedge clk);
     rst_n = 1'b0;
@@ -258,7 +258,7 @@ module filter_tb;
           in_re = 16'($urandom);
           in_im = 16'($urandom);
           in_real = 1'($urandom);
-          tile_offset_code = 4'($urandom);
+          tile_offset_code = 3'($urandom);
           @(negedge clk);
         end
         OP_OTF_WRITE: begin

@@ -96,7 +96,8 @@ if [ "${1:-}" = "bad" ]; then
 
   # faults in the share and block scale logic
   for fault in share_half_up share_tie_high share_tie_low share_tie_half share_tie_next share_limit_high share_limit_low \
-               share_sixteen share_early share_late threshold_off load_early row_highest row_exponent row_load_early; do
+               share_sixteen share_early share_late threshold_off load_early load_late row_highest row_exponent row_load_early \
+               block_early block_late; do
     case $fault in
       share_half_up)
         mutant "$fault" 'rounded_re\[1\] && !tie' 'rounded_re[1]'
@@ -132,8 +133,11 @@ if [ "${1:-}" = "bad" ]; then
         mutant "$fault" '(sum >> (15 + limit)) == .0' 'sum <= (1 << (15 + limit))'
         configuration=1_1 ;;
       load_early)
-        mutant "$fault" 'position(count, RESULT_DEPTH - 2)' 'position(count, RESULT_DEPTH - 3)'
+        mutant "$fault" 'position(count, RESULT_DEPTH - 1)' 'position(count, RESULT_DEPTH - 2)'
         configuration=1_1 ;;
+      load_late)
+        mutant "$fault" 'position(count, RESULT_DEPTH - 1)' 'position(count, RESULT_DEPTH)'
+        configuration=1_0 ;;
       row_highest)
         mutant "$fault" "assign highest = 3'd6" "assign highest = 3'd5"
         configuration=0_1 ;;
@@ -141,8 +145,14 @@ if [ "${1:-}" = "bad" ]; then
         mutant "$fault" "exponent_base = 3'(-3)" "exponent_base = 3'(-2)"
         configuration=0_1 ;;
       row_load_early)
-        mutant "$fault" 'position(count, RESULT_DEPTH - 2)' 'position(count, RESULT_DEPTH - 3)'
+        mutant "$fault" 'position(count, RESULT_DEPTH - 1)' 'position(count, RESULT_DEPTH - 2)'
         configuration=0_1 ;;
+      block_early)
+        mutant "$fault" 'position(count, LATENCY - 1)' 'position(count, LATENCY - 2)'
+        configuration=0_0 ;;
+      block_late)
+        mutant "$fault" 'position(count, LATENCY - 1)' 'position(count, LATENCY)'
+        configuration=1_1 ;;
     esac
     compile "$fault" "$configuration"
     ENGINE=
@@ -215,7 +225,7 @@ set_timing_derate -late 1.05
 set_input_delay 0 -clock clk [delete_from_list [all_inputs] [get_ports clk]]
 report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] -fields {fanout cap slew}
 foreach stage {count* sample* *u_span8.* *u_twiddle8.* *u_span4.* *u_twiddle4.* *u_span2.* *u_twiddle2.* *u_span1.*
-               shift_delay* tag_delay* *g_block_scale.sum* *g_block_scale.* applied_shift* scaled* *g_share.share*
+               block_* *g_block_scale.sum* *g_block_scale.* applied_shift* scaled* *g_share.share*
                *g_share.exact* *g_share.real_part* out_*} {
   set ends [get_pins -quiet -of_objects [get_cells -quiet \$stage] -filter "name == D"]
   if {[llength \$ends] == 0} {

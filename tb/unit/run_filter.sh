@@ -58,18 +58,27 @@ netlist)
 
 # copies of the RTL with a planted fault each, which the bench must fail
 bad)
-  mkdir -p "$build/seed_entry" "$build/half_up" "$build/offset_code" "$build/narrow_a"
+  variants="seed_entry half_up offset_code offset_three offset_floor narrow_a"
+  for variant in $variants; do
+    mkdir -p "$build/$variant"
+  done
   # seed entry 37 one lower than the formula gives (one higher would change no r1)
   sed 's|16'"'"'((2 \*\* 24 / (129 + 2 \* index) + 1) / 2)|16'"'"'((2 ** 24 / (129 + 2 * index) + 1) / 2 - ((index == 37) ? 1 : 0))|' \
     rtl/decon_filter.sv > "$build/seed_entry/decon_filter.sv"
   # the output rounded half up, by leaving bit 0 of a tie set
   sed 's| && !tie_re}|}|; s| && !tie_im}|}|' rtl/decon_filter.sv > "$build/half_up/decon_filter.sv"
-  # the top bit of the offset code lost
-  sed 's|\.b(offset_code_tag\[5\])|.b({1'"'"'b0, offset_code_tag[5][2:0]})|' rtl/decon_filter.sv > "$build/offset_code/decon_filter.sv"
+  # the top bit of the offset code lost, so k = 4 adds no offset
+  sed 's|^\( *assign offset_code = \)offset_code_tag\[8\];|\1{1'"'"'b0, offset_code_tag[8][1:0]};|' \
+    rtl/decon_filter.sv > "$build/offset_code/decon_filter.sv"
+  # k = 3 taken as 2, by dropping the single term where bit 1 is set
+  sed 's|^\( *assign single_[ri][em] = \)offset_code\[0\]|\1offset_code == 3'"'"'d1|' \
+    rtl/decon_filter.sv > "$build/offset_three/decon_filter.sv"
+  # rnd(P, 11) rounded down at a tie, by an addend one lower
+  sed 's|\.addend(33'"'"'d1024)|.addend(33'"'"'d1023)|' rtl/decon_filter.sv > "$build/offset_floor/decon_filter.sv"
   # A wrapped at 21 bits
   sed 's#^\( *a_\(re\|im\) <= \)\(.*\);$#\122'"'"'($signed(21'"'"'(\3)));#' rtl/decon_filter.sv > "$build/narrow_a/decon_filter.sv"
   status=0
-  for variant in seed_entry half_up offset_code narrow_a; do
+  for variant in $variants; do
     if cmp -s rtl/decon_filter.sv "$build/$variant/decon_filter.sv"; then
       echo "$variant: the line to change was not found, so no faulty copy was made"
       status=1
