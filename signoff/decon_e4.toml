@@ -70,3 +70,11 @@ reason = "output pixels are 12-bit and the interface fixes bits 15:12 of every l
 [[retimed]]
 registers = ["u_filter.mantissa[9]", "u_filter.mantissa[10]", "u_filter.mantissa[11]", "u_filter.mantissa[12]", "u_filter.mantissa[13]", "u_filter.mantissa[14]"]
 reason = "synthesis merges the seed index of the Newton step's slope and offset tables into the tables' read ports, so the six registers stand after the tables in the netlist"
+
+# The grade ties in_scale of its forward row and inverse column engines and in_share of its inverse
+# row engine at 1, so synthesis removes the registers that take those flags once per block, which
+# have a constant input and no reset, and keeps the selects that they drive at the tied value
+# (run R047). decon's shared engines take both values and keep these registers.
+[[retimed]]
+registers = ["g_four.u_fft_fwd_row.g_block_scale.block_scale", "g_four.u_fft_inv_col.g_block_scale.block_scale", "g_four.u_fft_inv_row.g_share.share_entry", "g_four.u_fft_inv_row.g_share.share_block"]
+reason = "synthesis replaces the grade's per-block scale and share flag registers, whose input is tied at 1 and which have no reset, by that constant"
