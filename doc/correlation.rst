@@ -31,7 +31,7 @@ Per-layer RC
 ------------
 
 The fit to this block's extraction is ``flow/decon/layer_rc.tcl`` (the four-engine grade has its
-own, ``layer_rc_e4.tcl``, from run R031), which
+own, ``layer_rc_e4.tcl``, made again from run R034), which
 ``scripts/fit_layer_rc.tcl`` writes from a routed database. The technology set-up reads it from
 commit ce90665 on, together with the fanout and wire length limits of placement (run R024, below).
 Release 1.1 (run R023) still took the kit's ``set_layer_rc`` and ``set_wire_rc`` figures, because
@@ -531,7 +531,11 @@ don't-touch through each setup repair. In release 2.1 (R044 and R045, with the d
 scaling) decon lost at most 39.89 ps and read +4.20% at global route. The grade read +4.19% and lost
 60.52 ps at worst: its 14 endpoints over the margin are all enables of the inverse column engine's
 gate copies from the reset synchroniser (+107.5 ps at the tree stage, about +48 ps extracted), and
-no OTF write data or adder across the macros is among them.
+no OTF write data or adder across the macros is among them. In release 2.2 (R046 and R047, with the
+offset-code arithmetic) decon lost at most 51.69 ps, at ``g_two.u_cg_fft_fwd.u_icg/ENA``, and read
++4.58% at global route. The grade read +3.90% and lost 58.12 ps at worst, on two bits of the
+filter's rounding addend from ``g_four.u_stage_b.in_tile_reg`` (ending at +42.1 and +90.7 ps); the
+gate enables behind the reset synchroniser are no longer over the margin.
 
 The trunk on one layer pair
 ---------------------------
@@ -548,4 +552,6 @@ decon (R035) 543 um on M5, 521 um on M6, 13 um on M4 and 43 um on M3. decon's tr
 and M6 were within 2.6% of a fit made before the change. Both fits were made again from these runs,
 since the rule's M4 figure of the old fits no longer had a wire to describe. Against them, the
 grade's release 2.1 run (R045) kept every figure within 5%, and decon's (R044) every figure but the
-trunk's M6 capacitance, +10.08% against the fit from R035.
+trunk's M6 capacitance, +10.08% against the fit from R035. decon's fit was then made again from R044
+(commit af5b13d), and in R046 every figure stayed within 4.46% of it (the trunk's M6 capacitance at
+-2.96%); the grade's R047 stayed within 4.57% of the fit from R034.

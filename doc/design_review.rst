@@ -184,18 +184,18 @@ the workload alone.
      - failing case
      - fix
      - covered by
-   * - S1
+   * - D1
      - serious
      - A Gaussian lens of 3 pixels with g = 2234 (largest gain 3.9996) on a flat stripe at 4095 gives a tile share of up to 6,777 pixels at its window's bins. The filter output saturated at 17 bits, the inverse column and row outputs at 16 bits, and the overlap-add sums at step 1/8, so pixels came out as low as 2031 and 53.1% were within 1 LSB.
      - The filter exponent bounds each frame's G (X + OW), the inverse column engine picks its shift from each block's L1, the inverse row input aligns the frames to the tile's largest exponent, and the inverse row output and the overlap-add sums are wider than the pixel range, so only the finished sum has to lie in it (Datapath arithmetic, Scaling and Overlap-add and output).
      - make check-accuracy (the wide-blur case on both grades, bit-exact and against the floating-point model); test=workload
-   * - S2
+   * - D2
      - serious
      - A lens with a halo (30% of the light in a sharp core, the rest in a Gaussian of 3 pixels; largest gain 3.31 at g = 16) on point sources that saturate a 12-bit sensor over a dark field of 150 gives 11,926 pixels before the clamp. Sums that wrap at step 1/4 hold only -6144 to 10239, so every source came out 0 and 98.05% of the pixels were within 1 LSB.
      - The shares include the tile's offset and leave the inverse row engine in 18 bits, and a partial sum waits in the line store as a 16-bit code that holds it in quarter pixels from -1024 to 6143.75 and in half pixels out to -7168 and 18431.5, which takes in a saturated source at gain 4 and keeps every partial sum of a flat field exact (Datapath arithmetic, Overlap-add and output).
      - make check-accuracy (the lens case on both grades, bit-exact and against the floating-point model)
-   * - S3
+   * - D3
      - serious
      - The same lens, and one of 25% in the core and a Gaussian of 2 pixels (largest gain 3.88), on the natural stripes of the scene generator: 99.85% to 99.90% and 99.51% to 99.71% of the pixels within 1 LSB. The forward row output's fixed step of 1/2 pixel, amplified by a gain above 3 over most bins, was the largest rounding.
-     - Each tile is centred on 256 k from the previous tile's mean, the forward row engine picks each block's shift from its L1 (step 1/8 to 1), and the forward transpose aligns the rows to the column engine's 19-bit input at step 1/8 (Datapath arithmetic, Window and Scaling). The lens case reads 99.99% on the bit-exact model.
+     - Each tile is centred on 1024 k, with k from its stripe's own pixels (Datapath arithmetic, Window), the forward row engine picks each block's shift from its L1 (step 1/8 to 1), and the forward transpose aligns the rows to the column engine's 19-bit input at step 1/8 (Scaling). The lens case reads 99.99% on the bit-exact model and the RTL of both grades.
      - make check-accuracy (the lens case); test=workload

@@ -4,7 +4,7 @@ Integration notes
 decon is a flat hard block of 250.128 x 157.680 um with one core supply (VDD and VSS, 0.70 V
 nominal, 0.63 V at the slow corner) and two asynchronous clocks, clk_core at 943 ps and clk_out at
 1,667 ps. Its views are built from the final database by ``make views``. The supply, power and
-port-arc figures below come from run R044 (release 2.1, commit 58df317); the rest come from run R027
+port-arc figures below come from run R046 (release 2.2, commit 2fb5039); the rest come from run R027
 (release 1.3, commit c7c56a9), whose hold-model comparison was not made again, unless a row names
 another run.
 
@@ -163,11 +163,11 @@ Static IR drop inside the block is held to 2.5% per rail with the SoC's bump arr
 16 um bumps on a 50 um pitch, the VDD bumps at (25 + 50i, 25 + 50j) um from the block's origin and
 the VSS bumps 25 um further in x and y. Each bump feeds every M9 strap of its net under its pad, at
 points 4 um apart along the strap (signoff/decon.bumps.toml, written from the grid by
-scripts/bump_sources.tcl). The block uses 1.84% (12.9 mV) on VDD and 2.09% (14.6 mV) on VSS of its
+scripts/bump_sources.tcl). The block uses 1.83% (12.8 mV) on VDD and 2.05% (14.3 mV) on VSS of its
 2.5% share of the SoC's drop. An SoC whose bumps lie elsewhere over the block must repeat the
 analysis.
 
-Power on the workload is 87.2 mW, 44.0 mW of it in the SRAMs. The SRAM figure counts both the macros' Liberty power and the specification's
+Power on the workload is 87.4 mW, 44.0 mW of it in the SRAMs. The SRAM figure counts both the macros' Liberty power and the specification's
 20.1 mW (1.2 mW per 256x32, 2.5 mW per 256x128, 1.8 mW per 256x64, 0.6 mW for the 64x28), so it is
 an estimate that rests on typical-only models and is high rather than low.
 
@@ -357,7 +357,7 @@ earliest arrival on the netlist. ``make views`` checks that each hold model has 
 clock-to-output arc of its timing model, that its delays rise with the load, and that no arc is
 later at 10 fF than the timing model's.
 
-.. list-table:: Port arcs in ps, outputs at 10 fF (views of run R044's final database)
+.. list-table:: Port arcs in ps, outputs at 10 fF (views of run R046's final database)
    :header-rows: 1
 
    * - arc
@@ -370,85 +370,85 @@ later at 10 fF than the timing model's.
      - FF netlist
      - FF netlist, 5% OCV
    * - s_axis_tdata[0] setup to clk_core
-     - -109.4
+     - -90.8
      -
-     - -109.4
-     - -89.7
-     - -104.6
+     - -90.8
+     - -70.0
+     - -95.5
      -
-     - -104.6
-     - -92.1
+     - -95.5
+     - -82.3
    * - s_axis_tdata[0] hold to clk_core
-     - 154.9
-     - 154.9
-     - 154.9
-     - 175.4
-     - 135.7
-     - 135.7
-     - 135.7
-     - 149.0
+     - 136.8
+     - 136.8
+     - 136.8
+     - 158.1
+     - 126.1
+     - 126.1
+     - 126.1
+     - 139.9
    * - s_axis_tready from clk_core, latest
-     - 645.7
+     - 630.1
      -
-     - 650.5
-     - 683.0
-     - 423.9
+     - 632.4
+     - 664.1
+     - 387.0
      -
-     - 430.3
-     - 451.8
+     - 388.9
+     - 408.3
    * - s_axis_tready from clk_core, earliest
-     - 624.6
-     - 399.9
-     - 399.9
-     - 379.9
-     - 414.6
-     - 262.4
-     - 262.4
-     - 249.3
+     - 620.9
+     - 404.9
+     - 404.9
+     - 384.7
+     - 379.0
+     - 259.0
+     - 259.0
+     - 246.1
    * - m_axis_tready setup to clk_out
-     - 399.6
+     - 357.5
      -
-     - 399.6
-     - 427.4
-     - 185.7
+     - 357.5
+     - 381.5
+     - 171.5
      -
-     - 185.7
-     - 201.4
+     - 171.5
+     - 185.3
    * - m_axis_tready hold to clk_out
-     - 12.5
-     - 12.5
-     - 12.5
-     - 21.9
-     - 33.2
-     - 33.2
-     - 33.2
-     - 39.4
+     - -3.1
+     - -3.1
+     - -3.1
+     - 5.2
+     - 23.0
+     - 23.0
+     - 23.0
+     - 28.5
    * - m_axis_tdata[0] from clk_out, latest
-     - 221.2
+     - 218.5
      -
-     - 223.2
-     - 234.4
-     - 135.9
+     - 219.2
+     - 230.2
+     - 132.1
      -
-     - 137.7
-     - 144.6
+     - 132.7
+     - 139.4
    * - m_axis_tdata[0] from clk_out, earliest
-     - 214.7
-     - 206.2
-     - 206.3
-     - 195.9
-     - 135.8
-     - 131.3
-     - 131.4
-     - 124.8
+     - 210.7
+     - 199.5
+     - 199.5
+     - 189.5
+     - 131.9
+     - 125.5
+     - 125.5
+     - 119.2
 
 
 The netlist columns time the same arcs on decon.v with its SPEF and the model's constraints, in a
 session apart from the hold model's, without derates as the models are written, and with the 5% OCV
 of sign-off. The setup and hold arcs of the models equal the netlist's without derates, and OCV adds
-6 to 28 ps to them. The earliest clock-to-output of the hold models equals the netlist's within
-0.1 ps. The latest clock-to-output of the timing models is up to 6.4 ps earlier than the netlist's
-(s_axis_tready at FF), since write_timing_model scales each table with the driving cell's own Liberty table rather
+5.5 to 24.0 ps to them. The earliest clock-to-output of the hold models equals the netlist's within
+0.1 ps. The latest clock-to-output of the timing models is up to 2.3 ps earlier than the netlist's
+(s_axis_tready at SS), since write_timing_model scales each table with the driving cell's own Liberty table rather
 than timing the output net at each load. write_timing_model also leaves the output nets without
 their parasitics, so the netlist arcs are timed after the SPEF is read again. Release 1.2's table
 was made before that and gave the output arcs 1.2 to 5.7 ps early, and the earliest arc of
@@ -461,7 +461,7 @@ Four-engine grade
 
 decon_e4 has decon's ports, pin sides and layers, clocks, resets, port budgets, scan controls and
 views under the same names (built into build/flow/e4/views). Its figures differ where the larger
-design changes them. The table gives runs R044 and R045 (release 2.1, commit 58df317), one beside
+design changes them. The table gives runs R046 and R047 (release 2.2, commit 2fb5039), one beside
 the other from one checkout.
 
 .. list-table::
@@ -477,36 +477,36 @@ the other from one checkout.
      - 21 each, 1.6 um
      - 21 each, 2.0 um
    * - clk_core insertion delay, SS, TT, FF (ps)
-     - 295.2, 236.5, 207.9
-     - 301.0, 243.2, 214.4
+     - 293.9, 236.1, 206.4
+     - 291.0, 233.9, 205.2
    * - clk_core skew, SS, TT, FF (ps)
-     - 59.8, 48.1, 44.0
-     - 56.5, 48.0, 44.3
+     - 59.0, 49.2, 44.1
+     - 54.5, 44.6, 40.2
    * - clk_out latest arrival, SS, TT, FF (ps)
-     - 126.5, 100.5, 87.7 (u_rst_sync_core_to_out)
-     - 85.2, 67.3, 58.6
+     - 105.3, 86.3, 77.7 (u_out_fifo.output_data[58])
+     - 127.4, 103.0, 91.0 (u_rst_sync_core_to_out)
    * - clk_core sinks
-     - 11,475
-     - 13,516
+     - 11,091
+     - 13,253
    * - scan chains 0 to 15 (clk_core)
-     - 715 to 716 flops
-     - 843 to 844 flops
+     - 691 to 692 flops
+     - 825 to 829 flops
    * - scan chain 16 (clk_out)
      - 69 flops
      - 69 flops
    * - power on the workload
-     - 87.2 mW
-     - 117.9 mW
+     - 87.4 mW
+     - 117.4 mW
    * - IR drop VDD, VSS
-     - 1.84%, 2.09%
-     - 1.60%, 0.84%
+     - 1.83%, 2.05%
+     - 1.62%, 0.84%
    * - s_axis_tready clock to output at SS, timing model's latest and hold model's earliest (ps)
-     - 645.7, 399.9
-     - 696.9, 451.1
+     - 630.1, 404.9
+     - 653.2, 401.1
    * - m_axis_tdata[0] clock to output at SS, the same (ps)
-     - 221.2, 206.2
-     - 202.4, 185.7
+     - 218.5, 199.5
+     - 228.2, 210.7
 
-The port arcs come from ``make views-arcs`` and ``make views-arcs GRADE=decon_e4`` on R044's and R045's views, at 10 fF. The bump
+The port arcs come from ``make views-arcs`` and ``make views-arcs GRADE=decon_e4`` on R046's and R047's views, at 10 fF. The bump
 feed points are those of signoff/decon_e4.bumps.toml, written from the grade's grid, since its M9
 straps lie at other offsets than decon's.

@@ -164,6 +164,10 @@ bands of W/8 + 1 tiles, band by band, each band from tx = 0. Tile (tx, ty) cover
 8 tx - 8 to 8 tx + 7 and rows 8 ty - 8 to 8 ty + 7; the DMA supplies the samples outside the stripe.
 Each output pixel is covered by four tiles, whose windowed shares add up to the deconvolved pixel.
 
+The arithmetic of a tile depends on the tiles before it in the stripe (its offset code, Datapath
+arithmetic, Window) and on no tile sent before the stripe's tile (0, 0), so a stripe sent again
+from tile (0, 0) with the same tables gives the same blocks.
+
 Tile (tx, ty) completes block (tx - 1, ty - 1), which covers stripe columns 8 tx - 8 to 8 tx - 1 and
 rows 8 ty - 8 to 8 ty - 1, and sends it when tx and ty are both at least 1. A block is 16 beats:
 beat i holds row i / 2, columns 4 (i mod 2) to 4 (i mod 2) + 3 in lanes 0 to 3, as 12-bit values in

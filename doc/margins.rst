@@ -14,11 +14,10 @@ the stage's repair leaves at its margin. An endpoint with more slack at the stag
 loss, and the specification's target on the tree stage, which counts every one of the 2,000, is
 reported in Timing correlation.
 
-The margins are those that run R017 measured with the RC fitted to this block's extraction, and the
-figures below come from run R024, the first whole flow with them, the fit, and the fanout and wire
-length limits of placement, and from run R026, which added the trunk rule's fit at global route,
-x2 drivers on long nets, fanout trees and tap-ordered chains. Each is measured against its own
-final extraction.
+The margins are those that run R017 measured with the RC fitted to this block's extraction. The
+figures below come from run R046 (release 2.2, commit 2fb5039), the latest whole run, and from run
+R026, which added the trunk rule's fit at global route, x2 drivers on long nets, fanout trees and
+tap-ordered chains. Each is measured against its own final extraction.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +26,8 @@ final extraction.
      - setup margin
      - hold margin
      - reason
+     - measured loss (R046)
      - measured loss (R026)
-     - measured loss (R024)
    * - synthesis
      - 100
      - --
@@ -47,37 +46,37 @@ final extraction.
      - --
      - the tree's insertion and skew, the scan chains and the routed wire are still to come (R017:
        71.6 ps)
+     - 45.8 ps over 298 endpoints
      - 45.2 ps over 440 endpoints
-     - 57.0 ps over 445 endpoints
    * - scan stitching
      - 35
      - --
      - reports only, since the chains' wire joins the netlist before the tree stage repairs again
+     - 33.8 ps over 187 endpoints
      - 33.9 ps over 153 endpoints
-     - 16.9 ps over 66 endpoints
    * - clock tree
      - 55
      - 10
      - global route's wire, its detours and coupling, and the routed wire are still to come (R017:
        53.4 ps)
+     - setup 28.1 ps over 361 endpoints; hold 13.2 ps at most
      - setup 26.3 ps over 457 endpoints; hold 15.2 ps at most
-     - setup 47.3 ps over 584 endpoints; hold 16.4 ps at most
    * - global route
      - 50
      - 10
      - the routed wire and its coupling are still to come (R017: 46.1 ps)
+     - setup 16.8 ps over 387 endpoints; hold 10.5 ps at most
      - setup 16.0 ps over 538 endpoints; hold 18.8 ps at most
-     - setup 32.4 ps over 881 endpoints; hold 21.8 ps at most
    * - detailed route and ECO
      - 0
      - 5
      - sign-off judges the extracted routed design itself, and the ECO repairs hold on it
+     - hold +6.5 ps at FF after the ECO
      - hold +5.0 ps at FF after the ECO
-     - hold +1.5 ps at FF after the ECO
 
-Every setup margin covers its measured loss in R024 and in R026, which added the x2 drivers on long
-nets, the fanout trees and the tap-ordered chains. The margins were kept, so R026's losses leave
-room at every stage. Stitching reached its margin in R026 (+47.2 ps against 35), and the other
+Every setup margin covers its measured loss in R026 and in R046; stitching's, the closest, by 1.2 ps
+in R046. R024, before the x2 drivers on long nets, the fanout trees and the tap-ordered chains, lost
+57.0, 16.9, 47.3 and 32.4 ps at placement, stitching, the tree and global route. Stitching reached its margin in R026 (+47.2 ps against 35), and the other
 stages ended short of theirs at the paths below, each the worst path that the stage's repair left
 after its last pass. The design ended at +34.4 ps after the ECO.
 
@@ -163,6 +162,38 @@ below. The paths that stop them were not read, and the losses were not measured 
    * - final, extracted
      - +46.1, hold +6.0
      - +26.5, hold +5.6
+
+Release 2.2 (R046 and R047, commit 2fb5039, with the offset-code arithmetic) ended its stages as
+below. The endpoints that stop decon's stages are read from R046's ``make margin-figures`` tables;
+the grade's were not read, and its losses were not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (margin)
+     - R046 (decon)
+     - R047 (decon_e4)
+   * - placement (75)
+     - +72.7: the port path from ``rst_out_n`` to ``m_axis_tvalid`` under its budget; the worst
+       register path is the window's weight product, ``u_window.weight_column_1[1]_reg`` to
+       ``weight_low_2[15]_reg``, at +74.1
+     - +49.5
+   * - stitching (35)
+     - +59.1: the forward engine's twiddle multiply, ``u_twiddle8.index[0]_reg`` to
+       ``saved_sum_re[13]_reg``
+     - +10.0
+   * - clock tree (55)
+     - +53.8, hold +6.2: the window's weight product, ``weight_column_1[1]_reg`` to
+       ``weight_low_2[21]_reg``
+     - +53.0, hold +9.1
+   * - global route (50)
+     - +48.6, hold +10.0: the forward engine's twiddle multiply, ``index[0]_reg`` to
+       ``saved_sum_im[25]_reg``
+     - +46.6, hold +9.8
+   * - final, extracted
+     - +43.0, hold +6.5: the filter's product, ``u_filter.gain_im[3]_reg`` to
+       ``product_im_carry[15]_reg``
+     - +22.0, hold +5.5
 
 The hold margins of the tree and global route stages do not cover their largest losses (up to
 18.8 ps in R026), since the ECO repairs hold on the extraction itself. In R024 and R025 the ECO's own

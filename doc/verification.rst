@@ -129,10 +129,20 @@ the forward row shift per block, the 18-bit shares and the coded line store, the
 99.9925% on the lens case and 99.9885% on the wide-blur case, with no pixel more than 2 LSB off, and
 100% on the workload.
 
-With the scaling of the legal ranges in the RTL, signoff's bench, coverage and mutants pass on
-both grades: the same six survivors on decon and the same five on the grade as in the tables above
-(now at rtl/decon_ola.sv:222 and 112, rtl/decon_filter.sv:429 and 133 and
-rtl/decon_transpose.sv:68), and the same points left unreached.
+On commit 2fb5039 (CI on a clean clone) signoff's bench, coverage and mutants pass on both grades:
+100% of lines and 99.6% of branches on decon, 99.7% and 99.2% on the grade, and 28 of 30 mutants
+over all modules and 15 of 20 in control logic caught on decon, 29 of 30 and 15 of 20 on the grade.
+The survivors of the tables below recur, now at rtl/decon_stage_sequencer.sv:37 and 38,
+rtl/decon_ola.sv:253 and 138, rtl/decon_filter.sv:433 and 135 and rtl/decon_transpose.sv:71, and
+one is new on both grades: rtl/decon_transpose.sv:313, the forward transpose's offset code taken on
+every row write but the first of row 15 instead of on that write alone. Read from the RTL, the code
+is used only by the filter exponent's bound during row 15's writes and two edges after them, and
+the window's tile_offset holds the tile's own code from its last pixel until the next tile's last
+pixel, which in both grades comes only after row 15 of the tile has been written (a tile takes at
+least 256 edges to pass the window, and each row reaches the transpose fewer edges than that after
+it leaves the window). Every load that the mutant adds within row 15 takes the same code, and no other load
+is read, so no input shows it at a port. The mutant was not
+rebuilt and run by hand.
 
 On the RTL of commit 21c93f7, which saturated the filter output, the inverse engines' outputs and
 the overlap-add sums, 71.27% of the wide-blur case's 8,704 pixels were within 1 LSB on both grades,

@@ -468,3 +468,33 @@ router's markers and then the kit's deck in sign-off.
      - 0
      - 0 (router), sign-off drc passes
      - 16,535.1
+   * - R046
+     - 2fb5039
+     - 2
+     - release 2.2: SIGNOFF PASS (28 checks), --release passes (29); every own check passes: utilization at the floorplan 54.67%, RC drift within 4.46% of the fit from R044, correlation (+4.58%, 51.69 ps)
+     - +43.0 (final, extracted)
+     - 0.0
+     - +6.5 (final, FF)
+     - 0
+     - 0 (router), sign-off drc passes
+     - 13,656.3
+   * - R047
+     - 2fb5039
+     - 4 (decon_e4)
+     - release 2.2: SIGNOFF FAIL on rtl alone (114 registers behind the per-block flags that synthesis replaces by their tied value); own checks miss utilization at the floorplan (55.68%) and the tree-stage loss (58.12 ps); RC drift passes
+     - +22.0 (final, extracted)
+     - 0.0
+     - +5.5 (final, FF)
+     - 0
+     - 0 (router), sign-off drc passes
+     - 16,538.2
+   * - R048
+     - 09d5356
+     - 4 (decon_e4)
+     - sign-off of R047's layout with the flag registers listed as retimed: SIGNOFF PASS (--release, 29 checks); the grade's own misses stand
+     - +22.0 (final, extracted)
+     - 0.0
+     - +5.5 (final, FF)
+     - 0
+     - 0 (router), sign-off drc passes
+     - 16,538.2
