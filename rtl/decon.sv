@@ -36,12 +36,14 @@ module decon #(
   localparam int READ_LATENCY = 2;
 
   // four engines
-  // The pad after the filter puts column frames on the inverse engine's block
-  // boundaries. A writer may start a tile on a bank with at most TAIL reads of
-  // the previous tile left, because its first write comes TAIL cycles later.
-  localparam int PAD = (16 - (ENGINE_LATENCY + FILTER_LATENCY) % 16) % 16;
+  // The inverse column engine's count starts COLUMN_PHASE advances ahead of the
+  // forward column engine's, which moves in step with it, so that column frames
+  // leave the filter on its block boundaries. A writer may start a tile on a bank
+  // with at most TAIL reads of the previous tile left, because its first write
+  // comes TAIL cycles later.
+  localparam int COLUMN_PHASE = (16 - (ENGINE_LATENCY + FILTER_LATENCY) % 16) % 16;
   localparam int FORWARD_TAIL_4 = WINDOW_LATENCY + ENGINE_LATENCY;
-  localparam int INVERSE_TAIL_4 = READ_LATENCY + 2 * ENGINE_LATENCY + FILTER_LATENCY + PAD;
+  localparam int INVERSE_TAIL_4 = READ_LATENCY + 2 * ENGINE_LATENCY + FILTER_LATENCY;
 
   // two engines
   // Frames alternate every 16 ticks, so the engine output and the filter output
@@ -408,8 +410,9 @@ module decon #(
 
   assign filter_idle = !tile_start && filter_tiles == 3'd0;
 
-  // filter output, padded to the inverse engine's block boundaries
-  localparam int COLUMN_PAD = ENGINES == 2 ? PAD_2 : PAD;
+  // filter output, padded to the inverse engine's block boundaries where one
+  // engine takes both passes
+  localparam int COLUMN_PAD = ENGINES == 2 ? PAD_2 : 0;
 
   decon_delay #(
     .WIDTH(42),
@@ -679,7 +682,8 @@ module decon #(
     decon_fft16 #(
       .INVERSE(1'b1),
       .TAG_WIDTH(2),
-      .BLOCK_SCALE(1'b1)
+      .BLOCK_SCALE(1'b1),
+      .PHASE_RESET(COLUMN_PHASE)
     ) u_fft_inv_col (
       .clk(clock_inverse_column),
       .rst_n(rst_core_sync_n),
@@ -758,6 +762,10 @@ module decon #(
     assert property (@(posedge clock_inverse_column) disable iff (!rst_core_sync_n)
         !filter_out_real || $past(filter_in_real, FILTER_LATENCY))
       else $error("filter latency differs from FILTER_LATENCY");
+    // a column frame's first sample reaches the inverse column engine at its block start
+    assert property (@(posedge clock_inverse_column) disable iff (!rst_core_sync_n)
+        !(column_in_real && column_in_count[3:0] == 4'd0) || u_fft_inv_col.count == 4'd0)
+      else $error("column frame off the inverse column engine's block boundary");
   end else begin : g_two
     logic        tick;
     logic [4:0]  phase;

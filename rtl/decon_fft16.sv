@@ -3,6 +3,7 @@ module decon_fft16 #(
   parameter int TAG_WIDTH = 2,
   parameter int LATENCY = 28,
   parameter bit BLOCK_SCALE = 1'b0,
+  parameter int PHASE_RESET = 0,
   localparam int IN_WIDTH = 19
 ) (
   input  logic                       clk,
@@ -45,8 +46,9 @@ module decon_fft16 #(
   logic [ROUNDED_WIDTH-1:0] rounded_re;
   logic [16:0]              rounded_im;
 
-  // Position within the block of the sample held at a given depth. Blocks start
-  // at count 0 after reset, and every edge is one advance.
+  // Position within the block of the sample held at a given depth. The count
+  // starts at PHASE_RESET after reset, a block starts where it reads 0, and every
+  // edge is one advance.
   function automatic logic [3:0] position(input logic [3:0] advances, input int depth);
     return advances - 4'(depth);
   endfunction
@@ -63,7 +65,7 @@ module decon_fft16 #(
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      count <= '0;
+      count <= 4'(PHASE_RESET);
     else
       count <= count + 4'd1;
   end

@@ -62,7 +62,7 @@ sources="tb/models/ICGx1_ASAP7_75t_L.v rtl/macros/fakeram7_256x32.sv rtl/macros/
 # broken copies of the top, each of which must fail
 if [ -n "$bad" ]; then
   status=0
-  for variant in forward_tail inverse_tail engine_latency expected_beat forward_tail_2 inverse_tail_2; do
+  for variant in forward_tail inverse_tail engine_latency column_phase expected_beat forward_tail_2 inverse_tail_2; do
     engines=4
     copy=$build/bad_$variant
     mkdir -p "$copy"
@@ -72,6 +72,7 @@ if [ -n "$bad" ]; then
       forward_tail) sed -i 's/FORWARD_TAIL_4 = WINDOW_LATENCY + ENGINE_LATENCY;/FORWARD_TAIL_4 = WINDOW_LATENCY + ENGINE_LATENCY + 1;/' "$copy/decon.sv" ;;
       inverse_tail) sed -i 's/INVERSE_TAIL_4 = READ_LATENCY/INVERSE_TAIL_4 = 1 + READ_LATENCY/' "$copy/decon.sv" ;;
       engine_latency) sed -i 's/ENGINE_LATENCY = 28;/ENGINE_LATENCY = 27;/' "$copy/decon.sv" ;;
+      column_phase) sed -i 's/COLUMN_PHASE = (16 - /COLUMN_PHASE = (17 - /' "$copy/decon.sv" ;;
       expected_beat) sed -i '40s/^\(.\{16\}\)./\1f/' "$copy/out.hex" ;;
       forward_tail_2) engines=2; sed -i 's/FORWARD_TAIL_2 = 16 \*/FORWARD_TAIL_2 = 16 + 16 */' "$copy/decon.sv" ;;
       inverse_tail_2) engines=2; sed -i 's/INVERSE_TAIL_2 = 16 \*/INVERSE_TAIL_2 = 16 + 16 */' "$copy/decon.sv" ;;
