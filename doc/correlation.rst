@@ -535,7 +535,12 @@ no OTF write data or adder across the macros is among them. In release 2.2 (R046
 offset-code arithmetic) decon lost at most 51.69 ps, at ``g_two.u_cg_fft_fwd.u_icg/ENA``, and read
 +4.58% at global route. The grade read +3.90% and lost 58.12 ps at worst, on two bits of the
 filter's rounding addend from ``g_four.u_stage_b.in_tile_reg`` (ending at +42.1 and +90.7 ps); the
-gate enables behind the reset synchroniser are no longer over the margin.
+gate enables behind the reset synchroniser are no longer over the margin. In release 2.3 (R050,
+commit 08c7282, the grade without the pad after the filter) the grade read +3.82% at global route
+(mean 0.51%) and lost 52.06 ps at worst, at ``u_inv_transpose.exponent[114]_reg/D`` (mean 18.91
+ps), so both targets pass on the grade too; the rounding addend's endpoints are no longer over the
+margin. The pad's 336 registers took their enable from stage B's advance, and without them that
+advance drives fewer loads; whether that is what moved the rounding addend's loss was not measured.
 
 The trunk on one layer pair
 ---------------------------
@@ -554,4 +559,5 @@ since the rule's M4 figure of the old fits no longer had a wire to describe. Aga
 grade's release 2.1 run (R045) kept every figure within 5%, and decon's (R044) every figure but the
 trunk's M6 capacitance, +10.08% against the fit from R035. decon's fit was then made again from R044
 (commit af5b13d), and in R046 every figure stayed within 4.46% of it (the trunk's M6 capacitance at
--2.96%); the grade's R047 stayed within 4.57% of the fit from R034.
+-2.96%); the grade's R047 stayed within 4.57% of the fit from R034, and its R050 within 2.70%
+(M6 capacitance).

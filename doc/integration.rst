@@ -461,8 +461,8 @@ Four-engine grade
 
 decon_e4 has decon's ports, pin sides and layers, clocks, resets, port budgets, scan controls and
 views under the same names (built into build/flow/e4/views). Its figures differ where the larger
-design changes them. The table gives runs R046 and R047 (release 2.2, commit 2fb5039), one beside
-the other from one checkout.
+design changes them. The table gives decon's run R046 (release 2.2, commit 2fb5039, whose decon
+netlist release 2.3 keeps byte for byte) and the grade's run R050 (release 2.3, commit 08c7282).
 
 .. list-table::
    :header-rows: 1
@@ -478,35 +478,35 @@ the other from one checkout.
      - 21 each, 2.0 um
    * - clk_core insertion delay, SS, TT, FF (ps)
      - 293.9, 236.1, 206.4
-     - 291.0, 233.9, 205.2
+     - 295.7, 238.7, 210.5
    * - clk_core skew, SS, TT, FF (ps)
      - 59.0, 49.2, 44.1
-     - 54.5, 44.6, 40.2
+     - 53.0, 44.3, 41.0
    * - clk_out latest arrival, SS, TT, FF (ps)
      - 105.3, 86.3, 77.7 (u_out_fifo.output_data[58])
-     - 127.4, 103.0, 91.0 (u_rst_sync_core_to_out)
+     - 130.7, 107.2, 95.8 (u_out_fifo.output_data[25])
    * - clk_core sinks
      - 11,091
-     - 13,253
+     - 12,917
    * - scan chains 0 to 15 (clk_core)
      - 691 to 692 flops
-     - 825 to 829 flops
+     - 806 to 807 flops
    * - scan chain 16 (clk_out)
      - 69 flops
      - 69 flops
    * - power on the workload
      - 87.4 mW
-     - 117.4 mW
+     - 115.9 mW
    * - IR drop VDD, VSS
      - 1.83%, 2.05%
-     - 1.62%, 0.84%
+     - 1.63%, 0.84%
    * - s_axis_tready clock to output at SS, timing model's latest and hold model's earliest (ps)
      - 630.1, 404.9
-     - 653.2, 401.1
+     - 655.0, 388.7
    * - m_axis_tdata[0] clock to output at SS, the same (ps)
      - 218.5, 199.5
-     - 228.2, 210.7
+     - 236.8, 218.2
 
-The port arcs come from ``make views-arcs`` and ``make views-arcs GRADE=decon_e4`` on R046's and R047's views, at 10 fF. The bump
+The port arcs come from ``make views-arcs`` and ``make views-arcs GRADE=decon_e4`` on R046's and R050's views, at 10 fF. The bump
 feed points are those of signoff/decon_e4.bumps.toml, written from the grade's grid, since its M9
 straps lie at other offsets than decon's.

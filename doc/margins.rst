@@ -195,6 +195,12 @@ the grade's were not read, and its losses were not measured.
        ``product_im_carry[15]_reg``
      - +22.0, hold +5.5
 
+Release 2.3's grade (R050, commit 08c7282, without the pad after the filter) ended placement at
++61.0 ps, stitching at +31.4, the tree stage at +55.3 (hold +8.7), global route at +48.2 (hold
++10.0) and the ECO at +27.7 (hold +6.0) on the flow's extraction; sign-off read +27.7 and +6.0 ps.
+Its stage paths were not read and its losses were not measured. decon's run from the same commit
+(R049) repeated R046's figures at every stage up to global route and was stopped in routing.
+
 The hold margins of the tree and global route stages do not cover their largest losses (up to
 18.8 ps in R026), since the ECO repairs hold on the extraction itself. In R024 and R025 the ECO's own
 5 ps hold margin was not reached (+1.5 ps). Its hold repair judged a split clock leaf by the leaf's

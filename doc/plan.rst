@@ -374,6 +374,17 @@ forward row engine east of it under the OTFs; the inverse column engine takes de
 engine's place east of the inverse transposes, and the inverse row engine lies in the east beside
 the overlap-add (median register positions of run R030's placement).
 
+The forward and inverse column engines of stage B advance together. A column frame leaves the
+filter 40 advances (ENGINE_LATENCY + FILTER_LATENCY) after it enters the forward column engine, so
+the inverse column engine's count starts at 8 after reset (COLUMN_PHASE in decon.sv), which puts
+every frame on its block boundaries with no register between the filter and the engine. decon,
+whose engines take both passes of a tile, pads the filter output by four stages instead. An
+assertion in decon.sv holds each column frame's first sample at the inverse column engine's block
+start, and the smoke test's broken copy with COLUMN_PHASE one off fails on it
+(``tb/unit/run_top_smoke.sh bad``). Without the pad of eight 42-bit stages that stood there before
+commit 08c7282, the grade synthesises to 118,084 cells and 55.00% at the floorplan, against
+121,000 and 55.68%.
+
 The grade's workload draws about twice decon's logic power, since each unit handles a tile twice as
 often, on a die 10% larger under the same bump array. The grid keeps decon's structure with denser
 and wider straps (flow/decon/decon_e4.tcl): M5 and M6 at a 2.7 um pitch, M7 at 5.4 um, and M8 and

@@ -144,6 +144,14 @@ it leaves the window). Every load that the mutant adds within row 15 takes the s
 is read, so no input shows it at a port. The mutant was not
 rebuilt and run by hand.
 
+On commit 08c7282, which starts the grade's inverse column engine eight advances ahead in place of
+the pad after the filter (plan, Four-engine grade), ``make bench GRADE=decon_e4`` gave the grade
+the same coverage (99.7% of lines, 99.2% of branches) and the same mutant figures and six
+survivors, and decon's synthesised netlist is byte for byte the one of commit 2fb5039. The new
+assertion (a column frame's first sample at the inverse column engine's block start) fails in the
+smoke test's broken copies column_phase and engine_latency (``tb/unit/run_top_smoke.sh bad``,
+which is run by hand and not in CI; every one of its seven copies failed).
+
 On the RTL of commit 21c93f7, which saturated the filter output, the inverse engines' outputs and
 the overlap-add sums, 71.27% of the wide-blur case's 8,704 pixels were within 1 LSB on both grades,
 with pixels up to 2,064 LSB off. ``make check-accuracy-bad`` shows

@@ -498,3 +498,23 @@ router's markers and then the kit's deck in sign-off.
      - 0
      - 0 (router), sign-off drc passes
      - 16,538.2
+   * - R049
+     - 08c7282
+     - 2
+     - release 2.3, decon: stopped in detailed routing after repeating R046 at every stage to global route (the same netlist); R046 stands for decon
+     - +48.6 (global route)
+     - 0.0
+     - +10.0 (global route)
+     - 0
+     - not run
+     - --
+   * - R050
+     - 08c7282
+     - 4 (decon_e4)
+     - release 2.3, the grade without the pad after the filter: SIGNOFF PASS with 28 checks; every own check passes (utilization 55.00%, slack lost from the tree stage 52.06 ps)
+     - +27.7 (final, extracted)
+     - 0.0
+     - +6.0 (final, FF)
+     - 0
+     - 0 (router), sign-off drc passes
+     - 16,227.4

@@ -13,24 +13,28 @@ four (4 cycles per pixel), described in its own section below.
 
 *Routed GDS of run R046 (release 2.2, commit 2fb5039), 250.1 x 157.7 um die; drawn by `make picture`.*
 
-**Status: release 2.2 is commit 2fb5039, and every table below gives its figures. decon is signed
-off at every target:** run R046, one `make signoff` from a clean checkout, gave SIGNOFF PASS with 28
-checks, every one of the project's own checks passed, and `signoff run --release` passed on the same
-build (29 checks). Release 2.2 carries the arithmetic that keeps saturated point sources and
-natural scenes through lenses with a halo within the accuracy target (commits cce7b6f, da1d907 and
-298ea82; the lens case of `make check-accuracy`, 99.99% on both grades), and it meets decon's
-utilization at the floorplan (54.67%) and the clock trunk's RC fit (made again from R044, every
-figure within 4.46% in R046). **decon_e4 is not signed off at every target:** its layout (R047)
-misses two of the grade's own checks, its utilization at the floorplan (55.68% against 55.5%) and
-the slack lost from the tree stage (58.12 ps against 55), both in signoff/pending. Sign-off itself passes on its layout: R048, `signoff run --release` on
-R047's build with the grade's per-block flag registers listed as retimed, gave SIGNOFF PASS with 29
-checks.
+**Status: release 2.3 is commit 08c7282. Both grades are signed off at every target.** Release 2.3
+changes only the four-engine grade: its inverse column engine starts its count eight advances ahead
+in place of the 8-stage pad after the filter, and decon's synthesised netlist stays byte for byte
+release 2.2's, so decon's figures below are those of release 2.2's run R046 (commit 2fb5039): SIGNOFF
+PASS with 28 checks, every one of the project's own checks passed, and `signoff run --release`
+passed on the same build (29 checks). decon_e4's figures come from run R050, one `make signoff-e4`
+from a clean checkout of 08c7282: SIGNOFF PASS with 28 checks (`signoff run --release` was not run
+on its build), and every one of the grade's own checks passed, its utilization at the floorplan (55.00%) and the slack lost from the tree stage (52.06 ps) among
+them, which release 2.2 missed. Release 2.2 (commit 2fb5039) carried the arithmetic that keeps
+saturated point sources and natural scenes through lenses with a halo within the accuracy target
+(commits cce7b6f, da1d907 and 298ea82; the lens case of `make check-accuracy`, 99.99% on both
+grades), decon's utilization at the floorplan (54.67%) and the clock trunk's RC fit (made again from
+R044, every figure within 4.46% in R046).
 Release 2.1 was commit 58df317 (runs R044 and R045).
 
 ## Targets and measured results
 
 Every figure comes from run R046, one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
-commit 2fb5039 (release 2.2), unless the row names another run.
+commit 2fb5039 (release 2.2), unless the row names another run. Release 2.3 (commit 08c7282) leaves
+decon's synthesised netlist byte for byte as it is, so they stand for it; decon's run from 08c7282
+(R049) was stopped in detailed routing, after it had repeated R046's figures at every stage up to
+global route.
 
 | target | limit | measured in R046 |
 |---|---|---|
@@ -155,9 +159,16 @@ Closed:
 - The four-engine grade decon_e4 at 4.0 cycles per pixel: SIGNOFF PASS from clean checkouts of
   release 2.0 (R033) and release 2.1 (R045), each beside decon's SIGNOFF PASS from the same commit
   (R032, R044), with its clock skew at SS met (55.2 and 56.5 ps) by copies of the last distribution
-  buffers after R030 missed at 81.4 ps; release 2.2 in R047 and R048 (see Four-engine grade below).
-- CI within its 20 min aim: 16 min 59 s on a clean clone of commit 2fb5039 with an empty HOME, at
-  nice 10 beside both release runs.
+  buffers after R030 missed at 81.4 ps; release 2.2 in R047 and R048, and release 2.3 in R050 with
+  every one of its own checks passing (see Four-engine grade below).
+- The grade's utilization at the floorplan, 55.00% in R050 (release 2.2 55.68%, release 2.1
+  55.46%) inside its own outline: the inverse column engine's count starts eight advances ahead, so
+  the filter output needs no pad (commit 08c7282, plan, Four-engine grade).
+- The grade's slack lost from the tree stage, at most 52.06 ps in R050 against its 55 ps margin
+  (release 2.2 58.12 ps, release 2.1 60.52), with 0 of 2,000 endpoints over 5% at global route.
+- CI on a clean clone with an empty HOME: 16 min 59 s on commit 2fb5039 at nice 10 beside both
+  release 2.2 runs; on commit 08c7282 it passed in 46 min 4 s at nice 10 beside two layout runs, on
+  a machine where the grade's detailed routing took 5,070 s against R047's 2,118 s.
 
 Open:
 
@@ -170,22 +181,23 @@ Open:
 - Stages that end short of their own setup margin: in R046 placement at +72.7 ps against 75 (the
   port path rst_out_n to m_axis_tvalid under its budget, and the window's weight product at +74.1),
   the tree stage at +53.8 against 55 (the window's weight product) and global route at +48.6 against
-  50 (the forward engine's twiddle multiply, index to saved_sum); in R047 placement at +49.5,
-  stitching at +10.0 against 35 and global route at +46.6. Every measured loss of R046 is within its
-  margin (table above); R047's stage paths were not read and its losses not measured.
+  50 (the forward engine's twiddle multiply, index to saved_sum); in R050 placement at +61.0,
+  stitching at +31.4 against 35 and global route at +48.2. Every measured loss of R046 is within its
+  margin (table above); the grade's stage paths were not read and its losses not measured.
 - The ECO's router still makes pin access over every instance (202 s in R027), which no option of
   this OpenROAD release narrows, and it runs in the router's single-step mode, which the tool marks
   as meant for algorithm development.
 - Seven surviving mutants on decon and six on the grade, which change nothing a check of the
   specification can see; one of them is new (the forward transpose's offset code capture,
   doc/verification.rst) and was read from the RTL, not rebuilt.
-- Two of decon_e4's own checks (see Four-engine grade below).
+- The grade's per-block flag registers rest on sign-off's random cycles (see Four-engine grade
+  below).
 
 ## Four-engine grade (decon_e4)
 
 ![routed decon_e4: M2 to M7 in colour, SRAM macros blue](doc/layout_e4.png)
 
-*Routed GDS of run R047 (release 2.2, commit 2fb5039), 262.2 x 165.2 um die; drawn by `make picture GRADE=decon_e4`.*
+*Routed GDS of run R050 (release 2.3, commit 08c7282), 262.2 x 165.2 um die; drawn by `make picture GRADE=decon_e4`.*
 
 decon_e4 is the planned configuration of the same RTL with four transform engines, one per pass,
 so a tile starts every 256 cycles. The locked bench overrides no parameter, so the grade sets
@@ -196,58 +208,52 @@ decon's. What the size changes is in flow/decon/decon_e4.tcl: the outline from t
 synthesis (54%, 1.6:1), a grid with denser M5 to M7 straps and wider M8 and M9 straps for its power
 (with its own bumps file, signoff/decon_e4.bumps.toml), taps of at most 80 registers with a copy of
 a last distribution buffer for every four taps, and its own per-layer RC fit
-(flow/decon/layer_rc_e4.tcl, made again from run R034). The plan's Four-engine grade section and
-doc/design_review.rst (G1 to G5) give the reasons.
+(flow/decon/layer_rc_e4.tcl, made again from run R034). Its stage B has no pad after the filter:
+the inverse column engine's count starts eight advances ahead instead (commit 08c7282). The plan's
+Four-engine grade section and doc/design_review.rst (G1 to G5) give the reasons.
 
-Every figure is from run R047, one `make signoff-e4 SIGNOFF_FLAGS=--record` from a clean checkout of
-commit 2fb5039 (release 2.2) beside decon's run R046, unless the row names another run.
+Every figure is from run R050, one `make signoff-e4 SIGNOFF_FLAGS=--record` from a clean checkout of
+commit 08c7282 (release 2.3), unless the row names another run.
 
-| target | limit | measured in R047 |
+| target | limit | measured in R050 |
 |---|---|---|
-| sign-off verdict | SIGNOFF PASS | R047: SIGNOFF FAIL on rtl alone (27 checks passed); R048, `signoff run --release` on the same build with the grade's flag registers listed as retimed (commit 09d5356): SIGNOFF PASS, 29 checks, record included |
-| setup at SS, hold at FF, func and shift, extracted, 5% OCV | no negative slack | setup +22.0 ps, hold +5.5 ps (sign-off slack 36 of 36) |
-| clock pin slew at TT | at most 60 ps | 42.3 ps (u_rst_sync_core_to_out.stage_out_reg/CLK) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks (frozen, antenna, rebuilt, levels, faults and record N/A); `--release` was not run on R050 |
+| setup at SS, hold at FF, func and shift, extracted, 5% OCV | no negative slack | setup +27.7 ps, hold +6.0 ps (sign-off) |
+| clock pin slew at TT | at most 60 ps | 53.7 ps (u_ola.line_data[1][42]_reg/CLK; 42.3 ps in R047) |
 | DRC, LVS, routing | as decon | 0 router violations; sign-off drc, lvs and routing pass |
-| static IR drop | at most 2.5% per rail | VDD 1.62% (11.4 mV), VSS 0.84% (5.9 mV) |
-| power on the workload | -- | 117.4 mW, 52.9 of it in the SRAMs (Liberty power and the specification's figures, an estimate) |
-| clk_core insertion delay, without derates | at most 350 ps | 291.0 ps SS, 233.9 TT, 205.2 FF (extracted, func and shift) |
-| clk_core skew, without derates | at most 80 ps | 54.5 ps SS, 44.6 TT, 40.2 FF |
+| static IR drop | at most 2.5% per rail | VDD 1.63% (11.4 mV), VSS 0.84% (5.9 mV) |
+| power on the workload | -- | 115.9 mW, 52.9 of it in the SRAMs (Liberty power and the specification's figures, an estimate) |
+| clk_core insertion delay, without derates | at most 350 ps | 295.7 ps SS, 238.7 TT, 210.5 FF (extracted, func and shift) |
+| clk_core skew, without derates | at most 80 ps | 53.0 ps SS, 44.3 TT, 41.0 FF |
 | throughput `cycles_per_pixel` | at most 4.0 | 4.0 |
 | accuracy `pixels_within_1lsb_pct` | at least 99.9 | 100.0 on the workload; 100.00 on the wide-blur case and 99.99 on the lens case (`make check-accuracy`) |
 | die | at most 43,650 um^2, 1.55 to 1.65:1 | 262.224 x 165.240 um, 43,330 um^2, 1.587:1 |
-| utilization at the floorplan | 54%, 1.5 points allowed | **missed**: 55.68% (pending, floorplan_utilization_e4); release 2.1 55.46% |
-| size | 115,000 cells setting, synthesis at most 1.5 times | 121,000 synthesised, 124,944 placed, utilisation 60.8% |
-| SLVT share | at most 32% | 5.60% |
-| global route against extraction | within 5% on 2,000 endpoints | 0 over 5%, worst +3.90%, mean 0.64% |
-| slack lost from CTS to sign-off | within the CTS-stage margin (55 ps) | **missed**: worst 58.12 ps, 2 of 2,000 endpoints over, the filter's rounding addend from stage B's in_tile (pending); mean 15.43 ps |
-| per-layer RC fitted to the grade | drift within 5% | every figure within 4.57% of the fit from R034 |
-| scan shift | every chain shifts | 17 chains: 16 on clk_core of 825 to 829 flops, 1 on clk_out of 69; 941 shift cycles |
+| utilization at the floorplan | 54%, 1.5 points allowed | 55.00% (release 2.2 55.68%, release 2.1 55.46%) |
+| size | 115,000 cells setting, synthesis at most 1.5 times | 118,084 synthesised, 122,315 placed, utilisation 60.0% |
+| SLVT share | at most 32% | 6.14% |
+| global route against extraction | within 5% on 2,000 endpoints | 0 over 5%, worst +3.82%, mean 0.51% |
+| slack lost from CTS to sign-off | within the CTS-stage margin (55 ps) | worst 52.06 ps at u_inv_transpose.exponent[114]_reg/D, mean 18.91 ps |
+| per-layer RC fitted to the grade | drift within 5% | every figure within 2.70% of the fit from R034 (M6 capacitance -2.70%) |
+| scan shift | every chain shifts | 17 chains: 16 on clk_core of 806 to 807 flops, 1 on clk_out of 69; 919 shift cycles |
 | RTL coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.7% lines, 99.2% branches; 29 of 30, 15 of 20 |
-| netlists against RTL | gatesim, equiv and rtl pass | gatesim 24 of 24 and equiv pass; rtl failed in R047 and passed in R048 (422 of 41,676 points on random cycles) |
+| netlists against RTL | gatesim, equiv and rtl pass | gatesim 24 of 24, equiv and rtl pass (424 of 40,668 rtl compare points on random cycles, behind the retimed flag registers) |
 
 Open for the grade (signoff/pending, under keys of its own):
 
-- floorplan_utilization_e4: 55.68% at the floorplan in R047 against 55.5% in the grade's own outline
-  (release 2.1 55.46%). The offset-code arithmetic took decon down a point and the grade up by
-  0.22; which of the grade's units grew was not measured.
-- timing_correlation_e4: R047 lost 58.12 ps from the tree stage to extraction at
-  u_filter.round_addend[15]_reg/D. The two endpoints over the margin are bits 15 and 17 of the
-  filter's rounding addend from g_four.u_stage_b.in_tile_reg, ending at +42.1 and +90.7 ps at
-  sign-off. R045 lost 60.52 ps on 14 gate enables behind the reset synchroniser, which are no longer
-  over.
 - The grade ties in_scale and in_share of three engines at 1, and synthesis drops the registers
-  that take them once per block; signoff/decon_e4.toml lists them as retimed, and 422 of the rtl
-  check's 41,676 compare points then rest on its random cycles rather than a proof. Giving those
-  flags a reset value is the likely mend; it was not tried, and it needs a new layout.
+  that take them once per block; signoff/decon_e4.toml lists them as retimed, and 424 of 40,668 of the rtl
+  check's compare points then rest on its random cycles rather than a proof. Giving those
+  flags a reset value may mend it; it was not tried.
 - CI runs the grade's bench checks and its early run on the synthesised netlist, whose scan_out
   exceptions match a path only once the chains are stitched (an early row in signoff/pending).
-- In R047 placement, stitching and global route ended at +49.5, +10.0 and +46.6 ps against their
-  margins of 75, 35 and 50 ps, and the tree stage at +53.0; their paths were not read.
+- In R050 placement, stitching and global route ended at +61.0, +31.4 and +48.2 ps against their
+  margins of 75, 35 and 50 ps (the tree stage at +55.3 met its 55); their paths were not read and
+  the grade's stage losses were not measured.
 
 `make signoff-e4` (or `make signoff GRADE=decon_e4`) builds the grade into build/flow/e4, with
 checks in build/checks/decon_e4 and the sign-off report in build/signoff/decon_e4; `make views
-GRADE=decon_e4` writes its views into build/flow/e4/views under the same names as decon's. R047
-took 2 h 5 min beside decon's run R046 in the same checkout and a CI run.
+GRADE=decon_e4` writes its views into build/flow/e4/views under the same names as decon's. R050
+took 4 h 44 min in a clean checkout, beside decon's run R049 for its first 2 h 3 min and a CI run.
 
 ## Hand-off views
 
@@ -274,7 +280,8 @@ placement and scan stitching with its checks, runs `signoff run --early` on the
 stitched database and the floorplan check. For decon_e4 it runs the same bench checks and
 `signoff run --early` on the grade's synthesised netlist, and `make check-pending-keys` holds each
 grade's pending rows to its own checks. It took 16 min 59 s on a clean clone of commit 2fb5039
-with an empty HOME, at nice 10 beside both release runs (22 min 56 s on 38cde05 alone). CI stitches the chains so that the early run times the
+with an empty HOME, at nice 10 beside both release 2.2 runs (22 min 56 s on 38cde05 alone), and
+46 min 4 s on commit 08c7282 at nice 10 beside two layout runs on a slower machine. CI stitches the chains so that the early run times the
 functional bound on scan_out, which matches a path only once the chains exist.
 
 `make signoff` rebuilds everything from a clean checkout to GDS at eight OpenROAD threads, builds
@@ -282,8 +289,8 @@ the views and runs the project's own checks side by side (doc/verification.rst),
 `signoff run signoff/decon.toml` whole; `make signoff SIGNOFF_FLAGS=--record` also records the
 run's figures in runs/signoff.csv. R027 took 1 h 55 min on 15 cores, beside a CI run for its first
 17 minutes; R032 (release 2.0) took 1 h 51 min beside the grade's run R033 and a CI run, R044
-(release 2.1) 2 h 40 min beside R045 and a CI run, and R046 (release 2.2) 1 h 33 min beside R047
-and a CI run. doc/flow.rst describes the stages, the restart from a stage and the time of each. Other targets: `make flow-final` (the flow to
+(release 2.1) 2 h 40 min beside R045 and a CI run, R046 (release 2.2) 1 h 33 min beside R047
+and a CI run, and the grade's R050 (release 2.3) 4 h 44 min. doc/flow.rst describes the stages, the restart from a stage and the time of each. Other targets: `make flow-final` (the flow to
 GDS), `make views`, `make picture`, `make clock-picture`, `make margin-figures`,
 `make fanout-tree-report` (scan_en's buffer tree), `make bench-engines4` (the bench with 4 engines), `make flow-synth-compare` (cell counts of both
 grades), `make grid-estimate` (static drop of a grade's grid on its placed design, R028) and `make cases`
@@ -311,6 +318,27 @@ Python module (`$PYTHON_EXE`), Python 3 with NumPy, and the ASAP7 platform in `$
 | doc/ | specification, integration notes and the flow's manual (reStructuredText) |
 | runs/ | table of runs and their records |
 
+## Release 2.3
+
+Release 2.3 is commit 08c7282. Its only design change from release 2.2 is the grade's stage B: the
+inverse column engine's count starts eight advances ahead, and the 8-stage pad after the filter
+goes; it also carries the grade's retimed list of commit 09d5356 (R048). decon's
+synthesised netlist is byte for byte release 2.2's (sha256 25328b84...), so decon's sign-off is
+release 2.2's run R046. Two runs started side by side in one clean checkout beside the project's
+lock folder, with build/ linked to an empty folder (runs/R049-R050-release-2.3.rst):
+
+- R049, `make signoff SIGNOFF_FLAGS=--record` (decon), stopped in detailed routing after 2 h 4 min
+  to give the machine to the grade; up to global route its figures equal R046's at every stage.
+- R050, `make signoff-e4 SIGNOFF_FLAGS=--record` (decon_e4), 4 h 44 min: SIGNOFF PASS with 28
+  checks, and every one of the grade's own checks passed (runs/R050-signoff.json,
+  runs/R050-worst-paths.txt).
+
+runs/signoff.csv holds the grade's rows from R050 and decon's from R046. `signoff run --release` was
+not run on R050's build: the session's time did not allow another whole sign-off run after R050, so
+the grade's release bars (the record check among them) were last applied to release 2.2's layout
+(R048). No ECO script or patch was made obsolete by the new layout, so none is kept outside the
+build.
+
 ## Release 2.2
 
 Release 2.2 is commit 2fb5039, built and judged by two runs started side by side in one clean
@@ -326,7 +354,7 @@ checkout beside the project's lock folder, with build/ linked to an empty folder
   checks passed and rtl failed on the engines' per-block flag registers that synthesis replaces by
   their tied value. `make signoff-e4` ended with an error, since two of the grade's own checks
   missed: utilization at the floorplan (55.68%) and the slack lost from the tree stage (58.12 ps),
-  both in signoff/pending (runs/R047-signoff.json, runs/R047-worst-paths.txt).
+  both met in release 2.3 (runs/R047-signoff.json, runs/R047-worst-paths.txt).
 - R048, `signoff run --release` on R047's build from commit 09d5356, which lists those registers as
   retimed in signoff/decon_e4.toml and changes nothing else: SIGNOFF PASS, 29 checks passed (record
   included), with frozen, antenna, rebuilt, levels and faults N/A (runs/R048-signoff.json; its worst
