@@ -192,6 +192,12 @@ Open:
   doc/verification.rst) and was read from the RTL, not rebuilt.
 - The grade's per-block flag registers rest on sign-off's random cycles (see Four-engine grade
   below).
+- The grade's release bars: `signoff run --release` was not run on R050's build (release 2.3), only
+  on release 2.2's layout (R048).
+- Utilization at the floorplan moves by about half a point with the order in which ABC meets the
+  cells: a synthesis of 2fb5039 whose only change was a write_json ahead of ABC read 55.24% at
+  decon's floorplan against 54.67% (runs/R049-R050-release-2.3.rst). Both grades stand 0.5 points
+  or more inside their limit.
 
 ## Four-engine grade (decon_e4)
 
