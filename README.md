@@ -287,7 +287,8 @@ stitched database and the floorplan check. For decon_e4 it runs the same bench c
 `signoff run --early` on the grade's synthesised netlist, and `make check-pending-keys` holds each
 grade's pending rows to its own checks. It took 16 min 59 s on a clean clone of commit 2fb5039
 with an empty HOME, at nice 10 beside both release 2.2 runs (22 min 56 s on 38cde05 alone), and
-46 min 4 s on commit 08c7282 at nice 10 beside two layout runs on a slower machine. CI stitches the chains so that the early run times the
+46 min 4 s on commit 08c7282 at nice 10 beside two layout runs on a slower machine, where it took
+36 min 33 s on commit a29aeb7 with nothing beside it. CI stitches the chains so that the early run times the
 functional bound on scan_out, which matches a path only once the chains exist.
 
 `make signoff` rebuilds everything from a clean checkout to GDS at eight OpenROAD threads, builds
