@@ -23,6 +23,8 @@ cases:
 check-accuracy:
 	sh tb/unit/run_top_smoke.sh case:wideblur
 	sh tb/unit/run_top_smoke.sh case:lens
+	sh tb/unit/run_top_smoke.sh case:flatlens
+	sh tb/unit/run_top_smoke.sh case:targets
 
 # lane 0 of one beat in fifty of the floating-point reference moved by 2 LSB, which the check must refuse
 check-accuracy-bad: check-accuracy

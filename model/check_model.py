@@ -105,7 +105,7 @@ def flat_sums(levels, window, otf, gamma_code, bypass):
                                    np.full(count, bypass))
     total = bitexact.line_value(bitexact.line_code(share[:, 8:, 8:]))
     total = bitexact.line_value(bitexact.line_code(total + share[:, 8:, :8]))
-    total = bitexact.line_value(bitexact.line_code(total + share[:, :8, 8:]))
+    total = total + share[:, :8, 8:]
     return total + share[:, :8, :8]
 
 

@@ -164,7 +164,7 @@ def offset_codes(pixels, columns=None, bands=None):
 
 def window_samples(pixels, weights, codes):
     offsets = 1024 * np.asarray(codes, dtype=np.int64)[:, None, None]
-    return rnd((np.asarray(pixels, dtype=np.int64) - offsets) * weights, 12)
+    return rnd((np.asarray(pixels, dtype=np.int64) - offsets) * weights, 10)
 
 
 def window_spectrum(window):
@@ -184,7 +184,7 @@ def twiddle(value_re, value_im, factor_re, factor_im):
             rnd(value_re * factor_im + value_im * factor_re, 14))
 
 
-def fft16(in_re, in_im, shift, inverse, counter=None, name="engine", share=False):
+def fft16(in_re, in_im, shift, inverse, counter=None, name="engine", share=False, result=False):
     in_re = np.asarray(in_re, dtype=np.int64)
     in_im = np.asarray(in_im, dtype=np.int64)
     check_range(in_re, 19, f"{name} input")
@@ -218,6 +218,8 @@ def fft16(in_re, in_im, shift, inverse, counter=None, name="engine", share=False
             data_im[..., bottoms] = d_im
         check_range(data_re, 24, f"{name} stage span {span}")
         check_range(data_im, 24, f"{name} stage span {span}")
+    if result:
+        return data_re, data_im
     shift = np.asarray(shift, dtype=np.int64)[..., None]
     if share:
         # the shares, 18 bits, rounded half to even
@@ -231,24 +233,37 @@ def fft16(in_re, in_im, shift, inverse, counter=None, name="engine", share=False
     return counter.sat16(out_re, name), counter.sat16(out_im, name)
 
 
-def row_shifts(samples):
-    """os of each forward row block from the L1 of its engine input 4 s"""
-    l1 = (4 * np.abs(samples)).sum(axis=-1)
-    shift = np.full(l1.shape, 6, dtype=np.int64)
-    for candidate in range(6, 2, -1):
-        shift = np.where(l1 < (1 << (15 + candidate)), candidate, shift)
-    return shift
+# rounding constant of the forward row output in quarters of a step, per bin kc and part
+ROW_ROUNDING_RE = np.array([2] + [3] * 7 + [2] + [1] * 7, dtype=np.int64)
+ROW_ROUNDING_IM = np.array([2] + [3] * 7 + [2] + [3] * 7, dtype=np.int64)
 
 
-def column_exponents(column_re, column_im):
+def row_outputs(result_re, result_im):
+    """forward row output per sample (..., 16) in engine order: exponent e (0 to 3) and 15-bit
+    mantissas at step 2^(e - 2)"""
+    kc = BITREV[np.arange(16)]
+    exponent = np.full(result_re.shape, 3, dtype=np.int64)
+    for e in range(3, -1, -1):
+        low = -(1 << (18 + e))
+        high = (1 << (18 + e)) - (1 << (4 + e))
+        fits = (result_re >= low) & (result_re < high) & (result_im >= low) & (result_im < high)
+        exponent = np.where(fits, e, exponent)
+    shift = exponent + 4
+    quarter = np.left_shift(np.int64(1), shift - 2)
+    constant_re = ROW_ROUNDING_RE[kc] * quarter
+    constant_im = ROW_ROUNDING_IM[kc] * quarter - (kc >= 9)
+    mantissa_re = (result_re + constant_re) >> shift
+    mantissa_im = (result_im + constant_im) >> shift
+    check_range(mantissa_re, 15, "forward row mantissa")
+    check_range(mantissa_im, 15, "forward row mantissa")
+    return exponent, mantissa_re, mantissa_im
+
+
+def column_l1(column_re, column_im):
     # column_* is (..., row, position) at step 1/8; frame j gathers position j of every row
-    magnitude = np.abs(column_re) + np.abs(column_im)
-    l1 = magnitude.sum(axis=-2)
+    l1 = (np.abs(column_re) + np.abs(column_im)).sum(axis=-2)
     check_range(l1, 24, "column L1", signed=False)
-    exponent = np.full(l1.shape, 5, dtype=np.int64)
-    for e in range(5, -1, -1):
-        exponent = np.where(l1 < (1 << (17 + e)), e, exponent)
-    return exponent, l1
+    return l1
 
 
 def filter_exponents(l1, spectrum, codes):
@@ -295,14 +310,14 @@ def leading_one(value):
     return position
 
 
-def filter_bins(x_re, x_im, exponent, out_exponent, spectrum, otf, gamma_code, bypass, codes, counter, trace=None,
+def filter_bins(x_re, x_im, out_exponent, spectrum, otf, gamma_code, bypass, codes, counter, trace=None,
                 output_bits=FILTER_OUTPUT_BITS):
     # all arrays per tile and bin in bin order: x (N, 256), exponents (N, 256), otf (N, 256, 2)
     gamma_code = np.asarray(gamma_code, dtype=np.int64)[:, None]
     ow_re, ow_im = offset_spectrum(spectrum, codes)
 
-    a_re = x_re * (np.int64(1) << exponent) + ow_re
-    a_im = x_im * (np.int64(1) << exponent) + ow_im
+    a_re = x_re + ow_re
+    a_im = x_im + ow_im
     check_range(a_re, 22, "A")
     check_range(a_im, 22, "A")
 
@@ -354,22 +369,25 @@ def process_tiles(pixels, windows, otf, gamma_code, bypass, counter=None, trace=
         raise ArithmeticRangeError("offset code above 4")
 
     samples = window_samples(pixels, window_weights(windows), codes)
-    check_range(samples, 17, "windowed sample")
+    check_range(samples, 19, "windowed sample")
 
-    row_shift = row_shifts(samples)
-    row_re, row_im = fft16(4 * samples, np.zeros_like(samples), row_shift, False, counter, "forward row")
+    result_re, result_im = fft16(samples, np.zeros_like(samples), None, False, name="forward row", result=True)
+    row_exponent, row_re, row_im = row_outputs(result_re, result_im)
 
-    # rows aligned to a step of 1/8
-    row_exponent = (row_shift - 3)[..., None]
-    column_in_re = np.swapaxes(row_re << row_exponent, 1, 2)
-    column_in_im = np.swapaxes(row_im << row_exponent, 1, 2)
-    exponent, l1 = column_exponents(np.swapaxes(column_in_re, 1, 2), np.swapaxes(column_in_im, 1, 2))
-    x_re, x_im = fft16(column_in_re, column_in_im, 2 + exponent, False, counter, "forward column")
+    # column input at a step of 1/8
+    column_in_re = np.swapaxes(row_re << (row_exponent + 1), 1, 2)
+    column_in_im = np.swapaxes(row_im << (row_exponent + 1), 1, 2)
+    l1 = column_l1(np.swapaxes(column_in_re, 1, 2), np.swapaxes(column_in_im, 1, 2))
+    column_re, column_im = fft16(column_in_re, column_in_im, None, False, name="forward column", result=True)
+    x_re = rnd(column_re, 2)
+    x_im = rnd(column_im, 2)
+    check_range(x_re, 21, "forward column output")
+    check_range(x_im, 21, "forward column output")
 
     spectrum = window_spectrum(windows)
     check_range(spectrum, 16, "window spectrum W")
     out_exponent = filter_exponents(l1, spectrum, codes)
-    y_re, y_im = filter_bins(x_re.reshape(count, 256), x_im.reshape(count, 256), exponent[:, BIN_FRAME],
+    y_re, y_im = filter_bins(x_re.reshape(count, 256), x_im.reshape(count, 256),
                              out_exponent[:, BIN_FRAME], spectrum, otf, gamma_code, bypass, codes, counter, trace,
                              filter_output_bits)
 
@@ -389,8 +407,7 @@ def process_tiles(pixels, windows, otf, gamma_code, bypass, counter=None, trace=
     out_re, out_im = fft16(row_in_re, row_in_im, row_shift, True, counter, "inverse row", share=True)
 
     if trace is not None:
-        trace.update(codes=codes, samples=samples, row_shift=row_shift, row_re=row_re, row_im=row_im, l1=l1,
-                     exponent=exponent,
+        trace.update(codes=codes, samples=samples, row_exponent=row_exponent, row_re=row_re, row_im=row_im, l1=l1,
                      x_re=x_re, x_im=x_im, spectrum=spectrum, out_exponent=out_exponent, l1y=l1y,
                      column_shift=column_shift, column_exponent=column_exponent, tile_exponent=tile_exponent,
                      z_re=z_re, z_im=z_im,
@@ -418,32 +435,33 @@ class OverlapAdd:
     def add(self, share, tx, first_band):
         """share (16, 16) at step 1/4; returns the finished block of sums (8, 8) or None"""
         share = np.asarray(share, dtype=np.int64)
-        left = 8 * tx - 8
-        columns = left + np.arange(8)
+        columns = 8 * tx - 8 + np.arange(8)
         inside = (columns >= 0) & (columns < self.COLUMNS)
         right_columns = columns + 8
         right_inside = (right_columns >= 0) & (right_columns < self.COLUMNS)
 
-        # rows 0 to 7
+        # rows 0 to 7: the left half finishes the block of group tx - 1 from the quarter store,
+        # the right half adds the third share of group tx into it
         block = None
         if tx >= 1 and not first_band:
-            if not self.line_known[:, columns].all():
-                raise ArithmeticRangeError(f"block of tile column {tx} reads line store words not written since reset")
-            block = line_value(self.line[:, columns]) + share[0:8, 0:8]
-        if tx == 0:
-            previous, previous_known = np.zeros((8, 8), dtype=np.int64), np.ones((8, 8), dtype=bool)
-        else:
-            previous, previous_known = self.quarter, self.quarter_known
-        self.line[:, columns[inside]] = line_code(previous[:, inside])
-        self.line_known[:, columns[inside]] = previous_known[:, inside]
-        target = right_columns[right_inside]
-        self.line[:, target] = line_code(line_value(self.line[:, target]) + share[0:8, 8:16][:, right_inside])
+            if not self.quarter_known.all():
+                raise ArithmeticRangeError(f"block of tile column {tx} reads quarter store words not written since reset")
+            block = self.quarter + share[0:8, 0:8]
+        if not first_band:
+            target = right_columns[right_inside]
+            third = np.zeros((8, 8), dtype=np.int64)
+            third[:, right_inside] = line_value(self.line[:, target]) + share[0:8, 8:16][:, right_inside]
+            check_range(third, 19, "quarter store sum")
+            self.quarter = third
+            self.quarter_known = np.zeros((8, 8), dtype=bool)
+            self.quarter_known[:, right_inside] = self.line_known[:, target]
 
-        # rows 8 to 15
+        # rows 8 to 15: the left half adds the second share of group tx - 1, the right half starts group tx
         target = columns[inside]
         self.line[:, target] = line_code(line_value(self.line[:, target]) + share[8:16, 0:8][:, inside])
-        self.quarter = share[8:16, 8:16].copy()
-        self.quarter_known = np.ones((8, 8), dtype=bool)
+        target = right_columns[right_inside]
+        self.line[:, target] = line_code(share[8:16, 8:16][:, right_inside])
+        self.line_known[:, target] = True
         return block
 
 

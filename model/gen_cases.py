@@ -300,6 +300,50 @@ def lens_case():
     return Case("lens", [Segment(beats)])
 
 
+def flatlens_case():
+    """bright flat fields through Gaussian lenses of 3 to 4 pixels at the least g of a gain of 4"""
+    parts = [
+        # window, lens width, level
+        (bitexact.SINE_SQUARED_WINDOW, 4.0, 4000),
+        (BOXCAR_WINDOW, 3.5, 3500),
+        (BOXCAR_WINDOW, 3.0, 3700),
+    ]
+    width, height = 64, 32
+    beats = []
+    for window, lens_width, level in parts:
+        otf = gaussian_grid(lens_width)
+        beats += configuration({0: otf}, [0] * stream.TILE_COLUMNS, [scenes.least_gamma(otf)] * 16, window)
+        beats += stripe_beats(np.full((height + 16, width + 16), level), width, height)
+    return Case("flatlens", [Segment(beats)])
+
+
+def targets_case():
+    """bar, checkerboard and backlight targets and lifted natural stripes through strong lenses"""
+    width, height = 128, 32
+    halo_a = halo_otf(0.3, 3.0)
+    halo_b = halo_otf(0.25, 2.0)
+    wide = gaussian_grid(4.0)
+    workload = gaussian_grid(1.0)
+    parts = [
+        # window, OTF, g, stripe
+        (bitexact.SINE_SQUARED_WINDOW, halo_b, 16, scenes.bar_target(width, height, halo_b, 24, 50, 3700, 1)),
+        (None, halo_b, 16, scenes.bar_target(width, height, halo_b, 32, 100, 4000, 2)),
+        (None, halo_b, 16, scenes.checkerboard_target(width, height, halo_b, 20, 100, 3900, 3)),
+        (None, halo_b, 16, scenes.backlit_parts(width, height, halo_b, 150, 4000, 4)),
+        (None, halo_a, 16, scenes.bar_target(width, height, halo_a, 32, 100, 4000, 5)),
+        (None, halo_a, 16, scenes.bar_target(width, height, halo_a, 24, 50, 3700, 6)),
+        (None, workload, scenes.least_gamma(workload), scenes.bar_target(width, height, workload, 24, 0, 4095, 7)),
+        (None, wide, scenes.least_gamma(wide), scenes.lifted_scene(width, height, wide, 1600, 8)),
+        (BOXCAR_WINDOW, gaussian_grid(3.5), scenes.least_gamma(gaussian_grid(3.5)),
+         scenes.lifted_scene(width, height, gaussian_grid(3.5), 1000, 9)),
+    ]
+    beats = []
+    for window, otf, gamma_code, image in parts:
+        beats += configuration({0: otf}, [0] * stream.TILE_COLUMNS, [gamma_code] * 16, window)
+        beats += stripe_beats(image, width, height)
+    return Case("targets", [Segment(beats)])
+
+
 def highgain_case(otfs, noise):
     width, height = 64, 16
     zone_table = padded([11] * 9)
@@ -386,7 +430,7 @@ def build_cases(filter_output_bits):
     noise = scenes.noise_table(otfs)
     cases = [workload_case(otfs, noise), config_case(otfs, noise), width8_case(otfs, noise),
              malformed_case(otfs, noise), saturation_case(), flatfield_case(), highgain_case(otfs, noise),
-             reset_case(otfs, noise), wideblur_case(), lens_case()]
+             reset_case(otfs, noise), wideblur_case(), lens_case(), flatlens_case(), targets_case()]
     for case in cases:
         evaluate(case, filter_output_bits)
     return {case.name: case for case in cases}, noise
@@ -429,13 +473,13 @@ def main():
 
     if arguments.filter_output_bits != bitexact.FILTER_OUTPUT_BITS:
         print(f"note: filter output of {arguments.filter_output_bits} bits departs from the specification")
-    for name in ("workload", "highgain", "wideblur", "lens"):
+    for name in ("workload", "highgain", "wideblur", "lens", "flatlens", "targets"):
         figures = accuracy(cases[name])
         for key, value in figures.items():
             print(f"{name} {key} {value:.4f}" if isinstance(value, float) else f"{name} {key} {value}")
         if figures["pixels_within_1lsb_pct"] < 99.9:
             print(f"MISS {name}: accuracy {figures['pixels_within_1lsb_pct']:.3f}% is below 99.9%")
-            if name in ("workload", "wideblur", "lens"):
+            if name in ("workload", "wideblur", "lens", "flatlens", "targets"):
                 failures += 1
 
     flat = flatfield_report(cases["flatfield"])

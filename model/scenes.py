@@ -66,6 +66,20 @@ def noise_table(otfs, slope=0.25, target=4.0):
     return table
 
 
+def least_gamma(otf, target=4.0):
+    """least g whose largest gain through the OTF is within target"""
+    low, high = bitexact.GAMMA_MIN, 65535
+    if bitexact.filter_gain(otf, low) <= target:
+        return low
+    while high - low > 1:
+        middle = (low + high) // 2
+        if bitexact.filter_gain(otf, middle) <= target:
+            high = middle
+        else:
+            low = middle
+    return high
+
+
 def point_spread(otf):
     psf = np.fft.ifft2(otf_grid(otf))
     if np.abs(psf.imag).max() > 1e-3:
@@ -203,3 +217,45 @@ def bright_strokes(width, height, otf, seed):
     blurred = convolve(sharp, point_spread(otf))
     noise = rng.normal(0, 3, blurred.shape)
     return np.clip(np.floor(blurred + noise + 0.5), 0, 4095).astype(np.int64)
+
+
+def through_lens(sharp, otf, rng, noise=3.0):
+    """sharp scene through the lens's PSF with Gaussian noise, rounded and clipped to 12 bits"""
+    blurred = convolve(sharp, point_spread(otf))
+    blurred = blurred + rng.normal(0, noise, blurred.shape)
+    return np.clip(np.floor(blurred + 0.5), 0, 4095).astype(np.int64)
+
+
+def lifted_scene(width, height, otf, lift, seed):
+    """natural stripe with its border, lifted by lift before the lens"""
+    rng = np.random.default_rng(seed)
+    sharp = sharp_scene(height + 16, width + 16, rng) + lift
+    return through_lens(sharp, otf, rng)
+
+
+def bar_target(width, height, otf, period, dark, bright, seed):
+    """vertical bars of the given period between two levels"""
+    rng = np.random.default_rng(seed)
+    column = np.arange(width + 16)
+    row = np.where((column // (period // 2)) % 2 == 0, dark, bright).astype(np.float64)
+    return through_lens(np.repeat(row[None], height + 16, axis=0), otf, rng)
+
+
+def checkerboard_target(width, height, otf, size, dark, bright, seed):
+    rng = np.random.default_rng(seed)
+    row, column = np.mgrid[0:height + 16, 0:width + 16]
+    sharp = np.where((row // size + column // size) % 2 == 0, dark, bright).astype(np.float64)
+    return through_lens(sharp, otf, rng)
+
+
+def backlit_parts(width, height, otf, dark, bright, seed, parts=12):
+    """dark rectangles of 3 to 30 pixels on a bright backlight"""
+    rng = np.random.default_rng(seed)
+    row, column = np.mgrid[0:height + 16, 0:width + 16]
+    sharp = np.full(row.shape, float(bright))
+    for _ in range(parts):
+        x0, y0 = rng.uniform(0, width + 16), rng.uniform(0, height + 16)
+        part_width, part_height = rng.uniform(3, 30), rng.uniform(3, 30)
+        inside = (column >= x0) & (column < x0 + part_width) & (row >= y0) & (row < y0 + part_height)
+        sharp[inside] = dark
+    return through_lens(sharp, otf, rng)
