@@ -115,17 +115,17 @@ def sat18(value):
     return np.clip(np.asarray(value, dtype=np.int64), -(1 << 17), (1 << 17) - 1)
 
 
-# line store code: quarter pixels in -4096 .. 24575 one to one, half pixels down to -28672 and up to 73726
+# line store code: quarter pixels in -4096 .. 16383 one to one, half pixels down to -45056 and up to 65534
 def line_code(value):
     value = np.asarray(value, dtype=np.int64)
-    low = np.clip(rnde(value + 28672, 1), 0, 12288)
-    high = np.clip(rnde(value + 57344, 1), 40960, 65535)
-    return np.where(value < -4096, low, np.where(value < 24576, value + 16384, high))
+    low = np.clip(rnde(value + 45056, 1), 0, 20480)
+    high = np.clip(rnde(value + 65536, 1), 40960, 65535)
+    return np.where(value < -4096, low, np.where(value < 16384, value + 24576, high))
 
 
 def line_value(code):
     code = np.asarray(code, dtype=np.int64)
-    return np.where(code < 12288, 2 * code - 28672, np.where(code < 40960, code - 16384, 2 * code - 57344))
+    return np.where(code < 20480, 2 * code - 45056, np.where(code < 40960, code - 24576, 2 * code - 65536))
 
 
 # window
@@ -432,6 +432,12 @@ class OverlapAdd:
         self.quarter_known = np.zeros((8, 8), dtype=bool)
         self.counter = counter if counter is not None else SaturationCounter()
 
+    def code(self, value):
+        # sums beyond the code's ends are counted as line store saturations
+        outside = (value < -45056) | (value > 65534)
+        self.counter.counts["line store"] = self.counter.counts.get("line store", 0) + int(np.count_nonzero(outside))
+        return line_code(value)
+
     def add(self, share, tx, first_band):
         """share (16, 16) at step 1/4; returns the finished block of sums (8, 8) or None"""
         share = np.asarray(share, dtype=np.int64)
@@ -458,9 +464,9 @@ class OverlapAdd:
 
         # rows 8 to 15: the left half adds the second share of group tx - 1, the right half starts group tx
         target = columns[inside]
-        self.line[:, target] = line_code(line_value(self.line[:, target]) + share[8:16, 0:8][:, inside])
+        self.line[:, target] = self.code(line_value(self.line[:, target]) + share[8:16, 0:8][:, inside])
         target = right_columns[right_inside]
-        self.line[:, target] = line_code(share[8:16, 8:16][:, right_inside])
+        self.line[:, target] = self.code(share[8:16, 8:16][:, right_inside])
         self.line_known[:, target] = True
         return block
 

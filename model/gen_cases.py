@@ -301,12 +301,13 @@ def lens_case():
 
 
 def flatlens_case():
-    """bright flat fields through Gaussian lenses of 3 to 4 pixels at the least g of a gain of 4"""
+    """bright flat fields through Gaussian lenses of 3 to 6 pixels at the least g of a gain of 4"""
     parts = [
         # window, lens width, level
         (bitexact.SINE_SQUARED_WINDOW, 4.0, 4000),
         (BOXCAR_WINDOW, 3.5, 3500),
         (BOXCAR_WINDOW, 3.0, 3700),
+        (BOXCAR_WINDOW, 6.0, 3900),
     ]
     width, height = 64, 32
     beats = []
@@ -411,6 +412,8 @@ def accuracy(case):
         "max_error_lsb": int(difference.max()),
         "largest_gain": result.largest_gain,
         "filter_saturations": result.saturations.get("filter", 0),
+        "line_store_saturations": result.saturations.get("line store", 0),
+        "share_saturations": result.saturations.get("inverse row", 0),
     }
 
 
@@ -477,6 +480,9 @@ def main():
         figures = accuracy(cases[name])
         for key, value in figures.items():
             print(f"{name} {key} {value:.4f}" if isinstance(value, float) else f"{name} {key} {value}")
+        if figures["line_store_saturations"] or figures["share_saturations"]:
+            print(f"MISS {name}: a partial sum or a share left its format")
+            failures += 1
         if figures["pixels_within_1lsb_pct"] < 99.9:
             print(f"MISS {name}: accuracy {figures['pixels_within_1lsb_pct']:.3f}% is below 99.9%")
             if name in ("workload", "wideblur", "lens", "flatlens", "targets"):
