@@ -48,7 +48,7 @@ column c are:
 ::
 
     w2 = rnd(w[r] * w[c], 16)                  (unsigned, 0 .. 65535)
-    s  = rnd((x - 1024 k) * w2, 12)            (17-bit, step 1/16 pixel)
+    s  = rnd((x - 1024 k) * w2, 10)            (19-bit, step 1/64 pixel)
 
 Neighbouring tiles have similar means, so the centred samples of a smooth tile are small and the
 forward row pass can keep them at a fine step. The offset is put back exactly in the filter (see
@@ -93,16 +93,49 @@ Inverse engine (decimation in time, bit-reversed order in, natural order out). W
     a[g + j]     = p + t
     a[g + j + L] = p - t
 
-Output sample n of the block is ``sat16(rnd(a[n], os))``, except in the inverse row pass, where it
-is the 18-bit ``sat18(rnde(a[n], os))``. With exact arithmetic the forward
-engine gives ``out[n] = X[bitrev(n)] / 2^os`` with X the DFT of the block, and the inverse engine
-gives ``out[n] = 1 / 2^os`` times the sum over k of ``Y[k] exp(+j 2 pi k n / 16)`` where the input is
-``x[i] = Y[bitrev(i)]``.
+With exact arithmetic the forward engine's result is ``a[n] = X[bitrev(n)]`` with X the DFT of the
+block, and the inverse engine's is the sum over k of ``Y[k] exp(+j 2 pi k n / 16)`` where the input
+is ``x[i] = Y[bitrev(i)]``. How a result leaves the engine depends on the pass:
 
-In the forward row pass the input is ``4 s``, and the engine chooses os for each block from the
-block's own input: os is the least value from 3 to 6 with ``L1 < 2^(15 + os)``, or 6, where L1 is
-the sum of ``|re| + |im|`` over the 16 inputs. The block's row exponent ``q = os - 3`` (0 to 3) is
-written into the forward transpose beside the block.
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - output sample n
+   * - forward row
+     - exponent and two 15-bit mantissas per sample, below
+   * - forward column
+     - ``rnd(a[n], 2)``, 21 bits
+   * - inverse column
+     - ``sat16(rnd(a[n], os))``
+   * - inverse row
+     - ``sat18(rnde(a[n], os))``
+
+In the forward row pass the input is s. Each output sample gets its own exponent e, the least
+value from 0 to 3 with both parts of ``a[n]`` in ``[-2^(18 + e), 2^(18 + e) - 2^(4 + e))``, or 3.
+With ``os = 4 + e`` and ``kc = bitrev(n)`` each part's mantissa is ``(a[n] + c) >> os``, a 15-bit
+value at a step of ``2^(e - 2)``, where the rounding constant c is
+
+.. list-table::
+   :header-rows: 1
+
+   * - kc
+     - c of the real part
+     - c of the imaginary part
+   * - 0 and 8
+     - 2^(os - 1)
+     - 2^(os - 1)
+   * - 1 to 7
+     - 3 x 2^(os - 2)
+     - 3 x 2^(os - 2)
+   * - 9 to 15
+     - 2^(os - 2)
+     - 3 x 2^(os - 2) - 1
+
+The spectrum of a real row is conjugate symmetric, so bins kc and 16 - kc hold the same value. Their
+roundings are offset by half a step, and through a filter with a conjugate-symmetric OTF (that of
+every lens with a real PSF) the real output averages the two, which gives the pair one more bit.
+The forward transpose keeps the sample as one 32-bit word, the exponent above the two mantissas.
 
 In the inverse column pass the engine chooses os for each block from the block's own input. With f
 the block's filter exponent and ``L1Y`` the sum of ``|re| + |im|`` over its 16 input samples, os is
@@ -157,14 +190,14 @@ Scaling
      - input step
      - output step
      - os
-   * - forward row, row r
+   * - forward row, sample (r, kc)
      - 1/64
-     - 2^(q_r - 3)
-     - 3 + q_r, chosen by the engine
-   * - forward column, frame j
+     - 2^(e - 2)
+     - 4 + e, chosen per sample
+   * - forward column
      - 1/8
-     - 2^(e_j - 1)
-     - 2 + e_j
+     - 1/2
+     - 2
    * - filter output, frame j
      - --
      - 2^(f_j - 2)
@@ -184,15 +217,14 @@ of a legal configuration leaves it. The tile's share of a pixel can lie far outs
 (a filter with a gain above 1 at the bins of the window's own spectrum scales the windowed tile
 there), and the shares of neighbouring tiles cancel that part only in the overlap-add. The inverse
 row output and the overlap-add sums are therefore wider than the pixel range, and the exponents of
-the forward row output, the filter output and the inverse column output follow the data of each
-block.
+the forward row output, the filter output and the inverse column output follow the data.
 
-Column exponent. The column engine's input sample of row r and frame j is the stored value shifted
-left by ``q_r`` (19 bits, step 1/8). While the forward row pass writes a tile into the forward
+Column input. The column engine's input sample of row r and frame j is the stored mantissa shifted
+left by ``e + 1`` (19 bits, step 1/8). While the forward row pass writes a tile into the forward
 transpose, the sum ``L1_j`` of ``|re| + |im|`` of the 16 shifted samples of each frame j is
-accumulated (24 bits unsigned). The frame's exponent is the least ``e_j`` in 0 .. 5 with
-``L1_j < 2^(17 + e_j)``, or 5. Because the column transform's output cannot exceed L1_j, the forward
-column output never saturates for e_j < 5.
+accumulated (24 bits unsigned). A row's result is at most ``4095 x 8`` pixels (the window's
+coefficients sum to 8 along a row), which exponent 3 holds. The column output is bounded by
+``4095 x 64`` pixels plus the rounding of the row output, within 21 bits at a step of 1/2.
 
 Filter exponent. The filter output of frame j holds ``G (X + OW)`` with a gain G of at most 4, so its
 exponent bounds the frame's data and its offset. With ``kc = bitrev(j)``, k the tile's offset code
@@ -205,8 +237,8 @@ their rounding at most (``|W[kr]|`` is at most W[0] = 8 for a legal window),
     B_j = 4 T_j + (T_j >> 6)
 
 and ``f_j`` is the least value in 0 .. 7 with ``B_j < 2^(17 + f_j)``, or 7. The last term covers the
-gain's rounding above 4 and that of OW. The forward transpose keeps both exponents of every frame of each bank,
-and the filter reads them for the frame that it is filtering.
+gain's rounding above 4 and that of OW. The forward transpose keeps the filter exponent of every frame of each bank,
+and the filter reads it for the frame that it is filtering.
 
 Inverse transpose. The inverse transpose keeps the column exponent ``c_j`` of every frame and the
 tile's largest, ``C = max c_j``. Sample (r, j) enters the inverse row engine's 19-bit input as
@@ -228,14 +260,14 @@ themselves. In half-pixel units:
 Filter
 ------
 
-Inputs for bin b of a tile in zone z with noise index i: the column output X (step 2^(e_j - 1)),
+Inputs for bin b of a tile in zone z with noise index i: the column output X (step 1/2),
 the OTF value ``H`` (Q1.14 complex, from the OTF store), ``g = gamma_table[i]`` (unsigned 16-bit,
 gamma = g / 2^16), and the Laplacian term ``s = a[kr] + a[kc]`` with
 ``a[k] = round(4096 (2 - 2 cos(2 pi k / 16)))``. Then:
 
 ::
 
-    A   = (X << e_j) + OW                               half-pixel units, 22 bits
+    A   = X + OW                                        half-pixel units, 22 bits
     D   = H.re^2 + H.im^2 + ((g * s^2) >> 12)           units of 2^-28, unsigned
     D   = max(D, 2^14)                                  floor
     p   = position of the leading one of D              (14 .. 34)
@@ -266,25 +298,52 @@ Overlap-add and output
 ----------------------
 
 The inverse row output y (step 1/4, 18 bits) is the tile's share of each pixel. decon_ola adds the
-four shares of a pixel. A partial sum that waits in the overlap-add's line store for the next band
-is kept as a 16-bit code, which holds the sum ``q`` in quarter pixels exactly from -1024 to 6143.75
-pixels and in half pixels beyond, from -7168 to 18431.5:
+four shares of a block's pixel in the order of the stream: the lower right quarter of tile
+(tx - 1, ty - 1), the lower left quarter of (tx, ty - 1), the upper right quarter of (tx - 1, ty) and
+the upper left quarter of (tx, ty). The one- and two-share sums wait in the line store, the first
+for one tile and the second for a band. The three-share sum waits one tile in the 64x28 store, where
+it is kept exactly as a 19-bit value, and the fourth share finishes the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quarter of tile tx
+     - line store
+     - 64x28 store
+   * - lower right
+     - writes the code of the share (group tx)
+     - --
+   * - lower left
+     - adds the share to group tx - 1 and writes the code of the sum
+     - --
+   * - upper right, from the second band
+     - reads group tx
+     - writes the value read plus the share
+   * - upper left, from the second band
+     - --
+     - reads the sum of group tx - 1, which plus the share is the finished sum
+
+A line store word holds four 16-bit codes. The code holds the sum ``q`` in quarter pixels exactly from
+-1024 to 4095.75 pixels and in half pixels beyond, from -11264 to 16383.5:
 
 ::
 
-    code  = rnde(q + 28672, 1)        q < -4096            (limited to 0 .. 12288)
-          = q + 16384                 -4096 <= q < 24576
-          = rnde(q + 57344, 1)        q >= 24576           (limited to 40960 .. 65535)
+    code  = rnde(q + 45056, 1)        q < -4096            (limited to 0 .. 20480)
+          = q + 24576                 -4096 <= q < 16384
+          = rnde(q + 65536, 1)        q >= 16384           (limited to 40960 .. 65535)
 
-    value = 2 code - 28672            code < 12288
-          = code - 16384              12288 <= code < 40960
-          = 2 code - 57344            code >= 40960
+    value = 2 code - 45056            code < 20480
+          = code - 24576              20480 <= code < 40960
+          = 2 code - 65536            code >= 40960
 
-Every write of the store takes the code of the sum, and every read its value, so a partial sum within
--1024 to 6143.75 pixels passes exactly, as every partial sum of a flat field of a lens without gain
-does. A partial sum beyond the coded range takes its nearest end. A saturated point source at the
-largest legal gain (up to about 4 x 4095 above its background) and a full-scale checkerboard at gain
-4 (-6142 to 10238) lie inside it.
+A partial sum within -1024 to 4095.75 pixels passes exactly, as every partial sum of a flat field
+of a lens without gain does. The coded range holds every one- and two-share sum of a flat field of
+4095 through Gaussian lenses of 0.5 to 6 pixels, pillbox lenses of 1 to 6 pixels and the two halo
+lenses of Accuracy, at the least g of a gain of 4 and with the sine-squared, boxcar and smoothstep
+windows. The largest are -9,124.75 and 15,972.5 pixels, both with the boxcar window, and the
+three-share sums, which are never coded, reach -11,877.5 pixels. ``make check-model`` recomputes
+these figures, and it fails when a sum of an accuracy case reaches an end of the code.
+
 The finished sum s of a pixel, in quarter pixels, is
 
 ::
@@ -300,5 +359,15 @@ every legal window and filter. It is judged on the workload (the bench's run tes
 the wide-blur case of Verification, which holds flat fields at full scale, lenses of up to 3.5
 pixels and a window other than the sine-squared one, and on the lens case, which holds saturated
 point sources and natural stripes through two lenses with a halo at the largest gains that g = 16
-gives them (3.31 and 3.88). The figures of record are ``pixels_within_1lsb_pct`` of the workload run
-and of ``make check-accuracy``, on the bit-exact model and the RTL of both grades.
+gives them (3.31 and 3.88). Two more cases hold the inputs that the arithmetic is sized for. The
+flat-lens case has flat fields of 3500 to 4000 through Gaussian lenses of 3 to 6 pixels at the least
+g of a gain of 4, with the sine-squared and boxcar windows. The targets case has bars, a
+checkerboard and backlit parts between dark levels of 50 to 150 and bright levels of 3700 to 4000
+through both halo lenses, full-scale bars through the workload's lens, and natural stripes lifted
+by 1000 and 1600 through Gaussian lenses of 3.5 and 4 pixels. The figures of record are
+``pixels_within_1lsb_pct`` of the workload run and of ``make check-accuracy``, on the bit-exact model
+and the RTL of both grades.
+
+With the boxcar window and a gain near 4 over most bins, natural stripes can fall below the target:
+the Gaussian lens of 4 pixels and halo lens A give 99.61% within 1 LSB on the worst of four 64 x 32
+stripes lifted by 1000, the rest 2 LSB off. ``make check-model`` lists this as a miss.

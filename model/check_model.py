@@ -5,6 +5,7 @@ import numpy as np
 
 import decon_bitexact as bitexact
 import decon_float as floating
+import gen_cases
 import scenes
 import stream
 
@@ -12,6 +13,9 @@ import stream
 LISTED_MISSES = {
     "flat field exact": "the four shares are each rounded to a quarter pixel, and their rounding and that of the "
                         "filter output can add up to half a pixel, so some flat levels show pixels 1 LSB off",
+    "lifted natural stripes through the strongest lenses with the boxcar window within 1 LSB on 99.9%":
+        "the boxcar window's spectrum spreads over every odd bin, a gain near 4 there amplifies the rounding of "
+        "every pass, and some pixels come out 2 LSB off",
 }
 
 results = []
@@ -137,6 +141,44 @@ def check_flat_field():
            f"largest deviation {deviation}")
 
 
+def check_line_store_range():
+    # one- and two-share sums of a flat field of 4095 through a family of strong lenses
+    lenses = [gen_cases.gaussian_grid(width) for width in (0.5, 1, 1.5, 2, 2.5, 3, 3.5, 4, 4.5, 5, 6)]
+    lenses += [scenes.pillbox_otf(radius) for radius in (1, 1.5, 2, 2.5, 3, 3.5, 4, 5, 6)]
+    lenses += [gen_cases.halo_otf(0.3, 3.0), gen_cases.halo_otf(0.25, 2.0)]
+    windows = [bitexact.SINE_SQUARED_WINDOW, gen_cases.BOXCAR_WINDOW, scenes.smooth_window()]
+    coded = []
+    third = []
+    for otf in lenses:
+        gamma_code = scenes.least_gamma(otf)
+        for window in windows:
+            share = bitexact.process_tiles(np.full((1, 16, 16), 4095), window[None], otf[None],
+                                           np.array([gamma_code]), np.array([False]))[0]
+            first = share[8:, 8:]
+            second = first + share[8:, :8]
+            coded += [first.min(), first.max(), second.min(), second.max()]
+            third += [(second + share[:8, 8:]).min(), (second + share[:8, 8:]).max()]
+    low, high = min(coded), max(coded)
+    record("line store code holds the one- and two-share sums of flat fields through strong lenses",
+           low >= -45056 and high <= 65534,
+           f"{len(lenses)} lenses, 3 windows: {low / 4:.2f} .. {high / 4:.2f} pixels, three-share "
+           f"{min(third) / 4:.2f} .. {max(third) / 4:.2f}")
+
+
+def check_boxcar_scenes():
+    worst = 100.0
+    for otf in (gen_cases.gaussian_grid(4.0), gen_cases.halo_otf(0.3, 3.0)):
+        beats = gen_cases.configuration({0: otf}, [0] * stream.TILE_COLUMNS, [scenes.least_gamma(otf)] * 16,
+                                        gen_cases.BOXCAR_WINDOW)
+        for seed in (11, 12):
+            image = scenes.lifted_scene(64, 32, otf, 1000, seed)
+            result = stream.run(beats + gen_cases.stripe_beats(image, 64, 32))
+            difference = np.abs(np.array(result.blocks) - np.array(result.float_blocks))
+            worst = min(worst, 100.0 * np.count_nonzero(difference <= 1) / difference.size)
+    record("lifted natural stripes through the strongest lenses with the boxcar window within 1 LSB on 99.9%",
+           worst >= 99.9, f"Gaussian lens of 4 pixels and halo lens A, two 64 x 32 stripes each: worst {worst:.3f}%")
+
+
 def check_legal_ranges():
     otfs = scenes.lens()
     noise = scenes.noise_table(otfs)
@@ -201,6 +243,8 @@ def main():
     check_window_and_reciprocal()
     check_tile_path()
     check_flat_field()
+    check_line_store_range()
+    check_boxcar_scenes()
     check_legal_ranges()
     check_stream()
     failed = results.count("FAIL")

@@ -35,6 +35,19 @@ def gaussian_otf(width, phase_row, phase_column, coma):
     return otf
 
 
+def pillbox_otf(radius, supersample=8):
+    """OTF of a defocused lens: a uniform disk of the given radius in pixels on the tile's torus"""
+    size = 16 * supersample
+    y, x = np.mgrid[0:size, 0:size] / supersample
+    y = np.where(y >= 8, y - 16, y)
+    x = np.where(x >= 8, x - 16, x)
+    disk = (x ** 2 + y ** 2 <= radius ** 2).astype(np.float64).reshape(16, supersample, 16, supersample)
+    disk = disk.mean(axis=(1, 3))
+    otf = to_bin_order(np.fft.fft2(disk / disk.sum()))
+    bitexact.check_otf(otf)
+    return otf
+
+
 def lens(zones=ZONES):
     """zone z sits at field position z; blur widens from 0.8 pixels at the centre to 1.4 at the edges"""
     otfs = {}
