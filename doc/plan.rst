@@ -35,7 +35,7 @@ Every unit moves one complex sample per cycle, and units hand tiles on at tile b
      - 16-point radix-2 single-path delay feedback FFT
      - --
    * - decon_transpose (2)
-     - ping-pong transpose, column exponents (forward), alignment (inverse)
+     - ping-pong transpose, column input and frame L1 (forward), alignment (inverse)
      - 2 x 256x32 each
    * - decon_filter
      - OTF read and zone select, offset spectrum, reciprocal seed and Newton step, complex products
@@ -124,11 +124,11 @@ arithmetic. Only the zone select of the OTF stands before its register.
      - fakeram_256x64
      - 4
      - coded 16-bit sums of eight lines of 512 pixels, four per word
-     - 48 reads, 48 writes
+     - 32 reads, 32 writes
    * - quarter store
      - fakeram7_64x28
      - 1
-     - previous tile's lower right quarter, one 18-bit share per word
+     - three-share sums of the previous tile's upper right quarter, one 19-bit sum per word
      - 64 reads, 64 writes
 
 
@@ -136,15 +136,17 @@ Zone z lives in OTF macro z / 4, field z mod 4, and only that macro is enabled. 
 one bin at a time by read-modify-write, because the macros have no write mask; a configuration packet
 is not accepted while a tile is still to pass the filter, so a write never meets a read.
 
-For a tile at column x0, decon_ola works on the line store as follows. In rows 0 to 7 it reads
-columns x0 to x0 + 7, adds the tile's upper left quarter and sends the block, writes the previous
-tile's lower right quarter from the quarter store into the words just read, and adds the upper right
-quarter into columns x0 + 8 to x0 + 15. In rows 8 to 15 it adds the lower left quarter into columns
-x0 to x0 + 7 and writes the lower right quarter to the quarter store. For the first tile of a band
-the previous lower right quarter is zero, and in the first band nothing is read or sent. The line
-store holds exactly 512 columns, so columns outside the stripe are not stored. Word address and bank
-follow from the column group (x / 8), the row and the half-block, so that the four accesses of one
-tile row fall on four different banks.
+For a tile at column x0, decon_ola works on its stores as follows. In rows 0 to 7 it adds the
+tile's upper left quarter to the sums that the previous tile left in the quarter store and sends the
+block, and it reads columns x0 + 8 to x0 + 15 of the line store, adds the upper right quarter and
+writes the sums to the quarter store. In rows 8 to 15 it adds the lower left quarter into columns x0
+to x0 + 7 of the line store and writes the lower right quarter into columns x0 + 8 to x0 + 15. In the
+first band nothing is read from the line store, written to the quarter store or sent. The line store
+holds exactly 512 columns, so columns outside the stripe are not stored. Word address and bank
+follow from the column group (x / 8), the row and the half-block, so that the accesses of one tile
+row fall on different banks. The quarter store holds the sums that are largest, so they are kept
+exactly, while the line store keeps the one- and two-share sums in its 16-bit code (Datapath
+arithmetic, Overlap-add and output).
 
 Clocks, resets and modes
 ------------------------
