@@ -300,9 +300,10 @@ Overlap-add and output
 The inverse row output y (step 1/4, 18 bits) is the tile's share of each pixel. decon_ola adds the
 four shares of a block's pixel in the order of the stream: the lower right quarter of tile
 (tx - 1, ty - 1), the lower left quarter of (tx, ty - 1), the upper right quarter of (tx - 1, ty) and
-the upper left quarter of (tx, ty). The one- and two-share sums wait in the line store, the first
-for one tile and the second for a band. The three-share sum waits one tile in the 64x28 store, where
-it is kept exactly as a 19-bit value, and the fourth share finishes the block.
+the upper left quarter of (tx, ty). The lower right quarter waits one tile in the 64x28 store as it
+is. The two-share sum waits a band in the line store as a 16-bit code. The three-share sum, a 19-bit
+value, waits one tile exactly: its low 16 bits take the two-share sum's place in the line store and
+its high 3 bits go beside the lower right quarter in the 64x28 store.
 
 .. list-table::
    :header-rows: 1
@@ -310,21 +311,21 @@ it is kept exactly as a 19-bit value, and the fourth share finishes the block.
    * - quarter of tile tx
      - line store
      - 64x28 store
-   * - lower right
-     - writes the code of the share (group tx)
-     - --
-   * - lower left
-     - adds the share to group tx - 1 and writes the code of the sum
-     - --
-   * - upper right, from the second band
-     - reads group tx
-     - writes the value read plus the share
    * - upper left, from the second band
+     - reads the low bits of group tx - 1
+     - reads the high bits, which with the low bits and the share give the finished sum
+   * - upper right, from the second band
+     - reads the code of group tx, writes the low bits of the value plus the share
+     - writes the high bits
+   * - lower left
+     - writes the code of the previous tile's lower right quarter plus the share (group tx - 1)
+     - reads the previous tile's lower right quarter
+   * - lower right
      - --
-     - reads the sum of group tx - 1, which plus the share is the finished sum
+     - writes the share
 
-A line store word holds four 16-bit codes. The code holds the sum ``q`` in quarter pixels exactly from
--1024 to 4095.75 pixels and in half pixels beyond, from -11264 to 16383.5:
+A line store word holds four 16-bit values, codes or low bits. The code holds the sum ``q`` in quarter
+pixels exactly from -1024 to 4095.75 pixels and in half pixels beyond, from -11264 to 16383.5:
 
 ::
 
@@ -336,12 +337,13 @@ A line store word holds four 16-bit codes. The code holds the sum ``q`` in quart
           = code - 24576              20480 <= code < 40960
           = 2 code - 65536            code >= 40960
 
-A partial sum within -1024 to 4095.75 pixels passes exactly, as every partial sum of a flat field
-of a lens without gain does. The coded range holds every one- and two-share sum of a flat field of
-4095 through Gaussian lenses of 0.5 to 6 pixels, pillbox lenses of 1 to 6 pixels and the two halo
-lenses of Accuracy, at the least g of a gain of 4 and with the sine-squared, boxcar and smoothstep
-windows. The largest are -9,124.75 and 15,972.5 pixels, both with the boxcar window, and the
-three-share sums, which are never coded, reach -11,877.5 pixels. ``make check-model`` recomputes
+A two-share sum within -1024 to 4095.75 pixels passes exactly, and those of a flat field without the
+filter lie in 0 to 4095. The coded range holds every two-share sum of a flat field of 4095 through
+Gaussian lenses of 0.3 to 10 pixels (in steps of 0.05), pillbox lenses of 0.6 to 8 pixels (steps of
+0.1) and lenses with a halo of 10% to 40% of the light in the core and a Gaussian of 1 to 6 pixels, at
+the least g of a gain of 4 and with the sine-squared, boxcar and smoothstep windows: the largest are
+-8,246 and 12,498.5 pixels. Over the same lenses the shares reach -15,911.5 and 17,701.5 pixels, within
+18 bits, and the three-share sums -13,607 and 20,006.5, within 19. ``make check-model`` recomputes
 these figures, and it fails when a sum of an accuracy case reaches an end of the code.
 
 The finished sum s of a pixel, in quarter pixels, is

@@ -108,7 +108,7 @@ arithmetic. Only the zone select of the OTF stands before its register.
    * - forward transpose
      - fakeram7_256x32
      - 2
-     - one tile, 16-bit real and imaginary
+     - one tile, a 2-bit exponent and 15-bit real and imaginary mantissas per sample
      - 256 writes to one bank, 256 reads from the other
    * - OTF
      - fakeram_256x128
@@ -118,7 +118,7 @@ arithmetic. Only the zone select of the OTF stands before its register.
    * - inverse transpose
      - fakeram7_256x32
      - 2
-     - as the forward transpose
+     - one tile, 16-bit real and imaginary
      - as the forward transpose
    * - line store
      - fakeram_256x64
@@ -128,25 +128,31 @@ arithmetic. Only the zone select of the OTF stands before its register.
    * - quarter store
      - fakeram7_64x28
      - 1
-     - three-share sums of the previous tile's upper right quarter, one 19-bit sum per word
-     - 64 reads, 64 writes
+     - previous tile's lower right quarter, one 18-bit share and 3 high bits of a three-share sum per word
+     - 128 reads, 128 writes
 
 
 Zone z lives in OTF macro z / 4, field z mod 4, and only that macro is enabled. A zone is written
 one bin at a time by read-modify-write, because the macros have no write mask; a configuration packet
 is not accepted while a tile is still to pass the filter, so a write never meets a read.
 
-For a tile at column x0, decon_ola works on its stores as follows. In rows 0 to 7 it adds the
-tile's upper left quarter to the sums that the previous tile left in the quarter store and sends the
-block, and it reads columns x0 + 8 to x0 + 15 of the line store, adds the upper right quarter and
-writes the sums to the quarter store. In rows 8 to 15 it adds the lower left quarter into columns x0
-to x0 + 7 of the line store and writes the lower right quarter into columns x0 + 8 to x0 + 15. In the
-first band nothing is read from the line store, written to the quarter store or sent. The line store
-holds exactly 512 columns, so columns outside the stripe are not stored. Word address and bank
-follow from the column group (x / 8), the row and the half-block, so that the accesses of one tile
-row fall on different banks. The quarter store holds the sums that are largest, so they are kept
-exactly, while the line store keeps the one- and two-share sums in its 16-bit code (Datapath
-arithmetic, Overlap-add and output).
+For a tile at column x0, decon_ola works on its stores as follows. In rows 0 to 7 it reads columns
+x0 to x0 + 7 of the line store and the quarter store's high bits, adds the tile's upper left quarter
+and sends the block, and it reads columns x0 + 8 to x0 + 15, adds the upper right quarter and writes
+the sums back, their low bits to the line store and their high bits to the quarter store. In rows 8
+to 15 it reads the previous tile's lower right quarter from the quarter store, adds the lower left
+quarter and writes the code of the sum into columns x0 to x0 + 7, and it writes its own lower right
+quarter to the quarter store. In the first band nothing is read from the line store or sent. The
+line store holds exactly 512 columns, so columns outside the stripe are not stored. Word address and
+bank follow from the column group (x / 8), the row and the half-block, so that the accesses of one
+tile row fall on different banks.
+
+The quarter store has one port and is read in the left half of every tile row and written in the
+right half, one sample per cycle. Each write puts back the half of the word that it does not change,
+taken from the read of the same word eight samples before, and the writes lag their samples by
+exactly as many cycles as the reads, so the port is busy in every cycle of a row and never twice.
+The line store keeps only two-share sums in its code and the low bits of exact three-share sums
+(Datapath arithmetic, Overlap-add and output).
 
 Clocks, resets and modes
 ------------------------

@@ -107,8 +107,7 @@ def flat_sums(levels, window, otf, gamma_code, bypass):
     share = bitexact.process_tiles(pixels, np.broadcast_to(window, (count, 16)),
                                    np.broadcast_to(otf, (count, 256, 2)), np.full(count, gamma_code),
                                    np.full(count, bypass))
-    total = bitexact.line_value(bitexact.line_code(share[:, 8:, 8:]))
-    total = bitexact.line_value(bitexact.line_code(total + share[:, 8:, :8]))
+    total = bitexact.line_value(bitexact.line_code(share[:, 8:, 8:] + share[:, 8:, :8]))
     total = total + share[:, :8, 8:]
     return total + share[:, :8, :8]
 
@@ -141,28 +140,30 @@ def check_flat_field():
            f"largest deviation {deviation}")
 
 
+def strong_lenses():
+    lenses = [gen_cases.gaussian_grid(width) for width in np.arange(0.3, 10.01, 0.05)]
+    lenses += [scenes.pillbox_otf(radius) for radius in np.arange(0.6, 8.01, 0.1)]
+    lenses += [gen_cases.halo_otf(core, width) for core in (0.1, 0.2, 0.25, 0.3, 0.4)
+               for width in np.arange(1.0, 6.01, 0.25)]
+    return lenses
+
+
 def check_line_store_range():
-    # one- and two-share sums of a flat field of 4095 through a family of strong lenses
-    lenses = [gen_cases.gaussian_grid(width) for width in (0.5, 1, 1.5, 2, 2.5, 3, 3.5, 4, 4.5, 5, 6)]
-    lenses += [scenes.pillbox_otf(radius) for radius in (1, 1.5, 2, 2.5, 3, 3.5, 4, 5, 6)]
-    lenses += [gen_cases.halo_otf(0.3, 3.0), gen_cases.halo_otf(0.25, 2.0)]
+    # two- and three-share sums of a flat field of 4095 through strong lenses at a gain of 4
+    lenses = strong_lenses()
     windows = [bitexact.SINE_SQUARED_WINDOW, gen_cases.BOXCAR_WINDOW, scenes.smooth_window()]
-    coded = []
-    third = []
-    for otf in lenses:
-        gamma_code = scenes.least_gamma(otf)
-        for window in windows:
-            share = bitexact.process_tiles(np.full((1, 16, 16), 4095), window[None], otf[None],
-                                           np.array([gamma_code]), np.array([False]))[0]
-            first = share[8:, 8:]
-            second = first + share[8:, :8]
-            coded += [first.min(), first.max(), second.min(), second.max()]
-            third += [(second + share[:8, 8:]).min(), (second + share[:8, 8:]).max()]
-    low, high = min(coded), max(coded)
-    record("line store code holds the one- and two-share sums of flat fields through strong lenses",
-           low >= -45056 and high <= 65534,
-           f"{len(lenses)} lenses, 3 windows: {low / 4:.2f} .. {high / 4:.2f} pixels, three-share "
-           f"{min(third) / 4:.2f} .. {max(third) / 4:.2f}")
+    otfs = np.stack([otf for otf in lenses for _ in windows])
+    gamma_codes = np.array([scenes.least_gamma(otf) for otf in lenses for _ in windows])
+    count = len(otfs)
+    share = bitexact.process_tiles(np.full((count, 16, 16), 4095), np.tile(np.stack(windows), (len(lenses), 1)),
+                                   otfs, gamma_codes, np.zeros(count, dtype=bool))
+    second = share[:, 8:, 8:] + share[:, 8:, :8]
+    third = second + share[:, :8, 8:]
+    record("line store code holds the two-share sums of flat fields through strong lenses",
+           second.min() >= -45056 and second.max() <= 65534 and third.min() >= -(1 << 18) and third.max() < 1 << 18,
+           f"{len(lenses)} lenses, 3 windows: {second.min() / 4:.2f} .. {second.max() / 4:.2f} pixels, "
+           f"three-share {third.min() / 4:.2f} .. {third.max() / 4:.2f}, shares {share.min() / 4:.2f} .. "
+           f"{share.max() / 4:.2f}")
 
 
 def check_boxcar_scenes():

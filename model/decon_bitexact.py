@@ -430,6 +430,8 @@ class OverlapAdd:
         self.line_known = np.zeros((8, self.COLUMNS), dtype=bool)
         self.quarter = np.zeros((8, 8), dtype=np.int64)
         self.quarter_known = np.zeros((8, 8), dtype=bool)
+        self.high = np.zeros((8, 8), dtype=np.int64)
+        self.high_known = np.zeros((8, 8), dtype=bool)
         self.counter = counter if counter is not None else SaturationCounter()
 
     def code(self, value):
@@ -446,28 +448,35 @@ class OverlapAdd:
         right_columns = columns + 8
         right_inside = (right_columns >= 0) & (right_columns < self.COLUMNS)
 
-        # rows 0 to 7: the left half finishes the block of group tx - 1 from the quarter store,
-        # the right half adds the third share of group tx into it
+        # rows 0 to 7: the left half finishes group tx - 1 from its three-share sum, low 16 bits in the
+        # line store and high 3 bits beside the lower right quarter; the right half adds the third share
+        # of group tx
         block = None
         if tx >= 1 and not first_band:
-            if not self.quarter_known.all():
-                raise ArithmeticRangeError(f"block of tile column {tx} reads quarter store words not written since reset")
-            block = self.quarter + share[0:8, 0:8]
+            if not (self.line_known[:, columns].all() and self.high_known.all()):
+                raise ArithmeticRangeError(f"block of tile column {tx} reads store words not written since reset")
+            third = (self.high << 16) | self.line[:, columns]
+            block = third + share[0:8, 0:8]
         if not first_band:
             target = right_columns[right_inside]
-            third = np.zeros((8, 8), dtype=np.int64)
-            third[:, right_inside] = line_value(self.line[:, target]) + share[0:8, 8:16][:, right_inside]
-            check_range(third, 19, "quarter store sum")
-            self.quarter = third
-            self.quarter_known = np.zeros((8, 8), dtype=bool)
-            self.quarter_known[:, right_inside] = self.line_known[:, target]
+            third = line_value(self.line[:, target]) + share[0:8, 8:16][:, right_inside]
+            check_range(third, 19, "three-share sum")
+            self.line[:, target] = third & 0xffff
+            self.high = np.zeros((8, 8), dtype=np.int64)
+            self.high[:, right_inside] = third >> 16
+            self.high_known = np.zeros((8, 8), dtype=bool)
+            self.high_known[:, right_inside] = self.line_known[:, target]
 
-        # rows 8 to 15: the left half adds the second share of group tx - 1, the right half starts group tx
-        target = columns[inside]
-        self.line[:, target] = self.code(line_value(self.line[:, target]) + share[8:16, 0:8][:, inside])
-        target = right_columns[right_inside]
-        self.line[:, target] = self.code(share[8:16, 8:16][:, right_inside])
-        self.line_known[:, target] = True
+        # rows 8 to 15: the left half adds the lower right quarter of tile tx - 1 and writes the code of
+        # the sum for the next band; the right half keeps its quarter for the next tile
+        if tx >= 1:
+            if not self.quarter_known[:, inside].all():
+                raise ArithmeticRangeError(f"tile column {tx} reads quarter store words not written since reset")
+            target = columns[inside]
+            self.line[:, target] = self.code(self.quarter[:, inside] + share[8:16, 0:8][:, inside])
+            self.line_known[:, target] = True
+        self.quarter = share[8:16, 8:16].copy()
+        self.quarter_known = np.ones((8, 8), dtype=bool)
         return block
 
 

@@ -308,6 +308,7 @@ def flatlens_case():
         (BOXCAR_WINDOW, 3.5, 3500),
         (BOXCAR_WINDOW, 3.0, 3700),
         (BOXCAR_WINDOW, 6.0, 3900),
+        (BOXCAR_WINDOW, 4.3, 4000),
     ]
     width, height = 64, 32
     beats = []
