@@ -132,8 +132,8 @@ value at a step of ``2^(e - 2)``, where the rounding constant c is
      - 2^(os - 2)
      - 3 x 2^(os - 2) - 1
 
-The spectrum of a real row is conjugate symmetric, so bins kc and 16 - kc hold the same value. Their
-roundings are offset by half a step, and through a filter with a conjugate-symmetric OTF (that of
+The spectrum of a real row is conjugate symmetric, so bins kc and 16 - kc hold conjugate values, up
+to the engine's own rounding. Their roundings are offset by half a step, and through a filter with a conjugate-symmetric OTF (that of
 every lens with a real PSF) the real output averages the two, which gives the pair one more bit.
 The forward transpose keeps the sample as one 32-bit word, the exponent above the two mantissas.
 

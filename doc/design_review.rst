@@ -192,10 +192,67 @@ the workload alone.
    * - D2
      - serious
      - A lens with a halo (30% of the light in a sharp core, the rest in a Gaussian of 3 pixels; largest gain 3.31 at g = 16) on point sources that saturate a 12-bit sensor over a dark field of 150 gives 11,926 pixels before the clamp. Sums that wrap at step 1/4 hold only -6144 to 10239, so every source came out 0 and 98.05% of the pixels were within 1 LSB.
-     - The shares include the tile's offset and leave the inverse row engine in 18 bits, and a partial sum waits in the line store as a 16-bit code that holds it in quarter pixels from -1024 to 6143.75 and in half pixels out to -7168 and 18431.5, which takes in a saturated source at gain 4 and keeps every partial sum of a flat field exact (Datapath arithmetic, Overlap-add and output).
+     - The shares include the tile's offset and leave the inverse row engine in 18 bits. The overlap-add keeps one- and three-share sums exactly and holds two-share sums in a 16-bit code, exact in quarter pixels from -1024 to 4095.75 and in half pixels out to -11264 and 16383.5 (Datapath arithmetic, Overlap-add and output; A1 below).
      - make check-accuracy (the lens case on both grades, bit-exact and against the floating-point model)
    * - D3
      - serious
      - The same lens, and one of 25% in the core and a Gaussian of 2 pixels (largest gain 3.88), on the natural stripes of the scene generator: 99.85% to 99.90% and 99.51% to 99.71% of the pixels within 1 LSB. The forward row output's fixed step of 1/2 pixel, amplified by a gain above 3 over most bins, was the largest rounding.
-     - Each tile is centred on 1024 k, with k from its stripe's own pixels (Datapath arithmetic, Window), the forward row engine picks each block's shift from its L1 (step 1/8 to 1), and the forward transpose aligns the rows to the column engine's 19-bit input at step 1/8 (Scaling). The lens case reads 99.99% on the bit-exact model and the RTL of both grades.
+     - Each tile is centred on 1024 k, with k from its stripe's own pixels (Datapath arithmetic, Window), and the forward row output's step follows each sample (A2 below).
      - make check-accuracy (the lens case); test=workload
+
+Datapath formats for strong lenses
+----------------------------------
+
+The formats were reviewed again after bright flat fields through lenses of 3 to 4 pixels came out
+4095 at one pixel per block (a three-share sum below the old code's end) and full-contrast targets
+through the halo lenses reached only 99.05% to 99.9% within 1 LSB. The review got the requirements
+and the plan with the changed arithmetic, and worked its cases with scripts of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - A1
+     - serious
+     - A flat field of 4095 through a Gaussian lens of 4.3 pixels (g = 7840, gain 4) with the boxcar window gives a one-share sum of 17,707 pixels, beyond a code that ended at 16,383.5, and 2772 for 4095 at one pixel per block. The largest one-share sums lie between the whole lens widths that had been checked.
+     - One-share sums are not coded: the lower right quarter waits in the 64x28 store as it is, and the three-share sum is kept exactly in the line store's low bits and the quarter store's high bits. check_model.py sweeps 375 lenses in fine steps with three windows.
+     - make check-model; make check-accuracy (the flat-lens case, lenses of 3 to 6 pixels and 4.3 at 4000)
+   * - A2
+     - serious
+     - Bars of period 24 between 50 and 3700 through the halo lens of 2 pixels: 99.05% within 1 LSB. A bar edge took the forward row to a step of 1 pixel for the whole row, and the forward column output's step grew with the frame's L1.
+     - The windowed sample is kept at 1/64, each forward row output sample takes its own exponent with offset rounding of the conjugate halves, and the forward column output is kept at 1/2 (Datapath arithmetic, Transform engine and Scaling).
+     - make check-accuracy (the targets case, 99.99% on the bit-exact model)
+   * - A3
+     - moderate
+     - The 64x28 store is read in the left half of every tile row and written in the right half, so its one port is busy in every cycle of a row. A write that lags its sample by 2 cycles against a read led by 2 meets the next row's reads 4 times per row.
+     - The reads and writes lag their samples by the same number of cycles, and each write puts back the untouched half of the word from the read eight samples before (plan, decon_ola).
+     - test=workload and every bench run (bit for bit)
+   * - A4
+     - moderate
+     - A legal but not lens-like OTF with the boxcar window and g = 16 (every bin at 0.999 of the magnitude that gives a gain of 4, phases chosen so that the share of a flat field peaks at one pixel) gives a share of 41,133 pixels at 4095, beyond the 18-bit inverse row output, and 12 pixels per block come out wrong.
+     - None: no format that the fixed memories allow holds the sums of such filters at a useful step. The formats hold every flat field through the 375 lenses of A1, and the case stays open in the README.
+     - --
+   * - A5
+     - minor
+     - Bins kc and 16 - kc of one row come out of the engine a few LSB of 1/64 apart in half of the pairs, and once in 140,000 random pairs on either side of an exponent boundary, where the half-step offset is lost for that pair.
+     - None: the pair then rounds as a single sample would.
+     - --
+   * - A6
+     - minor
+     - The window spectrum W is kept at a step of 2^-11, so OW at k = 4 is up to 7.7 pixels off in a bin. Where neighbouring tiles have different offset codes (2, 0, 0, 2) this leaves a fixed error of 0.41 to 0.46 pixel through a Gaussian lens of 4 pixels.
+     - None so far: every accuracy case passes with it. A finer W needs a wider offset product in the filter.
+     - --
+   * - A7
+     - minor
+     - The claim that every partial sum of a flat field through a lens without gain is exact fails for an OTF of -1 at the window's bins, whose one-share sums reach -1969 pixels.
+     - The claim is limited to flat fields without the filter.
+     - --
+   * - A8
+     - minor
+     - The requirements give the 64x28 store the previous tile's lower right quarter as 16-bit sums. It holds the 18-bit share and 3 high bits of a three-share sum.
+     - Kept: the share needs 18 bits (D2), and the 28-bit word has room for both.
+     - --
