@@ -11,25 +11,31 @@ module decon_ola (
   output logic        fifo_write_last
 );
 
-  // A half row's tag is read at stage 1, summed at stage 3 (when its four
-  // shares fill the delay line), written back at stage 4 and gets its quarter
-  // copy written at stage 5.
-  localparam int STAGES = 6;
+  // A half row's tag reads the line store at stage 1, its lane sums are taken
+  // at stage 3 and an upper right half row writes back at stage 4. A lower left
+  // half row writes its codes at stage 9, once its last lane has met the quarter.
+  localparam int STAGES = 10;
 
-  // Line words hold 16-bit codes of the sums: quarter pixels from -4096 to
-  // 24575, half pixels rounded to even beyond, and the nearest end past -28672
-  // and 73726.
+  // Every quarter store access, read or write, is made five advances after its
+  // sample, so a row's sixteen accesses take sixteen advances in turn.
+  localparam int QUARTER_LAG = 5;
+
+  // the old word is put back seven advances after its read, eight samples on
+  localparam int WORD_DELAY = 7;
+
+  // Two-share sums are coded: quarter pixels from -4096 to 16383, half pixels
+  // rounded to even beyond, and the nearest end past -45056 and 65534.
   function automatic logic [15:0] line_code(input logic [18:0] sum);
     logic [15:0] half;
     half = sum[16:1] + 16'(sum[1] & sum[0]);
-    if ($signed(sum) < -19'sd28672)
+    if ($signed(sum) < -19'sd45056)
       return 16'd0;
     if ($signed(sum) < -19'sd4096)
-      return half + 16'd14336;
-    if ($signed(sum) < 19'sd24576)
-      return sum[15:0] + 16'd16384;
-    if ($signed(sum) < 19'sd73727)
-      return half + 16'd28672;
+      return half + 16'd22528;
+    if ($signed(sum) < 19'sd16384)
+      return sum[15:0] + 16'd24576;
+    if ($signed(sum) < 19'sd65535)
+      return half + 16'd32768;
     return 16'hffff;
   endfunction
 
@@ -38,17 +44,17 @@ module decon_ola (
     logic low;
     logic high;
     logic [5:0] top;
-    low = code < 16'd12288;
-    high = code >= 16'd40960;
+    low = code[15:12] < 4'd5;
+    high = code[15:12] >= 4'd10;
     top = low || high ? {1'b0, code[15:11]} : {2'b0, code[15:12]};
-    top = top - (low ? 6'd7 : high ? 6'd14 : 6'd4);
+    top = top - (low ? 6'd11 : high ? 6'd16 : 6'd6);
     return {top, low || high ? {code[10:0], 1'b0} : code[11:0]};
   endfunction
 
-  function automatic logic [11:0] output_pixel(input logic [18:0] sum);
-    if (sum[18])
+  function automatic logic [11:0] output_pixel(input logic [19:0] sum);
+    if (sum[19])
       return 12'd0;
-    if (sum[17:0] >= 18'd16382)
+    if (sum[18:0] >= 19'd16382)
       return 12'hfff;
     return sum[13:2] + 12'(sum[1]);
   endfunction
@@ -62,36 +68,45 @@ module decon_ola (
   logic        right_inside;
   logic [5:0]  group;
   logic        segment_start;
-  logic        read_in;
-  logic        update_in;
-  logic        copy_in;
   logic        emit_in;
+  logic        update_in;
+  logic        pair_in;
+  logic        access_in;
 
   logic        segment_read [STAGES];
   logic        segment_update [STAGES];
-  logic        segment_copy [STAGES];
-  logic        segment_emit [STAGES];
-  logic        segment_last [STAGES];
+  logic        segment_pair [STAGES];
   logic [1:0]  segment_bank [STAGES];
   logic [7:0]  segment_address [STAGES];
-  logic [17:0] share [4];
-  logic        quarter_read;
-  logic        quarter_write;
-  logic [5:0]  quarter_address;
+  logic [17:0] share [6];
+
+  logic        quarter_access [QUARTER_LAG + 1];
+  logic        quarter_write [QUARTER_LAG + 1];
+  logic        quarter_upper [QUARTER_LAG + 1];
+  logic        quarter_emit [QUARTER_LAG + 1];
+  logic        quarter_pair [QUARTER_LAG + 1];
+  logic        quarter_last [QUARTER_LAG + 1];
+  logic [1:0]  quarter_lane [QUARTER_LAG + 1];
+  logic [5:0]  quarter_address [QUARTER_LAG + 1];
+  logic [27:0] quarter_read_data;
+  logic [27:0] quarter_write_data;
+  logic [20:0] word_delay [WORD_DELAY];
 
   logic [63:0] line_read_data [4];
   logic [63:0] line_data [4];
-  logic [27:0] quarter_read_data;
-  logic [17:0] quarter_data;
-  logic [17:0] quarter_delay [2];
-
   logic [63:0] selected_word;
   logic [75:0] sum_next;
   logic [75:0] sum;
-  logic [75:0] quarter_word;
+  logic [18:0] held_lane;
+  logic [18:0] lane_sum;
+  logic [19:0] finished;
+  logic [18:0] pair_sum;
+  logic [2:0]  high_bits;
+  logic        segment_load;
   logic        write_update;
-  logic        write_copy;
+  logic        write_pair;
   logic [7:0]  write_address;
+  logic [1:0]  write_bank;
   logic [63:0] write_data;
   logic [3:0]  bank_read;
   logic [3:0]  bank_write;
@@ -121,38 +136,35 @@ module decon_ola (
   assign group = left ? 6'(tile_tx - 7'd1) : tile_tx[5:0];
 
   // half row decode
-  assign emit_in = in_real && segment_start && upper && left && left_inside && !tile_first_band;
-  assign update_in = in_real && segment_start
-                     && ((upper && !left && right_inside && !tile_first_band) || (!upper && left && left_inside));
-  assign copy_in = in_real && segment_start && upper && left && left_inside;
-  assign read_in = emit_in || update_in;
+  assign emit_in = in_real && upper && left && left_inside && !tile_first_band;
+  assign update_in = in_real && upper && !left && right_inside && !tile_first_band;
+  assign pair_in = in_real && !upper && left && left_inside;
 
-  // tag and share pipeline
+  // The upper half rows reach the quarter store from the second band on, the
+  // lower ones in every band; a word is read in the left half and put back in
+  // the right half of the same row.
+  assign access_in = in_real && (!upper || !tile_first_band);
+
+  // half row tag pipeline
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int stage = 0; stage < STAGES; stage++) begin
         segment_read[stage] <= 1'b0;
         segment_update[stage] <= 1'b0;
-        segment_copy[stage] <= 1'b0;
-        segment_emit[stage] <= 1'b0;
-        segment_last[stage] <= 1'b0;
+        segment_pair[stage] <= 1'b0;
         segment_bank[stage] <= '0;
         segment_address[stage] <= '0;
       end
     end else begin
-      segment_read[0] <= read_in;
-      segment_update[0] <= update_in;
-      segment_copy[0] <= copy_in;
-      segment_emit[0] <= emit_in;
-      segment_last[0] <= row[2:0] == 3'd7 && column[2];
+      segment_read[0] <= segment_start && (emit_in || update_in);
+      segment_update[0] <= segment_start && update_in;
+      segment_pair[0] <= segment_start && pair_in;
       segment_bank[0] <= {column[2], group[0]};
       segment_address[0] <= {group[5:1], row[2:0]};
       for (int stage = 1; stage < STAGES; stage++) begin
         segment_read[stage] <= segment_read[stage - 1];
         segment_update[stage] <= segment_update[stage - 1];
-        segment_copy[stage] <= segment_copy[stage - 1];
-        segment_emit[stage] <= segment_emit[stage - 1];
-        segment_last[stage] <= segment_last[stage - 1];
+        segment_pair[stage] <= segment_pair[stage - 1];
         segment_bank[stage] <= segment_bank[stage - 1];
         segment_address[stage] <= segment_address[stage - 1];
       end
@@ -161,75 +173,97 @@ module decon_ola (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int tap = 0; tap < 4; tap++)
+      for (int tap = 0; tap < 6; tap++)
         share[tap] <= '0;
     end else begin
       share[0] <= in_re;
-      for (int tap = 1; tap < 4; tap++)
+      for (int tap = 1; tap < 6; tap++)
         share[tap] <= share[tap - 1];
     end
   end
 
-  // quarter store access, reads in rows 0 to 7 and writes in rows 8 to 15
+  // sample tag pipeline of the quarter store
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      quarter_read <= 1'b0;
-      quarter_write <= 1'b0;
-      quarter_address <= '0;
+      for (int stage = 0; stage <= QUARTER_LAG; stage++) begin
+        quarter_access[stage] <= 1'b0;
+        quarter_write[stage] <= 1'b0;
+        quarter_upper[stage] <= 1'b0;
+        quarter_emit[stage] <= 1'b0;
+        quarter_pair[stage] <= 1'b0;
+        quarter_last[stage] <= 1'b0;
+        quarter_lane[stage] <= '0;
+        quarter_address[stage] <= '0;
+      end
     end else begin
-      quarter_read <= in_real && upper && left && left_inside;
-      quarter_write <= in_real && !upper && !left;
-      quarter_address <= {row[2:0], column[2:0]};
+      quarter_access[0] <= access_in && (left || !upper || right_inside);
+      quarter_write[0] <= access_in && !left && (!upper || right_inside);
+      quarter_upper[0] <= upper;
+      quarter_emit[0] <= emit_in;
+      quarter_pair[0] <= pair_in;
+      quarter_last[0] <= row[2:0] == 3'd7 && column[2];
+      quarter_lane[0] <= column[1:0];
+      quarter_address[0] <= {row[2:0], column[2:0]};
+      for (int stage = 1; stage <= QUARTER_LAG; stage++) begin
+        quarter_access[stage] <= quarter_access[stage - 1];
+        quarter_write[stage] <= quarter_write[stage - 1];
+        quarter_upper[stage] <= quarter_upper[stage - 1];
+        quarter_emit[stage] <= quarter_emit[stage - 1];
+        quarter_pair[stage] <= quarter_pair[stage - 1];
+        quarter_last[stage] <= quarter_last[stage - 1];
+        quarter_lane[stage] <= quarter_lane[stage - 1];
+        quarter_address[stage] <= quarter_address[stage - 1];
+      end
     end
   end
+
+  // word read eight samples before, for the half that a write keeps
+  always_ff @(posedge clk) begin
+    word_delay[0] <= quarter_read_data[20:0];
+    for (int stage = 1; stage < WORD_DELAY; stage++)
+      word_delay[stage] <= word_delay[stage - 1];
+  end
+
+  // An upper write puts the three-share sum's high bits beside the previous
+  // tile's lower right share, a lower write the share beside those high bits.
+  assign high_bits = sum[19 * quarter_lane[QUARTER_LAG - 1] + 16 +: 3];
+  assign quarter_write_data = quarter_upper[QUARTER_LAG - 1]
+                              ? {7'd0, high_bits, word_delay[WORD_DELAY - 1][17:0]}
+                              : {7'd0, word_delay[WORD_DELAY - 1][20:18], share[4]};
 
   decon_sram_64x28 u_quarter (
     .clk(clk),
-    .enable(quarter_read || quarter_write),
-    .write(quarter_write),
-    .address(quarter_address),
-    .write_data({10'd0, share[0]}),
+    .enable(quarter_access[QUARTER_LAG - 1]),
+    .write(quarter_write[QUARTER_LAG - 1]),
+    .address(quarter_address[QUARTER_LAG - 1]),
+    .write_data(quarter_write_data),
     .read_data(quarter_read_data)
   );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      quarter_data <= '0;
-      quarter_delay[0] <= '0;
-      quarter_delay[1] <= '0;
-    end else begin
-      quarter_data <= quarter_read_data[17:0];
-      quarter_delay[0] <= quarter_data;
-      quarter_delay[1] <= quarter_delay[0];
-    end
-  end
-
-  // a copy's four shares, one edge before its write
-  assign quarter_word = {quarter_read_data[17], quarter_read_data[17:0], quarter_data[17], quarter_data,
-                         quarter_delay[0][17], quarter_delay[0], quarter_delay[1][17], quarter_delay[1]};
-
   // one write port for the four banks
   assign write_update = segment_update[4];
-  assign write_copy = segment_copy[5];
-  assign write_address = write_update ? segment_address[4] : segment_address[5];
+  assign write_pair = segment_pair[9];
+  assign write_address = write_update ? segment_address[4] : segment_address[9];
+  assign write_bank = write_update ? segment_bank[4] : segment_bank[9];
 
+  // the sum register holds the low bits, or the codes of a lower left half row
   always_comb begin
     for (int lane = 0; lane < 4; lane++)
-      write_data[16 * lane +: 16] = line_code(sum[19 * lane +: 19]);
+      write_data[16 * lane +: 16] = sum[19 * lane +: 16];
   end
 
-  // A copy write meets the read of the next half row, which lies in the other
-  // column half and so in another bank. No other read and write can meet.
+  // Reads come at stage 1 of upper half rows, writes at stage 4 of upper right
+  // and stage 9 of lower left half rows, and a half row starts every fourth
+  // advance, so no read meets a write.
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       bank_read[bank] = segment_read[1] && segment_bank[1] == 2'(bank);
-      bank_write[bank] = (write_update && segment_bank[4] == 2'(bank)) || (write_copy && segment_bank[5] == 2'(bank));
+      bank_write[bank] = (write_update || write_pair) && write_bank == 2'(bank);
       bank_address[bank] = bank_write[bank] ? write_address : segment_address[1];
     end
   end
 
-  // No reset of the store: a block reads only words written in the band before
-  // (copy and lower left of tile tx, upper right of tile tx - 1).
+  // No reset of the store: a block reads only words written in the band before.
   decon_sram_256x64 u_line0 (
     .clk(clk),
     .enable(bank_read[0] || bank_write[0]),
@@ -276,28 +310,42 @@ module decon_ola (
     end
   end
 
-  // four lane sums
+  // Four lane sums: the upper left half row adds its shares to the low bits of
+  // the three-share sums, the upper right one to the two-share values.
   assign selected_word = line_data[segment_bank[3]];
+  assign segment_load = segment_read[3];
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       logic [17:0] value;
-      value = line_value(selected_word[16 * lane +: 16]);
+      value = segment_update[3] ? line_value(selected_word[16 * lane +: 16]) : {2'b0, selected_word[16 * lane +: 16]};
       sum_next[19 * lane +: 19] = {value[17], value} + {share[3 - lane][17], share[3 - lane]};
     end
   end
 
-  // The sum register takes a copy's quarter shares on the edge that moves the
-  // copy from stage 4 to stage 5, so that one set of code logic serves both
-  // writes. No update or block beat uses the register in that cycle.
+  // lower left share plus the previous tile's lower right share
+  assign pair_sum = {quarter_read_data[17], quarter_read_data[17:0]} + {share[5][17], share[5]};
+
+  // A lower left lane takes its code in the advance in which its quarter word
+  // arrives. Lower and upper half rows never share the register.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       sum <= '0;
-    else if (segment_copy[4])
-      sum <= quarter_word;
-    else
-      sum <= sum_next;
+      held_lane <= '0;
+    end else begin
+      held_lane <= sum[57 +: 19];
+      if (segment_load) begin
+        sum <= sum_next;
+      end else if (quarter_pair[QUARTER_LAG]) begin
+        sum[19 * quarter_lane[QUARTER_LAG] +: 19] <= {3'd0, line_code(pair_sum)};
+      end
+    end
   end
+
+  // The last lane of an upper left half row meets its high bits after the next
+  // half row has taken the sum register, so it is read from its copy.
+  assign lane_sum = quarter_lane[QUARTER_LAG] == 2'd3 ? held_lane : sum[19 * quarter_lane[QUARTER_LAG] +: 19];
+  assign finished = {lane_sum[18], lane_sum} + {quarter_read_data[20], quarter_read_data[20:18], 16'd0};
 
   // block beat
   always_ff @(posedge clk) begin
@@ -306,10 +354,10 @@ module decon_ola (
       block_last <= 1'b0;
       block_pixels <= '0;
     end else begin
-      block_valid <= segment_emit[4];
-      block_last <= segment_last[4];
-      for (int lane = 0; lane < 4; lane++)
-        block_pixels[12 * lane +: 12] <= output_pixel(sum[19 * lane +: 19]);
+      block_valid <= quarter_emit[QUARTER_LAG] && quarter_lane[QUARTER_LAG] == 2'd3;
+      block_last <= quarter_last[QUARTER_LAG];
+      if (quarter_emit[QUARTER_LAG])
+        block_pixels[12 * quarter_lane[QUARTER_LAG] +: 12] <= output_pixel(finished);
     end
   end
 
