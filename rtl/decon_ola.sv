@@ -12,16 +12,15 @@ module decon_ola (
 );
 
   // A half row's tag reads the line store at stage 1, its lane sums are taken
-  // at stage 3 and an upper right half row writes back at stage 4. A lower left
-  // half row writes its codes at stage 9, once its last lane has met the quarter.
-  localparam int STAGES = 10;
+  // at stage 3 and an upper right half row writes back at stage 4.
+  localparam int STAGES = 5;
 
   // Every quarter store access, read or write, is made five advances after its
   // sample, so a row's sixteen accesses take sixteen advances in turn.
   localparam int QUARTER_LAG = 5;
 
-  // the old word is put back seven advances after its read, eight samples on
-  localparam int WORD_DELAY = 7;
+  // the old word is put back six advances after its register, eight samples on
+  localparam int WORD_DELAY = 6;
 
   // Two-share sums are coded: quarter pixels from -4096 to 16383, half pixels
   // rounded to even beyond, and the nearest end past -45056 and 65534.
@@ -67,6 +66,7 @@ module decon_ola (
   logic        left_inside;
   logic        right_inside;
   logic [5:0]  group;
+  logic [5:0]  left_group;
   logic        segment_start;
   logic        emit_in;
   logic        update_in;
@@ -75,20 +75,22 @@ module decon_ola (
 
   logic        segment_read [STAGES];
   logic        segment_update [STAGES];
-  logic        segment_pair [STAGES];
   logic [1:0]  segment_bank [STAGES];
   logic [7:0]  segment_address [STAGES];
-  logic [17:0] share [6];
+  logic [17:0] share [7];
 
-  logic        quarter_access [QUARTER_LAG + 1];
-  logic        quarter_write [QUARTER_LAG + 1];
-  logic        quarter_upper [QUARTER_LAG + 1];
-  logic        quarter_emit [QUARTER_LAG + 1];
-  logic        quarter_pair [QUARTER_LAG + 1];
-  logic        quarter_last [QUARTER_LAG + 1];
-  logic [1:0]  quarter_lane [QUARTER_LAG + 1];
-  logic [5:0]  quarter_address [QUARTER_LAG + 1];
+  logic        quarter_real [QUARTER_LAG];
+  logic        quarter_access [QUARTER_LAG];
+  logic        quarter_write [QUARTER_LAG];
+  logic        quarter_emit [QUARTER_LAG + 2];
+  logic        quarter_pair [QUARTER_LAG + 2];
+  logic [7:0]  lag_index;
+  logic [1:0]  read_lane;
+  logic        read_last;
+  logic [1:0]  late_lane;
+  logic        late_last;
   logic [27:0] quarter_read_data;
+  logic [20:0] quarter_data;
   logic [27:0] quarter_write_data;
   logic [20:0] word_delay [WORD_DELAY];
 
@@ -97,7 +99,8 @@ module decon_ola (
   logic [63:0] selected_word;
   logic [75:0] sum_next;
   logic [75:0] sum;
-  logic [18:0] held_lane;
+  logic [37:0] held_lanes;
+  logic [18:0] held_last;
   logic [18:0] lane_sum;
   logic [19:0] finished;
   logic [18:0] pair_sum;
@@ -133,7 +136,8 @@ module decon_ola (
   // left group tx - 1 exists for tx 1 to 64, right group tx for tx 0 to 63
   assign left_inside = tile_tx != 7'd0;
   assign right_inside = !tile_tx[6];
-  assign group = left ? 6'(tile_tx - 7'd1) : tile_tx[5:0];
+  assign left_group = 6'(tile_tx - 7'd1);
+  assign group = left ? left_group : tile_tx[5:0];
 
   // half row decode
   assign emit_in = in_real && upper && left && left_inside && !tile_first_band;
@@ -151,20 +155,17 @@ module decon_ola (
       for (int stage = 0; stage < STAGES; stage++) begin
         segment_read[stage] <= 1'b0;
         segment_update[stage] <= 1'b0;
-        segment_pair[stage] <= 1'b0;
         segment_bank[stage] <= '0;
         segment_address[stage] <= '0;
       end
     end else begin
       segment_read[0] <= segment_start && (emit_in || update_in);
       segment_update[0] <= segment_start && update_in;
-      segment_pair[0] <= segment_start && pair_in;
       segment_bank[0] <= {column[2], group[0]};
       segment_address[0] <= {group[5:1], row[2:0]};
       for (int stage = 1; stage < STAGES; stage++) begin
         segment_read[stage] <= segment_read[stage - 1];
         segment_update[stage] <= segment_update[stage - 1];
-        segment_pair[stage] <= segment_pair[stage - 1];
         segment_bank[stage] <= segment_bank[stage - 1];
         segment_address[stage] <= segment_address[stage - 1];
       end
@@ -173,61 +174,69 @@ module decon_ola (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int tap = 0; tap < 6; tap++)
+      for (int tap = 0; tap < 7; tap++)
         share[tap] <= '0;
     end else begin
       share[0] <= in_re;
-      for (int tap = 1; tap < 6; tap++)
+      for (int tap = 1; tap < 7; tap++)
         share[tap] <= share[tap - 1];
     end
   end
 
-  // sample tag pipeline of the quarter store
+  // Sample tags of the quarter store. A row's samples arrive in consecutive
+  // advances, so a second count that follows the lagged samples gives their
+  // positions.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int stage = 0; stage <= QUARTER_LAG; stage++) begin
+      for (int stage = 0; stage < QUARTER_LAG; stage++) begin
+        quarter_real[stage] <= 1'b0;
         quarter_access[stage] <= 1'b0;
         quarter_write[stage] <= 1'b0;
-        quarter_upper[stage] <= 1'b0;
+      end
+      for (int stage = 0; stage <= QUARTER_LAG + 1; stage++) begin
         quarter_emit[stage] <= 1'b0;
         quarter_pair[stage] <= 1'b0;
-        quarter_last[stage] <= 1'b0;
-        quarter_lane[stage] <= '0;
-        quarter_address[stage] <= '0;
       end
+      lag_index <= '0;
+      read_lane <= '0;
+      read_last <= 1'b0;
+      late_lane <= '0;
+      late_last <= 1'b0;
     end else begin
+      quarter_real[0] <= in_real;
       quarter_access[0] <= access_in && (left || !upper || right_inside);
       quarter_write[0] <= access_in && !left && (!upper || right_inside);
-      quarter_upper[0] <= upper;
       quarter_emit[0] <= emit_in;
       quarter_pair[0] <= pair_in;
-      quarter_last[0] <= row[2:0] == 3'd7 && column[2];
-      quarter_lane[0] <= column[1:0];
-      quarter_address[0] <= {row[2:0], column[2:0]};
-      for (int stage = 1; stage <= QUARTER_LAG; stage++) begin
+      for (int stage = 1; stage < QUARTER_LAG; stage++) begin
+        quarter_real[stage] <= quarter_real[stage - 1];
         quarter_access[stage] <= quarter_access[stage - 1];
         quarter_write[stage] <= quarter_write[stage - 1];
-        quarter_upper[stage] <= quarter_upper[stage - 1];
+      end
+      for (int stage = 1; stage <= QUARTER_LAG + 1; stage++) begin
         quarter_emit[stage] <= quarter_emit[stage - 1];
         quarter_pair[stage] <= quarter_pair[stage - 1];
-        quarter_last[stage] <= quarter_last[stage - 1];
-        quarter_lane[stage] <= quarter_lane[stage - 1];
-        quarter_address[stage] <= quarter_address[stage - 1];
       end
+      lag_index <= lag_index + 8'(quarter_real[QUARTER_LAG - 1]);
+      read_lane <= lag_index[1:0];
+      read_last <= lag_index[6:4] == 3'd7 && lag_index[2];
+      late_lane <= read_lane;
+      late_last <= read_last;
     end
   end
 
   // word read eight samples before, for the half that a write keeps
   always_ff @(posedge clk) begin
-    word_delay[0] <= quarter_read_data[20:0];
+    quarter_data <= quarter_read_data[20:0];
+    word_delay[0] <= quarter_data;
     for (int stage = 1; stage < WORD_DELAY; stage++)
       word_delay[stage] <= word_delay[stage - 1];
   end
 
   // An upper write puts the three-share sum's high bits beside the previous
   // tile's lower right share, a lower write the share beside those high bits.
-  assign high_bits = sum[19 * quarter_lane[QUARTER_LAG - 1] + 16 +: 3];
-  assign quarter_write_data = quarter_upper[QUARTER_LAG - 1]
+  assign high_bits = sum[19 * lag_index[1:0] + 16 +: 3];
+  assign quarter_write_data = !lag_index[7]
                               ? {7'd0, high_bits, word_delay[WORD_DELAY - 1][17:0]}
                               : {7'd0, word_delay[WORD_DELAY - 1][20:18], share[4]};
 
@@ -235,16 +244,18 @@ module decon_ola (
     .clk(clk),
     .enable(quarter_access[QUARTER_LAG - 1]),
     .write(quarter_write[QUARTER_LAG - 1]),
-    .address(quarter_address[QUARTER_LAG - 1]),
+    .address({lag_index[6:4], lag_index[2:0]}),
     .write_data(quarter_write_data),
     .read_data(quarter_read_data)
   );
 
-  // one write port for the four banks
+  // A lower left half row writes its codes when its last lane has met the
+  // quarter, seven samples after that lane, which is column 11 or 15 of the
+  // same row.
   assign write_update = segment_update[4];
-  assign write_pair = segment_pair[9];
-  assign write_address = write_update ? segment_address[4] : segment_address[9];
-  assign write_bank = write_update ? segment_bank[4] : segment_bank[9];
+  assign write_pair = in_real && !upper && column[1:0] == 2'd3 && column[3] && left_inside;
+  assign write_address = write_update ? segment_address[4] : {left_group[5:1], row[2:0]};
+  assign write_bank = write_update ? segment_bank[4] : {column[2], left_group[0]};
 
   // the sum register holds the low bits, or the codes of a lower left half row
   always_comb begin
@@ -253,8 +264,7 @@ module decon_ola (
   end
 
   // Reads come at stage 1 of upper half rows, writes at stage 4 of upper right
-  // and stage 9 of lower left half rows, and a half row starts every fourth
-  // advance, so no read meets a write.
+  // half rows and in columns 11 and 15 of lower rows, so no read meets a write.
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       bank_read[bank] = segment_read[1] && segment_bank[1] == 2'(bank);
@@ -262,7 +272,6 @@ module decon_ola (
       bank_address[bank] = bank_write[bank] ? write_address : segment_address[1];
     end
   end
-
   // No reset of the store: a block reads only words written in the band before.
   decon_sram_256x64 u_line0 (
     .clk(clk),
@@ -324,28 +333,37 @@ module decon_ola (
   end
 
   // lower left share plus the previous tile's lower right share
-  assign pair_sum = {quarter_read_data[17], quarter_read_data[17:0]} + {share[5][17], share[5]};
+  assign pair_sum = {quarter_data[17], quarter_data[17:0]} + {share[6][17], share[6]};
 
   // A lower left lane takes its code in the advance in which its quarter word
   // arrives. Lower and upper half rows never share the register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sum <= '0;
-      held_lane <= '0;
+      held_lanes <= '0;
+      held_last <= '0;
     end else begin
-      held_lane <= sum[57 +: 19];
+      held_lanes <= sum[38 +: 38];
+      held_last <= held_lanes[19 +: 19];
       if (segment_load) begin
         sum <= sum_next;
-      end else if (quarter_pair[QUARTER_LAG]) begin
-        sum[19 * quarter_lane[QUARTER_LAG] +: 19] <= {3'd0, line_code(pair_sum)};
+      end else if (quarter_pair[QUARTER_LAG + 1]) begin
+        sum[19 * late_lane +: 19] <= {3'd0, line_code(pair_sum)};
       end
     end
   end
 
-  // The last lane of an upper left half row meets its high bits after the next
-  // half row has taken the sum register, so it is read from its copy.
-  assign lane_sum = quarter_lane[QUARTER_LAG] == 2'd3 ? held_lane : sum[19 * quarter_lane[QUARTER_LAG] +: 19];
-  assign finished = {lane_sum[18], lane_sum} + {quarter_read_data[20], quarter_read_data[20:18], 16'd0};
+  // The last two lanes of an upper left half row meet their high bits after the
+  // next half row has taken the sum register, so they are read from copies.
+  always_comb begin
+    case (late_lane)
+      2'd2: lane_sum = held_lanes[0 +: 19];
+      2'd3: lane_sum = held_last;
+      default: lane_sum = sum[19 * late_lane +: 19];
+    endcase
+  end
+
+  assign finished = {lane_sum[18], lane_sum} + {quarter_data[20], quarter_data[20:18], 16'd0};
 
   // block beat
   always_ff @(posedge clk) begin
@@ -354,10 +372,10 @@ module decon_ola (
       block_last <= 1'b0;
       block_pixels <= '0;
     end else begin
-      block_valid <= quarter_emit[QUARTER_LAG] && quarter_lane[QUARTER_LAG] == 2'd3;
-      block_last <= quarter_last[QUARTER_LAG];
-      if (quarter_emit[QUARTER_LAG])
-        block_pixels[12 * quarter_lane[QUARTER_LAG] +: 12] <= output_pixel(finished);
+      block_valid <= quarter_emit[QUARTER_LAG + 1] && late_lane == 2'd3;
+      block_last <= late_last;
+      if (quarter_emit[QUARTER_LAG + 1])
+        block_pixels[12 * late_lane +: 12] <= output_pixel(finished);
     end
   end
 
