@@ -88,19 +88,16 @@ module decon_ola (
   logic [1:0]  read_lane;
   logic        read_last;
   logic [1:0]  late_lane;
-  logic        late_last;
   logic [27:0] quarter_read_data;
   logic [20:0] quarter_data;
   logic [27:0] quarter_write_data;
   logic [20:0] word_delay [WORD_DELAY];
 
   logic [63:0] line_read_data [4];
-  logic [63:0] line_data [4];
-  logic [63:0] selected_word;
+  logic [63:0] line_word;
   logic [75:0] sum_next;
   logic [75:0] sum;
-  logic [37:0] held_lanes;
-  logic [18:0] held_last;
+  logic [18:0] held_lane;
   logic [18:0] lane_sum;
   logic [19:0] finished;
   logic [18:0] pair_sum;
@@ -201,7 +198,6 @@ module decon_ola (
       read_lane <= '0;
       read_last <= 1'b0;
       late_lane <= '0;
-      late_last <= 1'b0;
     end else begin
       quarter_real[0] <= in_real;
       quarter_access[0] <= access_in && (left || !upper || right_inside);
@@ -221,7 +217,6 @@ module decon_ola (
       read_lane <= lag_index[1:0];
       read_last <= lag_index[6:4] == 3'd7 && lag_index[2];
       late_lane <= read_lane;
-      late_last <= read_last;
     end
   end
 
@@ -309,25 +304,22 @@ module decon_ola (
     .read_data(line_read_data[3])
   );
 
+  // the four banks sit side by side, so only the word read is registered
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int bank = 0; bank < 4; bank++)
-        line_data[bank] <= '0;
-    end else begin
-      for (int bank = 0; bank < 4; bank++)
-        line_data[bank] <= line_read_data[bank];
-    end
+    if (!rst_n)
+      line_word <= '0;
+    else
+      line_word <= line_read_data[segment_bank[2]];
   end
 
   // Four lane sums: the upper left half row adds its shares to the low bits of
   // the three-share sums, the upper right one to the two-share values.
-  assign selected_word = line_data[segment_bank[3]];
   assign segment_load = segment_read[3];
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       logic [17:0] value;
-      value = segment_update[3] ? line_value(selected_word[16 * lane +: 16]) : {2'b0, selected_word[16 * lane +: 16]};
+      value = segment_update[3] ? line_value(line_word[16 * lane +: 16]) : {2'b0, line_word[16 * lane +: 16]};
       sum_next[19 * lane +: 19] = {value[17], value} + {share[3 - lane][17], share[3 - lane]};
     end
   end
@@ -340,11 +332,9 @@ module decon_ola (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sum <= '0;
-      held_lanes <= '0;
-      held_last <= '0;
+      held_lane <= '0;
     end else begin
-      held_lanes <= sum[38 +: 38];
-      held_last <= held_lanes[19 +: 19];
+      held_lane <= sum[57 +: 19];
       if (segment_load) begin
         sum <= sum_next;
       end else if (quarter_pair[QUARTER_LAG + 1]) begin
@@ -353,17 +343,11 @@ module decon_ola (
     end
   end
 
-  // The last two lanes of an upper left half row meet their high bits after the
-  // next half row has taken the sum register, so they are read from copies.
-  always_comb begin
-    case (late_lane)
-      2'd2: lane_sum = held_lanes[0 +: 19];
-      2'd3: lane_sum = held_last;
-      default: lane_sum = sum[19 * late_lane +: 19];
-    endcase
-  end
-
-  assign finished = {lane_sum[18], lane_sum} + {quarter_data[20], quarter_data[20:18], 16'd0};
+  // The high bits go straight from the quarter store into the top of the sum. The
+  // last lane of an upper left half row meets them after the next half row has
+  // taken the sum register, so it is read from its copy.
+  assign lane_sum = read_lane == 2'd3 ? held_lane : sum[19 * read_lane +: 19];
+  assign finished = {lane_sum[18], lane_sum} + {quarter_read_data[20], quarter_read_data[20:18], 16'd0};
 
   // block beat
   always_ff @(posedge clk) begin
@@ -372,10 +356,10 @@ module decon_ola (
       block_last <= 1'b0;
       block_pixels <= '0;
     end else begin
-      block_valid <= quarter_emit[QUARTER_LAG + 1] && late_lane == 2'd3;
-      block_last <= late_last;
-      if (quarter_emit[QUARTER_LAG + 1])
-        block_pixels[12 * late_lane +: 12] <= output_pixel(finished);
+      block_valid <= quarter_emit[QUARTER_LAG] && read_lane == 2'd3;
+      block_last <= read_last;
+      if (quarter_emit[QUARTER_LAG])
+        block_pixels[12 * read_lane +: 12] <= output_pixel(finished);
     end
   end
 
