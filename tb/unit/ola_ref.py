@@ -12,12 +12,20 @@ import decon_bitexact  # noqa: E402
 LINE_GROUPS = 64
 SHARE_LOW = -(1 << 17)
 SHARE_HIGH = (1 << 17) - 1
+EXACT_LOW = -4096
+EXACT_HIGH = 16383
+CODE_LOW = -45056
+CODE_HIGH = 65534
+OLD_CODE_LOW = -28672
 
-# sums around each region boundary and limit of the line code
-CODE_SUMS = (-28675, -28674, -28673, -28672, -28671, -4099, -4098, -4097, -4096, -4095,
-             24574, 24575, 24576, 24577, 24578, 73725, 73726, 73727, 73728)
-# codes on each side of a region boundary of the value, and the ends
-READ_CODES = (0, 1, 12286, 12287, 12288, 12289, 40958, 40959, 40960, 40961, 65534, 65535)
+# two-share sums around each segment boundary and end of the line code
+CODE_SUMS = (-45059, -45058, -45057, -45056, -45055, -4099, -4098, -4097, -4096, -4095,
+             16382, 16383, 16384, 16385, 16386, 65532, 65533, 65534, 65535, 65536)
+# codes on each side of a segment boundary of the value, and the ends
+READ_CODES = (0, 1, 20478, 20479, 20480, 20481, 40958, 40959, 40960, 40961, 65534, 65535)
+# three-share sums where the high bits change, and at the ends of 17 and 18 bits
+THIRD_SUMS = (-131073, -131072, -65537, -65536, -1, 0, 65535, 65536, 131071, 131072)
+HIGH_BITS = (-3, -2, -1, 0, 1, 2)
 # finished sums around the rounding and both clamp ends
 FINISHED_SUMS = (-6, -5, -4, -3, -2, -1, 0, 1, 2, 3, 16376, 16377, 16378, 16379, 16380, 16381, 16382, 16383)
 
@@ -27,19 +35,19 @@ def rnde1(value):
 
 
 def line_code(total):
-    if total < -4096:
-        return min(12288, max(0, rnde1(total + 28672)))
-    if total < 24576:
-        return total + 16384
-    return min(65535, max(40960, rnde1(total + 57344)))
+    if total < EXACT_LOW:
+        return min(20480, max(0, rnde1(total - CODE_LOW)))
+    if total <= EXACT_HIGH:
+        return total + 24576
+    return min(65535, max(40960, rnde1(total + 65536)))
 
 
 def line_value(code):
-    if code < 12288:
-        return 2 * code - 28672
+    if code < 20480:
+        return 2 * code + CODE_LOW
     if code < 40960:
-        return code - 16384
-    return 2 * code - 57344
+        return code - 24576
+    return 2 * code - 65536
 
 
 def output_pixel(total):
@@ -47,12 +55,12 @@ def output_pixel(total):
 
 
 def cross_check(generator):
-    """this reference against the bit-exact model: every code, every 19-bit sum and a random set beyond"""
+    """this reference against the bit-exact model: every code, every 20-bit sum and a random set beyond"""
     codes = np.arange(1 << 16)
     ours = np.array([line_value(int(code)) for code in codes])
     if not np.array_equal(ours, decon_bitexact.line_value(codes)):
         raise SystemExit("ERROR line_value differs from the bit-exact model")
-    sums = np.arange(-(1 << 18), 1 << 18)
+    sums = np.arange(-(1 << 19), 1 << 19)
     sums = np.concatenate([sums, np.array([generator.randint(-(1 << 40), 1 << 40) for _ in range(20000)])])
     ours = np.array([line_code(int(total)) for total in sums])
     if not np.array_equal(ours, decon_bitexact.line_code(sums)):
@@ -64,53 +72,68 @@ def cross_check(generator):
 
 
 class OverlapAdd:
-    """line[g][r][c] holds the codes of stripe columns 8 g + c in the eight open lines"""
+    """line[g][r][c] holds column 8 g + c of the eight open lines: the code of a two-share sum, or the low
+    16 bits of a three-share sum; quarter[r][c] the previous tile's lower right share and high[r][c] the
+    high bits of the three-share sum that the next tile finishes"""
 
     def __init__(self):
         self.line = [[[None] * 8 for _ in range(8)] for _ in range(LINE_GROUPS)]
         self.quarter = [[None] * 8 for _ in range(8)]
-        names = ("below_limit", "above_limit", "low_tie_down", "low_tie_up", "high_tie_down", "high_tie_up",
-                 "sum_beyond_18_high", "sum_beyond_18_low", "copy_beyond_16", "copy_low_region",
-                 "copy_high_region", "clamp_low", "clamp_high", "pixel_tie")
+        self.high = [[None] * 8 for _ in range(8)]
+        names = ("below_limit", "above_limit", "below_old_limit", "low_tie_down", "low_tie_up", "high_tie_down",
+                 "high_tie_up", "quarter_beyond_16", "third_beyond_18_high", "third_beyond_18_low",
+                 "finish_beyond_19_high", "finish_beyond_19_low", "clamp_low", "clamp_high", "pixel_tie")
+        names += tuple(f"high bits {value} in lane {lane}" for value in HIGH_BITS for lane in range(4))
         names += tuple(f"share {end} at {position}" for end in (SHARE_LOW, SHARE_HIGH)
-                       for position in ("copy", "update", "finish"))
+                       for position in ("quarter", "pair", "third", "finish"))
         self.events = dict.fromkeys(names, 0)
         self.code_sums = dict.fromkeys(CODE_SUMS, 0)
         self.read_codes = dict.fromkeys(READ_CODES, 0)
+        self.third_sums = dict.fromkeys(THIRD_SUMS, 0)
         self.finished_sums = dict.fromkeys(FINISHED_SUMS, 0)
 
     def share_end(self, share, position):
         if share in (SHARE_LOW, SHARE_HIGH):
             self.events[f"share {share} at {position}"] += 1
 
-    def code(self, total):
+    def beyond(self, total, bits, name):
+        if total >= 1 << (bits - 1):
+            self.events[f"{name}_beyond_{bits}_high"] += 1
+        if total < -(1 << (bits - 1)):
+            self.events[f"{name}_beyond_{bits}_low"] += 1
+
+    def pair(self, first, share):
+        self.share_end(share, "pair")
+        total = first + share
         if total in self.code_sums:
             self.code_sums[total] += 1
-        if total < -28673:
+        if CODE_LOW <= total <= CODE_HIGH and not -32768 <= first <= 32767:
+            self.events["quarter_beyond_16"] += 1
+        if total < CODE_LOW - 1:
             self.events["below_limit"] += 1
-        if total > 73726:
+        if total > CODE_HIGH:
             self.events["above_limit"] += 1
-        if -28673 <= total < -4096 and total % 2 == 1:
+        if CODE_LOW <= total < OLD_CODE_LOW:
+            self.events["below_old_limit"] += 1
+        if CODE_LOW - 1 <= total < EXACT_LOW and total % 2 == 1:
             self.events["low_tie_up" if total % 4 == 3 else "low_tie_down"] += 1
-        if 24576 <= total <= 73726 and total % 2 == 1:
+        if EXACT_HIGH < total <= CODE_HIGH and total % 2 == 1:
             self.events["high_tie_up" if total % 4 == 3 else "high_tie_down"] += 1
         return line_code(total)
 
-    def value(self, code):
+    def third(self, code, share, lane):
+        self.share_end(share, "third")
         if code in self.read_codes:
             self.read_codes[code] += 1
-        return line_value(code)
-
-    def total(self, code, share, position):
-        self.share_end(share, position)
-        result = self.value(code) + share
-        if result > SHARE_HIGH:
-            self.events["sum_beyond_18_high"] += 1
-        if result < SHARE_LOW:
-            self.events["sum_beyond_18_low"] += 1
-        return result
+        total = line_value(code) + share
+        if total in self.third_sums:
+            self.third_sums[total] += 1
+        self.beyond(total, 18, "third")
+        self.events[f"high bits {total >> 16} in lane {lane}"] += 1
+        return total
 
     def finish(self, total):
+        self.beyond(total, 19, "finish")
         if total in self.finished_sums:
             self.finished_sums[total] += 1
         if total < -2:
@@ -119,59 +142,51 @@ class OverlapAdd:
             self.events["clamp_high"] += 1
         elif total % 4 == 2:
             self.events["pixel_tie"] += 1
-        return output_pixel(total)
-
-    def copy(self, share):
-        if share is None:
-            return None
-        if not -32768 <= share <= 32767:
-            self.events["copy_beyond_16"] += 1
-        if share < -4096:
-            self.events["copy_low_region"] += 1
-        if share >= 24576:
-            self.events["copy_high_region"] += 1
-        return self.code(share)
+        return total
 
     def tile(self, share, tx, first_band):
+        """the finished sums of the block that the tile sends, or None"""
         left = tx - 1
         right = tx
-        left_inside = 0 <= left < LINE_GROUPS
+        left_inside = left >= 0
         right_inside = right < LINE_GROUPS
         block = None
 
-        # upper left: block out, then the previous lower right quarter in
+        # upper left: block of group tx - 1 from the low bits, the high bits and the share
         if left_inside and not first_band:
             block = []
             for r in range(8):
                 for c in range(8):
-                    stored = self.line[left][r][c]
+                    low = self.line[left][r][c]
+                    high = self.high[r][c]
+                    if low is None or high is None:
+                        raise RuntimeError(f"tile {tx}: block reads a word not written since reset")
+                    self.share_end(share[r][c], "finish")
+                    block.append(self.finish((high << 16) + low + share[r][c]))
+
+        # upper right: three-share sums of group tx, low bits back to the line store
+        if not first_band:
+            for r in range(8):
+                for c in range(8):
+                    stored = self.line[right][r][c] if right_inside else None
                     if stored is None:
-                        raise RuntimeError(f"tile {tx}: block reads an unwritten line word")
-                    block.append(self.finish(self.total(stored, share[r][c], "finish")))
-        if left_inside:
-            for r in range(8):
-                self.line[left][r] = [self.copy(self.quarter[r][c]) for c in range(8)]
+                        self.high[r][c] = None
+                        continue
+                    total = self.third(stored, share[r][c + 8], c % 4)
+                    self.line[right][r][c] = total & 0xFFFF
+                    self.high[r][c] = total >> 16
 
-        # upper right
-        if right_inside and not first_band:
-            for r in range(8):
-                for c in range(8):
-                    stored = self.line[right][r][c]
-                    if stored is not None:
-                        self.line[right][r][c] = self.code(self.total(stored, share[r][c + 8], "update"))
-
-        # lower left
+        # lower left: code of the two-share sum of group tx - 1
         if left_inside:
             for r in range(8):
                 for c in range(8):
-                    stored = self.line[left][r][c]
-                    if stored is not None:
-                        self.line[left][r][c] = self.code(self.total(stored, share[r + 8][c], "update"))
+                    first = self.quarter[r][c]
+                    self.line[left][r][c] = None if first is None else self.pair(first, share[r + 8][c])
 
-        # lower right
+        # lower right, kept as it is
         for r in range(8):
             for c in range(8):
-                self.share_end(share[r + 8][c + 8], "copy")
+                self.share_end(share[r + 8][c + 8], "quarter")
         self.quarter = [[share[r + 8][c + 8] for c in range(8)] for r in range(8)]
         return block
 
@@ -179,26 +194,73 @@ class OverlapAdd:
         """contents after a reset in mid-tile are not defined"""
         self.line = [[[None] * 8 for _ in range(8)] for _ in range(LINE_GROUPS)]
         self.quarter = [[None] * 8 for _ in range(8)]
+        self.high = [[None] * 8 for _ in range(8)]
 
     def partials(self, tx, first_band):
-        """what each share of the next tile meets: (finish or update, the partial sum), copy, or None"""
+        """what each share of the next tile meets: (kind, the partial sum before it), or None"""
         left = tx - 1
         right = tx
-        left_inside = 0 <= left < LINE_GROUPS
+        left_inside = left >= 0
         right_inside = right < LINE_GROUPS
         partial = [[None] * 16 for _ in range(16)]
         for r in range(8):
             for c in range(8):
-                stored = self.line[left][r][c] if left_inside else None
-                if not first_band and stored is not None:
-                    partial[r][c] = ("finish", line_value(stored))
+                low = self.line[left][r][c] if left_inside else None
+                high = self.high[r][c]
+                if not first_band and low is not None and high is not None:
+                    partial[r][c] = ("finish", (high << 16) + low)
                 stored = self.line[right][r][c] if right_inside else None
-                if right_inside and not first_band and stored is not None:
-                    partial[r][c + 8] = ("update", line_value(stored))
+                if not first_band and stored is not None:
+                    partial[r][c + 8] = ("third", line_value(stored))
                 if left_inside and self.quarter[r][c] is not None:
-                    partial[r + 8][c] = ("update", line_value(line_code(self.quarter[r][c])))
-                partial[r + 8][c + 8] = ("copy", 0)
+                    partial[r + 8][c] = ("pair", self.quarter[r][c])
+                partial[r + 8][c + 8] = ("quarter", 0)
         return partial
+
+
+class ExactSums:
+    """every block against the exact sum of its four shares"""
+
+    def __init__(self):
+        self.tiles = {}
+        self.exact = 0
+        self.halved = 0
+        self.outside = 0
+
+    def forget(self):
+        self.tiles = {}
+
+    def check(self, stripe, band, tx, share, block):
+        self.tiles[stripe, band, tx] = share
+        if block is None:
+            return
+        upper_right = self.tiles[stripe, band, tx - 1]
+        lower_left = self.tiles[stripe, band - 1, tx]
+        lower_right = self.tiles[stripe, band - 1, tx - 1]
+        for r in range(8):
+            for c in range(8):
+                pair = lower_right[r + 8][c + 8] + lower_left[r + 8][c]
+                exact = pair + upper_right[r][c + 8] + share[r][c]
+                error = block[8 * r + c] - exact
+                if EXACT_LOW <= pair <= EXACT_HIGH:
+                    allowed = 0
+                    self.exact += 1
+                elif CODE_LOW <= pair <= CODE_HIGH:
+                    allowed = pair % 2
+                    self.halved += 1
+                else:
+                    self.outside += 1
+                    continue
+                if abs(error) > allowed:
+                    raise SystemExit(f"ERROR band {band} tile {tx} pixel ({r}, {c}): finished sum "
+                                     f"{block[8 * r + c]}, exact sum {exact}, two-share sum {pair}")
+
+    def report(self):
+        if self.exact == 0 or self.halved == 0:
+            raise SystemExit("ERROR no block pixel with its two-share sum in the exact or the half-pixel range")
+        print(f"{self.exact} finished sums equal the exact sum of their four shares; {self.halved} with a two-share "
+              f"sum in the half-pixel segments are within 1/4 of it, and exact for even sums; {self.outside} "
+              "with a two-share sum beyond the code's ends not judged")
 
 
 def clamp18(value):
@@ -209,48 +271,60 @@ def odd_in(generator, low, high):
     return generator.randrange(low | 1, high, 2)
 
 
-def update_target(generator):
+def quarter_share(generator):
     choice = generator.random()
     if choice < 0.3:
-        return generator.choice(CODE_SUMS)
-    if choice < 0.45:
-        return odd_in(generator, -28673, -4097)
+        return generator.choice((generator.randint(SHARE_LOW, -32769), generator.randint(32768, SHARE_HIGH)))
+    if choice < 0.5:
+        return generator.randint(-2048, 8191)
     if choice < 0.6:
-        return odd_in(generator, 24577, 73727)
-    if choice < 0.7:
-        return generator.randint(-4096, 24575)
-    if choice < 0.8:
-        return generator.randint(-1, 16381)
-    if choice < 0.9:
-        return generator.choice((generator.randint(-160000, -28674), generator.randint(73727, 205000)))
-    # partial sums coded back from each code boundary
+        return clamp18(generator.choice(CODE_SUMS))
+    return generator.randint(SHARE_LOW, SHARE_HIGH)
+
+
+def pair_target(generator):
+    choice = generator.random()
+    if choice < 0.25:
+        return generator.choice(CODE_SUMS)
+    if choice < 0.4:
+        return odd_in(generator, CODE_LOW - 1, EXACT_LOW)
+    if choice < 0.55:
+        return odd_in(generator, EXACT_HIGH + 1, CODE_HIGH + 1)
+    if choice < 0.65:
+        return generator.randint(EXACT_LOW, EXACT_HIGH)
+    if choice < 0.75:
+        return generator.randint(CODE_LOW, OLD_CODE_LOW - 1)
+    if choice < 0.85:
+        return generator.choice((generator.randint(-200000, CODE_LOW - 2), generator.randint(CODE_HIGH + 1, 200000)))
+    # two-share sums that give each code next to a boundary of the value
     return line_value(generator.choice(READ_CODES))
+
+
+def third_target(generator):
+    choice = generator.random()
+    if choice < 0.25:
+        return generator.randint(-2, 16381)
+    if choice < 0.4:
+        return generator.choice(THIRD_SUMS)
+    if choice < 0.7:
+        high = generator.choice(HIGH_BITS)
+        return (high << 16) + generator.randint(0, 0xFFFF)
+    if choice < 0.85:
+        return generator.choice((generator.randint(-176128, -131073), generator.randint(131072, 196605)))
+    return generator.randint(-176128, 196605)
 
 
 def finish_target(generator):
     choice = generator.random()
-    if choice < 0.4:
+    if choice < 0.35:
         return generator.randint(-2, 16381)
-    if choice < 0.55:
+    if choice < 0.5:
         return 4 * generator.randint(0, 4094) + 2
-    if choice < 0.8:
+    if choice < 0.7:
         return generator.choice(FINISHED_SUMS)
-    return generator.choice((generator.randint(-160000, -3), generator.randint(16382, 205000)))
-
-
-def copy_share(generator):
-    choice = generator.random()
-    if choice < 0.3:
-        return clamp18(generator.choice(CODE_SUMS))
-    if choice < 0.45:
-        return odd_in(generator, -28673, -4097)
-    if choice < 0.6:
-        return odd_in(generator, 24577, 73727)
-    if choice < 0.75:
-        return generator.randint(-4096, 24575)
     if choice < 0.85:
-        return line_value(generator.choice(READ_CODES))
-    return generator.randint(SHARE_LOW, SHARE_HIGH)
+        return generator.choice((generator.randint(-307200, -262145), generator.randint(262144, 327676)))
+    return generator.choice((generator.randint(-260000, -3), generator.randint(16382, 260000)))
 
 
 def steered_share(generator, meets):
@@ -259,10 +333,12 @@ def steered_share(generator, meets):
     if meets is None:
         return generator.randint(SHARE_LOW, SHARE_HIGH)
     kind, partial = meets
-    if kind == "copy":
-        return copy_share(generator)
-    if kind == "update":
-        return clamp18(update_target(generator) - partial)
+    if kind == "quarter":
+        return quarter_share(generator)
+    if kind == "pair":
+        return clamp18(pair_target(generator) - partial)
+    if kind == "third":
+        return clamp18(third_target(generator) - partial)
     return clamp18(finish_target(generator) - partial)
 
 
@@ -295,7 +371,7 @@ def beats_of(block):
         first = 4 * (index % 2)
         data = 0
         for lane in range(4):
-            data |= block[8 * r + first + lane] << (16 * lane)
+            data |= output_pixel(block[8 * r + first + lane]) << (16 * lane)
         beats.append(((1 if index == 15 else 0) << 64) | data)
     return beats
 
@@ -322,25 +398,28 @@ def main():
         (8, 2, "full", None),
         (8, 4, "steer", None),
         (24, 3, "small", None),
+        (64, 3, "mixed", None),
         (512, 2, "steer", None),
     ]
 
     reference = OverlapAdd()
     model = decon_bitexact.OverlapAdd()
+    exact = ExactSums()
     tiles = []
     shares = []
     beats = []
-    for width, bands, kind, cut in stripes:
+    for stripe, (width, bands, kind, cut) in enumerate(stripes):
         for band in range(bands):
             for tx in range(width // 8 + 1):
                 share = make_tile(generator, kind, reference.partials(tx, band == 0))
                 block = reference.tile(share, tx, band == 0)
 
-                # the bit-exact model on the same shares
+                # the bit-exact model on the same shares, and the exact four-share sums
                 sums = model.add(np.array(share, dtype=np.int64), tx, band == 0)
-                expected = None if sums is None else decon_bitexact.output_pixels(sums).flatten().tolist()
+                expected = None if sums is None else sums.flatten().tolist()
                 if expected != block:
                     raise SystemExit(f"ERROR band {band} tile {tx}: block differs from the bit-exact model")
+                exact.check(stripe, band, tx, share, block)
 
                 word = tx | ((band == 0) << 7) | ((block is not None) << 9)
                 stop = cut is not None and cut[:2] == (band, tx)
@@ -354,6 +433,7 @@ def main():
                     break
             if cut is not None and cut[0] == band:
                 reference.forget()
+                exact.forget()
                 model = decon_bitexact.OverlapAdd()
                 break
 
@@ -369,15 +449,16 @@ def main():
     with open(os.path.join(arguments.folder, "sizes.hex"), "w") as file:
         file.write(f"{len(tiles):08x}\n{len(beats):08x}\n")
 
-    print(f"{len(tiles)} tiles, {len(beats)} beats, blocks agree with the bit-exact model")
-    print(" ".join(f"{name} {count}" for name, count in reference.events.items()))
-    print("coded sums " + " ".join(f"{value}: {count}" for value, count in reference.code_sums.items()))
-    print("read codes " + " ".join(f"{value}: {count}" for value, count in reference.read_codes.items()))
-    print("finished sums " + " ".join(f"{value}: {count}" for value, count in reference.finished_sums.items()))
+    print(f"{len(tiles)} tiles, {len(beats)} beats, finished sums agree with the bit-exact model")
+    exact.report()
+    print(" ".join(f"{name}: {count}" for name, count in reference.events.items()))
+    counts = {"two-share sums": reference.code_sums, "read codes": reference.read_codes,
+              "three-share sums": reference.third_sums, "finished sums": reference.finished_sums}
+    for title, table in counts.items():
+        print(f"{title} " + " ".join(f"{value}: {count}" for value, count in table.items()))
     missing = [name for name, count in reference.events.items() if count == 0]
-    missing += [f"coded sum {value}" for value, count in reference.code_sums.items() if count == 0]
-    missing += [f"read code {value}" for value, count in reference.read_codes.items() if count == 0]
-    missing += [f"finished sum {value}" for value, count in reference.finished_sums.items() if count == 0]
+    for title, table in counts.items():
+        missing += [f"{title[:-1]} {value}" for value, count in table.items() if count == 0]
     if missing:
         print(f"ERROR no case for {', '.join(missing)}")
         raise SystemExit(1)

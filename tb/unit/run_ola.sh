@@ -1,8 +1,9 @@
 #!/bin/sh
 # Unit test of decon_ola. With no argument it runs three seeds of stimulus and
-# gaps on Verilator and one on Icarus, and passes when every run prints PASS. With "bad" it builds each broken
-# variant of the testbench and passes only when every one of them fails. With
-# "synth" it synthesizes the unit for ASAP7 (SS, LVT, SRAMs as black boxes)
+# gaps on Verilator and one on Icarus, and passes when every run prints PASS.
+# With "bad" it builds each broken variant of the testbench and passes only when
+# every one of them fails and the same forces with the correct parameters pass.
+# With "synth" it synthesizes the unit for ASAP7 (SS, LVT, SRAMs as black boxes)
 # and times it at 943 ps.
 set -eu
 cd "$(dirname "$0")/../.."
@@ -135,15 +136,29 @@ case "${1:-}" in
   bad)
     stimulus 1
     status=0
+    compile NEUTRAL +define+NEUTRAL
+    if simulate NEUTRAL 1; then
+      echo "NEUTRAL: forces with the correct parameters pass"
+    else
+      echo "NEUTRAL: forces with the correct parameters fail, so the broken variants prove nothing"
+      grep -m 3 ERROR "$build/ola_NEUTRAL_1.log" || true
+      status=1
+    fi
     for variant in BAD_SHARE BAD_FIRST_BAND BAD_WRAP BAD_VALUE_LOW BAD_VALUE_HIGH BAD_CODE_LOW BAD_CODE_HIGH \
-      BAD_HALF_UP BAD_LIMIT_LOW BAD_LIMIT_HIGH BAD_QUARTER BAD_ROUND BAD_TIE BAD_CLAMP BAD_CLAMP_LOW; do
+      BAD_HALF_UP BAD_LIMIT_LOW BAD_LIMIT_HIGH BAD_END_OLD BAD_CODE_OLD BAD_HIGH_DROPPED BAD_KEEP_SHARE \
+      BAD_KEEP_HIGH BAD_KEEP_NEIGHBOUR BAD_QUARTER BAD_EXTRA_READ BAD_HELD BAD_HIGH_UNSIGNED BAD_FINISH_19 \
+      BAD_ROUND BAD_TIE BAD_CLAMP BAD_CLAMP_LOW; do
       compile "$variant" "+define+$variant"
+      log="$build/ola_${variant}_1.log"
       if simulate "$variant" 1; then
         echo "$variant: passed, so the test missed it"
         status=1
-      else
+      elif grep -q '^FAIL' "$log" && grep -q '^ERROR' "$log"; then
         echo "$variant: failed as it should"
-        grep -m 3 ERROR "$build/ola_${variant}_1.log" || true
+        grep -m 3 ERROR "$log" || true
+      else
+        echo "$variant: ended without a verdict, see $log"
+        status=1
       fi
     done
     exit $status
