@@ -39,7 +39,7 @@ module ola_tb;
   int          position = 0;
 
   // every beat leaves this many advances after the last sample of its four pixels
-  localparam int BEAT_LAG = 8;
+  localparam int BEAT_LAG = 7;
   localparam int QUARTER_LAG = 5;
 
   int          edges = 0;
@@ -160,7 +160,7 @@ module ola_tb;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++)
-      broken_sums[19 * lane +: 19] = broken_sum(u_ola.selected_word[16 * lane +: 16], u_ola.segment_update[3],
+      broken_sums[19 * lane +: 19] = broken_sum(u_ola.line_word[16 * lane +: 16], u_ola.segment_update[3],
                                                 u_ola.share[3 - lane], `BROKEN_SUM);
   end
 
@@ -243,11 +243,11 @@ module ola_tb;
 `endif
 
 `ifdef BAD_HELD
-  // last two lanes of an upper left half row read from the sum register
+  // last lane of an upper left half row read from the sum register
   logic [18:0] broken_lane_sum;
 
   always_comb
-    broken_lane_sum = u_ola.sum[19 * u_ola.late_lane +: 19];
+    broken_lane_sum = u_ola.sum[19 * u_ola.read_lane +: 19];
 
   initial
     force u_ola.lane_sum = broken_lane_sum;
@@ -279,11 +279,11 @@ module ola_tb;
   logic [19:0] broken_finished;
 
   always_comb begin
-    short_finished = u_ola.lane_sum + {u_ola.quarter_data[20:18], 16'd0};
+    short_finished = u_ola.lane_sum + {u_ola.quarter_read_data[20:18], 16'd0};
     broken_finished = {u_ola.lane_sum[18], u_ola.lane_sum}
-                      + {u_ola.quarter_data[20], u_ola.quarter_data[20:18], 16'd0};
+                      + {u_ola.quarter_read_data[20], u_ola.quarter_read_data[20:18], 16'd0};
 `ifdef BAD_HIGH_UNSIGNED
-    broken_finished = {u_ola.lane_sum[18], u_ola.lane_sum} + {1'b0, u_ola.quarter_data[20:18], 16'd0};
+    broken_finished = {u_ola.lane_sum[18], u_ola.lane_sum} + {1'b0, u_ola.quarter_read_data[20:18], 16'd0};
 `elsif BAD_FINISH_19
     broken_finished = {short_finished[18], short_finished};
 `endif
