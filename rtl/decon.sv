@@ -190,17 +190,14 @@ module decon #(
   logic        window_advance;
   logic        window_in_real;
   logic        window_out_real;
-  logic [16:0] window_out_sample;
+  logic [18:0] window_out_sample;
   logic [11:0] tile_mean;
   logic [2:0]  tile_offset;
-  logic [2:0]  forward_write_exponent;
-  logic [1:0][15:0][5:0] forward_frame_exponent;
-  logic [5:0]  filter_frame_exponent;
+  logic [1:0][15:0][2:0] forward_frame_exponent;
 
   logic        forward_write_valid;
   logic        forward_write_real;
-  logic [15:0] forward_write_re;
-  logic [15:0] forward_write_im;
+  logic [31:0] forward_write_data;
   logic [FORWARD_DESCRIPTOR-1:0] forward_write_descriptor;
   logic [1:0]  forward_bank_free;
   logic        forward_read_advance;
@@ -211,15 +208,13 @@ module decon #(
   logic        forward_read_real;
   logic [18:0] forward_read_re;
   logic [18:0] forward_read_im;
-  logic [5:0]  forward_read_exponent;
   logic [1:0][FORWARD_DESCRIPTOR-1:0] forward_descriptor;
 
   logic        filter_clock;
   logic        filter_advance;
-  logic [15:0] filter_in_re;
-  logic [15:0] filter_in_im;
+  logic [20:0] filter_in_re;
+  logic [20:0] filter_in_im;
   logic        filter_in_real;
-  logic [2:0]  filter_in_exponent;
   logic [2:0]  filter_in_filter_exponent;
   logic        filter_out_valid;
   logic [18:0] filter_out_re;
@@ -250,7 +245,7 @@ module decon #(
   logic        inverse_read_real;
   logic [18:0] inverse_read_re;
   logic [18:0] inverse_read_im;
-  logic [5:0]  inverse_read_exponent;
+  logic [2:0]  inverse_read_exponent;
   logic [1:0][INVERSE_DESCRIPTOR-1:0] inverse_descriptor;
 
   logic        ola_clock;
@@ -313,9 +308,8 @@ module decon #(
     .rst_n(rst_core_sync_n),
     .write_valid(forward_write_valid),
     .write_real(forward_write_real),
-    .write_re(forward_write_re),
-    .write_im(forward_write_im),
-    .write_exponent(forward_write_exponent),
+    .write_data(forward_write_data),
+    .write_exponent(3'd0),
     .write_offset(tile_offset),
     .write_descriptor(forward_write_descriptor),
     .write_bank(),
@@ -328,7 +322,7 @@ module decon #(
     .read_real(forward_read_real),
     .read_re(forward_read_re),
     .read_im(forward_read_im),
-    .read_exponent(forward_read_exponent),
+    .read_exponent(),
     .window_spectrum(window_spectrum),
     .frame_exponent(forward_frame_exponent),
     .descriptor(forward_descriptor)
@@ -350,10 +344,8 @@ module decon #(
   end
 
   assign filter_descriptor = forward_descriptor[filter_parity];
-  assign filter_frame_exponent = filter_parity ? forward_frame_exponent[1][filter_in_count[7:4]]
-                                               : forward_frame_exponent[0][filter_in_count[7:4]];
-  assign filter_in_exponent = filter_frame_exponent[2:0];
-  assign filter_in_filter_exponent = filter_frame_exponent[5:3];
+  assign filter_in_filter_exponent = filter_parity ? forward_frame_exponent[1][filter_in_count[7:4]]
+                                                   : forward_frame_exponent[0][filter_in_count[7:4]];
   assign gamma_index = filter_descriptor[31:28];
 
   decon_clock_gate u_cg_filter (
@@ -370,7 +362,6 @@ module decon #(
     .in_re(filter_in_re),
     .in_im(filter_in_im),
     .in_real(filter_in_real),
-    .in_exponent(filter_in_exponent),
     .in_filter_exponent(filter_in_filter_exponent),
     .tile_zone(filter_descriptor[26:23]),
     .tile_bypass(filter_descriptor[27]),
@@ -452,8 +443,7 @@ module decon #(
     .rst_n(rst_core_sync_n),
     .write_valid(inverse_write_valid),
     .write_real(inverse_write_real),
-    .write_re(inverse_write_re),
-    .write_im(inverse_write_im),
+    .write_data({inverse_write_im, inverse_write_re}),
     .write_exponent(inverse_write_exponent),
     .write_offset(3'd0),
     .write_descriptor(inverse_write_descriptor),
@@ -559,8 +549,9 @@ module decon #(
     logic       clock_inverse_column;
     logic       clock_inverse_row;
     logic [4:0] forward_row_tag;
-    logic [15:0] forward_row_re;
-    logic [15:0] forward_row_im;
+    logic [20:0] forward_row_re;
+    logic [20:0] forward_row_im;
+    logic [2:0] forward_row_exponent;
     logic [1:0] forward_column_tag;
     logic [1:0] inverse_column_tag;
     logic [1:0] inverse_row_tag;
@@ -602,7 +593,7 @@ module decon #(
     ) u_fft_fwd_row (
       .clk(clock_forward_row),
       .rst_n(rst_core_sync_n),
-      .in_re({window_out_sample, 2'b0}),
+      .in_re(window_out_sample),
       .in_im('0),
       .in_shift(3'd0),
       .in_scale(1'b1),
@@ -611,14 +602,13 @@ module decon #(
       .out_re(forward_row_re),
       .out_im(forward_row_im),
       .out_share(),
-      .out_exponent(forward_write_exponent),
+      .out_exponent(forward_row_exponent),
       .out_tag(forward_row_tag)
     );
 
     assign forward_write_valid = a_advance;
     assign forward_write_real = forward_row_tag[0];
-    assign forward_write_re = forward_row_re;
-    assign forward_write_im = forward_row_im;
+    assign forward_write_data = {forward_row_exponent[1:0], forward_row_re[14:0], forward_row_im[14:0]};
 
     // stage B: forward transpose reads, forward column engine, filter,
     // inverse column engine, inverse transpose writes
@@ -658,7 +648,7 @@ module decon #(
       .rst_n(rst_core_sync_n),
       .in_re(forward_read_re),
       .in_im(forward_read_im),
-      .in_shift(3'd2 + forward_read_exponent[2:0]),
+      .in_shift(3'd0),
       .in_scale(1'b0),
       .in_share(1'b0),
       .in_tag({1'b1, forward_read_real}),
@@ -740,7 +730,7 @@ module decon #(
       .rst_n(rst_core_sync_n),
       .in_re(inverse_read_re),
       .in_im(inverse_read_im),
-      .in_shift(inverse_read_exponent[2:0]),
+      .in_shift(inverse_read_exponent),
       .in_scale(1'b0),
       .in_share(1'b1),
       .in_tag({1'b0, inverse_read_real}),
@@ -784,7 +774,7 @@ module decon #(
     logic [WINDOW_LATENCY-2:0] window_stages;
     logic [4:0]  buffer_count;
     logic [2:0]  buffer_coming;
-    logic [16:0] buffer_head;
+    logic [18:0] buffer_head;
     logic        frame_real;
     logic        frame_real_held;
     logic [3:0]  frame_row;
@@ -793,13 +783,12 @@ module decon #(
     logic [1:0]  forward_in_tag;
     logic [18:0] forward_in_re;
     logic [18:0] forward_in_im;
-    logic [2:0]  forward_in_shift;
-    logic [15:0] forward_out_re;
-    logic [15:0] forward_out_im;
+    logic [20:0] forward_out_re;
+    logic [20:0] forward_out_im;
     logic [2:0]  forward_out_exponent;
     logic [1:0]  forward_out_tag;
-    logic [15:0] aligned_re;
-    logic [15:0] aligned_im;
+    logic [20:0] aligned_re;
+    logic [20:0] aligned_im;
     logic [1:0]  aligned_exponent;
     logic [1:0]  aligned_tag;
 
@@ -951,14 +940,12 @@ module decon #(
     // forward engine
     always_comb begin
       if (a_slot) begin
-        forward_in_re = frame_real ? {buffer_head, 2'b0} : '0;
+        forward_in_re = frame_real ? buffer_head : '0;
         forward_in_im = '0;
-        forward_in_shift = 3'd0;
         forward_in_tag = {1'b0, frame_real};
       end else begin
         forward_in_re = forward_read_re;
         forward_in_im = forward_read_im;
-        forward_in_shift = 3'd2 + forward_read_exponent[2:0];
         forward_in_tag = {1'b1, forward_read_real};
       end
     end
@@ -979,7 +966,7 @@ module decon #(
       .rst_n(rst_core_sync_n),
       .in_re(forward_in_re),
       .in_im(forward_in_im),
-      .in_shift(forward_in_shift),
+      .in_shift(3'd0),
       .in_scale(a_slot),
       .in_share(1'b0),
       .in_tag(forward_in_tag),
@@ -991,7 +978,7 @@ module decon #(
     );
 
     decon_delay #(
-      .WIDTH(36),
+      .WIDTH(46),
       .LENGTH(ALIGN_2)
     ) u_forward_align (
       .clk(clk_core),
@@ -1004,14 +991,12 @@ module decon #(
     // row frames to the forward transpose, column frames to the filter
     assign forward_write_valid = tick && !aligned_tag[1];
     assign forward_write_real = aligned_tag[0];
-    assign forward_write_re = aligned_re;
-    assign forward_write_im = aligned_im;
+    assign forward_write_data = {aligned_exponent, aligned_re[14:0], aligned_im[14:0]};
 
     assign filter_advance = tick && aligned_tag[1];
     assign filter_in_re = aligned_re;
     assign filter_in_im = aligned_im;
     assign filter_in_real = aligned_tag[0];
-    assign forward_write_exponent = {1'b0, aligned_exponent};
 
     // inverse engine, column frames from the filter and row frames from stage C
     assign inverse_in_column = filter_advance;
@@ -1025,7 +1010,7 @@ module decon #(
       end else begin
         inverse_in_re = inverse_read_re;
         inverse_in_im = inverse_read_im;
-        inverse_in_shift = inverse_read_exponent[2:0];
+        inverse_in_shift = inverse_read_exponent;
         inverse_in_tag = {1'b0, inverse_read_real};
       end
     end

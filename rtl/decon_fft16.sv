@@ -4,7 +4,8 @@ module decon_fft16 #(
   parameter int LATENCY = 28,
   parameter bit BLOCK_SCALE = 1'b0,
   parameter int PHASE_RESET = 0,
-  localparam int IN_WIDTH = 19
+  localparam int IN_WIDTH = 19,
+  localparam int OUT_WIDTH = INVERSE != 0 ? 16 : 21
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -14,8 +15,8 @@ module decon_fft16 #(
   input  logic                       in_scale,
   input  logic                       in_share,
   input  logic [TAG_WIDTH-1:0]       in_tag,
-  output logic signed [15:0]         out_re,
-  output logic signed [15:0]         out_im,
+  output logic signed [OUT_WIDTH-1:0] out_re,
+  output logic signed [OUT_WIDTH-1:0] out_im,
   output logic signed [17:0]         out_share,
   output logic [2:0]                 out_exponent,
   output logic [TAG_WIDTH-1:0]       out_tag
@@ -24,8 +25,9 @@ module decon_fft16 #(
   // advances from the input pin to the last butterfly's output register
   localparam int RESULT_DEPTH = 26;
 
-  // the share output needs two more rounded bits
-  localparam int ROUNDED_WIDTH = INVERSE != 0 ? 19 : 17;
+  // The inverse output keeps one bit below its step and the share output two more
+  // rounded bits. The forward output is 21 bits and carries its rounding beside them.
+  localparam int SCALED_WIDTH = INVERSE != 0 ? 25 : 21;
 
   logic [3:0] count;
 
@@ -40,11 +42,10 @@ module decon_fft16 #(
   logic [2:0]           block_shift;
   logic [TAG_WIDTH-1:0] block_tag;
   logic [2:0]           applied_shift;
+  logic                 applied_scale;
 
-  logic signed [24:0]       scaled_re;
-  logic signed [24:0]       scaled_im;
-  logic [ROUNDED_WIDTH-1:0] rounded_re;
-  logic [16:0]              rounded_im;
+  logic signed [SCALED_WIDTH-1:0] scaled_re;
+  logic signed [SCALED_WIDTH-1:0] scaled_im;
 
   // Position within the block of the sample held at a given depth. The count
   // starts at PHASE_RESET after reset, a block starts where it reads 0, and every
@@ -292,9 +293,13 @@ module decon_fft16 #(
   assign block_point = position(count, LATENCY - 1) == 4'd0;
   assign shift_point = position(count, RESULT_DEPTH - 1) == 4'd0;
 
-  always_ff @(posedge clk) begin
-    if (block_point)
-      block_shift <= in_shift;
+  if (INVERSE != 0) begin : g_block_shift
+    always_ff @(posedge clk) begin
+      if (block_point)
+        block_shift <= in_shift;
+    end
+  end else begin : g_block_shift
+    assign block_shift = 3'd0;
   end
 
   always_ff @(posedge clk) begin
@@ -307,11 +312,9 @@ module decon_fft16 #(
     end
   end
 
-  if (BLOCK_SCALE) begin : g_block_scale
+  if (BLOCK_SCALE && INVERSE != 0) begin : g_block_scale
     localparam int MAGNITUDE_WIDTH = IN_WIDTH + 1;
     localparam int SUM_WIDTH = IN_WIDTH + 5;
-    localparam int FIRST_LIMIT = INVERSE != 0 ? 0 : 3;
-    localparam int LAST_LIMIT = INVERSE != 0 ? 7 : 6;
 
     logic                       block_scale;
     logic [IN_WIDTH-1:0]        inverted_re;
@@ -320,7 +323,7 @@ module decon_fft16 #(
     logic                       negative_im;
     logic [SUM_WIDTH-1:0]       base;
     logic [SUM_WIDTH-1:0]       sum;
-    logic [LAST_LIMIT:FIRST_LIMIT] below;
+    logic [7:0]                 below;
     logic [2:0]                 lowest;
     logic [2:0]                 highest;
     logic [2:0]                 exponent_base;
@@ -347,26 +350,20 @@ module decon_fft16 #(
     // a block's sum is complete in the advance that adds the next block's first magnitude
     always_ff @(posedge clk) begin
       if (position(count, 2) == 4'd0) begin
-        for (int limit = FIRST_LIMIT; limit <= LAST_LIMIT; limit++)
+        for (int limit = 0; limit <= 7; limit++)
           below[limit] <= (sum >> (15 + limit)) == '0;
       end
     end
 
-    // output shift within the filter exponent's limits, or from 3 to 6 for rows
+    // output shift within the filter exponent's limits
     // A column block's in_shift carries its filter exponent, so block_shift is f here.
-    if (INVERSE != 0) begin : g_column_limits
-      assign lowest = block_shift < 3'd5 ? 3'd5 - block_shift : 3'd0;
-      assign highest = block_shift > 3'd2 ? 3'(4'd9 - 4'(block_shift)) : 3'd7;
-      assign exponent_base = block_shift - 3'd5;
-    end else begin : g_row_limits
-      assign lowest = 3'd3;
-      assign highest = 3'd6;
-      assign exponent_base = 3'(-3);
-    end
+    assign lowest = block_shift < 3'd5 ? 3'd5 - block_shift : 3'd0;
+    assign highest = block_shift > 3'd2 ? 3'(4'd9 - 4'(block_shift)) : 3'd7;
+    assign exponent_base = block_shift - 3'd5;
 
     always_comb begin
       choice = highest;
-      for (int candidate = LAST_LIMIT; candidate >= FIRST_LIMIT; candidate--) begin
+      for (int candidate = 7; candidate >= 0; candidate--) begin
         if (3'(candidate) >= lowest && 3'(candidate) <= highest && below[candidate])
           choice = 3'(candidate);
       end
@@ -382,33 +379,56 @@ module decon_fft16 #(
       if (block_point)
         out_exponent <= block_scale ? applied_shift + exponent_base : 3'd0;
     end
-  end else begin : g_fixed_scale
+
+    assign applied_scale = 1'b0;
+  end else if (BLOCK_SCALE) begin : g_block_scale
+    // a forward block with in_scale set is a row block
+    logic block_scale;
+
+    always_ff @(posedge clk) begin
+      if (block_point)
+        block_scale <= in_scale;
+    end
+
+    always_ff @(posedge clk) begin
+      if (shift_point)
+        applied_scale <= block_scale;
+    end
+
+    assign applied_shift = 3'd0;
+  end else if (INVERSE != 0) begin : g_fixed_scale
     always_ff @(posedge clk) begin
       if (shift_point)
         applied_shift <= block_shift;
     end
 
+    assign applied_scale = 1'b0;
     assign out_exponent = 3'd0;
+  end else begin : g_fixed_scale
+    assign applied_shift = 3'd0;
+    assign applied_scale = 1'b0;
   end
-
-  // Output rounding in two steps. The doubled value is shifted by os, which keeps the
-  // rounding bit, and adding one there then halving gives rnd(a, os) for every os from
-  // 0 to 7.
-  always_ff @(posedge clk) begin
-    scaled_re <= signed'({result_re, 1'b0}) >>> applied_shift;
-    scaled_im <= signed'({result_im, 1'b0}) >>> applied_shift;
-  end
-
-  assign rounded_re = scaled_re[ROUNDED_WIDTH-1:0] + ROUNDED_WIDTH'(1);
-  assign rounded_im = scaled_im[16:0] + 17'd1;
 
   if (INVERSE != 0) begin : g_share
+    logic [18:0]        rounded_re;
+    logic [16:0]        rounded_im;
     logic               share_entry;
     logic               share_block;
     logic               exact;
     logic               tie;
     logic signed [17:0] share;
     logic signed [17:0] real_part;
+
+    // Output rounding in two steps. The doubled value is shifted by os, which keeps the
+    // rounding bit, and adding one there then halving gives rnd(a, os) for every os from
+    // 0 to 7.
+    always_ff @(posedge clk) begin
+      scaled_re <= signed'({result_re, 1'b0}) >>> applied_shift;
+      scaled_im <= signed'({result_im, 1'b0}) >>> applied_shift;
+    end
+
+    assign rounded_re = scaled_re[18:0] + 19'd1;
+    assign rounded_im = scaled_im[16:0] + 17'd1;
 
     // The share flag is taken once per block, with its sample 10 at the input pin, and
     // moves on 16 advances later, while its sample 0 enters the scaled register. in_share
@@ -459,13 +479,120 @@ module decon_fft16 #(
 
     assign out_re = real_part[15:0];
     assign out_share = real_part;
-  end else begin : g_saturate
-    always_ff @(posedge clk) begin
-      out_re <= saturate(scaled_re, rounded_re[16:0]);
-      out_im <= saturate(scaled_im, rounded_im);
+  end else begin : g_row_format
+    logic [3:0]       result_position;
+    logic [2:0]       fits_re;
+    logic [2:0]       fits_im;
+    logic [2:0]       fits;
+    logic [3:0]       select;
+    logic [1:0]       quarters_re;
+    logic [1:0]       quarters_im;
+    logic [3:0][22:0] candidate_re;
+    logic [3:0][22:0] candidate_im;
+    logic [3:0]       carry_re;
+    logic [3:0]       carry_im;
+    logic [3:0]       upper_carry_re;
+    logic [3:0]       upper_carry_im;
+    logic [20:0]      high_re;
+    logic [20:0]      high_im;
+    logic             round_re;
+    logic             round_im;
+    logic             upper_round_re;
+    logic             upper_round_im;
+    logic [1:0]       scaled_exponent;
+    logic             scaled_carry_re;
+    logic             scaled_carry_im;
+    logic             scaled_upper_carry_re;
+    logic             scaled_upper_carry_im;
+
+    // bit e: the part lies in [-2^(18+e), 2^(18+e) - 2^(4+e)), so that it rounds into 15 bits at os = 4 + e
+    function automatic logic [2:0] fitting(input logic signed [23:0] value);
+      logic [2:0] result;
+      for (int e = 0; e < 3; e++)
+        result[e] = ((value >>> (18 + e)) == 24'sd0 && ((value >> (4 + e)) & 24'h3fff) != 24'h3fff)
+                    || (value >>> (18 + e)) == -24'sd1;
+      return result;
+    endfunction
+
+    // The exponent of a row sample is the least e at which both parts fit, or 3. A part
+    // that fits at e fits at every larger e, so the first fit is where the bits change.
+    assign fits_re = fitting(result_re);
+    assign fits_im = fitting(result_im);
+    assign fits = fits_re & fits_im;
+    assign select = {!fits[2], fits[2:1] & ~fits[1:0], fits[0]};
+
+    // Rounding constant in quarters of a step, by bin kc = bitrev(n): 2 for kc 0 and 8,
+    // 3 for kc 1 to 7, and for kc 9 to 15 1 in the real part and 3 less one LSB of the
+    // result in the imaginary part. The last is 2 plus one where a bit of the result
+    // below the quarter is set.
+    assign result_position = position(count, RESULT_DEPTH);
+
+    always_comb begin
+      quarters_re = 2'd2;
+      quarters_im = 2'd3;
+      if (result_position[3:1] == 3'd0) begin
+        quarters_im = 2'd2;
+      end else if (result_position[0]) begin
+        quarters_re = 2'd1;
+        quarters_im = 2'd2;
+      end else begin
+        quarters_re = 2'd3;
+      end
     end
 
-    assign out_share = 18'(out_re);
+    // Every e in parallel: the result at a step of a quarter of 2^(4 + e), whether its
+    // quarters and the constant carry into the output step, and whether that carry passes
+    // the output's low ten bits. The output add is then two short increments.
+    for (genvar e = 0; e < 4; e++) begin : g_candidate
+      logic sticky;
+
+      assign candidate_re[e] = 23'(result_re >>> (2 + e));
+      assign candidate_im[e] = 23'(result_im >>> (2 + e));
+      assign sticky = result_position[0] && result_position[3:1] != 3'd0 && result_im[1 + e:0] != '0;
+      assign carry_re[e] = 3'(candidate_re[e][1:0]) + 3'(quarters_re) >= 3'd4;
+      assign carry_im[e] = 3'(candidate_im[e][1:0]) + 3'(quarters_im) + 3'(sticky) >= 3'd4;
+      assign upper_carry_re[e] = carry_re[e] && &candidate_re[e][11:2];
+      assign upper_carry_im[e] = carry_im[e] && &candidate_im[e][11:2];
+    end
+
+    assign high_re = ({21{select[0]}} & candidate_re[0][22:2]) | ({21{select[1]}} & candidate_re[1][22:2])
+                     | ({21{select[2]}} & candidate_re[2][22:2]) | ({21{select[3]}} & candidate_re[3][22:2]);
+    assign high_im = ({21{select[0]}} & candidate_im[0][22:2]) | ({21{select[1]}} & candidate_im[1][22:2])
+                     | ({21{select[2]}} & candidate_im[2][22:2]) | ({21{select[3]}} & candidate_im[3][22:2]);
+    assign round_re = |(select & carry_re);
+    assign round_im = |(select & carry_im);
+    assign upper_round_re = |(select & upper_carry_re);
+    assign upper_round_im = |(select & upper_carry_im);
+
+    // a column sample is rnd(a, 2), whose carry is bit 1 of a
+    always_ff @(posedge clk) begin
+      if (applied_scale) begin
+        scaled_re <= high_re;
+        scaled_im <= high_im;
+        scaled_carry_re <= round_re;
+        scaled_carry_im <= round_im;
+        scaled_upper_carry_re <= upper_round_re;
+        scaled_upper_carry_im <= upper_round_im;
+        scaled_exponent <= {select[3] | select[2], select[3] | select[1]};
+      end else begin
+        scaled_re <= result_re[22:2];
+        scaled_im <= result_im[22:2];
+        scaled_carry_re <= result_re[1];
+        scaled_carry_im <= result_im[1];
+        scaled_upper_carry_re <= result_re[1] && &result_re[11:2];
+        scaled_upper_carry_im <= result_im[1] && &result_im[11:2];
+        scaled_exponent <= 2'd0;
+      end
+    end
+
+    // A row mantissa leaves 15 bits, sign-extended to 21, and a column value 21 bits.
+    always_ff @(posedge clk) begin
+      out_re <= {scaled_re[20:10] + 11'(scaled_upper_carry_re), scaled_re[9:0] + 10'(scaled_carry_re)};
+      out_im <= {scaled_im[20:10] + 11'(scaled_upper_carry_im), scaled_im[9:0] + 10'(scaled_carry_im)};
+      out_exponent <= {1'b0, scaled_exponent};
+    end
+
+    assign out_share = '0;
   end
 
 endmodule

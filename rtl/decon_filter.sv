@@ -4,10 +4,9 @@ module decon_filter #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         in_valid,
-  input  logic [15:0]  in_re,
-  input  logic [15:0]  in_im,
+  input  logic [20:0]  in_re,
+  input  logic [20:0]  in_im,
   input  logic         in_real,
-  input  logic [2:0]   in_exponent,
   input  logic [2:0]   in_filter_exponent,
   input  logic [3:0]   tile_zone,
   input  logic         tile_bypass,
@@ -92,13 +91,12 @@ module decon_filter #(
 
   // tags and carried operands, indexed by stage
   logic               real_tag [1:LATENCY];
-  logic [2:0]         exponent_tag [1:8];
   logic [2:0]         filter_exponent_tag [1:LATENCY];
   logic               bypass_tag [1:8];
   logic [7:0]         bin_tag [1:5];
   logic [2:0]         offset_code_tag [1:8];
-  logic signed [15:0] sample_re [1:8];
-  logic signed [15:0] sample_im [1:8];
+  logic signed [20:0] sample_re [1:8];
+  logic signed [20:0] sample_im [1:8];
   logic signed [15:0] otf_re [2:7];
   logic signed [15:0] otf_im [2:7];
   logic [4:0]         product_shift [6:8];
@@ -183,18 +181,13 @@ module decon_filter #(
         real_tag[stage] <= 1'b0;
         filter_exponent_tag[stage] <= '0;
       end
-      for (int stage = 1; stage <= 8; stage++)
-        exponent_tag[stage] <= '0;
     end else if (in_valid) begin
       real_tag[1] <= in_real;
-      exponent_tag[1] <= in_exponent;
       filter_exponent_tag[1] <= in_filter_exponent;
       for (int stage = 2; stage <= LATENCY; stage++) begin
         real_tag[stage] <= real_tag[stage - 1];
         filter_exponent_tag[stage] <= filter_exponent_tag[stage - 1];
       end
-      for (int stage = 2; stage <= 8; stage++)
-        exponent_tag[stage] <= exponent_tag[stage - 1];
     end
   end
 
@@ -494,7 +487,7 @@ module decon_filter #(
     end
   end
 
-  // stage 9: Gm = rnd(conj(H) r1, 14), A = (X << e) + OW, and the rounding addend R
+  // stage 9: Gm = rnd(conj(H) r1, 14), A = X + OW, and the rounding addend R
   //
   // R = (1 + 2^f) << (p - 14) for f > 0, and 1 << (p - 14) for f = 0, makes (A Gm + R) >> (p - 13)
   // equal to Yq + 2^(f - 1), or Yq, so that one sum serves both roundings. A and OW are kept
@@ -510,8 +503,8 @@ module decon_filter #(
   logic [21:0]        single_im;
   logic [21:0]        multiple_re;
   logic [21:0]        multiple_im;
-  logic [21:0]        shifted_re;
-  logic [21:0]        shifted_im;
+  logic [21:0]        extended_re;
+  logic [21:0]        extended_im;
   logic [21:0]        partial_re;
   logic [21:0]        partial_im;
   logic [21:0]        majority_re;
@@ -530,13 +523,13 @@ module decon_filter #(
   assign multiple_re = ({22{offset_code[1]}} & (offset_re << 1)) | ({22{offset_code[2]}} & (offset_re << 2));
   assign multiple_im = ({22{offset_code[1]}} & (offset_im << 1)) | ({22{offset_code[2]}} & (offset_im << 2));
 
-  // X << e and the two offset terms in carry-save form
-  assign shifted_re = 22'(sample_re[8]) << exponent_tag[8];
-  assign shifted_im = 22'(sample_im[8]) << exponent_tag[8];
-  assign partial_re = shifted_re ^ single_re ^ multiple_re;
-  assign partial_im = shifted_im ^ single_im ^ multiple_im;
-  assign majority_re = (shifted_re & single_re) | (shifted_re & multiple_re) | (single_re & multiple_re);
-  assign majority_im = (shifted_im & single_im) | (shifted_im & multiple_im) | (single_im & multiple_im);
+  // X and the two offset terms in carry-save form
+  assign extended_re = 22'(sample_re[8]);
+  assign extended_im = 22'(sample_im[8]);
+  assign partial_re = extended_re ^ single_re ^ multiple_re;
+  assign partial_im = extended_im ^ single_im ^ multiple_im;
+  assign majority_re = (extended_re & single_re) | (extended_re & multiple_re) | (single_re & multiple_re);
+  assign majority_im = (extended_im & single_im) | (extended_im & multiple_im) | (single_im & multiple_im);
 
   always_ff @(posedge clk) begin
     if (in_valid) begin

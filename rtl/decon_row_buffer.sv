@@ -2,13 +2,13 @@ module decon_row_buffer (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        push,
-  input  logic [16:0] push_sample,
+  input  logic [18:0] push_sample,
   input  logic        pop,
-  output logic [16:0] head,
+  output logic [18:0] head,
   output logic [4:0]  count
 );
 
-  logic [15:0][16:0] entry;
+  logic [15:0][18:0] entry;
   logic [3:0]        write_pointer;
   logic [3:0]        read_pointer;
 

@@ -8,8 +8,7 @@ module decon_transpose #(
 
   input  logic                             write_valid,
   input  logic                             write_real,
-  input  logic [15:0]                      write_re,
-  input  logic [15:0]                      write_im,
+  input  logic [31:0]                      write_data,
   input  logic [2:0]                       write_exponent,
   input  logic [2:0]                       write_offset,
   input  logic [DESCRIPTOR_WIDTH-1:0]      write_descriptor,
@@ -24,11 +23,11 @@ module decon_transpose #(
   output logic                             read_real,
   output logic [18:0]                      read_re,
   output logic [18:0]                      read_im,
-  output logic [5:0]                       read_exponent,
+  output logic [2:0]                       read_exponent,
 
   input  logic [511:0]                     window_spectrum,
 
-  output logic [1:0][15:0][5:0]            frame_exponent,
+  output logic [1:0][15:0][2:0]            frame_exponent,
   output logic [1:0][DESCRIPTOR_WIDTH-1:0] descriptor
 );
 
@@ -55,16 +54,15 @@ module decon_transpose #(
 
   logic        issued;
   logic        issued_bank;
-  logic [5:0]  issued_exponent;
+  logic [2:0]  issued_exponent;
   logic [2:0]  issued_align;
   logic        stage_bank;
-  logic [5:0]  stage_exponent;
+  logic [2:0]  stage_exponent;
   logic [2:0]  stage_align;
   logic [31:0] stage_data;
 
-  // forward: {f, e} of each frame and q of each row; inverse: c + 1 of each frame and of the tile
-  logic [1:0][15:0][5:0] exponent;
-  logic [1:0][15:0][1:0] row_exponent;
+  // forward: f of each frame; inverse: c + 1 of each frame and of the tile
+  logic [1:0][15:0][2:0] exponent;
   logic [1:0][2:0]       tile_exponent;
 
   // write side
@@ -158,7 +156,7 @@ module decon_transpose #(
     .enable(bank_enable[0]),
     .write(bank_write[0]),
     .address(bank_address[0]),
-    .write_data({write_im, write_re}),
+    .write_data(write_data),
     .read_data(bank_read_data[0])
   );
 
@@ -167,26 +165,22 @@ module decon_transpose #(
     .enable(bank_enable[1]),
     .write(bank_write[1]),
     .address(bank_address[1]),
-    .write_data({write_im, write_re}),
+    .write_data(write_data),
     .read_data(bank_read_data[1])
   );
 
   logic [2:0] read_tile_exponent;
-  logic [5:0] read_frame_word;
   logic [2:0] read_frame_exponent;
-  logic [1:0] read_row_exponent;
 
   assign read_tile_exponent = read_bank ? tile_exponent[1] : tile_exponent[0];
-  assign read_frame_word = read_bank ? exponent[1][read_position[3:0]] : exponent[0][read_position[3:0]];
-  assign read_frame_exponent = read_frame_word[2:0];
-  assign read_row_exponent = read_bank ? row_exponent[1][read_position[3:0]] : row_exponent[0][read_position[3:0]];
+  assign read_frame_exponent = read_bank ? exponent[1][read_position[3:0]] : exponent[0][read_position[3:0]];
 
   // read pipeline
   // The reader never pauses between a read and the next advance, so the data
   // register beside each bank takes the macro output before anything else
   // reaches that bank. Every exponent of a read is taken at its issue, because
   // the next tile's writes may change a bank's exponents in the cycle after its
-  // last issue.
+  // last issue. A forward word carries its own exponent.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issued <= 1'b0;
@@ -196,12 +190,9 @@ module decon_transpose #(
     end else if (read_advance) begin
       issued <= read_issue;
       issued_bank <= read_bank;
-      if (FORWARD) begin
-        issued_exponent <= read_bank ? exponent[1][read_position[7:4]] : exponent[0][read_position[7:4]];
-        issued_align <= 3'(read_row_exponent);
-      end else begin
+      if (!FORWARD) begin
         // row shift 5 - C, and c_j - C + 4 (0 to 4) for the alignment
-        issued_exponent <= {3'd0, 3'd6 - read_tile_exponent};
+        issued_exponent <= 3'd6 - read_tile_exponent;
         issued_align <= read_frame_exponent + 3'd4 - read_tile_exponent;
       end
     end
@@ -244,15 +235,15 @@ module decon_transpose #(
     endcase
   endfunction
 
-  // forward rows back to the step 1/8 of the tile, v << q
-  function automatic logic [18:0] restored(input logic [15:0] value, input logic [1:0] align);
-    return 19'(signed'(value)) << align;
+  // forward words {e, m_re, m_im} back to the step 1/8 of the tile, m << (e + 1)
+  function automatic logic [18:0] restored(input logic [14:0] value, input logic [1:0] shift);
+    return 19'(signed'({value, 1'b0})) << shift;
   endfunction
 
   always_comb begin
     if (FORWARD) begin
-      read_re = restored(stage_data[15:0], stage_align[1:0]);
-      read_im = restored(stage_data[31:16], stage_align[1:0]);
+      read_re = restored(stage_data[29:15], stage_data[31:30]);
+      read_im = restored(stage_data[14:0], stage_data[31:30]);
     end else begin
       read_re = aligned(stage_data[15:0], stage_align);
       read_im = aligned(stage_data[31:16], stage_align);
@@ -261,7 +252,7 @@ module decon_transpose #(
 
   assign frame_exponent = exponent;
 
-  // column exponents
+  // frame L1 and filter exponents
   if (FORWARD) begin : g_exponent
     logic        magnitude_valid;
     logic [19:0] magnitude;
@@ -269,9 +260,10 @@ module decon_transpose #(
     logic        magnitude_first;
     logic        magnitude_last;
     logic        magnitude_bank;
-    logic [15:0] absolute_re;
-    logic [15:0] absolute_im;
-    logic [16:0] absolute_sum;
+    logic [1:0]  write_exponent_row;
+    logic [14:0] absolute_re;
+    logic [14:0] absolute_im;
+    logic [15:0] absolute_sum;
     logic [15:0][23:0] sum;
     logic [23:0] sum_next;
     logic [2:0]  offset;
@@ -281,30 +273,17 @@ module decon_transpose #(
     logic [23:0] total;
     logic [3:0]  total_position;
     logic        total_bank;
-    logic [2:0]  exponent_next;
     logic [31:0] frame_spectrum;
     logic [16:0] spectrum_sum;
     logic        partial_valid;
     logic [22:0] partial;
     logic [3:0]  partial_position;
     logic        partial_bank;
-    logic [2:0]  partial_exponent;
     logic [25:0] bound;
     logic        bound_valid;
     logic [3:0]  bound_position;
     logic        bound_bank;
-    logic [2:0]  bound_exponent;
     logic [2:0]  filter_exponent_next;
-
-    // row exponent q, written in place like the row's data
-    always_ff @(posedge clk) begin
-      if (!rst_n)
-        row_exponent <= '0;
-      else if (write_enable && write_bank)
-        row_exponent[1][write_count[7:4]] <= write_exponent[1:0];
-      else if (write_enable)
-        row_exponent[0][write_count[7:4]] <= write_exponent[1:0];
-    end
 
     // the tile's offset code, taken with the first write of its last row
     always_ff @(posedge clk) begin
@@ -314,9 +293,11 @@ module decon_transpose #(
         offset <= write_offset;
     end
 
-    assign absolute_re = write_re[15] ? 16'(-write_re) : write_re;
-    assign absolute_im = write_im[15] ? 16'(-write_im) : write_im;
-    assign absolute_sum = 17'(absolute_re) + 17'(absolute_im);
+    // |m| of -2^14 is 2^14, which 15 unsigned bits hold
+    assign write_exponent_row = write_data[31:30];
+    assign absolute_re = write_data[29] ? 15'(-write_data[29:15]) : write_data[29:15];
+    assign absolute_im = write_data[14] ? 15'(-write_data[14:0]) : write_data[14:0];
+    assign absolute_sum = 16'(absolute_re) + 16'(absolute_im);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -328,7 +309,7 @@ module decon_transpose #(
         magnitude_bank <= 1'b0;
       end else begin
         magnitude_valid <= write_enable;
-        magnitude <= 20'(absolute_sum) << write_exponent[1:0];
+        magnitude <= 20'({absolute_sum, 1'b0}) << write_exponent_row;
         magnitude_position <= write_count[3:0];
         magnitude_first <= write_count[7:4] == 4'd0;
         magnitude_last <= write_count[7:4] == 4'd15;
@@ -336,8 +317,7 @@ module decon_transpose #(
       end
     end
 
-    // L1 of each frame at the step of the column input, then its exponent from the
-    // total on the tile's last row
+    // L1 of each frame at the step of the column input, complete on the tile's last row
     assign sum_next = (magnitude_first ? 24'd0 : sum[magnitude_position]) + 24'(magnitude);
 
     always_ff @(posedge clk) begin
@@ -368,13 +348,6 @@ module decon_transpose #(
       end
     end
 
-    always_comb begin
-      exponent_next = 3'd5;
-      for (int e = 4; e >= 0; e--)
-        if (total[23:17] >> e == '0)
-          exponent_next = 3'(e);
-    end
-
     // k (|W.re| + |W.im|) in two terms, since a code of 0 to 4 never sets bits 1 and 2 together
     assign offset_single = offset[0] ? spectrum_sum : 17'd0;
     assign offset_double = (offset[1] ? 19'(spectrum_sum) << 1 : 19'd0) | (offset[2] ? 19'(spectrum_sum) << 2 : 19'd0);
@@ -388,23 +361,19 @@ module decon_transpose #(
         partial <= '0;
         partial_position <= '0;
         partial_bank <= 1'b0;
-        partial_exponent <= '0;
         bound_valid <= 1'b0;
         bound <= '0;
         bound_position <= '0;
         bound_bank <= 1'b0;
-        bound_exponent <= '0;
       end else begin
         partial_valid <= total_valid;
         partial <= 23'((25'(total) + 25'd3 + (25'(offset_single) << 5) + (25'(offset_double) << 5)) >> 2);
         partial_position <= total_position;
         partial_bank <= total_bank;
-        partial_exponent <= exponent_next;
         bound_valid <= partial_valid;
         bound <= 26'({partial, 2'b0}) + 26'(partial >> 6);
         bound_position <= partial_position;
         bound_bank <= partial_bank;
-        bound_exponent <= partial_exponent;
       end
     end
 
@@ -419,9 +388,9 @@ module decon_transpose #(
       if (!rst_n)
         exponent <= '0;
       else if (bound_valid && bound_bank)
-        exponent[1][bound_position] <= {filter_exponent_next, bound_exponent};
+        exponent[1][bound_position] <= filter_exponent_next;
       else if (bound_valid)
-        exponent[0][bound_position] <= {filter_exponent_next, bound_exponent};
+        exponent[0][bound_position] <= filter_exponent_next;
     end
 
     assign tile_exponent = '0;
@@ -437,17 +406,16 @@ module decon_transpose #(
         exponent <= '0;
         tile_exponent <= '0;
       end else if (write_enable && write_bank) begin
-        exponent[1][write_count[7:4]] <= {3'd0, write_exponent};
+        exponent[1][write_count[7:4]] <= write_exponent;
         if (write_count == 8'd0 || write_exponent > tile_exponent[1])
           tile_exponent[1] <= write_exponent;
       end else if (write_enable) begin
-        exponent[0][write_count[7:4]] <= {3'd0, write_exponent};
+        exponent[0][write_count[7:4]] <= write_exponent;
         if (write_count == 8'd0 || write_exponent > tile_exponent[0])
           tile_exponent[0] <= write_exponent;
       end
     end
 
-    assign row_exponent = '0;
   end
 
   // a write never meets a read or a tile still to be read

@@ -7,7 +7,7 @@ module decon_window (
   input  logic         in_first_row,
   input  logic [255:0] coefficients,
   output logic         out_real,
-  output logic [16:0]  out_sample,
+  output logic [18:0]  out_sample,
   output logic [11:0]  tile_mean,
   output logic [2:0]   tile_offset
 );
@@ -114,7 +114,7 @@ module decon_window (
     end
   end
 
-  assign sample_sum = 31'(sample_low_4) + (31'(sample_high_4) <<< 8) + 31'sd2048;
+  assign sample_sum = 31'(sample_low_4) + (31'(sample_high_4) <<< 8) + 31'sd512;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -122,7 +122,7 @@ module decon_window (
       out_sample <= '0;
     end else begin
       out_real <= real_4;
-      out_sample <= sample_sum[28:12];
+      out_sample <= sample_sum[28:10];
     end
   end
 

@@ -76,5 +76,5 @@ reason = "synthesis merges the seed index of the Newton step's slope and offset 
 # have a constant input and no reset, and keeps the selects that they drive at the tied value
 # (run R047). decon's shared engines take both values and keep these registers.
 [[retimed]]
-registers = ["g_four.u_fft_fwd_row.g_block_scale.block_scale", "g_four.u_fft_inv_col.g_block_scale.block_scale", "g_four.u_fft_inv_row.g_share.share_entry", "g_four.u_fft_inv_row.g_share.share_block"]
+registers = ["g_four.u_fft_fwd_row.g_block_scale.block_scale", "g_four.u_fft_fwd_row.applied_scale", "g_four.u_fft_inv_col.g_block_scale.block_scale", "g_four.u_fft_inv_row.g_share.share_entry", "g_four.u_fft_inv_row.g_share.share_block"]
 reason = "synthesis replaces the grade's per-block scale and share flag registers, whose input is tied at 1 and which have no reset, by that constant"

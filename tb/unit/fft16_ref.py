@@ -21,13 +21,13 @@ FIELDS = [
     ("in_share", 1),
     ("in_tag", TAG_WIDTH),
     ("check", 2),
-    ("out_re", 16),
-    ("out_im", 16),
+    ("out_re", 21),
+    ("out_im", 21),
     ("out_exponent", 3),
     ("out_tag", TAG_WIDTH),
     ("out_share", 18),
 ]
-WORD_BITS = 112
+WORD_BITS = 120
 CHECK_TAG = 1
 CHECK_ALL = 2
 CHECK_SHARE = 3
@@ -46,7 +46,7 @@ LINK_WIDTHS = {
 
 
 INPUT_BITS = 19
-ROW_LIMITS = (3, 6)
+OUTPUT_BITS = 21
 SHARE_HIGH = (1 << 17) - 1
 SHARE_LOW = -(1 << 17)
 
@@ -80,28 +80,61 @@ def bitrev(index):
     return int(format(index, "04b")[::-1], 2)
 
 
-def shift_limits(inverse, filter_exponent):
-    # inverse columns: within the filter exponent's limits; forward rows: 3 to 6
-    if not inverse:
-        return ROW_LIMITS
+def shift_limits(filter_exponent):
+    # inverse columns: within the filter exponent's limits
     return max(0, 5 - filter_exponent), min(7, 9 - filter_exponent)
 
 
-def block_exponent(inverse, shift, filter_exponent):
-    return shift + filter_exponent - 5 if inverse else shift - ROW_LIMITS[0]
+def block_exponent(shift, filter_exponent):
+    return shift + filter_exponent - 5
 
 
-def block_shift(block, inverse, filter_exponent):
+def wrap(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+# forward row output: rounding constant in quarters of a step, by kc and part
+ROW_QUARTERS_RE = [2] + [3] * 7 + [2] + [1] * 7
+ROW_QUARTERS_IM = [2] + [3] * 7 + [2] + [3] * 7
+
+
+def row_exponent(value):
+    """least e in 0 .. 3 with both parts in [-2^(18+e), 2^(18+e) - 2^(4+e)), or 3"""
+    for e in range(4):
+        if all(-(1 << (18 + e)) <= part < (1 << (18 + e)) - (1 << (4 + e)) for part in value):
+            return e
+    return 3
+
+
+def row_output(value, n):
+    """exponent and mantissas of output sample n of a row block; a mantissa fits 15 bits unless
+    no e fits, and the engine's 21-bit output then shows it whole"""
+    kc = bitrev(n)
+    e = row_exponent(value)
+    shift = 4 + e
+    quarter = 1 << (shift - 2)
+    constant_re = ROW_QUARTERS_RE[kc] * quarter
+    constant_im = ROW_QUARTERS_IM[kc] * quarter - (1 if kc >= 9 else 0)
+    return e, ((value[0] + constant_re) >> shift, (value[1] + constant_im) >> shift)
+
+
+def column_output(value):
+    # 21 bits without saturation, wrapped where the input of a legal configuration never goes
+    return tuple(wrap(rnd(part, 2), OUTPUT_BITS) for part in value)
+
+
+def block_shift(block, filter_exponent):
     l1 = sum(abs(re) + abs(im) for re, im in block)
-    lowest, highest = shift_limits(inverse, filter_exponent)
+    lowest, highest = shift_limits(filter_exponent)
     for shift in range(lowest, highest + 1):
         if l1 < 1 << (15 + shift):
             return shift, l1
     return highest, l1
 
 
-def scale_name(inverse, filter_exponent):
-    return f"{SCALE} f {filter_exponent}" if inverse else f"{SCALE} row"
+def scale_name(filter_exponent):
+    return f"{SCALE} f {filter_exponent}"
 
 
 def share_output(value, shift):
@@ -177,10 +210,19 @@ def scale_controls(inverse):
     return range(8) if inverse else [None]
 
 
+ROW_CLASSES = {0: "kc 0 and 8", 1: "kc 1 to 7", 2: "kc 9 to 15"}
+
+
+def row_class(n):
+    kc = bitrev(n)
+    return 0 if kc in (0, 8) else 1 if kc < 8 else 2
+
+
 class Coverage:
     def __init__(self, inverse, block_scale):
         self.counts = {}
-        self.required = [f"{FIXED}: saturated"]
+        self.required = [f"{FIXED}: saturated"] if inverse else [f"{FIXED}: tie", f"{FIXED}: -2^20",
+                                                                 f"{FIXED}: 2^20 - 4"]
         if inverse:
             self.required += [f"{SHARE}: tie rounded down", f"{SHARE}: tie rounded up", f"{SHARE}: beyond 16 bits"]
             self.required += [f"{SHARE}: {limit}" for limit in SHARE_LIMITS.values()]
@@ -196,15 +238,28 @@ class Coverage:
             for second in modes:
                 if first != second:
                     self.required.append(f"{first} block then {second} block")
-        if block_scale:
+        if block_scale and inverse:
             for f in scale_controls(inverse):
-                name = scale_name(inverse, f)
-                lowest, highest = shift_limits(inverse, f)
+                name = scale_name(f)
+                lowest, highest = shift_limits(f)
                 for shift in range(lowest, highest + 1):
                     self.required.append(f"{name}: os {shift}")
                     for offset in (-1, 0, 1):
                         self.required.append(f"{name}: L1 2^{15 + shift} {offset:+d}")
                 self.required.append(f"{name}: saturated at the upper limit")
+        elif block_scale:
+            for e in range(4):
+                self.required.append(f"row: e {e}")
+                for edge in ("low end", "below the low end", "high end", "above the high end"):
+                    self.required.append(f"row: e {e} {edge}")
+                for part in ("re", "im"):
+                    for row_kind in ROW_CLASSES.values():
+                        self.required.append(f"row: e {e} {part} {row_kind} carry at the constant")
+                        self.required.append(f"row: e {e} {part} {row_kind} one short of the carry")
+            self.required.append("row: beyond e 3")
+            for part in ("re", "im"):
+                for low_bits in (511, 1023):
+                    self.required.append(f"row: {part} carry with {low_bits} in the low ten bits")
         else:
             self.required.append("in_scale asserted and ignored")
 
@@ -220,31 +275,75 @@ class Coverage:
         return missing
 
 
+def row_coverage(coverage, value, n):
+    e, mantissa = row_output(value, n)
+    coverage.hit(f"row: e {e}")
+    if row_exponent(value) == 3 and not all(-(1 << 14) <= part < 1 << 14 for part in mantissa):
+        coverage.hit("row: beyond e 3")
+    # an edge of e decides where the other part fits at e
+    for candidate in range(4):
+        low = -(1 << (18 + candidate))
+        high = (1 << (18 + candidate)) - (1 << (4 + candidate))
+        edges = {low: "low end", low - 1: "below the low end", high - 1: "high end", high: "above the high end"}
+        for part, other in (value, value[::-1]):
+            if part in edges and low <= other < high:
+                coverage.hit(f"row: e {candidate} {edges[part]}")
+    shift = 4 + e
+    quarter = 1 << (shift - 2)
+    kc = bitrev(n)
+    constants = (ROW_QUARTERS_RE[kc] * quarter, ROW_QUARTERS_IM[kc] * quarter - (1 if kc >= 9 else 0))
+    for name, part, result in zip(("re", "im"), value, mantissa):
+        if result != part >> shift and (part >> shift) % 1024 in (511, 1023):
+            coverage.hit(f"row: {name} carry with {(part >> shift) % 1024} in the low ten bits")
+    for name, part, constant in zip(("re", "im"), value, constants):
+        if (part + constant) % (1 << shift) == 0:
+            coverage.hit(f"row: e {e} {name} {ROW_CLASSES[row_class(n)]} carry at the constant")
+        if (part + constant + 1) % (1 << shift) == 0:
+            coverage.hit(f"row: e {e} {name} {ROW_CLASSES[row_class(n)]} one short of the carry")
+
+
 def transform(block, inverse, mode, control, table, coverage=None):
     """outputs and the exponent of one block; control is os, or f in scale mode; a share
-    output is the real part alone"""
+    output is the real part alone; a forward row block has an exponent per sample"""
     a = engine(block, inverse, table)
+    if not inverse:
+        if mode == SCALE:
+            results = [row_output(value, n) for n, value in enumerate(a)]
+            if coverage is not None:
+                for n, value in enumerate(a):
+                    row_coverage(coverage, value, n)
+            return [mantissa for _, mantissa in results], [e for e, _ in results]
+        outputs = [column_output(value) for value in a]
+        if coverage is not None:
+            for part in (part for pair in a for part in pair):
+                if part % 4 == 2:
+                    coverage.hit(f"{FIXED}: tie")
+                if rnd(part, 2) == -(1 << 20):
+                    coverage.hit(f"{FIXED}: -2^20")
+                if rnd(part, 2) == (1 << 20) - 4:
+                    coverage.hit(f"{FIXED}: 2^20 - 4")
+        return outputs, [0] * POINTS
     exponent = 0
     shift = control
     if mode == SHARE:
         outputs = [share_output(re, shift) for re, _ in a]
     else:
         if mode == SCALE:
-            shift, l1 = block_shift(block, inverse, control)
-            exponent = block_exponent(inverse, shift, control)
+            shift, l1 = block_shift(block, control)
+            exponent = block_exponent(shift, control)
         outputs = [(sat16(rnd(re, shift)), sat16(rnd(im, shift))) for re, im in a]
     if coverage is not None:
-        name = scale_name(inverse, control)
+        name = scale_name(control)
         if mode == SHARE:
             for value in (re for re, _ in a):
                 share_coverage(coverage, value, shift)
-            return outputs, exponent
+            return outputs, [exponent] * POINTS
         for value in (part for pair in a for part in pair):
             exact = rnd(value, shift)
             if sat16(exact) != exact:
                 if mode == FIXED:
                     coverage.hit(f"{FIXED}: saturated")
-                elif shift == shift_limits(inverse, control)[1]:
+                elif shift == shift_limits(control)[1]:
                     coverage.hit(f"{name}: saturated at the upper limit")
                 else:
                     coverage.hit(f"{name}: saturated below the upper limit")
@@ -254,7 +353,7 @@ def transform(block, inverse, mode, control, table, coverage=None):
                 offset = l1 - (1 << (15 + limit))
                 if -1 <= offset <= 1:
                     coverage.hit(f"{name}: L1 2^{15 + limit} {offset:+d}")
-    return outputs, exponent
+    return outputs, [exponent] * POINTS
 
 
 SHARE_LIMITS = {SHARE_HIGH: "2^17 - 1 kept", SHARE_HIGH + 1: "2^17 saturated", SHARE_LOW: "-2^17 kept",
@@ -475,13 +574,62 @@ def l1_block(rng, l1, inverse):
     return [(parts[2 * n], parts[2 * n + 1]) for n in range(POINTS)]
 
 
-def saturating_block(rng, inverse, filter_exponent):
+def saturating_block(rng, filter_exponent):
     # every sample the same, so output 0 carries 16 times the sample and the rest is zero
-    highest = shift_limits(inverse, filter_exponent)[1]
+    highest = shift_limits(filter_exponent)[1]
     value = (1 << 18) - 1
     if highest < 7 and rng.random() < 0.5:
         value = -(1 << 18)
     return [(value, rng.choice((1, -1)))] * POINTS
+
+
+def bin_block(k, target_re, target_im):
+    """u (-j)^(-k m / 4) with an impulse v at 0, for k = 0, 4, 8 or 12, whose forward output at
+    bin k is exactly 16 u + v and every other output v"""
+    rotation = {0: (1, 0), 4: (0, 1), 8: (-1, 0), 12: (0, -1)}[k]
+    u = (target_re >> 4, target_im >> 4)
+    block = []
+    value = u
+    for _ in range(POINTS):
+        block.append(value)
+        value = (value[0] * rotation[0] - value[1] * rotation[1], value[0] * rotation[1] + value[1] * rotation[0])
+    block[0] = (u[0] + (target_re & 15), u[1] + (target_im & 15))
+    low, high = input_limits(False)
+    assert all(low <= part <= high for pair in block for part in pair)
+    assert engine(block, False, twiddle_table())[bitrev(k)] == (target_re, target_im)
+    return block
+
+
+def sum_block(target_re, target_im):
+    return bin_block(0, target_re, target_im)
+
+
+def row_target(rng, e, kc, part, short):
+    """a sample for bin kc that takes exponent e, whose given part meets the carry of its rounding
+    constant or falls one short of it"""
+    low = -(1 << (18 + e))
+    high = (1 << (18 + e)) - (1 << (4 + e))
+    shift = 4 + e
+    quarter = 1 << (shift - 2)
+    constants = (ROW_QUARTERS_RE[kc] * quarter, ROW_QUARTERS_IM[kc] * quarter - (1 if kc >= 9 else 0))
+    while True:
+        value = [rng.randrange(low, high), rng.randrange(low, high)]
+        value[part] -= (value[part] + constants[part] + short) % (1 << shift)
+        if low <= value[part] < high and row_exponent(value) == e:
+            return value
+
+
+def row_carry_target(rng, e, part, low_bits):
+    """a sample that takes exponent e, whose given part rounds up from a value with low_bits in the
+    ten bits above the output step's quarters"""
+    shift = 4 + e
+    while True:
+        high = rng.choice((1, -1)) * (1 << 13) + 1024 * rng.randrange(-8, 8)
+        high = high - high % 1024 + low_bits
+        value = [rng.randrange(-(1 << (18 + e)), (1 << (18 + e)) - (1 << shift)) for _ in range(2)]
+        value[part] = (high << shift) + (3 << (shift - 2)) + rng.randrange(1 << (shift - 2))
+        if row_exponent(value) == e:
+            return value
 
 
 def make_plan(inverse, block_scale, blocks, rng):
@@ -508,11 +656,39 @@ def make_plan(inverse, block_scale, blocks, rng):
                     block = limit_block(rng, target, shift, tie)
                     if block is not None:
                         special.append(("limit", SHARE, shift, block))
-    if block_scale:
-        for control in scale_controls(inverse):
-            # a forward row block ignores in_shift, so it gets a random one
-            f = control if inverse else rng.randrange(8)
-            lowest, highest = shift_limits(inverse, f)
+    if not inverse:
+        # output 0 of a constant block u with an impulse v at 0 is 16 u + v, and every other output v
+        special.append(("column limit", FIXED, 0, sum_block(-(1 << 22), 0)))
+        special.append(("column limit", FIXED, 0, sum_block((1 << 22) - 16, 0)))
+    if block_scale and not inverse:
+        for e in range(4):
+            low = -(1 << (18 + e))
+            high = (1 << (18 + e)) - (1 << (4 + e))
+            for edge in (low, low - 1, high - 1, high):
+                other = rng.randrange(low, high)
+                for pair in ((edge, other), (other, edge), (edge, edge)):
+                    special.append(("row edge", SCALE, rng.randrange(8), sum_block(*pair)))
+            # every rounding constant at its carry and one short of it
+            for kc in (0, 4, 8, 12):
+                for part in (0, 1):
+                    for short in (0, 1):
+                        special.append(("row carry", SCALE, rng.randrange(8),
+                                        bin_block(kc, *row_target(rng, e, kc, part, short))))
+            # a carry that passes the low ten bits of the output, or ends just below them
+            for kc in (0, 4, 8, 12):
+                for part in (0, 1):
+                    for low_bits in (511, 1023):
+                        special.append(("row carry", SCALE, rng.randrange(8),
+                                        bin_block(kc, *row_carry_target(rng, e, part, low_bits))))
+            # random blocks whose outputs mostly take this e
+            for _ in range(40):
+                scale = 1 << min(18, 15 + e)
+                special.append(("row level", SCALE, rng.randrange(8),
+                                [(rng.randint(-scale, scale - 1), rng.randint(-scale, scale - 1)) for _ in range(POINTS)]))
+        special.append(("row beyond", SCALE, 0, sum_block((1 << 21) + 12345, -(1 << 21) - 999)))
+    if block_scale and inverse:
+        for f in scale_controls(inverse):
+            lowest, highest = shift_limits(f)
             for shift in range(lowest, highest + 1):
                 for offset in (-1, 0, 1):
                     special.append(("l1", SCALE, f, l1_block(rng, (1 << (15 + shift)) + offset, inverse)))
@@ -521,7 +697,7 @@ def make_plan(inverse, block_scale, blocks, rng):
                 top = (1 << (15 + shift)) - 1 if shift < highest else 31 * ((1 << 18) - 1)
                 for _ in range(4):
                     special.append(("l1", SCALE, f, l1_block(rng, rng.randint(bottom, top), inverse)))
-            special.append(("saturating", SCALE, f, saturating_block(rng, inverse, f)))
+            special.append(("saturating", SCALE, f, saturating_block(rng, f)))
             # a constant block 16 below a threshold, whose output 0 rounds up to 2^15
             shift = max(lowest, 5)
             if shift < highest:
@@ -576,7 +752,7 @@ def make_cycles(inverse, block_scale, blocks, seed, table, coverage):
                 coverage.hit("in_scale asserted and ignored")
             previous_mode[0] = mode
             for n in range(POINTS):
-                segment_outputs.append((mode, result[n], exponent, block[n][4]))
+                segment_outputs.append((mode, result[n], exponent[n], block[n][4]))
         cycle = {"rst_n": 1, "in_re": re, "in_im": im, "in_shift": control, "in_scale": scale,
                  "in_share": share, "in_tag": tag, "out_re": 0, "out_im": 0, "out_share": 0}
         index = len(segment_inputs) - LATENCY

@@ -6,9 +6,10 @@ module fft16_tb;
   parameter bit BLOCK_SCALE = 1'b0;
 
   localparam int IN_WIDTH = 19;
+  localparam int OUT_WIDTH = INVERSE != 0 ? 16 : 21;
   localparam int PERIOD = 943;
   localparam int TAG_WIDTH = 5;
-  localparam int WORD_BITS = 112;
+  localparam int WORD_BITS = 120;
   localparam int MAXIMUM_CYCLES = 1 << 16;
   localparam int CHECK_TAG = 1;
   localparam int CHECK_ALL = 2;
@@ -22,8 +23,8 @@ module fft16_tb;
   logic                       in_scale;
   logic                       in_share;
   logic [TAG_WIDTH-1:0]       in_tag;
-  logic signed [15:0]         out_re;
-  logic signed [15:0]         out_im;
+  logic signed [OUT_WIDTH-1:0] out_re;
+  logic signed [OUT_WIDTH-1:0] out_im;
   logic signed [17:0]         out_share;
   logic [2:0]                 out_exponent;
   logic [TAG_WIDTH-1:0]       out_tag;
@@ -44,8 +45,8 @@ module fft16_tb;
   logic                 word_in_share;
   logic [TAG_WIDTH-1:0] word_in_tag;
   logic [1:0]           word_check;
-  logic signed [15:0]   word_out_re;
-  logic signed [15:0]   word_out_im;
+  logic signed [20:0]   word_out_re;
+  logic signed [20:0]   word_out_im;
   logic [2:0]           word_out_exponent;
   logic [TAG_WIDTH-1:0] word_out_tag;
   logic signed [17:0]   word_out_share;
@@ -75,7 +76,7 @@ module fft16_tb;
   task automatic unpack(input logic [WORD_BITS-1:0] word);
     {word_out_share, word_out_tag, word_out_exponent, word_out_im, word_out_re, word_check, word_in_tag, word_in_share,
      word_in_scale, word_in_shift, word_in_im, word_in_re, word_rst_n} = word[1 + IN_WIDTH + IN_WIDTH + 3 + 1 + 1 + TAG_WIDTH
-                                                                              + 2 + 16 + 16 + 3 + TAG_WIDTH + 18 - 1:0];
+                                                                              + 2 + 21 + 21 + 3 + TAG_WIDTH + 18 - 1:0];
   endtask
 
   initial begin
@@ -103,9 +104,12 @@ module fft16_tb;
       in_share = word_in_share;
       in_tag = word_in_tag;
 `ifdef BAD_SHIFT
-      // blocks are given another shift than the reference used
-      if (index >= 200 && index < 1000)
+      // blocks are given another shift, or a forward block the other format, than the reference used
+      if (index >= 200 && index < 1000) begin
         in_shift = word_in_shift ^ 3'd1;
+        if (INVERSE == 0)
+          in_scale = !word_in_scale;
+      end
 `endif
 `ifdef BAD_TAG
       // tags are taken once per block, so one block's worth of cycles is changed
@@ -124,7 +128,8 @@ module fft16_tb;
       end
       if (word_check == CHECK_ALL) begin
         checked++;
-        if (out_re !== word_out_re || out_im !== word_out_im || out_exponent !== word_out_exponent) begin
+        if (out_re !== OUT_WIDTH'(word_out_re) || out_im !== OUT_WIDTH'(word_out_im)
+            || out_exponent !== word_out_exponent) begin
           errors++;
           if (errors <= 10)
             $display("ERROR cycle %0d: out (%0d, %0d) exponent %0d, expected (%0d, %0d) exponent %0d", index, out_re,

@@ -34,7 +34,7 @@ statistics = {}
 def clear_statistics():
     statistics.clear()
     statistics.update({"bins": 0, "bypass": 0, "floor": 0, "zero H": 0, "saturated high": 0,
-                       "saturated low": 0, "f <= e": 0, "f > e": 0, "p min": 99, "p max": 0,
+                       "saturated low": 0, "X beyond 16 bits": 0, "p min": 99, "p max": 0,
                        "A 2^21 - 1": 0, "A -2^21": 0, "A 2^20 and above": 0, "A +-524160": 0,
                        "OW beyond 22 bits": 0, "k4 A 2^21 - 4": 0, "k4 A -2^21": 0,
                        "rnd(P, 11) tie": 0})
@@ -107,18 +107,26 @@ def offset_spectrum(w_row, w_column, offset_code):
     return offset
 
 
-def offset_fits(x, exponent, offset):
-    return all(-(1 << 21) <= (x[i] << exponent) + offset[i] < 1 << 21 for i in range(2))
+X_LOW = -(1 << 20)
+X_HIGH = (1 << 20) - 1
 
 
-def filter_bin(x, exponent, filter_exponent, w_row, w_column, h, gamma, laplacian, bypass, offset_code=0,
-               seeds=SEED):
-    """One bin: x, w_row, w_column, h are (re, im) pairs of 16-bit integers, offset_code is k."""
+def clip_x(value):
+    return max(X_LOW, min(X_HIGH, value))
+
+
+def offset_fits(x, offset):
+    return all(-(1 << 21) <= x[i] + offset[i] < 1 << 21 for i in range(2))
+
+
+def filter_bin(x, filter_exponent, w_row, w_column, h, gamma, laplacian, bypass, offset_code=0, seeds=SEED):
+    """One bin: x is a pair of 21-bit integers, w_row, w_column, h pairs of 16-bit integers, offset_code is k."""
     offset = offset_spectrum(w_row, w_column, offset_code)
-    a = tuple((x[i] << exponent) + offset[i] for i in range(2))
+    a = tuple(x[i] + offset[i] for i in range(2))
     for i in range(2):
+        signed_fits(x[i], 21, "X")
         signed_fits(a[i], 22, "A")
-        if to_signed((x[i] << exponent) + to_signed(offset[i], 22), 22) != a[i]:
+        if to_signed(x[i] + to_signed(offset[i], 22), 22) != a[i]:
             raise ValueError("A modulo 2^22 differs from A")
 
     statistics["bins"] += 1
@@ -134,7 +142,7 @@ def filter_bin(x, exponent, filter_exponent, w_row, w_column, h, gamma, laplacia
         statistics["k4 A 2^21 - 4"] += offset_code == 4 and a[i] == (1 << 21) - 4
         statistics["k4 A -2^21"] += offset_code == 4 and a[i] == -(1 << 21)
     statistics[f"f{filter_exponent}"] += 1
-    statistics["f <= e" if filter_exponent <= exponent else "f > e"] += 1
+    statistics["X beyond 16 bits"] += any(not -32768 <= part < 32768 for part in x)
     if bypass:
         statistics["bypass"] += 1
         y_quarter = tuple(2 * part for part in a)
@@ -232,17 +240,16 @@ class Scenario:
                                | to_unsigned(value[1], 16) << 16
                                | to_unsigned(value[0], 16))
 
-    def sample(self, real, x, exponent, filter_exponent, zone, bypass, gamma, offset_code):
+    def sample(self, real, x, filter_exponent, zone, bypass, gamma, offset_code):
         self.operations.append(OP_SAMPLE << 124
-                               | offset_code << 68
-                               | filter_exponent << 64
-                               | gamma << 48
-                               | int(bypass) << 44
-                               | zone << 40
-                               | int(real) << 36
-                               | exponent << 32
-                               | to_unsigned(x[1], 16) << 16
-                               | to_unsigned(x[0], 16))
+                               | offset_code << 92
+                               | filter_exponent << 88
+                               | gamma << 72
+                               | int(bypass) << 68
+                               | zone << 64
+                               | int(real) << 60
+                               | to_unsigned(x[1], 21) << 32
+                               | to_unsigned(x[0], 21))
 
     def idle(self, count=1):
         for _ in range(count):
@@ -250,51 +257,48 @@ class Scenario:
 
     def flush(self, count):
         for _ in range(count):
-            x = (self.rng.randrange(-32768, 32768), self.rng.randrange(-32768, 32768))
-            self.sample(False, x, self.rng.randrange(8), self.rng.randrange(8), self.rng.randrange(16),
-                        self.rng.random() < 0.5, self.rng.randrange(65536), self.rng.randrange(8))
+            x = (self.rng.randrange(X_LOW, X_HIGH + 1), self.rng.randrange(X_LOW, X_HIGH + 1))
+            self.sample(False, x, self.rng.randrange(8), self.rng.randrange(16), self.rng.random() < 0.5,
+                        self.rng.randrange(65536), self.rng.randrange(8))
 
-    def fitted(self, offset_code, exponents, samples):
+    def fitted(self, offset_code, samples):
         """the samples with those bins replaced whose A would leave 22 bits, or None if one cannot be fitted"""
         fitted = []
         for t in range(256):
-            exponent = exponents[t // 16]
             offset = offset_spectrum(self.window[bitrev(t % 16)], self.window[bitrev(t // 16)], offset_code)
             x = samples[t]
-            if not offset_fits(x, exponent, offset):
+            if not offset_fits(x, offset):
                 target = [self.rng.randrange(-(1 << 20), 1 << 20) for _ in range(2)]
-                x = tuple(max(-32768, min(32767, (target[i] - offset[i]) >> exponent)) for i in range(2))
-            if not offset_fits(x, exponent, offset):
-                # a large offset with a small e, brought to the nearer end of A
+                x = tuple(clip_x(target[i] - offset[i]) for i in range(2))
+            if not offset_fits(x, offset):
+                # a large offset, brought to the nearer end of A
                 target = [max(-(1 << 21), min((1 << 21) - 1, part)) for part in offset]
-                x = tuple(max(-32768, min(32767, (target[i] - offset[i]) >> exponent if offset[i] > target[i]
-                                           else -((offset[i] - target[i]) >> exponent))) for i in range(2))
-                if not offset_fits(x, exponent, offset):
+                x = tuple(clip_x(target[i] - offset[i]) for i in range(2))
+                if not offset_fits(x, offset):
                     return None
             fitted.append(x)
         return fitted
 
-    def tile(self, zone, bypass, gamma, exponents, filter_exponents, samples, offset_code, gaps=0.0):
+    def tile(self, zone, bypass, gamma, filter_exponents, samples, offset_code, gaps=0.0):
         # a window beyond the legal range can need a lower k
         while True:
-            fitted = self.fitted(offset_code, exponents, samples)
+            fitted = self.fitted(offset_code, samples)
             if fitted is not None:
                 break
             offset_code //= 2
         for t in range(256):
             kr = bitrev(t % 16)
             kc = bitrev(t // 16)
-            exponent = exponents[t // 16]
             filter_exponent = filter_exponents[t // 16]
             x = fitted[t]
             h = self.otf[zone][t] if zone < 12 else (0, 0)
             laplacian = LAPLACIAN[kr] + LAPLACIAN[kc]
-            y = filter_bin(x, exponent, filter_exponent, self.window[kr], self.window[kc], h, gamma,
-                           laplacian, bypass, offset_code)
+            y = filter_bin(x, filter_exponent, self.window[kr], self.window[kc], h, gamma, laplacian, bypass,
+                           offset_code)
             self.expected.append(filter_exponent << 56
                                  | to_unsigned(y[1], 19) << 32
                                  | to_unsigned(y[0], 19))
-            self.sample(True, x, exponent, filter_exponent, zone, bypass, gamma, offset_code)
+            self.sample(True, x, filter_exponent, zone, bypass, gamma, offset_code)
             if gaps and self.rng.random() < gaps:
                 self.idle(self.rng.randrange(1, 4))
 
@@ -367,12 +371,14 @@ def random_otf(rng, style):
 
 def random_samples(rng, style):
     if style == "full":
-        return [(rng.choice([-32768, 32767]), rng.choice([-32768, 32767])) for _ in range(256)]
+        return [(rng.choice([X_LOW, X_HIGH]), rng.choice([X_LOW, X_HIGH])) for _ in range(256)]
     if style == "small":
         return [(rng.randrange(-64, 65), rng.randrange(-64, 65)) for _ in range(256)]
     if style == "zero":
         return [(0, 0)] * 256
-    return [(rng.randrange(-32768, 32768), rng.randrange(-32768, 32768)) for _ in range(256)]
+    if style == "narrow":
+        return [(rng.randrange(-32768, 32768), rng.randrange(-32768, 32768)) for _ in range(256)]
+    return [(rng.randrange(X_LOW, X_HIGH + 1), rng.randrange(X_LOW, X_HIGH + 1)) for _ in range(256)]
 
 
 def random_gamma(rng):
@@ -420,7 +426,7 @@ def reciprocal_sweep(rng):
                 h = otf_for_mantissa(mantissa)
                 for _ in range(400):
                     x = (rng.randrange(-32768, 32768), rng.randrange(-32768, 32768))
-                    arguments = (x, 0, 0, (0, 0), (0, 0), h, 0, 624, False)
+                    arguments = (x, 0, (0, 0), (0, 0), h, 0, 624, False)
                     if filter_bin(*arguments) != filter_bin(*arguments, seeds=wrong):
                         bins.append((h, x))
                         found += 1
@@ -438,45 +444,46 @@ def reciprocal_sweep(rng):
 
 
 def rounding_samples(rng):
-    """Bypass samples for frames with f = j % 8, e = 0 below frame 8 and e = 5 from it.
+    """Bypass samples for frames with f = j % 8, ties below frame 8 and limits from it.
 
-    With k = 0 the offset is zero and Yq is 2 (X << e) in bypass, so X alone sets the ties of every
-    f from 2 up (e = 0) and the values on both sides of the sat19 limits (e = 5).
+    With k = 0 the offset is zero and Yq is 2 X in bypass, so X alone sets the ties of every f from
+    2 up and the values on both sides of the sat19 limits where X reaches them.
     """
     samples = []
     for frame in range(16):
         f = frame % 8
         values = []
         if frame < 8 and f >= 2:
-            limit = (32768 >> (f - 2)) // 4
+            limit = ((1 << 20) >> (f - 2)) // 4
             for index in range(8):
                 odd = 4 * rng.randrange(-limit, limit - 1) + (1 if index % 2 else 3)
                 values.append(odd << (f - 2))
             values += [values[0] + 1, values[1] - 1]
         else:
-            high = (262143 << f) >> 6
-            low = -(4096 << f)
-            values += [high, high + 1, low, low - 1, rng.randrange(-32768, 32768) | 1]
-        values += [32767, -32768, 0, 1, -1]
+            high = (262143 << f) >> 1
+            low = -(262144 << f) >> 1
+            step = 1 << f
+            values += [high, high + step, low, low - step, rng.randrange(X_LOW, X_HIGH + 1) | 1]
+        values += [X_HIGH, X_LOW, 0, 1, -1]
         while len(values) < 16:
-            values.append(rng.randrange(-32768, 32768))
-        values = [max(-32768, min(32767, value)) for value in values]
+            values.append(rng.randrange(X_LOW, X_HIGH + 1))
+        values = [clip_x(value) for value in values]
         samples += [(value, rng.choice(values)) for value in values]
     return samples
 
 
 def edge_ends(offset_code):
-    """the ends of 22 bits that A = (X << 5) + OW can take, (2^21 - 1, -2^21) for an odd k"""
+    """the ends of 22 bits for A = X + OW, 2^21 - 4 at the top for an even k, which keeps the
+    cases of an OW that is a multiple of 4"""
     return ((1 << 21) - (1 if offset_code % 2 else 4), -(1 << 21))
 
 
 def edge_spectrum(rng, offset_code):
-    """A window whose bins (0, 1) and (0, 2) let A reach both ends of 22 bits with k = 3 or 4 and e = 5.
+    """A window whose bins (0, 1) and (0, 2) let A reach both ends of 22 bits with k = 3 or 4.
 
     W[0] is real, so the real part of OW at those bins follows W[c].re alone and the imaginary
-    part W[c].im alone. Each is searched for an OW that X << 5 brings exactly to the end, and every
-    other bin stays within reach of X (|OW| below 2^21 + 2^20). W[0] is odd and well away from a
-    power of two, so that rnd(P, 11) takes every value modulo 32 across the search.
+    part W[c].im alone. Each is searched for an OW that X brings exactly to the end, and every
+    other bin stays within reach of X (|OW| below 2^21 + 2^20).
     """
     high, low = edge_ends(offset_code)
     row = 31111
@@ -487,19 +494,19 @@ def edge_spectrum(rng, offset_code):
         sign = 1 if target > 0 else -1
         for value in rng.sample(range(smallest, largest), largest - smallest):
             offset = offset_code * rnd(row * sign * value, 11)
-            if (target - offset) % 32 == 0 and -(1 << 20) <= (target - offset) >> 5 << 5 < 1 << 20:
+            if X_LOW <= target - offset <= X_HIGH:
                 return sign * value
         raise RuntimeError("no window value for an edge of A")
 
-    # W[3] W[3] gives OW beyond 22 bits, which only the sum with X << 5 brings back
+    # W[3] W[3] gives OW beyond 22 bits, which only the sum with X brings back
     spectrum = [(row, 0), (part(high), part(low)), (part(low), part(high)), (27000, 27000)]
     spectrum += [(rng.randrange(-27000, 27001), rng.randrange(-27000, 27001)) for _ in range(12)]
     return spectrum
 
 
 def edge_samples(rng, spectrum, offset_code):
-    """X for e = 5 that puts A at the ends of 22 bits at bins (0, 1), (1, 0), (0, 2) and (2, 0), and
-    near them or anywhere at the others"""
+    """X that puts A at the ends of 22 bits at bins (0, 1), (1, 0), (0, 2) and (2, 0), and near them
+    or anywhere at the others"""
     high, low = edge_ends(offset_code)
     samples = []
     for t in range(256):
@@ -513,7 +520,7 @@ def edge_samples(rng, spectrum, offset_code):
         else:
             target = tuple(rng.choice([high - rng.randrange(64), low + 31 + rng.randrange(64),
                                        rng.randrange(low + 32, high)]) for _ in range(2))
-        samples.append(tuple(max(-32768, min(32767, (target[i] - offset[i]) >> 5)) for i in range(2)))
+        samples.append(tuple(clip_x(target[i] - offset[i]) for i in range(2)))
     return samples
 
 
@@ -525,11 +532,15 @@ def tie_spectrum(rng):
     return spectrum
 
 
-def random_filter_exponents(rng, exponents):
-    """f of each frame, either e + 1 to e + 3 or any value"""
+def random_filter_exponents(rng, samples):
+    """f of each frame, either near the one that the frame's largest X suggests or any value"""
     if rng.random() < 0.5:
-        return [rng.randrange(8) for _ in exponents]
-    return [max(0, min(7, e + 2 + rng.randrange(-1, 2))) for e in exponents]
+        return [rng.randrange(8) for _ in range(16)]
+    exponents = []
+    for frame in range(16):
+        level = max(abs(part) for x in samples[16 * frame:16 * frame + 16] for part in x).bit_length()
+        exponents.append(max(0, min(7, level - 15 + rng.randrange(-1, 2))))
+    return exponents
 
 
 def check_coverage():
@@ -550,7 +561,7 @@ def build(seed, tiles):
     clear_statistics()
     for t, (h, x) in enumerate(sweep):
         scenario.write_otf(sweep_zone, t, h)
-    scenario.tile(sweep_zone, False, 0, [0] * 16, [0] * 16, [x for h, x in sweep], rng.randrange(5))
+    scenario.tile(sweep_zone, False, 0, [0] * 16, [x for h, x in sweep], rng.randrange(5))
     scenario.flush(40)
 
     # both ends of A, filtered and in bypass, with k = 3 and k = 4
@@ -558,18 +569,18 @@ def build(seed, tiles):
         spectrum = edge_spectrum(rng, offset_code)
         scenario.set_window(spectrum)
         for bypass in (False, True):
-            exponents = [5] * 16
-            scenario.tile(sweep_zone, bypass, random_gamma(rng), exponents, random_filter_exponents(rng, exponents),
-                          edge_samples(rng, spectrum, offset_code), offset_code)
+            samples = edge_samples(rng, spectrum, offset_code)
+            scenario.tile(sweep_zone, bypass, random_gamma(rng), random_filter_exponents(rng, samples), samples,
+                          offset_code)
             scenario.flush(rng.randrange(0, 20))
         scenario.flush(40)
 
     # ties of rnd(P, 11) on both sides of zero
     scenario.set_window(tie_spectrum(rng))
     for bypass, offset_code in ((False, 3), (True, 1)):
-        exponents = [rng.randrange(6) for _ in range(16)]
-        scenario.tile(sweep_zone, bypass, random_gamma(rng), exponents, random_filter_exponents(rng, exponents),
-                      random_samples(rng, "random"), offset_code)
+        samples = random_samples(rng, "random")
+        scenario.tile(sweep_zone, bypass, random_gamma(rng), random_filter_exponents(rng, samples), samples,
+                      offset_code)
         scenario.flush(rng.randrange(0, 20))
     scenario.flush(40)
 
@@ -588,25 +599,22 @@ def build(seed, tiles):
     # A = 2 * 64 * 4095, the spectrum of a flat tile of 4095 (and its negative in the imaginary part)
     extreme_zone = zones[2]
     samples = random_samples(rng, "full")
-    samples[0] = (1020, -16380)
-    scenario.tile(extreme_zone, False, 65535, [5] * 16, list(range(8)) * 2, samples, 4)
+    samples[0] = (1020 << 5, -16380 << 5)
+    scenario.tile(extreme_zone, False, 65535, list(range(8)) * 2, samples, 4)
     scenario.flush(rng.randrange(0, 20))
 
     # zero and tiny H with gamma 0 meet the floor of D
-    exponents = [rng.randrange(6) for _ in range(16)]
-    scenario.tile(zones[1], False, 0, exponents, random_filter_exponents(rng, exponents),
-                  random_samples(rng, "random"), 0)
+    samples = random_samples(rng, "random")
+    scenario.tile(zones[1], False, 0, random_filter_exponents(rng, samples), samples, 0)
     scenario.flush(rng.randrange(0, 20))
 
     # ties and saturation limits of every filter exponent
-    scenario.tile(rng.randrange(12, 16), True, random_gamma(rng), [0] * 8 + [5] * 8, list(range(8)) * 2,
-                  rounding_samples(rng), 0)
+    scenario.tile(rng.randrange(12, 16), True, random_gamma(rng), list(range(8)) * 2, rounding_samples(rng), 0)
     scenario.flush(rng.randrange(0, 20))
 
     # the largest offset in bypass with the legal window
-    exponents = [rng.randrange(6) for _ in range(16)]
-    scenario.tile(rng.randrange(12, 16), True, random_gamma(rng), exponents,
-                  random_filter_exponents(rng, exponents), random_samples(rng, "full"), 4)
+    samples = random_samples(rng, "full")
+    scenario.tile(rng.randrange(12, 16), True, random_gamma(rng), random_filter_exponents(rng, samples), samples, 4)
     scenario.flush(rng.randrange(0, 20))
 
     for index in range(tiles):
@@ -626,7 +634,10 @@ def build(seed, tiles):
                 scenario.write_otf(zones[1], t, value)
             scenario.idle(2)
 
+        # the first ten tiles take every offset code filtered and in bypass
         kind = rng.random()
+        if index < 10:
+            kind = 0.1 if index >= 5 else 0.5
         if kind < 0.15:
             zone = rng.randrange(12, 16)
             bypass = True
@@ -640,10 +651,10 @@ def build(seed, tiles):
             zone = rng.choice(sorted(valid))
             bypass = False
         gamma = random_gamma(rng)
-        exponents = [rng.randrange(6) for _ in range(16)]
-        samples = random_samples(rng, rng.choice(["random", "random", "full", "small", "zero"]))
-        scenario.tile(zone, bypass, gamma, exponents, random_filter_exponents(rng, exponents), samples,
-                      rng.randrange(5), gaps=0.02 if index % 4 == 3 else 0.0)
+        samples = random_samples(rng, rng.choice(["random", "random", "narrow", "full", "small", "zero"]))
+        offset_code = index % 5 if index < 10 else rng.randrange(5)
+        scenario.tile(zone, bypass, gamma, random_filter_exponents(rng, samples), samples, offset_code,
+                      gaps=0.02 if index % 4 == 3 else 0.0)
         scenario.flush(rng.choice([0, 0, 1, 5, 16, 30]))
 
     scenario.flush(40)

@@ -15,10 +15,9 @@ module filter_tb;
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
   logic         in_valid = 1'b0;
-  logic [15:0]  in_re = '0;
-  logic [15:0]  in_im = '0;
+  logic [20:0]  in_re = '0;
+  logic [20:0]  in_im = '0;
   logic         in_real = 1'b0;
-  logic [2:0]   in_exponent = '0;
   logic [2:0]   in_filter_exponent = '0;
   logic [3:0]   tile_zone = 4'd15;
   logic         tile_bypass = 1'b1;
@@ -44,7 +43,6 @@ module filter_tb;
     .in_re(in_re),
     .in_im(in_im),
     .in_real(in_real),
-    .in_exponent(in_exponent),
     .in_filter_exponent(in_filter_exponent),
     .tile_zone(tile_zone),
     .tile_bypass(tile_bypass),
@@ -143,15 +141,14 @@ module filter_tb;
 
   task automatic drive_sample(input logic [127:0] operation);
     in_valid = 1'b1;
-    in_re = operation[15:0];
-    in_im = operation[31:16];
-    in_exponent = operation[34:32];
-    in_filter_exponent = operation[66:64];
-    in_real = operation[36];
-    tile_zone = operation[43:40];
-    tile_bypass = operation[44];
-    tile_offset_code = operation[70:68];
-    tile_gamma = operation[63:48];
+    in_re = operation[20:0];
+    in_im = operation[52:32];
+    in_filter_exponent = operation[90:88];
+    in_real = operation[60];
+    tile_zone = operation[67:64];
+    tile_bypass = operation[68];
+    tile_offset_code = operation[94:92];
+    tile_gamma = operation[87:72];
   endtask
 
   task automatic write_otf(input logic [127:0] operation);
@@ -165,8 +162,8 @@ module filter_tb;
     // flush samples may pass while the memories are written
     in_valid = 1'($urandom_range(1));
     in_real = 1'b0;
-    in_re = 16'($urandom);
-    in_im = 16'($urandom);
+    in_re = 21'($urandom);
+    in_im = 21'($urandom);
     do begin
       @(posedge clk);
       accepted = otf_write_ready;
@@ -218,9 +215,8 @@ module filter_tb;
       @(negedge clk);
       in_valid = 1'($urandom_range(1));
       in_real = 1'($urandom_range(1));
-      in_re = 16'($urandom);
-      in_im = 16'($urandom);
-      in_exponent = 3'($urandom);
+      in_re = 21'($urandom);
+      in_im = 21'($urandom);
       in_filter_exponent = 3'($urandom);
       tile_zone = 4'($urandom);
       tile_bypass = 1'($urandom);
@@ -255,8 +251,8 @@ module filter_tb;
         end
         OP_IDLE: begin
           in_valid = 1'b0;
-          in_re = 16'($urandom);
-          in_im = 16'($urandom);
+          in_re = 21'($urandom);
+          in_im = 21'($urandom);
           in_real = 1'($urandom);
           tile_offset_code = 3'($urandom);
           @(negedge clk);

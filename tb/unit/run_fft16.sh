@@ -10,8 +10,8 @@ sources="rtl/decon_fft16_compress.sv rtl/decon_fft16_butterfly.sv rtl/decon_fft1
          rtl/decon_fft16_multiply.sv rtl/decon_fft16.sv"
 mkdir -p "$build"
 
-# configurations as INVERSE_BLOCKSCALE: forward column, forward with row block scaling, inverse row,
-# inverse with column block scaling
+# configurations as INVERSE_BLOCKSCALE: forward column, forward with row blocks (an exponent per
+# sample), inverse row, inverse with column block scaling
 configurations="0_0 0_1 1_0 1_1"
 
 # compile VARIANT CONFIGURATION [verilator options], with the engine from ENGINE if set
@@ -86,9 +86,12 @@ if [ "${1:-}" = "bad" ]; then
     grep "numpy" "$build/numpy_$configuration.model.log" || true
 
     vectors "good_${configuration}_1" "$configuration" 1 || { echo "  model failed"; status=1; }
-    echo "configuration $configuration: blocks driven with another shift"
-    expect_failure simulate BAD_SHIFT "$configuration" "good_${configuration}_1"
-    grep -m 2 ERROR "$build/good_${configuration}_1.BAD_SHIFT.log" || true
+    # the forward column engine takes neither a shift nor a format
+    if [ "$configuration" != 0_0 ]; then
+      echo "configuration $configuration: blocks driven with another shift or format"
+      expect_failure simulate BAD_SHIFT "$configuration" "good_${configuration}_1"
+      grep -m 2 ERROR "$build/good_${configuration}_1.BAD_SHIFT.log" || true
+    fi
     echo "configuration $configuration: one tag changed"
     expect_failure simulate BAD_TAG "$configuration" "good_${configuration}_1"
     grep -m 2 ERROR "$build/good_${configuration}_1.BAD_TAG.log" || true
@@ -96,8 +99,9 @@ if [ "${1:-}" = "bad" ]; then
 
   # faults in the share and block scale logic
   for fault in share_half_up share_tie_high share_tie_low share_tie_half share_tie_next share_limit_high share_limit_low \
-               share_sixteen share_early share_late threshold_off load_early load_late row_highest row_exponent row_load_early \
-               block_early block_late; do
+               share_sixteen share_early share_late threshold_off load_early load_late row_load_early row_range_high \
+               row_range_low row_select row_constant_re row_constant_im row_sticky row_sticky_width row_position \
+               row_exponent row_upper_carry column_round column_upper_carry block_early block_late; do
     case $fault in
       share_half_up)
         mutant "$fault" 'rounded_re\[1\] && !tie' 'rounded_re[1]'
@@ -138,12 +142,43 @@ if [ "${1:-}" = "bad" ]; then
       load_late)
         mutant "$fault" 'position(count, RESULT_DEPTH - 1)' 'position(count, RESULT_DEPTH)'
         configuration=1_0 ;;
-      row_highest)
-        mutant "$fault" "assign highest = 3'd6" "assign highest = 3'd5"
+      row_range_high)
+        mutant "$fault" "24'h3fff) != 24'h3fff" "24'h1fff) != 24'h1fff"
+        configuration=0_1 ;;
+      row_range_low)
+        mutant "$fault" "(value >>> (18 + e)) == -24'sd1" "(value >>> (17 + e)) == -24'sd1"
+        configuration=0_1 ;;
+      row_select)
+        mutant "$fault" "fits\[2:1\] & ~fits\[1:0\]" "fits[2:1]"
+        configuration=0_1 ;;
+      row_constant_re)
+        mutant "$fault" "quarters_re = 2'd1;" "quarters_re = 2'd2;"
+        configuration=0_1 ;;
+      row_constant_im)
+        mutant "$fault" "quarters_im = 2'd3;" "quarters_im = 2'd2;"
+        configuration=0_1 ;;
+      row_sticky)
+        mutant "$fault" " + 3'(sticky) >= 3'd4" " >= 3'd4"
+        configuration=0_1 ;;
+      row_sticky_width)
+        mutant "$fault" "result_im\[1 + e:0\]" "result_im[e:0]"
+        configuration=0_1 ;;
+      row_position)
+        mutant "$fault" "position(count, RESULT_DEPTH);" "position(count, RESULT_DEPTH - 1);"
         configuration=0_1 ;;
       row_exponent)
-        mutant "$fault" "exponent_base = 3'(-3)" "exponent_base = 3'(-2)"
+        mutant "$fault" "scaled_exponent <= {select\[3\] | select\[2\], select\[3\] | select\[1\]}" \
+          "scaled_exponent <= {select[3] | select[1], select[3] | select[2]}"
         configuration=0_1 ;;
+      row_upper_carry)
+        mutant "$fault" "\&candidate_im\[e\]\[11:2\]" "\&candidate_im[e][10:2]"
+        configuration=0_1 ;;
+      column_round)
+        mutant "$fault" "scaled_carry_im <= result_im\[1\];" "scaled_carry_im <= result_im[0];"
+        configuration=0_0 ;;
+      column_upper_carry)
+        mutant "$fault" "\&result_re\[11:2\]" "\&result_re[10:2]"
+        configuration=0_0 ;;
       row_load_early)
         mutant "$fault" 'position(count, RESULT_DEPTH - 1)' 'position(count, RESULT_DEPTH - 2)'
         configuration=0_1 ;;
@@ -225,7 +260,7 @@ set_timing_derate -late 1.05
 set_input_delay 0 -clock clk [delete_from_list [all_inputs] [get_ports clk]]
 report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] -fields {fanout cap slew}
 foreach stage {count* sample* *u_span8.* *u_twiddle8.* *u_span4.* *u_twiddle4.* *u_span2.* *u_twiddle2.* *u_span1.*
-               block_* *g_block_scale.sum* *g_block_scale.* applied_shift* scaled* *g_share.share*
+               block_* *g_block_scale.sum* *g_block_scale.* applied_* scaled* *g_row_format.scaled_* *g_share.share*
                *g_share.exact* *g_share.real_part* out_*} {
   set ends [get_pins -quiet -of_objects [get_cells -quiet \$stage] -filter "name == D"]
   if {[llength \$ends] == 0} {

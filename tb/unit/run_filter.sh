@@ -58,7 +58,7 @@ netlist)
 
 # copies of the RTL with a planted fault each, which the bench must fail
 bad)
-  variants="seed_entry half_up offset_code offset_three offset_floor narrow_a"
+  variants="seed_entry half_up offset_code offset_three offset_floor narrow_a narrow_x unsigned_x"
   for variant in $variants; do
     mkdir -p "$build/$variant"
   done
@@ -77,6 +77,11 @@ bad)
   sed 's|\.addend(33'"'"'d1024)|.addend(33'"'"'d1023)|' rtl/decon_filter.sv > "$build/offset_floor/decon_filter.sv"
   # A wrapped at 21 bits
   sed 's#^\( *a_\(re\|im\) <= \)\(.*\);$#\122'"'"'($signed(21'"'"'(\3)));#' rtl/decon_filter.sv > "$build/narrow_a/decon_filter.sv"
+  # X carried at the 16 bits of a column output with an exponent
+  sed 's#logic signed \[20:0\] sample_\(re\|im\) \[1:8\];#logic signed [15:0] sample_\1 [1:8];#' rtl/decon_filter.sv \
+    > "$build/narrow_x/decon_filter.sv"
+  # X extended without its sign
+  sed "s#22'(sample_\(re\|im\)\[8\])#22'({1'b0, sample_\1[8]})#" rtl/decon_filter.sv > "$build/unsigned_x/decon_filter.sv"
   status=0
   for variant in $variants; do
     if cmp -s rtl/decon_filter.sv "$build/$variant/decon_filter.sv"; then

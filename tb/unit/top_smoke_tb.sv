@@ -213,9 +213,10 @@ module top_smoke_tb;
       if (dut.window_advance && dut.window_out_real)
         $fwrite(dump_file, "window %0d\n", $signed(dut.window_out_sample));
       if (dut.forward_write_valid && dut.forward_write_real)
-        $fwrite(dump_file, "row %0d %0d\n", $signed(dut.forward_write_re), $signed(dut.forward_write_im));
+        $fwrite(dump_file, "row %0d %0d %0d\n", dut.forward_write_data[31:30], $signed(dut.forward_write_data[29:15]),
+                $signed(dut.forward_write_data[14:0]));
       if (dut.filter_advance && dut.filter_in_real)
-        $fwrite(dump_file, "column %0d %0d %0d\n", $signed(dut.filter_in_re), $signed(dut.filter_in_im), dut.filter_in_exponent);
+        $fwrite(dump_file, "column %0d %0d\n", $signed(dut.filter_in_re), $signed(dut.filter_in_im));
       if (dut.filter_advance && dut.filter_out_real)
         $fwrite(dump_file, "filter %0d %0d %0d\n", $signed(dut.filter_out_re), $signed(dut.filter_out_im), dut.filter_out_exponent);
       if (dut.inverse_write_valid && dut.inverse_write_real)
