@@ -64,9 +64,9 @@ Accuracy over the legal ranges
 
 The top-level bench is locked, so the accuracy target beyond the workload is judged by ``make
 check-accuracy`` (in CI). It runs the whole block at both grades (tb/unit/top_smoke_tb.sv, m_axis
-always ready) on the generated cases wideblur and lens, checks every beat bit for bit against the
-bit-exact model and fails when fewer than 99.9% of the pixels are within 1 LSB of the
-floating-point model. The wide-blur case holds lenses whose gain lies above 1 at the bins of the
+always ready) on the generated cases wideblur, lens, flatlens and targets, checks every beat bit for
+bit against the bit-exact model and fails when fewer than 99.9% of the pixels are within 1 LSB of
+the floating-point model. The wide-blur case holds lenses whose gain lies above 1 at the bins of the
 window's own spectrum, each at a largest gain of 3.991 to 3.9999:
 
 .. list-table::
@@ -121,6 +121,79 @@ and the scene generator's natural stripes of seeds 1 to 3:
      - 2 pixels
      - 3.88
      - sources 64 x 32, natural 256 x 32 (seeds 1, 2, 3)
+
+The flat-lens case holds flat stripes of 64 x 32 through Gaussian lenses at the least g that gives
+a largest gain of 4 (``H = exp(-2 pi^2 sigma^2 (fr^2 + fc^2))``, imaginary part 0). These are the
+inputs whose partial sums in the overlap-add lie farthest from the pixel range:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - window
+     - sigma
+     - g
+   * - 4000
+     - sine-squared
+     - 4 pixels
+     - 9902
+   * - 3500
+     - boxcar (1 four times, 65535 eight times, 1 four times)
+     - 3.5 pixels
+     - 10561
+   * - 3700
+     - boxcar
+     - 3 pixels
+     - 2234
+   * - 3900
+     - boxcar
+     - 6 pixels
+     - 33072
+   * - 4000
+     - boxcar
+     - 4.3 pixels
+     - 7848
+
+The targets case holds stripes of 128 x 32, each scene blurred by the lens's own PSF with 3 LSB of
+Gaussian noise and rounded and clipped to 12 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - scene
+     - lens
+     - window, g
+   * - bars of period 24 between 50 and 3700
+     - halo lens B
+     - sine-squared, 16
+   * - bars of period 32 between 100 and 4000
+     - halo lens B
+     - sine-squared, 16
+   * - checkerboard of 20 pixel squares between 100 and 3900
+     - halo lens B
+     - sine-squared, 16
+   * - dark parts of 3 to 30 pixels at 150 on a backlight of 4000
+     - halo lens B
+     - sine-squared, 16
+   * - bars of period 32 between 100 and 4000, and of period 24 between 50 and 3700
+     - halo lens A
+     - sine-squared, 16
+   * - bars of period 24 between 0 and 4095
+     - Gaussian of 1 pixel
+     - sine-squared, least g for a gain of 4
+   * - natural stripe lifted by 1600
+     - Gaussian of 4 pixels
+     - sine-squared, 9902
+   * - natural stripe lifted by 1000
+     - Gaussian of 3.5 pixels
+     - boxcar, 10561
+
+Release 2.3's arithmetic gives 92.50% of the flat-lens case's pixels within 1 LSB (pixels up to 595
+LSB high, where a partial sum passed an end of the old code) and 99.61% of the targets case (errors
+up to 1,459 LSB). With the windowed sample at 1/64, the forward row exponent per sample, the forward
+column output at 1/2 and the exact one- and three-share sums, the bit-exact model and the RTL of
+both grades give 100% on the flat-lens case (every pixel equal to its level) and 99.99% on the
+targets case, and 100% on the wide-blur and lens cases.
 
 On release 2.1's arithmetic every source came out 0 (the floating-point model gives 11,926 and
 12,994 before the clamp), and its bit-exact model gave 99.62% of the case's 53,248 pixels within
