@@ -338,7 +338,10 @@ module decon_ola (
       if (segment_load) begin
         sum <= sum_next;
       end else if (quarter_pair[QUARTER_LAG + 1]) begin
-        sum[19 * late_lane +: 19] <= {3'd0, line_code(pair_sum)};
+        for (int lane = 0; lane < 4; lane++) begin
+          if (late_lane == 2'(lane))
+            sum[19 * lane +: 19] <= {3'd0, line_code(pair_sum)};
+        end
       end
     end
   end
@@ -358,8 +361,10 @@ module decon_ola (
     end else begin
       block_valid <= quarter_emit[QUARTER_LAG] && read_lane == 2'd3;
       block_last <= read_last;
-      if (quarter_emit[QUARTER_LAG])
-        block_pixels[12 * read_lane +: 12] <= output_pixel(finished);
+      for (int lane = 0; lane < 4; lane++) begin
+        if (quarter_emit[QUARTER_LAG] && read_lane == 2'(lane))
+          block_pixels[12 * lane +: 12] <= output_pixel(finished);
+      end
     end
   end
 
