@@ -248,6 +248,7 @@ def gaussian_grid(width, shift_rows=0):
 
 # legal windows other than the sine-squared default
 BOXCAR_WINDOW = np.array([1] * 4 + [65535] * 8 + [1] * 4, dtype=np.int64)
+HALF_WINDOW = np.array([65535] * 8 + [1] * 8, dtype=np.int64)
 
 
 def wideblur_case():
@@ -352,6 +353,16 @@ def highgain_case(otfs, noise):
     image = scenes.bright_strokes(width, height, otfs[11], seed=1)
     beats = configuration({11: otfs[11]}, zone_table, noise)
     beats += stripe_beats(image, width, height)
+    # Short stripes whose first pixel is 4095 and the rest dark centre their first tile on 4096. With
+    # a window whose coefficients are 1 in its first half, the offset's share of bins kc = 1 and 15
+    # then lies mostly in the imaginary part, at the forward row's largest exponent.
+    beats += stream.window_packet(HALF_WINDOW)
+    rng = np.random.default_rng(7)
+    for _ in range(12):
+        image = rng.integers(0, 40, (16 + 16, 8 + 16))
+        image[0, 0] = 4095
+        beats += stripe_beats(image, 8, 16)
+    beats += stream.window_packet(bitexact.SINE_SQUARED_WINDOW)
     return Case("highgain", [Segment(beats)])
 
 
