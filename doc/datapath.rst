@@ -212,8 +212,10 @@ Scaling
      - 5 - C
 
 
-Steps are in pixel units of the unnormalised transform. Every format is chosen so that no value
-of a legal configuration leaves it. The tile's share of a pixel can lie far outside the pixel range
+Steps are in pixel units of the unnormalised transform. Every format holds every value of a flat
+field of 4095 through the lenses that ``make check-model`` sweeps (Overlap-add and output). A legal
+OTF that no lens has, with phases set so that a flat field's share peaks at one pixel, can exceed the
+18-bit share and the line store's code (design review A4). The tile's share of a pixel can lie far outside the pixel range
 (a filter with a gain above 1 at the bins of the window's own spectrum scales the windowed tile
 there), and the shares of neighbouring tiles cancel that part only in the overlap-add. The inverse
 row output and the overlap-add sums are therefore wider than the pixel range, and the exponents of
