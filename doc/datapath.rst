@@ -373,5 +373,5 @@ by 1000 and 1600 through Gaussian lenses of 3.5 and 4 pixels. The figures of rec
 and the RTL of both grades.
 
 With the boxcar window and a gain near 4 over most bins, natural stripes can fall below the target:
-the Gaussian lens of 4 pixels and halo lens A give 99.61% within 1 LSB on the worst of four 64 x 32
+the Gaussian lens of 4 pixels and halo lens A give 99.76% within 1 LSB on the worst of four 64 x 32
 stripes lifted by 1000, the rest 2 LSB off. ``make check-model`` lists this as a miss.

@@ -109,18 +109,19 @@ Closed:
   most 51.69 ps of slack lost from the tree stage against its 55 ps margin in R046 (release 2.2),
   with the crossing buffers kept through the setup repairs; first met in R026 after five attempts
   (doc/correlation.rst).
-- Accuracy on every legal lens and window (Datapath arithmetic). The filter exponent bounds each
-  frame's G (X + OW), the inverse column engine picks each block's shift from its L1 and the inverse
-  transpose aligns the frames to the tile's largest exponent (commits 1e753a5 and 58df317). Each
-  tile is centred on an offset that its stripe's own pixels give, the forward row engine picks each
-  row's shift from its L1, the shares leave the inverse row engine in 18 bits and the line store
-  keeps each partial sum as a 16-bit code, exact in quarter pixels from -1024 to 6143.75 and in
-  half pixels out to -7168 and 18431.5 (commits cce7b6f, da1d907, 298ea82). `make check-accuracy` (in
-  CI) runs the whole block at both grades, bit for bit against the bit-exact model, on the
-  generated wide-blur case (100.00% of 8,704 pixels within 1 LSB, against 71.27% on release 2.0's
-  RTL) and on the lens case (99.99% of 53,248, against 99.62% on release 2.1's arithmetic, where
-  every saturated source came out 0). The workload stays at 100%, and the bench's flat stripes stay
-  exact.
+- Accuracy on lenses of up to 6 pixels and full-contrast targets (Datapath arithmetic). The filter
+  exponent bounds each frame's G (X + OW), the inverse column engine picks each block's shift from
+  its L1 and the inverse transpose aligns the frames to the tile's largest exponent (commits 1e753a5
+  and 58df317). Each tile is centred on an offset that its stripe's own pixels give (commits
+  cce7b6f, da1d907, 298ea82). The windowed sample is kept at 1/64 pixel, each forward row sample
+  takes its own exponent with the conjugate halves rounded half a step apart, the forward column
+  output is kept at 1/2, and the overlap-add keeps one- and three-share sums exactly and codes only
+  two-share sums (release 2.4). `make check-accuracy` (in CI) runs the whole block at both grades,
+  bit for bit against the bit-exact model, on the generated wide-blur (100%), lens (100%),
+  flat-lens (100%, every pixel equal to its level) and targets (99.99%) cases. Release 2.3's RTL
+  fails the flat-lens and targets cases on both grades, and its arithmetic gives 92.50% and 99.61%
+  within 1 LSB on them. `make check-model` sweeps flat fields of 4095 through 375 lenses with three
+  windows and fails when a two-share sum leaves the code (it fails with release 2.3's code).
 - decon's utilization at the floorplan, 54.67% in R046 and in CI (release 2.1 55.69%), inside the
   outline fixed at RTL freeze: e_j and f_j are read at the filter from the forward transpose, the
   inverse transpose writes its exponents in place, the engines take their controls once per block,
@@ -172,12 +173,21 @@ Closed:
 
 Open:
 
-- A partial sum outside -7168 to 18431.5 pixels takes the nearest end of the line store's code, and
-  a share beyond 18 bits (32,768 pixels) saturates, so a pixel with such a sum can come out wrong.
-  A saturated point source at the largest legal gain and a full-scale checkerboard at gain 4 stay
-  inside (design review rows D1 and D2).
-- Flat fields: the bench's flat stripes are exact, but the model's sweep of all 4,096 levels shows
-  88 with a pixel 1 LSB off (106 at release 2.1), a listed miss of model/check_model.py.
+- A legal OTF that no lens has (every bin near the magnitude of a gain of 4, phases set so that a
+  flat field's share peaks at one pixel) gives a share of 41,133 pixels at 4095 with the boxcar
+  window, beyond the 18-bit share, and 12 pixels per block come out wrong (design review A4). No
+  format that the fixed memories allow holds such sums at a useful step; every lens that
+  `make check-model` sweeps stays inside.
+- With the boxcar window and a gain near 4 over most bins, natural stripes lifted by 1000 through
+  the Gaussian lens of 4 pixels or halo lens A reach 99.76% within 1 LSB, the rest 2 LSB off, a
+  listed miss of model/check_model.py.
+- The window spectrum is kept at a step of 2^-11, so the offset spectrum at k = 4 is up to 7.7
+  pixels off in a bin, and where neighbouring tiles have different offset codes this leaves a fixed
+  error of about 0.4 pixel through strong lenses (design review A6). Every accuracy case passes with
+  it.
+- Flat fields: the flat-lens case and the bench's flat stripes are exact, but the model's sweep of
+  all 4,096 levels through a unity OTF shows 65 with a pixel 1 LSB off, a listed miss of
+  model/check_model.py.
 - Stages that end short of their own setup margin: in R046 placement at +72.7 ps against 75 (the
   port path rst_out_n to m_axis_tvalid under its budget, and the window's weight product at +74.1),
   the tree stage at +53.8 against 55 (the window's weight product) and global route at +48.6 against
