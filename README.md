@@ -167,9 +167,8 @@ Closed:
   the filter output needs no pad (commit 08c7282, plan, Four-engine grade).
 - The grade's slack lost from the tree stage, at most 52.06 ps in R050 against its 55 ps margin
   (release 2.2 58.12 ps, release 2.1 60.52), with 0 of 2,000 endpoints over 5% at global route.
-- CI on a clean clone with an empty HOME: 16 min 59 s on commit 2fb5039 at nice 10 beside both
-  release 2.2 runs; on commit 08c7282 it passed in 46 min 4 s at nice 10 beside two layout runs, on
-  a machine where the grade's detailed routing took 5,070 s against R047's 2,118 s.
+- CI on a clean clone with an empty HOME: passed in 41 min 27 s on commit a692e3f at nice 10 beside
+  both release 2.4 runs (16 min 59 s on commit 2fb5039 beside both release 2.2 runs).
 
 Open:
 
@@ -291,14 +290,13 @@ The test command, which CI runs:
 
 It regenerates nothing: it checks the model and the committed cases, runs signoff on the RTL
 (`--only lock,design,bench,coverage,mutants`), runs the four-state simulation and its bad case, runs
-the accuracy check on the wide-blur and lens cases at both grades and its bad case, runs the flow through
+the accuracy check on the wide-blur, lens, flat-lens and targets cases at both grades and its bad case, runs the flow through
 placement and scan stitching with its checks, runs `signoff run --early` on the
 stitched database and the floorplan check. For decon_e4 it runs the same bench checks and
 `signoff run --early` on the grade's synthesised netlist, and `make check-pending-keys` holds each
-grade's pending rows to its own checks. It took 16 min 59 s on a clean clone of commit 2fb5039
-with an empty HOME, at nice 10 beside both release 2.2 runs (22 min 56 s on 38cde05 alone), and
-46 min 4 s on commit 08c7282 at nice 10 beside two layout runs on a slower machine, where it took
-36 min 33 s on commit a29aeb7 with nothing beside it. CI stitches the chains so that the early run times the
+grade's pending rows to its own checks. It passed in 41 min 27 s on a clean clone of commit a692e3f
+with an empty HOME, at nice 10 beside both release 2.4 runs; it took 16 min 59 s on commit 2fb5039
+beside both release 2.2 runs and 36 min 33 s on commit a29aeb7 with nothing beside it. CI stitches the chains so that the early run times the
 functional bound on scan_out, which matches a path only once the chains exist.
 
 `make signoff` rebuilds everything from a clean checkout to GDS at eight OpenROAD threads, builds
