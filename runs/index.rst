@@ -518,3 +518,23 @@ router's markers and then the kit's deck in sign-off.
      - 0
      - 0 (router), sign-off drc passes
      - 16,227.4
+   * - R051
+     - a692e3f
+     - 2
+     - release 2.4, decon: SIGNOFF PASS with 28 checks; own checks miss timing correlation (+5.25%, 58.77 ps) and the trunk's M6 RC (-7.65%)
+     - +32.5 (final, extracted)
+     - 0.0
+     - +5.8 (final, FF)
+     - 0
+     - 0 (router), sign-off drc passes
+     - 13,775.8
+   * - R052
+     - a692e3f
+     - 4 (decon_e4)
+     - release 2.4, the grade: flow, views and every own check pass; the sign-off run ended with the session before a verdict
+     - +27.4 (final stage)
+     - 0.0
+     - +5.3 (final stage, FF)
+     - 0
+     - not reached
+     - 15,929.9

@@ -11,76 +11,71 @@ four (4 cycles per pixel), described in its own section below.
 
 ![routed decon: M2 to M7 in colour, SRAM macros blue](doc/layout.png)
 
-*Routed GDS of run R046 (release 2.2, commit 2fb5039), 250.1 x 157.7 um die; drawn by `make picture`.*
+*Routed GDS of run R051 (release 2.4, commit a692e3f), 250.1 x 157.7 um die; drawn by `make picture`.*
 
-**Status: release 2.3 is commit 08c7282. Both grades are signed off at every target.** Release 2.3
-changes only the four-engine grade: its inverse column engine starts its count eight advances ahead
-in place of the 8-stage pad after the filter, and decon's synthesised netlist stays byte for byte
-release 2.2's, so decon's figures below are those of release 2.2's run R046 (commit 2fb5039): SIGNOFF
-PASS with 28 checks, every one of the project's own checks passed, and `signoff run --release`
-passed on the same build (29 checks). decon_e4's figures come from run R050, one `make signoff-e4`
-from a clean checkout of 08c7282: SIGNOFF PASS with 28 checks (`signoff run --release` was not run
-on its build), and every one of the grade's own checks passed, its utilization at the floorplan (55.00%) and the slack lost from the tree stage (52.06 ps) among
-them, which release 2.2 missed. Release 2.2 (commit 2fb5039) carried the arithmetic that keeps
-saturated point sources and natural scenes through lenses with a halo within the accuracy target
-(commits cce7b6f, da1d907 and 298ea82; the lens case of `make check-accuracy`, 99.99% on both
-grades), decon's utilization at the floorplan (54.67%) and the clock trunk's RC fit (made again from
-R044, every figure within 4.46% in R046).
-Release 2.1 was commit 58df317 (runs R044 and R045).
+**Status: release 2.4 is commit a692e3f, laid out in runs R051 (decon) and R052 (decon_e4). Neither
+grade is signed off in full.** Release 2.4 keeps bright flat fields through lenses of 3 to 6 pixels
+and full-contrast targets through the halo lenses within the accuracy target (Datapath arithmetic):
+the windowed sample at 1/64 pixel, a forward row exponent per sample, the forward column output at
+1/2, and exact one- and three-share sums in the overlap-add. R051, one `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of a692e3f, gives SIGNOFF PASS with 28 checks, but
+three of the project's own checks miss on it: global route against extraction (1 of 2,000
+endpoints at +5.25%), the slack lost from the tree stage (58.77 ps against the 55 ps margin) and the
+clock trunk's M6 capacitance against decon's RC fit (-7.65%). They stand in signoff/pending and are
+the next work. `signoff run --release` on R051's build: see the table. The grade's R052 is described
+in its own section. Release 2.3 (commit 08c7282, R046 and R050) was the last release signed off at
+every target, on the arithmetic that this release replaces.
 
 ## Targets and measured results
 
-Every figure comes from run R046, one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
-commit 2fb5039 (release 2.2), unless the row names another run. Release 2.3 (commit 08c7282) leaves
-decon's synthesised netlist byte for byte as it is, so they stand for it; decon's run from 08c7282
-(R049) was stopped in detailed routing, after it had repeated R046's figures at every stage up to
-global route.
+Every figure comes from run R051, one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
+commit a692e3f (release 2.4), unless the row names another source.
 
-| target | limit | measured in R046 |
+| target | limit | measured in R051 |
 |---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` passes (29 checks, record included) |
-| setup at SS, hold at FF, func and shift, extracted, 5% OCV | no negative slack | setup +43.0 ps at SS, hold +6.5 ps at FF (sign-off slack 36 of 36) |
-| clock pin slew at TT (sign-off clocks) | at most 60 ps | 42.1 ps (u_ola.segment_address[2][2]_reg/CLK) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks (frozen, antenna, rebuilt, levels, faults and record N/A); `--release` was started on the same build and had not finished when the work was landed |
+| setup at SS, hold at FF, func and shift, extracted, 5% OCV | no negative slack | setup +32.5 ps, hold +5.8 ps (sign-off slack 36 of 36) |
+| clock pin slew (sign-off clocks) | at most 60 ps | 30.9 ps (sign-off figure) |
 | slew, capacitance | Liberty limits | sign-off electrical 13 of 13 |
 | DRC, LVS, routing | no marker beyond a stock block's; every net connected | 0 router violations; sign-off drc, lvs and routing pass |
-| static IR drop | at most 2.5% per rail | VDD 1.83% (12.8 mV), VSS 2.05% (14.3 mV) |
-| power on the workload | -- | 87.4 mW, 44.0 of it in the SRAMs (Liberty power and the specification's 20.1 mW, an estimate) |
-| clk_core insertion delay, without derates | at most 350 ps, every corner | 293.9 ps SS, 236.1 TT, 206.4 FF (extracted, func and shift) |
-| clk_core skew, without derates | at most 80 ps, every corner | 59.0 ps SS, 49.2 TT, 44.1 FF |
+| static IR drop | at most 2.5% per rail | 2.11% (14.8 mV), sign-off ir passes |
+| power on the workload | -- | 86.6 mW, 44.0 of it in the SRAMs (Liberty power and the specification's 20.1 mW, an estimate) |
+| clk_core insertion delay, without derates | at most 350 ps, every corner | 292.7 ps SS, 236.1 TT, 207.9 FF (extracted, func and shift) |
+| clk_core skew, without derates | at most 80 ps, every corner | 64.1 ps SS, 53.3 TT, 49.0 FF |
 | throughput `cycles_per_pixel` | at most 8.0 (2 engines) | 8.0 |
-| accuracy `pixels_within_1lsb_pct` | at least 99.9 | 100.0 on the workload; 100.00 on the wide-blur case and 99.99 on the lens case (`make check-accuracy`, both grades, CI on 2fb5039) |
+| accuracy `pixels_within_1lsb_pct` | at least 99.9 | 100.0 on the workload; 100 on the wide-blur, lens and flat-lens cases and 99.99 on the targets case (`make check-accuracy`, both grades, CI on a692e3f) |
 | die | at most 39,441 um^2, 1.55 to 1.65:1 | 250.128 x 157.680 um, 39,440 um^2, 1.586:1 |
-| utilization at the floorplan | 54%, 1.5 points allowed | 54.67% (release 2.1 55.69%) |
-| size | 100,000 cells setting, synthesis at most 1.5 times | 99,439 synthesised, 102,256 placed, utilisation 59.2% |
-| SLVT share | at most 32% of cells | 3.70% of the final netlist |
-| global route against extraction | within 5% on the 2,000 worst endpoints | 0 over 5%, worst +4.58%, mean 1.29% |
-| slack lost from CTS to sign-off | within the CTS-stage margin (55 ps) | worst 51.69 ps, mean 3.94 ps |
-| per-layer RC fitted to the block | fit read by the set-up, drift within 5% | every layer, net type and via within 4.46% of the fit made from R044 (M6 -4.46%, the trunk's M6 -2.96%) |
-| stage margins | each stage's written setup margin covers its measured loss | placement 45.8 of 75 ps, stitching 33.8 of 35, tree 28.1 of 55, global route 16.8 of 50 (`make margin-figures` on R046) |
-| scan shift through every chain | every chain shifts | 17 chains shift: 16 on clk_core of 691 to 692 flops, 1 on clk_out of 69 |
+| utilization at the floorplan | 54%, 1.5 points allowed | 55.02% (release 2.3 54.67%) |
+| size | 100,000 cells setting, synthesis at most 1.5 times | 100,884 synthesised, 103,860 placed, utilisation 59.6% |
+| SLVT share | at most 32% of cells | 4.52% of the final netlist |
+| global route against extraction | within 5% on the 2,000 worst endpoints | **miss**: 1 over 5%, worst +5.25% at u_window.sample_high_4[17]_reg/D, mean 1.61% |
+| slack lost from CTS to sign-off | within the CTS-stage margin (55 ps) | **miss**: worst 58.77 ps at u_ingress.tile_zone[2]_reg/D, mean 7.47 ps |
+| per-layer RC fitted to the block | fit read by the set-up, drift within 5% | **miss**: the clock trunk's M6 capacitance -7.65% against the fit from R044 (519 um of wire); every other figure within 2.74% |
+| stage margins | each stage's written setup margin covers its measured loss | placement 38.2 of 75 ps, stitching 33.9 of 35, tree 35.2 of 55, global route 23.3 of 50 (`make margin-figures` on R051) |
+| scan shift through every chain | every chain shifts | 17 chains, 799 shift cycles, 0 failed |
 | no control output unknown after reset | none | none in the RTL |
 | RTL coverage | 90% lines and branches | 100% lines, 99.6% branches |
-| mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 15 of 20 |
-| netlists against RTL | gatesim, equiv and rtl pass | gatesim 24 of 24 on the synthesised and the final netlist; equiv and rtl pass |
+| mutants caught | 85% of 30, 70% of 20 control | 29 of 30, 16 of 20 |
+| netlists against RTL | gatesim, equiv and rtl pass | gatesim 24 of 24; equiv and rtl pass |
 
 ## Stage margins and correlation
 
-Each stage repairs to a written setup margin (doc/margins.rst). The losses are R046's, measured by
-`make margin-figures` over the endpoints that each stage saw within 25 ps of its own worst slack
-(hold over all 2,000), against the run's own extraction.
+Each stage repairs to a written setup margin (doc/margins.rst). The losses are R051's, measured by
+`make margin-figures` over the endpoints that each stage saw within 25 ps of its own worst slack,
+against the run's own extraction.
 
-| stage | setup margin | hold margin | worst slack in R046 (R044) | measured loss in R046 (R026) |
-|---|---|---|---|---|
-| placement | 75 | -- | +72.7 (+70.0) | 45.8 over 298 endpoints (45.2) |
-| scan stitching | 35 | -- | +59.1 (+63.6) | 33.8 over 187 (33.9) |
-| clock tree | 55 | 10 | +53.8, hold +6.2 (+54.1) | 28.1 over 361 (26.3); hold 13.2 |
-| global route | 50 | 10 | +48.6, hold +10.0 (+49.7) | 16.8 over 387 (16.0); hold 10.5 |
-| detailed route and ECO | 0 | 5 | +43.0, hold +6.5 (+46.1, +6.0) | -- |
+| stage | setup margin | worst slack in R051 | measured loss in R051 (R046) |
+|---|---|---|---|
+| placement | 75 | +71.6 | 38.2 over 327 endpoints (45.8) |
+| scan stitching | 35 | +56.2 | 33.9 over 140 (33.8) |
+| clock tree | 55 | +52.2, hold +4.4 | 35.2 over 294 (28.1); worst over all 2,000 endpoints 58.8 |
+| global route | 50 | +48.7, hold +10.0 | 23.3 over 414 (16.8) |
+| detailed route and ECO | 0 | +32.5, hold +5.8 | -- |
 
-`make check-timing-correlation` on R046 (doc/correlation.rst):
+`make check-timing-correlation` on R051 (doc/correlation.rst):
 
-    PASS global route against extraction: worst +4.58% at u_window.sample_high_4[13]_reg/D, 0 of 2000 endpoints over 5%, 0 missing (at most 20)
-    PASS slack lost from cts to extraction: worst 51.69 ps at g_two.u_cg_fft_fwd.u_icg/ENA against the cts margin of 55 ps, 0 missing (at most 20)
+    FAIL global route against extraction: worst +5.25% at u_window.sample_high_4[17]_reg/D, 1 of 2000 endpoints over 5%, 0 missing (at most 20)
+    FAIL slack lost from cts to extraction: worst 58.77 ps at u_ingress.tile_zone[2]_reg/D against the cts margin of 55 ps, 0 missing (at most 20)
 
 ## What is closed and what is open
 
@@ -105,10 +100,6 @@ Closed:
 - The per-layer RC fitted to this block's extraction is read by the technology set-up and checked
   for drift on every whole run (commit ce90665, R025), and from release 1.3 it holds the clock
   trunk's non-default rule apart, which global route applies to those nets (R026, R027).
-- Both correlation targets on decon: 0 of the 2,000 worst endpoints over 5% at global route and at
-  most 51.69 ps of slack lost from the tree stage against its 55 ps margin in R046 (release 2.2),
-  with the crossing buffers kept through the setup repairs; first met in R026 after five attempts
-  (doc/correlation.rst).
 - Accuracy on lenses of up to 6 pixels and full-contrast targets (Datapath arithmetic). The filter
   exponent bounds each frame's G (X + OW), the inverse column engine picks each block's shift from
   its L1 and the inverse transpose aligns the frames to the tile's largest exponent (commits 1e753a5
@@ -122,13 +113,9 @@ Closed:
   fails the flat-lens and targets cases on both grades, and its arithmetic gives 92.50% and 99.61%
   within 1 LSB on them. `make check-model` sweeps flat fields of 4095 through 375 lenses with three
   windows and fails when a two-share sum leaves the code (it fails with release 2.3's code).
-- decon's utilization at the floorplan, 54.67% in R046 and in CI (release 2.1 55.69%), inside the
-  outline fixed at RTL freeze: e_j and f_j are read at the filter from the forward transpose, the
-  inverse transpose writes its exponents in place, the engines take their controls once per block,
-  and the offset spectrum is one product and a select (commits cce7b6f and 298ea82).
-- decon's per-layer RC fit made again from R044 (commit af5b13d): every layer, net type and via of
-  R046 within 4.46% of it, the clock trunk's M6 at -2.96% (it read +10.08% against the fit from R035
-  in R044).
+- decon's utilization at the floorplan, 55.02% in R051 (limit 55.5%), and the grade's 54.30% in
+  R052: the overlap-add registers only the line word read, and the forward transpose and engines
+  lost their row and column exponent logic (release 2.4).
 - The grade's clock trunk RC: every figure within 5% of the fit made from R034 in R045, after four
   attempts (the trunk's rule on M5 and M6 from commit 3cb0105).
 - Interface and integration notes: the minimum reset length (7.6 ns in func), latency, tile data
@@ -172,6 +159,14 @@ Closed:
 
 Open:
 
+- decon's correlation targets in R051 (release 2.4): 1 of the 2,000 worst endpoints at +5.25% at
+  global route (u_window.sample_high_4[17]_reg/D) and 58.77 ps of slack lost from the tree stage
+  (u_ingress.tile_zone[2]_reg/D) against its 55 ps margin. Release 2.2 met both in R046 (+4.58%,
+  51.69 ps); the paths of R051 have not been read yet. Listed in signoff/pending.
+- decon's clock trunk M6 capacitance in R051 is 7.65% below the fit made from R044, on 519 um of
+  wire; the same figure read +10.08% and -2.96% in R044 and R046. A fit made again from R051 was not
+  committed, since only a whole run can show whether it holds. Listed in signoff/pending.
+
 - A legal OTF that no lens has (every bin near the magnitude of a gain of 4, phases set so that a
   flat field's share peaks at one pixel) gives a share of 41,133 pixels at 4095 with the boxcar
   window, beyond the 18-bit share, and 12 pixels per block come out wrong (design review A4). No
@@ -187,32 +182,33 @@ Open:
 - Flat fields: the flat-lens case and the bench's flat stripes are exact, but the model's sweep of
   all 4,096 levels through a unity OTF shows 65 with a pixel 1 LSB off, a listed miss of
   model/check_model.py.
-- Stages that end short of their own setup margin: in R046 placement at +72.7 ps against 75 (the
-  port path rst_out_n to m_axis_tvalid under its budget, and the window's weight product at +74.1),
-  the tree stage at +53.8 against 55 (the window's weight product) and global route at +48.6 against
-  50 (the forward engine's twiddle multiply, index to saved_sum); in R050 placement at +61.0,
-  stitching at +31.4 against 35 and global route at +48.2. Every measured loss of R046 is within its
-  margin (table above); the grade's stage paths were not read and its losses not measured.
+- Stages that end short of their own setup margin: in R051 placement at +71.6 ps against 75, the
+  tree stage at +52.2 against 55 and global route at +48.7 against 50; in R052 placement at +58.6,
+  the tree stage at +52.7 and global route at +48.6. Their paths were not read in this release.
+  Every measured loss of R051 over its near-critical endpoints is within its margin (table above),
+  but the tree stage's worst loss over all 2,000 endpoints (58.8 ps) is not; the grade's losses were
+  not measured.
 - The ECO's router still makes pin access over every instance (202 s in R027), which no option of
   this OpenROAD release narrows, and it runs in the router's single-step mode, which the tool marks
   as meant for algorithm development.
-- Seven surviving mutants on decon and six on the grade, which change nothing a check of the
-  specification can see; one of them is new (the forward transpose's offset code capture,
-  doc/verification.rst) and was read from the RTL, not rebuilt.
+- Surviving mutants, five on each grade on release 2.4, which change nothing a check of the
+  specification can see (doc/verification.rst); the forward transpose's offset code capture was
+  read from the RTL, not rebuilt.
 - The grade's per-block flag registers rest on sign-off's random cycles (see Four-engine grade
   below).
-- The grade's release bars: `signoff run --release` was not run on R050's build (release 2.3), only
-  on release 2.2's layout (R048).
+- The grade's release bars: `signoff run --release` was not run on R052's build (release 2.4); the
+  session's time allowed it on decon's R051 alone.
 - Utilization at the floorplan moves by about half a point with the order in which ABC meets the
   cells: a synthesis of 2fb5039 whose only change was a write_json ahead of ABC read 55.24% at
-  decon's floorplan against 54.67% (runs/R049-R050-release-2.3.rst). Both grades stand 0.5 points
-  or more inside their limit.
+  decon's floorplan against 54.67% (runs/R049-R050-release-2.3.rst), and commit a692e3f read
+  55.15% and 54.72% in another checkout against R051's 55.02% and R052's 54.30%. decon stands 0.48
+  points inside its limit in R051.
 
 ## Four-engine grade (decon_e4)
 
 ![routed decon_e4: M2 to M7 in colour, SRAM macros blue](doc/layout_e4.png)
 
-*Routed GDS of run R050 (release 2.3, commit 08c7282), 262.2 x 165.2 um die; drawn by `make picture GRADE=decon_e4`.*
+*Routed GDS of run R050 (release 2.3, commit 08c7282), 262.2 x 165.2 um die; drawn by `make picture GRADE=decon_e4`. R052's picture was not drawn before the session ended.*
 
 decon_e4 is the planned configuration of the same RTL with four transform engines, one per pass,
 so a tile starts every 256 cycles. The locked bench overrides no parameter, so the grade sets
@@ -227,31 +223,25 @@ a last distribution buffer for every four taps, and its own per-layer RC fit
 the inverse column engine's count starts eight advances ahead instead (commit 08c7282). The plan's
 Four-engine grade section and doc/design_review.rst (G1 to G5) give the reasons.
 
-Every figure is from run R050, one `make signoff-e4 SIGNOFF_FLAGS=--record` from a clean checkout of
-commit 08c7282 (release 2.3), unless the row names another run.
+Release 2.4's grade run is R052, one `make signoff-e4 SIGNOFF_FLAGS=--record` from a clean checkout
+of commit a692e3f, started beside R051. Its flow, views and every one of the grade's own checks
+finished and passed; its sign-off run was still going when the session's work was landed, so the
+verdict below is that of the checks it had passed by then, and the run ended with the session.
 
-| target | limit | measured in R050 |
+| target | limit | measured in R052 |
 |---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks (frozen, antenna, rebuilt, levels, faults and record N/A); `--release` was not run on R050 |
-| setup at SS, hold at FF, func and shift, extracted, 5% OCV | no negative slack | setup +27.7 ps, hold +6.0 ps (sign-off) |
-| clock pin slew at TT | at most 60 ps | 53.7 ps (u_ola.line_data[1][42]_reg/CLK; 42.3 ps in R047) |
-| DRC, LVS, routing | as decon | 0 router violations; sign-off drc, lvs and routing pass |
-| static IR drop | at most 2.5% per rail | VDD 1.63% (11.4 mV), VSS 0.84% (5.9 mV) |
-| power on the workload | -- | 115.9 mW, 52.9 of it in the SRAMs (Liberty power and the specification's figures, an estimate) |
-| clk_core insertion delay, without derates | at most 350 ps | 295.7 ps SS, 238.7 TT, 210.5 FF (extracted, func and shift) |
-| clk_core skew, without derates | at most 80 ps | 53.0 ps SS, 44.3 TT, 41.0 FF |
+| sign-off verdict | SIGNOFF PASS | not reached: 19 checks had passed (slack 36 of 36, electrical, lvs, gatesim, equiv, grid, placement among them) and none had failed when the run ended with the session |
+| setup at SS, hold at FF, extracted | no negative slack | setup +27.4 ps at SS, hold +5.3 ps at FF (final stage); sign-off slack 36 of 36 |
+| clk_core insertion delay, without derates | at most 350 ps | 295.5 ps SS, 238.3 TT, 210.5 FF |
+| clk_core skew, without derates | at most 80 ps | 56.7 ps SS, 47.2 TT, 44.4 FF |
 | throughput `cycles_per_pixel` | at most 4.0 | 4.0 |
-| accuracy `pixels_within_1lsb_pct` | at least 99.9 | 100.0 on the workload; 100.00 on the wide-blur case and 99.99 on the lens case (`make check-accuracy`) |
-| die | at most 43,650 um^2, 1.55 to 1.65:1 | 262.224 x 165.240 um, 43,330 um^2, 1.587:1 |
-| utilization at the floorplan | 54%, 1.5 points allowed | 55.00% (release 2.2 55.68%, release 2.1 55.46%) |
-| size | 115,000 cells setting, synthesis at most 1.5 times | 118,084 synthesised, 122,315 placed, utilisation 60.0% |
-| SLVT share | at most 32% | 6.14% |
-| global route against extraction | within 5% on 2,000 endpoints | 0 over 5%, worst +3.82%, mean 0.51% |
-| slack lost from CTS to sign-off | within the CTS-stage margin (55 ps) | worst 52.06 ps at u_inv_transpose.exponent[114]_reg/D, mean 18.91 ps |
-| per-layer RC fitted to the grade | drift within 5% | every figure within 2.70% of the fit from R034 (M6 capacitance -2.70%) |
-| scan shift | every chain shifts | 17 chains: 16 on clk_core of 806 to 807 flops, 1 on clk_out of 69; 919 shift cycles |
-| RTL coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.7% lines, 99.2% branches; 29 of 30, 15 of 20 |
-| netlists against RTL | gatesim, equiv and rtl pass | gatesim 24 of 24, equiv and rtl pass (424 of 40,668 rtl compare points on random cycles, behind the retimed flag registers) |
+| utilization at the floorplan | 54%, 1.5 points allowed | 54.30% (release 2.3 55.00%) |
+| SLVT share | at most 32% | 5.51% of 120,044 cells |
+| global route against extraction | within 5% on 2,000 endpoints | 0 over 5%, worst +4.33% at u_filter.power_carry[22]_reg/D |
+| slack lost from CTS to sign-off | within the CTS-stage margin (55 ps) | worst 53.26 ps at u_fwd_transpose.issued_bank_reg/D |
+| per-layer RC fitted to the grade | drift within 5% | every figure within 4.29% of the fit from R034 (the trunk's M3 capacitance) |
+| scan shift | every chain shifts | 17 chains, 906 shift cycles, 0 failed |
+| RTL coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.7% lines, 99.2% branches; 30 of 30, 16 of 20 (`make bench GRADE=decon_e4` on a692e3f) |
 
 Open for the grade (signoff/pending, under keys of its own):
 
@@ -261,8 +251,8 @@ Open for the grade (signoff/pending, under keys of its own):
   flags a reset value may mend it; it was not tried.
 - CI runs the grade's bench checks and its early run on the synthesised netlist, whose scan_out
   exceptions match a path only once the chains are stitched (an early row in signoff/pending).
-- In R050 placement, stitching and global route ended at +61.0, +31.4 and +48.2 ps against their
-  margins of 75, 35 and 50 ps (the tree stage at +55.3 met its 55); their paths were not read and
+- In R052 placement, stitching and global route ended at +58.6, +43.4 and +48.6 ps against their
+  margins of 75, 35 and 50 ps (the tree stage at +52.7 against 55); their paths were not read and
   the grade's stage losses were not measured.
 
 `make signoff-e4` (or `make signoff GRADE=decon_e4`) builds the grade into build/flow/e4, with
@@ -332,6 +322,23 @@ Python module (`$PYTHON_EXE`), Python 3 with NumPy, and the ASAP7 platform in `$
 | signoff/ | sign-off configuration, locked limits and bumps file of each grade, pending list |
 | doc/ | specification, integration notes and the flow's manual (reStructuredText) |
 | runs/ | table of runs and their records |
+
+## Release 2.4
+
+Release 2.4 is commit a692e3f: the arithmetic of Datapath arithmetic in its present form, the
+bit-exact model and the RTL together, and the flat-lens and targets cases. Two runs started side by
+side from two clean checkouts beside the project's lock folder, each with build/ linked to an empty
+folder (runs/R051-R052-release-2.4.rst):
+
+- R051, `make signoff SIGNOFF_FLAGS=--record` (decon), 3 h 15 min: SIGNOFF PASS with 28 checks;
+  three own checks miss (timing correlation twice, the trunk's M6 capacitance), listed in
+  signoff/pending (runs/R051-signoff.json, runs/R051-worst-paths.txt).
+- R052, `make signoff-e4 SIGNOFF_FLAGS=--record` (decon_e4): flow, views and every own check passed;
+  its sign-off run ended with the session before a verdict.
+
+runs/signoff.csv holds decon's rows from R051 and the grade's from R050. `signoff run --release`
+was started on R051's build and had not finished when this release was landed; it ended with the session. No ECO script or patch was made obsolete by the new layout,
+so none is kept outside the build.
 
 ## Release 2.3
 
