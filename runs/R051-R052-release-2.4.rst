@@ -99,5 +99,5 @@ From R051's own checks::
 
 Not done: the paths behind R051's three misses were not read, and the trunk's M6 figure rests on
 519 um of wire (it read +10.08% and -2.96% against earlier fits), so no fit was made again. The
-grade's picture, its stage losses and ``signoff run --release`` on R052 were not run; the release
-run on R051's build is reported in the README.
+grade's picture, its stage losses and ``signoff run --release`` on R052 were not run. ``signoff run
+--release`` on R051's build, with its own output folder, gave SIGNOFF PASS with 29 checks.
