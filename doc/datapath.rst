@@ -107,7 +107,7 @@ is ``x[i] = Y[bitrev(i)]``. How a result leaves the engine depends on the pass:
    * - forward column
      - ``rnd(a[n], 2)``, 21 bits
    * - inverse column
-     - ``sat16(rnd(a[n], os))``
+     - two 16-bit parts per sample, or one whole real value, below
    * - inverse row
      - ``sat18(rnde(a[n], os))``
 
@@ -143,6 +143,34 @@ the least value from ``max(0, 5 - f)`` to ``min(7, 9 - f)`` with ``L1Y < 2^(15 +
 ``min(7, 9 - f)`` if there is none. The block's column exponent is ``c = os + f - 6`` (-1 to 3).
 Because the real and imaginary parts of ``a[n]`` are at most L1Y, the output saturates only when
 the upper limit is taken, or when the rounding lifts a value just below 2^15 to 2^15.
+
+Only the real part of the inverse row output reaches the pixels, so the imaginary parts of bins kc = 0
+and kc = 8 (frames j = 0 and 1) do not matter there, and the pair kc, 16 - kc matters only through
+``Z[kc] + conj(Z[16 - kc])``. A frame of kc 0 or 8 therefore leaves the engine as one whole real value
+per sample, ``v = a[n].re << (7 - os)`` (at most 31 bits, step 2^(c - 7), exact). Every other frame
+leaves two 16-bit parts
+
+::
+
+    z = sat16((4 a[n] + q 2^os) >> (os + 2))
+
+with the rounding constant q in quarters of the output step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kc
+     - q of the real part
+     - q of the imaginary part
+   * - 1 to 7
+     - 3
+     - 3
+   * - 9 to 15
+     - 1
+     - 2, or 3 where a bit of a[n].im below the quarter is set
+
+Bins kc and 16 - kc of a real image through a conjugate-symmetric OTF hold conjugate values, and their
+roundings, offset by half a step as in the forward row pass, give their sum one more bit.
 
 Sample order through the block
 ------------------------------
@@ -204,7 +232,7 @@ Scaling
      - --
    * - inverse column, frame j
      - 2^(f_j - 2)
-     - 2^c_j
+     - 2^c_j, or 2^(c_j - 7) whole for kc 0 and 8
      - 6 + c_j - f_j, chosen by the engine
    * - inverse row
      - 2^(C - 3)
@@ -243,9 +271,11 @@ gain's rounding above 4 and that of OW. The forward transpose keeps the filter e
 and the filter reads it for the frame that it is filtering.
 
 Inverse transpose. The inverse transpose keeps the column exponent ``c_j`` of every frame and the
-tile's largest, ``C = max c_j``. Sample (r, j) enters the inverse row engine's 19-bit input as
+tile's largest, ``C = max c_j``. A frame's word holds the two parts (real part in the low half), or
+the whole value v of frames 0 and 1. Sample (r, j) enters the inverse row engine's 19-bit input as
 ``z << (c_j - C + 3)``, or as ``rnde(z, 1)`` where ``c_j = C - 4``, so that all sixteen inputs of a
-row have the step 2^(C - 3).
+row have the step 2^(C - 3). A whole value enters as ``sat19(rnde(v, 4 + C - c_j))`` in the real part
+and zero in the imaginary part.
 
 Offset spectrum
 ---------------
@@ -265,12 +295,12 @@ Filter
 Inputs for bin b of a tile in zone z with noise index i: the column output X (step 1/2),
 the OTF value ``H`` (Q1.14 complex, from the OTF store), ``g = gamma_table[i]`` (unsigned 16-bit,
 gamma = g / 2^16), and the Laplacian term ``s = a[kr] + a[kc]`` with
-``a[k] = round(4096 (2 - 2 cos(2 pi k / 16)))``. Then:
+``a[k] = round(65536 (2 - 2 cos(2 pi k / 16)))`` (s^2 is at most 2^38, a 39-bit table). Then:
 
 ::
 
     A   = X + OW                                        half-pixel units, 22 bits
-    D   = H.re^2 + H.im^2 + ((g * s^2) >> 12)           units of 2^-28, unsigned
+    D   = H.re^2 + H.im^2 + ((g * s^2) >> 20)           units of 2^-28, unsigned, below 2^35
     D   = max(D, 2^14)                                  floor
     p   = position of the leading one of D              (14 .. 34)
     m   = (D << 15) >> p                                truncated to 16 bits, 2^15 .. 2^16-1

@@ -36,7 +36,7 @@ TWIDDLE = np.array([(round_nearest(16384 * math.cos(2 * math.pi * n / 16)),
 SEED = np.array([min(65535, round_nearest(65536 / (1 + (i + 0.5) / 64))) for i in range(64)],
                 dtype=np.int64)
 
-LAPLACIAN = np.array([round_nearest(4096 * (2 - 2 * math.cos(2 * math.pi * k / 16))) for k in range(16)],
+LAPLACIAN = np.array([round_nearest(65536 * (2 - 2 * math.cos(2 * math.pi * k / 16))) for k in range(16)],
                      dtype=np.int64)
 
 SINE_SQUARED_WINDOW = np.array([min(65535, round_nearest(65536 * math.sin(math.pi * (n + 0.5) / 16) ** 2))
@@ -279,6 +279,48 @@ def filter_exponents(l1, spectrum, codes):
     return exponent
 
 
+# inverse column rounding constant in quarters of a step, per frame j (kc = bitrev(j)); frames 0 and 1
+# (kc 0 and 8) leave whole
+FRAME_WHOLE = BITREV[np.arange(16)] % 8 == 0
+FRAME_UPPER = BITREV[np.arange(16)] > 8
+
+
+def inverse_column_outputs(result_re, result_im, shift, counter=None):
+    """result (..., frame, 16) of the inverse column engine and os (..., frame): the 16-bit pair of
+    each sample of frames with kc other than 0 and 8, and the whole value a << (7 - os) of the others"""
+    shift = np.asarray(shift, dtype=np.int64)[..., None]
+    upper = FRAME_UPPER[None, :, None]
+    quarters_re = np.where(upper, 1, 3)
+    sticky = (result_im & ((np.int64(1) << np.maximum(shift - 2, 0)) - 1)) != 0
+    quarters_im = np.where(upper, 2 + sticky, 3)
+    out_re = (4 * result_re + quarters_re * (np.int64(1) << shift)) >> (shift + 2)
+    out_im = (4 * result_im + quarters_im * (np.int64(1) << shift)) >> (shift + 2)
+    if counter is None:
+        out_re, out_im = sat16(out_re), sat16(out_im)
+    else:
+        out_re, out_im = counter.sat16(out_re, "inverse column"), counter.sat16(out_im, "inverse column")
+    whole = result_re << (7 - shift)
+    check_range(whole, 32, "inverse column whole value")
+    return out_re, out_im, whole
+
+
+def inverse_row_inputs(z_re, z_im, whole, column_exponent, counter=None):
+    """inverse row input (..., frame, row) at the tile's step 2^(C - 3)"""
+    tile_exponent = column_exponent.max(axis=-1)
+    align = (column_exponent - tile_exponent[..., None] + 4)[..., None]
+    row_re = np.where(align >= 1, z_re << np.maximum(align - 1, 0), rnde(z_re, 1))
+    row_im = np.where(align >= 1, z_im << np.maximum(align - 1, 0), rnde(z_im, 1))
+    whole_re = rnde(whole, 8 - align)
+    if counter is None:
+        whole_re = np.clip(whole_re, -(1 << 18), (1 << 18) - 1)
+    else:
+        whole_re = counter.saturate(whole_re, 19, "inverse row input")
+    frames = FRAME_WHOLE[None, :, None]
+    row_re = np.where(frames, whole_re, row_re)
+    row_im = np.where(frames, 0, row_im)
+    return row_re, row_im, tile_exponent
+
+
 def inverse_column_shifts(y_re, y_im, filter_exponent):
     """os of each inverse column block from the L1 of its 16 inputs, and the frame's column exponent"""
     l1 = (np.abs(y_re) + np.abs(y_im)).sum(axis=-1)
@@ -324,7 +366,9 @@ def filter_bins(x_re, x_im, out_exponent, spectrum, otf, gamma_code, bypass, cod
     h_re = otf[..., 0].astype(np.int64)
     h_im = otf[..., 1].astype(np.int64)
     laplacian = LAPLACIAN[BIN_KR] + LAPLACIAN[BIN_KC]
-    denominator = h_re * h_re + h_im * h_im + guard((gamma_code * laplacian * laplacian) >> 12, "D")
+    square = laplacian * laplacian
+    check_range(square, 39, "s^2", signed=False)
+    denominator = h_re * h_re + h_im * h_im + guard((gamma_code * square) >> 20, "D")
     denominator = np.maximum(denominator, 1 << 14)
     position = leading_one(denominator)
     check_range(position, 6, "p", signed=False)
@@ -394,15 +438,13 @@ def process_tiles(pixels, windows, otf, gamma_code, bypass, counter=None, trace=
     y_re = y_re.reshape(count, 16, 16)
     y_im = y_im.reshape(count, 16, 16)
     column_shift, column_exponent, l1y = inverse_column_shifts(y_re, y_im, out_exponent)
-    z_re, z_im = fft16(y_re, y_im, column_shift, True, counter, "inverse column")
+    column_re, column_im = fft16(y_re, y_im, None, True, name="inverse column", result=True)
+    z_re, z_im, whole = inverse_column_outputs(column_re, column_im, column_shift, counter)
 
     # frames aligned to the tile's largest column exponent
-    tile_exponent = column_exponent.max(axis=1)
-    align = (column_exponent - tile_exponent[:, None] + 3)[:, None, :]
-    row_in_re = np.swapaxes(z_re, 1, 2)
-    row_in_im = np.swapaxes(z_im, 1, 2)
-    row_in_re = np.where(align >= 0, row_in_re << np.maximum(align, 0), rnde(row_in_re, np.maximum(-align, 0)))
-    row_in_im = np.where(align >= 0, row_in_im << np.maximum(align, 0), rnde(row_in_im, np.maximum(-align, 0)))
+    row_in_re, row_in_im, tile_exponent = inverse_row_inputs(z_re, z_im, whole, column_exponent, counter)
+    row_in_re = np.swapaxes(row_in_re, 1, 2)
+    row_in_im = np.swapaxes(row_in_im, 1, 2)
     row_shift = np.repeat((5 - tile_exponent)[:, None], 16, axis=1)
     out_re, out_im = fft16(row_in_re, row_in_im, row_shift, True, counter, "inverse row", share=True)
 
@@ -410,7 +452,7 @@ def process_tiles(pixels, windows, otf, gamma_code, bypass, counter=None, trace=
         trace.update(codes=codes, samples=samples, row_exponent=row_exponent, row_re=row_re, row_im=row_im, l1=l1,
                      x_re=x_re, x_im=x_im, spectrum=spectrum, out_exponent=out_exponent, l1y=l1y,
                      column_shift=column_shift, column_exponent=column_exponent, tile_exponent=tile_exponent,
-                     z_re=z_re, z_im=z_im,
+                     z_re=z_re, z_im=z_im, whole=whole,
                      row_in_re=row_in_re, row_in_im=row_in_im, out_re=out_re, out_im=out_im)
     return out_re
 

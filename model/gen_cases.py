@@ -236,11 +236,13 @@ def flatfield_case():
     return Case("flatfield", [Segment(beats)])
 
 
-def gaussian_grid(width, shift_rows=0):
-    """Gaussian OTF on the (kr, kc) grid, its point spread function moved down by shift_rows pixels"""
+def gaussian_grid(width, shift_rows=0, width_columns=None):
+    """Gaussian OTF on the (kr, kc) grid, its point spread function moved down by shift_rows pixels; with
+    width_columns the spread along a row differs from that down a column"""
     fr = scenes.signed_frequency()[:, None]
     fc = scenes.signed_frequency()[None, :]
-    grid = np.exp(-2 * np.pi ** 2 * width ** 2 * (fr ** 2 + fc ** 2)) * np.exp(-2j * np.pi * fr * shift_rows)
+    across = width if width_columns is None else width_columns
+    grid = np.exp(-2 * np.pi ** 2 * (width ** 2 * fr ** 2 + across ** 2 * fc ** 2)) * np.exp(-2j * np.pi * fr * shift_rows)
     otf = scenes.to_bin_order(grid)
     bitexact.check_otf(otf)
     return otf
@@ -347,6 +349,46 @@ def targets_case():
     return Case("targets", [Segment(beats)])
 
 
+def checkers_case():
+    """full-contrast checkerboards and bars through wide, elongated and off-centre Gaussian lenses at the least
+    g of a gain of 4, where the Laplacian term is most of the denominator"""
+    width, height = 64, 32
+    parts = [
+        # window, OTF, target
+        (bitexact.SINE_SQUARED_WINDOW, gaussian_grid(4.0), ("checker", 10, 100, 3700, 7)),
+        (BOXCAR_WINDOW, gaussian_grid(4.0), ("checker", 16, 100, 3700, 7)),
+        (bitexact.SINE_SQUARED_WINDOW, gaussian_grid(6.0), ("checker", 16, 100, 3700, 7)),
+        (BOXCAR_WINDOW, gaussian_grid(3.5), ("checker", 16, 100, 3700, 7)),
+        (bitexact.SINE_SQUARED_WINDOW, gaussian_grid(0.72, 0, 5.44), ("checker", 14, 137, 3677, 507)),
+        (BOXCAR_WINDOW, gaussian_grid(1.09, 0, 5.82), ("bars", 20, 45, 3792, 503)),
+        (BOXCAR_WINDOW, gaussian_grid(4.0, 3), ("checker", 10, 90, 3889, 607)),
+    ]
+    beats = []
+    for window, otf, (kind, size, dark, bright, seed) in parts:
+        if kind == "checker":
+            image = scenes.checkerboard_target(width, height, otf, size, dark, bright, seed)
+        else:
+            image = scenes.bar_target(width, height, otf, size, dark, bright, seed)
+        beats += configuration({0: otf}, [0] * stream.TILE_COLUMNS, [scenes.least_gamma(otf)] * 16, window)
+        beats += stripe_beats(image, width, height)
+    return Case("checkers", [Segment(beats)])
+
+
+def haloboxcar_case():
+    """lifted natural stripes through halo lens A at g = 16 and the Gaussian lens of 4 pixels with the boxcar
+    window, whose spectrum puts a gain above 3 on most bins"""
+    width, height = 64, 32
+    halo_a = halo_otf(0.3, 3.0)
+    wide = gaussian_grid(4.0)
+    parts = [(halo_a, 16, 1073, 200), (halo_a, 16, 1288, 201), (halo_a, 16, 1005, 234), (halo_a, 16, 1061, 238),
+             (halo_a, 16, 1535, 240), (wide, scenes.least_gamma(wide), 598, 300)]
+    beats = []
+    for otf, gamma_code, lift, seed in parts:
+        beats += configuration({0: otf}, [0] * stream.TILE_COLUMNS, [gamma_code] * 16, BOXCAR_WINDOW)
+        beats += stripe_beats(scenes.lifted_scene(width, height, otf, lift, seed), width, height)
+    return Case("haloboxcar", [Segment(beats)])
+
+
 def highgain_case(otfs, noise):
     width, height = 64, 16
     zone_table = padded([11] * 9)
@@ -445,7 +487,8 @@ def build_cases(filter_output_bits):
     noise = scenes.noise_table(otfs)
     cases = [workload_case(otfs, noise), config_case(otfs, noise), width8_case(otfs, noise),
              malformed_case(otfs, noise), saturation_case(), flatfield_case(), highgain_case(otfs, noise),
-             reset_case(otfs, noise), wideblur_case(), lens_case(), flatlens_case(), targets_case()]
+             reset_case(otfs, noise), wideblur_case(), lens_case(), flatlens_case(), targets_case(), checkers_case(),
+             haloboxcar_case()]
     for case in cases:
         evaluate(case, filter_output_bits)
     return {case.name: case for case in cases}, noise
@@ -488,7 +531,7 @@ def main():
 
     if arguments.filter_output_bits != bitexact.FILTER_OUTPUT_BITS:
         print(f"note: filter output of {arguments.filter_output_bits} bits departs from the specification")
-    for name in ("workload", "highgain", "wideblur", "lens", "flatlens", "targets"):
+    for name in ("workload", "highgain", "wideblur", "lens", "flatlens", "targets", "checkers", "haloboxcar"):
         figures = accuracy(cases[name])
         for key, value in figures.items():
             print(f"{name} {key} {value:.4f}" if isinstance(value, float) else f"{name} {key} {value}")
@@ -497,7 +540,7 @@ def main():
             failures += 1
         if figures["pixels_within_1lsb_pct"] < 99.9:
             print(f"MISS {name}: accuracy {figures['pixels_within_1lsb_pct']:.3f}% is below 99.9%")
-            if name in ("workload", "wideblur", "lens", "flatlens", "targets"):
+            if name in ("workload", "wideblur", "lens", "flatlens", "targets", "checkers", "haloboxcar"):
                 failures += 1
 
     flat = flatfield_report(cases["flatfield"])

@@ -418,6 +418,7 @@ module decon #(
 
   // inverse column frames
   logic [7:0] column_in_count;
+  logic [1:0] column_frame;
 
   assign column_in_advance = filter_advance;
 
@@ -427,6 +428,9 @@ module decon #(
     else if (column_in_advance && column_in_real)
       column_in_count <= column_in_count + 8'd1;
   end
+
+  // frame j of bin kc = bitrev(j): kc 0 or 8 for j below 2, kc 9 to 15 for the other odd j
+  assign column_frame = {column_in_count[7:5] == 3'd0, column_in_count[4]};
 
   // inverse transpose
   logic [FORWARD_DESCRIPTOR-1:0] finished_descriptor;
@@ -596,6 +600,7 @@ module decon #(
       .in_re(window_out_sample),
       .in_im('0),
       .in_shift(3'd0),
+      .in_frame(2'd0),
       .in_scale(1'b1),
       .in_share(1'b0),
       .in_tag({4'd0, window_out_real}),
@@ -649,6 +654,7 @@ module decon #(
       .in_re(forward_read_re),
       .in_im(forward_read_im),
       .in_shift(3'd0),
+      .in_frame(2'd0),
       .in_scale(1'b0),
       .in_share(1'b0),
       .in_tag({1'b1, forward_read_real}),
@@ -680,6 +686,7 @@ module decon #(
       .in_re(column_in_re),
       .in_im(column_in_im),
       .in_shift(column_in_exponent),
+      .in_frame(column_frame),
       .in_scale(1'b1),
       .in_share(1'b0),
       .in_tag({1'b1, column_in_real}),
@@ -731,6 +738,7 @@ module decon #(
       .in_re(inverse_read_re),
       .in_im(inverse_read_im),
       .in_shift(inverse_read_exponent),
+      .in_frame(2'd0),
       .in_scale(1'b0),
       .in_share(1'b1),
       .in_tag({1'b0, inverse_read_real}),
@@ -796,6 +804,7 @@ module decon #(
     logic [18:0] inverse_in_re;
     logic [18:0] inverse_in_im;
     logic [2:0]  inverse_in_shift;
+    logic [1:0]  inverse_in_frame;
     logic [1:0]  inverse_in_tag;
     logic [15:0] inverse_out_re;
     logic [15:0] inverse_out_im;
@@ -967,6 +976,7 @@ module decon #(
       .in_re(forward_in_re),
       .in_im(forward_in_im),
       .in_shift(3'd0),
+      .in_frame(2'd0),
       .in_scale(a_slot),
       .in_share(1'b0),
       .in_tag(forward_in_tag),
@@ -1006,11 +1016,13 @@ module decon #(
         inverse_in_re = column_in_re;
         inverse_in_im = column_in_im;
         inverse_in_shift = column_in_exponent;
+        inverse_in_frame = column_frame;
         inverse_in_tag = {1'b1, column_in_real};
       end else begin
         inverse_in_re = inverse_read_re;
         inverse_in_im = inverse_read_im;
         inverse_in_shift = inverse_read_exponent;
+        inverse_in_frame = 2'd0;
         inverse_in_tag = {1'b0, inverse_read_real};
       end
     end
@@ -1032,6 +1044,7 @@ module decon #(
       .in_re(inverse_in_re),
       .in_im(inverse_in_im),
       .in_shift(inverse_in_shift),
+      .in_frame(inverse_in_frame),
       .in_scale(inverse_in_column),
       .in_share(!inverse_in_column),
       .in_tag(inverse_in_tag),

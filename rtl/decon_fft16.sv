@@ -12,6 +12,7 @@ module decon_fft16 #(
   input  logic signed [IN_WIDTH-1:0] in_re,
   input  logic signed [IN_WIDTH-1:0] in_im,
   input  logic [2:0]                 in_shift,
+  input  logic [1:0]                 in_frame,
   input  logic                       in_scale,
   input  logic                       in_share,
   input  logic [TAG_WIDTH-1:0]       in_tag,
@@ -25,9 +26,9 @@ module decon_fft16 #(
   // advances from the input pin to the last butterfly's output register
   localparam int RESULT_DEPTH = 26;
 
-  // The inverse output keeps one bit below its step and the share output two more
-  // rounded bits. The forward output is 21 bits and carries its rounding beside them.
-  localparam int SCALED_WIDTH = INVERSE != 0 ? 25 : 21;
+  // The inverse output keeps seven bits below its step, which is a << (7 - os) and
+  // holds every bit of a. The forward output is 21 bits and carries its rounding beside them.
+  localparam int SCALED_WIDTH = INVERSE != 0 ? 31 : 21;
 
   logic [3:0] count;
 
@@ -43,6 +44,7 @@ module decon_fft16 #(
   logic [TAG_WIDTH-1:0] block_tag;
   logic [2:0]           applied_shift;
   logic                 applied_scale;
+  logic [1:0]           applied_frame;
 
   logic signed [SCALED_WIDTH-1:0] scaled_re;
   logic signed [SCALED_WIDTH-1:0] scaled_im;
@@ -54,14 +56,14 @@ module decon_fft16 #(
     return advances - 4'(depth);
   endfunction
 
-  // The limits are tested on the value before the rounding add, in parallel with it:
-  // (scaled + 1) / 2 leaves 16 bits exactly when scaled lies in -65537 .. 65534.
-  function automatic logic signed [15:0] saturate(input logic signed [24:0] scaled, input logic [16:0] rounded);
-    if (scaled > 25'sd65534)
+  // floor(a / 2^os) plus the rounding carry, limited to 16 bits; the limits are tested on
+  // the floor, in parallel with the add
+  function automatic logic signed [15:0] quarter_round(input logic signed [23:0] floor_value, input logic carry);
+    if (floor_value > 24'sd32767 || (floor_value == 24'sd32767 && carry))
       return 16'sh7fff;
-    if (scaled < -25'sd65537)
+    if (floor_value < -24'sd32769 || (floor_value == -24'sd32769 && !carry))
       return 16'sh8000;
-    return rounded[16:1];
+    return floor_value[15:0] + 16'(carry);
   endfunction
 
   always_ff @(posedge clk) begin
@@ -329,9 +331,13 @@ module decon_fft16 #(
     logic [2:0]                 exponent_base;
     logic [2:0]                 choice;
 
+    logic [1:0]                 block_frame;
+
     always_ff @(posedge clk) begin
-      if (block_point)
+      if (block_point) begin
         block_scale <= in_scale;
+        block_frame <= in_frame;
+      end
     end
 
     // Block L1. A negative part is inverted, and the two +1 that complete the
@@ -371,8 +377,10 @@ module decon_fft16 #(
 
     // the block's shift is applied from its sample 0 at the last butterfly's output
     always_ff @(posedge clk) begin
-      if (shift_point)
+      if (shift_point) begin
         applied_shift <= block_scale ? choice : block_shift;
+        applied_frame <= block_scale ? block_frame : 2'd0;
+      end
     end
 
     always_ff @(posedge clk) begin
@@ -396,6 +404,7 @@ module decon_fft16 #(
     end
 
     assign applied_shift = 3'd0;
+    assign applied_frame = 2'd0;
   end else if (INVERSE != 0) begin : g_fixed_scale
     always_ff @(posedge clk) begin
       if (shift_point)
@@ -403,32 +412,42 @@ module decon_fft16 #(
     end
 
     assign applied_scale = 1'b0;
+    assign applied_frame = 2'd0;
     assign out_exponent = 3'd0;
   end else begin : g_fixed_scale
     assign applied_shift = 3'd0;
     assign applied_scale = 1'b0;
+    assign applied_frame = 2'd0;
   end
 
   if (INVERSE != 0) begin : g_share
+    logic signed [24:0] halved_re;
     logic [18:0]        rounded_re;
-    logic [16:0]        rounded_im;
     logic               share_entry;
     logic               share_block;
     logic               exact;
     logic               tie;
     logic signed [17:0] share;
     logic signed [17:0] real_part;
+    logic [1:0]         scaled_frame;
+    logic [1:0]         quarters_re;
+    logic [1:0]         quarters_im;
+    logic               sticky_im;
+    logic               carry_re;
+    logic               carry_im;
+    logic signed [15:0] column_re;
+    logic signed [15:0] column_im;
 
-    // Output rounding in two steps. The doubled value is shifted by os, which keeps the
-    // rounding bit, and adding one there then halving gives rnd(a, os) for every os from
-    // 0 to 7.
+    // a << (7 - os) in one shift, whose floor at any coarser step is a slice of it
     always_ff @(posedge clk) begin
-      scaled_re <= signed'({result_re, 1'b0}) >>> applied_shift;
-      scaled_im <= signed'({result_im, 1'b0}) >>> applied_shift;
+      scaled_re <= signed'({result_re, 7'b0}) >>> applied_shift;
+      scaled_im <= signed'({result_im, 7'b0}) >>> applied_shift;
+      scaled_frame <= applied_frame;
     end
 
-    assign rounded_re = scaled_re[18:0] + 19'd1;
-    assign rounded_im = scaled_im[16:0] + 17'd1;
+    // the doubled value shifted by os, which keeps the rounding bit of rnd(a, os)
+    assign halved_re = scaled_re[30:6];
+    assign rounded_re = halved_re[18:0] + 19'd1;
 
     // The share flag is taken once per block, with its sample 10 at the input pin, and
     // moves on 16 advances later, while its sample 0 enters the scaled register. in_share
@@ -456,25 +475,43 @@ module decon_fft16 #(
     end
 
     // A tie clears the low bit of rnd. rnde and rnd leave the same values within 18
-    // bits, so the limits are tested on the scaled value as for 16 bits.
-    assign tie = scaled_re[0] && exact;
+    // bits, so the limits are tested on the halved value as for 16 bits.
+    assign tie = halved_re[0] && exact;
 
     always_comb begin
-      if (scaled_re > 25'sd262142)
+      if (halved_re > 25'sd262142)
         share = 18'sh1ffff;
-      else if (scaled_re < -25'sd262145)
+      else if (halved_re < -25'sd262145)
         share = 18'sh20000;
       else
         share = {rounded_re[18:2], rounded_re[1] && !tie};
     end
 
-    // one register holds either output, and out_re shows its low half
+    // Column rounding constant in quarters of the output step, by the frame's bin kc: 3
+    // for kc 1 to 7, and for kc 9 to 15 1 in the real part and 3 less one LSB of a in the
+    // imaginary part. The last is 2 plus one where a bit of a below the quarter is set.
+    assign sticky_im = scaled_im[4:0] != '0;
+    assign quarters_re = scaled_frame[0] ? 2'd1 : 2'd3;
+    assign quarters_im = scaled_frame[0] ? 2'd2 + 2'(sticky_im) : 2'd3;
+    assign carry_re = 3'(scaled_re[6:5]) + 3'(quarters_re) >= 3'd4;
+    assign carry_im = 3'(scaled_im[6:5]) + 3'(quarters_im) >= 3'd4;
+    assign column_re = quarter_round(scaled_re[30:7], carry_re);
+    assign column_im = quarter_round(scaled_im[30:7], carry_im);
+
+    // One register holds any output, and out_re shows its low half. A frame of kc 0 or
+    // 8 leaves a << (7 - os) whole, high half in out_im, since only its real part reaches
+    // the pixels.
     always_ff @(posedge clk) begin
-      if (share_block)
+      if (share_block) begin
         real_part <= share;
-      else
-        real_part <= 18'(saturate(scaled_re, rounded_re[16:0]));
-      out_im <= saturate(scaled_im, rounded_im);
+        out_im <= column_im;
+      end else if (scaled_frame[1]) begin
+        real_part <= 18'(scaled_re[15:0]);
+        out_im <= {scaled_re[30], scaled_re[30:16]};
+      end else begin
+        real_part <= 18'(column_re);
+        out_im <= column_im;
+      end
     end
 
     assign out_re = real_part[15:0];

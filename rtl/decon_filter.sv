@@ -30,33 +30,33 @@ module decon_filter #(
     return {value[0], value[1], value[2], value[3]};
   endfunction
 
-  // round(4096 (2 - 2 cos(2 pi k / 16)))
-  function automatic logic [15:0] laplacian(input logic [3:0] k);
+  // round(65536 (2 - 2 cos(2 pi k / 16)))
+  function automatic logic [18:0] laplacian(input logic [3:0] k);
     case (k)
-      4'd0: return 16'd0;
-      4'd1, 4'd15: return 16'd624;
-      4'd2, 4'd14: return 16'd2399;
-      4'd3, 4'd13: return 16'd5057;
-      4'd4, 4'd12: return 16'd8192;
-      4'd5, 4'd11: return 16'd11327;
-      4'd6, 4'd10: return 16'd13985;
-      4'd7, 4'd9: return 16'd15760;
-      default: return 16'd16384;
+      4'd0: return 19'd0;
+      4'd1, 4'd15: return 19'd9977;
+      4'd2, 4'd14: return 19'd38390;
+      4'd3, 4'd13: return 19'd80913;
+      4'd4, 4'd12: return 19'd131072;
+      4'd5, 4'd11: return 19'd181231;
+      4'd6, 4'd10: return 19'd223754;
+      4'd7, 4'd9: return 19'd252167;
+      default: return 19'd262144;
     endcase
   endfunction
 
   // s^2 of bin t, with s = a[kr] + a[kc], in field t
-  function automatic logic [256*31-1:0] square_table();
-    logic [256*31-1:0] table_value;
-    logic [30:0]       sum;
+  function automatic logic [256*39-1:0] square_table();
+    logic [256*39-1:0] table_value;
+    logic [38:0]       sum;
     for (int bin = 0; bin < 256; bin++) begin
-      sum = 31'(laplacian(bit_reverse(4'(bin)))) + 31'(laplacian(bit_reverse(4'(bin >> 4))));
-      table_value[31 * bin +: 31] = sum * sum;
+      sum = 39'(laplacian(bit_reverse(4'(bin)))) + 39'(laplacian(bit_reverse(4'(bin >> 4))));
+      table_value[39 * bin +: 39] = sum * sum;
     end
     return table_value;
   endfunction
 
-  localparam logic [256*31-1:0] SQUARE = square_table();
+  localparam logic [256*39-1:0] SQUARE = square_table();
 
   // round(2^16 / (1 + (i + 0.5) / 64)), which is never a tie
   function automatic logic [15:0] seed(input int index);
@@ -220,23 +220,23 @@ module decon_filter #(
   // stage 1: zone, gamma and s^2
   logic [3:0]  zone;
   logic [15:0] gamma;
-  logic [30:0] noise_square;
+  logic [38:0] noise_square;
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
       zone <= tile_zone;
       gamma <= tile_gamma;
-      noise_square <= SQUARE[31 * bin_count +: 31];
+      noise_square <= SQUARE[39 * bin_count +: 39];
     end
   end
 
   // stage 2: otf register beside the macros, g s^2
   logic [127:0] otf_word;
   logic [31:0]  otf_field;
-  logic [47:0]  noise_sum;
-  logic [47:0]  noise_carry;
-  logic [47:0]  noise_sum_next;
-  logic [47:0]  noise_carry_next;
+  logic [55:0]  noise_sum;
+  logic [55:0]  noise_carry;
+  logic [55:0]  noise_sum_next;
+  logic [55:0]  noise_carry_next;
 
   always_comb begin
     case (zone[3:2])
@@ -248,14 +248,14 @@ module decon_filter #(
   end
 
   decon_filter_multiplier #(
-    .A_WIDTH(32),
+    .A_WIDTH(40),
     .B_WIDTH(16),
     .B_SIGNED(1'b0),
-    .WIDTH(48)
+    .WIDTH(56)
   ) u_noise (
     .a({1'b0, noise_square}),
     .b(gamma),
-    .addend(48'd0),
+    .addend(56'd0),
     .sum(noise_sum_next),
     .carry(noise_carry_next)
   );
@@ -269,8 +269,8 @@ module decon_filter #(
     end
   end
 
-  // stage 3: |H|^2, g s^2 >> 12
-  logic [47:0] noise_total;
+  // stage 3: |H|^2, g s^2 >> 20
+  logic [55:0] noise_total;
   logic [34:0] noise;
   logic [34:0] power_sum;
   logic [34:0] power_carry;
@@ -294,13 +294,13 @@ module decon_filter #(
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      noise <= noise_total[46:12];
+      noise <= noise_total[54:20];
       power_sum <= power_sum_next;
       power_carry <= power_carry_next;
     end
   end
 
-  // stage 4: D = |H|^2 + (g s^2 >> 12), which is below 2^35, so the sum modulo 2^35 is exact
+  // stage 4: D = |H|^2 + (g s^2 >> 20), which is below 2^35, so the sum modulo 2^35 is exact
   logic [34:0] denominator;
 
   always_ff @(posedge clk) begin

@@ -56,9 +56,11 @@ module decon_transpose #(
   logic        issued_bank;
   logic [2:0]  issued_exponent;
   logic [2:0]  issued_align;
+  logic        issued_whole;
   logic        stage_bank;
   logic [2:0]  stage_exponent;
   logic [2:0]  stage_align;
+  logic        stage_whole;
   logic [31:0] stage_data;
 
   // forward: f of each frame; inverse: c + 1 of each frame and of the tile
@@ -187,13 +189,16 @@ module decon_transpose #(
       issued_bank <= 1'b0;
       issued_exponent <= '0;
       issued_align <= '0;
+      issued_whole <= 1'b0;
     end else if (read_advance) begin
       issued <= read_issue;
       issued_bank <= read_bank;
       if (!FORWARD) begin
-        // row shift 5 - C, and c_j - C + 4 (0 to 4) for the alignment
+        // row shift 5 - C, c_j - C + 4 (0 to 4) for the alignment, and frames 0 and 1
+        // (kc 0 and 8) whose word is one real value
         issued_exponent <= 3'd6 - read_tile_exponent;
         issued_align <= read_frame_exponent + 3'd4 - read_tile_exponent;
+        issued_whole <= read_position[3:1] == 3'd0;
       end
     end
   end
@@ -213,11 +218,13 @@ module decon_transpose #(
       stage_bank <= 1'b0;
       stage_exponent <= '0;
       stage_align <= '0;
+      stage_whole <= 1'b0;
     end else if (read_advance) begin
       read_real <= issued;
       stage_bank <= issued_bank;
       stage_exponent <= issued_exponent;
       stage_align <= issued_align;
+      stage_whole <= issued_whole;
     end
   end
 
@@ -235,6 +242,48 @@ module decon_transpose #(
     endcase
   endfunction
 
+  // A whole word w = a << (7 - os) has the step 2^(c_j - 7), and sat19(rnde(w, 8 - align))
+  // takes it to the tile's step.
+  function automatic logic [18:0] rounded_whole(input logic [31:0] value, input logic [2:0] align);
+    logic signed [27:0] floor_value;
+    logic               half;
+    logic               below;
+    logic signed [27:0] result;
+    case (align)
+      3'd4: begin
+        floor_value = 28'(signed'(value[31:4]));
+        half = value[3];
+        below = value[2:0] != '0;
+      end
+      3'd3: begin
+        floor_value = 28'(signed'(value[31:5]));
+        half = value[4];
+        below = value[3:0] != '0;
+      end
+      3'd2: begin
+        floor_value = 28'(signed'(value[31:6]));
+        half = value[5];
+        below = value[4:0] != '0;
+      end
+      3'd1: begin
+        floor_value = 28'(signed'(value[31:7]));
+        half = value[6];
+        below = value[5:0] != '0;
+      end
+      default: begin
+        floor_value = 28'(signed'(value[31:8]));
+        half = value[7];
+        below = value[6:0] != '0;
+      end
+    endcase
+    result = floor_value + 28'(half && (below || floor_value[0]));
+    if (result > 28'sd262143)
+      return 19'h3ffff;
+    if (result < -28'sd262144)
+      return 19'h40000;
+    return result[18:0];
+  endfunction
+
   // forward words {e, m_re, m_im} back to the step 1/8 of the tile, m << (e + 1)
   function automatic logic [18:0] restored(input logic [14:0] value, input logic [1:0] shift);
     return 19'(signed'({value, 1'b0})) << shift;
@@ -244,6 +293,9 @@ module decon_transpose #(
     if (FORWARD) begin
       read_re = restored(stage_data[29:15], stage_data[31:30]);
       read_im = restored(stage_data[14:0], stage_data[31:30]);
+    end else if (stage_whole) begin
+      read_re = rounded_whole(stage_data, stage_align);
+      read_im = '0;
     end else begin
       read_re = aligned(stage_data[15:0], stage_align);
       read_im = aligned(stage_data[31:16], stage_align);

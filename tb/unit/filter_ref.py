@@ -13,9 +13,9 @@ import math
 import os
 import random
 
-# Laplacian spectrum, round(4096 (2 - 2 cos(2 pi k / 16)))
-LAPLACIAN = [0, 624, 2399, 5057, 8192, 11327, 13985, 15760,
-             16384, 15760, 13985, 11327, 8192, 5057, 2399, 624]
+# Laplacian spectrum, round(65536 (2 - 2 cos(2 pi k / 16)))
+LAPLACIAN = [0, 9977, 38390, 80913, 131072, 181231, 223754, 252167,
+             262144, 252167, 223754, 181231, 131072, 80913, 38390, 9977]
 
 # round(2^16 / (1 + (i + 0.5) / 64)) = round(2^23 / (129 + 2 i)), never a tie
 SEED = [(2 ** 24 // (129 + 2 * i) + 1) // 2 for i in range(64)]
@@ -151,8 +151,8 @@ def filter_bin(x, filter_exponent, w_row, w_column, h, gamma, laplacian, bypass,
         position = 21
     else:
         power = h[0] * h[0] + h[1] * h[1]
-        unsigned_fits(gamma * laplacian * laplacian, 47, "g s^2")
-        noise = (gamma * laplacian * laplacian) >> 12
+        unsigned_fits(gamma * laplacian * laplacian, 55, "g s^2")
+        noise = (gamma * laplacian * laplacian) >> 20
         statistics["zero H"] += h == (0, 0)
         statistics["floor"] += power + noise < 1 << 14
         denominator = max(power + noise, 1 << 14)
