@@ -27,6 +27,7 @@ check-accuracy:
 	sh tb/unit/run_top_smoke.sh case:targets
 	sh tb/unit/run_top_smoke.sh case:checkers
 	sh tb/unit/run_top_smoke.sh case:haloboxcar
+	sh tb/unit/run_top_smoke.sh case:widelens
 
 # lane 0 of one beat in fifty of the floating-point reference moved by 2 LSB, which the check must refuse
 check-accuracy-bad: check-accuracy

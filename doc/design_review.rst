@@ -234,7 +234,7 @@ and the plan with the changed arithmetic, and worked its cases with scripts of i
    * - A4
      - moderate
      - A legal but not lens-like OTF with the boxcar window and g = 16 (every bin at 0.999 of the magnitude that gives a gain of 4, phases chosen so that the share of a flat field peaks at one pixel) gives a share of 41,133 pixels at 4095, beyond the 18-bit inverse row output, and 12 pixels per block come out wrong.
-     - None: no format that the fixed memories allow holds the sums of such filters at a useful step. The formats hold every flat field through the 375 lenses of A1, and the case stays open in the README.
+     - None in the formats: no format that the fixed memories allow holds the sums of such filters at a useful step. The accuracy target is limited to lens OTFs, whose flat fields the formats hold through the 375 lenses of A1 (Datapath arithmetic, Accuracy).
      - --
    * - A5
      - minor
@@ -256,3 +256,42 @@ and the plan with the changed arithmetic, and worked its cases with scripts of i
      - The requirements give the 64x28 store the previous tile's lower right quarter as 16-bit sums. It holds the 18-bit share and 3 high bits of a three-share sum.
      - Kept: the share needs 18 bits (D2), and the 28-bit word has room for both.
      - --
+
+Filter gain and inverse column formats
+--------------------------------------
+
+The filter and the inverse column formats were reviewed again after checkerboards through Gaussian
+lenses of 3.5 to 6 pixels reached only 84.6% within 1 LSB (the Laplacian table's step of 1/4096) and
+natural stripes through halo lens A with the boxcar window 99.71% (the inverse column output's step).
+The review got the requirements and the plan with the changed arithmetic (the Laplacian table at
+2^-16, whole real values for bins kc 0 and 8, offset rounding of conjugate frames), and worked its
+cases with the models and scripts of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - B1
+     - moderate
+     - Bars of period 20 between 50 and 3900 through a Gaussian lens of 9.4 pixels at the least g for a gain of 4 (g = 774) give 74.8% within 1 LSB, and 53.5% at 10 pixels (g = 302). |H| is 10 to 24 LSB at bins (0, 1) and (1, 0), where the gain is largest, so Gm = rnd(conj(H) r1, 14) kept 5 or 6 significant bits there (64 for 63.966).
+     - Gain exponent e: Gm = rnd(conj(H) r1, 14 - e) and Yq = rnd(A Gm, p - 13 + e), with e from the bit length of |H.re| | |H.im|, up to 8 (Datapath arithmetic, Filter).
+     - make check-accuracy (the wide-lens case, 100%); tb/unit/run_filter.sh (every e from 0 to 8)
+   * - B2
+     - moderate
+     - A Gaussian lens of 10.5 pixels at g = 130 has D = 12,349 at its first bins, below the floor of 2^14, which cut the gain there to 12 for 15.9 (0 to 55% within 1 LSB). An OTF of 1 LSB at bins (0, 1) and (0, 15), whose PSF is uniform and positive, at g = 44 (gain 3.92) gave 12.5% on a cosine of amplitude 250.
+     - The floor is 2^10. D is below 2^14 only where |H| < 2^7, which gives e of 7 or more and keeps the product shift at 4 or more.
+     - make check-accuracy (the wide-lens case, 100%)
+
+Checked and held: the real output of the inverse row engine is unchanged bit for bit when the
+imaginary parts of inputs kc 0 and 8 change, for any OTF (200,000 random inputs); the whole value
+fits 31 bits and saturates at the row input only where the other frames' 16-bit parts saturate; the
+rounding constants keep the error of a conjugate pair's sum within half a step at every os from 0 to
+7; D stays below 2^35 at g = 65535; and 288 stripes through Gaussian, pillbox and halo lenses with
+three windows reached 99.90% or more. The square table was afterwards kept rounded to 31 bits
+(q = rnd(s^2, 8)), which gives the same figures in the model's sweep of the checkers and halo-boxcar
+inputs, and was not part of the review.
+

@@ -118,7 +118,7 @@ arithmetic. Only the zone select of the OTF stands before its register.
    * - inverse transpose
      - fakeram7_256x32
      - 2
-     - one tile, 16-bit real and imaginary
+     - one tile, 16-bit real and imaginary per sample, or one 32-bit real value for bins kc 0 and 8
      - as the forward transpose
    * - line store
      - fakeram_256x64

@@ -64,7 +64,7 @@ Accuracy over the legal ranges
 
 The top-level bench is locked, so the accuracy target beyond the workload is judged by ``make
 check-accuracy`` (in CI). It runs the whole block at both grades (tb/unit/top_smoke_tb.sv, m_axis
-always ready) on the generated cases wideblur, lens, flatlens and targets, checks every beat bit for
+always ready) on the generated cases wideblur, lens, flatlens, targets, checkers and haloboxcar, checks every beat bit for
 bit against the bit-exact model and fails when fewer than 99.9% of the pixels are within 1 LSB of
 the floating-point model. The wide-blur case holds lenses whose gain lies above 1 at the bins of the
 window's own spectrum, each at a largest gain of 3.991 to 3.9999:
@@ -188,12 +188,41 @@ Gaussian noise and rounded and clipped to 12 bits:
      - Gaussian of 3.5 pixels
      - boxcar, 10561
 
-Release 2.3's arithmetic gives 92.50% of the flat-lens case's pixels within 1 LSB (pixels up to 595
-LSB high, where a partial sum passed an end of the old code) and 99.61% of the targets case (errors
-up to 1,459 LSB). With the windowed sample at 1/64, the forward row exponent per sample, the forward
-column output at 1/2 and the exact one- and three-share sums, the bit-exact model and the RTL of
-both grades give 100% on the flat-lens case (every pixel equal to its level) and 99.99% on the
-targets case, and 100% on the wide-blur and lens cases.
+The checkers case holds stripes of 64 x 32 at the least g for a gain of 4, where g s^2 is most of
+the filter's denominator, so the Laplacian table's step shows in the gain of most bins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - scene
+     - lens
+     - window
+   * - checkerboard of 10 pixel squares between 100 and 3700
+     - Gaussian of 4 pixels
+     - sine-squared
+   * - checkerboard of 16 pixel squares between 100 and 3700
+     - Gaussian of 4, 6 and 3.5 pixels
+     - boxcar, sine-squared, boxcar
+   * - checkerboard of 14 pixel squares between 137 and 3677
+     - Gaussian of 0.72 pixels down the columns and 5.44 along the rows
+     - sine-squared
+   * - bars of period 20 between 45 and 3792
+     - Gaussian of 1.09 by 5.82 pixels
+     - boxcar
+   * - checkerboard of 10 pixel squares between 90 and 3889
+     - Gaussian of 4 pixels centred 3 pixels down
+     - boxcar
+
+The halo-boxcar case holds five natural stripes of 64 x 32 lifted by 1005 to 1535 through halo lens
+A at g = 16 and one lifted by 598 through the Gaussian lens of 4 pixels at g = 9902, all with the
+boxcar window, whose spectrum puts a gain above 3 on most bins, so the step of the inverse column
+output shows.
+
+The bit-exact model and the RTL of both grades give 100% on the flat-lens, checkers, wide-blur and
+lens cases, 99.997% on the targets case and 99.992% on the halo-boxcar case, no pixel more than 2
+LSB off. The arithmetic of release 2.4 (commit a692e3f, Laplacian table at 2^-12 and 16-bit parts
+for every inverse column frame) gives 88.93% on the checkers case (up to 4 LSB off) and 99.79% on
+the halo-boxcar case in its bit-exact model.
 
 On release 2.1's arithmetic every source came out 0 (the floating-point model gives 11,926 and
 12,994 before the clamp), and its bit-exact model gave 99.62% of the case's 53,248 pixels within

@@ -13,9 +13,6 @@ import stream
 LISTED_MISSES = {
     "flat field exact": "the four shares are each rounded to a quarter pixel, and their rounding and that of the "
                         "filter output can add up to half a pixel, so some flat levels show pixels 1 LSB off",
-    "lifted natural stripes through the strongest lenses with the boxcar window within 1 LSB on 99.9%":
-        "the boxcar window's spectrum spreads over every odd bin, a gain near 4 there amplifies the rounding of "
-        "every pass, and some pixels come out 2 LSB off",
 }
 
 results = []

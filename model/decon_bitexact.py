@@ -366,21 +366,25 @@ def filter_bins(x_re, x_im, out_exponent, spectrum, otf, gamma_code, bypass, cod
     h_re = otf[..., 0].astype(np.int64)
     h_im = otf[..., 1].astype(np.int64)
     laplacian = LAPLACIAN[BIN_KR] + LAPLACIAN[BIN_KC]
-    square = laplacian * laplacian
-    check_range(square, 39, "s^2", signed=False)
-    denominator = h_re * h_re + h_im * h_im + guard((gamma_code * square) >> 20, "D")
-    denominator = np.maximum(denominator, 1 << 14)
+    square = rnd(laplacian * laplacian, 8)
+    check_range(square, 31, "q", signed=False)
+    denominator = h_re * h_re + h_im * h_im + guard((gamma_code * square) >> 12, "D")
+    denominator = np.maximum(denominator, 1 << 10)
     position = leading_one(denominator)
     check_range(position, 6, "p", signed=False)
     mantissa = (denominator << 15) >> position
     seed = SEED[(mantissa >> 9) & 63]
     newton = np.minimum(65535, rnd(guard(seed * ((np.int64(1) << 32) - mantissa * seed), "Newton"), 31))
-    gain_re = rnd(h_re * newton, 14)
-    gain_im = rnd(-h_im * newton, 14)
+    # gain exponent: a small H keeps up to 8 more bits of its gain, and no product shift passes 21
+    magnitude = np.abs(h_re) | np.abs(h_im)
+    gain_exponent = np.minimum(np.clip(14 - np.frexp(magnitude.astype(np.float64))[1], 0, 8), 34 - position)
+    gain_re = rnd(h_re * newton, 14 - gain_exponent)
+    gain_im = rnd(-h_im * newton, 14 - gain_exponent)
     check_range(gain_re, 18, "Gm")
     check_range(gain_im, 18, "Gm")
 
-    product_shift = position - 13
+    product_shift = position - 13 + gain_exponent
+    check_range(product_shift - 1, 5, "product shift", signed=False)
     filtered_re = rnd(guard(a_re * gain_re - a_im * gain_im, "Yh"), product_shift)
     filtered_im = rnd(guard(a_re * gain_im + a_im * gain_re, "Yh"), product_shift)
     bypass = np.asarray(bypass, dtype=bool)[:, None]
@@ -390,7 +394,7 @@ def filter_bins(x_re, x_im, out_exponent, spectrum, otf, gamma_code, bypass, cod
     y_re = counter.saturate(rnde(filtered_re, out_exponent), output_bits, "filter")
     y_im = counter.saturate(rnde(filtered_im, out_exponent), output_bits, "filter")
     if trace is not None:
-        trace.update(ow_re=ow_re, ow_im=ow_im, a_re=a_re, a_im=a_im, d=denominator, p=position,
+        trace.update(ow_re=ow_re, ow_im=ow_im, a_re=a_re, a_im=a_im, d=denominator, p=position, e=gain_exponent,
                      m=mantissa, r0=seed, r1=newton, gm_re=gain_re, gm_im=gain_im,
                      yh_re=filtered_re, yh_im=filtered_im, y_re=y_re, y_im=y_im)
     return y_re, y_im

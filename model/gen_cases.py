@@ -389,6 +389,27 @@ def haloboxcar_case():
     return Case("haloboxcar", [Segment(beats)])
 
 
+def widelens_case():
+    """bars through Gaussian lenses of 9.4 to 10.5 pixels at the least g of a gain of 4, whose OTF is a few
+    LSB at the first bins, and a cosine through a lens whose OTF is 1 LSB at bins (0, 1) and (0, 15)"""
+    width, height = 64, 32
+    beats = []
+    for lens_width in (9.4, 10.0, 10.5):
+        otf = gaussian_grid(lens_width)
+        beats += configuration({0: otf}, [0] * stream.TILE_COLUMNS, [scenes.least_gamma(otf)] * 16,
+                               bitexact.SINE_SQUARED_WINDOW)
+        beats += stripe_beats(scenes.bar_target(width, height, otf, 20, 50, 3900, 5), width, height)
+    grid = np.zeros((16, 16), dtype=np.complex128)
+    grid[0, 0] = 1
+    grid[0, 1] = grid[0, 15] = 1 / 16384
+    otf = scenes.to_bin_order(grid)
+    column = np.arange(width + 16)
+    image = np.tile(np.floor(2048.5 + 250 * np.cos(2 * np.pi * column / 16)), (height + 16, 1)).astype(np.int64)
+    beats += configuration({0: otf}, [0] * stream.TILE_COLUMNS, [44] * 16)
+    beats += stripe_beats(image, width, height)
+    return Case("widelens", [Segment(beats)])
+
+
 def highgain_case(otfs, noise):
     width, height = 64, 16
     zone_table = padded([11] * 9)
@@ -488,7 +509,7 @@ def build_cases(filter_output_bits):
     cases = [workload_case(otfs, noise), config_case(otfs, noise), width8_case(otfs, noise),
              malformed_case(otfs, noise), saturation_case(), flatfield_case(), highgain_case(otfs, noise),
              reset_case(otfs, noise), wideblur_case(), lens_case(), flatlens_case(), targets_case(), checkers_case(),
-             haloboxcar_case()]
+             haloboxcar_case(), widelens_case()]
     for case in cases:
         evaluate(case, filter_output_bits)
     return {case.name: case for case in cases}, noise
@@ -531,7 +552,8 @@ def main():
 
     if arguments.filter_output_bits != bitexact.FILTER_OUTPUT_BITS:
         print(f"note: filter output of {arguments.filter_output_bits} bits departs from the specification")
-    for name in ("workload", "highgain", "wideblur", "lens", "flatlens", "targets", "checkers", "haloboxcar"):
+    judged = ("workload", "wideblur", "lens", "flatlens", "targets", "checkers", "haloboxcar", "widelens")
+    for name in ("highgain",) + judged:
         figures = accuracy(cases[name])
         for key, value in figures.items():
             print(f"{name} {key} {value:.4f}" if isinstance(value, float) else f"{name} {key} {value}")
@@ -540,7 +562,7 @@ def main():
             failures += 1
         if figures["pixels_within_1lsb_pct"] < 99.9:
             print(f"MISS {name}: accuracy {figures['pixels_within_1lsb_pct']:.3f}% is below 99.9%")
-            if name in ("workload", "wideblur", "lens", "flatlens", "targets", "checkers", "haloboxcar"):
+            if name in judged:
                 failures += 1
 
     flat = flatfield_report(cases["flatfield"])

@@ -45,18 +45,20 @@ module decon_filter #(
     endcase
   endfunction
 
-  // s^2 of bin t, with s = a[kr] + a[kc], in field t
-  function automatic logic [256*39-1:0] square_table();
-    logic [256*39-1:0] table_value;
+  // rnd(s^2, 8) of bin t, with s = a[kr] + a[kc], in field t
+  function automatic logic [256*31-1:0] square_table();
+    logic [256*31-1:0] table_value;
     logic [38:0]       sum;
+    logic [38:0]       square;
     for (int bin = 0; bin < 256; bin++) begin
       sum = 39'(laplacian(bit_reverse(4'(bin)))) + 39'(laplacian(bit_reverse(4'(bin >> 4))));
-      table_value[39 * bin +: 39] = sum * sum;
+      square = sum * sum;
+      table_value[31 * bin +: 31] = 31'((square + 39'd128) >> 8);
     end
     return table_value;
   endfunction
 
-  localparam logic [256*39-1:0] SQUARE = square_table();
+  localparam logic [256*31-1:0] SQUARE = square_table();
 
   // round(2^16 / (1 + (i + 0.5) / 64)), which is never a tie
   function automatic logic [15:0] seed(input int index);
@@ -99,6 +101,7 @@ module decon_filter #(
   logic signed [20:0] sample_im [1:8];
   logic signed [15:0] otf_re [2:7];
   logic signed [15:0] otf_im [2:7];
+  logic [3:0]         gain_exponent [3:6];
   logic [4:0]         product_shift [6:8];
   logic [4:0]         scale_shift [9:10];
 
@@ -207,10 +210,12 @@ module decon_filter #(
       end
       for (int stage = 2; stage <= 5; stage++)
         bin_tag[stage] <= bin_tag[stage - 1];
-      for (int stage = 3; stage <= 7; stage++) begin
+      for (int stage = 3; stage <= 6; stage++) begin
         otf_re[stage] <= otf_re[stage - 1];
         otf_im[stage] <= otf_im[stage - 1];
       end
+      gain_exponent[4] <= gain_exponent[3];
+      gain_exponent[5] <= gain_exponent[4];
       for (int stage = 7; stage <= 8; stage++)
         product_shift[stage] <= product_shift[stage - 1];
       scale_shift[10] <= scale_shift[9];
@@ -220,23 +225,23 @@ module decon_filter #(
   // stage 1: zone, gamma and s^2
   logic [3:0]  zone;
   logic [15:0] gamma;
-  logic [38:0] noise_square;
+  logic [30:0] noise_square;
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
       zone <= tile_zone;
       gamma <= tile_gamma;
-      noise_square <= SQUARE[39 * bin_count +: 39];
+      noise_square <= SQUARE[31 * bin_count +: 31];
     end
   end
 
   // stage 2: otf register beside the macros, g s^2
   logic [127:0] otf_word;
   logic [31:0]  otf_field;
-  logic [55:0]  noise_sum;
-  logic [55:0]  noise_carry;
-  logic [55:0]  noise_sum_next;
-  logic [55:0]  noise_carry_next;
+  logic [47:0]  noise_sum;
+  logic [47:0]  noise_carry;
+  logic [47:0]  noise_sum_next;
+  logic [47:0]  noise_carry_next;
 
   always_comb begin
     case (zone[3:2])
@@ -248,14 +253,14 @@ module decon_filter #(
   end
 
   decon_filter_multiplier #(
-    .A_WIDTH(40),
+    .A_WIDTH(32),
     .B_WIDTH(16),
     .B_SIGNED(1'b0),
-    .WIDTH(56)
+    .WIDTH(48)
   ) u_noise (
     .a({1'b0, noise_square}),
     .b(gamma),
-    .addend(56'd0),
+    .addend(48'd0),
     .sum(noise_sum_next),
     .carry(noise_carry_next)
   );
@@ -269,8 +274,8 @@ module decon_filter #(
     end
   end
 
-  // stage 3: |H|^2, g s^2 >> 20
-  logic [55:0] noise_total;
+  // stage 3: |H|^2, g q >> 12
+  logic [47:0] noise_total;
   logic [34:0] noise;
   logic [34:0] power_sum;
   logic [34:0] power_carry;
@@ -292,15 +297,29 @@ module decon_filter #(
     .carry(power_carry_next)
   );
 
+  // gain exponent, first part: the least of 8 and 14 less the bit length of |H.re| | |H.im|
+  logic [15:0] otf_magnitude;
+  logic [3:0]  gain_exponent_next;
+
+  assign otf_magnitude = 16'(otf_re[2][15] ? -otf_re[2] : otf_re[2]) | 16'(otf_im[2][15] ? -otf_im[2] : otf_im[2]);
+
+  always_comb begin
+    gain_exponent_next = 4'd8;
+    for (int length = 7; length <= 16; length++)
+      if (otf_magnitude >> (length - 1) != '0)
+        gain_exponent_next = length >= 14 ? 4'd0 : 4'(14 - length);
+  end
+
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      noise <= noise_total[54:20];
+      gain_exponent[3] <= gain_exponent_next;
+      noise <= noise_total[46:12];
       power_sum <= power_sum_next;
       power_carry <= power_carry_next;
     end
   end
 
-  // stage 4: D = |H|^2 + (g s^2 >> 20), which is below 2^35, so the sum modulo 2^35 is exact
+  // stage 4: D = |H|^2 + (g q >> 12), which is below 2^35, so the sum modulo 2^35 is exact
   logic [34:0] denominator;
 
   always_ff @(posedge clk) begin
@@ -316,8 +335,8 @@ module decon_filter #(
 
   always_comb begin
     normalized = denominator;
-    if (denominator[34:14] == '0)
-      normalized = 35'd1 << 14;
+    if (denominator[34:10] == '0)
+      normalized = 35'd1 << 10;
     leading_zeros = '0;
     for (int level = 4; level >= 0; level--) begin
       if ((normalized >> (35 - (1 << level))) == '0) begin
@@ -361,12 +380,19 @@ module decon_filter #(
     .carry(reciprocal_carry_next)
   );
 
+  // The gain exponent e is also at most 34 - p, which leaves every product shift within 20 and
+  // costs no accuracy, since such a bin's gain is below 1/32.
+  logic [3:0] gain_exponent_limited;
+
+  assign gain_exponent_limited = 5'(gain_exponent[5]) < normal_shift ? gain_exponent[5] : 4'(normal_shift);
+
   // in bypass the gain becomes 2^9 and p - 14 becomes 7, so that Yq = 2 A
   always_ff @(posedge clk) begin
     if (in_valid) begin
       reciprocal_sum <= reciprocal_sum_next;
       reciprocal_carry <= reciprocal_carry_next;
-      product_shift[6] <= bypass_tag[5] ? 5'd7 : 5'd20 - normal_shift;
+      gain_exponent[6] <= gain_exponent_limited;
+      product_shift[6] <= bypass_tag[5] ? 5'd7 : 5'(6'd20 + 6'(gain_exponent_limited) - 6'(normal_shift));
       window_row <= window_spectrum[32 * bit_reverse(bin_tag[5][3:0]) +: 32];
       window_column <= window_spectrum[32 * bit_reverse(bin_tag[5][7:4]) +: 32];
     end
@@ -422,8 +448,11 @@ module decon_filter #(
     .carry(offset_im_carry_next)
   );
 
+  // H << e, which stays within 2^14 because |H| < 2^(14 - e)
   always_ff @(posedge clk) begin
     if (in_valid) begin
+      otf_re[7] <= otf_re[6] << gain_exponent[6];
+      otf_im[7] <= otf_im[6] << gain_exponent[6];
       reciprocal <= reciprocal_total[46:31];
       offset_re_sum <= offset_re_sum_next;
       offset_re_carry <= offset_re_carry_next;
@@ -432,7 +461,7 @@ module decon_filter #(
     end
   end
 
-  // stage 8: conj(H) r1 + 2^13, rnd(W[kr] W[kc], 11)
+  // stage 8: conj(H << e) r1 + 2^13, rnd(W[kr] W[kc], 11)
   logic [32:0] gain_re_sum;
   logic [32:0] gain_re_carry;
   logic [32:0] gain_im_sum;
@@ -487,9 +516,9 @@ module decon_filter #(
     end
   end
 
-  // stage 9: Gm = rnd(conj(H) r1, 14), A = X + OW, and the rounding addend R
+  // stage 9: Gm = rnd(conj(H << e) r1, 14), A = X + OW, and the rounding addend R
   //
-  // R = (1 + 2^f) << (p - 14) for f > 0, and 1 << (p - 14) for f = 0, makes (A Gm + R) >> (p - 13)
+  // R = (1 + 2^f) << (p - 14 + e) for f > 0, and 1 << (p - 14 + e) for f = 0, makes (A Gm + R) >> (p - 13 + e)
   // equal to Yq + 2^(f - 1), or Yq, so that one sum serves both roundings. A and OW are kept
   // modulo 2^22, which is exact because A fits 22 bits. OW = k rnd(P, 11) enters the sum as two
   // terms, rnd(P, 11) for bit 0 of k and 2 or 4 times it for bits 1 and 2, which never meet for a
@@ -591,7 +620,7 @@ module decon_filter #(
   // stage 11: A Gm + R, which lies within 41 signed bits (|A| < 2^21, |Gm| < 2^17, R < 2^28),
   // and the rounding shift and tie mask
   //
-  // rnd(Yq, f) is (A Gm + R) >> (p - 13 + f). A tie leaves the f bits below that shift zero, and
+  // rnd(Yq, f) is (A Gm + R) >> (p - 13 + e + f). A tie leaves the f bits below that shift zero, and
   // round half to even then only clears bit 0 of an odd result, which needs no carry. With f = 0
   // the mask is empty and nothing is rounded, so the tie is disabled.
   logic signed [40:0] rounded_re;

@@ -17,6 +17,7 @@ FIELDS = [
     ("in_re", 19),
     ("in_im", 19),
     ("in_shift", 3),
+    ("in_frame", 2),
     ("in_scale", 1),
     ("in_share", 1),
     ("in_tag", TAG_WIDTH),
@@ -27,7 +28,7 @@ FIELDS = [
     ("out_tag", TAG_WIDTH),
     ("out_share", 18),
 ]
-WORD_BITS = 120
+WORD_BITS = 124
 CHECK_TAG = 1
 CHECK_ALL = 2
 CHECK_SHARE = 3
@@ -122,6 +123,33 @@ def row_output(value, n):
 def column_output(value):
     # 21 bits without saturation, wrapped where the input of a legal configuration never goes
     return tuple(wrap(rnd(part, 2), OUTPUT_BITS) for part in value)
+
+
+# in_frame of an inverse column block: bit 1 for kc 0 and 8, bit 0 for kc 9 to 15
+FRAME_CLASSES = {0: "lower", 1: "upper", 2: "whole", 3: "whole"}
+
+
+def column_quarters(im, shift, frame):
+    """rounding constants of the real and imaginary parts, in quarters of the output step"""
+    if frame & 1:
+        sticky = shift >= 3 and im & ((1 << (shift - 2)) - 1) != 0
+        return 1, 2 + int(sticky)
+    return 3, 3
+
+
+def quarter_value(part, shift, quarters):
+    return (4 * part + (quarters << shift)) >> (shift + 2)
+
+
+def inverse_output(value, shift, frame):
+    """a non-share inverse output; a whole frame leaves a_re << (7 - os), low half in out_re
+    and high half in out_im"""
+    re, im = value
+    if frame & 2:
+        whole = re << (7 - shift)
+        return wrap(whole, 16), whole >> 16
+    quarters = column_quarters(im, shift, frame)
+    return tuple(sat16(quarter_value(part, shift, q)) for part, q in zip(value, quarters))
 
 
 def block_shift(block, filter_exponent):
@@ -247,6 +275,7 @@ class Coverage:
                     for offset in (-1, 0, 1):
                         self.required.append(f"{name}: L1 2^{15 + shift} {offset:+d}")
                 self.required.append(f"{name}: saturated at the upper limit")
+            self.required += column_required()
         elif block_scale:
             for e in range(4):
                 self.required.append(f"row: e {e}")
@@ -262,6 +291,9 @@ class Coverage:
                     self.required.append(f"row: {part} carry with {low_bits} in the low ten bits")
         else:
             self.required.append("in_scale asserted and ignored")
+        for mode in modes:
+            if not (mode == SCALE and inverse):
+                self.required += [f"in_frame {frame} ignored in a {mode} block" for frame in (1, 2, 3)]
 
     def hit(self, name):
         self.counts[name] = self.counts.get(name, 0) + 1
@@ -269,9 +301,9 @@ class Coverage:
     def report(self):
         missing = [name for name in self.required if not self.counts.get(name)]
         for name in self.required:
-            print(f"  {name:40s} {self.counts.get(name, 0):6d}")
+            print(f"  {name:60s} {self.counts.get(name, 0):6d}")
         for name in sorted(set(self.counts) - set(self.required)):
-            print(f"  {name:40s} {self.counts[name]:6d}  (not required)")
+            print(f"  {name:60s} {self.counts[name]:6d}  (not required)")
         return missing
 
 
@@ -302,9 +334,10 @@ def row_coverage(coverage, value, n):
             coverage.hit(f"row: e {e} {name} {ROW_CLASSES[row_class(n)]} one short of the carry")
 
 
-def transform(block, inverse, mode, control, table, coverage=None):
+def transform(block, inverse, mode, control, table, coverage=None, frame=0):
     """outputs and the exponent of one block; control is os, or f in scale mode; a share
-    output is the real part alone; a forward row block has an exponent per sample"""
+    output is the real part alone; a forward row block has an exponent per sample; in_frame
+    counts only in inverse scale blocks"""
     a = engine(block, inverse, table)
     if not inverse:
         if mode == SCALE:
@@ -331,16 +364,21 @@ def transform(block, inverse, mode, control, table, coverage=None):
         if mode == SCALE:
             shift, l1 = block_shift(block, control)
             exponent = block_exponent(shift, control)
-        outputs = [(sat16(rnd(re, shift)), sat16(rnd(im, shift))) for re, im in a]
+        else:
+            # a block without in_scale is rounded as frame 0
+            frame = 0
+        outputs = [inverse_output(value, shift, frame) for value in a]
     if coverage is not None:
         name = scale_name(control)
         if mode == SHARE:
             for value in (re for re, _ in a):
                 share_coverage(coverage, value, shift)
             return outputs, [exponent] * POINTS
-        for value in (part for pair in a for part in pair):
-            exact = rnd(value, shift)
-            if sat16(exact) != exact:
+        for value in ([] if frame & 2 else a):
+            for part, quarters in zip(value, column_quarters(value[1], shift, frame)):
+                exact = quarter_value(part, shift, quarters)
+                if sat16(exact) == exact:
+                    continue
                 if mode == FIXED:
                     coverage.hit(f"{FIXED}: saturated")
                 elif shift == shift_limits(control)[1]:
@@ -348,12 +386,84 @@ def transform(block, inverse, mode, control, table, coverage=None):
                 else:
                     coverage.hit(f"{name}: saturated below the upper limit")
         if mode == SCALE:
+            for bin_name in column_bins(a, shift, frame):
+                coverage.hit(bin_name)
             coverage.hit(f"{name}: os {shift}")
             for limit in range(8):
                 offset = l1 - (1 << (15 + limit))
                 if -1 <= offset <= 1:
                     coverage.hit(f"{name}: L1 2^{15 + limit} {offset:+d}")
     return outputs, [exponent] * POINTS
+
+
+def column_carry(part, im, shift, frame, quarters_index):
+    return quarter_value(part, shift, column_quarters(im, shift, frame)[quarters_index]) - (part >> shift)
+
+
+# floor of a part at the output step, against the 16-bit limits
+FLOOR_EDGES = {(32767, 1): "floor 2^15 - 1 rounds to 2^15, saturated", (32768, 0): "floor 2^15, saturated",
+               (-32769, 1): "floor -2^15 - 1 rounds to -2^15", (-32769, 0): "floor -2^15 - 1, saturated",
+               (-32770, 1): "floor -2^15 - 2 rounds to -2^15 - 1, saturated"}
+
+
+def column_bins(a, shift, frame):
+    """coverage names that the outputs a of an inverse column block reach"""
+    kind = FRAME_CLASSES[frame]
+    names = {f"column {kind}: os {shift}"}
+    if kind == "whole":
+        names.add(f"column whole: in_frame {frame}")
+        for re, _ in a:
+            whole = re << (7 - shift)
+            if whole < -(1 << 15):
+                names.add("column whole: negative beyond 16 bits")
+            if whole >= 1 << 15:
+                names.add("column whole: positive beyond 16 bits")
+        return names
+    for re, im in a:
+        for index, (part_name, part) in enumerate((("re", re), ("im", im))):
+            low = part & ((1 << shift) - 1)
+            carry = column_carry(part, im, shift, frame, index)
+
+            # an imaginary neighbour has sticky bits of its own
+            def neighbour(delta):
+                other = part + delta
+                return column_carry(other, im if index == 0 else other, shift, frame, index)
+
+            if carry and low > 0 and not neighbour(-1):
+                names.add(f"column {kind} {part_name}: carry at the constant, os {shift}")
+            if not carry and low < (1 << shift) - 1 and neighbour(1):
+                names.add(f"column {kind} {part_name}: one short of the carry, os {shift}")
+            exact = quarter_value(part, shift, column_quarters(im, shift, frame)[index])
+            if exact > 32767:
+                names.add(f"column {kind} {part_name}: saturated high")
+            if exact < -32768:
+                names.add(f"column {kind} {part_name}: saturated low")
+            edge = FLOOR_EDGES.get((part >> shift, carry))
+            if edge is not None:
+                names.add(f"column {part_name}: {edge}")
+        if kind == "upper" and shift >= 3 and im & ((1 << shift) - 1) == 3 << (shift - 3):
+            names.add(f"column upper im: highest sticky bit alone, os {shift}")
+    return names
+
+
+def column_required():
+    names = [f"column {kind}: os {shift}" for kind in ("lower", "upper", "whole") for shift in range(8)]
+    names += ["column whole: in_frame 2", "column whole: in_frame 3", "column whole: negative beyond 16 bits",
+              "column whole: positive beyond 16 bits"]
+    for kind in ("lower", "upper"):
+        for part_name in ("re", "im"):
+            for shift in range(2, 8):
+                names.append(f"column {kind} {part_name}: carry at the constant, os {shift}")
+                names.append(f"column {kind} {part_name}: one short of the carry, os {shift}")
+            names.append(f"column {kind} {part_name}: saturated high")
+            names.append(f"column {kind} {part_name}: saturated low")
+    names += [f"column upper im: highest sticky bit alone, os {shift}" for shift in range(3, 8)]
+    names += [f"column {part_name}: {edge}" for part_name in ("re", "im") for edge in FLOOR_EDGES.values()]
+    for first in ("lower", "upper", "whole"):
+        for second in ("lower", "upper", "whole"):
+            if first != second:
+                names.append(f"column {first} block then in_frame {second}")
+    return names
 
 
 SHARE_LIMITS = {SHARE_HIGH: "2^17 - 1 kept", SHARE_HIGH + 1: "2^17 saturated", SHARE_LOW: "-2^17 kept",
@@ -632,13 +742,47 @@ def row_carry_target(rng, e, part, low_bits):
             return value
 
 
-def make_plan(inverse, block_scale, blocks, rng):
+def column_l1_block(rng, shift):
+    """a random block and an f under which its column block takes this os"""
+    f = rng.choice([f for f in range(8) if shift_limits(f)[0] <= shift <= shift_limits(f)[1]])
+    lowest, highest = shift_limits(f)
+    bottom = 0 if shift == lowest else 1 << (14 + shift)
+    top = (1 << (15 + shift)) - 1 if shift < highest else 31 * ((1 << 18) - 1)
+    return f, l1_block(rng, rng.randint(bottom, top), True)
+
+
+def column_search(rng, table, wanted, shift, frames):
+    # most column bins need low bits that random blocks give at a rate of about 16 / 2^os
+    for _ in range(20000):
+        f, block = column_l1_block(rng, shift)
+        frame = rng.choice(frames)
+        if wanted in column_bins(engine(block, True, table), block_shift(block, f)[0], frame):
+            return ("column", SCALE, f, block, frame)
+    raise RuntimeError(f"no block found for {wanted}")
+
+
+def column_edge_block(rng, frame, part, floor_value, carry):
+    """a constant block u with an impulse v at 0, whose output 0 is 16 u + v, placed so that the
+    given part's floor at the step is floor_value and its rounding carries or not; the large
+    L1 selects os = 9 - f, the highest"""
+    shift = rng.randint(2, 6)
+    target = (floor_value << shift) + ((1 << shift) - 1 if carry else 0)
+    values = [target, rng.randint(-1000, 1000)]
+    if part:
+        values.reverse()
+    constant = [value >> 4 for value in values]
+    block = [tuple(constant)] * POINTS
+    block[0] = tuple(value - 15 * (value >> 4) for value in values)
+    return ("column edge", SCALE, 9 - shift, block, frame)
+
+
+def make_plan(inverse, block_scale, blocks, rng, table):
     modes = engine_modes(inverse, block_scale)
     general = []
     for index in range(blocks):
         kind = KINDS[index % len(KINDS)]
         control = (index // len(KINDS)) % 8 if index < 8 * len(KINDS) else rng.randrange(8)
-        general.append((kind, rng.choice(modes), control, None))
+        general.append((kind, rng.choice(modes), control, None, rng.randrange(4)))
 
     special = []
     if inverse:
@@ -697,12 +841,33 @@ def make_plan(inverse, block_scale, blocks, rng):
                 top = (1 << (15 + shift)) - 1 if shift < highest else 31 * ((1 << 18) - 1)
                 for _ in range(4):
                     special.append(("l1", SCALE, f, l1_block(rng, rng.randint(bottom, top), inverse)))
-            special.append(("saturating", SCALE, f, saturating_block(rng, f)))
+            special.append(("saturating", SCALE, f, saturating_block(rng, f), rng.randrange(2)))
             # a constant block 16 below a threshold, whose output 0 rounds up to 2^15
             shift = max(lowest, 5)
             if shift < highest:
                 value = ((1 << (15 + shift)) - 16) // 16
                 special.append(("rounding", SCALE, f, [(value, 0)] * POINTS))
+    special = [entry + (rng.randrange(4),) if len(entry) == 4 else entry for entry in special]
+    if block_scale and inverse:
+        for shift in range(8):
+            for frame in range(4):
+                wanted = f"column {FRAME_CLASSES[frame]}: os {shift}"
+                special.append(column_search(rng, table, wanted, shift, (frame,)))
+        for shift in range(2, 8):
+            for kind, frame in (("lower", 0), ("upper", 1)):
+                for part_name in ("re", "im"):
+                    for edge in ("carry at the constant", "one short of the carry"):
+                        wanted = f"column {kind} {part_name}: {edge}, os {shift}"
+                        for _ in range(2):
+                            special.append(column_search(rng, table, wanted, shift, (frame,)))
+        for shift in range(3, 8):
+            for _ in range(2):
+                special.append(column_search(rng, table, f"column upper im: highest sticky bit alone, os {shift}",
+                                             shift, (1,)))
+        for frame in (0, 1):
+            for part in (0, 1):
+                for floor_value, carry in FLOOR_EDGES:
+                    special.append(column_edge_block(rng, frame, part, floor_value, carry))
     rng.shuffle(special)
 
     # special blocks alternate with general ones, so modes change from block to block
@@ -717,7 +882,7 @@ def make_plan(inverse, block_scale, blocks, rng):
 
 def make_cycles(inverse, block_scale, blocks, seed, table, coverage):
     rng = random.Random(seed)
-    plan = make_plan(inverse, block_scale, blocks, rng)
+    plan = make_plan(inverse, block_scale, blocks, rng, table)
 
     # a reset cuts a block after some of its samples, and the next block starts at count 0
     # and never a special block, so that their coverage is kept
@@ -731,29 +896,39 @@ def make_cycles(inverse, block_scale, blocks, seed, table, coverage):
     segment_inputs = []
     segment_outputs = []
     previous_mode = [None]
+    previous_column = [None]
 
     def reset(length):
         for _ in range(length):
-            cycles.append({"rst_n": 0, "in_re": 0, "in_im": 0, "in_shift": 0, "in_scale": 0, "in_share": 0,
-                           "in_tag": 0, "check": CHECK_TAG, "out_re": 0, "out_im": 0, "out_exponent": 0,
-                           "out_tag": 0, "out_share": 0})
+            cycles.append({"rst_n": 0, "in_re": 0, "in_im": 0, "in_shift": 0, "in_frame": 0, "in_scale": 0,
+                           "in_share": 0, "in_tag": 0, "check": CHECK_TAG, "out_re": 0, "out_im": 0,
+                           "out_exponent": 0, "out_tag": 0, "out_share": 0})
         segment_inputs.clear()
         segment_outputs.clear()
         previous_mode[0] = None
+        previous_column[0] = None
 
-    def emit(re, im, mode, control, scale, share, tag):
+    def emit(re, im, mode, control, scale, share, tag, frame):
         segment_inputs.append((re, im, mode, control, tag))
         if len(segment_inputs) % POINTS == 0:
             block = segment_inputs[-POINTS:]
-            result, exponent = transform([(s[0], s[1]) for s in block], inverse, mode, control, table, coverage)
+            result, exponent = transform([(s[0], s[1]) for s in block], inverse, mode, control, table, coverage,
+                                         frame)
             if previous_mode[0] is not None and previous_mode[0] != mode:
                 coverage.hit(f"{previous_mode[0]} block then {mode} block")
             if scale and not block_scale:
                 coverage.hit("in_scale asserted and ignored")
+            column = inverse and mode == SCALE
+            if frame and not column:
+                coverage.hit(f"in_frame {frame} ignored in a {mode} block")
+            # a frame taken at the wrong point comes from the next block, whatever its mode
+            if previous_column[0] is not None and previous_column[0] != FRAME_CLASSES[frame]:
+                coverage.hit(f"column {previous_column[0]} block then in_frame {FRAME_CLASSES[frame]}")
             previous_mode[0] = mode
+            previous_column[0] = FRAME_CLASSES[frame] if column else None
             for n in range(POINTS):
                 segment_outputs.append((mode, result[n], exponent[n], block[n][4]))
-        cycle = {"rst_n": 1, "in_re": re, "in_im": im, "in_shift": control, "in_scale": scale,
+        cycle = {"rst_n": 1, "in_re": re, "in_im": im, "in_shift": control, "in_frame": frame, "in_scale": scale,
                  "in_share": share, "in_tag": tag, "out_re": 0, "out_im": 0, "out_share": 0}
         index = len(segment_inputs) - LATENCY
         if index < 0:
@@ -769,7 +944,7 @@ def make_cycles(inverse, block_scale, blocks, seed, table, coverage):
         cycles.append(cycle)
 
     reset(3)
-    for index, (kind, mode, control, block) in enumerate(plan):
+    for index, (kind, mode, control, block, frame) in enumerate(plan):
         if block is None:
             block = random_block(kind, rng, control if mode != SCALE else 0, inverse, 18 if mode == SHARE else 16)
         # without block scaling in_scale must have no effect
@@ -779,16 +954,16 @@ def make_cycles(inverse, block_scale, blocks, seed, table, coverage):
         length = cut.get(index, POINTS)
         if share and not inverse and length == POINTS:
             coverage.hit("in_share asserted and ignored")
-        # the engine takes in_shift, in_scale, in_share and in_tag once per block, as the top drives them
+        # the engine takes in_shift, in_frame, in_scale, in_share and in_tag once per block, as the top drives them
         tag = rng.randrange(1 << TAG_WIDTH)
         for re, im in block[:length]:
-            emit(re, im, mode, control, scale, share, tag)
+            emit(re, im, mode, control, scale, share, tag, frame)
         if index in cut:
             reset(rng.randint(1, 3))
 
     # flush samples carry tag 0 and move the last block out
     for _ in range(LATENCY):
-        emit(0, 0, FIXED, 0, 0, 0, 0)
+        emit(0, 0, FIXED, 0, 0, 0, 0, 0)
     return cycles
 
 

@@ -9,7 +9,7 @@ module fft16_tb;
   localparam int OUT_WIDTH = INVERSE != 0 ? 16 : 21;
   localparam int PERIOD = 943;
   localparam int TAG_WIDTH = 5;
-  localparam int WORD_BITS = 120;
+  localparam int WORD_BITS = 124;
   localparam int MAXIMUM_CYCLES = 1 << 16;
   localparam int CHECK_TAG = 1;
   localparam int CHECK_ALL = 2;
@@ -20,6 +20,7 @@ module fft16_tb;
   logic signed [IN_WIDTH-1:0] in_re;
   logic signed [IN_WIDTH-1:0] in_im;
   logic [2:0]                 in_shift;
+  logic [1:0]                 in_frame;
   logic                       in_scale;
   logic                       in_share;
   logic [TAG_WIDTH-1:0]       in_tag;
@@ -41,6 +42,7 @@ module fft16_tb;
   logic signed [IN_WIDTH-1:0] word_in_re;
   logic signed [IN_WIDTH-1:0] word_in_im;
   logic [2:0]           word_in_shift;
+  logic [1:0]           word_in_frame;
   logic                 word_in_scale;
   logic                 word_in_share;
   logic [TAG_WIDTH-1:0] word_in_tag;
@@ -61,6 +63,7 @@ module fft16_tb;
     .in_re(in_re),
     .in_im(in_im),
     .in_shift(in_shift),
+    .in_frame(in_frame),
     .in_scale(in_scale),
     .in_share(in_share),
     .in_tag(in_tag),
@@ -75,8 +78,8 @@ module fft16_tb;
 
   task automatic unpack(input logic [WORD_BITS-1:0] word);
     {word_out_share, word_out_tag, word_out_exponent, word_out_im, word_out_re, word_check, word_in_tag, word_in_share,
-     word_in_scale, word_in_shift, word_in_im, word_in_re, word_rst_n} = word[1 + IN_WIDTH + IN_WIDTH + 3 + 1 + 1 + TAG_WIDTH
-                                                                              + 2 + 21 + 21 + 3 + TAG_WIDTH + 18 - 1:0];
+     word_in_scale, word_in_frame, word_in_shift, word_in_im, word_in_re, word_rst_n}
+      = word[1 + IN_WIDTH + IN_WIDTH + 3 + 2 + 1 + 1 + TAG_WIDTH + 2 + 21 + 21 + 3 + TAG_WIDTH + 18 - 1:0];
   endtask
 
   initial begin
@@ -100,6 +103,7 @@ module fft16_tb;
       in_re = word_in_re;
       in_im = word_in_im;
       in_shift = word_in_shift;
+      in_frame = word_in_frame;
       in_scale = word_in_scale;
       in_share = word_in_share;
       in_tag = word_in_tag;
@@ -110,6 +114,11 @@ module fft16_tb;
         if (INVERSE == 0)
           in_scale = !word_in_scale;
       end
+`endif
+`ifdef BAD_FRAME
+      // blocks are given another frame than the reference used, BAD_FRAME giving the bits changed
+      if (index >= 200 && index < 1000)
+        in_frame = word_in_frame ^ 2'(`BAD_FRAME);
 `endif
 `ifdef BAD_TAG
       // tags are taken once per block, so one block's worth of cycles is changed

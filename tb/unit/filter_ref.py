@@ -33,7 +33,7 @@ statistics = {}
 
 def clear_statistics():
     statistics.clear()
-    statistics.update({"bins": 0, "bypass": 0, "floor": 0, "zero H": 0, "saturated high": 0,
+    statistics.update({"bins": 0, "bypass": 0, "floor": 0, "D below 2^14": 0, "zero H": 0, "saturated high": 0,
                        "saturated low": 0, "X beyond 16 bits": 0, "p min": 99, "p max": 0,
                        "A 2^21 - 1": 0, "A -2^21": 0, "A 2^20 and above": 0, "A +-524160": 0,
                        "OW beyond 22 bits": 0, "k4 A 2^21 - 4": 0, "k4 A -2^21": 0,
@@ -43,6 +43,8 @@ def clear_statistics():
         statistics[f"k{k} bypass"] = 0
     for f in range(8):
         statistics[f"f{f}"] = 0
+    for e in range(9):
+        statistics[f"e{e}"] = 0
     for f in range(1, 8):
         statistics[f"ties f{f} down"] = 0
         statistics[f"ties f{f} up"] = 0
@@ -149,13 +151,15 @@ def filter_bin(x, filter_exponent, w_row, w_column, h, gamma, laplacian, bypass,
         # the RTL reaches Yq = 2 A with Gm = 2^9 and p = 21
         gain = (512, 0)
         position = 21
+        exponent = 0
     else:
         power = h[0] * h[0] + h[1] * h[1]
-        unsigned_fits(gamma * laplacian * laplacian, 55, "g s^2")
-        noise = (gamma * laplacian * laplacian) >> 20
+        unsigned_fits(gamma * ((laplacian * laplacian + 128) >> 8), 47, "g q")
+        noise = (gamma * ((laplacian * laplacian + 128) >> 8)) >> 12
         statistics["zero H"] += h == (0, 0)
-        statistics["floor"] += power + noise < 1 << 14
-        denominator = max(power + noise, 1 << 14)
+        statistics["floor"] += power + noise < 1 << 10
+        statistics["D below 2^14"] += power + noise < 1 << 14
+        denominator = max(power + noise, 1 << 10)
         unsigned_fits(denominator, 35, "D")
         position = denominator.bit_length() - 1
         statistics["p min"] = min(statistics["p min"], position)
@@ -172,13 +176,16 @@ def filter_bin(x, filter_exponent, w_row, w_column, h, gamma, laplacian, bypass,
             raise ValueError("the Newton step of the RTL differs from the specification")
         unsigned_fits(reciprocal, 16, "r1")
 
-        signed_fits(h[0] * reciprocal + 8192, 33, "H.re r1 + 2^13")
-        signed_fits(-h[1] * reciprocal + 8192, 33, "-H.im r1 + 2^13")
-        gain = (rnd(h[0] * reciprocal, 14), rnd(-h[1] * reciprocal, 14))
+        # gain exponent e, up to 8 more bits of Gm for a small H
+        exponent = min(8, max(0, 14 - (abs(h[0]) | abs(h[1])).bit_length()), 34 - position)
+        statistics[f"e{exponent}"] += 1
+        signed_fits(h[0] * reciprocal + (8192 >> exponent), 33, "H.re r1 + 2^(13 - e)")
+        signed_fits(-h[1] * reciprocal + (8192 >> exponent), 33, "-H.im r1 + 2^(13 - e)")
+        gain = (rnd(h[0] * reciprocal, 14 - exponent), rnd(-h[1] * reciprocal, 14 - exponent))
         for i in range(2):
             signed_fits(gain[i], 18, "Gm")
         product = complex_multiply(a, gain)
-        y_quarter = tuple(rnd(part, position - 13) for part in product)
+        y_quarter = tuple(rnd(part, position - 13 + exponent) for part in product)
 
     difference = y_quarter
     unsaturated = tuple(rnde(part, filter_exponent) for part in difference)
@@ -191,14 +198,14 @@ def filter_bin(x, filter_exponent, w_row, w_column, h, gamma, laplacian, bypass,
             changed = unsaturated[i] != rnd(difference[i], filter_exponent)
             statistics[f"ties f{filter_exponent} {'up' if changed else 'down'}"] += 1
 
-    # the RTL's rounding: T = (A Gm + R) >> (p - 13) = Yq + 2^(f - 1), then a tie clears bit 0
+    # the RTL's rounding: T = (A Gm + R) >> (p - 13 + e) = Yq + 2^(f - 1), then a tie clears bit 0
     product = complex_multiply(a, gain)
     for i in range(2):
         base = (1 << filter_exponent) | 1
-        rounding = base << (position - 14)
+        rounding = base << (position - 14 + exponent)
         unsigned_fits(rounding, 28, "R")
         signed_fits(product[i] + rounding, 41, "A Gm + R")
-        scaled = (product[i] + rounding) >> (position - 13)
+        scaled = (product[i] + rounding) >> (position - 13 + exponent)
         even = scaled >> filter_exponent
         if filter_exponent and scaled % (1 << filter_exponent) == 0:
             even &= ~1

@@ -75,6 +75,11 @@ if [ "${1:-}" = "bad" ]; then
     compile good "$configuration"
     compile BAD_SHIFT "$configuration" +define+BAD_SHIFT
     compile BAD_TAG "$configuration" +define+BAD_TAG
+    # in_frame counts only in inverse column blocks
+    if [ "$configuration" = 1_1 ]; then
+      compile BAD_FRAME_1 "$configuration" +define+BAD_FRAME=1
+      compile BAD_FRAME_2 "$configuration" +define+BAD_FRAME=2
+    fi
 
     echo "configuration $configuration: reference with Tw[3] one LSB off"
     vectors "twiddle_$configuration" "$configuration" 1 --twiddle-error 3 1 || { echo "  model failed"; status=1; }
@@ -92,16 +97,27 @@ if [ "${1:-}" = "bad" ]; then
       expect_failure simulate BAD_SHIFT "$configuration" "good_${configuration}_1"
       grep -m 2 ERROR "$build/good_${configuration}_1.BAD_SHIFT.log" || true
     fi
+    if [ "$configuration" = 1_1 ]; then
+      for bits in 1 2; do
+        echo "configuration $configuration: blocks driven with in_frame bit $((bits - 1)) inverted"
+        expect_failure simulate "BAD_FRAME_$bits" "$configuration" "good_${configuration}_1"
+        grep -m 2 ERROR "$build/good_${configuration}_1.BAD_FRAME_$bits.log" || true
+      done
+    fi
     echo "configuration $configuration: one tag changed"
     expect_failure simulate BAD_TAG "$configuration" "good_${configuration}_1"
     grep -m 2 ERROR "$build/good_${configuration}_1.BAD_TAG.log" || true
   done
 
-  # faults in the share and block scale logic
+  # faults in the share, block scale and column frame logic
   for fault in share_half_up share_tie_high share_tie_low share_tie_half share_tie_next share_limit_high share_limit_low \
                share_sixteen share_early share_late threshold_off load_early load_late row_load_early row_range_high \
                row_range_low row_select row_constant_re row_constant_im row_sticky row_sticky_width row_position \
-               row_exponent row_upper_carry column_round column_upper_carry block_early block_late; do
+               row_exponent row_upper_carry column_round column_upper_carry block_early block_late \
+               frame_constant_re frame_constant_lower_re frame_constant_im frame_constant_lower_im frame_sticky \
+               frame_sticky_width frame_quarter_bits frame_limit_high frame_limit_low frame_limit_carry \
+               frame_limit_low_carry whole_half whole_sign whole_select frame_unscaled frame_early frame_late \
+               fixed_constant; do
     case $fault in
       share_half_up)
         mutant "$fault" 'rounded_re\[1\] && !tie' 'rounded_re[1]'
@@ -119,13 +135,13 @@ if [ "${1:-}" = "bad" ]; then
         mutant "$fault" "amount > 3'(index + 1)" "amount > 3'(index + 2)"
         configuration=1_0 ;;
       share_limit_high)
-        mutant "$fault" "scaled_re > 25'sd262142" "scaled_re > 25'sd262143"
+        mutant "$fault" "halved_re > 25'sd262142" "halved_re > 25'sd262143"
         configuration=1_0 ;;
       share_limit_low)
-        mutant "$fault" "scaled_re < -25'sd262145" "scaled_re < -25'sd262146"
+        mutant "$fault" "halved_re < -25'sd262145" "halved_re < -25'sd262146"
         configuration=1_0 ;;
       share_sixteen)
-        mutant "$fault" 'real_part <= share;' "real_part <= 18'(saturate(scaled_re, rounded_re[16:0]));"
+        mutant "$fault" 'real_part <= share;' "real_part <= 18'(column_re);"
         configuration=1_0 ;;
       share_early)
         mutant "$fault" "count == 4'd10" "count == 4'd9"
@@ -188,6 +204,64 @@ if [ "${1:-}" = "bad" ]; then
       block_late)
         mutant "$fault" 'position(count, LATENCY - 1)' 'position(count, LATENCY)'
         configuration=1_1 ;;
+      frame_constant_re)
+        mutant "$fault" "? 2'd1 : 2'd3;" "? 2'd2 : 2'd3;"
+        configuration=1_1 ;;
+      frame_constant_lower_re)
+        mutant "$fault" "? 2'd1 : 2'd3;" "? 2'd1 : 2'd2;"
+        configuration=1_1 ;;
+      frame_constant_im)
+        mutant "$fault" "2'd2 + 2'(sticky_im)" "2'd1 + 2'(sticky_im)"
+        configuration=1_1 ;;
+      frame_constant_lower_im)
+        mutant "$fault" "2'(sticky_im) : 2'd3" "2'(sticky_im) : 2'd2"
+        configuration=1_1 ;;
+      frame_sticky)
+        mutant "$fault" "2'd2 + 2'(sticky_im)" "2'd2"
+        configuration=1_1 ;;
+      frame_sticky_width)
+        mutant "$fault" "scaled_im\[4:0\]" "scaled_im[3:0]"
+        configuration=1_1 ;;
+      frame_quarter_bits)
+        mutant "$fault" "3'(scaled_re\[6:5\])" "3'(scaled_re[5:4])"
+        configuration=1_1 ;;
+      frame_limit_high)
+        mutant "$fault" "floor_value > 24'sd32767 ||" "floor_value > 24'sd32768 ||"
+        configuration=1_1 ;;
+      frame_limit_low)
+        mutant "$fault" "floor_value < -24'sd32769 ||" "floor_value < -24'sd32770 ||"
+        configuration=1_1 ;;
+      frame_limit_carry)
+        mutant "$fault" " || (floor_value == 24'sd32767 && carry)" ""
+        configuration=1_1 ;;
+      frame_limit_low_carry)
+        mutant "$fault" " || (floor_value == -24'sd32769 && !carry)" ""
+        configuration=1_1 ;;
+      whole_half)
+        mutant "$fault" "real_part <= 18'(scaled_re\[15:0\]);" "real_part <= 18'(scaled_re[30:15]);"
+        configuration=1_1 ;;
+      whole_sign)
+        mutant "$fault" "{scaled_re\[30\], scaled_re\[30:16\]}" "{1'b0, scaled_re[30:16]}"
+        configuration=1_1 ;;
+      whole_select)
+        mutant "$fault" "end else if (scaled_frame\[1\])" "end else if (scaled_frame[0])"
+        configuration=1_1 ;;
+      frame_unscaled)
+        mutant "$fault" "applied_frame <= block_scale ? block_frame : 2'd0;" "applied_frame <= block_frame;"
+        configuration=1_1 ;;
+      # A frame taken up to two advances early or four late is still the block's own, since
+      # in_frame is steady over the block, so the faults move it to the next block.
+      frame_early)
+        mutant "$fault" "block_frame <= in_frame;" \
+          "end if (position(count, LATENCY - 4) == 4'd0) begin block_frame <= in_frame;"
+        configuration=1_1 ;;
+      frame_late)
+        mutant "$fault" "block_frame <= in_frame;" \
+          "end if (position(count, LATENCY + 4) == 4'd0) begin block_frame <= in_frame;"
+        configuration=1_1 ;;
+      fixed_constant)
+        mutant "$fault" "? 2'd1 : 2'd3;" "? 2'd1 : 2'd2;"
+        configuration=1_0 ;;
     esac
     compile "$fault" "$configuration"
     ENGINE=
