@@ -231,14 +231,14 @@ the forward row shift per block, the 18-bit shares and the coded line store, the
 99.9925% on the lens case and 99.9885% on the wide-blur case, with no pixel more than 2 LSB off, and
 100% on the workload.
 
-On commit a692e3f, which carries the arithmetic of the flat-lens and targets cases, ``make bench``
-passes on both grades. decon reads 100% of lines and 99.6% of branches, and its mutants are caught
-29 of 30 over all modules and 16 of 20 in control logic. The grade reads 99.7% of lines and 99.2% of
-branches, the lines not reached being the inverse engine's share saturation (rtl/decon_fft16.sv:463
-to 466), which no case of the grade now drives, and its mutants are caught 30 of 30 and 16 of 20.
-The survivors are those of the tables below, at rtl/decon_stage_sequencer.sv:37 and 38,
-rtl/decon_filter.sv:426 and 133, rtl/decon_transpose.sv:292 (the forward transpose's offset code,
-below) and, on the grade, rtl/decon_transpose.sv:69. A first draw on the new forward row rounding
+On commit 9ea1cf0, which carries the arithmetic of the checkers, halo-boxcar and wide-lens cases,
+``make bench`` passes on both grades. decon reads 100% of lines and 99.6% of branches, and its
+mutants are caught 29 of 30 over all modules and 16 of 20 in control logic. The grade reads 99.7% of
+lines and 99.2% of branches, the lines not reached being the inverse engine's share saturation
+(rtl/decon_fft16.sv:482 to 485), which no case of the grade drives, and its mutants are caught 30 of
+30 and 16 of 20. The survivors are those of the tables below, at rtl/decon_stage_sequencer.sv:37 and
+38, rtl/decon_filter.sv:453 and 136, rtl/decon_transpose.sv:344 (the forward transpose's offset
+code, below) and, on the grade, rtl/decon_transpose.sv:71. A first draw on the new forward row rounding
 left one more survivor on decon: rtl/decon_fft16.sv:553, bit 0 of the imaginary part's quarter sum
 inverted at exponent 3. Exponent 3 on the imaginary part of bins 9 to 15 needs an offset share of
 over 16,384 pixels there, which no tile of the cases reached, so the highgain case gained twelve

@@ -167,20 +167,16 @@ Open:
   wire; the same figure read +10.08% and -2.96% in R044 and R046. A fit made again from R051 was not
   committed, since only a whole run can show whether it holds. Listed in signoff/pending.
 
-- A legal OTF that no lens has (every bin near the magnitude of a gain of 4, phases set so that a
-  flat field's share peaks at one pixel) gives a share of 41,133 pixels at 4095 with the boxcar
-  window, beyond the 18-bit share, and 12 pixels per block come out wrong (design review A4). No
-  format that the fixed memories allow holds such sums at a useful step; every lens that
-  `make check-model` sweeps stays inside.
-- With the boxcar window and a gain near 4 over most bins, natural stripes lifted by 1000 through
-  the Gaussian lens of 4 pixels or halo lens A reach 99.76% within 1 LSB, the rest 2 LSB off, a
-  listed miss of model/check_model.py.
+- The accuracy target is stated for lens OTFs (inverse DFT real with no negative sample) on input
+  whose shares and partial sums stay within their formats (Datapath arithmetic, Accuracy). A legal
+  OTF that no lens has can leave the formats (design review A4: a share of 41,133 pixels at 4095 with
+  the boxcar window), and no format that the fixed memories allow holds such sums at a useful step.
 - The window spectrum is kept at a step of 2^-11, so the offset spectrum at k = 4 is up to 7.7
   pixels off in a bin, and where neighbouring tiles have different offset codes this leaves a fixed
   error of about 0.4 pixel through strong lenses (design review A6). Every accuracy case passes with
   it.
 - Flat fields: the flat-lens case and the bench's flat stripes are exact, but the model's sweep of
-  all 4,096 levels through a unity OTF shows 65 with a pixel 1 LSB off, a listed miss of
+  all 4,096 levels through a unity OTF shows one (382) with a pixel 1 LSB off, a listed miss of
   model/check_model.py.
 - Stages that end short of their own setup margin: in R051 placement at +71.6 ps against 75, the
   tree stage at +52.2 against 55 and global route at +48.7 against 50; in R052 placement at +58.6,
