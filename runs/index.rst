@@ -538,3 +538,43 @@ router's markers and then the kit's deck in sign-off.
      - 0
      - not reached
      - 15,929.9
+   * - R053
+     - 54df679
+     - 2
+     - release 2.5, first attempt (square table in 39 bits): 55.49% at the floorplan; stopped in the ECO when the filter changed
+     - +47.4 (global route)
+     - 0.0
+     - +10.0 (global route, FF)
+     - 0
+     - not reached
+     - --
+   * - R054
+     - 54df679
+     - 4 (decon_e4)
+     - release 2.5, first attempt of the grade: 54.80% at the floorplan; stopped in detailed routing when the filter changed
+     - +48.2 (global route)
+     - 0.0
+     - --
+     - 0
+     - not reached
+     - --
+   * - R055
+     - 9ea1cf0
+     - 2
+     - release 2.5, decon: sign-off run unfinished when written; own checks pass but the trunk's M6 RC (-10.09%)
+     - +40.6 (final stage)
+     - 0.0
+     - +7.1 (final stage, FF)
+     - 0
+     - 0 (router), sign-off drc passes
+     - 13,853.6
+   * - R056
+     - 9ea1cf0
+     - 4 (decon_e4)
+     - release 2.5, the grade: own checks miss timing correlation (+5.67%, 75.05 ps) and the trunk's RC (M4); sign-off run killed for memory; --release unfinished when written
+     - +25.1 (final stage)
+     - 0.0
+     - +5.4 (final stage, FF)
+     - 0
+     - 0 (router)
+     - 16,192.2

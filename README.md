@@ -11,71 +11,70 @@ four (4 cycles per pixel), described in its own section below.
 
 ![routed decon: M2 to M7 in colour, SRAM macros blue](doc/layout.png)
 
-*Routed GDS of run R051 (release 2.4, commit a692e3f), 250.1 x 157.7 um die; drawn by `make picture`.*
+*Routed GDS of run R055 (release 2.5, commit 9ea1cf0), 250.1 x 157.7 um die; drawn by `make picture`.*
 
-**Status: release 2.4 is commit a692e3f, laid out in runs R051 (decon) and R052 (decon_e4). Neither
-grade is signed off in full.** Release 2.4 keeps bright flat fields through lenses of 3 to 6 pixels
-and full-contrast targets through the halo lenses within the accuracy target (Datapath arithmetic):
-the windowed sample at 1/64 pixel, a forward row exponent per sample, the forward column output at
-1/2, and exact one- and three-share sums in the overlap-add. R051, one `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of a692e3f, gives SIGNOFF PASS with 28 checks, but
-three of the project's own checks miss on it: global route against extraction (1 of 2,000
-endpoints at +5.25%), the slack lost from the tree stage (58.77 ps against the 55 ps margin) and the
-clock trunk's M6 capacitance against decon's RC fit (-7.65%). They stand in signoff/pending and are
-the next work. `signoff run --release` passed on R051's build (29 checks). The grade's R052 is described
-in its own section. Release 2.3 (commit 08c7282, R046 and R050) was the last release signed off at
-every target, on the arithmetic that this release replaces.
+**Status: release 2.5 is commit 9ea1cf0, laid out in runs R055 (decon) and R056 (decon_e4). Neither
+grade is signed off in full.** Release 2.5 changes the filter and the inverse column output so that
+full-contrast checkerboards and bars through Gaussian lenses of 3.5 to 10.5 pixels and natural
+stripes through the halo lenses with the boxcar window stay within the accuracy target (Datapath
+arithmetic): the Laplacian table at 2^-16, a gain exponent for small H with the denominator's floor
+at 2^10, one exact real value for the inverse column frames of bins kc 0 and 8, and rounding half a
+step apart for the other conjugate frames. R055, one `make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout of 9ea1cf0, gives a sign-off run whose checks had all passed as far as it had gone when this was written, and every own check passes but one: the clock
+trunk's M6 capacitance is 10.09% below decon's RC fit (signoff/pending). The grade's R056 is
+described in its own section. Release 2.3 (commit 08c7282, R046 and R050) was the last release
+signed off at every target, on an arithmetic that releases 2.4 and 2.5 replace.
 
 ## Targets and measured results
 
-Every figure comes from run R051, one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
-commit a692e3f (release 2.4), unless the row names another source.
+Every figure comes from run R055, one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
+commit 9ea1cf0 (release 2.5), unless the row names another source.
 
-| target | limit | measured in R051 |
+| target | limit | measured in R055 |
 |---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks (frozen, antenna, rebuilt, levels, faults and record N/A); `signoff run --release` on the same build with its own output folder: SIGNOFF PASS, 29 checks, record included |
-| setup at SS, hold at FF, func and shift, extracted, 5% OCV | no negative slack | setup +32.5 ps, hold +5.8 ps (sign-off slack 36 of 36) |
-| clock pin slew (sign-off clocks) | at most 60 ps | 30.9 ps (sign-off figure) |
+| sign-off verdict | SIGNOFF PASS | not reached when this was written; every check it had reached passed (slack 36 of 36, electrical, clocks, drc, lvs, ir, routing, equiv and mutants among them) |
+| setup at SS, hold at FF, func and shift, extracted, 5% OCV | no negative slack | setup +40.6 ps, hold +7.1 ps (final stage); sign-off slack 36 of 36 |
+| clock pin slew (sign-off clocks) | at most 60 ps | sign-off clocks 16 of 16 |
 | slew, capacitance | Liberty limits | sign-off electrical 13 of 13 |
 | DRC, LVS, routing | no marker beyond a stock block's; every net connected | 0 router violations; sign-off drc, lvs and routing pass |
-| static IR drop | at most 2.5% per rail | 2.11% (14.8 mV), sign-off ir passes |
-| power on the workload | -- | 86.6 mW, 44.0 of it in the SRAMs (Liberty power and the specification's 20.1 mW, an estimate) |
-| clk_core insertion delay, without derates | at most 350 ps, every corner | 292.7 ps SS, 236.1 TT, 207.9 FF (extracted, func and shift) |
-| clk_core skew, without derates | at most 80 ps, every corner | 64.1 ps SS, 53.3 TT, 49.0 FF |
+| static IR drop | at most 2.5% per rail | sign-off ir passes |
+| power on the workload | -- | sign-off power passes (figure not read yet) |
+| clk_core insertion delay, without derates | at most 350 ps, every corner | 285.4 ps SS, 228.1 TT, 199.2 FF (extracted, func and shift) |
+| clk_core skew, without derates | at most 80 ps, every corner | 57.7 ps SS, 46.6 TT, 41.6 FF |
 | throughput `cycles_per_pixel` | at most 8.0 (2 engines) | 8.0 |
-| accuracy `pixels_within_1lsb_pct` | at least 99.9 | 100.0 on the workload; 100 on the wide-blur, lens and flat-lens cases and 99.99 on the targets case (`make check-accuracy`, both grades, CI on a692e3f) |
+| accuracy `pixels_within_1lsb_pct` | at least 99.9 | 100.0 on the workload; 100 on the wide-blur, lens, flat-lens, targets, checkers and wide-lens cases and 99.98 on the halo-boxcar case (`make check-accuracy`, both grades, commit 9ea1cf0) |
 | die | at most 39,441 um^2, 1.55 to 1.65:1 | 250.128 x 157.680 um, 39,440 um^2, 1.586:1 |
-| utilization at the floorplan | 54%, 1.5 points allowed | 55.02% (release 2.3 54.67%) |
-| size | 100,000 cells setting, synthesis at most 1.5 times | 100,884 synthesised, 103,860 placed, utilisation 59.6% |
-| SLVT share | at most 32% of cells | 4.52% of the final netlist |
-| global route against extraction | within 5% on the 2,000 worst endpoints | **miss**: 1 over 5%, worst +5.25% at u_window.sample_high_4[17]_reg/D, mean 1.61% |
-| slack lost from CTS to sign-off | within the CTS-stage margin (55 ps) | **miss**: worst 58.77 ps at u_ingress.tile_zone[2]_reg/D, mean 7.47 ps |
-| per-layer RC fitted to the block | fit read by the set-up, drift within 5% | **miss**: the clock trunk's M6 capacitance -7.65% against the fit from R044 (519 um of wire); every other figure within 2.74% |
-| stage margins | each stage's written setup margin covers its measured loss | placement 38.2 of 75 ps, stitching 33.9 of 35, tree 35.2 of 55, global route 23.3 of 50 (`make margin-figures` on R051) |
-| scan shift through every chain | every chain shifts | 17 chains, 799 shift cycles, 0 failed |
+| utilization at the floorplan | 54%, 1.5 points allowed | 55.12% (release 2.4 55.02%) |
+| size | 100,000 cells setting, synthesis at most 1.5 times | 101,372 synthesised, 104,787 final |
+| SLVT share | at most 32% of cells | 4.62% of the final netlist |
+| global route against extraction | within 5% on the 2,000 worst endpoints | worst +4.45% at u_window.sample_low_4[19]_reg/D, mean 1.60% |
+| slack lost from CTS to sign-off | within the CTS-stage margin (55 ps) | worst 35.38 ps at u_out_fifo.memory[16][7]_reg/D, mean 7.10 ps |
+| per-layer RC fitted to the block | fit read by the set-up, drift within 5% | **miss**: the clock trunk's M6 capacitance -10.09% against the fit from R044 (519 um of wire); every other figure within 4.06% |
+| stage margins | each stage's written setup margin covers its measured loss | not measured yet on R055 |
+| scan shift through every chain | every chain shifts | 17 chains, 802 shift cycles, 0 failed |
 | no control output unknown after reset | none | none in the RTL |
 | RTL coverage | 90% lines and branches | 100% lines, 99.6% branches |
 | mutants caught | 85% of 30, 70% of 20 control | 29 of 30, 16 of 20 |
-| netlists against RTL | gatesim, equiv and rtl pass | gatesim 24 of 24; equiv and rtl pass |
+| netlists against RTL | gatesim, equiv and rtl pass | equiv passes; gatesim and rtl not reached when this was written |
 
 ## Stage margins and correlation
 
-Each stage repairs to a written setup margin (doc/margins.rst). The losses are R051's, measured by
+Each stage repairs to a written setup margin (doc/margins.rst). The losses are R055's, measured by
 `make margin-figures` over the endpoints that each stage saw within 25 ps of its own worst slack,
 against the run's own extraction.
 
-| stage | setup margin | worst slack in R051 | measured loss in R051 (R046) |
+| stage | setup margin | worst slack in R055 | measured loss in R055 (R051) |
 |---|---|---|---|
-| placement | 75 | +71.6 | 38.2 over 327 endpoints (45.8) |
-| scan stitching | 35 | +56.2 | 33.9 over 140 (33.8) |
-| clock tree | 55 | +52.2, hold +4.4 | 35.2 over 294 (28.1); worst over all 2,000 endpoints 58.8 |
-| global route | 50 | +48.7, hold +10.0 | 23.3 over 414 (16.8) |
-| detailed route and ECO | 0 | +32.5, hold +5.8 | -- |
+| placement | 75 | +69.7 | not measured (38.2) |
+| scan stitching | 35 | +43.2 | not measured (33.9) |
+| clock tree | 55 | +53.6, hold +8.8 | not measured (35.2) |
+| global route | 50 | +48.1, hold +10.0 | not measured (23.3) |
+| detailed route and ECO | 0 | +40.6, hold +7.1 | -- |
 
-`make check-timing-correlation` on R051 (doc/correlation.rst):
+`make check-timing-correlation` on R055 (doc/correlation.rst):
 
-    FAIL global route against extraction: worst +5.25% at u_window.sample_high_4[17]_reg/D, 1 of 2000 endpoints over 5%, 0 missing (at most 20)
-    FAIL slack lost from cts to extraction: worst 58.77 ps at u_ingress.tile_zone[2]_reg/D against the cts margin of 55 ps, 0 missing (at most 20)
+    PASS global route against extraction: worst +4.45% at u_window.sample_low_4[19]_reg/D, 0 of 2000 endpoints over 5%, 0 missing (at most 20)
+    PASS slack lost from cts to extraction: worst 35.38 ps at u_out_fifo.memory[16][7]_reg/D against the cts margin of 55 ps, 0 missing (at most 20)
 
 ## What is closed and what is open
 
@@ -100,22 +99,27 @@ Closed:
 - The per-layer RC fitted to this block's extraction is read by the technology set-up and checked
   for drift on every whole run (commit ce90665, R025), and from release 1.3 it holds the clock
   trunk's non-default rule apart, which global route applies to those nets (R026, R027).
-- Accuracy on lenses of up to 6 pixels and full-contrast targets (Datapath arithmetic). The filter
-  exponent bounds each frame's G (X + OW), the inverse column engine picks each block's shift from
-  its L1 and the inverse transpose aligns the frames to the tile's largest exponent (commits 1e753a5
-  and 58df317). Each tile is centred on an offset that its stripe's own pixels give (commits
-  cce7b6f, da1d907, 298ea82). The windowed sample is kept at 1/64 pixel, each forward row sample
-  takes its own exponent with the conjugate halves rounded half a step apart, the forward column
-  output is kept at 1/2, and the overlap-add keeps one- and three-share sums exactly and codes only
-  two-share sums (release 2.4). `make check-accuracy` (in CI) runs the whole block at both grades,
-  bit for bit against the bit-exact model, on the generated wide-blur (100%), lens (100%),
-  flat-lens (100%, every pixel equal to its level) and targets (99.99%) cases. Release 2.3's RTL
-  fails the flat-lens and targets cases on both grades, and its arithmetic gives 92.50% and 99.61%
-  within 1 LSB on them. `make check-model` sweeps flat fields of 4095 through 375 lenses with three
-  windows and fails when a two-share sum leaves the code (it fails with release 2.3's code).
-- decon's utilization at the floorplan, 55.02% in R051 (limit 55.5%), and the grade's 54.30% in
-  R052: the overlap-add registers only the line word read, and the forward transpose and engines
-  lost their row and column exponent logic (release 2.4).
+- Accuracy on lens OTFs (Datapath arithmetic, Accuracy). The filter exponent bounds each frame's
+  G (X + OW), the inverse column engine picks each block's shift from its L1 and the inverse
+  transpose aligns the frames to the tile's largest exponent (commits 1e753a5 and 58df317). Each
+  tile is centred on an offset that its stripe's own pixels give (commits cce7b6f, da1d907,
+  298ea82). The windowed sample is kept at 1/64 pixel, each forward row sample takes its own
+  exponent, the forward column output is kept at 1/2, and the overlap-add keeps one- and three-share
+  sums exactly (release 2.4). The Laplacian table is at 2^-16, Gm keeps up to 8 more bits where H is
+  small, D's floor is 2^10, the inverse column frames of kc 0 and 8 leave as one exact real value and
+  the other conjugate frames round half a step apart (release 2.5). `make check-accuracy` (in CI)
+  runs the whole block at both grades, bit for bit against the bit-exact model, on the generated
+  wide-blur, lens, flat-lens, targets, checkers and wide-lens cases (100%) and the halo-boxcar case
+  (99.98%). Release 2.4's arithmetic gives 88.93% on the checkers case, 99.79% on the halo-boxcar
+  case and 36.76% on the wide-lens case. `make check-model` sweeps flat fields of 4095 through 375
+  lenses with three windows and fails when a two-share sum leaves the code.
+- decon's utilization at the floorplan, 55.12% in R055 (limit 55.5%), and the grade's 54.81% in
+  R056: the overlap-add registers only the line word read, the forward transpose and engines lost
+  their row and column exponent logic (release 2.4), and the Laplacian's square is kept rounded to
+  31 bits (release 2.5; 39 bits took decon to 55.49% in R053).
+- decon's timing correlation in R055: global route within +4.45% of extraction on the 2,000 worst
+  endpoints and at most 35.38 ps of slack lost from the tree stage (R051 missed both at +5.25% and
+  58.77 ps).
 - The grade's clock trunk RC: every figure within 5% of the fit made from R034 in R045, after four
   attempts (the trunk's rule on M5 and M6 from commit 3cb0105).
 - Interface and integration notes: the minimum reset length (7.6 ns in func), latency, tile data
@@ -159,13 +163,13 @@ Closed:
 
 Open:
 
-- decon's correlation targets in R051 (release 2.4): 1 of the 2,000 worst endpoints at +5.25% at
-  global route (u_window.sample_high_4[17]_reg/D) and 58.77 ps of slack lost from the tree stage
-  (u_ingress.tile_zone[2]_reg/D) against its 55 ps margin. Release 2.2 met both in R046 (+4.58%,
-  51.69 ps); the paths of R051 have not been read yet. Listed in signoff/pending.
-- decon's clock trunk M6 capacitance in R051 is 7.65% below the fit made from R044, on 519 um of
-  wire; the same figure read +10.08% and -2.96% in R044 and R046. A fit made again from R051 was not
-  committed, since only a whole run can show whether it holds. Listed in signoff/pending.
+- decon's clock trunk M6 capacitance in R055 is 10.09% below the fit made from R044, on 519 um of
+  wire; the same figure read +10.08%, -2.96% and -7.65% in R044, R046 and R051. A fit made again was
+  not committed, since only a whole run can show whether it holds. Listed in signoff/pending.
+- The grade's own checks in R056: global route against extraction (1 of 2,000 endpoints at +5.67%,
+  u_window.sample_low_4[18]_reg/D), the slack lost from the tree stage (75.05 ps at
+  u_fwd_transpose.bank_data[4]_reg/D against 55) and the trunk's RC (110 um of trunk wire on M4,
+  which the grade's fit does not hold). The paths have not been read. Listed in signoff/pending.
 
 - The accuracy target is stated for lens OTFs (inverse DFT real with no negative sample) on input
   whose shares and partial sums stay within their formats (Datapath arithmetic, Accuracy). A legal
@@ -178,27 +182,30 @@ Open:
 - Flat fields: the flat-lens case and the bench's flat stripes are exact, but the model's sweep of
   all 4,096 levels through a unity OTF shows one (382) with a pixel 1 LSB off, a listed miss of
   model/check_model.py.
-- Stages that end short of their own setup margin: in R051 placement at +71.6 ps against 75, the
-  tree stage at +52.2 against 55 and global route at +48.7 against 50; in R052 placement at +58.6,
-  the tree stage at +52.7 and global route at +48.6. Their paths were not read in this release.
-  Every measured loss of R051 over its near-critical endpoints is within its margin (table above),
-  but the tree stage's worst loss over all 2,000 endpoints (58.8 ps) is not; the grade's losses were
-  not measured.
+- Stages that end short of their own setup margin: in R055 placement at +69.7 ps against 75, the
+  tree stage at +53.6 against 55 and global route at +48.1 against 50; in R056 placement at +48.1,
+  scan stitching at +28.8 against 35, the tree stage at +52.3 and global route at +47.9. Their paths
+  were not read in this release, and the grade's losses were not measured.
 - The ECO's router still makes pin access over every instance (202 s in R027), which no option of
   this OpenROAD release narrows, and it runs in the router's single-step mode, which the tool marks
   as meant for algorithm development.
-- Surviving mutants, five on each grade on release 2.4, which change nothing a check of the
+- Surviving mutants, five on each grade on release 2.5, which change nothing a check of the
   specification can see (doc/verification.rst); the forward transpose's offset code capture was
   read from the RTL, not rebuilt.
 - The grade's per-block flag registers rest on sign-off's random cycles (see Four-engine grade
   below).
-- The grade's release bars: `signoff run --release` was not run on R052's build (release 2.4); the
-  session's time allowed it on decon's R051 alone.
+- The grade's release bars: `signoff run --release` on R056's build was still going when this was
+  written.
 - Utilization at the floorplan moves by about half a point with the order in which ABC meets the
   cells: a synthesis of 2fb5039 whose only change was a write_json ahead of ABC read 55.24% at
   decon's floorplan against 54.67% (runs/R049-R050-release-2.3.rst), and commit a692e3f read
-  55.15% and 54.72% in another checkout against R051's 55.02% and R052's 54.30%. decon stands 0.48
-  points inside its limit in R051.
+  55.15% and 54.72% in another checkout against R051's 55.02% and R052's 54.30%. decon stands 0.38
+  points inside its limit in R055.
+- The engine's inverse blocks without block scaling and without the share flag round with the
+  column constant of kc 1 to 7, not rnd(a, os) as the bit-exact model's generic engine function
+  does. No unit of the block drives that mode; the engine's unit bench holds the RTL's rule.
+- The inverse transpose's rounding of the whole value is written as five case arms of one shape
+  (rtl/decon_transpose.sv, rounded_whole), which `duplicates` lists; it was left as laid out.
 
 ## Four-engine grade (decon_e4)
 
@@ -219,25 +226,26 @@ a last distribution buffer for every four taps, and its own per-layer RC fit
 the inverse column engine's count starts eight advances ahead instead (commit 08c7282). The plan's
 Four-engine grade section and doc/design_review.rst (G1 to G5) give the reasons.
 
-Release 2.4's grade run is R052, one `make signoff-e4 SIGNOFF_FLAGS=--record` from a clean checkout
-of commit a692e3f, started beside R051. Its flow, views and every one of the grade's own checks
-finished and passed; its sign-off run was still going when the session's work was landed, so the
-verdict below is that of the checks it had passed by then, and the run ended with the session.
+Release 2.5's grade run is R056, one `make signoff-e4 SIGNOFF_FLAGS=--record` from a clean checkout
+of commit 9ea1cf0, started beside R055. Its flow, views and own checks finished; its sign-off run was
+killed by the kernel's out-of-memory killer after 9 checks had passed, when four sign-off runs and a
+margin measurement shared the machine's 47 GB. `signoff run --release` on the same build, with its
+own output folder, gives the grade's verdict below.
 
-| target | limit | measured in R052 |
+| target | limit | measured in R056 |
 |---|---|---|
-| sign-off verdict | SIGNOFF PASS | not reached: 19 checks had passed (slack 36 of 36, electrical, lvs, gatesim, equiv, grid, placement among them) and none had failed when the run ended with the session |
-| setup at SS, hold at FF, extracted | no negative slack | setup +27.4 ps at SS, hold +5.3 ps at FF (final stage); sign-off slack 36 of 36 |
-| clk_core insertion delay, without derates | at most 350 ps | 295.5 ps SS, 238.3 TT, 210.5 FF |
-| clk_core skew, without derates | at most 80 ps | 56.7 ps SS, 47.2 TT, 44.4 FF |
+| sign-off verdict | SIGNOFF PASS | not reached when this was written |
+| setup at SS, hold at FF, extracted | no negative slack | setup +25.1 ps at SS, hold +5.4 ps at FF (final stage) |
+| clk_core insertion delay, without derates | at most 350 ps | 298.5 ps SS, 241.5 TT, 213.0 FF |
+| clk_core skew, without derates | at most 80 ps | 53.1 ps SS, 46.0 TT, 42.7 FF |
 | throughput `cycles_per_pixel` | at most 4.0 | 4.0 |
-| utilization at the floorplan | 54%, 1.5 points allowed | 54.30% (release 2.3 55.00%) |
-| SLVT share | at most 32% | 5.51% of 120,044 cells |
-| global route against extraction | within 5% on 2,000 endpoints | 0 over 5%, worst +4.33% at u_filter.power_carry[22]_reg/D |
-| slack lost from CTS to sign-off | within the CTS-stage margin (55 ps) | worst 53.26 ps at u_fwd_transpose.issued_bank_reg/D |
-| per-layer RC fitted to the grade | drift within 5% | every figure within 4.29% of the fit from R034 (the trunk's M3 capacitance) |
-| scan shift | every chain shifts | 17 chains, 906 shift cycles, 0 failed |
-| RTL coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.7% lines, 99.2% branches; 30 of 30, 16 of 20 (`make bench GRADE=decon_e4` on a692e3f) |
+| utilization at the floorplan | 54%, 1.5 points allowed | 54.81% (release 2.4 54.30%) |
+| SLVT share | at most 32% | 5.71% of 122,436 cells |
+| global route against extraction | within 5% on 2,000 endpoints | **miss**: 1 over 5%, worst +5.67% at u_window.sample_low_4[18]_reg/D |
+| slack lost from CTS to sign-off | within the CTS-stage margin (55 ps) | **miss**: worst 75.05 ps at u_fwd_transpose.bank_data[4]_reg/D |
+| per-layer RC fitted to the grade | drift within 5% | **miss**: 110 um of trunk wire on M4, which the fit from R034 does not hold; every fitted figure within 2.23% |
+| scan shift | every chain shifts | 17 chains, 909 shift cycles, 0 failed |
+| RTL coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.7% lines, 99.2% branches; 30 of 30, 16 of 20 (`make bench GRADE=decon_e4` on 9ea1cf0) |
 
 Open for the grade (signoff/pending, under keys of its own):
 
@@ -247,9 +255,8 @@ Open for the grade (signoff/pending, under keys of its own):
   flags a reset value may mend it; it was not tried.
 - CI runs the grade's bench checks and its early run on the synthesised netlist, whose scan_out
   exceptions match a path only once the chains are stitched (an early row in signoff/pending).
-- In R052 placement, stitching and global route ended at +58.6, +43.4 and +48.6 ps against their
-  margins of 75, 35 and 50 ps (the tree stage at +52.7 against 55); their paths were not read and
-  the grade's stage losses were not measured.
+- The three own checks of the table above that miss in R056, listed under timing_correlation_e4
+  and layer_rc_e4.
 
 `make signoff-e4` (or `make signoff GRADE=decon_e4`) builds the grade into build/flow/e4, with
 checks in build/checks/decon_e4 and the sign-off report in build/signoff/decon_e4; `make views
@@ -276,7 +283,7 @@ The test command, which CI runs:
 
 It regenerates nothing: it checks the model and the committed cases, runs signoff on the RTL
 (`--only lock,design,bench,coverage,mutants`), runs the four-state simulation and its bad case, runs
-the accuracy check on the wide-blur, lens, flat-lens and targets cases at both grades and its bad case, runs the flow through
+the accuracy check on the wide-blur, lens, flat-lens, targets, checkers, halo-boxcar and wide-lens cases at both grades and its bad case, runs the flow through
 placement and scan stitching with its checks, runs `signoff run --early` on the
 stitched database and the floorplan check. For decon_e4 it runs the same bench checks and
 `signoff run --early` on the grade's synthesised netlist, and `make check-pending-keys` holds each
@@ -318,6 +325,25 @@ Python module (`$PYTHON_EXE`), Python 3 with NumPy, and the ASAP7 platform in `$
 | signoff/ | sign-off configuration, locked limits and bumps file of each grade, pending list |
 | doc/ | specification, integration notes and the flow's manual (reStructuredText) |
 | runs/ | table of runs and their records |
+
+## Release 2.5
+
+Release 2.5 is commit 9ea1cf0: the filter's Laplacian term at 2^-16 with its square kept in 31
+bits, the gain exponent for small H and the denominator's floor at 2^10, and the inverse column
+output with one exact real value for bins kc 0 and 8 and offset rounding for the conjugate frames,
+in Datapath arithmetic, the bit-exact model and the RTL together, with the checkers, halo-boxcar
+and wide-lens cases. Two runs started side by side from two clean checkouts beside the project's
+lock folder, each with build/ linked to an empty folder (runs/R053-R056-release-2.5.rst):
+
+- R055, `make signoff SIGNOFF_FLAGS=--record` (decon): its sign-off run and `signoff run --release` on its build were still going when this was written.
+- R056, `make signoff-e4 SIGNOFF_FLAGS=--record` (decon_e4): flow, views and own checks finished,
+  three own checks miss (timing correlation twice and the trunk's RC), listed in signoff/pending;
+  its sign-off run was killed for memory after 9 checks had passed. `signoff run --release` on its build was still going when this was written.
+
+R053 and R054 (commit 54df679, the square table in 39 bits) were stopped in decon's ECO and the
+grade's detailed routing when the filter changed again. runs/signoff.csv holds decon's rows from
+R055 and the grade's from R050. No ECO script or patch was made obsolete by the new layout, so none
+is kept outside the build.
 
 ## Release 2.4
 
