@@ -119,9 +119,9 @@ timing sessions were stopped by hand.
      - trunk wire on M4 outside the fit (miss)
    * - verdict
      - SIGNOFF PASS, 28
+     - SIGNOFF PASS, 28
      - not reached
-     - not reached
-     - not reached
+     - killed; --release 28 passed, record failed
 
 From the own checks::
 
@@ -135,3 +135,9 @@ From the own checks::
 The first three lines are R055's, the others R056's. Not done: the paths behind R056's misses were
 not read, no RC fit was made again (decon's trunk M6 has now read +10.08%, -2.96%, -7.65% and
 -10.09% against the fit from R044), and the grade's stage losses and picture were not measured.
+
+``signoff run --release`` on R055's build, with its own output folder, gave SIGNOFF PASS with 29
+checks. On R056's build it gave SIGNOFF FAIL: 28 checks passed and record failed, since
+runs/signoff.csv still holds the grade's figures from R050 (excepted endpoints 11,724 against 12,420
+recorded). The grade needs a whole sign-off run with ``--record`` on its layout, run alone or with
+fewer sessions beside it.

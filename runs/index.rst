@@ -561,7 +561,7 @@ router's markers and then the kit's deck in sign-off.
    * - R055
      - 9ea1cf0
      - 2
-     - release 2.5, decon: sign-off run unfinished when written; own checks pass but the trunk's M6 RC (-10.09%)
+     - release 2.5, decon: SIGNOFF PASS with 28 checks, --release 29; own checks pass but the trunk's M6 RC (-10.09%)
      - +40.6 (final stage)
      - 0.0
      - +7.1 (final stage, FF)
@@ -571,7 +571,7 @@ router's markers and then the kit's deck in sign-off.
    * - R056
      - 9ea1cf0
      - 4 (decon_e4)
-     - release 2.5, the grade: own checks miss timing correlation (+5.67%, 75.05 ps) and the trunk's RC (M4); sign-off run killed for memory; --release unfinished when written
+     - release 2.5, the grade: own checks miss timing correlation (+5.67%, 75.05 ps) and the trunk's RC (M4); sign-off run killed for memory; --release 28 passed, record failed (R050's figures recorded)
      - +25.1 (final stage)
      - 0.0
      - +5.4 (final stage, FF)

@@ -1,20 +1,20 @@
 name,figure,value
 decon,bench_cycles_per_pixel,8
 decon,bench_pixels_within_1lsb_pct,100
-decon,cell_area_um2,13775.8
+decon,cell_area_um2,13854.4
 decon,core_area_um2,37697.1
 decon,die_area_um2,39440.2
 decon,die_aspect,1.5863
-decon,excepted_endpoints,12898
+decon,excepted_endpoints,12914
 decon,exceptions,14
-decon,hold_slack_ns,0.005828
+decon,hold_slack_ns,0.007147
 decon,max_delays_ns,10.943
 decon,period_ns,0.943
-decon,power_mw,86.5859
-decon,setup_slack_ns,0.0325
-decon,synth_cells,100884
-decon,timed_endpoints,46287
-decon,wire_length_um,509075
+decon,power_mw,87.8456
+decon,setup_slack_ns,0.040572
+decon,synth_cells,101372
+decon,timed_endpoints,46471
+decon,wire_length_um,516353
 decon_e4,bench_cycles_per_pixel,4
 decon_e4,bench_pixels_within_1lsb_pct,100
 decon_e4,cell_area_um2,16227.4

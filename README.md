@@ -20,7 +20,7 @@ stripes through the halo lenses with the boxcar window stay within the accuracy 
 arithmetic): the Laplacian table at 2^-16, a gain exponent for small H with the denominator's floor
 at 2^10, one exact real value for the inverse column frames of bins kc 0 and 8, and rounding half a
 step apart for the other conjugate frames. R055, one `make signoff SIGNOFF_FLAGS=--record` from a
-clean checkout of 9ea1cf0, gives a sign-off run whose checks had all passed as far as it had gone when this was written, and every own check passes but one: the clock
+clean checkout of 9ea1cf0, gives SIGNOFF PASS with 28 checks, and every own check passes but one: the clock
 trunk's M6 capacitance is 10.09% below decon's RC fit (signoff/pending). The grade's R056 is
 described in its own section. Release 2.3 (commit 08c7282, R046 and R050) was the last release
 signed off at every target, on an arithmetic that releases 2.4 and 2.5 replace.
@@ -32,13 +32,13 @@ commit 9ea1cf0 (release 2.5), unless the row names another source.
 
 | target | limit | measured in R055 |
 |---|---|---|
-| sign-off verdict | SIGNOFF PASS | not reached when this was written; every check it had reached passed (slack 36 of 36, electrical, clocks, drc, lvs, ir, routing, equiv and mutants among them) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks (frozen, antenna, rebuilt, levels, faults and record N/A); `signoff run --release` on the same build with its own output folder: SIGNOFF PASS, 29 checks, record included |
 | setup at SS, hold at FF, func and shift, extracted, 5% OCV | no negative slack | setup +40.6 ps, hold +7.1 ps (final stage); sign-off slack 36 of 36 |
-| clock pin slew (sign-off clocks) | at most 60 ps | sign-off clocks 16 of 16 |
+| clock pin slew (sign-off clocks) | at most 60 ps | 47.1 ps (sign-off figure) |
 | slew, capacitance | Liberty limits | sign-off electrical 13 of 13 |
 | DRC, LVS, routing | no marker beyond a stock block's; every net connected | 0 router violations; sign-off drc, lvs and routing pass |
-| static IR drop | at most 2.5% per rail | sign-off ir passes |
-| power on the workload | -- | sign-off power passes (figure not read yet) |
+| static IR drop | at most 2.5% per rail | 1.86% VDD, 2.11% VSS (14.8 mV), sign-off ir passes |
+| power on the workload | -- | 87.8 mW, 44.0 of it in the SRAMs (Liberty power and the specification's figures, an estimate) |
 | clk_core insertion delay, without derates | at most 350 ps, every corner | 285.4 ps SS, 228.1 TT, 199.2 FF (extracted, func and shift) |
 | clk_core skew, without derates | at most 80 ps, every corner | 57.7 ps SS, 46.6 TT, 41.6 FF |
 | throughput `cycles_per_pixel` | at most 8.0 (2 engines) | 8.0 |
@@ -50,12 +50,12 @@ commit 9ea1cf0 (release 2.5), unless the row names another source.
 | global route against extraction | within 5% on the 2,000 worst endpoints | worst +4.45% at u_window.sample_low_4[19]_reg/D, mean 1.60% |
 | slack lost from CTS to sign-off | within the CTS-stage margin (55 ps) | worst 35.38 ps at u_out_fifo.memory[16][7]_reg/D, mean 7.10 ps |
 | per-layer RC fitted to the block | fit read by the set-up, drift within 5% | **miss**: the clock trunk's M6 capacitance -10.09% against the fit from R044 (519 um of wire); every other figure within 4.06% |
-| stage margins | each stage's written setup margin covers its measured loss | not measured yet on R055 |
+| stage margins | each stage's written setup margin covers its measured loss | placement 50.1 of 75 ps, stitching 19.6 of 35, tree 24.0 of 55, global route 15.0 of 50 (`make margin-figures` on R055) |
 | scan shift through every chain | every chain shifts | 17 chains, 802 shift cycles, 0 failed |
 | no control output unknown after reset | none | none in the RTL |
 | RTL coverage | 90% lines and branches | 100% lines, 99.6% branches |
 | mutants caught | 85% of 30, 70% of 20 control | 29 of 30, 16 of 20 |
-| netlists against RTL | gatesim, equiv and rtl pass | equiv passes; gatesim and rtl not reached when this was written |
+| netlists against RTL | gatesim, equiv and rtl pass | gatesim, equiv and rtl pass |
 
 ## Stage margins and correlation
 
@@ -65,10 +65,10 @@ against the run's own extraction.
 
 | stage | setup margin | worst slack in R055 | measured loss in R055 (R051) |
 |---|---|---|---|
-| placement | 75 | +69.7 | not measured (38.2) |
-| scan stitching | 35 | +43.2 | not measured (33.9) |
-| clock tree | 55 | +53.6, hold +8.8 | not measured (35.2) |
-| global route | 50 | +48.1, hold +10.0 | not measured (23.3) |
+| placement | 75 | +69.7 | 50.1 over 207 endpoints (38.2) |
+| scan stitching | 35 | +43.2 | 19.6 over 50 (33.9) |
+| clock tree | 55 | +53.6, hold +8.8 | 24.0 over 273; worst over all 2,000 endpoints 35.4 (35.2) |
+| global route | 50 | +48.1, hold +10.0 | 15.0 over 400 (23.3) |
 | detailed route and ECO | 0 | +40.6, hold +7.1 | -- |
 
 `make check-timing-correlation` on R055 (doc/correlation.rst):
@@ -194,8 +194,8 @@ Open:
   read from the RTL, not rebuilt.
 - The grade's per-block flag registers rest on sign-off's random cycles (see Four-engine grade
   below).
-- The grade's release bars: `signoff run --release` on R056's build was still going when this was
-  written.
+- The grade's record: R056's `--record` run was killed for memory, so runs/signoff.csv holds R050's
+  figures for the grade and `signoff run --release` on R056's build fails its record check alone.
 - Utilization at the floorplan moves by about half a point with the order in which ABC meets the
   cells: a synthesis of 2fb5039 whose only change was a write_json ahead of ABC read 55.24% at
   decon's floorplan against 54.67% (runs/R049-R050-release-2.3.rst), and commit a692e3f read
@@ -234,8 +234,8 @@ own output folder, gives the grade's verdict below.
 
 | target | limit | measured in R056 |
 |---|---|---|
-| sign-off verdict | SIGNOFF PASS | not reached when this was written |
-| setup at SS, hold at FF, extracted | no negative slack | setup +25.1 ps at SS, hold +5.4 ps at FF (final stage) |
+| sign-off verdict | SIGNOFF PASS | `signoff run --release` on R056's build, with its own output folder: SIGNOFF FAIL, 28 checks passed (slack 36 of 36, electrical, clocks, drc, lvs, ir, routing, gatesim, equiv, rtl, mutants among them) and record failed: runs/signoff.csv still holds R050's figures, since R056's --record run was killed (excepted endpoints 11,724 against 12,420 recorded) |
+| setup at SS, hold at FF, extracted | no negative slack | setup +25.1 ps at SS, hold +5.8 ps at FF (sign-off slack 36 of 36 in the --release run) |
 | clk_core insertion delay, without derates | at most 350 ps | 298.5 ps SS, 241.5 TT, 213.0 FF |
 | clk_core skew, without derates | at most 80 ps | 53.1 ps SS, 46.0 TT, 42.7 FF |
 | throughput `cycles_per_pixel` | at most 4.0 | 4.0 |
@@ -335,10 +335,10 @@ in Datapath arithmetic, the bit-exact model and the RTL together, with the check
 and wide-lens cases. Two runs started side by side from two clean checkouts beside the project's
 lock folder, each with build/ linked to an empty folder (runs/R053-R056-release-2.5.rst):
 
-- R055, `make signoff SIGNOFF_FLAGS=--record` (decon): its sign-off run and `signoff run --release` on its build were still going when this was written.
+- R055, `make signoff SIGNOFF_FLAGS=--record` (decon): SIGNOFF PASS with 28 checks; every own check passes but the trunk's M6 RC (-10.09%), listed in signoff/pending (runs/R055-signoff.json, runs/R055-worst-paths.txt). `signoff run --release` on its build, with its own output folder: SIGNOFF PASS, 29 checks.
 - R056, `make signoff-e4 SIGNOFF_FLAGS=--record` (decon_e4): flow, views and own checks finished,
   three own checks miss (timing correlation twice and the trunk's RC), listed in signoff/pending;
-  its sign-off run was killed for memory after 9 checks had passed. `signoff run --release` on its build was still going when this was written.
+  its sign-off run was killed for memory after 9 checks had passed. `signoff run --release` on its build: SIGNOFF FAIL, 28 checks passed and record failed, because runs/signoff.csv holds R050's figures for the grade (runs/R056-signoff.json, runs/R056-worst-paths.txt).
 
 R053 and R054 (commit 54df679, the square table in 39 bits) were stopped in decon's ECO and the
 grade's detailed routing when the filter changed again. runs/signoff.csv holds decon's rows from
